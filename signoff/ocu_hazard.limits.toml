@@ -1,0 +1,26 @@
+# hazard partition: targets from the requirements
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "M5"
+
+[power]
+macro_mw.fakeram_256x64 = 2.0
+macro_mw.fakeram7_256x32 = 1.5
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.040]
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.040]

@@ -1,0 +1,1164 @@
+Jersey-OCU design plan
+======================
+
+Jersey-OCU keeps an index of the outstanding pieces by block range and decides
+each new piece against it. The index is cut into granules of 32 blocks, spread
+over four index banks so that adjacent granules fall in different banks. A
+splitter at the top sends the one or two granules of a piece to their banks,
+and merges the granule results that come back. The hazard partition keeps the
+1,024 command slots, turns merged results into decisions, keeps the lists of
+held pieces, and wakes them as completions remove their blockers. Behaviour at
+the ports is specified in the interface (Jersey-OCU interface). This plan gives
+the design that implements it, with its floorplan, clocking and budgets.
+
+The design is built in ASAP7 as a top level with two hardened partitions. The
+names below are used unchanged by the sign-off limits, the RTL, the constraints
+and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Item
+     - Name
+   * - top level, module and sign-off configuration
+     - ``jersey_ocu``
+   * - index bank partition, one master placed four times
+     - ``ocu_index_bank``, instances ``u_bank0`` to ``u_bank3``
+   * - hazard partition
+     - ``ocu_hazard``, instance ``u_hazard``
+   * - core clock, port ``clk``
+     - ``core_clk``
+   * - register port clock, port ``reg_clk``
+     - ``reg_clk``
+   * - modes
+     - ``func``, ``shift``
+   * - resets, active low
+     - ``rst_n`` (core), ``reg_rst_n`` (register port)
+   * - ways per set
+     - ``WAYS``, 8
+
+``WAYS`` is a localparam in the package ``ocu_pkg``, and all modules take it
+from there. A hardened partition is instantiated without parameter overrides,
+so the value is changed by editing that one line. The command and decision
+words are given in the interface (Jersey-OCU interface, Command word and
+Decision word).
+
+Index
+-----
+
+Granule ``g = lba[47:5]`` lives in bank ``g[1:0]``, set
+``g[9:2] xor g[17:10]``, with tag ``g[42:10]`` (33 bits). The folded bits
+``g[9:2]`` are recovered from the set and the tag. A two-granule piece uses
+banks ``b`` and ``b + 1`` modulo 4. Each bank holds 256 sets of ``WAYS``
+64-bit way entries in ``WAYS/2`` ``fakeram_256x128`` macros. Macro ``k`` holds
+way ``2k`` in bits [63:0] of its word and way ``2k + 1`` in bits [127:64].
+
+.. list-table:: Way entry
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - valid
+     -
+   * - [2:1]
+     - opcode
+     - 0 read, 1 write, 2 trim
+   * - [7:3]
+     - offset
+     - first block in the granule, or in a continuation entry the piece's start
+       offset in its first granule
+   * - [12:8]
+     - length
+     - blocks in this granule minus one
+   * - [13]
+     - cont
+     - entry is the second granule of its piece
+   * - [14]
+     - pair
+     - the piece spans two granules
+   * - [24:15]
+     - slot
+     -
+   * - [28:25]
+     - rank
+     - age within the set, 0 youngest. Four bits at any ``WAYS``.
+   * - [61:29]
+     - tag
+     -
+   * - [63:62]
+     - spare
+     - 0
+
+The block range of an entry in its granule is ``[0, length]`` for a
+continuation entry and ``[offset, offset + length]`` otherwise. The entry keeps
+no way number elsewhere. A remove or a replay finds its entry in the set by
+slot.
+
+Bank operation
+~~~~~~~~~~~~~~
+
+A bank serves three kinds of transaction. The result of a piece X is computed
+over a set of older entries that depends on the kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Kind
+     - Function
+   * - insert
+     - X is a new piece. The older entries are all valid entries. After the
+       result, X is written into a free way with rank 0 and the valid entries
+       age by one. The top guarantees a free way (see Nearly-full rule). A bank
+       that finds none drops the insert and raises its sticky ``overflow``
+       output, which an assertion also reports in simulation.
+   * - remove
+     - Clears the entry of the completing slot and closes the rank gap above
+       it. When a folded replay is requested and the waiter's entry is in the
+       set after the clear, the waiter's result is computed over the entries
+       older than it (higher rank) and returned in the same pass.
+   * - replay
+     - Finds X's own entry by slot and computes the result over the entries
+       older than it. The row is unchanged.
+
+An entry overlaps X when its tag matches X's tag and its block range meets X's
+range in the granule. The per-way class (conflict, forward candidate, zero-fill
+candidate) is made in ``ocu_bank_type_decode`` and the youngest selection in
+``ocu_bank_compare``.
+
+.. list-table:: Granule result
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Code
+     - Value
+     - When
+   * - clear
+     - 0
+     - X is a write or trim with no overlapping older entry, or a read with no
+       overlapping older write or trim
+   * - forward
+     - 1
+     - X is a read, and the youngest overlapping older write or trim Y is a
+       write that covers X's range. The blocker field names Y.
+   * - hold
+     - 2
+     - any other overlap. The blocker is the youngest conflicting entry.
+   * - zero-fill
+     - 3
+     - ECO revision only, as forward with a trim in place of the write. The
+       base revision holds on the trim.
+
+With R.lo the first block of X in its first granule, the forward offset is
+``R.lo - Y.offset``, or ``32 - Y.offset + R.lo`` when Y's entry is a
+continuation, taken in 5 bits. The
+value from X's second granule is not used. Each result also carries the ways in
+use after the transaction (``res_used``) and the nearly-full flag.
+
+Merge at the top
+~~~~~~~~~~~~~~~~
+
+The top merges the one or two granule results of a transaction into one result
+for the hazard partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Granule codes
+     - Merged code
+   * - all clear
+     - clear
+   * - any hold
+     - hold, on granule 0's blocker if granule 0 holds, else granule 1's
+   * - forward or zero-fill in all granules, same code, same blocker
+     - that code, offset from the first granule
+   * - any other mix, such as clear with forward
+     - hold, on the blocker of the first granule that returned forward or
+       zero-fill
+
+The merge treats forward and zero-fill alike and the hazard partition treats
+zero-fill as a final verdict like forward, so the ECO changes the bank alone.
+For a remove, the fold result is accepted only when one bank found the waiter
+and the waiter covers one granule (see Folded replay).
+
+Pipeline
+--------
+
+The top issues at most one transaction a cycle, to one bank or to banks ``b``
+and ``b + 1`` in the same cycle. Cycle numbers count from the cycle in which a
+command is held in the west input register. A signal is visible in a cycle when
+it is a flop output during that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - Cycle
+     - Level
+     - Stage
+   * - 0
+     - top
+     - command in the west input register
+   * - 1
+     - top
+     - decode and split (bank, set, tag, first, last and start per granule),
+       slot from the prefetch queue, scheduler pick
+   * - 2
+     - top
+     - transaction on the spine, visible at the bank input ports
+   * - 3
+     - bank
+     - input register
+   * - 4
+     - bank
+     - set address register drives the macros, which sample at the end of the
+       cycle
+   * - 5
+     - bank
+     - 512-bit row in the pin-row capture flops
+   * - 6
+     - bank
+     - bypass select, compare and merge, registered at the end of the cycle
+   * - 7
+     - bank
+     - result at the bank output ports, merged row in the write registers
+   * - 8
+     - top
+     - merge register, granule results joined with the side data
+   * - 9
+     - hazard
+     - input register, slot table read for a forward pointer
+   * - 10
+     - hazard
+     - record captured, verdict and link actions decided
+   * - 11
+     - hazard
+     - decision at the hazard output ports, own record and link words written
+   * - 12
+     - top
+     - east output register, ``dec_valid``
+
+The merged row is written at the end of cycle 9, five cycles after the read.
+The decision queue at the top is passed by when empty, so the east register
+loads the hazard output directly. The command transfers on the edge that starts
+cycle 0 and the decision on the edge that ends cycle 12, which is 13 edges and
+one inside the limit of 14.
+
+Bank timing
+~~~~~~~~~~~
+
+A transaction visible at a bank's inputs in cycle t reads its set at the end of
+t + 2, returns its result at the bank outputs in t + 5, and writes its merged
+row at the end of t + 7. The latency is the same for all kinds, so results
+return in issue order.
+
+Each macro has one port. The start rule, enforced by the top scheduler and
+asserted in the bank, therefore allows a transaction at a bank in cycle t only
+when none was visible there in t - 1 or in t - 5. Read and write then never
+share a macro cycle. A read at t + 2 can find at most two earlier transactions
+to its set still unwritten, from t - 2 and t - 4, and the compare selects
+between the captured row and their merged rows.
+
+One bank can start at most every second cycle. Each start uses the macros
+twice, so a bank does one insert and one remove per four cycles with all macro
+cycles used. A held one-granule piece is released inside its blocker's remove
+(see Folded replay), so one command and one completion every four cycles hold
+even when all traffic falls in one bank and every second piece is held.
+
+Scheduler and queues
+~~~~~~~~~~~~~~~~~~~~
+
+The scheduler picks at most one transaction a cycle, in the order remove,
+replay, command, from the heads of its queues. A transaction needs a result
+credit, and each bank it uses must be free under the start rule (a six-cycle
+start history per bank). An insert also needs the nearly-full bit of each of
+its sets clear, and a command other than a reject needs a prefetched slot. A
+reject uses no bank and runs down a delay line of the bank latency, so it keeps
+its place among the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 52
+
+   * - Queue
+     - Place
+     - Depth
+     - Flow control
+   * - command input
+     - top, west
+     - 2
+     - ``cmd_ready`` from a flop
+   * - slot prefetch
+     - top
+     - 4
+     - hazard counts the fill and pushes free slots while it is below 4
+   * - results
+     - hazard
+     - 16
+     - top holds 16 credits and spends one per transaction, rejects
+       included
+   * - completions
+     - hazard
+     - 4
+     - top holds 4 credits, ``cpl_ready`` needs one
+   * - remove requests
+     - top
+     - 4
+     - hazard holds 4 credits
+   * - replay requests
+     - top
+     - 4
+     - hazard holds 4 credits
+   * - decisions
+     - top
+     - 4
+     - hazard holds 4 credits
+   * - walk
+     - hazard
+     - 8
+     - a place is reserved at completion check
+
+The result queue depth covers the credit loop. A credit spent in cycle 1 comes
+back as a pulse once the result leaves the hazard's queue in cycle 10, reaches
+the top in cycle 11 and can be spent again in cycle 12, 11 cycles later. With
+16 credits the scheduler never waits for one while the hazard takes a result
+each cycle, and the 5 spare entries absorb record-pipeline stalls.
+
+Nearly-full rule
+----------------
+
+An insert must never meet a full set, because a partial insert would leave a
+two-granule piece in one bank only (design review, R4). Each bank result
+reports the ways in use in its set after the transaction. A set is flagged
+nearly full when ``WAYS - res_used <= 3``. The top keeps one bit per set in
+each bank, 1,024 bits in flops reset to 0, and writes it from each result in
+the cycle the result arrives. An insert to a flagged set waits at the head of
+the command stream.
+
+The margin of 3 follows from the start rule. Let transaction A be visible at a
+bank in cycle t. Its result reaches the top in t + 5, and the bit it writes
+governs transactions visible from t + 7 on. Transactions at the same bank in
+t + 1 to t + 6 were issued without it. The start rule excludes t + 1 (the cycle
+after A) and t + 5 (A's write), and forbids two starts in adjacent cycles among
+t + 2, t + 3, t + 4 and t + 6. At most three inserts (t + 2, t + 4, t + 6) can
+therefore reach A's set between A's issue and the first issue that sees A's
+result. That first insert needs a fourth way. A clear bit means the latest
+result showed at least 4 free ways, enough for the three unseen inserts and the
+new one. Flagging at fewer than 3 free ways, as first planned, lets the fourth
+insert meet a full set (design review, S5).
+
+Results of removes and replays write the bit too. Each result counts all
+earlier transactions to its set, through the bypass, so the latest result
+always gives the freshest count. A full map has room for all sets flagged at
+once, which a small table of flagged sets did not (design review, S6).
+
+The hold cannot deadlock. The oldest outstanding piece never waits, so it gets
+a final verdict and the back end completes it. Removes go ahead of commands, so
+the completions drain the flagged set.
+
+Hazard partition
+----------------
+
+The slot table holds 1,024 records in four ``fakeram_256x64`` and the waiter
+links 1,024 words in four ``fakeram7_256x32``. Both are interleaved by slot,
+with ``slot[1:0]`` selecting the macro and ``slot[9:2]`` the row, and both are
+swept to zero after reset. Free slots are a 1,024-bit map in flops with a
+two-level search.
+
+.. list-table:: Slot record
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [23:0]
+     - pointer
+     - buffer pointer of the piece
+   * - [25:24]
+     - bank0
+     - bank of the first granule
+   * - [33:26]
+     - set0
+     - set of the first granule
+   * - [41:34]
+     - set1
+     - set of the second granule, in bank ``bank0 + 1``
+   * - [42]
+     - pair
+     - the piece spans two granules
+   * - [45:43]
+     - state
+     - 0 free, 1 held, 2 decided, 3 completing
+   * - [46]
+     - head_valid
+     - the piece has waiters
+   * - [56:47]
+     - head_slot
+     - most recent waiter
+   * - [63:57]
+     - zero
+     -
+
+.. list-table:: Waiter link
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [0]
+     - next_valid
+     -
+   * - [10:1]
+     - next_slot
+     - next waiter on the same blocker
+   * - [26:11]
+     - tag
+     - piece tag
+   * - [28:27]
+     - opcode
+     -
+   * - [31:29]
+     - zero
+     -
+
+Bits [42:24] of the record are the 19-bit location word
+``{pair, set1, set0, bank0}`` carried on the hazard ports. The record is 57
+bits at any ``WAYS``.
+
+Result processing
+~~~~~~~~~~~~~~~~~
+
+Merged results are processed strictly in result order, one a cycle when no two
+accesses need one macro. All accesses to the records and links go through
+one record pipeline, which forwards from its later stages to a read of the same
+slot and makes each read-modify-write atomic. A cycle in which two accesses
+need one macro stalls one of them, alternating so that neither waits for long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Result
+     - Action
+   * - insert
+     - Writes the record (pointer, location, state held or decided, no waiter)
+       and the link word (no next, tag, opcode). A hold pushes the piece onto
+       its blocker. Sends the first decision. A forward reads the blocker's
+       pointer.
+   * - replay
+     - A hold pushes the piece onto its new blocker, and the record stays
+       held with no decision. Otherwise the state becomes decided and the
+       release decision is sent.
+   * - reject
+     - Sends the reject decision.
+   * - remove
+     - One per completion. With a fold requested, reads the waiter's link word
+       and keeps its next pointer, tag and opcode. With the fold accepted, acts
+       on the fold result as on a replay result. Then queues the walk item
+       ``{slot, fold taken, fold slot, saved next}`` in its reserved place.
+
+A push of waiter X onto blocker B reads B's record, makes X its head and writes
+it back, and writes X's link word with the old head as next. Because pushes,
+releases and removes are processed in result order, a piece whose lookup saw a
+blocker is on that blocker's list before the blocker's remove result arrives,
+and a lookup issued after a remove cannot see the removed entry.
+
+Completion check
+~~~~~~~~~~~~~~~~
+
+Completions are checked one at a time, through the record pipeline. A record
+in state decided becomes completing, and a remove request goes to the top with
+the location and the head waiter as fold slot. Any other state drops the
+completion with the pulse ``err_free``, ``err_held`` or ``err_duplicate``. A
+check needs a remove credit and a free walk place, which it reserves. The slot
+stays allocated until the walk ends (design review, R1).
+
+Folded replay
+~~~~~~~~~~~~~
+
+The remove of slot S carries S's head waiter F, read at the completion check.
+The bank that holds F's entry evaluates F after clearing S and returns the
+result in the same pass. The top accepts it only when F covers one granule
+(``res_fold_pair`` is 0). A bank sees one granule of F, and a two-granule F
+could be released while its other granule still conflicts (design review, S1),
+so a two-granule F is left to the walk, which replays it to both banks.
+
+Before acting on an accepted fold result, the hazard reads F's link word and
+keeps its next pointer. Acting on the result can push F onto another blocker,
+which rewrites F's link word, and the rest of S's list would otherwise be lost
+(design review, S3).
+
+Walk queue
+~~~~~~~~~~
+
+The walk engine runs beside result processing and never holds it up. For the
+item at the head of the walk queue, it reads the head of S's record. It follows
+the list, replaying each waiter except a folded one, for which it continues at
+the saved next pointer. Each replay request reads the waiter's link word and
+record, and waits for a replay credit. At the end it reads S's link word for
+the tag and opcode, writes S's record free, returns S to the free map and sends
+the retire decision. The list of S is complete by then, because all lookups
+that saw S were processed before S's remove result.
+
+The walk needs replay credits, which return only when the top issues replays,
+which needs result credits, which return only as results are processed. In the
+first plan the walk ran inside result processing, so a walk waiting for a
+replay credit stopped the results that would have freed it (design review, S4).
+Now a remove result always finds its walk place, reserved when the completion
+was checked, so results keep flowing, result credits return, the top issues the
+queued replays, and the walk moves on. Only the completion check waits for a
+walk place, and nothing the walk needs depends on it, so the wait shows as back
+pressure on ``cpl_ready``. Eight places cover the completions between check
+and walk end at the sustained rate, with room for longer lists.
+
+Retire decision
+~~~~~~~~~~~~~~~
+
+The retire decision leaves after S's remove result has been processed, so no
+later lookup can find S, and all decisions that forward from S, having come
+from earlier results, have left before it. It is therefore the point after
+which S's buffer can no longer be named by a new forward, and the user frees
+the buffer once the reads already forwarded from it have completed (design
+review, S2). The slot is freed in the same step, so the retire decision leaves
+ahead of any first decision that reuses the slot.
+
+Partitions and ports
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Partition
+     - Contents
+   * - index bank
+     - ``ocu_bank_set_memory`` (macros and reset sweep), ``ocu_bank_pipeline``
+       (read-modify-write pipeline, start check, bypass), ``ocu_bank_compare``
+       (compare, age, free-way pick, result), ``ocu_bank_type_decode`` (per-way
+       class and cover check, the ECO site), ``ocu_bank_merge`` (insert or
+       clear a way, ranks)
+   * - hazard
+     - slot table and waiter links with their sweep, record pipeline, free map,
+       decision, completion check, walk and retire
+   * - top
+     - ``ocu_command_input``, ``ocu_splitter``, ``ocu_scheduler``,
+       ``ocu_spine``, ``ocu_result_merge``, ``ocu_decision_output``,
+       ``ocu_completion_input``, ``ocu_register_port`` (``reg_clk`` side),
+       ``ocu_registers`` (core side), reset synchronizers
+
+SRAMs, clock gates and synchronizers appear only through the wrappers
+``ocu_sram_256x128``, ``ocu_sram_256x64``, ``ocu_sram_256x32``,
+``ocu_clock_gate`` (``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its test
+enable), ``ocu_sync`` and ``ocu_reset_sync``.
+
+Partition inputs go into flops inside the partition, and outputs come from
+flops. Each partition also has ``clk``, the synchronized ``rst_n``,
+``scan_en``, ``scan_in[1:0]`` and ``scan_out[1:0]``.
+
+.. list-table:: Top to bank
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``txn_valid``
+     - 1
+     -
+   * - ``txn_kind``
+     - 2
+     - 0 insert, 1 remove, 2 replay
+   * - ``txn_set``
+     - 8
+     -
+   * - ``txn_tag``
+     - 33
+     - insert
+   * - ``txn_first``
+     - 5
+     - insert, first block of the piece in this granule
+   * - ``txn_last``
+     - 5
+     - insert, last block of the piece in this granule
+   * - ``txn_start``
+     - 5
+     - insert, start offset of the piece in its first granule
+   * - ``txn_cont``
+     - 1
+     - insert, this granule is the piece's second
+   * - ``txn_pair``
+     - 1
+     - insert, the piece spans two granules
+   * - ``txn_opcode``
+     - 2
+     - insert
+   * - ``txn_slot``
+     - 10
+     - new, completing or replayed slot
+   * - ``txn_fold_valid``
+     - 1
+     - remove, a folded replay is requested
+   * - ``txn_fold_slot``
+     - 10
+     - remove, the waiter to replay
+
+.. list-table:: Bank to top, five cycles after the transaction
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Port
+     - Width
+     - Meaning
+   * - ``res_valid``
+     - 1
+     -
+   * - ``res_kind``
+     - 2
+     - echo
+   * - ``res_set``
+     - 8
+     - echo
+   * - ``res_slot``
+     - 10
+     - echo of ``txn_slot``
+   * - ``res_found``
+     - 1
+     - remove cleared its entry, replay found its entry, insert found a free
+       way
+   * - ``res_code``
+     - 2
+     - own result, or the fold's for a remove
+   * - ``res_blocker``
+     - 10
+     - blocker or forward source
+   * - ``res_fwd_offset``
+     - 5
+     -
+   * - ``res_fold_found``
+     - 1
+     - remove, the waiter's entry was in the set
+   * - ``res_fold_pair``
+     - 1
+     - remove, the waiter spans two granules
+   * - ``res_used``
+     - 4
+     - valid ways after the transaction
+   * - ``res_nearly_full``
+     - 1
+     -
+   * - ``init_done``
+     - 1
+     - level, high from the end of the sweep until reset
+   * - ``overflow``
+     - 1
+     - sticky, an insert met a full set
+
+.. list-table:: Hazard ports
+   :header-rows: 1
+   :widths: 24 8 8 60
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``hres_valid``
+     - in
+     - 1
+     - merged result, at most one a cycle
+   * - ``hres_kind``
+     - in
+     - 2
+     - 0 insert, 1 remove, 2 replay, 3 reject
+   * - ``hres_slot``
+     - in
+     - 10
+     - piece slot, or completing slot for a remove
+   * - ``hres_tag``
+     - in
+     - 16
+     - insert, replay, reject
+   * - ``hres_opcode``
+     - in
+     - 2
+     - insert, replay, reject
+   * - ``hres_pointer``
+     - in
+     - 24
+     - insert
+   * - ``hres_location``
+     - in
+     - 19
+     - insert, ``{pair, set1, set0, bank0}``
+   * - ``hres_code``
+     - in
+     - 2
+     - merged code, the fold's for a remove
+   * - ``hres_blocker``
+     - in
+     - 10
+     - slot to wait on, or forward source
+   * - ``hres_offset``
+     - in
+     - 5
+     - forward offset
+   * - ``hres_fold_accept``
+     - in
+     - 1
+     - remove, fold result valid for a one-granule waiter
+   * - ``hres_fold_slot``
+     - in
+     - 10
+     - remove, echo of the fold slot
+   * - ``hres_fold_valid``
+     - in
+     - 1
+     - remove, a fold was requested
+   * - ``hres_credit``
+     - out
+     - 1
+     - pulse per freed result place
+   * - ``slot_push_valid``, ``slot_push_id``
+     - out
+     - 1, 10
+     - free slot for the prefetch queue, allocated at push
+   * - ``slot_pop``
+     - in
+     - 1
+     - the top took a slot from its queue
+   * - ``hcpl_valid``, ``hcpl_slot``
+     - in
+     - 1, 10
+     - completion
+   * - ``hcpl_credit``
+     - out
+     - 1
+     - pulse per freed completion place
+   * - ``rmv_valid``, ``rmv_slot``
+     - out
+     - 1, 10
+     - remove request
+   * - ``rmv_location``
+     - out
+     - 19
+     -
+   * - ``rmv_fold_valid``, ``rmv_fold_slot``
+     - out
+     - 1, 10
+     - head waiter for the folded replay
+   * - ``rmv_credit``
+     - in
+     - 1
+     - the top issued a remove
+   * - ``rpl_valid``, ``rpl_slot``
+     - out
+     - 1, 10
+     - replay request
+   * - ``rpl_location``, ``rpl_tag``, ``rpl_opcode``
+     - out
+     - 19, 16, 2
+     -
+   * - ``rpl_credit``
+     - in
+     - 1
+     - the top issued a replay
+   * - ``hdec_valid``, ``hdec_data``
+     - out
+     - 1, 96
+     - decision word
+   * - ``hdec_credit``
+     - in
+     - 1
+     - an entry left the top's decision queue
+   * - ``init_done``
+     - out
+     - 1
+     - sweep finished
+   * - ``slots_used``
+     - out
+     - 11
+     - allocated slots, prefetched ones included
+   * - ``busy``
+     - out
+     - 1
+     - a queue is not empty or a walk is pending
+   * - ``err_free``, ``err_held``, ``err_duplicate``
+     - out
+     - 1 each
+     - pulse per dropped completion
+   * - ``valid_completion``, ``forward_pulse``, ``hold_pulse``
+     - out
+     - 1 each
+     - pulses for the counters
+
+A merged result at the hazard inputs in cycle t gives ``hdec_valid`` at its
+outputs by t + 3. The top's OCCUPANCY is ``slots_used`` less the fill of its
+prefetch queue.
+
+Floorplan
+---------
+
+Partition outlines follow from the cell estimate, the macro area and the
+starting utilization, with macros counted in the utilization. The estimate is
+20,000 cells for a bank and for the hazard partition at about 0.15 um2 a cell.
+The first synthesis replaces it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - Index bank
+     - Hazard
+   * - cells, estimate
+     - 20,000
+     - 20,000
+   * - cells, first synthesis
+     - to be filled from the first synthesis
+     - to be filled from the first synthesis
+   * - cell area at 0.15 um2
+     - 3,000 um2
+     - 3,000 um2
+   * - macros
+     - 4 of 16.72 x 84.00 um
+     - 4 of 16.72 x 42.00 um, 4 of 8.36 x 42.00 um
+   * - macro area
+     - 5,618 um2
+     - 4,213 um2
+   * - starting utilization
+     - 52%
+     - 54%
+   * - area needed
+     - 8,618 / 0.52 = 16,573 um2
+     - 7,213 / 0.54 = 13,358 um2
+   * - height
+     - (208.56 - 12) / 2 = 98.28 um
+     - 4 x 42 + 40 = 208, on the row grid 208.56 um
+   * - width, area over height
+     - 168.9 um
+     - 64.4 um
+   * - outline area
+     - 16,601 um2
+     - 13,425 um2
+
+The heights come first. The hazard partition stacks four 42 um macros around a
+40 um port window, and the two bank rows with the spine between them match its
+height, so the spine lines up with the port window. A bank row of 98.28 um
+holds an upright 84 um macro and the port registers between the macros and the
+spine. The widths follow from the areas, snapped to the placement grid.
+
+The die is exactly 2:1 and is sized from the partitions, strips and channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Across, west to east
+     - um
+   * - west column (command and register pins, input registers, synchronizers)
+     - 10
+   * - bank, channel, bank, channel
+     - 168.9 + 12 + 168.9 + 12
+   * - hazard partition
+     - 64.4
+   * - east strip (decision queue and output register)
+     - 5
+   * - width needed
+     - 441.2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Down, north to south
+     - um
+   * - north strip (completion input register)
+     - 6
+   * - bank, spine, bank, or the hazard partition
+     - 98.28 + 12 + 98.28 = 208.56
+   * - height needed
+     - 214.56
+
+The width sets the die, since twice 214.56 um is less than the 441.2 um needed
+across. The height is 220.6 um, and the 6.0 um to spare form a south strip for
+the clock, reset and scan pins and their buffers. The die is therefore 441.2 by
+220.6 um from the estimate, to be redone from the first synthesis. All channels
+are 12 um, the most allowed.
+
+.. code-block:: text
+
+    north strip: completion pins and input register
+    +---+---------+----+---------+----+----------+---+
+    |   | u_bank0 | ch | u_bank1 | ch |          |   |
+    |   +---------+----+---------+----+          |   |
+    | W |   spine, crossbar, merge    | u_hazard | E |
+    |   +---------+----+---------+----+          |   |
+    |   | u_bank2 | ch | u_bank3 | ch |          |   |
+    +---+---------+----+---------+----+----------+---+
+    south strip: clk at the lower channel, resets, scan
+
+Each bank holds its macros upright in two facing pairs (``MY`` then ``R0``), so
+the pin edges of a pair face a compare channel for four ways. The bank's ports
+are on the edge facing the spine, and a halo runs along each macro pin edge.
+The hazard partition stacks its slot table macros on its east side facing west
+and its link macros on its west side facing east, two above and two below a
+port window of about 40 um level with the spine. The clock trunk climbs the
+channel between the west and east banks from the south edge.
+
+Partitions route on M1 to M5 and have their supply pins on M5 straps. The top
+routes signals on M1 to M7, crossing partitions on M6 and M7, and carries power
+on M8 and M9.
+
+Clocking
+--------
+
+``core_clk`` reaches all flops through one tree, with at most 600 ps of
+insertion from the ``clk`` port and at most 100 ps of skew between flops. Each
+partition builds its own tree to a fixed internal insertion delay, and the top
+drives the partition's clock pin that much earlier than its own flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Level
+     - Insertion at SS
+     - Skew share
+   * - partition, clock pin to flops
+     - 200 ps planned, fixed once the partition's tree is built
+     - 40 ps inside a partition
+   * - top, ``clk`` port to partition clock pins
+     - top flop insertion less the partition's own, at most 400 ps
+     - 40 ps across partition pins and top flops
+   * - between levels
+     -
+     - 20 ps, because partition and top trees scale differently between SS
+       and FF
+   * - whole tree
+     - at most 600 ps
+     - at most 100 ps
+
+SRAM clock pins are tapped about 60 ps ahead of the flops that drive them,
+because the macros need 50 ps of hold on all input pins. The taps are left out
+of the flop skew. The advance also gives the 218 ps macro read (240 ps with
+the 10% derate on the typical-only view) more room into the pin-row capture
+flops.
+
+The advance shrinks with the tree delay to about 30 ps at FF. The hold slack
+on an SRAM input at FF is the driving flop's clock-to-Q (35 to 45 ps for a scan
+flop) plus the advance, less the macro hold and the 10 ps hold uncertainty.
+This gives 35 + 30 - 50 - 10 = 5 ps up to 45 + 30 - 50 - 10 = 15 ps before OCV
+and wire delay, about 10 ps. The tap is set from FF hold and SS setup together
+in the first clock-tree run, which records hold at FF on all SRAM input pins
+(design review, R12). The macro timing comes from a typical-only model, so
+these figures are estimates.
+
+``reg_clk`` clocks only the register port flops in the west column. The
+address, write flag and write data are captured on ``reg_clk`` as ``reg_req``
+rises, and the read data is loaded before ``reg_ack`` rises. Request and
+acknowledge cross through two-stage synchronizers. The core samples the
+captured fields only after the synchronized request and the port samples the
+read data only after the synchronized acknowledge, so those paths carry held
+data under a written maximum delay, shorter than the two synchronizer stages.
+
+Both resets assert asynchronously and deassert through ``ocu_reset_sync``.
+All other flops reset synchronously, because the ASAP7 scan flop has no
+asynchronous reset. Reset sequencing and scan are given in the integration
+notes (Jersey-OCU integration notes, Resets and Scan).
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Count
+     - Each
+     - Total
+   * - ``fakeram_256x128``
+     - 16
+     - 3.0 mW
+     - 48 mW
+   * - ``fakeram_256x64``
+     - 4
+     - 2.0 mW
+     - 8 mW
+   * - ``fakeram7_256x32``
+     - 4
+     - 1.5 mW
+     - 6 mW
+   * - all
+     - 24
+     -
+     - 62 mW
+
+A bank draws 12 mW of macro power and the hazard partition 14 mW. Logic power
+comes from the activity of the testbench workload run.
+
+The static drop limit is 2% per rail, VDD and VSS each. A partition cell sees
+the drop of the top grid from the bumps to the partition's M5 pins and then
+the drop inside the partition, so the two add. The limit is split as 1.4%
+for the top, via stacks included, and 0.6% inside each partition. The top
+carries the current of the whole die on M8 and M9, while a partition's path
+from its M5 straps to a cell is short.
+
+Timing budgets
+--------------
+
+At SS, 0.63 V and 100 C, a cycle of 1,250 ps less 40 ps of setup uncertainty
+leaves 1,210 ps, and the 5% derate leaves about 1,150 ps of path delay.
+
+The bank loop is the tightest path. It runs from the bypass registers through
+a 3:1 select, whose select is decoded from the set match a cycle earlier, to
+the tag, overlap and cover compares, the age select, the free-way pick and the
+merged-row register. It closes in one cycle by architecture and is planned at
+1,000 ps at placement, which leaves 150 ps of the 1,150 ps for routing and the
+built clock tree.
+
+Every partition port is registered inside its partition, so a wire across the
+top runs from one flop to the next and has the cycle to itself, apart from
+short stubs inside the partitions. A partition keeps a fixed 250 ps, a fifth
+of the cycle, for its side of every port, and the rest is the outside delay on
+its abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 24 26
+
+   * - Partition port
+     - Outside (external delay)
+     - Inside
+     - Inside after uncertainty and derate
+   * - input, pin to first flop
+     - 0.8 x 1,250 = 1,000 ps
+     - 0.2 x 1,250 = 250 ps
+     - (250 - 40) x 0.95 = 200 ps
+   * - output, flop to pin
+     - 1,000 ps
+     - 250 ps
+     - 200 ps
+
+The top side then has (1,000 - 40) x 0.95 = 912 ps for its own flop and the
+wire, in either direction. The longest spine run, about 250 um on M6 and M7
+with repeaters, is planned at 200 ps.
+
+The top ports take their budgets from the requirements, measured from the mean
+clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 20 34
+
+   * - Top port
+     - Outside
+     - Inside
+     - Inside after uncertainty and derate
+   * - command in, ``cmd_ready`` out
+     - 500 ps
+     - 750 ps
+     - (750 - 40) x 0.95 = 674 ps
+   * - completion in, ``cpl_ready`` out
+     - 550 ps
+     - 700 ps
+     - 627 ps
+   * - decision out, ``dec_ready`` in
+     - 625 ps
+     - 625 ps
+     - 556 ps
+   * - register port, on ``reg_clk``
+     - 4 ns
+     - 6 ns
+     - 5,662 ps
+
+Sizing
+------
+
+``WAYS`` is even, because two ways share one macro word. It moves size more
+than anything else, and the requirements accept 6 to 10. After the first
+synthesis it is set to the value whose full cell count comes nearest 112,000.
+The floorplan and the macro power are then derived again for that value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * -
+     - 6 ways
+     - 8 ways
+     - 10 ways
+   * - macros per bank
+     - 3
+     - 4
+     - 5
+   * - SRAMs in all
+     - 20
+     - 24
+     - 28
+   * - tracked ranges
+     - 6,144
+     - 8,192
+     - 10,240
+   * - macro area per bank
+     - 4,213 um2
+     - 5,618 um2
+     - 7,022 um2
+   * - macro power
+     - 50 mW
+     - 62 mW
+     - 74 mW
+   * - bank cells
+     - not yet run
+     - not yet run
+     - not yet run
+   * - hazard cells
+     - not yet run
+     - not yet run
+     - not yet run
+   * - top cells
+     - not yet run
+     - not yet run
+     - not yet run
+   * - full cell count
+     - not yet run
+     - not yet run
+     - not yet run
+
+Verification
+------------
+
+The ordering and replay rules are model-checked before their RTL. Two Murphi
+models run under ``make model``, outside CI, at the smallest sizes at which
+requests collide. The message model covers pieces, decisions, completions,
+replays and retires, and treats any message that a state does not expect as an
+error. The pipeline model follows the bank and hazard pipelines cycle by cycle,
+with their tables, the bypasses, the folded replay, the nearly-full hold, the
+walk queue and the stalls given here. Both check ownership of slots and
+buffers, forward data, decision order and deadlock. What each model leaves out
+is recorded with it, and each counterexample becomes a testbench case.
+
+A reference model computes the decision function of the interface, with the
+window in which a completed piece may still count. The self-checking top-level
+testbench is written from the interface by someone other than the RTL's
+author, and compares each decision with the reference model. Its runs are the
+workload run, which measures throughput and gives the activity for power, and
+the one-bank throughput, read-then-write, latency, forwarding, holds, full set,
+errors, reset and register runs. Mutants run from the first landing whose
+testbench passes, and coverage from RTL freeze on.
+
+ECO
+---
+
+The ECO revision gives a read that one outstanding trim fully covers the
+zero-fill verdict instead of a hold. It changes only
+``ocu_bank_type_decode`` in the bank, on the order of 60 gates, and is applied
+by script to the routed bank with macros, clock tree and ports frozen, at most
+150 cells added and 400 moved. The top and the hazard partition pass the
+verdict through unchanged.

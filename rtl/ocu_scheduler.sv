@@ -1,0 +1,223 @@
+module ocu_scheduler
+  import ocu_pkg::*;
+(
+  input  logic            clk,
+  input  logic            reset_n,
+
+  input  logic            command_valid,
+  input  logic [1:0]      command_opcode,
+  input  logic [3:0]      command_bank_mask,
+  input  logic [3:0][7:0] command_bank_set,
+  output logic            command_pop,
+
+  input  logic            rmv_valid,
+  input  logic [9:0]      rmv_slot,
+  input  logic [18:0]     rmv_location,
+  input  logic            rmv_fold_valid,
+  input  logic [9:0]      rmv_fold_slot,
+  output logic            rmv_credit,
+
+  input  logic            rpl_valid,
+  input  logic [9:0]      rpl_slot,
+  input  logic [18:0]     rpl_location,
+  input  logic [15:0]     rpl_tag,
+  input  logic [1:0]      rpl_opcode,
+  output logic            rpl_credit,
+
+  input  logic            slot_push_valid,
+  input  logic [9:0]      slot_push_id,
+  output logic            slot_pop,
+
+  input  logic            hres_credit,
+
+  input  logic [3:0]      res_valid,
+  input  logic [3:0][7:0] res_set,
+  input  logic [3:0]      res_nearly_full,
+
+  output logic            issue_remove,
+  output logic            issue_replay,
+  output logic            issue_command,
+  output logic [3:0]      bank_issue,
+  output logic [3:0]      source_remove,
+  output logic [3:0]      source_replay,
+  output logic [3:0]      source_command,
+
+  output logic [9:0]      remove_head_slot,
+  output logic [18:0]     remove_head_location,
+  output logic            remove_head_fold_valid,
+  output logic [9:0]      remove_head_fold_slot,
+  output logic [9:0]      replay_head_slot,
+  output logic [18:0]     replay_head_location,
+  output logic [15:0]     replay_head_tag,
+  output logic [1:0]      replay_head_opcode,
+  output logic [9:0]      slot_head,
+  output logic            busy
+);
+
+  localparam int CREDIT_BITS = $clog2(RESULT_QUEUE_DEPTH + 1);
+
+  logic                   remove_head_valid;
+  logic                   replay_head_valid;
+  logic [2:0]             remove_count;
+  logic [2:0]             replay_count;
+  logic                   slot_valid;
+  logic [CREDIT_BITS-1:0] credits;
+  logic                   credit_available;
+  logic [3:0][4:0]        started;
+  logic [3:0]             bank_free;
+  logic [3:0][255:0]      nearly_full;
+  logic [3:0]             set_full;
+  logic [3:0]             mask_remove;
+  logic [3:0]             mask_replay;
+  logic [3:0]             mask_command;
+  logic                   command_reserved;
+  logic                   remove_ready;
+  logic                   replay_ready;
+  logic                   command_ready;
+  logic                   issue_any;
+  logic                   slot_pop_now;
+
+  function automatic logic [3:0] bank_mask(input logic [1:0] bank, input logic pair);
+    logic [3:0] mask;
+    mask = 4'b0001 << bank;
+    if (pair) begin
+      mask = mask | (4'b0001 << (bank + 2'd1));
+    end
+    return mask;
+  endfunction
+
+  // request queues from the hazard partition
+  ocu_queue #(
+    .WIDTH (40),
+    .DEPTH (4)
+  ) u_remove_queue (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .push       (rmv_valid),
+    .push_data  ({rmv_slot, rmv_location, rmv_fold_valid, rmv_fold_slot}),
+    .pop        (issue_remove),
+    .head_valid (remove_head_valid),
+    .head_data  ({remove_head_slot, remove_head_location, remove_head_fold_valid, remove_head_fold_slot}),
+    .count      (remove_count)
+  );
+
+  ocu_queue #(
+    .WIDTH (47),
+    .DEPTH (4)
+  ) u_replay_queue (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .push       (rpl_valid),
+    .push_data  ({rpl_slot, rpl_location, rpl_tag, rpl_opcode}),
+    .pop        (issue_replay),
+    .head_valid (replay_head_valid),
+    .head_data  ({replay_head_slot, replay_head_location, replay_head_tag, replay_head_opcode}),
+    .count      (replay_count)
+  );
+
+  ocu_queue #(
+    .WIDTH (10),
+    .DEPTH (4)
+  ) u_slot_queue (
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .push       (slot_push_valid),
+    .push_data  (slot_push_id),
+    .pop        (slot_pop_now),
+    .head_valid (slot_valid),
+    .head_data  (slot_head),
+    .count      ()
+  );
+
+  // nearly-full map, written in the cycle a result reaches the top
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      nearly_full <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (res_valid[k]) begin
+          nearly_full[k][res_set[k]] <= res_nearly_full[k];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      set_full[k] = nearly_full[k][command_bank_set[k]];
+    end
+  end
+
+  // starts three cycles apart are refused as well as those the banks forbid, because a greedy schedule
+  // would otherwise settle into one start every three cycles, below the rate a bank needs under full load
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      bank_free[k] = ~started[k][0] & ~started[k][2] & ~started[k][4];
+    end
+  end
+
+  // a lower priority never takes a bank that a waiting higher priority needs
+  assign command_reserved = command_opcode == OPCODE_RESERVED;
+  assign mask_remove = remove_head_valid ? bank_mask(remove_head_location[1:0], remove_head_location[18]) : 4'b0000;
+  assign mask_replay = replay_head_valid ? bank_mask(replay_head_location[1:0], replay_head_location[18]) : 4'b0000;
+  assign mask_command = (command_valid & ~command_reserved) ? command_bank_mask : 4'b0000;
+
+  assign source_remove = mask_remove;
+  assign source_replay = mask_replay & ~mask_remove;
+  assign source_command = mask_command & ~mask_remove & ~mask_replay;
+
+  assign credit_available = credits != '0;
+  assign remove_ready = remove_head_valid & credit_available & ((mask_remove & ~bank_free) == 4'b0000);
+  assign replay_ready = replay_head_valid & credit_available & ((mask_replay & ~(bank_free & source_replay)) == 4'b0000);
+  assign command_ready = command_valid & credit_available
+                       & (command_reserved
+                          | (slot_valid
+                             & ((mask_command & ~(bank_free & source_command)) == 4'b0000)
+                             & ((mask_command & set_full) == 4'b0000)));
+
+  assign issue_remove = remove_ready;
+  assign issue_replay = replay_ready & ~remove_ready;
+  assign issue_command = command_ready & ~remove_ready & ~replay_ready;
+  assign issue_any = issue_remove | issue_replay | issue_command;
+  assign bank_issue = (issue_remove ? mask_remove : 4'b0000)
+                    | (issue_replay ? mask_replay : 4'b0000)
+                    | (issue_command ? mask_command : 4'b0000);
+  assign command_pop = issue_command;
+  assign slot_pop_now = issue_command & ~command_reserved;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      started <= '0;
+      credits <= CREDIT_BITS'(RESULT_QUEUE_DEPTH);
+      rmv_credit <= 1'b0;
+      rpl_credit <= 1'b0;
+      slot_pop <= 1'b0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        started[k] <= {started[k][3:0], bank_issue[k]};
+      end
+      credits <= credits - CREDIT_BITS'(issue_any) + CREDIT_BITS'(hres_credit);
+      rmv_credit <= issue_remove;
+      rpl_credit <= issue_replay;
+      slot_pop <= slot_pop_now;
+    end
+  end
+
+  assign busy = (remove_count != '0) | (replay_count != '0) | (credits != CREDIT_BITS'(RESULT_QUEUE_DEPTH));
+
+  credit_range: assert property (@(posedge clk) disable iff (!reset_n)
+    credits <= CREDIT_BITS'(RESULT_QUEUE_DEPTH));
+
+  credit_spent_only_when_held: assert property (@(posedge clk) disable iff (!reset_n)
+    issue_any |-> credit_available);
+
+  credit_returned_only_when_spent: assert property (@(posedge clk) disable iff (!reset_n)
+    hres_credit |-> (credits != CREDIT_BITS'(RESULT_QUEUE_DEPTH)) || issue_any);
+
+  start_rule: assert property (@(posedge clk) disable iff (!reset_n)
+    (bank_issue & ~bank_free) == 4'b0000);
+
+  one_issue_per_cycle: assert property (@(posedge clk) disable iff (!reset_n)
+    $onehot0({issue_remove, issue_replay, issue_command}));
+
+endmodule

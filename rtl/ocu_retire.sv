@@ -1,0 +1,258 @@
+module ocu_retire (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        walk_push,
+  input  logic [9:0]  walk_slot,
+  input  logic        walk_fold_taken,
+  input  logic [9:0]  walk_fold_slot,
+  input  logic        walk_next_valid,
+  input  logic [9:0]  walk_next_slot,
+
+  input  logic        rpl_credit,
+  output logic        rpl_valid,
+  output logic [9:0]  rpl_slot,
+  output logic [18:0] rpl_location,
+  output logic [15:0] rpl_tag,
+  output logic [1:0]  rpl_opcode,
+
+  input  logic        decision_available,
+  output logic        request,
+  output logic        request_decision,
+  output logic        request_emit,
+  output logic        read_own,
+  output logic        read_link,
+  output logic        write_own,
+  output logic [9:0]  slot,
+  input  logic        grant,
+
+  input  logic [10:0] own_head,
+  input  logic [2:0]  own_state,
+  input  logic [18:0] own_location,
+  input  logic [28:0] own_link,
+  output logic        write_own_enable,
+  output logic [56:0] write_own_record,
+
+  output logic        decision_valid,
+  output logic [61:0] decision,
+  output logic        free_valid,
+  output logic [9:0]  free_slot,
+  output logic        walk_release,
+
+  output logic        busy
+);
+
+  localparam int WALK_DEPTH = 8;
+  localparam int REPLAY_CREDITS = 4;
+  localparam logic [1:0] STEP_HEAD = 2'd0;
+  localparam logic [1:0] STEP_WAITER = 2'd1;
+  localparam logic [1:0] STEP_END = 2'd2;
+  localparam logic [2:0] STATE_HELD = 3'd1;
+  localparam logic [2:0] STATE_COMPLETING = 3'd3;
+
+  logic        rpl_credit_q;
+  logic [31:0] entry [WALK_DEPTH];
+  logic [WALK_DEPTH-1:0] entry_clk;
+  logic [2:0]  write_pointer;
+  logic [2:0]  read_pointer;
+  logic [3:0]  count;
+  logic [31:0] item;
+  logic [9:0]  item_slot;
+  logic        item_fold_taken;
+  logic [9:0]  item_fold_slot;
+  logic        item_next_valid;
+  logic [9:0]  item_next_slot;
+
+  logic [1:0]  step;
+  logic        in_flight;
+  logic [9:0]  current;
+  logic [2:0]  credits;
+  logic        next_valid_raw;
+  logic [9:0]  next_slot_raw;
+  logic        skip;
+  logic        next_valid;
+  logic [9:0]  next_slot;
+  logic        step_done;
+  logic        ending;
+  logic        replay_clk;
+  logic [15:0] item_tag;
+  logic [1:0]  item_opcode;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpl_credit_q <= 1'b0;
+    end else begin
+      rpl_credit_q <= rpl_credit;
+    end
+  end
+
+  // walk queue, places reserved by the completion check
+  for (genvar i = 0; i < WALK_DEPTH; i++) begin : g_entry
+    ocu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (walk_push & (write_pointer == 3'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    logic [31:0] word;
+
+    always_ff @(posedge entry_clk[i]) begin
+      word <= {walk_next_slot, walk_next_valid, walk_fold_slot, walk_fold_taken, walk_slot};
+    end
+
+    assign entry[i] = word;
+  end
+
+  assign item = entry[read_pointer];
+  assign item_slot = item[9:0];
+  assign item_fold_taken = item[10];
+  assign item_fold_slot = item[20:11];
+  assign item_next_valid = item[21];
+  assign item_next_slot = item[31:22];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      write_pointer <= write_pointer + 3'(walk_push);
+      read_pointer <= read_pointer + 3'(ending);
+      count <= count + 4'(walk_push) - 4'(ending);
+    end
+  end
+
+  // the head step takes the retire decision's credit and ends the walk at once when no waiter is left
+  always_comb begin
+    request = 1'b0;
+    request_decision = 1'b0;
+    request_emit = 1'b0;
+    read_own = 1'b0;
+    read_link = 1'b0;
+    write_own = 1'b0;
+    slot = item_slot;
+    if (!in_flight && count != '0) begin
+      case (step)
+        STEP_HEAD: begin
+          request = decision_available;
+          request_decision = 1'b1;
+          request_emit = 1'b1;
+          read_own = 1'b1;
+          read_link = 1'b1;
+          write_own = 1'b1;
+        end
+        STEP_WAITER: begin
+          request = credits != '0;
+          read_own = 1'b1;
+          read_link = 1'b1;
+          slot = current;
+        end
+        default: begin
+          request = 1'b1;
+          request_emit = 1'b1;
+          write_own = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  // the folded waiter was replayed with the remove, so its saved next is taken instead
+  assign step_done = in_flight;
+  assign ending = step_done & ((step == STEP_END) | ((step == STEP_HEAD) & ~next_valid));
+  assign next_valid_raw = (step == STEP_HEAD) ? own_head[0] : own_link[0];
+  assign next_slot_raw = (step == STEP_HEAD) ? own_head[10:1] : own_link[10:1];
+  assign skip = item_fold_taken & next_valid_raw & (next_slot_raw == item_fold_slot);
+  assign next_valid = skip ? item_next_valid : next_valid_raw;
+  assign next_slot = skip ? item_next_slot : next_slot_raw;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step <= STEP_HEAD;
+      in_flight <= 1'b0;
+    end else begin
+      if (grant) begin
+        in_flight <= 1'b1;
+      end else if (step_done) begin
+        in_flight <= 1'b0;
+      end
+      if (ending) begin
+        step <= STEP_HEAD;
+      end else if (step_done) begin
+        step <= next_valid ? STEP_WAITER : STEP_END;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_done) begin
+      current <= next_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (step_done && step == STEP_HEAD) begin
+      item_tag <= own_link[26:11];
+      item_opcode <= own_link[28:27];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 3'(REPLAY_CREDITS);
+    end else begin
+      credits <= credits - 3'(grant & (step == STEP_WAITER)) + 3'(rpl_credit_q);
+    end
+  end
+
+  // replay request for a waiter
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpl_valid <= 1'b0;
+    end else begin
+      rpl_valid <= step_done & (step == STEP_WAITER);
+    end
+  end
+
+  ocu_clock_gate u_replay_gate (
+    .clk       (clk),
+    .enable    (step_done & (step == STEP_WAITER)),
+    .scan_en   (scan_en),
+    .gated_clk (replay_clk)
+  );
+
+  always_ff @(posedge replay_clk) begin
+    rpl_slot <= current;
+    rpl_location <= own_location;
+    rpl_tag <= own_link[26:11];
+    rpl_opcode <= own_link[28:27];
+  end
+
+  // end of the walk: free the slot, then retire
+  assign write_own_enable = ending;
+  assign write_own_record = '0;
+  assign decision_valid = ending;
+  always_comb begin
+    if (step == STEP_HEAD) begin
+      decision = {1'b1, 29'b0, own_link[28:27], own_link[26:11], item_slot, 4'b0};
+    end else begin
+      decision = {1'b1, 29'b0, item_opcode, item_tag, item_slot, 4'b0};
+    end
+  end
+  assign free_valid = ending;
+  assign free_slot = item_slot;
+  assign walk_release = ending;
+
+  assign busy = count != '0;
+
+  a_walk_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    !(walk_push && count == 4'(WALK_DEPTH)));
+  a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    !(credits > 3'(REPLAY_CREDITS)));
+  a_head_completing: assert property (@(posedge clk) disable iff (!rst_n)
+    !(step_done && step == STEP_HEAD && own_state != STATE_COMPLETING));
+  a_waiter_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !(step_done && step == STEP_WAITER && own_state != STATE_HELD));
+
+endmodule

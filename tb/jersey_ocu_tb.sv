@@ -1,0 +1,893 @@
+`timescale 1ns/1ps
+
+module jersey_ocu_tb;
+  import jersey_ocu_tb_pkg::*;
+
+  localparam int MAX_PIECES = 65536;
+  localparam int SCRIPT_WORDS = 16384;
+  localparam int LATENCY_LIMIT = 14;
+  localparam int INIT_MIN = 200;
+  localparam int INIT_MAX = 400;
+  localparam int HISTORY = 4096;
+
+  // clocks, resets and ports
+  real period_ns = 1.25;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic dec_valid;
+  logic dec_ready = 1'b0;
+  logic [95:0] dec_data;
+  logic cpl_valid = 1'b0;
+  logic cpl_ready;
+  logic [9:0] cpl_slot = '0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  jersey_ocu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .dec_valid(dec_valid),
+    .dec_ready(dec_ready),
+    .dec_data(dec_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_slot(cpl_slot),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // reg_clk phase is kept off the clk grid
+  initial begin
+    #3.37;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // run state
+  string test_name = "workload";
+  bit trace_on = 1'b0;
+  longint cycle = 0;
+  longint active = 0;
+  longint ready_low = 0;
+  longint watchdog_limit = 200000;
+  int window = 16;
+  logic [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
+
+  // pieces
+  typedef struct {
+    logic [1:0] op;
+    logic [47:0] lba;
+    int count;
+    logic [23:0] pointer;
+    logic [15:0] tag;
+    int state;
+    int slot;
+    int source;
+    logic [1:0] first_verdict;
+    logic [1:0] final_verdict;
+    bit held;
+    bit measure;
+    bit complete_when_final;
+    bit completion_queued;
+    int delay_min;
+    int delay_max;
+    longint accept_cycle;
+    longint accept_active;
+    longint accept_ready_low;
+    longint decision_cycle;
+    longint complete_cycle;
+    longint complete_active;
+    int complete_order;
+  } piece_t;
+
+  piece_t pieces [MAX_PIECES];
+  int piece_count = 0;
+  int oldest_live = 0;
+  int first_pending [$];
+  int slot_owner [SLOTS];
+  int tag_piece [int];
+  int completion_order = 0;
+
+  // register model, since the last core reset
+  int unsigned m_commands = 0;
+  int unsigned m_completions = 0;
+  int unsigned m_forwards = 0;
+  int unsigned m_holds = 0;
+  int unsigned m_rejects = 0;
+  int unsigned m_dropped = 0;
+  logic [3:0] m_errors = '0;
+  logic m_accept = 1'b1;
+  int m_occupancy = 0;
+  int unsigned history_commands [HISTORY];
+  int unsigned history_completions [HISTORY];
+
+  // statistics
+  longint accept_log [$];
+  longint complete_log [$];
+  int latency_max = 0;
+  int latency_samples = 0;
+
+  // drivers
+  typedef struct {
+    logic [127:0] word;
+    bit complete_when_final;
+    int delay_min;
+    int delay_max;
+    bit measure;
+  } command_item_t;
+
+  typedef struct {
+    int slot;
+    longint due;
+    int piece;
+  } completion_item_t;
+
+  command_item_t command_queue [$];
+  command_item_t current_command;
+  completion_item_t completion_queue [$];
+  bit cmd_taken = 1'b0;
+  bit cpl_taken = 1'b0;
+  bit dec_taken = 1'b0;
+  bit cmd_pause = 1'b0;
+  bit cpl_pause = 1'b0;
+  int cmd_gap_percent = 0;
+  int dec_ready_percent = 100;
+  bit core_reset_request = 1'b1;
+  bit auto_complete = 1'b1;
+  int auto_delay_min = 0;
+  int auto_delay_max = 4;
+  logic [23:0] next_pointer = 24'h80_0000;
+  logic [15:0] next_tag = 16'h8000;
+
+  // sampled port state, as seen by the next edge
+  logic s_cmd_ready = 1'b0;
+  logic s_cpl_ready = 1'b0;
+  logic s_dec_valid = 1'b0;
+  logic [95:0] s_dec_data = '0;
+  longint dec_offered_active = 0;
+  bit in_init = 1'b0;
+  longint init_start = 0;
+  longint init_cpl_ready_cycle = -1;
+  longint init_end_cycle = 0;
+  longint first_ready_edge = -1;
+  longint reset_release_cycle = 0;
+  longint accept_stop_cycle = -1;
+
+  // evaluation scratch
+  int eval_kind [$];
+  int eval_source [$];
+  int eval_candidates [$];
+  int eval_status [$];
+  bit eval_gone [$];
+
+  event tick;
+
+  // helpers
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random64() % 64'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL test=%s cycle=%0d: %s", test_name, cycle, message);
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  function automatic string piece_text(int id);
+    return $sformatf("piece %0d tag %04h %s lba %012h count %0d pointer %06h state %s slot %0d accepted %0d completed %0d",
+                     id, pieces[id].tag, op_name(pieces[id].op), pieces[id].lba, pieces[id].count,
+                     pieces[id].pointer, state_name(pieces[id].state), pieces[id].slot,
+                     pieces[id].accept_cycle,
+                     (pieces[id].state == ST_COMPLETING || pieces[id].state == ST_RETIRED) ? pieces[id].complete_cycle : -1);
+  endfunction
+
+  function automatic string verdict_name(logic [1:0] verdict);
+    case (verdict)
+      V_ISSUE: return "issue";
+      V_FORWARD: return "forward";
+      V_HOLD: return "hold";
+      default: return "zero-fill";
+    endcase
+  endfunction
+
+  function automatic void report_candidates(int id);
+    $display("  decided: %s", piece_text(id));
+    foreach (eval_candidates[i])
+      $display("  older overlapping %s: %s", (eval_status[i] == 0) ? "outstanding" : "recently completed",
+               piece_text(eval_candidates[i]));
+    foreach (eval_kind[i])
+      $display("  allowed: %s%s", verdict_name(2'(eval_kind[i])),
+               (eval_kind[i] == V_FORWARD) ? $sformatf(" from piece %0d", eval_source[i]) : "");
+  endfunction
+
+  // conflict rules
+  function automatic void add_outcome(int kind, int source);
+    foreach (eval_kind[i])
+      if (eval_kind[i] == kind && eval_source[i] == source)
+        return;
+    eval_kind.push_back(kind);
+    eval_source.push_back(source);
+  endfunction
+
+  function automatic void read_rule(int id, output int kind, output int source);
+    logic [47:0] part_lba [2];
+    int part_count [2];
+    int parts;
+    int sources [2];
+    bit any;
+    bit forwardable;
+    part_count[0] = first_part(pieces[id].lba, pieces[id].count);
+    part_lba[0] = pieces[id].lba;
+    part_count[1] = pieces[id].count - part_count[0];
+    part_lba[1] = pieces[id].lba + 48'(part_count[0]);
+    parts = (part_count[1] > 0) ? 2 : 1;
+    any = 1'b0;
+    forwardable = 1'b1;
+    sources[0] = -1;
+    sources[1] = -1;
+    for (int part = 0; part < parts; part++) begin
+      int youngest;
+      youngest = -1;
+      foreach (eval_candidates[c]) begin
+        int other;
+        other = eval_candidates[c];
+        if (eval_gone[c])
+          continue;
+        if (ranges_overlap(part_lba[part], part_count[part], pieces[other].lba, pieces[other].count))
+          youngest = other;
+      end
+      if (youngest < 0) begin
+        forwardable = 1'b0;
+      end else begin
+        any = 1'b1;
+        sources[part] = youngest;
+        if (pieces[youngest].op != OP_WRITE ||
+            !range_covers(pieces[youngest].lba, pieces[youngest].count, part_lba[part], part_count[part]))
+          forwardable = 1'b0;
+      end
+    end
+    source = -1;
+    if (!any) begin
+      kind = V_ISSUE;
+    end else if (forwardable && (parts == 1 || sources[0] == sources[1])) begin
+      kind = V_FORWARD;
+      source = sources[0];
+    end else begin
+      kind = V_HOLD;
+    end
+  endfunction
+
+  // older pieces whose completion was accepted between low and high (active
+  // cycles) may or may not be seen, since a completion travels the same
+  // pipeline as the lookup; they are taken to leave in completion order
+  function automatic void evaluate(int id, longint low, longint high);
+    int ambiguous [$];
+    bit present;
+    bit maybe;
+    eval_kind.delete();
+    eval_source.delete();
+    eval_candidates.delete();
+    eval_status.delete();
+    for (int other = oldest_live; other < id; other++) begin
+      int state;
+      state = pieces[other].state;
+      if (state == ST_NONE || state == ST_REJECTED || state == ST_LOST)
+        continue;
+      if (pieces[id].op == OP_READ && pieces[other].op == OP_READ)
+        continue;
+      if (!ranges_overlap(pieces[id].lba, pieces[id].count, pieces[other].lba, pieces[other].count))
+        continue;
+      if (state == ST_COMPLETING || state == ST_RETIRED) begin
+        if (pieces[other].complete_active < low)
+          continue;
+        if (pieces[other].complete_active <= high) begin
+          eval_candidates.push_back(other);
+          eval_status.push_back(1);
+          continue;
+        end
+      end
+      eval_candidates.push_back(other);
+      eval_status.push_back(0);
+    end
+
+    if (pieces[id].op != OP_READ) begin
+      present = 1'b0;
+      maybe = 1'b0;
+      foreach (eval_status[i]) begin
+        if (eval_status[i] == 0)
+          present = 1'b1;
+        else
+          maybe = 1'b1;
+      end
+      if (present) begin
+        add_outcome(V_HOLD, -1);
+      end else begin
+        add_outcome(V_ISSUE, -1);
+        if (maybe)
+          add_outcome(V_HOLD, -1);
+      end
+      return;
+    end
+
+    foreach (eval_status[i])
+      if (eval_status[i] == 1)
+        ambiguous.push_back(i);
+    for (int i = 1; i < ambiguous.size(); i++)
+      for (int j = i; j > 0; j--)
+        if (pieces[eval_candidates[ambiguous[j]]].complete_order < pieces[eval_candidates[ambiguous[j-1]]].complete_order) begin
+          int swap;
+          swap = ambiguous[j];
+          ambiguous[j] = ambiguous[j-1];
+          ambiguous[j-1] = swap;
+        end
+    for (int removed = 0; removed <= ambiguous.size(); removed++) begin
+      int kind;
+      int source;
+      eval_gone.delete();
+      foreach (eval_candidates[i])
+        eval_gone.push_back(1'b0);
+      for (int k = 0; k < removed; k++)
+        eval_gone[ambiguous[k]] = 1'b1;
+      read_rule(id, kind, source);
+      add_outcome(kind, source);
+    end
+  endfunction
+
+  function automatic int match_outcome(int id, logic [1:0] verdict, logic [23:0] pointer, logic [4:0] offset);
+    foreach (eval_kind[i]) begin
+      int source;
+      if (eval_kind[i] != int'(verdict))
+        continue;
+      if (verdict != V_FORWARD)
+        return -1;
+      source = eval_source[i];
+      if (pieces[source].pointer == pointer && (pieces[id].lba - pieces[source].lba) == 48'(offset))
+        return source;
+    end
+    return -2;
+  endfunction
+
+  // completions
+  function automatic void queue_completion(int slot, longint due, int id);
+    completion_item_t item;
+    int position;
+    item.slot = slot;
+    item.due = due;
+    item.piece = id;
+    position = completion_queue.size();
+    while (position > 0 && completion_queue[position-1].due > due)
+      position--;
+    completion_queue.insert(position, item);
+  endfunction
+
+  function automatic void schedule_completion(int id);
+    if (pieces[id].state != ST_FINAL || pieces[id].completion_queued || !pieces[id].complete_when_final)
+      return;
+    pieces[id].completion_queued = 1'b1;
+    queue_completion(pieces[id].slot, cycle + longint'(random_range(pieces[id].delay_min, pieces[id].delay_max)), id);
+  endfunction
+
+  function automatic void request_completion(int id);
+    pieces[id].complete_when_final = 1'b1;
+    pieces[id].delay_min = 0;
+    pieces[id].delay_max = 0;
+    schedule_completion(id);
+  endfunction
+
+  // port events
+  function automatic void on_command(command_item_t item);
+    int id;
+    logic [127:0] word;
+    word = item.word;
+    if (trace_on)
+      $display("EVENT %0d cmd %032h", cycle, word);
+    if (piece_count >= MAX_PIECES)
+      fail("piece table full");
+    id = piece_count;
+    piece_count++;
+    pieces[id].op = word[1:0];
+    pieces[id].count = int'(word[6:2]) + 1;
+    pieces[id].lba = word[54:7];
+    pieces[id].pointer = word[78:55];
+    pieces[id].tag = word[94:79];
+    pieces[id].state = ST_FLIGHT;
+    pieces[id].slot = -1;
+    pieces[id].source = -1;
+    pieces[id].first_verdict = V_ISSUE;
+    pieces[id].final_verdict = V_ISSUE;
+    pieces[id].held = 1'b0;
+    pieces[id].measure = item.measure;
+    pieces[id].complete_when_final = item.complete_when_final;
+    pieces[id].completion_queued = 1'b0;
+    pieces[id].delay_min = item.delay_min;
+    pieces[id].delay_max = item.delay_max;
+    pieces[id].accept_cycle = cycle;
+    pieces[id].accept_active = active;
+    pieces[id].accept_ready_low = ready_low;
+    pieces[id].decision_cycle = -1;
+    pieces[id].complete_cycle = -1;
+    pieces[id].complete_active = -1;
+    pieces[id].complete_order = -1;
+    first_pending.push_back(id);
+    tag_piece[int'(pieces[id].tag)] = id;
+    accept_log.push_back(cycle);
+    m_commands++;
+    if (pieces[id].op == OP_RESERVED) begin
+      m_rejects++;
+      m_errors = m_errors | E_RESERVED;
+    end else begin
+      m_occupancy++;
+    end
+    if (accept_stop_cycle >= 0 && cycle > accept_stop_cycle)
+      fail($sformatf("command accepted at cycle %0d after CONTROL.accept=0 was acknowledged at cycle %0d", cycle, accept_stop_cycle));
+    if (first_ready_edge == cycle)
+      $display("first command after reset accepted at cycle %0d", cycle);
+  endfunction
+
+  function automatic void on_completion(int slot);
+    int owner;
+    if (trace_on)
+      $display("EVENT %0d cpl %0d", cycle, slot);
+    owner = slot_owner[slot];
+    if (owner < 0) begin
+      m_dropped++;
+      m_errors = m_errors | E_FREE;
+      return;
+    end
+    case (pieces[owner].state)
+      ST_HELD: begin
+        m_dropped++;
+        m_errors = m_errors | E_HELD;
+      end
+      ST_COMPLETING: begin
+        m_dropped++;
+        m_errors = m_errors | E_DUPLICATE;
+      end
+      ST_FINAL: begin
+        pieces[owner].state = ST_COMPLETING;
+        pieces[owner].complete_cycle = cycle;
+        pieces[owner].complete_active = active;
+        pieces[owner].complete_order = completion_order;
+        completion_order++;
+        m_completions++;
+        complete_log.push_back(cycle);
+      end
+      default: fail($sformatf("bench sent a completion for slot %0d in state %s", slot, state_name(pieces[owner].state)));
+    endcase
+  endfunction
+
+  function automatic void decision_failure(string message, int id, logic [95:0] word);
+    $display("BENCH FAIL decision %024h at cycle %0d: %s", word, cycle, message);
+    if (id >= 0)
+      report_candidates(id);
+    fail(message);
+  endfunction
+
+  function automatic void on_first_decision(logic [95:0] word);
+    int id;
+    int source;
+    longint high;
+    logic [1:0] verdict;
+    logic [9:0] slot;
+    verdict = word[1:0];
+    slot = word[13:4];
+    if (first_pending.size() == 0)
+      decision_failure("first decision with no command waiting for one", -1, word);
+    id = first_pending.pop_front();
+    if (word[29:14] != pieces[id].tag || word[31:30] != pieces[id].op)
+      decision_failure($sformatf("first decision out of command order, expected %s", piece_text(id)), -1, word);
+    pieces[id].decision_cycle = cycle;
+    if (pieces[id].measure) begin
+      int latency;
+      latency = int'(cycle - pieces[id].accept_cycle);
+      latency_samples++;
+      if (latency > latency_max)
+        latency_max = latency;
+    end
+    if (pieces[id].op == OP_RESERVED) begin
+      if (!word[3] || verdict != V_ISSUE || slot != 0 || word[60:32] != 0)
+        decision_failure("reserved opcode not answered by a clean reject", -1, word);
+      pieces[id].state = ST_REJECTED;
+      return;
+    end
+    if (word[3])
+      decision_failure("reject flag on a valid opcode", id, word);
+    if (slot_owner[slot] >= 0)
+      decision_failure($sformatf("slot %0d still belongs to %s", slot, piece_text(slot_owner[slot])), id, word);
+    if (verdict == V_ZERO)
+      decision_failure("zero-fill verdict in the base revision", id, word);
+    slot_owner[slot] = id;
+    pieces[id].slot = int'(slot);
+    high = pieces[id].accept_active + window + (ready_low - pieces[id].accept_ready_low);
+    if (high > dec_offered_active - 1)
+      high = dec_offered_active - 1;
+    evaluate(id, pieces[id].accept_active - window, high);
+    source = match_outcome(id, verdict, word[55:32], word[60:56]);
+    if (source == -2)
+      decision_failure($sformatf("first decision %s is not allowed by the conflict rules", verdict_name(verdict)), id, word);
+    pieces[id].first_verdict = verdict;
+    if (verdict == V_HOLD) begin
+      pieces[id].state = ST_HELD;
+      pieces[id].held = 1'b1;
+      m_holds++;
+      return;
+    end
+    if (verdict == V_FORWARD) begin
+      if (pieces[source].state == ST_RETIRED)
+        decision_failure($sformatf("forward from piece %0d after its retire", source), id, word);
+      m_forwards++;
+    end
+    pieces[id].source = source;
+    pieces[id].final_verdict = verdict;
+    pieces[id].state = ST_FINAL;
+    schedule_completion(id);
+  endfunction
+
+  function automatic void on_release(logic [95:0] word);
+    int id;
+    int source;
+    logic [1:0] verdict;
+    verdict = word[1:0];
+    id = slot_owner[word[13:4]];
+    if (id < 0)
+      decision_failure($sformatf("release for free slot %0d", word[13:4]), -1, word);
+    if (pieces[id].state != ST_HELD)
+      decision_failure($sformatf("release for a piece that is not held: %s", piece_text(id)), -1, word);
+    if (word[29:14] != pieces[id].tag || word[31:30] != pieces[id].op)
+      decision_failure($sformatf("release names the wrong piece, slot belongs to %s", piece_text(id)), -1, word);
+    if (verdict == V_HOLD || verdict == V_ZERO)
+      decision_failure("release with a hold or zero-fill verdict", id, word);
+    evaluate(id, pieces[id].accept_active - window, dec_offered_active - 1);
+    source = match_outcome(id, verdict, word[55:32], word[60:56]);
+    if (source == -2)
+      decision_failure($sformatf("release %s while the conflict rules still hold the piece or give another verdict",
+                                 verdict_name(verdict)), id, word);
+    if (verdict == V_FORWARD) begin
+      if (pieces[source].state == ST_RETIRED)
+        decision_failure($sformatf("forward from piece %0d after its retire", source), id, word);
+      m_forwards++;
+    end
+    pieces[id].source = source;
+    pieces[id].final_verdict = verdict;
+    pieces[id].state = ST_FINAL;
+    schedule_completion(id);
+  endfunction
+
+  function automatic void on_retire(logic [95:0] word);
+    int id;
+    id = slot_owner[word[13:4]];
+    if (word[1:0] != V_ISSUE || word[2] || word[3])
+      decision_failure("retire with verdict, release or reject set", -1, word);
+    if (id < 0)
+      decision_failure($sformatf("retire for free slot %0d", word[13:4]), -1, word);
+    if (pieces[id].state != ST_COMPLETING)
+      decision_failure($sformatf("retire without an accepted completion: %s", piece_text(id)), -1, word);
+    if (word[29:14] != pieces[id].tag || word[31:30] != pieces[id].op)
+      decision_failure($sformatf("retire names the wrong piece, slot belongs to %s", piece_text(id)), -1, word);
+    pieces[id].state = ST_RETIRED;
+    slot_owner[word[13:4]] = -1;
+    m_occupancy--;
+  endfunction
+
+  function automatic void on_decision(logic [95:0] word);
+    if (trace_on)
+      $display("EVENT %0d dec %024h", cycle, word);
+    if (word[95:62] != 0)
+      decision_failure("nonzero bits above the retire flag", -1, word);
+    if (word[1:0] != V_FORWARD && word[60:32] != 0)
+      decision_failure("forward pointer or offset without a forward verdict", -1, word);
+    if (word[61])
+      on_retire(word);
+    else if (word[2]) begin
+      if (word[3])
+        decision_failure("release with reject flag", -1, word);
+      on_release(word);
+    end else
+      on_first_decision(word);
+  endfunction
+
+  function automatic void scoreboard_reset();
+    for (int id = oldest_live; id < piece_count; id++)
+      if (pieces[id].state inside {ST_FLIGHT, ST_HELD, ST_FINAL, ST_COMPLETING})
+        pieces[id].state = ST_LOST;
+    first_pending.delete();
+    completion_queue.delete();
+    tag_piece.delete();
+    for (int slot = 0; slot < SLOTS; slot++)
+      slot_owner[slot] = -1;
+    m_commands = 0;
+    m_completions = 0;
+    m_forwards = 0;
+    m_holds = 0;
+    m_rejects = 0;
+    m_dropped = 0;
+    m_errors = '0;
+    m_accept = 1'b1;
+    m_occupancy = 0;
+    accept_stop_cycle = -1;
+    // a presented completion becomes stale; keep its slot clear of the first allocations
+    if (cpl_valid && cpl_slot < 10'd64)
+      cpl_slot = 10'd1000 - cpl_slot;
+  endfunction
+
+  function automatic void prune();
+    longint horizon;
+    horizon = active;
+    for (int id = oldest_live; id < piece_count; id++)
+      if (pieces[id].state == ST_FLIGHT || pieces[id].state == ST_HELD) begin
+        horizon = pieces[id].accept_active;
+        break;
+      end
+    while (oldest_live < piece_count) begin
+      int state;
+      state = pieces[oldest_live].state;
+      if (state == ST_REJECTED || state == ST_LOST ||
+          (state == ST_RETIRED && pieces[oldest_live].complete_active < horizon - 4 * window))
+        oldest_live++;
+      else
+        break;
+    end
+  endfunction
+
+  // cycle loop: transfers at the edge, drive at 20%, sample at 60%
+  task automatic at_edge();
+    cmd_taken = 1'b0;
+    cpl_taken = 1'b0;
+    dec_taken = 1'b0;
+    if (!(s_dec_valid && !dec_ready))
+      active++;
+    if (cmd_valid && !s_cmd_ready)
+      ready_low++;
+    if (rst_n) begin
+      if (s_dec_valid && dec_ready) begin
+        dec_taken = 1'b1;
+        on_decision(s_dec_data);
+      end
+      if (cpl_valid && s_cpl_ready) begin
+        cpl_taken = 1'b1;
+        on_completion(int'(cpl_slot));
+      end
+      if (cmd_valid && s_cmd_ready) begin
+        cmd_taken = 1'b1;
+        on_command(current_command);
+      end
+    end
+    history_commands[cycle % HISTORY] = m_commands;
+    history_completions[cycle % HISTORY] = m_completions;
+    if (cycle % 64 == 0)
+      prune();
+    if (cycle > watchdog_limit)
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_limit));
+  endtask
+
+  task automatic drive();
+    if (rst_n && core_reset_request) begin
+      rst_n = 1'b0;
+      if (trace_on)
+        $display("EVENT %0d reset core begin", cycle);
+      scoreboard_reset();
+    end else if (!rst_n && !core_reset_request) begin
+      rst_n = 1'b1;
+      if (trace_on)
+        $display("EVENT %0d reset core end", cycle);
+      in_init = 1'b1;
+      init_start = cycle;
+      init_cpl_ready_cycle = -1;
+      reset_release_cycle = cycle;
+    end
+
+    if (cmd_taken)
+      cmd_valid = 1'b0;
+    if (!cmd_valid && command_queue.size() > 0 && !cmd_pause && !chance(cmd_gap_percent)) begin
+      current_command = command_queue.pop_front();
+      cmd_data = current_command.word;
+      cmd_valid = 1'b1;
+    end
+
+    if (cpl_taken)
+      cpl_valid = 1'b0;
+    if (!cpl_valid && completion_queue.size() > 0 && !cpl_pause && completion_queue[0].due <= cycle) begin
+      completion_item_t item;
+      item = completion_queue.pop_front();
+      cpl_slot = 10'(item.slot);
+      cpl_valid = 1'b1;
+    end
+
+    dec_ready = (dec_ready_percent >= 100) ? 1'b1 : chance(dec_ready_percent);
+  endtask
+
+  task automatic sample();
+    logic previous_valid;
+    logic [95:0] previous_data;
+    previous_valid = s_dec_valid;
+    previous_data = s_dec_data;
+    s_cmd_ready = cmd_ready;
+    s_cpl_ready = cpl_ready;
+    s_dec_valid = dec_valid;
+    s_dec_data = dec_data;
+    if (!rst_n) begin
+      if (s_cmd_ready || s_cpl_ready || s_dec_valid)
+        fail($sformatf("cmd_ready %b cpl_ready %b dec_valid %b while rst_n is low", s_cmd_ready, s_cpl_ready, s_dec_valid));
+      return;
+    end
+    if (previous_valid && !dec_taken && (!s_dec_valid || s_dec_data != previous_data))
+      fail($sformatf("decision %024h withdrawn or changed before its transfer", previous_data));
+    if (s_dec_valid && (!previous_valid || dec_taken)) begin
+      dec_offered_active = active + 1;
+    end
+    if (in_init) begin
+      if (s_dec_valid)
+        fail("dec_valid during initialization");
+      if (s_cpl_ready && init_cpl_ready_cycle < 0)
+        init_cpl_ready_cycle = cycle;
+      if (s_cmd_ready) begin
+        in_init = 1'b0;
+        init_end_cycle = cycle + 1;
+        first_ready_edge = cycle + 1;
+        $display("initialization took %0d cycles after rst_n rose", init_end_cycle - init_start);
+        if (init_end_cycle - init_start < INIT_MIN || init_end_cycle - init_start > INIT_MAX)
+          fail($sformatf("initialization took %0d cycles, outside %0d to %0d", init_end_cycle - init_start, INIT_MIN, INIT_MAX));
+        if (init_cpl_ready_cycle >= 0 && cycle - init_cpl_ready_cycle > 4)
+          fail($sformatf("cpl_ready rose at cycle %0d, well before cmd_ready at %0d", init_cpl_ready_cycle, cycle));
+      end else if (cycle - init_start > INIT_MAX) begin
+        fail("cmd_ready did not rise after reset");
+      end
+    end
+  endtask
+
+  initial begin : cycle_loop
+    for (int slot = 0; slot < SLOTS; slot++)
+      slot_owner[slot] = -1;
+    for (int i = 0; i < HISTORY; i++) begin
+      history_commands[i] = 0;
+      history_completions[i] = 0;
+    end
+    forever begin
+      @(posedge clk);
+      cycle++;
+      at_edge();
+      #(period_ns * 0.2);
+      drive();
+      #(period_ns * 0.4);
+      sample();
+      ->tick;
+    end
+  end
+
+  // register port
+  bit reg_busy = 1'b0;
+  longint reg_request_cycle = 0;
+  longint reg_ack_cycle = 0;
+  logic reg_ack_seen = 1'b0;
+
+  initial begin : reg_monitor
+    forever begin
+      @(posedge reg_clk);
+      #0.5;
+      if (!reg_rst_n && reg_ack)
+        fail("reg_ack high while reg_rst_n is low");
+      if (reg_ack && !reg_ack_seen && !reg_req)
+        fail("reg_ack rose without a request");
+      reg_ack_seen = reg_ack;
+    end
+  end
+
+  // directed cases
+  logic [63:0] script [SCRIPT_WORDS];
+  int script_first_piece = 0;
+  bit script_auto = 1'b0;
+  int script_delay_min = 0;
+  int script_delay_max = 0;
+  bit background = 1'b0;
+  logic [42:0] background_base = 43'h7ff_0000_0000;
+  int crowd_reads [6][170];
+  int crowd_empty [170];
+  int crowd_writes [170];
+  bit crowd_done = 1'b0;
+
+  `include "jersey_ocu_tb_tests.svh"
+
+  bench_steps steps = new;
+
+  initial begin : background_traffic
+    forever begin
+      @(tick);
+      if (background && command_queue.size() < 2)
+        steps.push_auto(steps.random_op(45, 40, 15), steps.hot_lba(background_base, 12), steps.random_count());
+    end
+  end
+
+
+  // register polling beside traffic
+  bit poll_registers = 1'b0;
+
+  initial begin : register_poller
+    forever begin
+      wait (poll_registers);
+      if (!reg_busy && rst_n && !in_init) begin
+        steps.reg_check_counter(R_COMMANDS);
+        if (poll_registers && rst_n && !in_init)
+          steps.reg_check_counter(R_COMPLETIONS);
+      end
+      #200.0;
+    end
+  end
+
+  initial begin : main
+    int seed;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    if (random_state == 0)
+      random_state = 64'h1;
+    trace_on = $test$plusargs("trace");
+    if ($value$plusargs("window=%d", window))
+      $display("completion window %0d cycles", window);
+    steps.power_up();
+    case (test_name)
+      "workload": steps.test_workload();
+      "one_bank": steps.test_one_bank();
+      "read_write": steps.test_read_write();
+      "latency": steps.test_latency();
+      "forward": steps.test_forward();
+      "holds": steps.test_holds();
+      "full_set": steps.test_full_set();
+      "errors": steps.test_errors();
+      "core_reset": steps.test_core_reset();
+      "reg_reset": steps.test_reg_reset();
+      "registers": steps.test_registers();
+      "stress": steps.test_stress();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    steps.drain("end of run");
+    $display("FIGURE cycles %0d", cycle);
+    $display("%0d commands accepted, %0d valid completions", piece_count, completion_order);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

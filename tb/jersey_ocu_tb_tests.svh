@@ -1,0 +1,1572 @@
+  class bench_steps;
+
+    task reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                    output logic [31:0] value);
+      int waited;
+      bit core_quiet;
+      @(posedge reg_clk);
+      #1.0;
+      reg_busy = 1'b1;
+      reg_we = write;
+      reg_addr = address;
+      reg_wdata = data;
+      reg_req = 1'b1;
+      reg_request_cycle = cycle;
+      core_quiet = rst_n && !in_init;
+      waited = 0;
+      forever begin
+        @(posedge reg_clk);
+        #1.0;
+        waited++;
+        if (!rst_n)
+          core_quiet = 1'b0;
+        if (reg_ack)
+          break;
+        if (waited > 200)
+          fail($sformatf("register access to %02h not acknowledged", address));
+      end
+      value = reg_rdata;
+      reg_ack_cycle = cycle;
+      if (waited > 10 && core_quiet)
+        fail($sformatf("register access to %02h took %0d reg_clk cycles", address, waited));
+      reg_req = 1'b0;
+      waited = 0;
+      forever begin
+        @(posedge reg_clk);
+        #1.0;
+        if (!reg_ack)
+          break;
+        waited++;
+        if (waited > 40)
+          fail("reg_ack stays high after reg_req dropped");
+      end
+      reg_busy = 1'b0;
+    endtask
+
+    task reg_write(input logic [7:0] address, input logic [31:0] data);
+      logic [31:0] unused;
+      // commands may flow again as soon as a write of accept=1 is under way
+      if (address == R_CONTROL && data[0])
+        accept_stop_cycle = -1;
+      reg_access(1'b1, address, data, unused);
+      if (address == R_CONTROL) begin
+        m_accept = data[0];
+        if (data[1]) begin
+          m_commands = 0;
+          m_completions = 0;
+          m_forwards = 0;
+          m_holds = 0;
+          m_rejects = 0;
+          m_dropped = 0;
+        end
+        if (!data[0])
+          accept_stop_cycle = reg_ack_cycle;
+      end
+      if (address == R_ERRORS)
+        m_errors = m_errors & ~data[3:0];
+    endtask
+
+    task reg_read(input logic [7:0] address, output logic [31:0] value);
+      reg_access(1'b0, address, 32'h0, value);
+    endtask
+
+    task reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+      logic [31:0] value;
+      reg_read(address, value);
+      if (value !== expected)
+        fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, value, expected));
+    endtask
+
+    // counters read in traffic must lie between the port counts around the access
+    task reg_check_counter(input logic [7:0] address);
+      logic [31:0] value;
+      int unsigned low;
+      int unsigned high;
+      longint from;
+      reg_read(address, value);
+      from = reg_request_cycle - 8;
+      if (from < 1)
+        from = 1;
+      if (reg_ack_cycle - from >= HISTORY || from < reset_release_cycle)
+        return;
+      if (address == R_COMMANDS) begin
+        low = history_commands[from % HISTORY];
+        high = history_commands[reg_ack_cycle % HISTORY];
+      end else begin
+        low = history_completions[from % HISTORY];
+        high = history_completions[reg_ack_cycle % HISTORY];
+      end
+      if (value < low || value > high)
+        fail($sformatf("register %02h reads %0d in traffic, port count went from %0d to %0d during the access",
+                       address, value, low, high));
+    endtask
+
+    task check_registers(input string what);
+      logic [31:0] status;
+      reg_expect(R_CONTROL, {31'h0, m_accept}, what);
+      reg_read(R_STATUS, status);
+      if (status[0] !== 1'b1 || status[1] !== (m_occupancy == 0) || status[12:2] !== 0 || status[31:16] !== 0)
+        fail($sformatf("%s: STATUS reads %08h with %0d slots allocated", what, status, m_occupancy));
+      reg_expect(R_ERRORS, {28'h0, m_errors}, what);
+      reg_expect(R_COMMANDS, m_commands, what);
+      reg_expect(R_COMPLETIONS, m_completions, what);
+      reg_expect(R_FORWARDS, m_forwards, what);
+      reg_expect(R_HOLDS, m_holds, what);
+      reg_expect(R_REJECTS, m_rejects, what);
+      reg_expect(R_DROPPED, m_dropped, what);
+      reg_expect(R_OCCUPANCY, 32'(m_occupancy), what);
+      reg_expect(R_CONFIG, CONFIG_VALUE, what);
+    endtask
+
+    // stimulus helpers
+    task wait_cycles(input int count);
+      repeat (count) @(tick);
+    endtask
+
+    function void push_command(logic [1:0] op, logic [47:0] lba, int count, logic [23:0] pointer,
+                                         logic [15:0] tag, bit complete_when_final, int delay_min, int delay_max,
+                                         bit measure);
+      command_item_t item;
+      item.word = command_word(op, lba, count, pointer, tag, 33'(random64()));
+      item.complete_when_final = complete_when_final;
+      item.delay_min = delay_min;
+      item.delay_max = delay_max;
+      item.measure = measure;
+      command_queue.push_back(item);
+    endfunction
+
+    function logic [15:0] take_tag();
+      logic [15:0] tag;
+      tag = next_tag;
+      next_tag = (next_tag == 16'hffff) ? 16'h8000 : next_tag + 16'h1;
+      return tag;
+    endfunction
+
+    function logic [23:0] take_pointer();
+      next_pointer = next_pointer + 24'h1;
+      return next_pointer;
+    endfunction
+
+    // auto-completed command from the generators
+    function void push_auto(logic [1:0] op, logic [47:0] lba, int count);
+      push_command(op, lba, count, (op == OP_WRITE) ? take_pointer() : 24'(random64()), take_tag(),
+                   auto_complete, auto_delay_min, auto_delay_max, 1'b0);
+    endfunction
+
+    // the id the next accepted command will get
+    task wait_accepted(input int id);
+      int waited;
+      waited = 0;
+      while (piece_count <= id) begin
+        @(tick);
+        waited++;
+        if (waited > 20000)
+          fail($sformatf("command %0d never accepted", id));
+      end
+    endtask
+
+    task wait_decided(input int id, input int limit);
+      int waited;
+      wait_accepted(id);
+      waited = 0;
+      while (pieces[id].state == ST_FLIGHT) begin
+        @(tick);
+        waited++;
+        if (waited > limit)
+          fail($sformatf("no first decision for %s", piece_text(id)));
+      end
+    endtask
+
+    task wait_final(input int id, input int limit);
+      int waited;
+      wait_decided(id, limit);
+      waited = 0;
+      while (pieces[id].state == ST_HELD || pieces[id].state == ST_FLIGHT) begin
+        @(tick);
+        waited++;
+        if (waited > limit)
+          fail($sformatf("not released within %0d cycles: %s", limit, piece_text(id)));
+      end
+    endtask
+
+    task wait_retired(input int id, input int limit);
+      int waited;
+      waited = 0;
+      while (pieces[id].state != ST_RETIRED) begin
+        @(tick);
+        waited++;
+        if (waited > limit)
+          fail($sformatf("no retire within %0d cycles: %s", limit, piece_text(id)));
+      end
+    endtask
+
+    // queued commands accepted, every first decision out, and the ports quiet for a while
+    task settle(input int quiet, input int limit);
+      int calm;
+      int waited;
+      calm = 0;
+      waited = 0;
+      while (calm < quiet) begin
+        @(tick);
+        waited++;
+        if (command_queue.size() == 0 && !cmd_valid && first_pending.size() == 0 && !s_dec_valid && !cpl_valid)
+          calm++;
+        else
+          calm = 0;
+        if (waited > limit)
+          fail($sformatf("unit did not settle: %0d commands queued, %0d first decisions missing",
+                         command_queue.size() + int'(cmd_valid), first_pending.size()));
+      end
+    endtask
+
+    function int live_count();
+      int live;
+      live = 0;
+      for (int id = oldest_live; id < piece_count; id++)
+        if (pieces[id].state inside {ST_FLIGHT, ST_HELD, ST_FINAL, ST_COMPLETING})
+          live++;
+      return live;
+    endfunction
+
+    // complete everything, then expect a quiet, idle unit
+    task drain(input string what);
+      int waited;
+      waited = 0;
+      while (command_queue.size() > 0 || cmd_valid) begin
+        @(tick);
+        waited++;
+        if (waited > 40000)
+          fail($sformatf("%s: commands not accepted", what));
+      end
+      forever begin
+        for (int id = oldest_live; id < piece_count; id++)
+          if (pieces[id].state inside {ST_FLIGHT, ST_HELD, ST_FINAL}) begin
+            pieces[id].complete_when_final = 1'b1;
+            if (pieces[id].delay_max > 16) begin
+              pieces[id].delay_min = 0;
+              pieces[id].delay_max = 4;
+            end
+            schedule_completion(id);
+          end
+        if (live_count() == 0 && first_pending.size() == 0 && completion_queue.size() == 0 && !cpl_valid)
+          break;
+        @(tick);
+        waited++;
+        if (waited > 40000) begin
+          for (int id = oldest_live; id < piece_count; id++)
+            if (pieces[id].state inside {ST_FLIGHT, ST_HELD, ST_FINAL, ST_COMPLETING})
+              $display("  stuck: %s", piece_text(id));
+          fail($sformatf("%s: unit did not drain", what));
+        end
+      end
+      settle(32, 4000);
+      check_registers(what);
+    endtask
+
+    // random ranges
+    function int random_count();
+      case (random_range(0, 3))
+        0: return random_range(1, 4);
+        1: return 8;
+        2: return 32;
+        default: return random_range(1, 32);
+      endcase
+    endfunction
+
+    function logic [47:0] hot_lba(logic [42:0] base, int granules);
+      logic [42:0] granule;
+      granule = base + 43'(random_range(0, granules - 1));
+      return {granule, 5'(random_range(0, 31))};
+    endfunction
+
+    function logic [1:0] random_op(int read_percent, int write_percent, int trim_percent);
+      int pick;
+      pick = random_range(0, 99);
+      if (pick < read_percent)
+        return OP_READ;
+      if (pick < read_percent + write_percent)
+        return OP_WRITE;
+      if (pick < read_percent + write_percent + trim_percent)
+        return OP_TRIM;
+      return OP_RESERVED;
+    endfunction
+
+    task keep_queue_below(input int depth);
+      while (command_queue.size() >= depth)
+        @(tick);
+    endtask
+
+    // throughput over the middle of the accepted commands
+    task report_rate(input int first_command, input int last_command);
+      real per_command;
+      real per_completion;
+      longint window_start;
+      longint window_end;
+      int completions;
+      window_start = accept_log[first_command];
+      window_end = accept_log[last_command];
+      per_command = real'(window_end - window_start) / real'(last_command - first_command);
+      completions = 0;
+      foreach (complete_log[i])
+        if (complete_log[i] > window_start && complete_log[i] <= window_end)
+          completions++;
+      if (completions == 0)
+        fail("no completions in the throughput window");
+      per_completion = real'(window_end - window_start) / real'(completions);
+      $display("%0d of %0d commands held at first", m_holds, m_commands);
+      $display("FIGURE cycles_per_command %0.3f", per_command);
+      $display("FIGURE cycles_per_completion %0.3f", per_completion);
+      $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
+      $display("FIGURE window_end_ns %0.1f", real'(window_end) * period_ns);
+      if (per_command > 4.0)
+        fail($sformatf("%0.3f cycles per command, the unit must sustain 4", per_command));
+      if (per_completion > 4.0 + 8.0 / real'(completions))
+        fail($sformatf("%0.3f cycles per completion, the unit must sustain 4", per_completion));
+    endtask
+
+    task stop_polling();
+      poll_registers = 1'b0;
+      while (reg_busy)
+        @(posedge reg_clk);
+      @(posedge reg_clk);
+      while (reg_busy)
+        @(posedge reg_clk);
+    endtask
+
+    // power-up and common waits
+
+    task wait_ready(input string what);
+      int waited;
+      waited = 0;
+      while (!rst_n || in_init) begin
+        @(tick);
+        waited++;
+        if (waited > INIT_MAX + 100)
+          fail($sformatf("%s: unit never became ready", what));
+      end
+    endtask
+
+    task power_up();
+      if (trace_on) begin
+        $display("EVENT 0 reset core begin");
+        $display("EVENT 0 reset reg begin");
+      end
+      repeat (6) @(posedge reg_clk);
+      #2.1;
+      reg_rst_n = 1'b1;
+      if (trace_on)
+        $display("EVENT %0d reset reg end", cycle);
+      wait_cycles(4);
+      core_reset_request = 1'b0;
+      wait_cycles(2);
+      wait_ready("power-up");
+    endtask
+
+    // id of the next command pushed, when no other source feeds the queue
+    function int next_id();
+      return piece_count + command_queue.size() + int'(cmd_valid);
+    endfunction
+
+    function int push_manual(logic [1:0] op, logic [47:0] lba, int count);
+      int id;
+      id = next_id();
+      push_command(op, lba, count, (op == OP_WRITE) ? take_pointer() : 24'(random64()), take_tag(),
+                   1'b0, 0, 0, 1'b0);
+      return id;
+    endfunction
+
+    task complete_piece(input int id);
+      wait_final(id, 20000);
+      request_completion(id);
+    endtask
+
+    // complete everything outstanding and wait for the retires
+    task finish_group(input string what);
+      int waited;
+      waited = 0;
+      while (command_queue.size() > 0 || cmd_valid) begin
+        @(tick);
+        waited++;
+        if (waited > 40000)
+          fail($sformatf("%s: commands not accepted", what));
+      end
+      forever begin
+        for (int id = oldest_live; id < piece_count; id++)
+          if (pieces[id].state inside {ST_FLIGHT, ST_HELD, ST_FINAL})
+            if (!pieces[id].complete_when_final || pieces[id].delay_max > 16) begin
+              pieces[id].complete_when_final = 1'b1;
+              pieces[id].delay_min = 0;
+              pieces[id].delay_max = 2;
+              schedule_completion(id);
+            end
+        if (live_count() == 0 && first_pending.size() == 0)
+          break;
+        @(tick);
+        waited++;
+        if (waited > 40000) begin
+          for (int id = oldest_live; id < piece_count; id++)
+            if (pieces[id].state inside {ST_FLIGHT, ST_HELD, ST_FINAL, ST_COMPLETING})
+              $display("  stuck: %s", piece_text(id));
+          fail($sformatf("%s: pieces never retired", what));
+        end
+      end
+    endtask
+
+    task expect_first(input int id, input logic [1:0] verdict, input int source, input int offset,
+                                input string what);
+      wait_decided(id, 4000);
+      if (pieces[id].first_verdict != verdict)
+        fail($sformatf("%s: first decision %s, expected %s for %s", what, verdict_name(pieces[id].first_verdict),
+                       verdict_name(verdict), piece_text(id)));
+      if (verdict == V_FORWARD && (pieces[id].source != source || 48'(offset) != pieces[id].lba - pieces[source].lba))
+        fail($sformatf("%s: forwarded from piece %0d, expected piece %0d offset %0d", what, pieces[id].source,
+                       source, offset));
+    endtask
+
+    task expect_held(input int id, input string what);
+      wait_decided(id, 4000);
+      if (pieces[id].state != ST_HELD)
+        fail($sformatf("%s: expected held, %s", what, piece_text(id)));
+    endtask
+
+    task expect_final(input int id, input logic [1:0] verdict, input int source, input int limit,
+                                input string what);
+      wait_final(id, limit);
+      if (pieces[id].final_verdict != verdict || (verdict == V_FORWARD && pieces[id].source != source))
+        fail($sformatf("%s: final verdict %s from %0d, expected %s from %0d for %s", what,
+                       verdict_name(pieces[id].final_verdict), pieces[id].source, verdict_name(verdict), source,
+                       piece_text(id)));
+    endtask
+
+
+    task script_piece(input int tag, output int id);
+      int waited;
+      waited = 0;
+      while (!tag_piece.exists(tag) || tag_piece[tag] < script_first_piece) begin
+        @(tick);
+        waited++;
+        if (waited > 40000)
+          fail($sformatf("case piece with tag %04h never accepted", tag));
+      end
+      id = tag_piece[tag];
+    endtask
+
+    task script_expect(input int tag, input int code, input int source_tag, input int offset,
+                                 input int limit);
+      int id;
+      int source;
+      string what;
+      what = $sformatf("case expectation %0d on tag %04h", code, tag);
+      if (limit == 0)
+        limit = 4000;
+      script_piece(tag, id);
+      source = -1;
+      if (code == 3 || code == 5)
+        script_piece(source_tag, source);
+      case (code)
+        1: expect_held(id, what);
+        2: expect_final(id, V_ISSUE, -1, limit, what);
+        3: begin
+          expect_final(id, V_FORWARD, source, limit, what);
+          if (pieces[id].lba - pieces[source].lba != 48'(offset))
+            fail($sformatf("%s: forward offset %0d, expected %0d", what, pieces[id].lba - pieces[source].lba, offset));
+        end
+        4: expect_first(id, V_ISSUE, -1, 0, what);
+        5: expect_first(id, V_FORWARD, source, offset, what);
+        6: expect_first(id, V_HOLD, -1, 0, what);
+        7: wait_final(id, limit);
+        8: begin
+          wait_decided(id, limit);
+          if (pieces[id].state != ST_REJECTED)
+            fail($sformatf("%s: not rejected", what));
+        end
+        9: wait_retired(id, limit);
+        default: fail($sformatf("unknown expectation code %0d", code));
+      endcase
+    endtask
+
+    // a case file is a list of actions of six hex words each (kind a b c d e):
+    //   1 command: opcode a, lba b, count c, pointer d, tag e
+    //   2 complete the piece tagged a once it is final
+    //   3 wait a cycles
+    //   4 check the piece tagged a: b is 1 held now, 2 final issue, 3 final forward
+    //     from tag c at offset d, 4 first issue, 5 first forward from tag c at
+    //     offset d, 6 first hold, 7 final, 8 rejected, 9 retired; e cycles to wait
+    //   5 settle
+    //   6 wait for queued completions to be accepted, then a cycles
+    //   7 background traffic off (a=0) or on (a=1)
+    //   8 complete everything and wait for the retires
+    //   9 later commands complete by themselves (a=1) after b to c cycles, or not (a=0)
+    //   0 end
+    task run_script(input string path);
+      int position;
+      bit running;
+      for (int i = 0; i < SCRIPT_WORDS; i++)
+        script[i] = '0;
+      $readmemh(path, script);
+      $display("case %s", path);
+      script_first_piece = piece_count + command_queue.size() + int'(cmd_valid);
+      script_auto = 1'b0;
+      script_delay_min = 0;
+      script_delay_max = 0;
+      position = 0;
+      running = 1'b1;
+      while (running && position + 6 <= SCRIPT_WORDS) begin
+        logic [63:0] kind;
+        logic [63:0] a;
+        logic [63:0] b;
+        logic [63:0] c;
+        logic [63:0] d;
+        logic [63:0] e;
+        int id;
+        kind = script[position];
+        a = script[position + 1];
+        b = script[position + 2];
+        c = script[position + 3];
+        d = script[position + 4];
+        e = script[position + 5];
+        position += 6;
+        case (kind)
+          0: running = 1'b0;
+          1: push_command(a[1:0], b[47:0], int'(c), d[23:0], e[15:0], script_auto, script_delay_min,
+                          script_delay_max, 1'b0);
+          2: begin
+            script_piece(int'(a), id);
+            complete_piece(id);
+          end
+          3: wait_cycles(int'(a));
+          4: script_expect(int'(a), int'(b), int'(c), int'(d), int'(e));
+          5: settle(24, 40000);
+          6: begin
+            while (completion_queue.size() > 0 || cpl_valid)
+              @(tick);
+            wait_cycles(int'(a));
+          end
+          7: background = a[0];
+          8: begin
+            background = 1'b0;
+            finish_group(path);
+          end
+          9: begin
+            script_auto = a[0];
+            script_delay_min = int'(b);
+            script_delay_max = int'(c);
+          end
+          default: fail($sformatf("%s: unknown action %0h at word %0d", path, kind, position - 6));
+        endcase
+      end
+      background = 1'b0;
+      finish_group(path);
+    endtask
+
+    // throughput runs
+
+    task test_workload();
+      int total;
+      int base;
+      logic [42:0] hot;
+      total = 16000;
+      base = accept_log.size();
+      hot = 43'(random64());
+      auto_delay_min = 0;
+      auto_delay_max = 6;
+      poll_registers = 1'b1;
+      for (int i = 0; i < total; i++) begin
+        logic [1:0] op;
+        logic [47:0] lba;
+        keep_queue_below(4);
+        op = random_op(50, 35, 15);
+        lba = chance(70) ? hot_lba(hot, 48) : 48'(random64());
+        push_auto(op, lba, random_count());
+      end
+      while (accept_log.size() < base + total)
+        @(tick);
+      stop_polling();
+      report_rate(base + total / 5, base + total * 4 / 5);
+    endtask
+
+    // every second piece is held by the one before it
+    task test_one_bank();
+      int pairs;
+      int base;
+      logic [42:0] pool;
+      pairs = 4000;
+      base = accept_log.size();
+      pool = 43'(random64()) & ~43'h3;
+      auto_delay_min = 0;
+      auto_delay_max = 3;
+      for (int i = 0; i < pairs; i++) begin
+        logic [42:0] granule;
+        int offset;
+        int count;
+        logic [47:0] lba;
+        keep_queue_below(4);
+        granule = pool + 43'(random_range(0, 255) * 4);
+        offset = random_range(0, 31);
+        count = random_range(1, 32 - offset);
+        lba = {granule, 5'(offset)};
+        push_auto(random_op(60, 30, 10), lba, count);
+        push_auto(chance(75) ? OP_WRITE : OP_TRIM, lba, count);
+      end
+      while (accept_log.size() < base + 2 * pairs)
+        @(tick);
+      report_rate(base + 2 * pairs / 5, base + 2 * pairs * 4 / 5);
+    endtask
+
+    task test_read_write();
+      int pairs;
+      int base;
+      logic [42:0] pool;
+      pairs = 4000;
+      base = accept_log.size();
+      pool = 43'(random64());
+      auto_delay_min = 0;
+      auto_delay_max = 3;
+      for (int i = 0; i < pairs; i++) begin
+        logic [47:0] lba;
+        int count;
+        keep_queue_below(4);
+        lba = hot_lba(pool, 256);
+        count = random_count();
+        push_auto(OP_READ, lba, count);
+        push_auto(OP_WRITE, lba, count);
+      end
+      while (accept_log.size() < base + 2 * pairs)
+        @(tick);
+      report_rate(base + 2 * pairs / 5, base + 2 * pairs * 4 / 5);
+    endtask
+
+    // uncontended latency
+    task latency_probe(input logic [1:0] op, input logic [47:0] lba, input int count, input bit keep,
+                                 output int id);
+      settle(24, 4000);
+      id = next_id();
+      push_command(op, lba, count, (op == OP_WRITE) ? take_pointer() : 24'(random64()), take_tag(),
+                   !keep, 0, 0, 1'b1);
+      wait_decided(id, 400);
+      if (!keep && op != OP_RESERVED)
+        wait_retired(id, 400);
+    endtask
+
+    task test_latency();
+      int id;
+      int write_id;
+      int trim_id;
+      int offsets [5] = '{0, 4, 0, 24, 31};
+      int counts [5] = '{1, 8, 32, 16, 32};
+      for (int op = 0; op < 4; op++)
+        for (int shape = 0; shape < 5; shape++)
+          latency_probe(2'(op), {43'h40 + 43'(op * 8 + shape), 5'(offsets[shape])}, counts[shape], 1'b0, id);
+
+      // pieces that hit outstanding entries
+      latency_probe(OP_WRITE, 48'h1000, 16, 1'b1, write_id);
+      latency_probe(OP_READ, 48'h1004, 4, 1'b1, id);
+      expect_first(id, V_FORWARD, write_id, 4, "latency forward");
+      latency_probe(OP_READ, 48'h100e, 8, 1'b1, id);
+      expect_first(id, V_HOLD, -1, 0, "latency read hold");
+      latency_probe(OP_WRITE, 48'h1008, 2, 1'b1, id);
+      expect_first(id, V_HOLD, -1, 0, "latency write hold");
+      latency_probe(OP_TRIM, 48'h2018, 16, 1'b1, trim_id);
+      latency_probe(OP_READ, 48'h201c, 8, 1'b1, id);
+      expect_first(id, V_HOLD, -1, 0, "latency read on trim");
+      latency_probe(OP_WRITE, 48'h3018, 16, 1'b1, write_id);
+      latency_probe(OP_READ, 48'h301c, 8, 1'b1, id);
+      expect_first(id, V_FORWARD, write_id, 4, "latency two-granule forward");
+      latency_probe(OP_RESERVED, 48'h301c, 8, 1'b1, id);
+      finish_group("latency");
+
+      $display("FIGURE decision_latency_cycles %0d", latency_max);
+      if (latency_samples < 25)
+        fail("too few latency samples");
+      if (latency_max > LATENCY_LIMIT)
+        fail($sformatf("uncontended decision latency %0d cycles, limit %0d", latency_max, LATENCY_LIMIT));
+    endtask
+
+    // forwarding and offsets
+
+    task forward_lengths();
+      for (int length = 1; length <= 32; length++) begin
+        logic [42:0] granule;
+        logic [47:0] lba;
+        int start;
+        int span;
+        int write_id;
+        int exact_id;
+        int part_id;
+        int past_id;
+        int before_id;
+        granule = 43'h100 + 43'(length * 3);
+        lba = {granule, 5'((length * 7) % 32)};
+        start = random_range(0, length - 1);
+        span = random_range(1, length - start);
+        write_id = push_manual(OP_WRITE, lba, length);
+        exact_id = push_manual(OP_READ, lba, length);
+        part_id = push_manual(OP_READ, lba + 48'(start), span);
+        past_id = push_manual(OP_READ, lba + 48'(length - 1), 2);
+        before_id = push_manual(OP_READ, lba - 48'h1, 2);
+        expect_first(write_id, V_ISSUE, -1, 0, "write");
+        expect_first(exact_id, V_FORWARD, write_id, 0, "read of the same blocks");
+        expect_first(part_id, V_FORWARD, write_id, start, "read inside the write");
+        expect_first(past_id, V_HOLD, -1, 0, "read one block past the write");
+        expect_first(before_id, V_HOLD, -1, 0, "read one block before the write");
+        complete_piece(write_id);
+        expect_final(past_id, V_ISSUE, -1, 400, "read past the write after its completion");
+        expect_final(before_id, V_ISSUE, -1, 400, "read before the write after its completion");
+        finish_group("forward lengths");
+      end
+    endtask
+
+    // the youngest older write or trim decides
+    task forward_youngest();
+      int older;
+      int younger;
+      int other;
+      int id;
+
+      older = push_manual(OP_WRITE, 48'h8000, 16);
+      younger = push_manual(OP_WRITE, 48'h8004, 8);
+      id = push_manual(OP_READ, 48'h8005, 4);
+      expect_first(id, V_FORWARD, younger, 1, "younger covering write");
+      id = push_manual(OP_READ, 48'h8000, 4);
+      expect_first(id, V_FORWARD, older, 0, "only the older write overlaps");
+      id = push_manual(OP_READ, 48'h8002, 4);
+      expect_first(id, V_HOLD, -1, 0, "younger write overlaps without covering");
+      finish_group("youngest");
+
+      older = push_manual(OP_WRITE, 48'h8100, 32);
+      other = push_manual(OP_TRIM, 48'h8110, 2);
+      id = push_manual(OP_READ, 48'h8108, 16);
+      expect_first(id, V_HOLD, -1, 0, "younger trim inside the range");
+      id = push_manual(OP_READ, 48'h8100, 8);
+      expect_first(id, V_FORWARD, older, 0, "trim elsewhere in the write");
+      finish_group("youngest trim");
+
+      older = push_manual(OP_WRITE, 48'h8200, 32);
+      other = push_manual(OP_READ, 48'h8200, 32);
+      id = push_manual(OP_READ, 48'h8204, 4);
+      expect_first(id, V_FORWARD, older, 4, "reads do not count");
+      finish_group("youngest read");
+
+      // two-granule reads
+      older = push_manual(OP_WRITE, 48'h8318, 16);
+      id = push_manual(OP_READ, 48'h831c, 8);
+      expect_first(id, V_FORWARD, older, 4, "two-granule read inside a two-granule write");
+      id = push_manual(OP_READ, 48'h8318, 16);
+      expect_first(id, V_FORWARD, older, 0, "two-granule read of the whole write");
+      finish_group("two granules");
+
+      older = push_manual(OP_WRITE, 48'h8418, 8);
+      younger = push_manual(OP_WRITE, 48'h8420, 8);
+      id = push_manual(OP_READ, 48'h841c, 8);
+      expect_first(id, V_HOLD, -1, 0, "one write in each granule");
+      id = push_manual(OP_READ, 48'h841c, 4);
+      expect_first(id, V_FORWARD, older, 4, "one-granule read of the first write");
+      id = push_manual(OP_READ, 48'h8420, 4);
+      expect_first(id, V_FORWARD, younger, 0, "one-granule read of the second write");
+      finish_group("write per granule");
+
+      older = push_manual(OP_WRITE, 48'h8518, 8);
+      id = push_manual(OP_READ, 48'h851c, 8);
+      expect_first(id, V_HOLD, -1, 0, "write covers only the first granule");
+      older = push_manual(OP_WRITE, 48'h8620, 8);
+      id = push_manual(OP_READ, 48'h861c, 8);
+      expect_first(id, V_HOLD, -1, 0, "write covers only the second granule");
+      finish_group("one granule covered");
+
+      // the wrap of the LBA space
+      older = push_manual(OP_WRITE, 48'hffff_ffff_fffc, 8);
+      id = push_manual(OP_READ, 48'hffff_ffff_fffe, 4);
+      expect_first(id, V_FORWARD, older, 2, "read across the wrap");
+      id = push_manual(OP_WRITE, 48'h0000_0000_0002, 1);
+      expect_first(id, V_HOLD, -1, 0, "write after the wrap");
+      finish_group("wrap");
+
+      // same set and bank, other granule
+      older = push_manual(OP_WRITE, {43'h2a0, 5'h0}, 32);
+      id = push_manual(OP_READ, {43'h2a0 ^ 43'h404, 5'h0}, 32);
+      expect_first(id, V_ISSUE, -1, 0, "same set, other tag");
+      id = push_manual(OP_WRITE, {43'h2a0 ^ 43'h404, 5'h8}, 4);
+      expect_first(id, V_HOLD, -1, 0, "write behind the read of the other tag");
+      finish_group("same set");
+    endtask
+
+    // second piece k cycles after the first, into one set
+    task forward_spacing();
+      for (int gap = 0; gap <= 8; gap++) begin
+        int write_id;
+        int read_id;
+        int second_id;
+        logic [47:0] lba;
+        lba = {43'h500 + 43'(gap * 4), 5'h3};
+        write_id = push_manual(OP_WRITE, lba, 20);
+        wait_accepted(write_id);
+        wait_cycles(gap);
+        read_id = push_manual(OP_READ, lba + 48'h2, 6);
+        wait_accepted(read_id);
+        wait_cycles(gap);
+        second_id = push_manual(OP_WRITE, lba + 48'h10, 8);
+        expect_first(read_id, V_FORWARD, write_id, 2, $sformatf("read %0d cycles behind its write", gap));
+        expect_first(second_id, V_HOLD, -1, 0, $sformatf("write %0d cycles behind an overlap", gap));
+        finish_group("spacing");
+      end
+    endtask
+
+    // completion accepted close to an overlapping command, both orders
+    task forward_race();
+      for (int shift = -4; shift <= 6; shift++)
+        for (int kind = 0; kind < 2; kind++) begin
+          int blocker_id;
+          int read_id;
+          logic [47:0] lba;
+          lba = {43'h600 + 43'((shift + 4) * 2 + kind), 5'h8};
+          blocker_id = push_manual((kind == 0) ? OP_WRITE : OP_TRIM, lba, 16);
+          wait_decided(blocker_id, 400);
+          wait_cycles(20);
+          if (shift < 0) begin
+            request_completion(blocker_id);
+            while (!(pieces[blocker_id].state inside {ST_COMPLETING, ST_RETIRED}))
+              @(tick);
+            wait_cycles(-shift - 1);
+            read_id = push_manual(OP_READ, lba + 48'h4, 8);
+          end else begin
+            read_id = push_manual(OP_READ, lba + 48'h4, 8);
+            wait_accepted(read_id);
+            wait_cycles(shift);
+            request_completion(blocker_id);
+          end
+          wait_final(read_id, 400);
+          wait_retired(blocker_id, 400);
+          finish_group("race");
+        end
+    endtask
+
+    task test_forward();
+      forward_lengths();
+      forward_youngest();
+      forward_spacing();
+      forward_race();
+      run_script("tests/cases/forward_before_retire.hex");
+      run_script("tests/cases/behind_covering_write.hex");
+    endtask
+
+    // holds and releases
+
+    // a blocker's waiters share its sets, so the ways bound their number;
+    // inserts past the nearly-full mark wait until the blocker completes
+    task many_waiters();
+      int blocker_id;
+      int first_waiter;
+      int held;
+      blocker_id = push_manual(OP_TRIM, 48'h3010, 32);
+      first_waiter = next_id();
+      for (int i = 0; i < 16; i++) begin
+        int start;
+        int count;
+        start = (i < 6) ? random_range(0, 15) : (i < 12) ? random_range(16, 31) : random_range(8, 15);
+        count = (i < 12) ? random_range(1, 16 - start % 16) : random_range(17 - start, 32 - start);
+        push_command(OP_READ, 48'h3010 + 48'(start), count, 24'h0, take_tag(), 1'b1, 2, 20, 1'b0);
+      end
+      wait_decided(blocker_id, 400);
+      wait_cycles(150);
+      held = 0;
+      for (int id = first_waiter; id < piece_count; id++)
+        if (pieces[id].state != ST_FLIGHT) begin
+          if (pieces[id].state != ST_HELD)
+            fail($sformatf("waiter not held on its trim: %s", piece_text(id)));
+          held++;
+        end
+      if (held < 6)
+        fail($sformatf("only %0d waiters held on one trim", held));
+      complete_piece(blocker_id);
+      for (int id = first_waiter; id < first_waiter + 16; id++)
+        expect_final(id, V_ISSUE, -1, 2000, "waiter after its trim completed");
+      finish_group("many waiters");
+
+      // waiters on a write: reads inside it are forwarded, writes and reads past it wait
+      blocker_id = push_manual(OP_WRITE, 48'h3110, 32);
+      first_waiter = next_id();
+      for (int i = 0; i < 12; i++) begin
+        int start;
+        start = random_range(0, 30);
+        push_command((i % 3 == 0) ? OP_WRITE : OP_READ, 48'h3110 + 48'(start), random_range(2, 33 - start),
+                     take_pointer(), take_tag(), 1'b1, 2, 20, 1'b0);
+      end
+      wait_cycles(150);
+      complete_piece(blocker_id);
+      for (int id = first_waiter; id < first_waiter + 12; id++)
+        wait_final(id, 2000);
+      finish_group("waiters on a write");
+    endtask
+
+    task write_chains();
+      int first;
+      // one range, twelve writes deep
+      first = next_id();
+      for (int i = 0; i < 12; i++)
+        push_command(OP_WRITE, 48'h4000, 16, take_pointer(), take_tag(), 1'b1, 4, 24, 1'b0);
+      settle(24, 8000);
+      for (int id = first; id < first + 12; id++)
+        wait_final(id, 8000);
+      finish_group("chain");
+
+      // each piece overlaps the one before, reads in between
+      first = next_id();
+      for (int i = 0; i < 12; i++) begin
+        push_command(OP_WRITE, 48'h4100 + 48'(16 * i), 32, take_pointer(), take_tag(), 1'b1, 10, 40, 1'b0);
+        push_command(OP_READ, 48'h4110 + 48'(16 * i), 16, 24'h0, take_tag(), 1'b1, 0, 30, 1'b0);
+      end
+      for (int id = first; id < first + 24; id++)
+        wait_final(id, 8000);
+      finish_group("staircase");
+
+      // a read forwarded from a held write
+      begin
+        int read_id;
+        int write_id;
+        int late_id;
+        read_id = push_manual(OP_READ, 48'h4400, 8);
+        write_id = push_manual(OP_WRITE, 48'h4400, 8);
+        late_id = push_manual(OP_READ, 48'h4402, 4);
+        expect_first(write_id, V_HOLD, -1, 0, "write behind a read");
+        expect_first(late_id, V_FORWARD, write_id, 2, "read behind a held write");
+        complete_piece(read_id);
+        expect_final(write_id, V_ISSUE, -1, 400, "write released");
+        complete_piece(late_id);
+        finish_group("forward from held write");
+      end
+    endtask
+
+    task test_holds();
+      run_script("tests/cases/two_granule_waiter.hex");
+      run_script("tests/cases/reheld_head_waiter.hex");
+      run_script("tests/cases/trim_waiters_in_traffic.hex");
+      many_waiters();
+      write_chains();
+    endtask
+
+    // full sets and slots
+
+    // one set filled from its own granule, from both neighbours and from other tags
+    task fill_one_set(input logic [42:0] granule);
+      for (int i = 0; i < 120; i++) begin
+        logic [47:0] lba;
+        int count;
+        case (random_range(0, 3))
+          0: begin
+            lba = {granule, 5'(random_range(0, 31))};
+            count = random_range(1, 32 - int'(lba[4:0]));
+          end
+          1: begin
+            lba = {granule - 43'h1, 5'(random_range(16, 31))};
+            count = random_range(33 - int'(lba[4:0]), 32);
+          end
+          2: begin
+            lba = {granule, 5'(random_range(8, 31))};
+            count = random_range(33 - int'(lba[4:0]), 32);
+          end
+          default: begin
+            lba = {granule ^ (43'(random_range(1, 3)) * 43'h404), 5'(random_range(0, 31))};
+            count = random_range(1, 32 - int'(lba[4:0]));
+          end
+        endcase
+        keep_queue_below(2);
+        push_command(random_op(40, 45, 15), lba, count, take_pointer(), take_tag(), 1'b1, 10, 60, 1'b0);
+      end
+      finish_group("one set");
+    endtask
+
+    task all_slots();
+      int first;
+      logic [31:0] status;
+      first = next_id();
+      for (int i = 0; i < SLOTS + 4; i++)
+        push_command(chance(50) ? OP_READ : OP_WRITE, {43'h10000 + 43'(i), 5'h4}, 8, take_pointer(), take_tag(),
+                     1'b0, 0, 0, 1'b0);
+      while (piece_count < first + SLOTS)
+        @(tick);
+      while (first_pending.size() > 0)
+        @(tick);
+      wait_cycles(300);
+      if (piece_count != first + SLOTS)
+        fail($sformatf("%0d commands accepted with every slot allocated", piece_count - first));
+      reg_expect(R_OCCUPANCY, SLOTS, "all slots in use");
+      reg_read(R_STATUS, status);
+      if (status[1:0] !== 2'b01)
+        fail($sformatf("STATUS %08h with all slots in use", status));
+      if (piece_count != first + SLOTS)
+        fail("command accepted with every slot allocated");
+      complete_piece(first);
+      wait_cycles(200);
+      if (piece_count != first + SLOTS + 1)
+        fail($sformatf("one freed slot let %0d commands in", piece_count - first - SLOTS));
+      for (int id = first; id < piece_count; id++)
+        if (pieces[id].state == ST_FINAL)
+          request_completion(id);
+      finish_group("all slots");
+    endtask
+
+    // many sets nearly full at once, commands to empty sets flowing past them
+    task many_sets_nearly_full();
+      for (int k = 0; k < 170; k++) begin
+        crowd_reads[5][k] = -1;
+        crowd_empty[k] = -1;
+        crowd_writes[k] = -1;
+      end
+      for (int round = 0; round < 5; round++)
+        for (int k = 0; k < 170; k++) begin
+          crowd_reads[round][k] = push_manual(OP_READ, {43'h2000 + 43'(k), 5'(round * 5)}, 4);
+          keep_queue_below(8);
+        end
+      settle(24, 20000);
+      for (int k = 0; k < 170; k++)
+        expect_first(crowd_reads[4][k], V_ISSUE, -1, 0, "fifth read in a set");
+
+      crowd_done = 1'b0;
+      fork
+        begin
+          for (int round = 0; round < 6; round++)
+            for (int k = 0; k < 170; k++) begin
+              wait_cycles(3);
+              while (crowd_reads[round][k] < 0 || piece_count <= crowd_reads[round][k])
+                @(tick);
+              complete_piece(crowd_reads[round][k]);
+            end
+          crowd_done = 1'b1;
+        end
+      join_none
+
+      for (int k = 0; k < 170; k++) begin
+        keep_queue_below(4);
+        crowd_reads[5][k] = push_manual(OP_READ, {43'h2000 + 43'(k), 5'd25}, 4);
+        crowd_empty[k] = next_id();
+        push_command(OP_READ, {43'h2100 + 43'(k), 5'd0}, 8, 24'h0, take_tag(), 1'b1, 0, 4, 1'b0);
+      end
+      for (int k = 0; k < 170; k++) begin
+        keep_queue_below(4);
+        crowd_writes[k] = next_id();
+        push_command(OP_WRITE, {43'h2000 + 43'(k), 5'd0}, 30, take_pointer(), take_tag(), 1'b1, 0, 4, 1'b0);
+      end
+      for (int k = 0; k < 170; k++) begin
+        wait_decided(crowd_empty[k], 20000);
+        if (pieces[crowd_empty[k]].decision_cycle - pieces[crowd_empty[k]].accept_cycle > 64)
+          fail($sformatf("command to an empty set waited %0d cycles for its decision",
+                         pieces[crowd_empty[k]].decision_cycle - pieces[crowd_empty[k]].accept_cycle));
+      end
+      for (int k = 0; k < 170; k++) begin
+        expect_first(crowd_writes[k], V_HOLD, -1, 0, "write over six reads");
+        wait_final(crowd_writes[k], 40000);
+      end
+      while (!crowd_done)
+        @(tick);
+      finish_group("many sets");
+    endtask
+
+    task test_full_set();
+      fill_one_set(43'h1234);
+      fill_one_set(43'h2345);
+      fill_one_set(43'h3456);
+      fill_one_set(43'h4567);
+      run_script("tests/cases/five_inserts_one_set.hex");
+      run_script("tests/cases/ten_writes_one_set.hex");
+      all_slots();
+      many_sets_nearly_full();
+    endtask
+
+    // error cases
+    task test_errors();
+      int read_id;
+      int write_id;
+      int trim_id;
+      int held_id;
+      int free_slot;
+      int reserved_id;
+
+      read_id = push_manual(OP_READ, 48'h5000, 8);
+      reserved_id = push_manual(OP_RESERVED, 48'h5000, 8);
+      write_id = push_manual(OP_WRITE, 48'h5100, 8);
+      void'(push_manual(OP_RESERVED, 48'h5100, 32));
+      settle(24, 4000);
+      wait_decided(reserved_id, 100);
+      if (pieces[reserved_id].state != ST_REJECTED)
+        fail("reserved opcode not rejected");
+      check_registers("after reserved opcodes");
+
+      // completion for a free slot
+      free_slot = 777;
+      while (slot_owner[free_slot] >= 0)
+        free_slot++;
+      queue_completion(free_slot, cycle, -1);
+      settle(24, 4000);
+      check_registers("after a completion for a free slot");
+
+      // completion for a held slot
+      trim_id = push_manual(OP_TRIM, 48'h5200, 16);
+      held_id = push_manual(OP_READ, 48'h5204, 4);
+      expect_held(held_id, "read on a trim");
+      queue_completion(pieces[held_id].slot, cycle, -1);
+      settle(24, 4000);
+      if (pieces[held_id].state != ST_HELD)
+        fail("held piece changed state after a completion for its slot");
+      check_registers("after a completion for a held slot");
+
+      // duplicate completion, back to back
+      queue_completion(pieces[write_id].slot, cycle, -1);
+      queue_completion(pieces[write_id].slot, cycle, -1);
+      pieces[write_id].completion_queued = 1'b1;
+      wait_retired(write_id, 400);
+      settle(24, 4000);
+      check_registers("after a duplicate completion");
+
+      // completion for the slot just retired
+      queue_completion(pieces[write_id].slot, cycle, -1);
+      settle(24, 4000);
+      check_registers("after a completion for a retired slot");
+
+      // sticky bits clear one at a time
+      reg_write(R_ERRORS, 32'h2);
+      check_registers("after clearing the free-slot bit");
+      reg_write(R_ERRORS, 32'h0);
+      check_registers("after writing zero to ERRORS");
+      reg_write(R_ERRORS, 32'h9);
+      check_registers("after clearing the reserved and duplicate bits");
+      reg_write(R_ERRORS, 32'hffff_ffff);
+      check_registers("after clearing every bit");
+
+      // the held read and its trim still resolve
+      complete_piece(trim_id);
+      expect_final(held_id, V_ISSUE, -1, 400, "read after its trim completed");
+      finish_group("errors");
+
+      // an error in traffic
+      auto_delay_min = 0;
+      auto_delay_max = 8;
+      for (int i = 0; i < 200; i++) begin
+        keep_queue_below(3);
+        push_auto(random_op(45, 35, 15), hot_lba(43'h5300, 6), random_count());
+        if (i % 50 == 25)
+          push_auto(OP_RESERVED, hot_lba(43'h5300, 6), random_count());
+      end
+    endtask
+
+    // core reset alone, in traffic
+    task test_core_reset();
+      auto_delay_min = 0;
+      auto_delay_max = 40;
+      background_base = 43'h0_0123_4560;
+      for (int round = 0; round < 2; round++) begin
+        logic [31:0] control_value;
+        logic [31:0] commands_value;
+        longint ack_cycle;
+        int first_after;
+        background = 1'b1;
+        wait_cycles(1500);
+        // the first reset finds entries in most sets of every bank
+        if (round == 0) begin
+          background = 1'b0;
+          for (int g = 0; g < SLOTS - 64; g++) begin
+            keep_queue_below(4);
+            push_command(random_op(40, 40, 20), {43'h5_0000 + 43'(g), 5'(g % 24)}, 8, take_pointer(), take_tag(),
+                         1'b0, 0, 0, 1'b0);
+          end
+          while (command_queue.size() > 0)
+            @(tick);
+          wait_cycles(30);
+          background = 1'b1;
+          wait_cycles(100);
+        end
+        if (round == 1) begin
+          dec_ready_percent = 0;
+          wait_cycles(4);
+        end
+        core_reset_request = 1'b1;
+        wait_cycles(1);
+        background = 1'b0;
+        // a stale completion and a command wait through the reset
+        if (!cpl_valid) begin
+          cpl_slot = 10'd900;
+          cpl_valid = 1'b1;
+        end
+        if (!cmd_valid && command_queue.size() == 0)
+          push_auto(OP_WRITE, 48'h0000_0abc_0000, 8);
+        dec_ready_percent = 100;
+        first_after = piece_count;
+        fork
+          begin
+            reg_read(R_CONTROL, control_value);
+            ack_cycle = reg_ack_cycle;
+            reg_read(R_COMMANDS, commands_value);
+          end
+          begin
+            wait_cycles(random_range(24, 48));
+            core_reset_request = 1'b0;
+          end
+        join
+        wait_ready("core reset");
+        if (!cmd_valid)
+          fail("no command waiting when initialization ended");
+        if (ack_cycle <= reset_release_cycle)
+          fail($sformatf("register read acknowledged at cycle %0d, core left reset at %0d", ack_cycle, reset_release_cycle));
+        if (control_value !== 32'h1)
+          fail($sformatf("CONTROL reads %08h after core reset", control_value));
+        if (commands_value > m_commands)
+          fail($sformatf("COMMANDS reads %0d after core reset, %0d accepted", commands_value, m_commands));
+        wait_accepted(first_after);
+        if (pieces[first_after].accept_cycle != first_ready_edge)
+          fail($sformatf("first command after reset accepted at cycle %0d, cmd_ready first high at %0d",
+                         pieces[first_after].accept_cycle, first_ready_edge));
+
+        // completions for slots that were live before the reset are all dropped
+        cmd_pause = 1'b1;
+        while (cmd_valid || first_pending.size() > 0)
+          @(tick);
+        for (int slot = 0; slot < 64; slot++)
+          if (slot_owner[slot] < 0)
+            queue_completion(slot, cycle, -1);
+        while (completion_queue.size() > 0 || cpl_valid)
+          @(tick);
+        cmd_pause = 1'b0;
+
+        // no entry from before the reset may survive the sweep
+        if (round == 0) begin
+          int first;
+          first = next_id();
+          for (int g = 0; g < SLOTS - 64; g++) begin
+            keep_queue_below(4);
+            push_command(OP_WRITE, {43'h5_0000 + 43'(g), 5'(g % 24)}, 8, take_pointer(), take_tag(), 1'b1, 0, 2,
+                         1'b0);
+          end
+          for (int id = first; id < first + SLOTS - 64; id++)
+            expect_first(id, V_ISSUE, -1, 0, "write to a set swept by the reset");
+        end
+        background = 1'b1;
+        wait_cycles(800);
+        background = 1'b0;
+        finish_group("after core reset");
+        settle(24, 4000);
+        check_registers("after core reset");
+      end
+    endtask
+
+    // reg_rst_n alone, in traffic
+    task reg_reset_pulse(input real phase_ns);
+      #(phase_ns);
+      reg_rst_n = 1'b0;
+      if (trace_on)
+        $display("EVENT %0d reset reg begin", cycle);
+      #0.05;
+      if (reg_ack)
+        fail("reg_ack still high right after reg_rst_n fell");
+    endtask
+
+    task reg_reset_release();
+      repeat (5) @(posedge reg_clk);
+      #4.3;
+      reg_rst_n = 1'b1;
+      if (trace_on)
+        $display("EVENT %0d reset reg end", cycle);
+    endtask
+
+    task wait_reg_ack(input int limit, input string what);
+      int waited;
+      waited = 0;
+      forever begin
+        @(posedge reg_clk);
+        #1.0;
+        if (reg_ack)
+          break;
+        waited++;
+        if (waited > limit)
+          fail($sformatf("%s: no reg_ack within %0d reg_clk cycles", what, limit));
+      end
+    endtask
+
+    task wait_reg_ack_low();
+      int waited;
+      waited = 0;
+      forever begin
+        @(posedge reg_clk);
+        #1.0;
+        if (!reg_ack)
+          break;
+        waited++;
+        if (waited > 40)
+          fail("reg_ack stays high after reg_req dropped");
+      end
+    endtask
+
+    task check_counter_value(input logic [7:0] address, input logic [31:0] value, input longint from,
+                                       input longint to);
+      int unsigned low;
+      int unsigned high;
+      low = (address == R_COMMANDS) ? history_commands[from % HISTORY] : history_completions[from % HISTORY];
+      high = (address == R_COMMANDS) ? history_commands[to % HISTORY] : history_completions[to % HISTORY];
+      if (value < low || value > high)
+        fail($sformatf("register %02h reads %0d, port count went from %0d to %0d", address, value, low, high));
+    endtask
+
+    task test_reg_reset();
+      logic [31:0] value;
+      longint request_cycle;
+      auto_delay_min = 0;
+      auto_delay_max = 10;
+      background_base = 43'h0_0200_0000;
+      background = 1'b1;
+      wait_cycles(400);
+
+      // reset before the acknowledge; a new request is held high through it
+      @(posedge reg_clk);
+      #1.0;
+      reg_busy = 1'b1;
+      reg_we = 1'b1;
+      reg_addr = R_CONTROL;
+      reg_wdata = 32'h1;
+      reg_req = 1'b1;
+      @(posedge reg_clk);
+      reg_reset_pulse(2.7);
+      @(posedge reg_clk);
+      #1.0;
+      reg_req = 1'b0;
+      @(posedge reg_clk);
+      #1.0;
+      reg_we = 1'b0;
+      reg_addr = R_COMMANDS;
+      reg_req = 1'b1;
+      reg_reset_release();
+      request_cycle = cycle;
+      wait_reg_ack(20, "request held through reg reset");
+      value = reg_rdata;
+      check_counter_value(R_COMMANDS, value, request_cycle - 8, cycle);
+      reg_req = 1'b0;
+      wait_reg_ack_low();
+      reg_busy = 1'b0;
+
+      // request raised and left high through a reset before its acknowledge
+      @(posedge reg_clk);
+      #1.0;
+      reg_busy = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = R_CONFIG;
+      reg_req = 1'b1;
+      reg_reset_pulse(6.1);
+      reg_reset_release();
+      wait_reg_ack(20, "request left high through reg reset");
+      if (reg_rdata !== CONFIG_VALUE)
+        fail($sformatf("CONFIG reads %08h after reg reset", reg_rdata));
+      reg_req = 1'b0;
+      wait_reg_ack_low();
+      reg_busy = 1'b0;
+
+      // reset while the acknowledge is high; first request on the first edge after it
+      reg_read(R_CONTROL, value);
+      @(posedge reg_clk);
+      #1.0;
+      reg_busy = 1'b1;
+      reg_we = 1'b0;
+      reg_addr = R_ERRORS;
+      reg_req = 1'b1;
+      wait_reg_ack(10, "read before reg reset");
+      reg_reset_pulse(3.3);
+      reg_req = 1'b0;
+      reg_reset_release();
+      @(posedge reg_clk);
+      #0.5;
+      reg_addr = R_CONTROL;
+      reg_req = 1'b1;
+      request_cycle = cycle;
+      wait_reg_ack(12, "first request after reg reset");
+      if (reg_rdata !== 32'h1)
+        fail($sformatf("CONTROL reads %08h after reg reset", reg_rdata));
+      reg_req = 1'b0;
+      wait_reg_ack_low();
+      reg_busy = 1'b0;
+
+      // reset after the request dropped, before the acknowledge fell
+      @(posedge reg_clk);
+      #1.0;
+      reg_busy = 1'b1;
+      reg_addr = R_COMPLETIONS;
+      reg_req = 1'b1;
+      request_cycle = cycle;
+      wait_reg_ack(10, "read before reg reset");
+      check_counter_value(R_COMPLETIONS, reg_rdata, request_cycle - 8, cycle);
+      reg_req = 1'b0;
+      reg_reset_pulse(0.4);
+      reg_reset_release();
+      reg_busy = 1'b0;
+      reg_check_counter(R_COMMANDS);
+
+      // an abandoned RW1C write is performed once or not at all
+      push_auto(OP_RESERVED, 48'h0, 1);
+      wait_cycles(40);
+      @(posedge reg_clk);
+      #1.0;
+      reg_busy = 1'b1;
+      reg_we = 1'b1;
+      reg_addr = R_ERRORS;
+      reg_wdata = 32'h1;
+      reg_req = 1'b1;
+      repeat (2) @(posedge reg_clk);
+      reg_reset_pulse(1.9);
+      reg_req = 1'b0;
+      reg_we = 1'b0;
+      reg_reset_release();
+      reg_busy = 1'b0;
+      reg_read(R_ERRORS, value);
+      if (value[31:1] !== {27'h0, m_errors[3:1]})
+        fail($sformatf("ERRORS reads %08h after an abandoned write, expected %01hx", value, m_errors));
+      m_errors[0] = value[0];
+
+      // core state went on through every reg reset
+      reg_expect(R_CONTROL, 32'h1, "after reg resets");
+      reg_check_counter(R_COMMANDS);
+      reg_check_counter(R_COMPLETIONS);
+      wait_cycles(400);
+      background = 1'b0;
+      finish_group("reg reset");
+      settle(24, 4000);
+      check_registers("after reg resets");
+    endtask
+
+    // register port
+    task test_registers();
+      logic [31:0] value;
+      int first;
+      int write_id;
+      int trim_id;
+      int held_id;
+      longint completions_before;
+
+      reg_read(R_STATUS, value);
+      if (value[1:0] !== 2'b11 || value[12:2] !== 0 || value[31:16] !== 0)
+        fail($sformatf("STATUS reads %08h after reset", value));
+      check_registers("reset values");
+      for (int address = 8'h2c; address <= 8'hfc; address += 4)
+        reg_expect(8'(address), 32'h0, "unused address");
+      reg_expect(8'h29, CONFIG_VALUE, "address bits 1:0 ignored");
+      reg_expect(8'h03, 32'h1, "address bits 1:0 ignored");
+      reg_expect(8'h26, 32'h0, "address bits 1:0 ignored");
+
+      // writes to read-only and unused words change nothing
+      reg_write(R_STATUS, 32'hffff_ffff);
+      reg_write(R_COMMANDS, 32'h1234_5678);
+      reg_write(R_COMPLETIONS, 32'hffff_ffff);
+      reg_write(R_FORWARDS, 32'hffff_ffff);
+      reg_write(R_HOLDS, 32'hffff_ffff);
+      reg_write(R_REJECTS, 32'hffff_ffff);
+      reg_write(R_DROPPED, 32'hffff_ffff);
+      reg_write(R_OCCUPANCY, 32'h5);
+      reg_write(R_CONFIG, 32'h0);
+      reg_write(8'h30, 32'hffff_ffff);
+      reg_write(8'hfc, 32'hffff_ffff);
+      reg_expect(8'h30, 32'h0, "unused address after a write");
+      check_registers("after writes to read-only registers");
+
+      // one piece of every kind, then counts with pieces outstanding
+      write_id = push_manual(OP_WRITE, 48'h6000, 16);
+      void'(push_manual(OP_READ, 48'h6004, 4));
+      trim_id = push_manual(OP_TRIM, 48'h6100, 8);
+      held_id = push_manual(OP_READ, 48'h6100, 8);
+      void'(push_manual(OP_RESERVED, 48'h6100, 8));
+      void'(push_manual(OP_WRITE, 48'h6010, 4));
+      settle(24, 4000);
+      queue_completion(1000, cycle, -1);
+      settle(24, 4000);
+      check_registers("pieces outstanding");
+      complete_piece(trim_id);
+      wait_final(held_id, 400);
+      finish_group("register pieces");
+      check_registers("pieces done");
+
+      // counters read in traffic
+      auto_delay_min = 0;
+      auto_delay_max = 6;
+      background_base = 43'h0_0300_0000;
+      background = 1'b1;
+      for (int i = 0; i < 12; i++) begin
+        reg_check_counter(R_COMMANDS);
+        reg_check_counter(R_COMPLETIONS);
+      end
+
+      // accept=0 stops commands; completions and pieces in flight go on
+      completions_before = m_completions;
+      reg_write(R_CONTROL, 32'h0);
+      background = 1'b0;
+      push_auto(OP_READ, 48'h0000_0300_0000, 4);
+      wait_cycles(400);
+      if (!cmd_valid)
+        fail("no command waiting while accept is 0");
+      if (m_completions == completions_before)
+        fail("no completion accepted while accept is 0");
+      if (live_count() != 0 || first_pending.size() != 0)
+        fail("pieces in flight did not finish while accept is 0");
+      check_registers("accept is 0");
+      reg_write(R_CONTROL, 32'h1);
+      background = 1'b1;
+      wait_cycles(300);
+      background = 1'b0;
+      finish_group("after accept returned");
+
+      // clear_counters zeroes counters only
+      void'(push_manual(OP_RESERVED, 48'h0, 1));
+      settle(24, 4000);
+      check_registers("before clear");
+      reg_write(R_CONTROL, 32'h3);
+      check_registers("after clear");
+      write_id = push_manual(OP_WRITE, 48'h6200, 8);
+      void'(push_manual(OP_READ, 48'h6200, 8));
+      settle(24, 4000);
+      reg_write(R_CONTROL, 32'h2);
+      check_registers("clear with pieces outstanding and accept 0");
+      first = next_id();
+      void'(push_manual(OP_READ, 48'h6300, 8));
+      wait_cycles(200);
+      if (piece_count != first)
+        fail("command accepted after clear with accept 0");
+      reg_write(R_CONTROL, 32'h1);
+      finish_group("after clear");
+      reg_write(R_ERRORS, 32'hf);
+      check_registers("end of register test");
+    endtask
+
+    // random traffic with backpressure everywhere
+    task test_stress();
+      logic [42:0] hot;
+      hot = 43'(random64());
+      dec_ready_percent = 60;
+      cmd_gap_percent = 20;
+      auto_delay_min = 0;
+      auto_delay_max = 150;
+      poll_registers = 1'b1;
+      for (int i = 0; i < 10000; i++) begin
+        logic [47:0] lba;
+        int pick;
+        keep_queue_below(3);
+        pick = random_range(0, 99);
+        if (pick < 65)
+          lba = hot_lba(hot, 6);
+        else if (pick < 75)
+          lba = hot_lba(43'h7ff_ffff_fffe, 3);
+        else
+          lba = hot_lba(hot + 43'h400, 400);
+        push_auto(random_op(45, 35, 18), lba, random_count());
+        if (i == 6000) begin
+          dec_ready_percent = 90;
+          auto_delay_max = 20;
+        end
+        // acceptance off and on again in traffic
+        if (i == 3000 || i == 8000) begin
+          stop_polling();
+          reg_write(R_CONTROL, 32'h0);
+          wait_cycles(random_range(20, 200));
+          reg_write(R_CONTROL, 32'h1);
+          poll_registers = 1'b1;
+        end
+      end
+      while (command_queue.size() > 0 || cmd_valid)
+        @(tick);
+      stop_polling();
+      dec_ready_percent = 100;
+      cmd_gap_percent = 0;
+    endtask
+
+  endclass

@@ -1,0 +1,42 @@
+# synthesis (gatesyn), place and route (laypnr), simulation (poppy) and equivalence (eqcheck)
+THREADS ?= 8
+CPUS ?= 0-$(shell expr $(THREADS) - 1)
+PIN := taskset -c $(CPUS)
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS
+
+SYNTHESIZE := $(PIN) gatesyn
+REFERENCE := $(PIN) gatesyn ref --threads $(THREADS)
+PLACE_AND_ROUTE := $(PIN) laypnr -exit -no_init -threads $(THREADS)
+VERILATE := poppy verilate
+SIMULATE := poppy sim
+EQUIVALENCE := $(PIN) eqcheck
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+STD_LIBS := $(foreach vt,RVT LVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+SRAM_LIBS := $(ASAP7_LIB)/fakeram_256x128.lib $(ASAP7_LIB)/fakeram_256x64.lib $(ASAP7_LIB)/fakeram7_256x32.lib
+
+# synthesis of a level from the sources that its design file names
+build/%/synth.v: build/%/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) tools/synth.tcl $* build/$* constraints/$*.func.sdc build $(RTL_$*) > build/$*/synth.log 2>&1 \
+	  || { tail -n 20 build/$*/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" build/$*/synth.log
+	@touch $@
+
+# equivalence of the placed netlist, scan outputs aside and scan_en held low, to the RTL; eqcheck wants a real
+# folder with its inputs one folder below
+build/%/equivalence.pass: build/%/3_place.v build/%/synth.v tools/eqcheck/job.yaml
+	$(eval work := $(realpath build)/$*/equivalence)
+	rm -rf $(work) && mkdir -p $(work)/inputs
+	$(REFERENCE) --top $* $(foreach lib,$(STD_LIBS) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \
+	  $(if $(filter-out $(PARTITIONS),$*),$(foreach partition,$(PARTITIONS),--blackbox $(partition))) \
+	  -o $(work)/inputs/reference.v $(RTL_$*) > $(work)/reference.log 2>&1 || { tail -n 20 $(work)/reference.log; exit 1; }
+	cp build/$*/3_place_functional.v $(work)/inputs/netlist.v
+	cp -r build/$*/hints $(work)/inputs/hints
+	@sed -e 's|@TOP@|$*|g' -e 's|@LIBS@|$(foreach lib,$(STD_LIBS) $(SRAM_LIBS),'"'"'$(lib)'"'"',)|' -e 's|,]|]|' \
+	  -e "s|@CLOCKS@|$(foreach clock,$(CLOCKS_$*),'$(clock)',)|" -e 's|,]|]|' \
+	  -e 's|@CONTROL_RULE@|$(if $(word 2,$(CLOCKS_$*)),off,on)|' -e 's|@THREADS@|$(THREADS)|' \
+	  tools/eqcheck/job.yaml > $(work)/job.yaml
+	cd $(work) && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 5 eqcheck.out; exit $$status
+	touch $@

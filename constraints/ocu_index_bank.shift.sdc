@@ -1,0 +1,12 @@
+# core clock
+create_clock -name core_clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# scan enable is held high while the chains shift
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/derates.sdc
+source constraints/environment.sdc
+source constraints/partition.ports.sdc
+source constraints/partition.scan.sdc

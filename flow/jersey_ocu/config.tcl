@@ -1,0 +1,17 @@
+# floorplan: the die is exactly 2:1 around the partitions, with the plan's strips and channels
+set aspect 2.0
+set pin_halo 1.08
+set edge_halo 0.54
+set pin_sides {left cmd_* left reg_* right dec_* top cpl_* bottom *}
+
+# power
+set strap_pitch 21.6
+
+# placement
+set place_density 0.60
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan: chain 10 on the core clock's flops, chain 11 on the register port's, reset synchronizers left out
+set scan_domains {clk {10} reg_clk {11}}
+set scan_excluded {u_core_reset_sync.* u_reg_reset_sync.*}

@@ -1,0 +1,107 @@
+LEVEL ?= ocu_index_bank
+PARTITIONS := ocu_index_bank ocu_hazard
+LEVELS := $(PARTITIONS) jersey_ocu
+PYTHON ?= python3
+PYTEST ?= $(PYTHON) -m pytest
+
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+$(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call design_files,$(level))))
+CLOCKS_ocu_index_bank := clk
+CLOCKS_ocu_hazard := clk
+CLOCKS_jersey_ocu := clk reg_clk
+
+CONSTRAINTS = constraints/derates.sdc constraints/environment.sdc $(wildcard constraints/$(1).*.sdc) \
+  $(if $(filter $(1),$(PARTITIONS)),constraints/partition.ports.sdc constraints/partition.scan.sdc)
+FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/plan.tcl
+
+.NOTINTERMEDIATE:
+
+.PHONY: synth floorplan place trial ci equivalence early check-floorplan test
+
+# each stage's sum is the hash of its inputs and of the sum before it; it is rewritten (while make reads this
+# file) only when that content changes, so make reruns exactly the stages whose scripts, settings or earlier
+# stages changed
+define write_sum
+$(shell mkdir -p build/$(1) && sha256sum $(3) 2>&1 | sha256sum > build/$(1)/$(2).sum.new && \
+  if cmp -s build/$(1)/$(2).sum.new build/$(1)/$(2).sum; then rm build/$(1)/$(2).sum.new; \
+  else mv build/$(1)/$(2).sum.new build/$(1)/$(2).sum; fi)
+endef
+
+define level_sums
+$(call write_sum,$(1),synth,$(RTL_$(1)) tools/synth.tcl $(call CONSTRAINTS,$(1)) \
+  $(if $(filter-out $(PARTITIONS),$(1)),$(foreach partition,$(PARTITIONS),build/$(partition)/views.sum)))
+$(call write_sum,$(1),floorplan,build/$(1)/synth.sum flow/floorplan.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
+  flow/partition_power.tcl flow/pins.tcl)
+$(call write_sum,$(1),scan,build/$(1)/floorplan.sum flow/scan.tcl $(FLOW_COMMON) flow/$(1)/config.tcl)
+$(call write_sum,$(1),place,build/$(1)/scan.sum flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) flow/$(1)/config.tcl \
+  $(call CONSTRAINTS,$(1)))
+$(call write_sum,$(1),views,build/$(1)/place.sum flow/views.tcl $(FLOW_COMMON) $(call CONSTRAINTS,$(1)))
+endef
+
+ifneq ($(wildcard designs/*.json),)
+$(foreach level,$(LEVELS),$(eval $(call level_sums,$(level))))
+endif
+
+# the top is synthesized and laid out against its partitions' views
+build/jersey_ocu/synth.v: | $(foreach partition,$(PARTITIONS),build/$(partition)/views/done)
+
+# the tools leave a result that has not changed untouched, so each stage marks its database as new
+define stage
+	LEVEL=$* OUT=build/$* NETLIST=build/$*/synth.v $(PLACE_AND_ROUTE) flow/$(1).tcl > build/$*/$(2).log 2>&1 \
+	  || { tail -n 25 build/$*/$(2).log; exit 1; }
+	touch build/$*/$(2).odb
+endef
+
+build/%/1_floorplan.odb: build/%/floorplan.sum | build/%/synth.v
+	$(call stage,floorplan,1_floorplan)
+	@grep -h "^outline" build/$*/1_floorplan.log
+
+build/%/2_scan.odb: build/%/scan.sum | build/%/1_floorplan.odb
+	$(call stage,scan,2_scan)
+	@grep -h "swapped\|inferred" build/$*/2_scan.log
+
+build/%/3_place.odb: build/%/place.sum | build/%/2_scan.odb
+	$(call stage,place,3_place)
+	@grep -h "^chain\|^worst slack\|^tns\|^Design area" build/$*/3_place.log
+
+build/%/views/done: build/%/views.sum | build/%/3_place.odb
+	@mkdir -p $(@D)
+	for corner in slow typical fast; do \
+	  CORNER=$$corner LEVEL=$* OUT=build/$* $(PLACE_AND_ROUTE) flow/views.tcl > build/$*/views_$$corner.log 2>&1 \
+	    || { tail -n 25 build/$*/views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+build/%/3_place.png: build/%/3_place.odb
+	$(PYTHON) flow/picture.py build/$*/3_place.def $@ \
+	  $(if $(filter-out $(PARTITIONS),$*),$(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef))
+
+synth: build/$(LEVEL)/synth.v
+floorplan: build/$(LEVEL)/1_floorplan.odb
+place: build/$(LEVEL)/3_place.odb build/$(LEVEL)/3_place.png
+equivalence: build/$(LEVEL)/equivalence.pass
+
+trial:
+	$(foreach level,$(LEVELS),$(MAKE) place LEVEL=$(level) &&) true
+
+# constraints and taps of each level: on its placed DEF where there is one, else on its netlist
+early:
+	for level in $(LEVELS); do \
+	  if [ -f build/$$level/3_place.def ]; then input=build/$$level/3_place.def; else $(MAKE) synth LEVEL=$$level || exit 1; input=build/$$level/synth.v; fi; \
+	  signoff run signoff/$$level.toml --early $$input || exit 1; \
+	done
+
+check-floorplan: build/$(LEVEL)/3_place.odb
+	$(PYTHON) flow/check_floorplan.py $(LEVEL) build/$(LEVEL)
+
+test:
+	$(PYTEST) -q tests
+
+ci:
+	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	$(MAKE) place LEVEL=ocu_index_bank
+	$(MAKE) equivalence LEVEL=ocu_index_bank
+	$(MAKE) early
+	$(MAKE) check-floorplan LEVEL=ocu_index_bank
+	$(MAKE) test
+

@@ -1,0 +1,115 @@
+{
+  "top": "jersey_ocu",
+  "files": [
+    "rtl/ocu_pkg.sv",
+    "rtl/ocu_bank_compare.sv",
+    "rtl/ocu_bank_merge.sv",
+    "rtl/ocu_bank_pipeline.sv",
+    "rtl/ocu_bank_set_memory.sv",
+    "rtl/ocu_bank_type_decode.sv",
+    "rtl/ocu_clock_gate.sv",
+    "rtl/ocu_command_input.sv",
+    "rtl/ocu_completion_check.sv",
+    "rtl/ocu_completion_input.sv",
+    "rtl/ocu_decide.sv",
+    "rtl/ocu_decision_output.sv",
+    "rtl/ocu_free_map.sv",
+    "rtl/ocu_hazard.sv",
+    "rtl/ocu_index_bank.sv",
+    "rtl/ocu_queue.sv",
+    "rtl/ocu_record_pipeline.sv",
+    "rtl/ocu_register_port.sv",
+    "rtl/ocu_registers.sv",
+    "rtl/ocu_reset_sync.sv",
+    "rtl/ocu_result_merge.sv",
+    "rtl/ocu_result_queue.sv",
+    "rtl/ocu_retire.sv",
+    "rtl/ocu_scheduler.sv",
+    "rtl/ocu_slot_table.sv",
+    "rtl/ocu_spine.sv",
+    "rtl/ocu_splitter.sv",
+    "rtl/ocu_sram_256x128.sv",
+    "rtl/ocu_sram_256x32.sv",
+    "rtl/ocu_sram_256x64.sv",
+    "rtl/ocu_sync.sv",
+    "rtl/ocu_waiter_links.sv",
+    "rtl/ocu_wake.sv",
+    "rtl/jersey_ocu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "jersey_ocu_tb",
+    "files": [
+      "tb/jersey_ocu_tb_pkg.sv",
+      "tb/jersey_ocu_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=one_bank +seed=2",
+      "+test=read_write +seed=3",
+      "+test=latency",
+      "+test=forward +seed=4",
+      "+test=holds +seed=5",
+      "+test=full_set +seed=6",
+      "+test=errors +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=reg_reset +seed=9",
+      "+test=registers",
+      "+test=stress +seed=10"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "ocu_index_bank",
+    "ocu_hazard"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/jersey_ocu/config.tcl",
+    "sdc": [
+      "constraints/jersey_ocu.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,92 @@
+include = "signoff/jersey_ocu.limits.toml"
+design = "designs/jersey_ocu.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jersey_ocu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jersey_ocu.shift.sdc"]
+
+# ports that the specification leaves to the project: scan ports in functional mode, every port while shifting,
+# and the drivers of clocks and resets
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "ocu_index_bank"
+lef = "build/ocu_index_bank/views/ocu_index_bank.lef"
+gds = "build/ocu_index_bank/final.gds"
+lib = { slow = "build/ocu_index_bank/views/ocu_index_bank_slow.lib", typical = "build/ocu_index_bank/views/ocu_index_bank_typical.lib", fast = "build/ocu_index_bank/views/ocu_index_bank_fast.lib" }
+
+[[macro]]
+name = "ocu_hazard"
+lef = "build/ocu_hazard/views/ocu_hazard.lef"
+gds = "build/ocu_hazard/final.gds"
+lib = { slow = "build/ocu_hazard/views/ocu_hazard_slow.lib", typical = "build/ocu_hazard/views/ocu_hazard_typical.lib", fast = "build/ocu_hazard/views/ocu_hazard_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and reach only their two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers stay out of the chains and hold their function while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request"]
+reason = "the register port's request enters the core through u_registers.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.core_ack"]
+reason = "the core's acknowledge returns to the port through u_register_port.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_write", "u_register_port.held_word", "u_register_port.held_wdata"]
+reason = "captured on reg_clk while the request rises and read by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_rdata"]
+reason = "loaded in the core before the acknowledge rises and taken by the port only after the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after synthesis"
+
+[files]
+synth = "build/jersey_ocu/synth.v"
+def = "build/jersey_ocu/final.def"
+gds = "build/jersey_ocu/final.gds"

@@ -1,0 +1,44 @@
+include = "signoff/ocu_hazard.limits.toml"
+design = "designs/ocu_hazard.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ocu_hazard.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ocu_hazard.shift.sdc"]
+
+# partition ports are registered inside, so the top wire keeps the cycle less 250 ps
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 9.75]
+output_ns = [0.0, 9.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after synthesis"
+
+[files]
+synth = "build/ocu_hazard/synth.v"
+def = "build/ocu_hazard/final.def"
+gds = "build/ocu_hazard/final.gds"

@@ -1,0 +1,41 @@
+include = "signoff/ocu_index_bank.limits.toml"
+design = "designs/ocu_index_bank.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ocu_index_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ocu_index_bank.shift.sdc"]
+
+# partition ports are registered inside, so the top wire keeps the cycle less 250 ps
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 9.75]
+output_ns = [0.0, 9.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after synthesis"
+
+[files]
+synth = "build/ocu_index_bank/synth.v"
+def = "build/ocu_index_bank/final.def"
+gds = "build/ocu_index_bank/final.gds"

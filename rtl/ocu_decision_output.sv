@@ -1,4 +1,6 @@
-module ocu_decision_output (
+module ocu_decision_output
+  import ocu_pkg::*;
+(
   input  logic        clk,
   input  logic        reset_n,
   input  logic        hdec_valid,
@@ -27,7 +29,7 @@ module ocu_decision_output (
 
   ocu_queue #(
     .WIDTH (62),
-    .DEPTH (4)
+    .DEPTH (DECISION_QUEUE_DEPTH)
   ) u_queue (
     .clk        (clk),
     .reset_n    (reset_n),

@@ -1,4 +1,6 @@
-module ocu_hazard (
+module ocu_hazard
+  import ocu_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -56,8 +58,6 @@ module ocu_hazard (
   output logic        forward_pulse,
   output logic        hold_pulse
 );
-
-  localparam int DECISION_CREDITS = 4;
 
   logic reset_n;
 
@@ -383,7 +383,7 @@ module ocu_hazard (
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hdec_credit_q <= 1'b0;
-      decision_credits <= 3'(DECISION_CREDITS);
+      decision_credits <= 3'(DECISION_QUEUE_DEPTH);
     end else begin
       hdec_credit_q <= hdec_credit;
       decision_credits <= decision_credits - 3'(decision_spend) + 3'(hdec_credit_q);
@@ -430,7 +430,7 @@ module ocu_hazard (
   end
 
   a_decision_credit_bound: assert property (@(posedge clk) disable iff (!reset_n)
-    !(decision_credits > 3'(DECISION_CREDITS)));
+    !(decision_credits > 3'(DECISION_QUEUE_DEPTH)));
   a_one_decision: assert property (@(posedge clk) disable iff (!reset_n)
     !(decide_decision_valid && retire_decision_valid));
   a_one_background_write: assert property (@(posedge clk) disable iff (!reset_n)

@@ -4,6 +4,7 @@ package ocu_pkg;
   localparam int WAYS = 8;
   localparam int RESULT_QUEUE_DEPTH = 16;
   localparam int CPL_QUEUE_DEPTH = 4;
+  localparam int DECISION_QUEUE_DEPTH = 6;
 
   // field widths
   localparam int SLOT_WIDTH = 10;

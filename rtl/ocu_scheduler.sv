@@ -63,7 +63,7 @@ module ocu_scheduler
   logic                   slot_valid;
   logic [CREDIT_BITS-1:0] credits;
   logic                   credit_available;
-  logic [3:0][4:0]        started;
+  logic [3:0][5:0]        started;
   logic [3:0]             bank_free;
   logic [3:0][255:0]      nearly_full;
   logic [3:0]             set_full;
@@ -148,11 +148,12 @@ module ocu_scheduler
     end
   end
 
-  // starts three cycles apart are refused as well as those the banks forbid, because a greedy schedule
-  // would otherwise settle into one start every three cycles, below the rate a bank needs under full load
+  // under full load a greedy schedule can settle into one start every three cycles, below the rate a bank
+  // needs, so a start three cycles after the last is refused when the last also came three cycles after its
+  // predecessor. refusing every start three cycles apart would hold each bank to one parity and delay pairs.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      bank_free[k] = ~started[k][0] & ~started[k][2] & ~started[k][4];
+      bank_free[k] = ~started[k][0] & ~started[k][4] & ~(started[k][2] & started[k][5]);
     end
   end
 
@@ -194,7 +195,7 @@ module ocu_scheduler
       slot_pop <= 1'b0;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        started[k] <= {started[k][3:0], bank_issue[k]};
+        started[k] <= {started[k][4:0], bank_issue[k]};
       end
       credits <= credits - CREDIT_BITS'(issue_any) + CREDIT_BITS'(hres_credit);
       rmv_credit <= issue_remove;

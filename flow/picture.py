@@ -19,7 +19,8 @@ KIT_LEFS = [
 def main():
     def_file, picture = sys.argv[1:3]
     options = db.LoadLayoutOptions()
-    options.lefdef_config.lef_files = [os.path.join(KIT, name) for name in KIT_LEFS] + sys.argv[3:]
+    # the reader takes relative LEF paths from the DEF's folder
+    options.lefdef_config.lef_files = [os.path.join(KIT, name) for name in KIT_LEFS] + [os.path.abspath(lef) for lef in sys.argv[3:]]
     options.lefdef_config.macro_resolution_mode = 1
     view = lay.LayoutView()
     view.load_layout(def_file, options, True)

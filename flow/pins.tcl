@@ -1,6 +1,9 @@
-# pins on the edges that face each neighbour, within the level's pin span where it has one
+# pins on the edges that face each neighbour, within the level's span for the edge where it has one
 set block [ord::get_db_block]
-set span [expr {[info exists pin_span] ? $pin_span : "*"}]
+foreach {name layer x y} [expr {[info exists fixed_pins] ? $fixed_pins : {}}] {
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size {0.024 0.084} -force_to_die_boundary
+  set placed($name) 1
+}
 foreach {edge pattern} $pin_sides {
   set names {}
   foreach bterm [$block getBTerms] {
@@ -8,6 +11,14 @@ foreach {edge pattern} $pin_sides {
     if {[$bterm getSigType] in {POWER GROUND} || [info exists placed($name)] || ![string match $pattern $name]} continue
     set placed($name) 1
     lappend names $name
+  }
+  if {![llength $names]} continue
+  if {[info exists pin_spans] && [dict exists $pin_spans $edge]} {
+    set span [dict get $pin_spans $edge]
+  } elseif {[info exists pin_span]} {
+    set span $pin_span
+  } else {
+    set span *
   }
   set_io_pin_constraint -pin_names $names -region $edge:$span
 }

@@ -10,13 +10,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* I
 
 # first placement, which the chains follow
 global_placement -density $place_density
-stitch_chains $scan_domains $scan_excluded
+stitch_chains $scan_domains $scan_excluded [expr {[info exists scan_not_last] ? $scan_not_last : {}}]
 
-# placement with the chains, then a buffer at each port and repair of slew, load and fan-out
+# placement with the chains, then a buffer at each port, repair of slew, load and fan-out, and repair of setup
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 buffer_ports
 repair_design
+repair_timing -setup
 global_connect
 detailed_placement
 check_placement

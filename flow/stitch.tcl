@@ -23,6 +23,15 @@ proc clock_port {inst} {
   error "no clock port found for [$inst getName]"
 }
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc flop_center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -37,7 +46,7 @@ proc net_of {block iterm name} {
   return $net
 }
 
-proc stitch_chains {domains excluded} {
+proc stitch_chains {domains excluded {not_last {}}} {
   set block [ord::get_db_block]
   set band [microns 10.0]
 
@@ -67,6 +76,15 @@ proc stitch_chains {domains excluded} {
       }
       set snake [lsort -integer -index 1 $snake]
       set snake [lsort -integer -index 2 $snake]
+
+      # a chain that would end on a flop that must not be last ends one flop earlier instead
+      for {set last [expr {[llength $snake] - 1}]} {$last > 0} {incr last -1} {
+        set name [[lindex $snake $last 0] getName]
+        if {![matches_any $name $not_last]} break
+      }
+      if {$last < [llength $snake] - 1} {
+        set snake [concat [lrange $snake 0 [expr {$last - 1}]] [lrange $snake [expr {$last + 1}] end] [list [lindex $snake $last]]]
+      }
 
       set input [$block findBTerm "scan_in\[$chain\]"]
       set previous [$input getNet]

@@ -81,8 +81,10 @@ floorplan: build/$(LEVEL)/1_floorplan.odb
 place: build/$(LEVEL)/3_place.odb build/$(LEVEL)/3_place.png
 equivalence: build/$(LEVEL)/equivalence.pass
 
+# partitions and their views first, then the top against them
 trial:
-	$(foreach level,$(LEVELS),$(MAKE) place LEVEL=$(level) &&) true
+	$(foreach partition,$(PARTITIONS),$(MAKE) place build/$(partition)/views/done LEVEL=$(partition) &&) true
+	$(MAKE) place LEVEL=jersey_ocu
 
 # constraints and taps of each level: on its placed DEF where there is one, else on its netlist
 early:

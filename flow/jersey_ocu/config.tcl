@@ -2,16 +2,21 @@
 set aspect 2.0
 set pin_halo 1.08
 set edge_halo 0.54
-set pin_sides {left cmd_* left reg_* right dec_* top cpl_* bottom *}
+set partition_orientations {ocu_index_bank {R0 R0 MX MX} ocu_hazard {R0}}
+set pin_sides {bottom clk bottom rst_n bottom reg_clk bottom reg_rst_n left cmd_* left reg_* right dec_* top cpl_* bottom *}
 
 # power
+set strap_width 1.6
 set strap_pitch 21.6
+set partition_strap_pitch 10.8
 
 # placement
 set place_density 0.60
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# scan: chain 10 on the core clock's flops, chain 11 on the register port's, reset synchronizers left out
+# scan: chain 10 on the core clock's flops, chain 11 on the register port's, reset synchronizers left out, and
+# no chain ends on the first stage of a synchronizer
 set scan_domains {clk {10} reg_clk {11}}
 set scan_excluded {u_core_reset_sync.* u_reg_reset_sync.*}
+set scan_not_last {*_sync.stage*}

@@ -3,7 +3,7 @@ set utilization 0.52
 set height_from_plan bank_height
 set pin_halo 1.08
 set edge_halo 0.54
-set macro_orientations {fakeram_256x128 {MY R0 MY R0}}
+set macro_orientations {fakeram_256x128 {MY R0}}
 set pin_sides {bottom *}
 
 # power

@@ -1,0 +1,254 @@
+Protocol models
+===============
+
+The ordering and replay rules of the unit are checked by two Murphi models
+before the RTL, and the decisions at the ports are checked against a Python
+reference model. ``make model`` runs the Murphi models (outside CI, with the
+``rumur`` package, its C compiled with ``-O2 -mcx16`` and run on 8 threads).
+``make check-model`` runs the tests of the reference model and of the trace
+checker.
+
+Message model
+-------------
+
+``model/murphi/messages.m`` holds pieces, bank transactions and their
+results, completions, the completion check, remove transactions with the
+folded replay, replays, the walk, decisions, retires and the user, who takes
+decisions, completes pieces and gives a write buffer back once the retire of
+the write has been seen and every read forwarded from it has completed. A
+bank transaction is atomic when it issues and results are processed in issue
+order, which the pipeline model justifies. The scheduler serves removes, then
+replays, then commands, and every queue between the partitions is bounded by
+its credits. A message that a state does not expect fails an assertion.
+
+Blocks 0 to 3 form two granules of two blocks, one per bank, with one set
+each. Each command is drawn from nine that make every collision of interest:
+partial and two-granule writes, covered and uncovered reads, a two-granule
+trim, and writes that meet one reader only.
+
+The model checks:
+
+* ownership: a slot has one owner, a held piece is on exactly one waiter
+  list or has a replay in flight, the walk replays only its own waiters, and
+  no slot is freed while a piece waits on it, while it waits itself, or
+  while a remove or replay for it is in flight;
+* data: a forward names the youngest older write over every block of the
+  read, with the right offset, and its buffer has not been given back when
+  the forward is delivered;
+* order: first decisions leave in command order, no piece is issued while
+  an older conflicting piece is not completed, a hold has a conflict, and a
+  release goes only to a held piece;
+* deadlock: every state that has no rule left is the drained state, in
+  which every piece has retired (the model has no cycles, so this is the
+  same as reaching the drained state from every state).
+
+Pipeline model
+--------------
+
+``model/murphi/pipeline.m`` is one rule per clock cycle. It contains the
+scheduler with the start rule, the spine, both banks with their macros, the
+row read two cycles after the start, the captured row, the compare four
+cycles after the start with the select between the captured row and the
+merged rows of up to three earlier transactions, the write registers and
+the macro write seven cycles after the start, the set rows with ways and
+ranks, the nearly-full map with its margin, the top merge, the result queue
+and its credits, the record pipeline (read, decide with forwarding from the
+write stage, write, with a stall when a read meets a write on one macro),
+slot records, waiter links, the completion check, the walk with the saved
+next pointer, the walk queue and its reservation, the free map with its
+prefetch, the remove, replay and decision queues with their credits.
+Decisions are taken in the cycle they reach the top queue.
+
+The model checks the properties of the message model and, in addition, that
+a macro is never read and written in one cycle, that every compare uses the
+newest row of its set, that every record and link word used by the record
+pipeline is the newest, that an insert never meets a full set, and that the
+ranks of a set are always dense. For deadlock, the user may at any state
+stop sending commands and answer everything at once; the pipelines must
+then drain with no gap longer than 60 cycles between decisions.
+
+Slots share four record and four link macros by ``slot mod 4`` as in the
+design, but with four slots the two record words of one result never share
+a macro, so the extra cycle that the design needs for that case is not
+modelled. The reserved opcode, invalid completions, a low ``dec_ready`` and
+the west and north input registers are left out of this model. The message
+model covers the first three.
+
+Sizes and margin
+----------------
+
+The nearly-full margin follows from the pipeline, not from ``WAYS``. A
+result that leaves a bank five cycles after its start sets the map bit that
+governs starts from seven cycles after it. A start at cycle t is therefore
+governed by the occupancy after the last start at or before t-7. Under the
+start rule, at most three further starts to the bank fall between t-6 and
+t-1 (at t-6, t-4 and t-2). A set must be flagged when its free ways are no
+more than 3, so the insert at t still finds a free way. The margin is 3 at
+every ``WAYS``. With 4 ways, the models let a set take new inserts only
+while its last result shows it empty, and four inserts in a burst fill it
+exactly.
+
+.. list-table:: Runs of ``make model``
+   :header-rows: 1
+
+   * - run
+     - pieces
+     - slots
+     - ways
+     - queues (result, remove, replay, decision, completion, walk)
+     - states
+     - time
+   * - message model
+     - 4
+     - 4
+     - one entry per piece
+     - 2, 1, 1, 1, 1, 1
+     - 20,283,871
+     - 60 s
+   * - message model with reuse and invalid completions
+     - 3
+     - 2
+     - one entry per piece
+     - 2, 1, 1, 2, 1, 1
+     - 909,410
+     - 2 s
+   * - pipeline model
+     - 3
+     - 4
+     - 4
+     - 3, 1, 1, 2, 1, 1
+     - 2,176,380
+     - 21 s
+   * - pipeline model, one set filled
+     - 4, reads and writes of granule 0
+     - 4
+     - 4
+     - 4, 1, 1, 2, 1, 1
+     - 1,173,035
+     - 8 s
+   * - pipeline model, waiter lists
+     - 4, reads and writes of granule 0
+     - 4
+     - 8
+     - 3, 1, 1, 2, 1, 1
+     - 11,682,091
+     - 102 s
+
+Times are wall times of the verifier alone on 8 threads. The largest run
+needs 6 GB. With generating and compiling the verifiers and the weakened
+variants below, ``make model`` took about 13 minutes. The run with one
+set filled has a result queue of 4, because three credits cannot fill a set
+of four ways within the window of the margin. Cover properties check that
+the filled set, the folded waiter held again and a forward from a held
+write are reached in every run.
+
+Weakened variants
+-----------------
+
+Each design choice is a constant of the models, and ``make model`` also runs
+every weakened variant and requires the error it names. Each counterexample
+is kept as a testbench input in ``tests/cases``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - error found
+     - testbench input
+   * - fold accepted for a two-granule waiter
+     - issued ahead of an older conflicting piece
+     - ``fold_two_granule_waiter``, ``fold_two_granule_waiter_timed``
+   * - walk follows the link of the refolded waiter (no saved next)
+     - walk replays a piece of another list, slot freed with a waiter on its list
+     - ``refold_keeps_list``, ``refold_keeps_list_timed``
+   * - walk queue place taken when the remove result arrives
+     - deadlock with one result credit, one replay credit and one walk place
+     - ``walk_against_credits``, ``walk_against_credits_full``
+   * - waiter head read at the completion instead of the walk
+     - slot freed with a waiter on its list
+     - ``completion_races_lookup``
+   * - buffer given back at the completion of the write
+     - forward from a released buffer
+     - ``retire_after_late_forward``
+   * - completion taken without checking the record
+     - a held piece completes while it waits
+     - ``invalid_completions``
+   * - start rule without the write cycle
+     - macro read and write in one cycle
+     - ``start_spacing_one_set``
+   * - no bypass from the update four cycles ahead
+     - compare used a stale row
+     - ``bypass_oldest_update``
+   * - no forwarding in the record pipeline, or no stall
+     - record pipeline read a stale record
+     - ``read_behind_covering_write``, ``read_behind_covering_write_tight``
+   * - margin 2 (flag when free ways are fewer than 3)
+     - insert met a full set (4 inserts into 3 ways)
+     - ``set_fill_one_granule``, ``set_fill_two_granules``
+
+No run of the design as specified found an error.
+
+Testbench inputs
+----------------
+
+A case file starts with a comment line naming the case. Each further line is
+``cmd OPCODE LBA COUNT [POINTER]`` (opcode ``r``, ``w`` or ``t``, LBA and
+count decimal), ``cpl INDEX`` (index of the accepted command, from 0) or
+``wait CYCLES``. Lines are applied in order, each in the first cycle the
+port is ready. A ``cpl`` line first waits until the piece has had its first
+decision, so that its slot is known. Model block b is LBA 30 + b, so model
+granules 0 and 1 are granules 0 and 1 of the unit, in banks 0 and 1.
+
+Decisions recorded in the specification
+---------------------------------------
+
+* A completion that reaches the unit after a command, but before the
+  command's lookup, can remove its piece first (removes are served before
+  commands), so the command's verdict may leave that piece out. The set of
+  pieces a decision takes into account lies between the pieces not completed
+  when the decision leaves and the pieces not retired when the command was
+  accepted.
+* A completion for a piece whose release decision has been formed but not
+  yet delivered is valid. Whether a completion is valid is judged when the
+  unit checks it, not when it is sent.
+* A completion for a slot whose retire has not yet been seen can meet a new
+  piece in that slot once the slot is reused. The user must not complete a
+  slot again before its next first decision.
+* A read can be forwarded from a write that is itself still held.
+* The nearly-full margin is 3 at every ``WAYS``, because it counts starts in
+  flight, not ways.
+* The result queue must hold at least the transactions that can be in flight
+  from the scheduler to the hazard partition, or the credits, not the
+  margin, bound the inserts into one set.
+
+Reference model and trace checker
+---------------------------------
+
+``model/ocu_model.py`` holds the decision function of the specification
+(issue, forward with pointer and offset, hold, and zero-fill with ``eco``),
+the command and decision words, and a ledger of the pieces of a run.
+``model/check_trace.py TRACE`` reads the ``EVENT`` lines of a testbench trace
+and fails on the first illegal one. First decisions must follow the commands
+in order, with the command's tag and opcode. Each verdict, pointer and offset
+must be one that the decision function gives for some set of older pieces
+between the two bounds above. Every possible set is tried, up to 12
+uncertain pieces. A release must be legal in the same way at the cycle it
+leaves, and it is given only to a held piece. A retire must follow a valid
+completion, and it must not precede a forward from its piece. The reserved
+opcode gets a reject with zero fields. A core reset clears the ledger.
+``--drained`` also requires every piece decided, released and retired at the
+end, and ``--eco`` allows zero-fill.
+
+The checker rejects the two doctored traces in ``tests/cases``
+(``trace_early_release`` and ``trace_late_forward``) and accepts
+``trace_legal``. It also accepts 20 random runs of the reference model and
+rejects each of them with a verdict changed.
+
+Open points
+-----------
+
+A completion sent for a held piece is counted as valid when its release
+follows, because the trace does not show the error bits. The pipeline model
+does not cover two record words of one result on one macro, a low
+``dec_ready``, or slot reuse (it has as many slots as pieces). The message
+model covers reuse with three pieces and two slots only.

@@ -1,0 +1,103 @@
+# protocol models and the reference model of the decisions
+
+MODEL_SOURCE := model/murphi
+MODEL_BUILD := build/model
+MODEL_THREADS := 8
+RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off
+
+# each run is a model and its constant overrides
+messages_MODEL :=
+messages_SET :=
+messages_small_MODEL := messages
+messages_small_SET := PIECES=3 SLOTS=2 BAD_COMPLETIONS=1 DECISION_DEPTH=2
+pipeline_MODEL :=
+pipeline_SET :=
+pipeline_fill_MODEL := pipeline
+pipeline_fill_SET := PIECES=4 MENU_FIRST=4 MENU_LAST=6 RESULT_DEPTH=4
+pipeline_list_MODEL := pipeline
+pipeline_list_SET := PIECES=4 MENU_FIRST=4 WAYS=8
+
+MODEL_RUNS := messages messages_small pipeline pipeline_fill pipeline_list
+
+# weakened variants, each with the errors it may report; the threads of a
+# run race, so the first error found can differ between runs
+messages_fold_MODEL := messages
+messages_fold_SET := FOLD_ONE_GRANULE_ONLY=false
+messages_fold_EXPECT := issued ahead of an older conflicting piece|forward from the wrong write
+messages_next_MODEL := messages
+messages_next_SET := SAVED_NEXT=false
+messages_next_EXPECT := walk replays a piece of another list|slot freed with a waiter on its list
+messages_walk_MODEL := messages
+messages_walk_SET := WALK_RESERVED=false RESULT_DEPTH=1
+messages_walk_EXPECT := deadlock
+messages_head_MODEL := messages
+messages_head_SET := HEAD_AT_WALK=false
+messages_head_EXPECT := slot freed with a waiter on its list
+messages_retire_MODEL := messages
+messages_retire_SET := RETIRE_DECISION=false
+messages_retire_EXPECT := forward from a released buffer
+messages_check_MODEL := messages
+messages_check_SET := $(messages_small_SET) CHECK_COMPLETION=false
+messages_check_EXPECT := only held pieces wait
+pipeline_start_MODEL := pipeline
+pipeline_start_SET := START_GAP_FIVE=false
+pipeline_start_EXPECT := macro read and write in one cycle
+pipeline_bypass_MODEL := pipeline
+pipeline_bypass_SET := BYPASS_OLDEST=false
+pipeline_bypass_EXPECT := compare used a stale row
+pipeline_forwarding_MODEL := pipeline
+pipeline_forwarding_SET := RECORD_FORWARDING=false
+pipeline_forwarding_EXPECT := record pipeline read a stale record
+pipeline_stall_MODEL := pipeline
+pipeline_stall_SET := RECORD_STALL=false
+pipeline_stall_EXPECT := record pipeline read a stale record
+pipeline_fold_MODEL := pipeline
+pipeline_fold_SET := FOLD_ONE_GRANULE_ONLY=false
+pipeline_fold_EXPECT := issued ahead of an older conflicting piece|forward from the wrong write
+pipeline_margin_MODEL := pipeline
+pipeline_margin_SET := $(pipeline_fill_SET) WAYS=3 MARGIN=2
+pipeline_margin_EXPECT := insert met a full set
+pipeline_next_MODEL := pipeline
+pipeline_next_SET := $(pipeline_list_SET) SAVED_NEXT=false
+pipeline_next_EXPECT := walk replays a piece of another list|slot freed with a waiter on its list
+
+MODEL_VARIANTS := messages_fold messages_next messages_walk messages_head messages_retire \
+  messages_check pipeline_start pipeline_bypass pipeline_forwarding pipeline_stall \
+  pipeline_fold pipeline_margin pipeline_next
+
+model_base = $(MODEL_SOURCE)/$(or $($(1)_MODEL),$(1)).m
+model_edits = $(foreach setting,$($(1)_SET),-e 's/^\(  $(word 1,$(subst =, ,$(setting))):\).*/\1 $(word 2,$(subst =, ,$(setting)));/')
+
+.PHONY: model model-runs model-variants check-model
+
+model: model-runs model-variants
+
+model-runs: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.pass)
+
+model-variants: $(MODEL_VARIANTS:%=$(MODEL_BUILD)/%.caught)
+
+.SECONDEXPANSION:
+
+$(MODEL_BUILD)/%.m: $$(call model_base,$$*) mk/model.mk
+	mkdir -p $(MODEL_BUILD)
+	sed -e '' $(call model_edits,$*) $< > $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	rumur $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
+	cc -O2 -mcx16 -o $@ $< -lpthread
+
+$(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
+	/usr/bin/time -f "wall %e s, peak %M KB" $< > $(MODEL_BUILD)/$*.log 2>&1 || (tail -n 40 $(MODEL_BUILD)/$*.log; exit 1)
+	@grep -A4 "State Space Explored" $(MODEL_BUILD)/$*.log | tail -n 3
+	touch $@
+
+$(MODEL_BUILD)/%.caught: $(MODEL_BUILD)/%.verifier
+	! $< > $(MODEL_BUILD)/$*.log 2>&1
+	grep -q -E "$($*_EXPECT)" $(MODEL_BUILD)/$*.log || (tail -n 20 $(MODEL_BUILD)/$*.log; exit 1)
+	@grep -m1 -o -E "$($*_EXPECT)" $(MODEL_BUILD)/$*.log | sed "s/^/$*: /"
+	touch $@
+
+check-model:
+	python3 -m pytest -q tests/test_model.py

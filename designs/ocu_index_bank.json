@@ -58,7 +58,9 @@
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",

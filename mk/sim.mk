@@ -50,7 +50,7 @@ define sim_run
 	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	verdict=$$(grep -v '^- \|^FIGURE \|^EVENT ' $$log | grep -v '^\s*$$' | tail -n 1); \
 	if [ "$$verdict" = "BENCH PASS" ] && ! grep -q '%Error\|BENCH FAIL' $$log; then \
-	  printf 'PASS %-24s %6.1f s  %s\n' $(1) $$seconds "$$(grep '^FIGURE cycles_per\|^FIGURE decision' $$log | tr '\n' ' ')"; \
+	  printf 'PASS %-24s %6.1f s  %s\n' $(1) $$seconds "$$(grep '^FIGURE [a-z_]*cycles_per\|^FIGURE decision' $$log | tr '\n' ' ')"; \
 	else \
 	  printf 'FAIL %-24s %6.1f s  %s\n' $(1) $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; fail=1; \
 	fi

@@ -4,7 +4,7 @@ module jersey_ocu_tb;
   import jersey_ocu_tb_pkg::*;
 
   localparam int MAX_PIECES = 65536;
-  localparam int SCRIPT_WORDS = 16384;
+  localparam int SCRIPT_WORDS = 32768;
   localparam int LATENCY_LIMIT = 14;
   localparam int INIT_MIN = 200;
   localparam int INIT_MAX = 400;
@@ -61,10 +61,17 @@ module jersey_ocu_tb;
     .scan_out(scan_out)
   );
 
+  // clk_hold stops clk low
+  bit clk_hold = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (clk || !clk_hold)
+        clk = ~clk;
+    end
   end
 
   // reg_clk phase is kept off the clk grid
@@ -77,10 +84,7 @@ module jersey_ocu_tb;
   string test_name = "workload";
   bit trace_on = 1'b0;
   longint cycle = 0;
-  longint active = 0;
-  longint ready_low = 0;
   longint watchdog_limit = 200000;
-  int window = 16;
   logic [63:0] random_state = 64'h9e37_79b9_7f4a_7c15;
 
   // pieces
@@ -102,12 +106,8 @@ module jersey_ocu_tb;
     int delay_min;
     int delay_max;
     longint accept_cycle;
-    longint accept_active;
-    longint accept_ready_low;
     longint decision_cycle;
     longint complete_cycle;
-    longint complete_active;
-    int complete_order;
   } piece_t;
 
   piece_t pieces [MAX_PIECES];
@@ -121,6 +121,7 @@ module jersey_ocu_tb;
   // register model, since the last core reset
   int unsigned m_commands = 0;
   int unsigned m_completions = 0;
+  int unsigned m_retires = 0;
   int unsigned m_forwards = 0;
   int unsigned m_holds = 0;
   int unsigned m_rejects = 0;
@@ -130,6 +131,7 @@ module jersey_ocu_tb;
   int m_occupancy = 0;
   int unsigned history_commands [HISTORY];
   int unsigned history_completions [HISTORY];
+  int unsigned history_retires [HISTORY];
 
   // statistics
   longint accept_log [$];
@@ -174,7 +176,6 @@ module jersey_ocu_tb;
   logic s_cpl_ready = 1'b0;
   logic s_dec_valid = 1'b0;
   logic [95:0] s_dec_data = '0;
-  longint dec_offered_active = 0;
   bit in_init = 1'b0;
   longint init_start = 0;
   longint init_cpl_ready_cycle = -1;
@@ -188,7 +189,6 @@ module jersey_ocu_tb;
   int eval_source [$];
   int eval_candidates [$];
   int eval_status [$];
-  bit eval_gone [$];
 
   event tick;
 
@@ -236,7 +236,7 @@ module jersey_ocu_tb;
   function automatic void report_candidates(int id);
     $display("  decided: %s", piece_text(id));
     foreach (eval_candidates[i])
-      $display("  older overlapping %s: %s", (eval_status[i] == 0) ? "outstanding" : "recently completed",
+      $display("  older overlapping %s: %s", (eval_status[i] == 0) ? "outstanding" : "completing, not yet retired",
                piece_text(eval_candidates[i]));
     foreach (eval_kind[i])
       $display("  allowed: %s%s", verdict_name(2'(eval_kind[i])),
@@ -252,59 +252,76 @@ module jersey_ocu_tb;
     eval_source.push_back(source);
   endfunction
 
-  function automatic void read_rule(int id, output int kind, output int source);
+  // each older candidate either counts (status 0) or is free (status 1): its
+  // completion was transferred but its retire was not, so the unit may have
+  // removed it or not, as a whole piece in both granules
+  function automatic bit kept_with(int position, logic [47:0] part_lba, int part_count, int choice);
+    if (position < 0 || eval_status[position] == 0)
+      return 1'b1;
+    if (!ranges_overlap(part_lba, part_count, pieces[eval_candidates[position]].lba,
+                        pieces[eval_candidates[position]].count))
+      return 1'b1;
+    return choice >= 0 && position <= choice;
+  endfunction
+
+  function automatic void read_outcomes(int id);
     logic [47:0] part_lba [2];
     int part_count [2];
     int parts;
-    int sources [2];
-    bit any;
-    bit forwardable;
+    int options [2][$];
     part_count[0] = first_part(pieces[id].lba, pieces[id].count);
     part_lba[0] = pieces[id].lba;
     part_count[1] = pieces[id].count - part_count[0];
     part_lba[1] = pieces[id].lba + 48'(part_count[0]);
     parts = (part_count[1] > 0) ? 2 : 1;
-    any = 1'b0;
-    forwardable = 1'b1;
-    sources[0] = -1;
-    sources[1] = -1;
+
+    // possible youngest write or trim in each granule, -1 for none
     for (int part = 0; part < parts; part++) begin
       int youngest;
       youngest = -1;
-      foreach (eval_candidates[c]) begin
-        int other;
-        other = eval_candidates[c];
-        if (eval_gone[c])
+      foreach (eval_candidates[c])
+        if (eval_status[c] == 0 &&
+            ranges_overlap(part_lba[part], part_count[part], pieces[eval_candidates[c]].lba,
+                           pieces[eval_candidates[c]].count))
+          youngest = c;
+      options[part].push_back(youngest);
+      foreach (eval_candidates[c])
+        if (c > youngest && eval_status[c] == 1 &&
+            ranges_overlap(part_lba[part], part_count[part], pieces[eval_candidates[c]].lba,
+                           pieces[eval_candidates[c]].count))
+          options[part].push_back(c);
+    end
+    if (parts == 1)
+      options[1].push_back(-1);
+
+    foreach (options[0][i])
+      foreach (options[1][j]) begin
+        int first;
+        int second;
+        int source;
+        first = options[0][i];
+        second = options[1][j];
+        if (parts == 2 && (!kept_with(first, part_lba[1], part_count[1], second) ||
+                           !kept_with(second, part_lba[0], part_count[0], first)))
           continue;
-        if (ranges_overlap(part_lba[part], part_count[part], pieces[other].lba, pieces[other].count))
-          youngest = other;
+        if (first < 0 && (parts == 1 || second < 0)) begin
+          add_outcome(V_ISSUE, -1);
+          continue;
+        end
+        source = (first >= 0) ? eval_candidates[first] : -1;
+        if (first >= 0 && (parts == 1 || second == first) && pieces[source].op == OP_WRITE &&
+            range_covers(pieces[source].lba, pieces[source].count, part_lba[0], part_count[0]) &&
+            (parts == 1 || range_covers(pieces[source].lba, pieces[source].count, part_lba[1], part_count[1])))
+          add_outcome(V_FORWARD, source);
+        else
+          add_outcome(V_HOLD, -1);
       end
-      if (youngest < 0) begin
-        forwardable = 1'b0;
-      end else begin
-        any = 1'b1;
-        sources[part] = youngest;
-        if (pieces[youngest].op != OP_WRITE ||
-            !range_covers(pieces[youngest].lba, pieces[youngest].count, part_lba[part], part_count[part]))
-          forwardable = 1'b0;
-      end
-    end
-    source = -1;
-    if (!any) begin
-      kind = V_ISSUE;
-    end else if (forwardable && (parts == 1 || sources[0] == sources[1])) begin
-      kind = V_FORWARD;
-      source = sources[0];
-    end else begin
-      kind = V_HOLD;
-    end
   endfunction
 
-  // older pieces whose completion was accepted between low and high (active
-  // cycles) may or may not be seen, since a completion travels the same
-  // pipeline as the lookup; they are taken to leave in completion order
-  function automatic void evaluate(int id, longint low, longint high);
-    int ambiguous [$];
+  // outcomes allowed for a first or release decision transferred now; a
+  // completion transferred on the same edge is handled after the decision,
+  // so its piece still counts
+  function automatic void evaluate(int id);
     bit present;
     bit maybe;
     eval_kind.delete();
@@ -314,23 +331,14 @@ module jersey_ocu_tb;
     for (int other = oldest_live; other < id; other++) begin
       int state;
       state = pieces[other].state;
-      if (state == ST_NONE || state == ST_REJECTED || state == ST_LOST)
+      if (!(state inside {ST_FLIGHT, ST_HELD, ST_FINAL, ST_COMPLETING}))
         continue;
       if (pieces[id].op == OP_READ && pieces[other].op == OP_READ)
         continue;
       if (!ranges_overlap(pieces[id].lba, pieces[id].count, pieces[other].lba, pieces[other].count))
         continue;
-      if (state == ST_COMPLETING || state == ST_RETIRED) begin
-        if (pieces[other].complete_active < low)
-          continue;
-        if (pieces[other].complete_active <= high) begin
-          eval_candidates.push_back(other);
-          eval_status.push_back(1);
-          continue;
-        end
-      end
       eval_candidates.push_back(other);
-      eval_status.push_back(0);
+      eval_status.push_back((state == ST_COMPLETING) ? 1 : 0);
     end
 
     if (pieces[id].op != OP_READ) begin
@@ -351,29 +359,7 @@ module jersey_ocu_tb;
       end
       return;
     end
-
-    foreach (eval_status[i])
-      if (eval_status[i] == 1)
-        ambiguous.push_back(i);
-    for (int i = 1; i < ambiguous.size(); i++)
-      for (int j = i; j > 0; j--)
-        if (pieces[eval_candidates[ambiguous[j]]].complete_order < pieces[eval_candidates[ambiguous[j-1]]].complete_order) begin
-          int swap;
-          swap = ambiguous[j];
-          ambiguous[j] = ambiguous[j-1];
-          ambiguous[j-1] = swap;
-        end
-    for (int removed = 0; removed <= ambiguous.size(); removed++) begin
-      int kind;
-      int source;
-      eval_gone.delete();
-      foreach (eval_candidates[i])
-        eval_gone.push_back(1'b0);
-      for (int k = 0; k < removed; k++)
-        eval_gone[ambiguous[k]] = 1'b1;
-      read_rule(id, kind, source);
-      add_outcome(kind, source);
-    end
+    read_outcomes(id);
   endfunction
 
   function automatic int match_outcome(int id, logic [1:0] verdict, logic [23:0] pointer, logic [4:0] offset);
@@ -445,12 +431,8 @@ module jersey_ocu_tb;
     pieces[id].delay_min = item.delay_min;
     pieces[id].delay_max = item.delay_max;
     pieces[id].accept_cycle = cycle;
-    pieces[id].accept_active = active;
-    pieces[id].accept_ready_low = ready_low;
     pieces[id].decision_cycle = -1;
     pieces[id].complete_cycle = -1;
-    pieces[id].complete_active = -1;
-    pieces[id].complete_order = -1;
     first_pending.push_back(id);
     tag_piece[int'(pieces[id].tag)] = id;
     accept_log.push_back(cycle);
@@ -489,8 +471,6 @@ module jersey_ocu_tb;
       ST_FINAL: begin
         pieces[owner].state = ST_COMPLETING;
         pieces[owner].complete_cycle = cycle;
-        pieces[owner].complete_active = active;
-        pieces[owner].complete_order = completion_order;
         completion_order++;
         m_completions++;
         complete_log.push_back(cycle);
@@ -509,7 +489,6 @@ module jersey_ocu_tb;
   function automatic void on_first_decision(logic [95:0] word);
     int id;
     int source;
-    longint high;
     logic [1:0] verdict;
     logic [9:0] slot;
     verdict = word[1:0];
@@ -541,10 +520,7 @@ module jersey_ocu_tb;
       decision_failure("zero-fill verdict in the base revision", id, word);
     slot_owner[slot] = id;
     pieces[id].slot = int'(slot);
-    high = pieces[id].accept_active + window + (ready_low - pieces[id].accept_ready_low);
-    if (high > dec_offered_active - 1)
-      high = dec_offered_active - 1;
-    evaluate(id, pieces[id].accept_active - window, high);
+    evaluate(id);
     source = match_outcome(id, verdict, word[55:32], word[60:56]);
     if (source == -2)
       decision_failure($sformatf("first decision %s is not allowed by the conflict rules", verdict_name(verdict)), id, word);
@@ -555,11 +531,8 @@ module jersey_ocu_tb;
       m_holds++;
       return;
     end
-    if (verdict == V_FORWARD) begin
-      if (pieces[source].state == ST_RETIRED)
-        decision_failure($sformatf("forward from piece %0d after its retire", source), id, word);
+    if (verdict == V_FORWARD)
       m_forwards++;
-    end
     pieces[id].source = source;
     pieces[id].final_verdict = verdict;
     pieces[id].state = ST_FINAL;
@@ -580,16 +553,13 @@ module jersey_ocu_tb;
       decision_failure($sformatf("release names the wrong piece, slot belongs to %s", piece_text(id)), -1, word);
     if (verdict == V_HOLD || verdict == V_ZERO)
       decision_failure("release with a hold or zero-fill verdict", id, word);
-    evaluate(id, pieces[id].accept_active - window, dec_offered_active - 1);
+    evaluate(id);
     source = match_outcome(id, verdict, word[55:32], word[60:56]);
     if (source == -2)
       decision_failure($sformatf("release %s while the conflict rules still hold the piece or give another verdict",
                                  verdict_name(verdict)), id, word);
-    if (verdict == V_FORWARD) begin
-      if (pieces[source].state == ST_RETIRED)
-        decision_failure($sformatf("forward from piece %0d after its retire", source), id, word);
+    if (verdict == V_FORWARD)
       m_forwards++;
-    end
     pieces[id].source = source;
     pieces[id].final_verdict = verdict;
     pieces[id].state = ST_FINAL;
@@ -608,6 +578,7 @@ module jersey_ocu_tb;
     if (word[29:14] != pieces[id].tag || word[31:30] != pieces[id].op)
       decision_failure($sformatf("retire names the wrong piece, slot belongs to %s", piece_text(id)), -1, word);
     pieces[id].state = ST_RETIRED;
+    m_retires++;
     slot_owner[word[13:4]] = -1;
     m_occupancy--;
   endfunction
@@ -640,6 +611,7 @@ module jersey_ocu_tb;
       slot_owner[slot] = -1;
     m_commands = 0;
     m_completions = 0;
+    m_retires = 0;
     m_forwards = 0;
     m_holds = 0;
     m_rejects = 0;
@@ -654,22 +626,8 @@ module jersey_ocu_tb;
   endfunction
 
   function automatic void prune();
-    longint horizon;
-    horizon = active;
-    for (int id = oldest_live; id < piece_count; id++)
-      if (pieces[id].state == ST_FLIGHT || pieces[id].state == ST_HELD) begin
-        horizon = pieces[id].accept_active;
-        break;
-      end
-    while (oldest_live < piece_count) begin
-      int state;
-      state = pieces[oldest_live].state;
-      if (state == ST_REJECTED || state == ST_LOST ||
-          (state == ST_RETIRED && pieces[oldest_live].complete_active < horizon - 4 * window))
-        oldest_live++;
-      else
-        break;
-    end
+    while (oldest_live < piece_count && pieces[oldest_live].state inside {ST_REJECTED, ST_LOST, ST_RETIRED})
+      oldest_live++;
   endfunction
 
   // cycle loop: transfers at the edge, drive at 20%, sample at 60%
@@ -677,10 +635,6 @@ module jersey_ocu_tb;
     cmd_taken = 1'b0;
     cpl_taken = 1'b0;
     dec_taken = 1'b0;
-    if (!(s_dec_valid && !dec_ready))
-      active++;
-    if (cmd_valid && !s_cmd_ready)
-      ready_low++;
     if (rst_n) begin
       if (s_dec_valid && dec_ready) begin
         dec_taken = 1'b1;
@@ -697,6 +651,7 @@ module jersey_ocu_tb;
     end
     history_commands[cycle % HISTORY] = m_commands;
     history_completions[cycle % HISTORY] = m_completions;
+    history_retires[cycle % HISTORY] = m_retires;
     if (cycle % 64 == 0)
       prune();
     if (cycle > watchdog_limit)
@@ -755,9 +710,6 @@ module jersey_ocu_tb;
     end
     if (previous_valid && !dec_taken && (!s_dec_valid || s_dec_data != previous_data))
       fail($sformatf("decision %024h withdrawn or changed before its transfer", previous_data));
-    if (s_dec_valid && (!previous_valid || dec_taken)) begin
-      dec_offered_active = active + 1;
-    end
     if (in_init) begin
       if (s_dec_valid)
         fail("dec_valid during initialization");
@@ -784,6 +736,7 @@ module jersey_ocu_tb;
     for (int i = 0; i < HISTORY; i++) begin
       history_commands[i] = 0;
       history_completions[i] = 0;
+      history_retires[i] = 0;
     end
     forever begin
       @(posedge clk);
@@ -799,10 +752,16 @@ module jersey_ocu_tb;
 
   // register port
   bit reg_busy = 1'b0;
+  int reg_accesses = 0;
   longint reg_request_cycle = 0;
   longint reg_ack_cycle = 0;
   logic reg_ack_seen = 1'b0;
+  logic reg_req_seen = 1'b0;
+  int reg_acks = 0;
+  bit reg_core_reset = 1'b0;
+  logic [31:0] reg_ack_data = '0;
 
+  // four-phase handshake, one acknowledge per request
   initial begin : reg_monitor
     forever begin
       @(posedge reg_clk);
@@ -811,7 +770,24 @@ module jersey_ocu_tb;
         fail("reg_ack high while reg_rst_n is low");
       if (reg_ack && !reg_ack_seen && !reg_req)
         fail("reg_ack rose without a request");
+      if (!rst_n)
+        reg_core_reset = 1'b1;
+      if (!reg_rst_n || (reg_req && !reg_req_seen)) begin
+        reg_acks = 0;
+        reg_core_reset = !rst_n;
+      end
+      if (reg_ack && !reg_ack_seen) begin
+        reg_acks++;
+        reg_ack_data = reg_rdata;
+        if (reg_acks > 1)
+          fail("reg_ack rose twice for one request");
+      end
+      if (reg_ack_seen && !reg_ack && reg_req && reg_rst_n && !reg_core_reset)
+        fail("reg_ack fell while reg_req was still high");
+      if (reg_ack_seen && reg_ack && !reg_we && reg_rdata !== reg_ack_data)
+        fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack was high", reg_ack_data, reg_rdata));
       reg_ack_seen = reg_ack;
+      reg_req_seen = reg_req;
     end
   end
 
@@ -823,10 +799,6 @@ module jersey_ocu_tb;
   int script_delay_max = 0;
   bit background = 1'b0;
   logic [42:0] background_base = 43'h7ff_0000_0000;
-  int crowd_reads [6][170];
-  int crowd_empty [170];
-  int crowd_writes [170];
-  bit crowd_done = 1'b0;
 
   `include "jersey_ocu_tb_tests.svh"
 
@@ -865,8 +837,6 @@ module jersey_ocu_tb;
     if (random_state == 0)
       random_state = 64'h1;
     trace_on = $test$plusargs("trace");
-    if ($value$plusargs("window=%d", window))
-      $display("completion window %0d cycles", window);
     steps.power_up();
     case (test_name)
       "workload": steps.test_workload();

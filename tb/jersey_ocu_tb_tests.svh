@@ -4,8 +4,13 @@
                     output logic [31:0] value);
       int waited;
       bit core_quiet;
+      // the poller and a test step may both want the port
       @(posedge reg_clk);
       #1.0;
+      while (reg_busy) begin
+        @(posedge reg_clk);
+        #1.0;
+      end
       reg_busy = 1'b1;
       reg_we = write;
       reg_addr = address;
@@ -27,8 +32,15 @@
       end
       value = reg_rdata;
       reg_ack_cycle = cycle;
+      if (trace_on)
+        $display("EVENT %0d reg %s %02h %08h from %0d", cycle, write ? "write" : "read", address,
+                 write ? data : value, reg_request_cycle);
       if (waited > 10 && core_quiet)
         fail($sformatf("register access to %02h took %0d reg_clk cycles", address, waited));
+      // the host may keep the request up for a while after the acknowledge
+      reg_accesses++;
+      repeat (reg_accesses % 4) @(posedge reg_clk);
+      #1.0;
       reg_req = 1'b0;
       waited = 0;
       forever begin
@@ -54,6 +66,7 @@
         if (data[1]) begin
           m_commands = 0;
           m_completions = 0;
+          m_retires = 0;
           m_forwards = 0;
           m_holds = 0;
           m_rejects = 0;
@@ -77,28 +90,30 @@
         fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, value, expected));
     endtask
 
-    // counters read in traffic must lie between the port counts around the access
-    task reg_check_counter(input logic [7:0] address);
-      logic [31:0] value;
+    // a counter read in traffic lies between the port counts around the access;
+    // a completion is counted when the unit checks it, which its retire follows
+    task check_counter_value(input logic [7:0] address, input logic [31:0] value, input longint request,
+                             input longint acknowledge);
       int unsigned low;
       int unsigned high;
-      longint from;
-      reg_read(address, value);
-      from = reg_request_cycle - 8;
-      if (from < 1)
-        from = 1;
-      if (reg_ack_cycle - from >= HISTORY || from < reset_release_cycle)
-        return;
       if (address == R_COMMANDS) begin
-        low = history_commands[from % HISTORY];
-        high = history_commands[reg_ack_cycle % HISTORY];
+        low = history_commands[((request > 8) ? request - 8 : 0) % HISTORY];
+        high = history_commands[acknowledge % HISTORY];
       end else begin
-        low = history_completions[from % HISTORY];
-        high = history_completions[reg_ack_cycle % HISTORY];
+        low = history_retires[request % HISTORY];
+        high = history_completions[acknowledge % HISTORY];
       end
       if (value < low || value > high)
-        fail($sformatf("register %02h reads %0d in traffic, port count went from %0d to %0d during the access",
+        fail($sformatf("register %02h reads %0d in traffic, port count went from %0d to %0d around the access",
                        address, value, low, high));
+    endtask
+
+    task reg_check_counter(input logic [7:0] address);
+      logic [31:0] value;
+      reg_read(address, value);
+      if (reg_ack_cycle - reg_request_cycle + 8 >= HISTORY || reg_request_cycle - 8 < reset_release_cycle)
+        return;
+      check_counter_value(address, value, reg_request_cycle, reg_ack_cycle);
     endtask
 
     task check_registers(input string what);
@@ -296,8 +311,9 @@
         @(tick);
     endtask
 
-    // throughput over the middle of the accepted commands
-    task report_rate(input int first_command, input int last_command);
+    // throughput over the middle of the accepted commands; a run with a
+    // prefix reports its figures for sign-off and does not judge them here
+    task report_rate(input int first_command, input int last_command, input string prefix);
       real per_command;
       real per_completion;
       longint window_start;
@@ -314,8 +330,10 @@
         fail("no completions in the throughput window");
       per_completion = real'(window_end - window_start) / real'(completions);
       $display("%0d of %0d commands held at first", m_holds, m_commands);
-      $display("FIGURE cycles_per_command %0.3f", per_command);
-      $display("FIGURE cycles_per_completion %0.3f", per_completion);
+      $display("FIGURE %scycles_per_command %0.3f", prefix, per_command);
+      $display("FIGURE %scycles_per_completion %0.3f", prefix, per_completion);
+      if (prefix != "")
+        return;
       $display("FIGURE window_start_ns %0.1f", real'(window_start) * period_ns);
       $display("FIGURE window_end_ns %0.1f", real'(window_end) * period_ns);
       if (per_command > 4.0)
@@ -481,6 +499,12 @@
             fail($sformatf("%s: not rejected", what));
         end
         9: wait_retired(id, limit);
+        10: begin
+          wait_decided(id, limit);
+          if (pieces[id].decision_cycle - pieces[id].accept_cycle > longint'(source_tag))
+            fail($sformatf("%s: first decision %0d cycles after acceptance", what,
+                           pieces[id].decision_cycle - pieces[id].accept_cycle));
+        end
         default: fail($sformatf("unknown expectation code %0d", code));
       endcase
     endtask
@@ -491,7 +515,8 @@
     //   3 wait a cycles
     //   4 check the piece tagged a: b is 1 held now, 2 final issue, 3 final forward
     //     from tag c at offset d, 4 first issue, 5 first forward from tag c at
-    //     offset d, 6 first hold, 7 final, 8 rejected, 9 retired; e cycles to wait
+    //     offset d, 6 first hold, 7 final, 8 rejected, 9 retired, 10 first
+    //     decision at most c cycles after acceptance; e cycles to wait
     //   5 settle
     //   6 wait for queued completions to be accepted, then a cycles
     //   7 background traffic off (a=0) or on (a=1)
@@ -501,9 +526,16 @@
     task run_script(input string path);
       int position;
       bit running;
+      int file;
+      file = $fopen(path, "r");
+      if (file == 0)
+        fail($sformatf("case file %s not found", path));
+      $fclose(file);
       for (int i = 0; i < SCRIPT_WORDS; i++)
         script[i] = '0;
       $readmemh(path, script);
+      if (script[0] == 0)
+        fail($sformatf("case file %s holds no action", path));
       $display("case %s", path);
       script_first_piece = piece_count + command_queue.size() + int'(cmd_valid);
       script_auto = 1'b0;
@@ -582,7 +614,7 @@
       while (accept_log.size() < base + total)
         @(tick);
       stop_polling();
-      report_rate(base + total / 5, base + total * 4 / 5);
+      report_rate(base + total / 5, base + total * 4 / 5, "");
     endtask
 
     // every second piece is held by the one before it
@@ -610,7 +642,7 @@
       end
       while (accept_log.size() < base + 2 * pairs)
         @(tick);
-      report_rate(base + 2 * pairs / 5, base + 2 * pairs * 4 / 5);
+      report_rate(base + 2 * pairs / 5, base + 2 * pairs * 4 / 5, "one_bank_");
     endtask
 
     task test_read_write();
@@ -633,7 +665,7 @@
       end
       while (accept_log.size() < base + 2 * pairs)
         @(tick);
-      report_rate(base + 2 * pairs / 5, base + 2 * pairs * 4 / 5);
+      report_rate(base + 2 * pairs / 5, base + 2 * pairs * 4 / 5, "read_write_");
     endtask
 
     // uncontended latency
@@ -847,6 +879,7 @@
       forward_race();
       run_script("tests/cases/forward_before_retire.hex");
       run_script("tests/cases/behind_covering_write.hex");
+      run_script("tests/cases/two_granule_removes.hex");
     endtask
 
     // holds and releases
@@ -940,6 +973,7 @@
       run_script("tests/cases/two_granule_waiter.hex");
       run_script("tests/cases/reheld_head_waiter.hex");
       run_script("tests/cases/trim_waiters_in_traffic.hex");
+      run_script("tests/cases/release_when_clear.hex");
       many_waiters();
       write_chains();
     endtask
@@ -1005,62 +1039,6 @@
       finish_group("all slots");
     endtask
 
-    // many sets nearly full at once, commands to empty sets flowing past them
-    task many_sets_nearly_full();
-      for (int k = 0; k < 170; k++) begin
-        crowd_reads[5][k] = -1;
-        crowd_empty[k] = -1;
-        crowd_writes[k] = -1;
-      end
-      for (int round = 0; round < 5; round++)
-        for (int k = 0; k < 170; k++) begin
-          crowd_reads[round][k] = push_manual(OP_READ, {43'h2000 + 43'(k), 5'(round * 5)}, 4);
-          keep_queue_below(8);
-        end
-      settle(24, 20000);
-      for (int k = 0; k < 170; k++)
-        expect_first(crowd_reads[4][k], V_ISSUE, -1, 0, "fifth read in a set");
-
-      crowd_done = 1'b0;
-      fork
-        begin
-          for (int round = 0; round < 6; round++)
-            for (int k = 0; k < 170; k++) begin
-              wait_cycles(3);
-              while (crowd_reads[round][k] < 0 || piece_count <= crowd_reads[round][k])
-                @(tick);
-              complete_piece(crowd_reads[round][k]);
-            end
-          crowd_done = 1'b1;
-        end
-      join_none
-
-      for (int k = 0; k < 170; k++) begin
-        keep_queue_below(4);
-        crowd_reads[5][k] = push_manual(OP_READ, {43'h2000 + 43'(k), 5'd25}, 4);
-        crowd_empty[k] = next_id();
-        push_command(OP_READ, {43'h2100 + 43'(k), 5'd0}, 8, 24'h0, take_tag(), 1'b1, 0, 4, 1'b0);
-      end
-      for (int k = 0; k < 170; k++) begin
-        keep_queue_below(4);
-        crowd_writes[k] = next_id();
-        push_command(OP_WRITE, {43'h2000 + 43'(k), 5'd0}, 30, take_pointer(), take_tag(), 1'b1, 0, 4, 1'b0);
-      end
-      for (int k = 0; k < 170; k++) begin
-        wait_decided(crowd_empty[k], 20000);
-        if (pieces[crowd_empty[k]].decision_cycle - pieces[crowd_empty[k]].accept_cycle > 64)
-          fail($sformatf("command to an empty set waited %0d cycles for its decision",
-                         pieces[crowd_empty[k]].decision_cycle - pieces[crowd_empty[k]].accept_cycle));
-      end
-      for (int k = 0; k < 170; k++) begin
-        expect_first(crowd_writes[k], V_HOLD, -1, 0, "write over six reads");
-        wait_final(crowd_writes[k], 40000);
-      end
-      while (!crowd_done)
-        @(tick);
-      finish_group("many sets");
-    endtask
-
     task test_full_set();
       fill_one_set(43'h1234);
       fill_one_set(43'h2345);
@@ -1069,7 +1047,7 @@
       run_script("tests/cases/five_inserts_one_set.hex");
       run_script("tests/cases/ten_writes_one_set.hex");
       all_slots();
-      many_sets_nearly_full();
+      run_script("tests/cases/many_sets_nearly_full.hex");
     endtask
 
     // error cases
@@ -1148,6 +1126,18 @@
       end
     endtask
 
+    // two-granule pieces over 1,024 granules reach every set of every bank,
+    // one-granule pieces add a second entry to some of them
+    function logic [47:0] swept_lba(int index);
+      if (index < 512)
+        return {43'h5_0000 + 43'(2 * index), 5'd20};
+      return {43'h5_0000 + 43'(index - 512), 5'd12};
+    endfunction
+
+    function int swept_count(int index);
+      return (index < 512) ? 24 : 8;
+    endfunction
+
     // core reset alone, in traffic
     task test_core_reset();
       auto_delay_min = 0;
@@ -1160,12 +1150,12 @@
         int first_after;
         background = 1'b1;
         wait_cycles(1500);
-        // the first reset finds entries in most sets of every bank
+        // the first reset finds entries in all 256 sets of every bank
         if (round == 0) begin
           background = 1'b0;
           for (int g = 0; g < SLOTS - 64; g++) begin
             keep_queue_below(4);
-            push_command(random_op(40, 40, 20), {43'h5_0000 + 43'(g), 5'(g % 24)}, 8, take_pointer(), take_tag(),
+            push_command(random_op(40, 40, 20), swept_lba(g), swept_count(g), take_pointer(), take_tag(),
                          1'b0, 0, 0, 1'b0);
           end
           while (command_queue.size() > 0)
@@ -1232,8 +1222,7 @@
           first = next_id();
           for (int g = 0; g < SLOTS - 64; g++) begin
             keep_queue_below(4);
-            push_command(OP_WRITE, {43'h5_0000 + 43'(g), 5'(g % 24)}, 8, take_pointer(), take_tag(), 1'b1, 0, 2,
-                         1'b0);
+            push_command(OP_WRITE, swept_lba(g), swept_count(g), take_pointer(), take_tag(), 1'b1, 0, 2, 1'b0);
           end
           for (int id = first; id < first + SLOTS - 64; id++)
             expect_first(id, V_ISSUE, -1, 0, "write to a set swept by the reset");
@@ -1294,16 +1283,6 @@
       end
     endtask
 
-    task check_counter_value(input logic [7:0] address, input logic [31:0] value, input longint from,
-                                       input longint to);
-      int unsigned low;
-      int unsigned high;
-      low = (address == R_COMMANDS) ? history_commands[from % HISTORY] : history_completions[from % HISTORY];
-      high = (address == R_COMMANDS) ? history_commands[to % HISTORY] : history_completions[to % HISTORY];
-      if (value < low || value > high)
-        fail($sformatf("register %02h reads %0d, port count went from %0d to %0d", address, value, low, high));
-    endtask
-
     task test_reg_reset();
       logic [31:0] value;
       longint request_cycle;
@@ -1335,7 +1314,7 @@
       request_cycle = cycle;
       wait_reg_ack(20, "request held through reg reset");
       value = reg_rdata;
-      check_counter_value(R_COMMANDS, value, request_cycle - 8, cycle);
+      check_counter_value(R_COMMANDS, value, request_cycle, cycle);
       reg_req = 1'b0;
       wait_reg_ack_low();
       reg_busy = 1'b0;
@@ -1388,7 +1367,7 @@
       reg_req = 1'b1;
       request_cycle = cycle;
       wait_reg_ack(10, "read before reg reset");
-      check_counter_value(R_COMPLETIONS, reg_rdata, request_cycle - 8, cycle);
+      check_counter_value(R_COMPLETIONS, reg_rdata, request_cycle, cycle);
       reg_req = 1'b0;
       reg_reset_pulse(0.4);
       reg_reset_release();
@@ -1427,6 +1406,69 @@
       check_registers("after reg resets");
     endtask
 
+    // each request rises as soon as reg_ack is seen low
+    task back_to_back();
+      logic [7:0] addresses [10] = '{R_CONTROL, R_CONTROL, R_CONTROL, R_CONTROL, R_CONFIG, R_CONTROL, R_CONTROL,
+                                     R_CONTROL, R_STATUS, R_CONFIG};
+      bit writes [10] = '{1, 0, 1, 0, 0, 1, 1, 0, 0, 0};
+      logic [31:0] values [10] = '{32'h0, 32'h0, 32'h1, 32'h1, CONFIG_VALUE, 32'h0, 32'h1, 32'h1, 32'h3,
+                                   CONFIG_VALUE};
+      @(posedge reg_clk);
+      #1.0;
+      while (reg_busy) begin
+        @(posedge reg_clk);
+        #1.0;
+      end
+      reg_busy = 1'b1;
+      foreach (addresses[i]) begin
+        reg_we = writes[i];
+        reg_addr = addresses[i];
+        reg_wdata = values[i];
+        reg_req = 1'b1;
+        wait_reg_ack(10, "back-to-back access");
+        if (!writes[i] && reg_rdata !== values[i])
+          fail($sformatf("back-to-back read %0d of %02h gives %08h, expected %08h", i, addresses[i], reg_rdata,
+                         values[i]));
+        reg_req = 1'b0;
+        wait_reg_ack_low();
+      end
+      reg_we = 1'b0;
+      reg_busy = 1'b0;
+    endtask
+
+    // the access bound holds only while clk runs, so a request raised while
+    // clk is stopped must wait and be served once clk runs again
+    task access_while_clk_stopped(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                  input logic [31:0] expected);
+      @(posedge reg_clk);
+      #1.0;
+      while (reg_busy) begin
+        @(posedge reg_clk);
+        #1.0;
+      end
+      reg_busy = 1'b1;
+      clk_hold = 1'b1;
+      repeat (3) @(posedge reg_clk);
+      #1.0;
+      reg_we = write;
+      reg_addr = address;
+      reg_wdata = data;
+      reg_req = 1'b1;
+      repeat (8) @(posedge reg_clk);
+      #1.0;
+      clk_hold = 1'b0;
+      wait_reg_ack(12, "access raised while clk was stopped");
+      if (!write && reg_rdata !== expected)
+        fail($sformatf("read of %02h raised while clk was stopped gives %08h, expected %08h", address, reg_rdata,
+                       expected));
+      reg_req = 1'b0;
+      wait_reg_ack_low();
+      reg_we = 1'b0;
+      reg_busy = 1'b0;
+      if (write && address == R_CONTROL)
+        m_accept = data[0];
+    endtask
+
     // register port
     task test_registers();
       logic [31:0] value;
@@ -1445,6 +1487,12 @@
       reg_expect(8'h29, CONFIG_VALUE, "address bits 1:0 ignored");
       reg_expect(8'h03, 32'h1, "address bits 1:0 ignored");
       reg_expect(8'h26, 32'h0, "address bits 1:0 ignored");
+      back_to_back();
+      access_while_clk_stopped(1'b0, R_CONFIG, 32'h0, CONFIG_VALUE);
+      access_while_clk_stopped(1'b1, R_CONTROL, 32'h0, 32'h0);
+      reg_expect(R_CONTROL, 32'h0, "after a write raised while clk was stopped");
+      access_while_clk_stopped(1'b1, R_CONTROL, 32'h1, 32'h0);
+      reg_expect(R_CONTROL, 32'h1, "after a write raised while clk was stopped");
 
       // writes to read-only and unused words change nothing
       reg_write(R_STATUS, 32'hffff_ffff);

@@ -380,7 +380,7 @@ request and the acknowledge each cross two synchronizer stages.
 
 Registers are 32 bits wide and addressed by byte offset. Other addresses read
 as 0 and ignore writes, and so do read-only fields. Counters are 32 bits and
-wrap. CONFIG reads 0x0400_0008 at 8 ways.
+wrap. CONFIG reads 0x0400_000A at 10 ways.
 
 .. list-table::
    :header-rows: 1
@@ -505,7 +505,7 @@ wrap. CONFIG reads 0x0400_0008 at 8 ways.
      - ways
      - RO
      - ``WAYS``
-     - Ways per set, 8 in this design.
+     - Ways per set, 10 in this design.
    * -
      -
      - [31:16]

@@ -804,10 +804,12 @@ prefetch queue.
 Floorplan
 ---------
 
-Partition outlines follow from the cell estimate, the macro area and the
-starting utilization, with macros counted in the utilization. The estimate is
-20,000 cells for a bank and for the hazard partition at about 0.15 um2 a cell.
-The first synthesis replaces it.
+Partition outlines follow from the synthesized cell area, the macro area and
+the starting utilization, with macros counted in the utilization. Flops count
+at the area of their scan twins, since they are swapped after the floorplan.
+The plan's estimate was 20,000 cells a partition at about 0.15 um2 a cell. The
+figures below are from the placement run at ``WAYS`` = 10 (run record
+``r05_ways_ten``).
 
 .. list-table::
    :header-rows: 1
@@ -819,33 +821,27 @@ The first synthesis replaces it.
    * - cells, estimate
      - 20,000
      - 20,000
-   * - cells, first synthesis
-     - to be filled from the first synthesis
-     - to be filled from the first synthesis
-   * - cell area at 0.15 um2
-     - 3,000 um2
-     - 3,000 um2
+   * - cells, synthesis
+     - 9,200
+     - 12,783
+   * - cell area with scan flops
+     - 1,516 um2
+     - 2,319 um2
    * - macros
-     - 4 of 16.72 x 84.00 um
+     - 5 of 16.72 x 84.00 um
      - 4 of 16.72 x 42.00 um, 4 of 8.36 x 42.00 um
    * - macro area
-     - 5,618 um2
+     - 7,022 um2
      - 4,213 um2
    * - starting utilization
      - 52%
      - 54%
-   * - area needed
-     - 8,618 / 0.52 = 16,573 um2
-     - 7,213 / 0.54 = 13,358 um2
    * - height
-     - (208.56 - 12) / 2 = 98.28 um
-     - 4 x 42 + 40 = 208, on the row grid 208.56 um
+     - (4 x 42 + 40 - 12) / 2, on the row grid 98.28 um
+     - 2 x 98.28 + 12, on the row grid 208.44 um
    * - width, area over height
-     - 168.9 um
-     - 64.4 um
-   * - outline area
-     - 16,601 um2
-     - 13,425 um2
+     - (1,516 + 7,022) / 0.52 / 98.28, on the grid 167.184 um
+     - (2,319 + 4,213) / 0.54 / 208.44, on the grid 58.32 um
 
 The heights come first. The hazard partition stacks four 42 um macros around a
 40 um port window, and the two bank rows with the spine between them match its
@@ -854,6 +850,8 @@ holds an upright 84 um macro and the port registers between the macros and the
 spine. The widths follow from the areas, snapped to the placement grid.
 
 The die is exactly 2:1 and is sized from the partitions, strips and channels.
+The height is set by the hazard partition and the north strip, and twice that
+height leaves a west column of 10.8 um for the command and register pins.
 
 .. list-table::
    :header-rows: 1
@@ -862,15 +860,15 @@ The die is exactly 2:1 and is sized from the partitions, strips and channels.
    * - Across, west to east
      - um
    * - west column (command and register pins, input registers, synchronizers)
-     - 10
+     - 10.8
    * - bank, channel, bank, channel
-     - 168.9 + 12 + 168.9 + 12
+     - 167.184 + 11.664 + 167.184 + 11.664
    * - hazard partition
-     - 64.4
+     - 58.32
    * - east strip (decision queue and output register)
-     - 5
-   * - width needed
-     - 441.2
+     - 5.184
+   * - die width
+     - 432.0
 
 .. list-table::
    :header-rows: 1
@@ -879,17 +877,14 @@ The die is exactly 2:1 and is sized from the partitions, strips and channels.
    * - Down, north to south
      - um
    * - north strip (completion input register)
-     - 6
+     - 7.56
    * - bank, spine, bank, or the hazard partition
-     - 98.28 + 12 + 98.28 = 208.56
-   * - height needed
-     - 214.56
+     - 98.28 + 11.88 + 98.28 = 208.44
+   * - die height
+     - 216.0
 
-The width sets the die, since twice 214.56 um is less than the 441.2 um needed
-across. The height is 220.6 um, and the 6.0 um to spare form a south strip for
-the clock, reset and scan pins and their buffers. The die is therefore 441.2 by
-220.6 um from the estimate, to be redone from the first synthesis. All channels
-are 12 um, the most allowed.
+Every channel is below the 12 um allowed: 11.664 um between partitions and
+11.88 um for the spine.
 
 .. code-block:: text
 
@@ -903,8 +898,9 @@ are 12 um, the most allowed.
     +---+---------+----+---------+----+----------+---+
     south strip: clk at the lower channel, resets, scan
 
-Each bank holds its macros upright in two facing pairs (``MY`` then ``R0``), so
-the pin edges of a pair face a compare channel for four ways. The bank's ports
+Each bank holds its macros upright in facing pairs (``MY`` then ``R0``), so
+the pin edges of a pair face a compare channel for four ways. With five macros
+at ten ways, the fifth faces a channel of its own at the east edge. The bank's ports
 are on the edge facing the spine, and a halo runs along each macro pin edge.
 The hazard partition stacks its slot table macros on its east side facing west
 and its link macros on its west side facing east, two above and two below a
@@ -1114,22 +1110,37 @@ The floorplan and the macro power are then derived again for that value.
      - 50 mW
      - 62 mW
      - 74 mW
-   * - bank cells
-     - not yet run
-     - not yet run
-     - not yet run
-   * - hazard cells
-     - not yet run
-     - not yet run
-     - not yet run
-   * - top cells
-     - not yet run
-     - not yet run
-     - not yet run
-   * - full cell count
-     - not yet run
-     - not yet run
-     - not yet run
+   * - bank cells, synthesis
+     - 5,671
+     - 7,436
+     - 9,200
+   * - hazard cells, synthesis
+     - 12,868
+     - 12,868
+     - 12,783
+   * - top cells, synthesis
+     - 12,194
+     - 12,194
+     - 12,799
+   * - full cell count, synthesis
+     - 47,746
+     - 54,806
+     - 62,382
+
+The counts come from the synthesis runs of record ``r01_sizing``; the hazard
+and top counts at 6 and 8 ways are those of the 8-way run, since neither
+depends on ``WAYS`` beyond a few bits, and the 10-way column is from
+``r05_ways_ten``. Ten ways come nearest 112,000 and are built, with 28 SRAMs.
+After placement, with scan flops, repair buffers and port buffers, the 10-way
+design holds 10,379 cells a bank, 14,116 in the hazard partition and 15,290 at
+the top, 70,922 in all, plus 19,077 tap cells.
+
+The count stays about 49,600 cells (44%) short of the estimate at synthesis,
+and 41,100 (37%) after placement.
+The estimate allowed 20,000 cells a bank, but a bank holds about 2,300 flops
+(the captured row, two bypass rows and the pipeline) and a compare of ten ways
+that synthesizes to about 7,000 gates. Nothing was added or cut to move the
+count.
 
 Verification
 ------------

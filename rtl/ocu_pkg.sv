@@ -1,7 +1,7 @@
 package ocu_pkg;
 
   // sizing
-  localparam int WAYS = 8;
+  localparam int WAYS = 10;
   localparam int RESULT_QUEUE_DEPTH = 16;
   localparam int CPL_QUEUE_DEPTH = 4;
   localparam int DECISION_QUEUE_DEPTH = 6;

@@ -90,3 +90,21 @@ reason = "scan flops are swapped in and the chains stitched by location after sy
 synth = "build/jersey_ocu/synth.v"
 def = "build/jersey_ocu/final.def"
 gds = "build/jersey_ocu/final.gds"
+
+# the requirements' rate also holds when all traffic falls in one bank and when a read is followed by a write
+# of the same blocks
+[[goal]]
+figure = "bench_one_bank_cycles_per_command"
+max = 4.0
+
+[[goal]]
+figure = "bench_one_bank_cycles_per_completion"
+max = 4.0
+
+[[goal]]
+figure = "bench_read_write_cycles_per_command"
+max = 4.0
+
+[[goal]]
+figure = "bench_read_write_cycles_per_completion"
+max = 4.0

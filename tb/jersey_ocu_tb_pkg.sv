@@ -1,8 +1,8 @@
 package jersey_ocu_tb_pkg;
 
   localparam int SLOTS = 1024;
-  localparam int WAYS = 8;
-  localparam logic [31:0] CONFIG_VALUE = 32'h0400_0008;
+  localparam int WAYS = 10;
+  localparam logic [31:0] CONFIG_VALUE = 32'h0400_000A;
 
   // opcodes and verdicts
   localparam logic [1:0] OP_READ = 2'd0;

@@ -3,8 +3,9 @@ Jersey-OCU design review
 
 The plan was reviewed before any design work, against the requirements and the
 plan alone, by working concrete cases through it. Its findings are R1 to R12.
-The revised design, with the retire decision, the walk queue and the folded
-replay, went through the same review, and its cases are S1 to S6. The fixes are
+A second reading of the plan against the requirements gave cases S1 to S6,
+which the design answers with the retire decision, the walk queue, the saved
+next pointer, the one-granule rule for folded replays and the nearly-full map. The fixes are
 part of the design plan and the interface. A serious finding gives a wrong
 decision, a hang, lost data or a missed target. A minor one is a corner case or
 a thin margin.
@@ -30,7 +31,7 @@ a thin margin.
        freed.
      - Message and pipeline models. Holds run, completion racing an
        overlapping lookup.
-     - not run yet
+     - passed: models, holds and forward runs
    * - R2
      - An insert's row write and a later transaction's row read fall in one
        cycle on a single-port macro, and one access is lost.
@@ -39,7 +40,7 @@ a thin margin.
        of an earlier start.
      - Pipeline model. Bank assertion. One-bank throughput run, one set at
        spacings from 2 to 6.
-     - not run yet
+     - passed: pipeline model, bank assertions in every run
    * - R3
      - A read right behind its covering write reads the write's record in the
        same cycle as the record is written, and is forwarded with a stale
@@ -48,7 +49,7 @@ a thin margin.
      - One record pipeline for all record and link accesses, with forwarding
        and a one-cycle stall on a macro conflict.
      - Pipeline model. Forwarding run, read right behind its covering write.
-     - not run yet
+     - passed: pipeline model, forward run
    * - R4
      - A two-granule write is inserted in one bank and meets a full set in the
        other. A later read sees a half-inserted piece, and the retry is
@@ -57,7 +58,7 @@ a thin margin.
      - Inserts never meet a full set, through the nearly-full hold at the top.
      - Pipeline model with a set of ``WAYS`` entries. Full set run, one set
        filled from both granules of two-granule pieces.
-     - not run yet
+     - passed: pipeline model, full set run
    * - R5
      - At 10 ways a 3-bit age rank wraps, so the oldest write looks youngest
        and a read is forwarded from stale data. Way numbers do not fit the
@@ -66,7 +67,7 @@ a thin margin.
      - Four rank bits at any ``WAYS``. The record keeps no way numbers, and
        entries are found by slot.
      - Full set run on a 10-way build, ten overlapping writes in one set.
-     - not run yet
+     - passed: full set run at 10 ways
    * - R6
      - A duplicate completion frees a slot twice, a completion for a held
        piece frees it from a waiter list, and completions after a core reset
@@ -75,7 +76,7 @@ a thin margin.
      - Records swept to free after reset. A completion for a slot not decided
        is dropped and flagged.
      - Errors run. Reset runs with completions right after a core reset.
-     - not run yet
+     - passed: errors and core reset runs
    * - R7
      - In the ECO revision a trim covers one granule of a two-granule read. A
        merge that knows only hold and forward passes zero-fill for live blocks
@@ -85,7 +86,7 @@ a thin margin.
        treats zero-fill as final.
      - Forwarding run on the ECO revision, trim over one granule and over
        both.
-     - not run yet
+     - open: the ECO revision is not built
    * - R8
      - ``rst_n`` falls between edges and a flop-driven ready is still high at
        the next edge, so a command transfers and is lost.
@@ -94,14 +95,14 @@ a thin margin.
        asynchronously asserted reset. Read data held in ``reg_clk`` flops.
      - Reset runs, each reset alone in mid-traffic and an access in the first
        cycle after it, with assertions on the transfers.
-     - not run yet
+     - passed: reset runs
    * - R9
      - Two banks, two channels and the hazard partition need 424 um across a
        420 um die, leaving no room for the strips.
      - serious
      - The die is sized from the partitions, strips and channels.
      - Floorplan check in CI on the first placed top.
-     - not run yet
+     - passed: floorplan check, r05_ways_ten
    * - R10
      - With the register port fields sampled by core flops, the 4 ns budgets
        leave unconstrained endpoints or a negative slack against a core edge.
@@ -110,14 +111,14 @@ a thin margin.
        written maximum delay.
      - Sign-off timing and crossing checks on the top. Register runs at
        100 MHz, first access after each reset included.
-     - not run yet
+     - register runs passed; early timing checks passed; whole timing not run
    * - R11
      - Alternating reads and writes of one range in one bank need two
        inserts, two removes and a replay, nine macro cycles per eight.
      - serious
      - Folded replay of the head waiter inside the remove.
      - One-bank throughput and read-then-write runs.
-     - not run yet
+     - open: one bank 4.028 cycles, read then write 3.899 (r04_throughput)
    * - R12
      - The 60 ps SRAM clock advance shrinks to about 30 ps at FF, leaving about
        10 ps of hold on SRAM inputs.
@@ -125,7 +126,7 @@ a thin margin.
      - None to the plan. The tap is set from FF hold and SS setup together.
      - First clock-tree run record, hold at FF on the SRAM input pins.
        Sign-off hold at FF.
-     - not run yet
+     - not run: no clock tree yet
    * - S1
      - The folded replay releases a two-granule waiter after checking only the
        granule of the bank that found it, while its other granule still
@@ -135,7 +136,7 @@ a thin margin.
        waiters are replayed to both banks by the walk.
      - Pipeline model. Holds run, two-granule waiter behind a one-granule
        blocker.
-     - not run yet
+     - passed: pipeline model, holds run
    * - S2
      - A held read is released as a forward from a write whose completion the
        user has already sent, after the user has freed the write's buffer.
@@ -143,7 +144,7 @@ a thin margin.
      - Retire decision after all forwards from the piece. The buffer is kept
        until the retire and the forwarded reads' completions.
      - Message model. Forwarding run, release racing the write's completion.
-     - not run yet
+     - passed: message model, forward run
    * - S3
      - The folded waiter is held again on a new blocker, which rewrites its
        link word, so the rest of the old blocker's list is lost and those
@@ -152,7 +153,7 @@ a thin margin.
      - The waiter's next pointer is read and kept before the fold result is
        acted on.
      - Pipeline model. Holds run, three waiters with the head held again.
-     - not run yet
+     - passed: pipeline model, holds run
    * - S4
      - The walk waits for a replay credit, replays wait for result credits,
        and result credits wait for the walk to finish.
@@ -161,7 +162,7 @@ a thin margin.
        completion check.
      - Pipeline model, deadlock check. Holds run at full completion rate.
        Workload run.
-     - not run yet
+     - passed: pipeline model, holds and workload runs
    * - S5
      - A set is flagged only at two or fewer free ways, but three inserts can
        reach it unseen by the last result. A set shown with three free ways
@@ -169,11 +170,14 @@ a thin margin.
      - serious
      - Nearly full at three or fewer free ways.
      - Pipeline model. Full set run.
-     - not run yet
+     - passed: pipeline model, full set run
    * - S6
      - More sets can be nearly full at once than the small table of flagged
        sets holds, so an unflagged full set takes an insert.
      - serious
      - One bit per set, 1,024 bits.
      - Full set run, many sets of one bank nearly full at once.
-     - not run yet
+     - passed: full set run
+
+Statuses are those of the testbench, the models and the placement runs at
+commit e8e8aa1 (``WAYS`` = 10).

@@ -29,6 +29,13 @@ load_ff = 4
 [[macro]]
 name = "fakeram_256x128"
 
+# the bench runs the whole design, so the other partition's memories need their models here too
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

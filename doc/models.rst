@@ -194,9 +194,12 @@ Testbench inputs
 A case file starts with a comment line naming the case. Each further line is
 ``cmd OPCODE LBA COUNT [POINTER]`` (opcode ``r``, ``w`` or ``t``, LBA and
 count decimal), ``cpl INDEX`` (index of the accepted command, from 0) or
-``wait CYCLES``. Lines are applied in order, each in the first cycle the
-port is ready. A ``cpl`` line first waits until the piece has had its first
-decision, so that its slot is known. Model block b is LBA 30 + b, so model
+``wait CYCLES``. The testbench plays every case file in its forward, holds
+and full set runs. Commands and completions queue on their ports in file
+order, and only ``wait`` lines take cycles. A ``cpl`` line waits for the
+piece's final decision, so that its slot is known; a piece that is held with
+nothing left to release it gets its completion at once, as an invalid one.
+Each case must drain by itself, every piece retired and none held. Model block b is LBA 30 + b, so model
 granules 0 and 1 are granules 0 and 1 of the unit, in banks 0 and 1.
 
 Decisions recorded in the specification
@@ -206,8 +209,8 @@ Decisions recorded in the specification
   command's lookup, can remove its piece first (removes are served before
   commands), so the command's verdict may leave that piece out. The set of
   pieces a decision takes into account lies between the pieces not completed
-  when the decision leaves and the pieces not retired when the command was
-  accepted.
+  when the decision leaves and the pieces not retired before the decision
+  leaves.
 * A completion for a piece whose release decision has been formed but not
   yet delivered is valid. Whether a completion is valid is judged when the
   unit checks it, not when it is sent.

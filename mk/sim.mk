@@ -68,3 +68,35 @@ sim-one: $(SIM_BIN)
 	@fail=0; \
 	$(call sim_run,test=$(TEST)$(if $(SEED),$(comma)seed=$(SEED)),$(PLUSARGS)); \
 	exit $$fail
+
+# traced runs checked against the reference model, side by side with make -j4
+TRACE_DIR := $(SIM_DIR)/traces
+TRACE_TESTS ?= workload forward holds full_set
+trace_plusargs = $(subst $(comma), +,$(filter test=$(1) test=$(1)$(comma)%,$(SIM_RUNS)))
+
+.PHONY: check-traces
+
+$(TRACE_DIR)/%.trace: $(SIM_BIN)
+	@mkdir -p $(@D)
+	@$(SIM_BIN) +$(or $(call trace_plusargs,$*),$(error no run test=$* in SIM_RUNS)) +trace \
+	  +period_ns=$(SIM_PERIOD_NS) > $@.part 2>&1; \
+	verdict=$$(grep -v '^- \|^FIGURE \|^EVENT ' $@.part | grep -v '^\s*$$' | tail -n 1); \
+	if [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error\|BENCH FAIL' $@.part; then \
+	  printf 'FAIL %-10s traced run: %s\n' $* "$$(grep -m1 'BENCH FAIL' $@.part)"; exit 1; \
+	fi
+	@mv $@.part $@
+
+# the checker reads the events on its input; a trace without events fails
+$(TRACE_DIR)/%.checked: $(TRACE_DIR)/%.trace model/check_trace.py model/ocu_model.py
+	@events=$$(grep -c '^EVENT ' $<); \
+	cases=$$(grep -c '^case .* played' $<); \
+	if [ "$$events" -eq 0 ]; then printf 'FAIL %-10s no EVENT lines in %s\n' $* $<; exit 1; fi; \
+	if result=$$(grep '^EVENT ' $< | python3 model/check_trace.py --drained /dev/stdin 2>&1); then \
+	  printf 'PASS %-10s %6d events, %2d cases, %s\n' $* $$events $$cases "$${result#*: }" > $@; \
+	else \
+	  printf 'FAIL %-10s %s\n' $* "$${result#*: }"; rm -f $@; exit 1; \
+	fi
+
+check-traces: $(TRACE_TESTS:%=$(TRACE_DIR)/%.trace) $(TRACE_TESTS:%=$(TRACE_DIR)/%.checked)
+	@cat $(filter %.checked,$^)
+	TRACE_DIR=$(TRACE_DIR) python3 -m pytest -q tests/test_trace_check.py

@@ -94,7 +94,9 @@ class Checker:
         piece.slot = decision.slot
         self.slots[decision.slot] = piece
 
-        outcomes = self.ledger.legal_outcomes(piece, cycle, piece.accepted, self.eco)
+        # a piece whose retire left before this decision no longer counts, even
+        # when it retired after the command was accepted
+        outcomes = self.ledger.legal_outcomes(piece, cycle, cycle, self.eco)
         self.match(cycle, where, piece, decision, outcomes)
         piece.first_cycle = cycle
         piece.held = decision.verdict == HOLD
@@ -110,7 +112,7 @@ class Checker:
             self.fail(cycle, f"{where}: tag or opcode differs from the command")
         if decision.verdict == HOLD or decision.reject:
             self.fail(cycle, f"{where}: verdict hold or reject flag in a release")
-        outcomes = self.ledger.legal_outcomes(piece, cycle, piece.accepted, self.eco)
+        outcomes = self.ledger.legal_outcomes(piece, cycle, cycle, self.eco)
         self.match(cycle, where, piece, decision, outcomes)
         piece.released = cycle
         early = getattr(piece, "early_completion", None)
@@ -167,9 +169,13 @@ class Checker:
         if self.waiting_first:
             raise TraceError(f"end: command {self.waiting_first[0].index} has no first decision")
         for piece in self.ledger.pieces:
+            if piece.command.opcode == RESERVED:
+                continue
             if piece.held and piece.released is None:
                 raise TraceError(f"end: command {piece.index} was never released")
-            if piece.completed is not None and piece.retired is None:
+            if piece.completed is None:
+                raise TraceError(f"end: command {piece.index} was never completed")
+            if piece.retired is None:
                 raise TraceError(f"end: command {piece.index} completed but never retired")
 
 

@@ -127,6 +127,7 @@ module jersey_ocu_tb;
   int unsigned m_rejects = 0;
   int unsigned m_dropped = 0;
   logic [3:0] m_errors = '0;
+  bit m_repeat_open = 1'b0;
   logic m_accept = 1'b1;
   int m_occupancy = 0;
   int unsigned history_commands [HISTORY];
@@ -464,9 +465,11 @@ module jersey_ocu_tb;
         m_dropped++;
         m_errors = m_errors | E_HELD;
       end
+      // the unit may free the slot before this one is checked, so the bit
+      // is the duplicate or the free-slot one, settled at the next ERRORS read
       ST_COMPLETING: begin
         m_dropped++;
-        m_errors = m_errors | E_DUPLICATE;
+        m_repeat_open = 1'b1;
       end
       ST_FINAL: begin
         pieces[owner].state = ST_COMPLETING;
@@ -617,6 +620,7 @@ module jersey_ocu_tb;
     m_rejects = 0;
     m_dropped = 0;
     m_errors = '0;
+    m_repeat_open = 1'b0;
     m_accept = 1'b1;
     m_occupancy = 0;
     accept_stop_cycle = -1;

@@ -75,8 +75,11 @@
         if (!data[0])
           accept_stop_cycle = reg_ack_cycle;
       end
-      if (address == R_ERRORS)
+      if (address == R_ERRORS) begin
         m_errors = m_errors & ~data[3:0];
+        if (data[3] && data[1])
+          m_repeat_open = 1'b0;
+      end
     endtask
 
     task reg_read(input logic [7:0] address, output logic [31:0] value);
@@ -118,11 +121,20 @@
 
     task check_registers(input string what);
       logic [31:0] status;
+      logic [31:0] errors;
       reg_expect(R_CONTROL, {31'h0, m_accept}, what);
       reg_read(R_STATUS, status);
       if (status[0] !== 1'b1 || status[1] !== (m_occupancy == 0) || status[12:2] !== 0 || status[31:16] !== 0)
         fail($sformatf("%s: STATUS reads %08h with %0d slots allocated", what, status, m_occupancy));
-      reg_expect(R_ERRORS, {28'h0, m_errors}, what);
+      reg_read(R_ERRORS, errors);
+      if (m_repeat_open && errors[31:4] === 0 && (errors[3] || errors[1]) && (m_errors & ~errors[3:0]) == 0 &&
+          (errors[3:0] & ~(m_errors | E_DUPLICATE | E_FREE)) == 0) begin
+        m_errors = errors[3:0];
+        m_repeat_open = 1'b0;
+      end
+      if (errors !== {28'h0, m_errors} || m_repeat_open)
+        fail($sformatf("%s: ERRORS reads %08h, expected %01h%s", what, errors, m_errors,
+                       m_repeat_open ? " with the duplicate or free-slot bit" : ""));
       reg_expect(R_COMMANDS, m_commands, what);
       reg_expect(R_COMPLETIONS, m_completions, what);
       reg_expect(R_FORWARDS, m_forwards, what);
@@ -591,6 +603,156 @@
       finish_group(path);
     endtask
 
+    // model counterexamples
+
+    // a completion goes out once its piece is final. A held piece gets it at
+    // once, as an invalid completion, only when nothing on the port or in the
+    // unit can still release it, so the unit must drop it.
+    task case_completion(input int id, input string what);
+      int waited;
+      wait_decided(id, 4000);
+      waited = 0;
+      forever begin
+        if (pieces[id].completion_queued || pieces[id].state inside {ST_COMPLETING, ST_RETIRED}) begin
+          queue_completion(pieces[id].slot, cycle, -1);
+          return;
+        end
+        if (pieces[id].state == ST_FINAL) begin
+          pieces[id].completion_queued = 1'b1;
+          queue_completion(pieces[id].slot, cycle, id);
+          return;
+        end
+        if (completion_queue.size() == 0 && !cpl_valid) begin
+          evaluate(id);
+          if (eval_kind.size() == 1 && eval_kind[0] == V_HOLD) begin
+            queue_completion(pieces[id].slot, cycle, -1);
+            return;
+          end
+        end
+        @(tick);
+        waited++;
+        if (waited > 4000)
+          fail($sformatf("%s: not released within 4000 cycles: %s", what, piece_text(id)));
+      end
+    endtask
+
+    function logic [1:0] case_opcode(string letter, string what);
+      case (letter)
+        "r": return OP_READ;
+        "w": return OP_WRITE;
+        "t": return OP_TRIM;
+        default: fail($sformatf("%s: unknown opcode %s", what, letter));
+      endcase
+      return OP_RESERVED;
+    endfunction
+
+    // commands and completions queue on their own ports in file order, and
+    // only a wait line lets cycles pass
+    task play_case(input string name);
+      string path;
+      string line;
+      string keyword;
+      string letter;
+      string what;
+      logic [63:0] lba;
+      int count;
+      int pointer;
+      int index;
+      int fields;
+      int file;
+      int line_number;
+      int first;
+      int commands;
+      int completions;
+      int waited;
+      int held;
+      int forwarded;
+      int unsigned dropped_before;
+      bit done;
+
+      finish_group(name);
+      settle(24, 4000);
+      dropped_before = m_dropped;
+      path = {"tests/cases/", name, ".txt"};
+      file = $fopen(path, "r");
+      if (file == 0)
+        fail($sformatf("case file %s not found", path));
+      first = next_id();
+      commands = 0;
+      completions = 0;
+      line_number = 0;
+      line = "";
+      while ($fgets(line, file) > 0) begin
+        line_number++;
+        what = $sformatf("%s line %0d", path, line_number);
+        keyword = "";
+        fields = $sscanf(line, "%s", keyword);
+        if (fields < 1 || keyword.len() == 0 || keyword[0] == "#")
+          continue;
+        if (keyword == "cmd") begin
+          letter = "";
+          lba = '0;
+          count = 0;
+          pointer = 0;
+          fields = $sscanf(line, "%s %s %d %d", keyword, letter, lba, count);
+          if (fields != 4 || count < 1 || count > 32 || lba >= 64'h1_0000_0000_0000)
+            fail($sformatf("%s: malformed command", what));
+          // the simulator's scan gives -1, not 4, when the pointer is left out
+          if ($sscanf(line, "%s %s %d %d %d", keyword, letter, lba, count, pointer) != 5)
+            pointer = 0;
+          push_command(case_opcode(letter, what), lba[47:0], count, 24'(pointer), take_tag(), 1'b0, 0, 0, 1'b0);
+          commands++;
+        end else if (keyword == "cpl") begin
+          index = -1;
+          if ($sscanf(line, "%s %d", keyword, index) != 2 || index < 0 || index >= commands)
+            fail($sformatf("%s: completion names no command of the case", what));
+          case_completion(first + index, what);
+          completions++;
+        end else if (keyword == "wait") begin
+          count = -1;
+          if ($sscanf(line, "%s %d", keyword, count) != 2 || count < 0)
+            fail($sformatf("%s: malformed wait", what));
+          wait_cycles(count);
+        end else begin
+          fail($sformatf("%s: unknown line %s", what, keyword));
+        end
+      end
+      $fclose(file);
+      if (commands == 0)
+        fail($sformatf("case file %s holds no command", path));
+
+      // the case itself must complete every piece
+      waited = 0;
+      done = 1'b0;
+      while (!done) begin
+        done = command_queue.size() == 0 && !cmd_valid && completion_queue.size() == 0 && !cpl_valid &&
+               first_pending.size() == 0;
+        for (int id = first; id < first + commands; id++)
+          if (id >= piece_count || pieces[id].state != ST_RETIRED)
+            done = 1'b0;
+        if (!done) begin
+          @(tick);
+          waited++;
+        end
+        if (waited > 4000) begin
+          for (int id = first; id < piece_count; id++)
+            if (pieces[id].state != ST_RETIRED)
+              $display("  not retired: %s", piece_text(id));
+          fail($sformatf("case %s did not drain", name));
+        end
+      end
+      settle(24, 4000);
+      check_registers(name);
+      held = 0;
+      forwarded = 0;
+      for (int id = first; id < first + commands; id++) begin
+        held += int'(pieces[id].held);
+        forwarded += int'(pieces[id].final_verdict == V_FORWARD);
+      end
+      $display("case %s played: %0d pieces, %0d held, %0d forwarded, %0d completions, %0d dropped", name, commands,
+               held, forwarded, completions, m_dropped - dropped_before);
+    endtask
+
     // throughput runs
 
     task test_workload();
@@ -880,6 +1042,12 @@
       run_script("tests/cases/forward_before_retire.hex");
       run_script("tests/cases/behind_covering_write.hex");
       run_script("tests/cases/two_granule_removes.hex");
+      play_case("read_behind_covering_write");
+      play_case("read_behind_covering_write_tight");
+      play_case("retire_after_late_forward");
+      play_case("bypass_oldest_update");
+      play_case("start_spacing_one_set");
+      play_case("completion_races_lookup");
     endtask
 
     // holds and releases
@@ -976,6 +1144,13 @@
       run_script("tests/cases/release_when_clear.hex");
       many_waiters();
       write_chains();
+      play_case("fold_two_granule_waiter");
+      play_case("fold_two_granule_waiter_timed");
+      play_case("refold_keeps_list");
+      play_case("refold_keeps_list_timed");
+      play_case("walk_against_credits");
+      play_case("walk_against_credits_full");
+      play_case("invalid_completions");
     endtask
 
     // full sets and slots
@@ -1048,6 +1223,8 @@
       run_script("tests/cases/ten_writes_one_set.hex");
       all_slots();
       run_script("tests/cases/many_sets_nearly_full.hex");
+      play_case("set_fill_one_granule");
+      play_case("set_fill_two_granules");
     endtask
 
     // error cases
@@ -1087,7 +1264,8 @@
         fail("held piece changed state after a completion for its slot");
       check_registers("after a completion for a held slot");
 
-      // duplicate completion, back to back
+      // duplicate completion, back to back, with both of its possible bits clear
+      reg_write(R_ERRORS, 32'ha);
       queue_completion(pieces[write_id].slot, cycle, -1);
       queue_completion(pieces[write_id].slot, cycle, -1);
       pieces[write_id].completion_queued = 1'b1;

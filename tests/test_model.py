@@ -134,7 +134,7 @@ def test_checker_accepts_a_legal_trace():
 
 @pytest.mark.parametrize("name, message", [
     ("trace_early_release.txt", "release of command 2: verdict issue is not legal"),
-    ("trace_late_forward.txt", "which has already retired"),
+    ("trace_late_forward.txt", r"first decision of command 1: verdict forward is not legal \(legal: issue\)"),
 ])
 def test_checker_rejects_a_doctored_trace(name, message):
     with pytest.raises(TraceError, match=message):

@@ -10,6 +10,8 @@ REFERENCE := $(PIN) gatesyn ref --threads $(THREADS)
 PLACE_AND_ROUTE := $(PIN) laypnr -exit -no_init -threads $(THREADS)
 VERILATE := poppy verilate
 SIMULATE := poppy sim
+# four-state run of a testbench top from a file list, with the cell models' timing off
+FOUR_STATE = $(PIN) poppy sim -nospecify --threads $(THREADS) --build-threads $(THREADS) --top $(1) -f $(2)
 EQUIVALENCE := $(PIN) eqcheck
 
 ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -99,10 +99,15 @@ check-floorplan: build/$(LEVEL)/3_place.odb
 test:
 	$(PYTEST) -q tests
 
+# the partitions are tested where they stand in the top's bench, so coverage and mutants run once, at the top
 ci:
-	for level in $(LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	for level in $(PARTITIONS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	signoff run signoff/jersey_ocu.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) check-traces
+	$(MAKE) reset-check-rtl
 	$(MAKE) place LEVEL=ocu_index_bank
 	$(MAKE) equivalence LEVEL=ocu_index_bank
+	$(MAKE) scan-check LEVEL=ocu_index_bank
 	$(MAKE) early
 	$(MAKE) check-floorplan LEVEL=ocu_index_bank
 	$(MAKE) test

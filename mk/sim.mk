@@ -99,4 +99,4 @@ $(TRACE_DIR)/%.checked: $(TRACE_DIR)/%.trace model/check_trace.py model/ocu_mode
 
 check-traces: $(TRACE_TESTS:%=$(TRACE_DIR)/%.trace) $(TRACE_TESTS:%=$(TRACE_DIR)/%.checked)
 	@cat $(filter %.checked,$^)
-	TRACE_DIR=$(TRACE_DIR) python3 -m pytest -q tests/test_trace_check.py
+	TRACE_DIR=$(TRACE_DIR) $(PYTEST) -q -m traces tests/test_trace_check.py

@@ -69,11 +69,7 @@ def test_drained_trace_needs_every_piece_completed():
 
 def real_trace(name):
     path = TRACES / f"{name}.trace"
-    if not path.exists():
-        # make check-traces names the folder and must not skip
-        if "TRACE_DIR" in os.environ:
-            pytest.fail(f"no trace {path}")
-        pytest.skip(f"no trace {path}; make check-traces writes it")
+    assert path.exists(), f"no trace {path}; make check-traces writes it"
     lines = [line for line in path.read_text().splitlines() if line.startswith("EVENT ")]
     return lines, check(lines, drained=True).ledger
 
@@ -90,6 +86,7 @@ def replace_word(line, decision):
     return f"{fields[0]} {fields[1]} dec {decision.encode():024x}"
 
 
+@pytest.mark.traces
 @pytest.mark.parametrize("name", REAL)
 def test_real_trace_with_a_retire_ahead_of_its_completion(name):
     lines, ledger = real_trace(name)
@@ -106,6 +103,7 @@ def test_real_trace_with_a_retire_ahead_of_its_completion(name):
         check(doctored)
 
 
+@pytest.mark.traces
 @pytest.mark.parametrize("name", REAL)
 def test_real_trace_with_a_forward_from_another_buffer(name):
     lines, _ = real_trace(name)
@@ -118,6 +116,7 @@ def test_real_trace_with_a_forward_from_another_buffer(name):
         check(doctored)
 
 
+@pytest.mark.traces
 @pytest.mark.parametrize("name", REAL)
 def test_real_trace_with_a_release_beside_its_hold(name):
     lines, ledger = real_trace(name)

@@ -1,0 +1,21 @@
+# scan shift of each level's netlist, the top with its partitions' netlists
+
+SCAN_STAGE ?= 3_place
+SCAN_NETLIST ?= build/$(LEVEL)/$(SCAN_STAGE).v
+SCAN_PARTITIONS ?= $(if $(filter $(LEVEL),$(PARTITIONS)),,$(foreach partition,$(PARTITIONS),build/$(partition)/$(SCAN_STAGE).v))
+SCAN_RECORDS ?= build
+SCAN_RECORD_NAME ?= 3_place.log
+SCAN_WORK ?= build/scan/$(LEVEL)
+
+.PHONY: scan-check scan-check-all signoff-own
+
+scan-check: $$(GATE_MODELS)
+	$(PYTHON) scripts/scan_check.py --level $(LEVEL) --netlist $(SCAN_NETLIST) \
+	  $(foreach netlist,$(SCAN_PARTITIONS),--partition $(netlist)) --models $(GATE_MODELS) \
+	  --records $(SCAN_RECORDS) --record-name $(SCAN_RECORD_NAME) --work $(SCAN_WORK) \
+	  --simulator '$(call FOUR_STATE,scan_shift_tb,$(SCAN_WORK)/files.f)'
+
+scan-check-all:
+	fail=0; for level in $(LEVELS); do $(MAKE) --no-print-directory scan-check LEVEL=$$level || fail=1; done; exit $$fail
+
+signoff-own: scan-check-all

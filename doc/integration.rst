@@ -171,7 +171,11 @@ stitched by location within each partition after synthesis.
      - top
      - ``reg_clk``
 
-Chain lengths will come from the scan insertion run.
+At ten ways the placed netlists (run ``r05_ways_ten``) have chains of 1,164
+flops in each bank, 1,873 and 1,872 in the hazard partition, 3,373 on
+``core_clk`` and 47 on ``reg_clk`` at the top. The longest is top chain 10.
+Chains of odd length invert, since the scan flop has only an inverting output.
+The project's scan shift check flushes a pattern through every chain.
 
 * Shift runs at 100 MHz on ``clk`` and ``reg_clk``, with ``scan_en`` held high
   for the whole of the ``shift`` mode.

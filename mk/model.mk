@@ -82,7 +82,14 @@ $(MODEL_BUILD)/%.m: $$(call model_base,$$*) mk/model.mk
 	mkdir -p $(MODEL_BUILD)
 	sed -e '' $(call model_edits,$*) $< > $@
 
-$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+# the model checker and GNU time come from Debian's packages
+$(MODEL_BUILD)/tools.done:
+	mkdir -p $(MODEL_BUILD)
+	command -v rumur >/dev/null && test -x /usr/bin/time || { apt-get update -qq && \
+	  DEBIAN_FRONTEND=noninteractive apt-get install -y -qq rumur time; }
+	touch $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m | $(MODEL_BUILD)/tools.done
 	rumur $(RUMUR_FLAGS) --output $@ $<
 
 $(MODEL_BUILD)/%.verifier: $(MODEL_BUILD)/%.c
@@ -100,4 +107,4 @@ $(MODEL_BUILD)/%.caught: $(MODEL_BUILD)/%.verifier
 	touch $@
 
 check-model:
-	python3 -m pytest -q tests/test_model.py
+	$(PYTEST) -q tests/test_model.py

@@ -26,3 +26,8 @@ partition met at +44.85 ps on its first run.
 
 The placed bank netlist was proved equal to its RTL with scan outputs taken
 off and ``scan_en`` held low. Hold was not read in these runs.
+
+The flow's checks were tried once each on a planted fault in a scratch copy of
+the bank: an unconnected supply, a constraint that matches nothing, an
+unconstrained endpoint and two overlapping macros. Each stopped the stage with
+its own message. These faults are not kept as automated tests.

@@ -264,11 +264,19 @@ share a macro cycle. A read at t + 2 can find at most two earlier transactions
 to its set still unwritten, from t - 2 and t - 4, and the compare selects
 between the captured row and their merged rows.
 
+The scheduler also refuses a start three cycles after the last start on a
+bank when that start itself came three cycles after its predecessor. Without
+this, a greedy pick can lock a bank into one start every three cycles, which
+costs a third of its rate.
+
 One bank can start at most every second cycle. Each start uses the macros
 twice, so a bank does one insert and one remove per four cycles with all macro
 cycles used. A held one-granule piece is released inside its blocker's remove
 (see Folded replay), so one command and one completion every four cycles hold
-even when all traffic falls in one bank and every second piece is held.
+when all traffic falls in one bank and every second piece is held, as long as
+no blocker has a second waiter. Each further waiter costs a replay, which is
+two more bank cycles. The one-bank testbench run measures 4.028 cycles a
+command for that reason (run record ``r04_throughput``).
 
 Scheduler and queues
 ~~~~~~~~~~~~~~~~~~~~
@@ -316,8 +324,8 @@ its place among the results.
      - hazard holds 4 credits
    * - decisions
      - top
-     - 4
-     - hazard holds 4 credits
+     - 6
+     - hazard holds 6 credits, which cover the five-cycle credit loop
    * - walk
      - hazard
      - 8

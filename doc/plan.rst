@@ -788,10 +788,6 @@ flops. Each partition also has ``clk``, the synchronized ``rst_n``,
      - out
      - 1
      - sweep finished
-   * - ``slots_used``
-     - out
-     - 11
-     - allocated slots, prefetched ones included
    * - ``busy``
      - out
      - 1
@@ -806,8 +802,8 @@ flops. Each partition also has ``clk``, the synchronized ``rst_n``,
      - pulses for the counters
 
 A merged result at the hazard inputs in cycle t gives ``hdec_valid`` at its
-outputs by t + 3. The top's OCCUPANCY is ``slots_used`` less the fill of its
-prefetch queue.
+outputs by t + 3. The top counts OCCUPANCY itself, from the acceptance of
+each command that takes a slot to its retire decision.
 
 Floorplan
 ---------

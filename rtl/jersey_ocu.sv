@@ -549,7 +549,6 @@ module jersey_ocu
     .hdec_data        (hdec_data),
     .hdec_credit      (hdec_credit),
     .init_done        (hazard_init_done),
-    .slots_used       (),
     .busy             (hazard_busy),
     .err_free         (err_free),
     .err_held         (err_held),

@@ -8,9 +8,7 @@ module ocu_free_map (
   output logic [9:0]  slot_push_id,
 
   input  logic        free_valid,
-  input  logic [9:0]  free_slot,
-
-  output logic [10:0] slots_used
+  input  logic [9:0]  free_slot
 );
 
   localparam int PREFETCH_DEPTH = 4;
@@ -95,11 +93,9 @@ module ocu_free_map (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill <= '0;
-      slots_used <= '0;
       slot_push_valid <= 1'b0;
     end else begin
       fill <= fill + 3'(push) - 3'(slot_pop_q);
-      slots_used <= slots_used + 11'(slot_push_valid) - 11'(free_valid_q);
       slot_push_valid <= push;
     end
   end

@@ -49,7 +49,6 @@ module ocu_hazard
   input  logic        hdec_credit,
 
   output logic        init_done,
-  output logic [10:0] slots_used,
   output logic        busy,
   output logic        err_free,
   output logic        err_held,
@@ -372,8 +371,7 @@ module ocu_hazard
     .slot_push_valid (slot_push_valid),
     .slot_push_id    (slot_push_id),
     .free_valid      (free_valid),
-    .free_slot       (free_slot),
-    .slots_used      (slots_used)
+    .free_slot       (free_slot)
   );
 
   // decision credits, spent when a result or a walk head is granted

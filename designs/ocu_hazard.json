@@ -14,6 +14,7 @@
     "rtl/ocu_sram_256x64.sv",
     "rtl/ocu_waiter_links.sv",
     "rtl/ocu_wake.sv",
+    "rtl/ocu_reset_sync.sv",
     "rtl/ocu_hazard.sv"
   ],
   "inc": [],
@@ -44,7 +45,6 @@
       "rtl/ocu_queue.sv",
       "rtl/ocu_register_port.sv",
       "rtl/ocu_registers.sv",
-      "rtl/ocu_reset_sync.sv",
       "rtl/ocu_result_merge.sv",
       "rtl/ocu_scheduler.sv",
       "rtl/ocu_spine.sv",

@@ -9,6 +9,7 @@
     "rtl/ocu_bank_type_decode.sv",
     "rtl/ocu_clock_gate.sv",
     "rtl/ocu_sram_256x128.sv",
+    "rtl/ocu_reset_sync.sv",
     "rtl/ocu_index_bank.sv"
   ],
   "inc": [],
@@ -38,7 +39,6 @@
       "rtl/ocu_record_pipeline.sv",
       "rtl/ocu_register_port.sv",
       "rtl/ocu_registers.sv",
-      "rtl/ocu_reset_sync.sv",
       "rtl/ocu_result_merge.sv",
       "rtl/ocu_result_queue.sv",
       "rtl/ocu_retire.sv",

@@ -154,10 +154,13 @@ module ocu_hazard
   logic        decision_clk;
   logic [61:0] decision_word;
 
-  // the core reset arrives synchronized and is registered once here
-  always_ff @(posedge clk) begin
-    reset_n <= rst_n;
-  end
+  // the partition's own synchronizer asserts its reset at once and releases
+  // it on a clock edge, so no flop runs a cycle on a stale reset
+  ocu_reset_sync u_reset_sync (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .reset_n       (reset_n)
+  );
 
   assign scan_out = '0;
 

@@ -40,11 +40,18 @@ module ocu_index_bank
   // chains are stitched after synthesis
   assign scan_out = '0;
 
+  // the partition's own synchronizer asserts its reset at once and releases
+  // it on a clock edge, so no flop runs a cycle on a stale reset
+  logic reset_n;
   logic reset;
 
-  always_ff @(posedge clk) begin
-    reset <= !rst_n;
-  end
+  ocu_reset_sync u_reset_sync (
+    .clk           (clk),
+    .async_reset_n (rst_n),
+    .reset_n       (reset_n)
+  );
+
+  assign reset = !reset_n;
 
   logic read_request;
   logic [SET_WIDTH-1:0] read_set;

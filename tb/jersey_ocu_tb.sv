@@ -74,6 +74,16 @@ module jersey_ocu_tb;
     end
   end
 
+  // a reset held low from time zero makes no falling edge, so the reset
+  // synchronizers would wait for the first clock edge; both resets fall at 1 ps
+  initial begin
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #0.001;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+  end
+
   // reg_clk phase is kept off the clk grid
   initial begin
     #3.37;

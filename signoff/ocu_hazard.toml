@@ -36,6 +36,18 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram_256x128"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the partition's reset asserts asynchronously and reaches only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizer stays out of the chains and holds its function while the chains shift"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

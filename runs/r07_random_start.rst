@@ -1,0 +1,44 @@
+r07: gate simulation from random starts
+=======================================
+
+The whole sign-off run of the routed bank (r06) failed its gate simulations
+on the synthesized and the final netlist alike, in the random and all-ones
+starts only. The first failure of each run came at the first clock edge:
+
+.. code-block:: text
+
+   [1000] %Error: ocu_scheduler.sv:209: Assertion failed in
+          jersey_ocu_tb.dut.u_scheduler.credit_range: 'assert' failed.
+
+Two causes were found. The bench held both resets low from time zero, which
+makes no falling edge, so the top's reset synchronizers (asynchronous assert)
+kept their random start value until the first clock edge, and the assertions
+sampled random state at that edge. Each partition also registered its reset
+input in a plain flop, which held its random start value for one cycle, so
+the partitions' assertions fired at the first edge even once the top's
+synchronizers had reset.
+
+The bench now drives both resets high for 1 ps and then low, and each
+partition passes its reset input through an ``ocu_reset_sync`` of its own,
+which asserts at once and releases on a clock edge, two cycles after the
+top's. The ready and valid outputs were already gated by the top's
+asynchronously asserted reset, so nothing changes at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, Verilator start state
+     - Before
+     - After
+   * - core_reset, workload, errors, holds; random start (two seeds)
+     - assertion at the first edge
+     - BENCH PASS
+   * - all twelve runs, zero start
+     - pass
+     - pass
+
+These were checked in Verilator with ``+verilator+rand+reset+1`` and ``+2``
+on the RTL. The sign-off command's own gate simulations have not been run
+again on the new netlists. The bank placed again with the new reset at
++58.65 ps, two chains of 1,164 and 1,163 flops (the two synchronizer flops
+stay out of the chains), and its scan shift check and early checks pass.

@@ -22,4 +22,15 @@ foreach {edge pattern} $pin_sides {
   }
   set_io_pin_constraint -pin_names $names -region $edge:$span
 }
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096
+
+# a partition's M5 straps reach its top and bottom edges, where a pin on M5 would short to them
+set excluded {}
+if {$level in $partitions} {
+  set die_width [dbu_to_microns [[$block getDieArea] xMax]]
+  for {set strap $strap_offset} {$strap < $die_width} {set strap [expr {$strap + $strap_pitch}]} {
+    foreach edge {top bottom} {
+      lappend excluded -exclude [format "%s:%.3f-%.3f" $edge [expr {$strap - 0.15}] [expr {$strap + 0.45}]]
+    }
+  }
+}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096 {*}$excluded

@@ -1,5 +1,6 @@
 # scan chains by location: each clock port's flops are cut into its chains by x, and each chain snakes
-# through bands of rows from the bottom up
+# through bands of rows from the bottom up, or with scan_columns set through bands of columns from the west,
+# which keeps the chain from crossing tall macros in every band
 
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -71,6 +72,9 @@ proc stitch_chains {domains excluded {not_last {}}} {
       set snake {}
       foreach item $ordered {
         lassign $item inst x y
+        if {[info exists ::scan_columns] && $::scan_columns} {
+          lassign [list $y $x] x y
+        }
         set row [expr {$y / $band}]
         lappend snake [list $inst [expr {$row % 2 ? -$x : $x}] $row]
       }

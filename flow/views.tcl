@@ -1,10 +1,20 @@
 source flow/common.tcl
 load_kit
-read_db $out/3_place.odb
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "final"}]
+read_db $out/$view_stage.odb
 set ::views_without_drivers 1
-read_constraints constraints/$level.func.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# routed views carry the built tree and extracted wires, placed ones estimate both
+if {$view_stage eq "final"} {
+  set ::clock_tree_built 1
+  read_constraints constraints/$level.func.sdc
+  set_propagated_clock [all_clocks]
+  read_spef $out/final.spef
+} else {
+  read_constraints constraints/$level.func.sdc
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # one corner a session, so that each view keeps its own clock-to-output
 file mkdir $out/views

@@ -13,10 +13,16 @@ CLOCKS_jersey_ocu := clk reg_clk
 CONSTRAINTS = constraints/derates.sdc constraints/environment.sdc $(wildcard constraints/$(1).*.sdc) \
   $(if $(filter $(1),$(PARTITIONS)),constraints/partition.ports.sdc constraints/partition.scan.sdc)
 FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/plan.tcl
+FLOW_ROUTE := $(FLOW_COMMON) flow/corners.tcl
+
+# the trial and CI time the top against placed partitions; the hand-off views come from the routed layouts
+VIEW_STAGE ?= 3_place
+export VIEW_STAGE
+VIEW_SUM := $(if $(filter final,$(VIEW_STAGE)),final,place)
 
 .NOTINTERMEDIATE:
 
-.PHONY: synth floorplan place trial ci equivalence early check-floorplan test
+.PHONY: synth floorplan place cts global_route route final trial ci equivalence early check-floorplan test
 
 # each stage's sum is the hash of its inputs and of the sum before it; it is rewritten (while make reads this
 # file) only when that content changes, so make reruns exactly the stages whose scripts, settings or earlier
@@ -35,7 +41,13 @@ $(call write_sum,$(1),floorplan,build/$(1)/synth.sum flow/floorplan.tcl $(FLOW_C
 $(call write_sum,$(1),scan,build/$(1)/floorplan.sum flow/scan.tcl $(FLOW_COMMON) flow/$(1)/config.tcl)
 $(call write_sum,$(1),place,build/$(1)/scan.sum flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) flow/$(1)/config.tcl \
   $(call CONSTRAINTS,$(1)))
-$(call write_sum,$(1),views,build/$(1)/place.sum flow/views.tcl $(FLOW_COMMON) $(call CONSTRAINTS,$(1)))
+$(call write_sum,$(1),cts,build/$(1)/place.sum flow/cts.tcl $(FLOW_ROUTE) flow/$(1)/config.tcl $(call CONSTRAINTS,$(1)))
+$(call write_sum,$(1),global_route,build/$(1)/cts.sum flow/global_route.tcl $(FLOW_ROUTE) flow/$(1)/config.tcl \
+  $(call CONSTRAINTS,$(1)))
+$(call write_sum,$(1),route,build/$(1)/global_route.sum flow/route.tcl $(FLOW_ROUTE) flow/$(1)/config.tcl)
+$(call write_sum,$(1),final,build/$(1)/route.sum flow/final.tcl $(FLOW_ROUTE) $(call CONSTRAINTS,$(1)))
+$(call write_sum,$(1),gds,build/$(1)/final.sum flow/gds.py)
+$(call write_sum,$(1),views,build/$(1)/$(VIEW_SUM).sum flow/views.tcl $(FLOW_COMMON) $(call CONSTRAINTS,$(1)))
 endef
 
 ifneq ($(wildcard designs/*.json),)
@@ -64,7 +76,33 @@ build/%/3_place.odb: build/%/place.sum | build/%/2_scan.odb
 	$(call stage,place,3_place)
 	@grep -h "^chain\|^worst slack\|^tns\|^Design area" build/$*/3_place.log
 
-build/%/views/done: build/%/views.sum | build/%/3_place.odb
+build/%/4_cts.odb: build/%/cts.sum | build/%/3_place.odb
+	$(call stage,cts,4_cts)
+	@cat build/$*/4_cts_clock.rpt build/$*/4_cts_summary.rpt
+	@grep -h "^macro input hold" build/$*/4_cts_macro_hold.rpt
+
+build/%/5_global_route.odb: build/%/global_route.sum | build/%/4_cts.odb
+	$(call stage,global_route,5_global_route)
+	@grep -h "overflow\|^antenna" build/$*/5_global_route.log | tail -n 4
+	@cat build/$*/5_global_route_summary.rpt
+
+build/%/6_route.odb: build/%/route.sum | build/%/5_global_route.odb
+	$(call stage,route,6_route)
+	@grep -h "^router violations\|^antenna" build/$*/6_route.log
+
+# the layout that sign-off reads is written before extraction; its DEF is final.def
+build/%/final.odb: build/%/final.sum | build/%/6_route.odb
+	$(call stage,final,final)
+	@grep -h "^placed" build/$*/final.log
+	@cat build/$*/final_summary.rpt
+	@grep -h "^macro input hold" build/$*/final_macro_hold.rpt
+
+build/%/final.gds: build/%/gds.sum | build/%/final.odb
+	$(PYTHON) flow/gds.py build/$*/final.def $@ > build/$*/gds.log 2>&1 \
+	  || { tail -n 25 build/$*/gds.log; exit 1; }
+	@cat build/$*/gds.log
+
+build/%/views/done: build/%/views.sum | build/%/$(VIEW_STAGE).odb
 	@mkdir -p $(@D)
 	for corner in slow typical fast; do \
 	  CORNER=$$corner LEVEL=$* OUT=build/$* $(PLACE_AND_ROUTE) flow/views.tcl > build/$*/views_$$corner.log 2>&1 \
@@ -79,6 +117,10 @@ build/%/3_place.png: build/%/3_place.odb
 synth: build/$(LEVEL)/synth.v
 floorplan: build/$(LEVEL)/1_floorplan.odb
 place: build/$(LEVEL)/3_place.odb build/$(LEVEL)/3_place.png
+cts: build/$(LEVEL)/4_cts.odb
+global_route: build/$(LEVEL)/5_global_route.odb
+route: build/$(LEVEL)/6_route.odb
+final: build/$(LEVEL)/final.gds build/$(LEVEL)/views/done
 equivalence: build/$(LEVEL)/equivalence.pass
 
 # partitions and their views first, then the top against them

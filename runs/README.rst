@@ -1,11 +1,13 @@
 Runs
 ====
 
-One row a run that decided something. Slacks are setup at the slow corner
-(SS, 0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5% derate and
-40 ps uncertainty, as the placement stage reports them. Hold is the placement
-stage's worst hold slack with ideal clocks. No run has reached global or
-detailed routing yet, so overflow and router DRC counts are not available.
+One row a run that decided something. Up to r05, slacks are setup at the slow
+corner (SS, 0.63 V, 100 C) with ideal clocks, scan flops, clock gates, 5%
+derate and 40 ps uncertainty, as the placement stage reports them, and hold is
+the placement stage's worst hold slack with ideal clocks. From r06 on, slacks
+are sign-off's on the extracted layout with the built tree, setup at SS and
+hold at FF. Overflow is that of the first global route, and DRC counts the
+router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +94,75 @@ detailed routing yet, so overflow and router DRC counts are not available.
      - n/a
      - n/a
      - 432.000 x 216.000 um, 15,290 cells
+   * - ``r06_bank_route``
+     - ocu_index_bank, layout A
+     - routed, whole sign-off
+     - +21.3
+     - 0
+     - +9.7
+     - 87
+     - 1
+     - 12,032 cells, drop 0.71%
+   * - ``r06_bank_route``
+     - ocu_index_bank, layout C
+     - routed
+     - +33.2
+     - 0
+     - +5.7
+     - 331
+     - 0
+     - 12,534 cells, drop 0.52%
+   * - ``r06_bank_route``
+     - ocu_index_bank, layout D
+     - routed, whole sign-off
+     - +33.6
+     - 0
+     - +2.3
+     - 34
+     - 0
+     - 12,708 cells, drop 0.52%
+   * - ``r06_bank_route``
+     - ocu_index_bank, layout E, current RTL
+     - routed
+     - -166.3 (flow)
+     - -2,662 (flow)
+     - +6.2 (flow)
+     - 0
+     - 0
+     - 13,523 cells
+   * - ``r06_bank_route``
+     - ocu_hazard, current RTL
+     - routed
+     - +12.3
+     - 0
+     - +5.0
+     - 2
+     - 0
+     - 15,377 cells, drop 0.40%
+   * - ``r08_reset_input``
+     - ocu_index_bank
+     - placement
+     - +80.36
+     - 0
+     - +17.19
+     - n/a
+     - n/a
+     - 10,128 cells
+   * - ``r08_reset_input``
+     - ocu_hazard
+     - placement
+     - +54.73
+     - 0
+     - +11.55
+     - n/a
+     - n/a
+     - 13,975 cells
+   * - ``r08_reset_input``
+     - jersey_ocu
+     - placement
+     - +19.00
+     - 0
+     - +31.96
+     - n/a
+     - n/a
+     - 15,106 cells

@@ -8,6 +8,7 @@ set pin_sides {right hdec_* left *}
 
 # power
 set strap_pitch 10.8
+set strap_offset 1.5
 
 # placement
 set place_density 0.64

@@ -7,7 +7,11 @@ set macro_orientations {fakeram_256x128 {MY R0}}
 set pin_sides {bottom *}
 
 # power
+# the offset keeps every strap pair whole inside the channels' rows and near the macros' pin edges, where their
+# clock and address buffers gather; at 1.5 um the rails to them dropped 0.7%
 set strap_pitch 10.8
+set strap_offset 3.564
+set rail_stacks_beside_macros 0
 
 # placement
 set place_density 0.62
@@ -17,3 +21,4 @@ set clock_layers M4-M5
 # scan
 set scan_domains {clk {0 1}}
 set scan_excluded {}
+set scan_columns 1

@@ -17,3 +17,12 @@ foreach name $srams {
   set x [expr {$x + $sram_width + ($orientation eq "MY" ? $compare_channel : 0)}]
   incr index
 }
+
+# the rows below the macros carry every wire between the channels, and global routing overflowed there at the
+# channels' mouths: keep most logic out of them, so that it fills the channels instead
+set block [ord::get_db_block]
+foreach inst [block_macros] {
+  set box [$inst getBBox]
+  set blockage [odb::dbBlockage_create $block [$box xMin] 0 [$box xMax] [$box yMin]]
+  $blockage setSoft
+}

@@ -1,0 +1,218 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/corners.tcl
+set corners {slow fast}
+load_corners $corners
+read_db $out/3_place.odb
+read_constraints constraints/$level.func.sdc
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+set block [ord::get_db_block]
+
+# the tree builder would put the macros on a tree of their own, clocked apart from the registers that drive
+# them: take their clock pins off the net, and hang them on the register tree once it is built
+set macro_clock_net [[[lindex [block_macros] 0] findITerm clk] getNet]
+foreach inst [block_macros] {
+  [$inst findITerm clk] disconnect
+}
+
+# tree
+# LVT buffers keep the tree near the planned insertion delay (RVT ones gave about 300 ps at SS)
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew 30
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_cts -out_file $out/4_cts_tree.rpt
+
+# nets of the register tree: the clock net and those behind tree buffers, never behind a clock gate
+proc tree_nets {root} {
+  set nets [list $root]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {^BUF} [$master getName]]} continue
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# each macro's clock pin is driven through a short chain of buffers from the register tree net whose arrival,
+# with the chain, is nearest to the macro's registers less the advance; no ungated tree net passes near the
+# macros' clock pins, and a long unbuffered wire's delay would not scale between corners as the tree does
+set advance 60.0
+set segment [microns 25.0]
+set chain_buffer BUFx4_ASAP7_75t_L
+set candidates {}
+foreach net [lrange [tree_nets $macro_clock_net] 1 end] {
+  set driver [$net getFirstOutput]
+  lappend candidates [list $net [[$driver getInst] getName]/Y [lmap iterm [$net getITerms] { $iterm getBBox }]]
+}
+
+# the channel that a macro's pin faces, between the macros or the die edges on either side
+proc facing_channel {inst x} {
+  set low 0
+  set high [[[ord::get_db_block] getDieArea] xMax]
+  foreach other [block_macros] {
+    if {$other eq $inst} continue
+    set box [$other getBBox]
+    if {[$box xMax] <= $x} {
+      set low [expr {max($low, [$box xMax])}]
+    } elseif {[$box xMin] >= $x} {
+      set high [expr {min($high, [$box xMin])}]
+    }
+  }
+  list $low $high
+}
+
+# the nearest point of the boxes that lie in the channel, so that the chain never runs over a macro
+proc nearest {boxes x y channel} {
+  lassign $channel low high
+  set best {}
+  foreach box $boxes {
+    if {[$box xMin] < $low || [$box xMax] > $high} continue
+    set px [expr {min(max($x, [$box xMin]), [$box xMax])}]
+    set py [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    set gap [expr {abs($px - $x) + abs($py - $y)}]
+    if {![llength $best] || $gap < [lindex $best 0]} {
+      set best [list $gap $px $py]
+    }
+  }
+  return $best
+}
+
+# buffers evenly along the way from a point of the net to the pin, the last one at the pin
+proc build_chain {name net from_x from_y to_iterm count} {
+  global block chain_buffer
+  set box [$to_iterm getBBox]
+  set to_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set to_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set chain {}
+  set previous $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $chain_buffer] ${name}_clock_tap_$index]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block ${name}_clock_$index]
+    $previous setSigType CLOCK
+    [$buffer findITerm Y] connect $previous
+    set x [expr {$from_x + ($to_x - $from_x) * $index / $count}]
+    set y [expr {$from_y + ($to_y - $from_y) * $index / $count}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend chain $buffer
+  }
+  $to_iterm connect $previous
+  return $chain
+}
+
+proc destroy_chain {chain to_iterm} {
+  $to_iterm disconnect
+  foreach buffer $chain {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+  }
+}
+
+# a repeated wire's delay grows with its length, at a rate that each pass measures again; each macro keeps the
+# chain of the pass that came nearest to its aim
+set taps {}
+foreach inst [block_macros] {
+  dict set taps [$inst getName] [list 2.0 {} {} {} {}]
+}
+
+proc choose_tap {name rate forced} {
+  global block candidates segment advance
+  set iterm [[$block findInst $name] findITerm clk]
+  set target [expr {[mean [lmap pin [macro_drivers $name] { clock_arrival $pin slow }]] - $advance}]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set channel [facing_channel [$block findInst $name] $x]
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net source boxes
+    if {[llength $forced] && $net ne $forced} continue
+    set near [nearest $boxes $x $y $channel]
+    if {![llength $near]} continue
+    lassign $near gap px py
+    set at [clock_arrival [get_pins $source] slow]
+    set error [expr {abs($at + $rate * [dbu_to_microns $gap] - $target)}]
+    if {![llength $best] || $error < [lindex $best 0]} {
+      set best [list $error $net $at $px $py $gap]
+    }
+  }
+  if {![llength $best]} {
+    error "no register tree net reaches the channel that $name faces"
+  }
+  lassign $best error net at px py gap
+  set stages [expr {max(1, int(ceil(double($gap) / $segment)))}]
+  list [build_chain $name $net $px $py $iterm $stages] $net $at $gap $target
+}
+
+foreach pass {1 2 3 4 5 6 7} {
+  set last [expr {$pass == 7}]
+  dict for {name tap_item} $taps {
+    lassign $tap_item rate chain kept
+    if {[llength $chain]} {
+      destroy_chain $chain [[$block findInst $name] findITerm clk]
+    }
+    lassign [choose_tap $name $rate [expr {$last ? [lindex $kept 1] : {}}]] chain net at gap target
+    dict set taps $name [list $rate $chain $kept $net $at $gap $target]
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {name tap_item} $taps {
+    lassign $tap_item rate chain kept net at gap target
+    set arrival [clock_arrival [get_pins $name/clk] slow]
+    set error [expr {abs($arrival - $target)}]
+    if {![llength $kept] || $error < [lindex $kept 0]} {
+      set kept [list $error $net]
+    }
+    dict set taps $name [list [expr {($arrival - $at) / max([dbu_to_microns $gap], 1.0)}] $chain $kept]
+    if {$last} {
+      puts [format "%s on %s at %.1f ps, %.1f um through %d buffers: clock %.1f ps, aim %.1f ps" \
+        $name [$net getName] $at [dbu_to_microns $gap] [llength $chain] $arrival $target]
+    }
+  }
+}
+set_dont_touch [concat {*}[lmap {name tap_item} $taps { lmap buffer [lindex $tap_item 1] { $buffer getName } }]]
+
+# port budgets follow the built tree
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+file delete $out/4_cts_clock.rpt $out/4_cts_summary.rpt
+report_clock_figures $corners $out/4_cts_clock.rpt "tree"
+report_slacks $corners $out/4_cts_summary.rpt "tree"
+report_macro_hold fast $out/4_cts_macro_hold_before_repair.rpt
+
+# repair at both corners; a block's hold reads some picoseconds worse in flat timing at the top
+set hold_margin 10
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+check_supplies
+
+estimate_parasitics -placement
+report_clock_figures $corners $out/4_cts_clock.rpt "repaired"
+report_slacks $corners $out/4_cts_summary.rpt "repaired"
+report_macro_hold fast $out/4_cts_macro_hold.rpt
+report_checks -path_delay max -scene slow -group_path_count 5 -format full_clock_expanded > $out/4_cts_setup.rpt
+report_checks -path_delay min -scene fast -group_path_count 5 -format full_clock_expanded > $out/4_cts_hold.rpt
+report_design_area
+
+save_stage 4_cts

@@ -42,3 +42,16 @@ on the RTL. The sign-off command's own gate simulations have not been run
 again on the new netlists. The bank placed again with the new reset at
 +58.65 ps, two chains of 1,164 and 1,163 flops (the two synchronizer flops
 stay out of the chains), and its scan shift check and early checks pass.
+
+One start state still fails. A sweep of three random seeds over all twelve
+runs (``+verilator+rand+reset+2``, seeds 3, 11 and 12) failed every run of
+seed 12 at the first edge, on ``no_access_in_sweep`` in the bank. There the
+top's synchronizer starts at 0, so the reset it drives into the partitions
+never falls, and each partition's own synchronizer keeps its random 1 until
+the first clock edge, where the assertions sample it. The whole sign-off run
+of layout D (r06) failed its seed-3 gate simulation the same way, on
+``a_credit_bound`` in the hazard partition. In hardware the reset acts on its
+level and this cannot occur; in the simulation only the assertions inside the
+partitions see it. Disabling those assertions on the partition's reset input
+as well as on its synchronized reset would close it, and is not done yet.
+

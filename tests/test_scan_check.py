@@ -121,7 +121,10 @@ def test_bank_cut_fails(tmp_path):
     netlist.write_text(cut(BANK.read_text(), module, flops[len(flops) // 2]))
     result = scan_check("ocu_index_bank", netlist, tmp_path / "work")
     assert result.returncode != 0
-    assert re.search(r"^chain 0: .*BROKEN", result.stdout, re.M)
+    # the trace either stops at the cut or, where the cut flop's data input comes from another chain flop,
+    # runs round a shorter path; both show on chain 0
+    traced = re.search(r"^chain 0: (\d+) flops traced, (\d+) recorded(.*)$", result.stdout, re.M)
+    assert traced and (traced.group(1) != traced.group(2) or "BROKEN" in traced.group(3)), result.stdout
     assert re.search(r"simulated chain 0: .*FAIL", result.stdout)
     assert re.search(r"simulated chain 1: .*PASS", result.stdout)
 

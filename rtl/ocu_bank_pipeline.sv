@@ -369,11 +369,14 @@ module ocu_bank_pipeline
     end
   end
 
+  // checks sample on the falling edge, since a partition's reset synchronizer
+  // whose input starts low is reset only at the first rising edge, where a check
+  // would see the random start state
   // checks
-  start_rule: assert property (@(posedge clk) disable iff (reset) txn_valid |-> !valid_1 && !res_valid);
-  start_after_init: assert property (@(posedge clk) disable iff (reset) txn_valid |-> init_done);
-  known_kind: assert property (@(posedge clk) disable iff (reset) txn_valid |-> txn_kind != 2'd3);
-  insert_finds_free_way: assert property (@(posedge clk) disable iff (reset) valid_4 && stage_4.kind == KIND_INSERT |-> found);
-  entry_found: assert property (@(posedge clk) disable iff (reset) valid_4 && stage_4.kind != KIND_INSERT |-> found);
+  start_rule: assert property (@(negedge clk) disable iff (reset) txn_valid |-> !valid_1 && !res_valid);
+  start_after_init: assert property (@(negedge clk) disable iff (reset) txn_valid |-> init_done);
+  known_kind: assert property (@(negedge clk) disable iff (reset) txn_valid |-> txn_kind != 2'd3);
+  insert_finds_free_way: assert property (@(negedge clk) disable iff (reset) valid_4 && stage_4.kind == KIND_INSERT |-> found);
+  entry_found: assert property (@(negedge clk) disable iff (reset) valid_4 && stage_4.kind != KIND_INSERT |-> found);
 
 endmodule

@@ -94,9 +94,12 @@ module ocu_bank_set_memory
     assign captured_row[2*k+1] = captured_word[127:64];
   end
 
+  // checks sample on the falling edge, since a partition's reset synchronizer
+  // whose input starts low is reset only at the first rising edge, where a check
+  // would see the random start state
   // the sweep writes whatever write_row carries, which the pipeline holds at zero until its first write
-  sweep_row_zero: assert property (@(posedge clk) disable iff (reset) macro_write && !init_done |-> write_row == '0);
-  read_write_apart: assert property (@(posedge clk) disable iff (reset) !(read_request && write_request));
-  no_access_in_sweep: assert property (@(posedge clk) disable iff (reset) sweep_active |-> !(read_request || write_request));
+  sweep_row_zero: assert property (@(negedge clk) disable iff (reset) macro_write && !init_done |-> write_row == '0);
+  read_write_apart: assert property (@(negedge clk) disable iff (reset) !(read_request && write_request));
+  no_access_in_sweep: assert property (@(negedge clk) disable iff (reset) sweep_active |-> !(read_request || write_request));
 
 endmodule

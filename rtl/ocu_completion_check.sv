@@ -160,13 +160,16 @@ module ocu_completion_check
 
   assign busy = hcpl_valid_q | (count != '0) | stage_valid | (reserved != '0);
 
-  a_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks sample on the falling edge, since a partition's reset synchronizer
+  // whose input starts low is reset only at the first rising edge, where a check
+  // would see the random start state
+  a_queue_bound: assert property (@(negedge clk) disable iff (!rst_n)
     !(hcpl_valid_q && !grant && count == 3'(CPL_QUEUE_DEPTH)));
-  a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_bound: assert property (@(negedge clk) disable iff (!rst_n)
     !(credits > 3'(REMOVE_CREDITS)));
-  a_walk_reservation: assert property (@(posedge clk) disable iff (!rst_n)
+  a_walk_reservation: assert property (@(negedge clk) disable iff (!rst_n)
     !(reserved > 4'(WALK_DEPTH)) && !(walk_release && reserved == '0));
-  a_state_legal: assert property (@(posedge clk) disable iff (!rst_n)
+  a_state_legal: assert property (@(negedge clk) disable iff (!rst_n)
     !(stage_valid && state > STATE_COMPLETING));
 
 endmodule

@@ -291,11 +291,14 @@ module ocu_decide
 
   assign busy = stage_valid;
 
-  a_release_from_held: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks sample on the falling edge, since a partition's reset synchronizer
+  // whose input starts low is reset only at the first rising edge, where a check
+  // would see the random start state
+  a_release_from_held: assert property (@(negedge clk) disable iff (!rst_n)
     !(write_own_enable && stage_wake && own_record[45:43] != STATE_HELD));
-  a_push_onto_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
+  a_push_onto_outstanding: assert property (@(negedge clk) disable iff (!rst_n)
     !(write_blocker_enable && blocker_record[45:43] == STATE_FREE));
-  a_forward_from_outstanding: assert property (@(posedge clk) disable iff (!rst_n)
+  a_forward_from_outstanding: assert property (@(negedge clk) disable iff (!rst_n)
     !(forward_event && stage_phase == PHASE_WHOLE && blocker_record[45:43] == STATE_FREE));
 
 endmodule

@@ -122,9 +122,12 @@ module ocu_free_map (
     end
   end
 
-  a_free_allocated: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks sample on the falling edge, since a partition's reset synchronizer
+  // whose input starts low is reset only at the first rising edge, where a check
+  // would see the random start state
+  a_free_allocated: assert property (@(negedge clk) disable iff (!rst_n)
     !(free_valid_q && free_map[free_slot_q[9:5]][free_slot_q[4:0]]));
-  a_fill_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fill_bound: assert property (@(negedge clk) disable iff (!rst_n)
     !(fill > 3'(PREFETCH_DEPTH)) && !(slot_pop_q && fill == '0));
 
 endmodule

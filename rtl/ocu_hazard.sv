@@ -430,11 +430,14 @@ module ocu_hazard
     end
   end
 
-  a_decision_credit_bound: assert property (@(posedge clk) disable iff (!reset_n)
+  // checks sample on the falling edge, since a partition's reset synchronizer
+  // whose input starts low is reset only at the first rising edge, where a check
+  // would see the random start state
+  a_decision_credit_bound: assert property (@(negedge clk) disable iff (!reset_n)
     !(decision_credits > 3'(DECISION_QUEUE_DEPTH)));
-  a_one_decision: assert property (@(posedge clk) disable iff (!reset_n)
+  a_one_decision: assert property (@(negedge clk) disable iff (!reset_n)
     !(decide_decision_valid && retire_decision_valid));
-  a_one_background_write: assert property (@(posedge clk) disable iff (!reset_n)
+  a_one_background_write: assert property (@(negedge clk) disable iff (!reset_n)
     !(check_write_own && retire_write_own));
 
 endmodule

@@ -419,38 +419,41 @@ module ocu_record_pipeline (
     end
   end
 
+  // checks sample on the falling edge, since a partition's reset synchronizer
+  // whose input starts low is reset only at the first rising edge, where a check
+  // would see the random start state
   // invariants
-  a_continue_granted: assert property (@(posedge clk) disable iff (!rst_n)
+  a_continue_granted: assert property (@(negedge clk) disable iff (!rst_n)
     !(result_continue && !result_grant));
-  a_one_background: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_background: assert property (@(negedge clk) disable iff (!rst_n)
     !(check_grant && walk_grant));
-  a_pair_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pair_apart: assert property (@(negedge clk) disable iff (!rst_n)
     !(result_grant && check_grant && !check_fits) && !(result_grant && walk_grant && !walk_fits));
-  a_result_reads_apart: assert property (@(posedge clk) disable iff (!rst_n)
+  a_result_reads_apart: assert property (@(negedge clk) disable iff (!rst_n)
     !(result_grant && result_read_blocker && result_read_own
       && result_blocker_slot[1:0] == result_own_slot[1:0]));
-  a_blocker_write_announced: assert property (@(posedge clk) disable iff (!rst_n)
+  a_blocker_write_announced: assert property (@(negedge clk) disable iff (!rst_n)
     !(write_blocker && !stage_write_blocker));
-  a_own_write_announced: assert property (@(posedge clk) disable iff (!rst_n)
+  a_own_write_announced: assert property (@(negedge clk) disable iff (!rst_n)
     !(write_own && !stage_write_own));
-  a_link_write_announced: assert property (@(posedge clk) disable iff (!rst_n)
+  a_link_write_announced: assert property (@(negedge clk) disable iff (!rst_n)
     !(write_link && !stage_write_link));
-  a_background_write_announced: assert property (@(posedge clk) disable iff (!rst_n)
+  a_background_write_announced: assert property (@(negedge clk) disable iff (!rst_n)
     !(write_background && !stage_write_background));
 
   for (genvar m = 0; m < 4; m++) begin : g_port_checks
-    a_record_one_source: assert property (@(posedge clk) disable iff (!rst_n)
+    a_record_one_source: assert property (@(negedge clk) disable iff (!rst_n)
       (32'(record_load_blocker[m]) + 32'(record_load_own[m]) + 32'(record_load_background[m])) <= 1);
-    a_record_one_read: assert property (@(posedge clk) disable iff (!rst_n)
+    a_record_one_read: assert property (@(negedge clk) disable iff (!rst_n)
       (32'(record_result_blocker_hit[m]) + 32'(record_result_own_hit[m]) + 32'(record_background_hit[m])) <= 1);
-    a_link_one_read: assert property (@(posedge clk) disable iff (!rst_n)
+    a_link_one_read: assert property (@(negedge clk) disable iff (!rst_n)
       !(link_result_hit[m] && link_background_hit[m]));
-    a_record_no_lost_write: assert property (@(posedge clk) disable iff (!rst_n)
+    a_record_no_lost_write: assert property (@(negedge clk) disable iff (!rst_n)
       !(record_load[m] && record_pending_valid[m] && !record_drain[m]
         && record_pending_row[m] != (record_load_blocker[m] ? stage_blocker_slot[9:2]
                                    : record_load_own[m] ? stage_own_slot[9:2]
                                    : stage_background_slot[9:2])));
-    a_link_no_lost_write: assert property (@(posedge clk) disable iff (!rst_n)
+    a_link_no_lost_write: assert property (@(negedge clk) disable iff (!rst_n)
       !(link_load[m] && link_pending_valid[m] && !link_drain[m]
         && link_pending_row[m] != stage_own_slot[9:2]));
   end

@@ -137,9 +137,12 @@ module ocu_result_queue
   assign head_fold_accept = head_word[40];
   assign head_fold_valid = head_word[41];
 
-  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks sample on the falling edge, since a partition's reset synchronizer
+  // whose input starts low is reset only at the first rising edge, where a check
+  // would see the random start state
+  a_no_overflow: assert property (@(negedge clk) disable iff (!rst_n)
     !(push && !take && count == 5'(DEPTH)));
-  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n)
+  a_pop_valid: assert property (@(negedge clk) disable iff (!rst_n)
     !(pop && !head_valid));
 
 endmodule

@@ -246,13 +246,16 @@ module ocu_retire (
 
   assign busy = count != '0;
 
-  a_walk_queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  // checks sample on the falling edge, since a partition's reset synchronizer
+  // whose input starts low is reset only at the first rising edge, where a check
+  // would see the random start state
+  a_walk_queue_bound: assert property (@(negedge clk) disable iff (!rst_n)
     !(walk_push && count == 4'(WALK_DEPTH)));
-  a_credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  a_credit_bound: assert property (@(negedge clk) disable iff (!rst_n)
     !(credits > 3'(REPLAY_CREDITS)));
-  a_head_completing: assert property (@(posedge clk) disable iff (!rst_n)
+  a_head_completing: assert property (@(negedge clk) disable iff (!rst_n)
     !(step_done && step == STEP_HEAD && own_state != STATE_COMPLETING));
-  a_waiter_held: assert property (@(posedge clk) disable iff (!rst_n)
+  a_waiter_held: assert property (@(negedge clk) disable iff (!rst_n)
     !(step_done && step == STEP_WAITER && own_state != STATE_HELD));
 
 endmodule

@@ -52,6 +52,12 @@ the first clock edge, where the assertions sample it. The whole sign-off run
 of layout D (r06) failed its seed-3 gate simulation the same way, on
 ``a_credit_bound`` in the hazard partition. In hardware the reset acts on its
 level and this cannot occur; in the simulation only the assertions inside the
-partitions see it. Disabling those assertions on the partition's reset input
-as well as on its synchronized reset would close it, and is not done yet.
+partitions see it.
+
+The assertions inside the partitions now sample on the falling clock edge, so
+their first check comes after the first rising edge, which resets each
+partition's synchronizer whatever its start value. All twelve runs then pass
+from the all-ones start and from random starts with seeds 3, 11, 12, 13, 14
+and 21 in Verilator. The sign-off command's gate simulations have not been
+run again.
 

@@ -126,7 +126,8 @@ a thin margin.
      - None to the plan. The tap is set from FF hold and SS setup together.
      - First clock-tree run record, hold at FF on the SRAM input pins.
        Sign-off hold at FF.
-     - not run: no clock tree yet
+     - partitions run: hold at FF on every SRAM input pin, worst 21.6 ps
+       (bank) and 22 ps (hazard), r06_bank_route; top not built
    * - S1
      - The folded replay releases a two-granule waiter after checking only the
        granule of the bank that found it, while its other granule still

@@ -203,7 +203,7 @@ module jersey_ocu_tb;
 
   event tick;
 
-  // helpers
+  // small functions
   function automatic logic [63:0] random64();
     random_state = random_state ^ (random_state << 13);
     random_state = random_state ^ (random_state >> 7);

@@ -145,7 +145,7 @@
       reg_expect(R_CONFIG, CONFIG_VALUE, what);
     endtask
 
-    // stimulus helpers
+    // stimulus tasks
     task wait_cycles(input int count);
       repeat (count) @(tick);
     endtask

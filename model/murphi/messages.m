@@ -157,7 +157,7 @@ var
   next_first: count_t;
   bad_left: 0..BAD_COMPLETIONS;
 
--- block helpers
+-- block functions
 
 function granule_of(b: block_t): granule_t;
 begin

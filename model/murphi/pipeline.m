@@ -569,7 +569,7 @@ begin
   endswitch;
 end;
 
--- record pipeline helpers
+-- record pipeline functions
 
 function macro_of(s: slot_t): 0..MACROS-1;
 begin

@@ -178,9 +178,9 @@ module ocu_bank_pipeline
   logic match_5;
   logic match_6;
   logic match_7;
-  logic take_merged;
-  logic take_previous;
-  logic take_captured;
+  logic [WAYS-1:0] take_merged;
+  logic [WAYS-1:0] take_previous;
+  logic [WAYS-1:0] take_captured;
 
   assign match_5 = res_valid && res_set == stage_3.set;
   assign match_6 = valid_6 && set_6 == stage_3.set;
@@ -256,20 +256,22 @@ module ocu_bank_pipeline
 
   always_ff @(posedge stage_4_clk) begin
     stage_4 <= stage_3;
-    take_merged <= take_merged_next;
-    take_previous <= take_previous_next;
-    take_captured <= take_captured_next;
+    take_merged <= {WAYS{take_merged_next}};
+    take_previous <= {WAYS{take_previous_next}};
+    take_captured <= {WAYS{take_captured_next}};
     own_match <= own_match_next;
     fold_match <= fold_match_next;
     valid_count <= valid_count_next;
   end
 
   // compare stage
+  // each way has its own copy of the select registers, because one copy drove every bit of the row through
+  // about 270 ps of buffers on the bank loop
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
-      row[i] = ({$bits(way_entry_t){take_merged}} & merged_q[i])
-             | ({$bits(way_entry_t){take_previous}} & previous_q[i])
-             | ({$bits(way_entry_t){take_captured}} & captured_row[i]);
+      row[i] = ({$bits(way_entry_t){take_merged[i]}} & merged_q[i])
+             | ({$bits(way_entry_t){take_previous[i]}} & previous_q[i])
+             | ({$bits(way_entry_t){take_captured[i]}} & captured_row[i]);
     end
   end
 

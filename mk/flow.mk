@@ -22,13 +22,14 @@ VIEW_SUM := $(if $(filter final,$(VIEW_STAGE)),final,place)
 
 .NOTINTERMEDIATE:
 
-.PHONY: synth floorplan place cts global_route route final trial ci equivalence early check-floorplan test
+.PHONY: synth floorplan place cts global_route route final trial ci equivalence early check-floorplan test signoff
 
-# each stage's sum is the hash of its inputs and of the sum before it; it is rewritten (while make reads this
-# file) only when that content changes, so make reruns exactly the stages whose scripts, settings or earlier
-# stages changed
+# each stage's sum is the hash of its inputs, of the thread count and of the sum before it; it is rewritten
+# (while make reads this file) only when that content changes, so make reruns exactly the stages whose
+# scripts, settings or earlier stages changed. The placer and router give the same result only at the same
+# thread count.
 define write_sum
-$(shell mkdir -p build/$(1) && sha256sum $(3) 2>&1 | sha256sum > build/$(1)/$(2).sum.new && \
+$(shell mkdir -p build/$(1) && { echo threads $(THREADS); sha256sum $(3) 2>&1; } | sha256sum > build/$(1)/$(2).sum.new && \
   if cmp -s build/$(1)/$(2).sum.new build/$(1)/$(2).sum; then rm build/$(1)/$(2).sum.new; \
   else mv build/$(1)/$(2).sum.new build/$(1)/$(2).sum; fi)
 endef
@@ -134,6 +135,17 @@ early:
 	  if [ -f build/$$level/3_place.def ]; then input=build/$$level/3_place.def; else $(MAKE) synth LEVEL=$$level || exit 1; input=build/$$level/synth.v; fi; \
 	  signoff run signoff/$$level.toml --early $$input || exit 1; \
 	done
+
+# every level from its sources to GDS and routed views, partitions first, then a whole sign-off run of each
+# level and the project's own checks on the routed netlists; every step runs, and any failure fails the target
+SIGNOFF_FLAGS ?=
+ROUTED := VIEW_STAGE=final FLAT_STAGE=final SCAN_STAGE=final RESET_STAGE=final
+
+signoff:
+	$(foreach partition,$(PARTITIONS),$(MAKE) final LEVEL=$(partition) $(ROUTED) &&) \
+	  $(MAKE) final LEVEL=jersey_ocu $(ROUTED)
+	fail=0; for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || fail=1; done; \
+	  $(MAKE) signoff-own $(ROUTED) || fail=1; exit $$fail
 
 check-floorplan: build/$(LEVEL)/3_place.odb
 	$(PYTHON) flow/check_floorplan.py $(LEVEL) build/$(LEVEL)

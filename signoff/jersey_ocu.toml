@@ -86,6 +86,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["dec_data[62]", "dec_data[63]", "dec_data[64]", "dec_data[65]", "dec_data[66]", "dec_data[67]", "dec_data[68]", "dec_data[69]", "dec_data[70]", "dec_data[71]", "dec_data[72]", "dec_data[73]", "dec_data[74]", "dec_data[75]", "dec_data[76]", "dec_data[77]", "dec_data[78]", "dec_data[79]", "dec_data[80]", "dec_data[81]", "dec_data[82]", "dec_data[83]", "dec_data[84]", "dec_data[85]", "dec_data[86]", "dec_data[87]", "dec_data[88]", "dec_data[89]", "dec_data[90]", "dec_data[91]", "dec_data[92]", "dec_data[93]", "dec_data[94]", "dec_data[95]"]
+reason = "bits 95:62 of the decision word are zero by the interface"
+
 [files]
 synth = "build/jersey_ocu/synth.v"
 def = "build/jersey_ocu/final.def"

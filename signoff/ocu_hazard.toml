@@ -54,6 +54,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched by location after synthesis"
 
+[[allow]]
+what = "constant_output"
+names = ["hdec_data[62]", "hdec_data[63]", "hdec_data[64]", "hdec_data[65]", "hdec_data[66]", "hdec_data[67]", "hdec_data[68]", "hdec_data[69]", "hdec_data[70]", "hdec_data[71]", "hdec_data[72]", "hdec_data[73]", "hdec_data[74]", "hdec_data[75]", "hdec_data[76]", "hdec_data[77]", "hdec_data[78]", "hdec_data[79]", "hdec_data[80]", "hdec_data[81]", "hdec_data[82]", "hdec_data[83]", "hdec_data[84]", "hdec_data[85]", "hdec_data[86]", "hdec_data[87]", "hdec_data[88]", "hdec_data[89]", "hdec_data[90]", "hdec_data[91]", "hdec_data[92]", "hdec_data[93]", "hdec_data[94]", "hdec_data[95]"]
+reason = "bits 95:62 of the decision word are zero by the interface, and the port keeps the top's width"
+
 [files]
 synth = "build/ocu_hazard/synth.v"
 def = "build/ocu_hazard/final.def"

@@ -10,6 +10,67 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 set block [ord::get_db_block]
 
+# a clock gate whose registers lie on both sides of a column of macros gets a copy on the far side, placed
+# among its registers there: the tree builder prices a branch straight over the macros, where a partition has
+# no horizontal layer, and the routed branch around them came about 70 ps late. Fewer registers than a
+# leaf holds stay with the original gate.
+if {[info exists split_clock_gates] && $split_clock_gates} {
+  set columns {}
+  foreach inst [block_macros] {
+    lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+  set merged_columns {}
+  foreach column [lsort -integer -index 0 $columns] {
+    if {[llength $merged_columns] && [lindex $merged_columns end 1] >= [lindex $column 0]} {
+      lset merged_columns end 1 [expr {max([lindex $merged_columns end 1], [lindex $column 1])}]
+    } else {
+      lappend merged_columns $column
+    }
+  }
+  proc column_side {x columns} {
+    set side 0
+    foreach column $columns {
+      if {$x > [lindex $column 1]} {
+        incr side
+      }
+    }
+    return $side
+  }
+
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set gate_side [column_side [lindex [[$gate findITerm GCLK] getAvgXY] 1] $merged_columns]
+    set sides {}
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm getInst] eq $gate} continue
+      dict lappend sides [column_side [lindex [$iterm getAvgXY] 1] $merged_columns] $iterm
+    }
+    dict for {side sinks} $sides {
+      if {$side == $gate_side || [llength $sinks] < 11} continue
+      set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_side_$side]
+      foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block [$gated_net getName]_side_$side]
+      $copy_net setSigType [$gated_net getSigType]
+      [$copy findITerm GCLK] connect $copy_net
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr sum_x [lindex [$iterm getAvgXY] 1]
+        incr sum_y [lindex [$iterm getAvgXY] 2]
+      }
+      $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+      $copy setPlacementStatus PLACED
+      puts "clock gate [$gate getName]: [llength $sinks] registers on side $side moved to a copy"
+    }
+  }
+  detailed_placement
+}
+
 # the tree builder would put the macros on a tree of their own, clocked apart from the registers that drive
 # them: take their clock pins off the net, and hang them on the register tree once it is built
 set macro_clock_net [[[lindex [block_macros] 0] findITerm clk] getNet]
@@ -50,8 +111,8 @@ proc tree_nets {root} {
 # with the chain, is nearest to the macro's registers less the advance; no ungated tree net passes near the
 # macros' clock pins, and a long unbuffered wire's delay would not scale between corners as the tree does
 set advance 60.0
-set segment [microns 25.0]
-set chain_buffer BUFx4_ASAP7_75t_L
+set segment [microns 50.0]
+set chain_buffer BUFx12_ASAP7_75t_L
 set candidates {}
 foreach net [lrange [tree_nets $macro_clock_net] 1 end] {
   set driver [$net getFirstOutput]

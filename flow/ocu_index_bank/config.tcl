@@ -22,3 +22,6 @@ set clock_layers M4-M5
 set scan_domains {clk {0 1}}
 set scan_excluded {}
 set scan_columns 1
+
+# clock tree
+set split_clock_gates 1

@@ -1,4 +1,7 @@
-"""Stream a routed level from its DEF, with the cells' own layouts: python3 flow/gds.py DEF GDS [LEF..]"""
+"""Stream a routed level from its DEF, with the cells' own layouts: python3 flow/gds.py DEF GDS [LEF..] [GDS..]
+
+The top names each partition's LEF and routed GDS; a partition keeps its own cell name and its cells' layouts.
+"""
 import os
 import sys
 
@@ -20,13 +23,15 @@ EMPTY_ALLOWED = ("fakeram",)
 
 def main():
     def_file, gds_file = sys.argv[1:3]
+    lefs = [name for name in sys.argv[3:] if name.endswith(".lef")]
+    partitions = [name for name in sys.argv[3:] if name.endswith(".gds")]
     technology = db.Technology()
     technology.load(os.path.join(PLATFORM, "KLayout", "asap7.lyt"))
     options = technology.load_layout_options
     # the platform's setup names its LEF relative to the DEF's folder, which would lose the vias: give every
     # LEF by its full path
     options.lefdef_config.lef_files = [os.path.join(PLATFORM, "lef", name) for name in KIT_LEFS] + [
-        os.path.abspath(lef) for lef in sys.argv[3:]
+        os.path.abspath(lef) for lef in lefs
     ]
     # cells as instances, their layouts from the kit's GDS
     options.lefdef_config.macro_resolution_mode = 2
@@ -36,6 +41,12 @@ def main():
     top = layout.top_cell()
     for name in KIT_GDS:
         layout.read(os.path.join(PLATFORM, "gds", name))
+    # a partition's copies of the kit's cells are the same layouts, and are skipped; its own cell fills the
+    # empty one that the DEF left
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for name in partitions:
+        layout.read(name, merge)
 
     missing = []
     for cell in layout.each_cell():

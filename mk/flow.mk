@@ -15,6 +15,12 @@ CONSTRAINTS = constraints/derates.sdc constraints/environment.sdc $(wildcard con
 FLOW_COMMON := flow/common.tcl flow/checks.tcl flow/plan.tcl
 FLOW_ROUTE := $(FLOW_COMMON) flow/corners.tcl
 
+# a level may replace a stage's script with flow/LEVEL/STAGE.tcl and add flow/LEVEL/corners.tcl to the later
+# stages; the floorplan takes only the level's own settings, so that such a script reruns its stage onward
+stage_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
+flow_route = $(FLOW_ROUTE) $(wildcard flow/$(1)/corners.tcl)
+floorplan_settings = $(wildcard $(foreach part,config macros outline power,flow/$(1)/$(part).tcl))
+
 # the trial and CI time the top against placed partitions; the hand-off views come from the routed layouts
 VIEW_STAGE ?= 3_place
 export VIEW_STAGE
@@ -37,18 +43,22 @@ endef
 define level_sums
 $(call write_sum,$(1),synth,$(RTL_$(1)) tools/synth.tcl $(call CONSTRAINTS,$(1)) \
   $(if $(filter-out $(PARTITIONS),$(1)),$(foreach partition,$(PARTITIONS),build/$(partition)/views.sum)))
-$(call write_sum,$(1),floorplan,build/$(1)/synth.sum flow/floorplan.tcl $(FLOW_COMMON) $(wildcard flow/$(1)/*.tcl) \
+$(call write_sum,$(1),floorplan,build/$(1)/synth.sum flow/floorplan.tcl $(FLOW_COMMON) $(call floorplan_settings,$(1)) \
   flow/partition_power.tcl flow/pins.tcl)
 $(call write_sum,$(1),scan,build/$(1)/floorplan.sum flow/scan.tcl $(FLOW_COMMON) flow/$(1)/config.tcl)
 $(call write_sum,$(1),place,build/$(1)/scan.sum flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) flow/$(1)/config.tcl \
   $(call CONSTRAINTS,$(1)))
-$(call write_sum,$(1),cts,build/$(1)/place.sum flow/cts.tcl $(FLOW_ROUTE) flow/$(1)/config.tcl $(call CONSTRAINTS,$(1)))
-$(call write_sum,$(1),global_route,build/$(1)/cts.sum flow/global_route.tcl $(FLOW_ROUTE) flow/$(1)/config.tcl \
+$(call write_sum,$(1),cts,build/$(1)/place.sum $(call stage_script,$(1),cts) $(call flow_route,$(1)) flow/$(1)/config.tcl \
   $(call CONSTRAINTS,$(1)))
-$(call write_sum,$(1),route,build/$(1)/global_route.sum flow/route.tcl $(FLOW_ROUTE) flow/$(1)/config.tcl)
-$(call write_sum,$(1),final,build/$(1)/route.sum flow/final.tcl $(FLOW_ROUTE) $(call CONSTRAINTS,$(1)))
+$(call write_sum,$(1),global_route,build/$(1)/cts.sum $(call stage_script,$(1),global_route) $(call flow_route,$(1)) \
+  flow/$(1)/config.tcl $(call CONSTRAINTS,$(1)))
+$(call write_sum,$(1),route,build/$(1)/global_route.sum $(call stage_script,$(1),route) $(call flow_route,$(1)) \
+  flow/$(1)/config.tcl)
+$(call write_sum,$(1),final,build/$(1)/route.sum $(call stage_script,$(1),final) $(call flow_route,$(1)) \
+  $(call CONSTRAINTS,$(1)))
 $(call write_sum,$(1),gds,build/$(1)/final.sum flow/gds.py)
-$(call write_sum,$(1),views,build/$(1)/$(VIEW_SUM).sum flow/views.tcl $(FLOW_COMMON) $(call CONSTRAINTS,$(1)))
+$(call write_sum,$(1),views,build/$(1)/$(VIEW_SUM).sum $(call stage_script,$(1),views) flow/open_pins.py \
+  $(FLOW_COMMON) $(call CONSTRAINTS,$(1)))
 endef
 
 ifneq ($(wildcard designs/*.json),)
@@ -60,7 +70,7 @@ build/jersey_ocu/synth.v: | $(foreach partition,$(PARTITIONS),build/$(partition)
 
 # the tools leave a result that has not changed untouched, so each stage marks its database as new
 define stage
-	LEVEL=$* OUT=build/$* NETLIST=build/$*/synth.v $(PLACE_AND_ROUTE) flow/$(1).tcl > build/$*/$(2).log 2>&1 \
+	LEVEL=$* OUT=build/$* NETLIST=build/$*/synth.v $(PLACE_AND_ROUTE) $(call stage_script,$*,$(1)) > build/$*/$(2).log 2>&1 \
 	  || { tail -n 25 build/$*/$(2).log; exit 1; }
 	touch build/$*/$(2).odb
 endef
@@ -98,17 +108,22 @@ build/%/final.odb: build/%/final.sum | build/%/6_route.odb
 	@cat build/$*/final_summary.rpt
 	@grep -h "^macro input hold" build/$*/final_macro_hold.rpt
 
+# the top's layout takes in each partition's own, by its view and its GDS
 build/%/final.gds: build/%/gds.sum | build/%/final.odb
-	$(PYTHON) flow/gds.py build/$*/final.def $@ > build/$*/gds.log 2>&1 \
-	  || { tail -n 25 build/$*/gds.log; exit 1; }
+	$(PYTHON) flow/gds.py build/$*/final.def $@ \
+	  $(if $(filter-out $(PARTITIONS),$*),$(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef \
+	  build/$(partition)/final.gds)) > build/$*/gds.log 2>&1 || { tail -n 25 build/$*/gds.log; exit 1; }
 	@cat build/$*/gds.log
+
+build/jersey_ocu/final.gds: | $(foreach partition,$(PARTITIONS),build/$(partition)/final.gds)
 
 build/%/views/done: build/%/views.sum | build/%/$(VIEW_STAGE).odb
 	@mkdir -p $(@D)
 	for corner in slow typical fast; do \
-	  CORNER=$$corner LEVEL=$* OUT=build/$* $(PLACE_AND_ROUTE) flow/views.tcl > build/$*/views_$$corner.log 2>&1 \
+	  CORNER=$$corner LEVEL=$* OUT=build/$* $(PLACE_AND_ROUTE) $(call stage_script,$*,views) > build/$*/views_$$corner.log 2>&1 \
 	    || { tail -n 25 build/$*/views_$$corner.log; exit 1; }; \
 	done
+	$(PYTHON) flow/open_pins.py build/$*/views/$*.lef
 	touch $@
 
 build/%/3_place.png: build/%/3_place.odb

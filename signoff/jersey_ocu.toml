@@ -113,3 +113,10 @@ max = 4.0
 [[goal]]
 figure = "bench_read_write_cycles_per_completion"
 max = 4.0
+
+# the [power] table below is written by flow/power_sources.py from the top's DEF; do not edit it by hand
+# VDD and VSS bumps alternate on a 43.2 um array, twice the M9 strap pitch, so that each 16 um pad covers
+# one strap of either net
+[power]
+sources.VDD = [["M9", 16.200, 15.600], ["M9", 16.200, 21.600], ["M9", 16.200, 27.600], ["M9", 16.200, 102.000], ["M9", 16.200, 108.000], ["M9", 16.200, 114.000], ["M9", 16.200, 188.400], ["M9", 16.200, 194.400], ["M9", 16.200, 200.400], ["M9", 59.400, 58.800], ["M9", 59.400, 64.800], ["M9", 59.400, 70.800], ["M9", 59.400, 145.200], ["M9", 59.400, 151.200], ["M9", 59.400, 157.200], ["M9", 102.600, 15.600], ["M9", 102.600, 21.600], ["M9", 102.600, 27.600], ["M9", 102.600, 102.000], ["M9", 102.600, 108.000], ["M9", 102.600, 114.000], ["M9", 102.600, 188.400], ["M9", 102.600, 194.400], ["M9", 102.600, 200.400], ["M9", 145.800, 58.800], ["M9", 145.800, 64.800], ["M9", 145.800, 70.800], ["M9", 145.800, 145.200], ["M9", 145.800, 151.200], ["M9", 145.800, 157.200], ["M9", 189.000, 15.600], ["M9", 189.000, 21.600], ["M9", 189.000, 27.600], ["M9", 189.000, 102.000], ["M9", 189.000, 108.000], ["M9", 189.000, 114.000], ["M9", 189.000, 188.400], ["M9", 189.000, 194.400], ["M9", 189.000, 200.400], ["M9", 232.200, 58.800], ["M9", 232.200, 64.800], ["M9", 232.200, 70.800], ["M9", 232.200, 145.200], ["M9", 232.200, 151.200], ["M9", 232.200, 157.200], ["M9", 275.400, 15.600], ["M9", 275.400, 21.600], ["M9", 275.400, 27.600], ["M9", 275.400, 102.000], ["M9", 275.400, 108.000], ["M9", 275.400, 114.000], ["M9", 275.400, 188.400], ["M9", 275.400, 194.400], ["M9", 275.400, 200.400], ["M9", 318.600, 58.800], ["M9", 318.600, 64.800], ["M9", 318.600, 70.800], ["M9", 318.600, 145.200], ["M9", 318.600, 151.200], ["M9", 318.600, 157.200], ["M9", 361.800, 15.600], ["M9", 361.800, 21.600], ["M9", 361.800, 27.600], ["M9", 361.800, 102.000], ["M9", 361.800, 108.000], ["M9", 361.800, 114.000], ["M9", 361.800, 188.400], ["M9", 361.800, 194.400], ["M9", 361.800, 200.400], ["M9", 405.000, 58.800], ["M9", 405.000, 64.800], ["M9", 405.000, 70.800], ["M9", 405.000, 145.200], ["M9", 405.000, 151.200], ["M9", 405.000, 157.200]]
+sources.VSS = [["M9", 27.000, 58.800], ["M9", 27.000, 64.800], ["M9", 27.000, 70.800], ["M9", 27.000, 145.200], ["M9", 27.000, 151.200], ["M9", 27.000, 157.200], ["M9", 70.200, 15.600], ["M9", 70.200, 21.600], ["M9", 70.200, 27.600], ["M9", 70.200, 102.000], ["M9", 70.200, 108.000], ["M9", 70.200, 114.000], ["M9", 70.200, 188.400], ["M9", 70.200, 194.400], ["M9", 70.200, 200.400], ["M9", 113.400, 58.800], ["M9", 113.400, 64.800], ["M9", 113.400, 70.800], ["M9", 113.400, 145.200], ["M9", 113.400, 151.200], ["M9", 113.400, 157.200], ["M9", 156.600, 15.600], ["M9", 156.600, 21.600], ["M9", 156.600, 27.600], ["M9", 156.600, 102.000], ["M9", 156.600, 108.000], ["M9", 156.600, 114.000], ["M9", 156.600, 188.400], ["M9", 156.600, 194.400], ["M9", 156.600, 200.400], ["M9", 199.800, 58.800], ["M9", 199.800, 64.800], ["M9", 199.800, 70.800], ["M9", 199.800, 145.200], ["M9", 199.800, 151.200], ["M9", 199.800, 157.200], ["M9", 243.000, 15.600], ["M9", 243.000, 21.600], ["M9", 243.000, 27.600], ["M9", 243.000, 102.000], ["M9", 243.000, 108.000], ["M9", 243.000, 114.000], ["M9", 243.000, 188.400], ["M9", 243.000, 194.400], ["M9", 243.000, 200.400], ["M9", 286.200, 58.800], ["M9", 286.200, 64.800], ["M9", 286.200, 70.800], ["M9", 286.200, 145.200], ["M9", 286.200, 151.200], ["M9", 286.200, 157.200], ["M9", 329.400, 15.600], ["M9", 329.400, 21.600], ["M9", 329.400, 27.600], ["M9", 329.400, 102.000], ["M9", 329.400, 108.000], ["M9", 329.400, 114.000], ["M9", 329.400, 188.400], ["M9", 329.400, 194.400], ["M9", 329.400, 200.400], ["M9", 366.596, 58.800], ["M9", 366.596, 64.800], ["M9", 366.596, 70.800], ["M9", 366.596, 145.200], ["M9", 366.596, 151.200], ["M9", 366.596, 157.200], ["M9", 372.600, 58.800], ["M9", 372.600, 64.800], ["M9", 372.600, 70.800], ["M9", 372.600, 145.200], ["M9", 372.600, 151.200], ["M9", 372.600, 157.200], ["M9", 415.800, 15.600], ["M9", 415.800, 21.600], ["M9", 415.800, 27.600], ["M9", 415.800, 102.000], ["M9", 415.800, 108.000], ["M9", 415.800, 114.000], ["M9", 415.800, 188.400], ["M9", 415.800, 194.400], ["M9", 415.800, 200.400]]

@@ -26,3 +26,49 @@ set pin_spans [dict create \
   bottom [format "%.3f-%.3f" 2.0 [expr {$west_bank_x - 2.0}]]]
 set clock_x [expr {0.012 + 0.048 * round(($west_bank_x + $bank_view_width + $bank_channel / 2 - 0.012) / 0.048)}]
 set fixed_pins [list clk M5 $clock_x 0]
+
+# pin windows: the spine in front of each run of pins on a partition's upper or lower edge carries the wires
+# into those pins, some hundred in 15 um; logic is placed around it, and its rails get no stacks. The blockage
+# is soft, since the taps in its rows stay
+set window_reach [microns 12.0]
+set window_margin [microns 4.0]
+set window_gap [microns 10.0]
+set pin_windows {}
+foreach inst [block_macros] {
+  set box [$inst getBBox]
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    if {[$pin yMin] <= [$box yMin]} {
+      dict lappend sides bottom [list [$pin xMin] [$pin xMax]]
+    } elseif {[$pin yMax] >= [$box yMax]} {
+      dict lappend sides top [list [$pin xMin] [$pin xMax]]
+    }
+  }
+  # pins closer than the gap along an edge make one window
+  dict for {side spans} $sides {
+    set runs {}
+    foreach span [lsort -integer -index 0 $spans] {
+      lassign $span low high
+      if {[llength $runs] && $low - [lindex $runs end 1] < $window_gap} {
+        lset runs end 1 [expr {max($high, [lindex $runs end 1])}]
+      } else {
+        lappend runs [list $low $high]
+      }
+    }
+    foreach run $runs {
+      lassign $run low high
+      set low [expr {max([$box xMin], $low - $window_margin)}]
+      set high [expr {min([$box xMax], $high + $window_margin)}]
+      if {$side eq "bottom"} {
+        lappend pin_windows [list $low [expr {[$box yMin] - $window_reach}] $high [$box yMin]]
+      } else {
+        lappend pin_windows [list $low [$box yMax] $high [expr {[$box yMax] + $window_reach}]]
+      }
+    }
+  }
+}
+foreach window $pin_windows {
+  [odb::dbBlockage_create [ord::get_db_block] {*}$window] setSoft
+}

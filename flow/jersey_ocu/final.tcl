@@ -1,0 +1,43 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/jersey_ocu/corners.tcl
+set corners {slow fast}
+load_top_corners $corners
+read_db $out/6_route.odb
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+file delete $out/final_summary.rpt $out/final_clock.rpt
+
+# fill every row; decap cells are left out, since after routing they can break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement
+check_supplies
+
+# the layout is written before extraction, which drops the router's patches
+save_stage final
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $out/final.v
+
+# timing on extracted wires, the partitions by their views; the rules hold one corner, which serves both
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+report_slacks $corners $out/final_summary.rpt "extracted"
+report_top_clock_figures $corners $out/final_clock.rpt "extracted"
+report_macro_hold fast $out/final_macro_hold.rpt
+report_checks -path_delay max -scene slow -group_path_count 5 -format full_clock_expanded > $out/final_setup.rpt
+report_checks -path_delay min -scene fast -group_path_count 5 -format full_clock_expanded > $out/final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/final_electrical.rpt
+
+# cells without taps and fill
+set counts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master] || [string match FILLER* $master]} continue
+  dict incr counts [expr {[[$inst getMaster] isBlock] ? "macros" : "cells"}]
+}
+puts "placed [dict get $counts cells] cells and [dict get $counts macros] partitions"
+report_design_area

@@ -1,0 +1,49 @@
+source flow/common.tcl
+source flow/checks.tcl
+source flow/jersey_ocu/corners.tcl
+set corners {slow fast}
+load_top_corners $corners
+read_db $out/4_cts.odb
+set ::clock_tree_built 1
+read_constraints constraints/$level.func.sdc
+set_propagated_clock [all_clocks]
+set_wire_values
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+file delete $out/5_global_route_summary.rpt $out/5_global_route_clock.rpt
+
+# routes; M3 and M5 keep their full capacity, since the stacks from the rails to the M9 straps already take
+# some of their tracks
+set_global_routing_layer_adjustment M2 0.05
+set_global_routing_layer_adjustment M3 0.0
+set_global_routing_layer_adjustment M4 0.05
+set_global_routing_layer_adjustment M5 0.0
+global_route -congestion_report_file $out/5_global_route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_slacks $corners $out/5_global_route_summary.rpt "global route"
+
+# repair on the routes' wires, at both corners as after the tree; repair_design is left out, since on routes
+# it buffers every net into or over a partition against its neighbours' coupling, which no limit asks for,
+# and the spine then overflows (the report below shows the limits kept)
+set hold_margin 6
+repair_timing -setup -hold -hold_margin $hold_margin
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_global_route_electrical.rpt
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_slacks $corners $out/5_global_route_summary.rpt "repaired"
+report_top_clock_figures $corners $out/5_global_route_clock.rpt "global route"
+report_macro_hold fast $out/5_global_route_macro_hold.rpt
+report_checks -path_delay max -scene slow -group_path_count 5 -format full_clock_expanded > $out/5_global_route_setup.rpt
+report_checks -path_delay min -scene fast -group_path_count 5 -format full_clock_expanded > $out/5_global_route_hold.rpt
+report_wire_length -summary -global_route
+puts "antenna violations [check_antennas]"
+report_design_area
+
+write_guides $out/5_global_route.guide
+save_stage 5_global_route

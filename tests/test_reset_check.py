@@ -13,7 +13,7 @@ NETLISTS = [ROOT / "build" / level / "3_place.v" for level in ("ocu_index_bank",
 
 
 def reset_check(target, work, sources=None):
-    command = ["make", "-s", "--no-print-directory", target, f"RESET_WORK={work}"]
+    command = ["make", "-s", "--no-print-directory", target, f"RESET_WORK={work}", "RESET_STAGE=3_place"]
     if sources is not None:
         command.append(f"RESET_RTL={' '.join(str(path) for path in sources)}")
     return subprocess.run(command, cwd=ROOT, capture_output=True, text=True)

@@ -1208,6 +1208,23 @@
       wait_cycles(200);
       if (piece_count != first + SLOTS + 1)
         fail($sformatf("one freed slot let %0d commands in", piece_count - first - SLOTS));
+
+      // every slot in turn is freed and taken again while all the others stay allocated
+      for (int id = first + 1; id <= first + SLOTS + 8; id++) begin
+        if (command_queue.size() < 2)
+          push_command(OP_WRITE, {43'h10000 + 43'(next_id() - first), 5'h4}, 8, take_pointer(), take_tag(),
+                       1'b0, 0, 0, 1'b0);
+        complete_piece(id);
+        wait_cycles(6);
+      end
+      wait_cycles(200);
+      while (live_count() + command_queue.size() + int'(cmd_valid) < SLOTS + 2)
+        push_command(OP_WRITE, {43'h10000 + 43'(next_id() - first), 5'h4}, 8, take_pointer(), take_tag(),
+                     1'b0, 0, 0, 1'b0);
+      wait_cycles(200);
+      if (live_count() != SLOTS || !cmd_valid)
+        fail($sformatf("%0d pieces outstanding after the slots were rolled over, expected %0d and a command waiting",
+                       live_count(), SLOTS));
       for (int id = first; id < piece_count; id++)
         if (pieces[id].state == ST_FINAL)
           request_completion(id);
@@ -1235,6 +1252,7 @@
       int held_id;
       int free_slot;
       int reserved_id;
+      int first_retired;
 
       read_id = push_manual(OP_READ, 48'h5000, 8);
       reserved_id = push_manual(OP_RESERVED, 48'h5000, 8);
@@ -1277,6 +1295,21 @@
       queue_completion(pieces[write_id].slot, cycle, -1);
       settle(24, 4000);
       check_registers("after a completion for a retired slot");
+
+      // the same for eight pieces outstanding together, so on eight slots
+      first_retired = next_id();
+      for (int i = 0; i < 8; i++)
+        void'(push_manual(OP_WRITE, 48'h5400 + 48'(i * 32), 8));
+      for (int id = first_retired; id < first_retired + 8; id++)
+        complete_piece(id);
+      for (int id = first_retired; id < first_retired + 8; id++)
+        wait_retired(id, 400);
+      settle(24, 4000);
+      reg_write(R_ERRORS, 32'h2);
+      for (int id = first_retired; id < first_retired + 8; id++)
+        queue_completion(pieces[id].slot, cycle, -1);
+      settle(24, 4000);
+      check_registers("after completions for retired slots");
 
       // sticky bits clear one at a time
       reg_write(R_ERRORS, 32'h2);

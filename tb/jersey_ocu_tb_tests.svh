@@ -984,6 +984,30 @@
       finish_group("same set");
     endtask
 
+    // granules of one bank and set whose tags differ in a single bit never overlap
+    task forward_tag_bits();
+      int writes [4][33];
+      int reads [4][33];
+      for (int bank = 0; bank < 4; bank++)
+        for (int bit_index = 0; bit_index < 33; bit_index++) begin
+          logic [42:0] granule;
+          logic [42:0] other;
+          granule = 43'h3_0000 + 43'(bit_index * 4 + bank);
+          other = granule ^ (43'h1 << (10 + bit_index));
+          if (bit_index < 8)
+            other = other ^ (43'h1 << (2 + bit_index));
+          if (bank_of(other) != bank_of(granule) || set_of(other) != set_of(granule))
+            fail($sformatf("tag bit %0d: granules %011h and %011h fall in other sets", bit_index, granule, other));
+          writes[bank][bit_index] = push_manual(OP_WRITE, {granule, 5'h0}, 32);
+          reads[bank][bit_index] = push_manual(OP_READ, {other, 5'h4}, 8);
+        end
+      for (int bank = 0; bank < 4; bank++)
+        for (int bit_index = 0; bit_index < 33; bit_index++)
+          expect_first(reads[bank][bit_index], V_ISSUE, -1, 0,
+                       $sformatf("read in bank %0d whose tag differs from a write's in bit %0d", bank, bit_index));
+      finish_group("tag bits");
+    endtask
+
     // second piece k cycles after the first, into one set
     task forward_spacing();
       for (int gap = 0; gap <= 8; gap++) begin
@@ -1037,6 +1061,7 @@
     task test_forward();
       forward_lengths();
       forward_youngest();
+      forward_tag_bits();
       forward_spacing();
       forward_race();
       run_script("tests/cases/forward_before_retire.hex");
@@ -1137,6 +1162,74 @@
       end
     endtask
 
+    // one bank at full rate, every second piece held on the one before it; pieces
+    // of other tags, kept outstanding, take the lowest ways of each set, so that
+    // every waiter sits in way waiter_way and is released inside its blocker's remove
+    task fold_rate(input int waiter_way);
+      int pairs;
+      int sets;
+      int base;
+      int first_pair;
+      int first_filler;
+      real per_command;
+      real per_completion;
+      longint window_start;
+      longint window_end;
+      int completions;
+      logic [42:0] pool;
+      pairs = 400;
+      sets = 32;
+      pool = 43'h0_0070_0000;
+      auto_delay_min = 0;
+      auto_delay_max = 3;
+
+      // fillers below the blocker's way in every set
+      first_filler = next_id();
+      for (int set_index = 0; set_index < sets; set_index++)
+        for (int k = 0; k < waiter_way - 1; k++) begin
+          keep_queue_below(4);
+          void'(push_manual(OP_READ, {pool + 43'(set_index * 4) + (43'(k + 1) << 24), 5'h0}, 1));
+        end
+      settle(24, 8000);
+
+      base = accept_log.size();
+      first_pair = next_id();
+      for (int i = 0; i < pairs; i++) begin
+        logic [47:0] lba;
+        int offset;
+        offset = random_range(0, 31);
+        lba = {pool + 43'((i % sets) * 4), 5'(offset)};
+        keep_queue_below(4);
+        push_auto(random_op(60, 30, 10), lba, random_range(1, 32 - offset));
+        push_auto(chance(75) ? OP_WRITE : OP_TRIM, lba, random_range(1, 32 - offset));
+      end
+      while (accept_log.size() < base + 2 * pairs)
+        @(tick);
+
+      window_start = accept_log[base + 2 * pairs / 5];
+      window_end = accept_log[base + 2 * pairs * 4 / 5];
+      per_command = real'(window_end - window_start) / real'(2 * pairs * 4 / 5 - 2 * pairs / 5);
+      completions = 0;
+      foreach (complete_log[i])
+        if (complete_log[i] > window_start && complete_log[i] <= window_end)
+          completions++;
+      per_completion = real'(window_end - window_start) / real'(completions);
+      $display("waiters in way %0d: %0.3f cycles per command, %0.3f per completion", waiter_way, per_command,
+               per_completion);
+
+      // the one-bank rate is a listed miss of about 4.03 (run record r04_throughput), so
+      // the check allows 0.1 above 4, well short of the cost of a replay for each waiter
+      if (per_command > 4.1)
+        fail($sformatf("waiters in way %0d: %0.3f cycles per command, the unit must sustain 4", waiter_way,
+                       per_command));
+      if (per_completion > 4.1)
+        fail($sformatf("waiters in way %0d: %0.3f cycles per completion, the unit must sustain 4", waiter_way,
+                       per_completion));
+      for (int id = first_filler; id < first_pair; id++)
+        request_completion(id);
+      finish_group("fold rate");
+    endtask
+
     task test_holds();
       run_script("tests/cases/two_granule_waiter.hex");
       run_script("tests/cases/reheld_head_waiter.hex");
@@ -1151,6 +1244,8 @@
       play_case("walk_against_credits");
       play_case("walk_against_credits_full");
       play_case("invalid_completions");
+      fold_rate(4);
+      fold_rate(5);
     endtask
 
     // full sets and slots

@@ -113,6 +113,9 @@ proc tree_nets {root} {
 set advance 60.0
 set segment [microns 50.0]
 set chain_buffer BUFx12_ASAP7_75t_L
+# the macros' clock pins sit next to the die edge, where the rails reach the straps from one side only: a tap
+# buffer in the edge row dropped 0.63% of the supply, over the partition's 0.6%
+set edge_clearance [microns 4.0]
 set candidates {}
 foreach net [lrange [tree_nets $macro_clock_net] 1 end] {
   set driver [$net getFirstOutput]
@@ -153,7 +156,8 @@ proc nearest {boxes x y channel} {
 
 # buffers evenly along the way from a point of the net to the pin, the last one at the pin
 proc build_chain {name net from_x from_y to_iterm count} {
-  global block chain_buffer
+  global block chain_buffer edge_clearance
+  set die [$block getDieArea]
   set box [$to_iterm getBBox]
   set to_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set to_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -167,6 +171,7 @@ proc build_chain {name net from_x from_y to_iterm count} {
     [$buffer findITerm Y] connect $previous
     set x [expr {$from_x + ($to_x - $from_x) * $index / $count}]
     set y [expr {$from_y + ($to_y - $from_y) * $index / $count}]
+    set y [expr {min(max($y, [$die yMin] + $edge_clearance), [$die yMax] - $edge_clearance)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     lappend chain $buffer

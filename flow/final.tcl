@@ -9,6 +9,32 @@ read_constraints constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 file delete $out/final_summary.rpt $out/final_clock.rpt
 
+# slew on the extracted wires: a net that the router took round the macros can miss the limit although its
+# global route did not, and its driver then takes its LVT twin, which has the same footprint and pins, so that
+# no wire moves
+proc slew_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $text
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final_routed.spef
+}
+set swapped 0
+set violators [slew_violators]
+foreach {line pin} $violators {
+  set driver [[[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set master [[[$driver getInst] getMaster] getName]
+  if {![regsub {_R$} $master {_L} twin] || [[ord::get_db] findMaster $twin] eq "NULL"} continue
+  [$driver getInst] swapMaster [[ord::get_db] findMaster $twin]
+  incr swapped
+}
+puts "slew: [expr {[llength $violators] / 2}] pins over on the extracted wires, $swapped drivers swapped to LVT, [expr {[llength [slew_violators]] / 2}] pins over after"
+
 # fill every row; decap cells are left out, since after routing they can break spacing to the wires
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect

@@ -62,7 +62,10 @@ def main():
     # only the design's own cells are written
     for cell in [cell for cell in layout.each_cell() if cell.is_top() and cell.cell_index() != top.cell_index()]:
         cell.prune_cell()
-    layout.write(gds_file)
+    # no time stamps, so that a layout written again from the same DEF is the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(gds_file, options)
     print(f"wrote {gds_file}: top {top.name}, {len(list(layout.each_cell()))} cells")
 
 

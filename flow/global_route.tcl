@@ -34,11 +34,17 @@ estimate_parasitics -global_routing
 report_slacks $corners $out/5_global_route_summary.rpt "global route"
 
 # repair on the routes' wires, at both corners as after the tree
+# the router takes some nets between the bank's channels further round the macros than their global routes
+# go, so the slew margin covers the extracted wires, which read up to 17% worse in the bank; hold buffers can
+# load long nets, and a slew repair after them moved hold by up to 13 ps, so hold is repaired once more last
 set hold_margin 10
-repair_design
+repair_design -slew_margin 25
 repair_timing -setup -hold -hold_margin $hold_margin
-# hold buffers can load long nets; the margin covers the extracted wires' slew, which reads a little worse
-repair_design -slew_margin 10
+repair_design -slew_margin 25
+repair_timing -hold -hold_margin $hold_margin
+# a partition input that fans out to many flops has setup and hold both close; the margin-free pass only
+# touches endpoints still below zero, which the margin pass left since it could not win the setup back
+repair_timing -hold -hold_margin 0
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -24,6 +24,8 @@ foreach corner $corners {
   read_spef -corner $corner $out/final_routed.spef
 }
 set swapped 0
+# the scan enable's nets are constant under the mode's case analysis, which hides their slew
+unset_case_analysis [get_ports scan_en]
 set violators [slew_violators]
 foreach {line pin} $violators {
   set driver [[[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin]]]] getFirstOutput]
@@ -34,6 +36,7 @@ foreach {line pin} $violators {
   incr swapped
 }
 puts "slew: [expr {[llength $violators] / 2}] pins over on the extracted wires, $swapped drivers swapped to LVT, [expr {[llength [slew_violators]] / 2}] pins over after"
+set_case_analysis 0 [get_ports scan_en]
 
 # fill every row; decap cells are left out, since after routing they can break spacing to the wires
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

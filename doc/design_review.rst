@@ -126,8 +126,9 @@ a thin margin.
      - None to the plan. The tap is set from FF hold and SS setup together.
      - First clock-tree run record, hold at FF on the SRAM input pins.
        Sign-off hold at FF.
-     - partitions run: hold at FF on every SRAM input pin, worst 21.6 ps
-       (bank) and 22 ps (hazard), r06_bank_route; top not built
+     - passed: hold at FF on every SRAM input pin of the routed partitions,
+       worst 21.5 ps (bank) and 33.2 ps (hazard), with taps 41 to 71 ps ahead
+       at SS, r09_partitions_routed
    * - S1
      - The folded replay releases a two-granule waiter after checking only the
        granule of the bank that found it, while its other granule still

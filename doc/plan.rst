@@ -911,8 +911,9 @@ and its link macros on its west side facing east, two above and two below a
 port window of about 40 um level with the spine. The clock trunk climbs the
 channel between the west and east banks from the south edge.
 
-Partitions route on M1 to M5 and have their supply pins on M5 straps. The top
-routes signals on M1 to M7, crossing partitions on M6 and M7, and carries power
+Partitions route signals on M2 to M5 and have their supply pins on M5 straps.
+M1 holds only the cells' pins and rails. The top routes signals on M2 to M7,
+crossing partitions on M6 and M7, and carries power
 on M8 and M9.
 
 Clocking
@@ -921,7 +922,10 @@ Clocking
 ``core_clk`` reaches all flops through one tree, with at most 600 ps of
 insertion from the ``clk`` port and at most 100 ps of skew between flops. Each
 partition builds its own tree to a fixed internal insertion delay, and the top
-drives the partition's clock pin that much earlier than its own flops.
+drives the partition's clock pin that much earlier than its own flops. The top
+reads the partition's spread from its routed clock report and aligns the
+middle of that spread, not its mean, with the middle of its own flops, so that
+a wide partition spread does not set the flat skew alone.
 
 .. list-table::
    :header-rows: 1
@@ -1167,6 +1171,13 @@ workload run, which measures throughput and gives the activity for power, and
 the one-bank throughput, read-then-write, latency, forwarding, holds, full set,
 errors, reset and register runs. Mutants run from the first landing whose
 testbench passes, and coverage from RTL freeze on.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 83b5449, with line and branch coverage at 99.8%
+and 99.7% and coverage in every CI run. From then on an RTL change needs a
+reason from a report, a review or a failing test, given in its commit.
 
 ECO
 ---

@@ -91,6 +91,21 @@ what = "constant_output"
 names = ["dec_data[62]", "dec_data[63]", "dec_data[64]", "dec_data[65]", "dec_data[66]", "dec_data[67]", "dec_data[68]", "dec_data[69]", "dec_data[70]", "dec_data[71]", "dec_data[72]", "dec_data[73]", "dec_data[74]", "dec_data[75]", "dec_data[76]", "dec_data[77]", "dec_data[78]", "dec_data[79]", "dec_data[80]", "dec_data[81]", "dec_data[82]", "dec_data[83]", "dec_data[84]", "dec_data[85]", "dec_data[86]", "dec_data[87]", "dec_data[88]", "dec_data[89]", "dec_data[90]", "dec_data[91]", "dec_data[92]", "dec_data[93]", "dec_data[94]", "dec_data[95]"]
 reason = "bits 95:62 of the decision word are zero by the interface"
 
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[95]", "cmd_data[96]", "cmd_data[97]", "cmd_data[98]", "cmd_data[99]", "cmd_data[100]", "cmd_data[101]", "cmd_data[102]", "cmd_data[103]", "cmd_data[104]", "cmd_data[105]", "cmd_data[106]", "cmd_data[107]", "cmd_data[108]", "cmd_data[109]", "cmd_data[110]", "cmd_data[111]", "cmd_data[112]", "cmd_data[113]", "cmd_data[114]", "cmd_data[115]", "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]", "cmd_data[126]", "cmd_data[127]"]
+reason = "bits 127:95 of a command are reserved, and the interface ignores them"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register address is a byte address, whose bits 1:0 the interface ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register of the interface has a writable bit above bit 3"
+
 [files]
 synth = "build/jersey_ocu/synth.v"
 def = "build/jersey_ocu/final.def"

@@ -10,6 +10,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 set block [ord::get_db_block]
 
+# the buffer between each signal port and its logic stays: timing repair on the tree removed the one on
+# cpl_valid, and sign-off wants a buffer at every port
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
+  }
+}
+
 # the tree builder would hang the partitions on a tree of their own, balanced on their views' insertion: take
 # their clock pins off the net, and give each its own chain from the port once the registers' tree stands
 foreach inst [block_macros] {

@@ -166,3 +166,39 @@ router's violations.
      - n/a
      - n/a
      - 15,106 cells
+   * - ``r09_partitions_routed``
+     - ocu_index_bank, layout M
+     - routed, flow report
+     - +26.39
+     - 0
+     - +8.33
+     - 98 after repair
+     - 0
+     - 11,621 cells
+   * - ``r09_partitions_routed``
+     - ocu_hazard, layout N
+     - routed, flow report
+     - +10.36
+     - 0
+     - +1.05
+     - 6 after repair
+     - 0
+     - 15,642 cells
+   * - ``r10_top_routed``
+     - jersey_ocu
+     - routed, flow report
+     - +39.49
+     - 0
+     - +7.69
+     - 0
+     - 0
+     - 17,737 cells
+   * - ``r11_signoff``
+     - all three levels
+     - whole sign-off runs
+     - +31.59, +3.64, +54.05
+     - 0
+     - +7.08, +3.33, +8.66
+     - 98, 6, 0
+     - 0
+     - OPEN, PASS, FAIL

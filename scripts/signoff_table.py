@@ -29,14 +29,20 @@ def endpoint_slacks(folder, mode, corner):
 
 def overflow(level):
     """tracks over the global router's adjusted capacity after repair"""
-    log = Path("build") / level / "5_global_route.log"
-    found = re.findall(r"(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", log.read_text())
-    clean = re.findall(r"Incremental routing of \d+ nets left an overflow of 0\b", log.read_text())
+    log = (Path("build") / level / "5_global_route.log").read_text()
+    found = re.findall(r"(\d+) gcell edges exceed the adjusted capacity by (\d+) tracks", log)
     if found:
         return int(found[-1][1])
-    if clean:
-        return 0
-    sys.exit(f"{log}: no overflow figure after repair")
+    # with no edge left over after the incremental route, the last congestion report holds the figure
+    if "Final congestion report" not in log:
+        sys.exit(f"build/{level}/5_global_route.log: no overflow figure")
+    last = log[log.rindex("Final congestion report"):]
+    if "left an overflow of" in last:
+        sys.exit(f"build/{level}/5_global_route.log: an incremental route left overflow with no figure after it")
+    total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)", last, re.M)
+    if not total:
+        sys.exit(f"build/{level}/5_global_route.log: no total in the last congestion report")
+    return int(total.group(3))
 
 
 def figure(figures, name):

@@ -2,7 +2,8 @@
 
 The abstract's obstructions cover each layer in use over the whole outline and a little beyond it, pins
 included, so that every wire onto a pin from outside would short them. Each signal pin on the outline gets a
-notch on its own layer and the one above, where the level holds only that pin and its own wire.
+notch on its own layer, where the level holds only that pin and its own wire. A notch on the layer above as well
+let the top's wires meet the level's own wires to neighbouring pins there.
 """
 import re
 import sys
@@ -12,7 +13,6 @@ import sys
 SIDE = 0.08
 DEPTH = 0.15
 THINNEST = 0.05
-LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 
 def subtract(box, cut):
@@ -53,8 +53,7 @@ def notches(text):
                 cut = (x1 - DEPTH, y1 - SIDE, width + 1.0, y2 + SIDE)
             else:
                 continue
-            for name in LAYERS[LAYERS.index(layer):LAYERS.index(layer) + 2]:
-                cuts.setdefault(name, []).append(cut)
+            cuts.setdefault(layer, []).append(cut)
     return cuts
 
 

@@ -187,18 +187,18 @@ router's violations.
    * - ``r10_top_routed``
      - jersey_ocu
      - routed, flow report
-     - +39.49
+     - +14.45
      - 0
-     - +7.69
+     - +6.22
      - 0
      - 0
-     - 17,737 cells
+     - 19,415 cells
    * - ``r11_signoff``
      - all three levels
      - whole sign-off runs
-     - +31.59, +3.64, +54.05
+     - +31.59, +3.64, +24.82
      - 0
-     - +7.08, +3.33, +8.66
+     - +7.08, +3.33, +8.48
      - 98, 6, 0
      - 0
-     - OPEN, PASS, FAIL
+     - OPEN, PASS, OPEN

@@ -23,9 +23,9 @@ does not set the flat skew alone.
 
 .. code-block:: text
 
-   partition u_bank0 slow: pin 211.6 ps, own 230.8 (222.5 to 241.5), registers 434.1 to 453.1 ps
-   partition u_hazard slow: pin 231.9 ps, own 212.8 (201.8 to 226.8), registers 433.7 to 458.7 ps
-   flat slow: insertion min 430.6 max 461.6 ps, skew 30.9 ps
+   partition u_bank0 slow: pin 201.9 ps, own 230.8 (222.5 to 241.5), registers 424.4 to 443.4 ps
+   partition u_hazard slow: pin 223.0 ps, own 212.8 (201.8 to 226.8), registers 424.8 to 449.8 ps
+   flat slow: insertion min 420.3 max 449.8 ps, skew 29.5 ps
 
 Routing
 -------
@@ -35,8 +35,10 @@ Three faults stood in the way, each at the partitions' edges.
 * The partitions' abstracts cover every layer in use over the whole outline
   and 23 nm beyond it, pins included, so every wire onto a pin shorted the
   obstruction (484 M5 shorts, 2,108 router violations in all).
-  ``flow/open_pins.py`` now notches each edge pin on its layer and the one
-  above when the views are written.
+  ``flow/open_pins.py`` now notches each edge pin when the views are written.
+  Notches on the layer above the pin as well let top wires meet the hazard
+  partition's own wires to neighbouring pins, two shorts that the whole run
+  of ``r11_signoff`` found; the kept run notches the pin's own layer only.
 * The rail stacks up to the M9 straps were a strap wide and took the M2 to M4
   tracks that cross the straps, so global routing overflowed on the strap
   columns (8 to 21 tracks). Four cuts a via keep them 0.4 um wide. The stacks
@@ -67,28 +69,28 @@ Results
      - 0
    * - setup at SS / hold at FF, flow, ps
      - extraction failed
-     - +39.49 / +7.69
+     - +14.45 / +6.22
    * - worst hold at a partition input, FF, ps
      -
-     - 26.58 (``u_bank2/scan_in[1]``)
+     - 28.40 (``u_bank2/scan_in[0]``)
    * - flat insertion max / skew at SS, ps (``make clock-check``)
      -
-     - 447.4 / 53.5
+     - 429.4 / 39.0
    * - flat insertion max / skew at FF, ps
      -
-     - 267.0 / 32.1
+     - 253.7 / 22.4
    * - flat timing, func: setup SS / hold FF, ps (``make flat-timing``)
      -
-     - +22.53 / +10.01
+     - +11.89 / +8.88
    * - flat timing, shift: setup SS / hold FF, ps
      -
-     - +440.63 / +10.01
+     - +391.96 / +8.88
    * - cells besides taps and fill
      -
-     - 17,737
+     - 19,415
 
 SRAM taps across the levels are 41.3 to 71.2 ps ahead of their registers at
-SS (mean 51.5), and every flop of the die lies within 53.5 ps at SS. The kept
+SS (mean 51.5), and every flop of the die lies within 39.0 ps at SS. The kept
 run also keeps the buffers at the signal ports from the tree on, since timing
 repair there had removed the one on ``cpl_valid``, which the whole run of
 ``r11_signoff`` then failed. The

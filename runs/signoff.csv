@@ -9,19 +9,19 @@ jersey_ocu,bench_read_write_cycles_per_command,3.899
 jersey_ocu,bench_read_write_cycles_per_completion,3.903
 jersey_ocu,bench_window_end_ns,56220
 jersey_ocu,bench_window_start_ns,14288.8
-jersey_ocu,cell_area_um2,2631.54
+jersey_ocu,cell_area_um2,2798.75
 jersey_ocu,core_area_um2,94247.5
 jersey_ocu,die_area_um2,94247.5
 jersey_ocu,excepted_endpoints,1072
 jersey_ocu,exceptions,8
-jersey_ocu,hold_slack_ns,0.008659
+jersey_ocu,hold_slack_ns,0.008475
 jersey_ocu,max_delays_ns,1.25
 jersey_ocu,period_ns,1.25
-jersey_ocu,power_mw,154.883
-jersey_ocu,setup_slack_ns,0.054053
+jersey_ocu,power_mw,154.978
+jersey_ocu,setup_slack_ns,0.024821
 jersey_ocu,synth_cells,12804
 jersey_ocu,timed_endpoints,15372
-jersey_ocu,wire_length_um,182039
+jersey_ocu,wire_length_um,185164
 ocu_hazard,bench_cycles,56895
 ocu_hazard,bench_cycles_per_command,3.494
 ocu_hazard,bench_cycles_per_completion,3.494

@@ -105,3 +105,8 @@ max = 4.0
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 14
+
+# outline at RTL freeze, sized from the starting utilization of the requirements
+[[goal]]
+figure = "die_area_um2"
+max = 94250

@@ -23,3 +23,8 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
+
+# outline at RTL freeze, sized from the starting utilization of the requirements
+[[goal]]
+figure = "die_area_um2"
+max = 16480

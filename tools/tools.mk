@@ -1,13 +1,16 @@
 # synthesis (gatesyn), place and route (laypnr), simulation (poppy) and equivalence (eqcheck)
 THREADS ?= 8
 CPUS ?= 0-$(shell expr $(THREADS) - 1)
+# synthesis and layout always run at eight threads, since their results repeat exactly only at a fixed count;
+# THREADS sets the other tools' count and CPUS the cores that each job is pinned to
+override FLOW_THREADS := 8
 PIN := taskset -c $(CPUS)
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS
 
-SYNTHESIZE := $(PIN) gatesyn
+SYNTHESIZE := THREADS=$(FLOW_THREADS) $(PIN) gatesyn
 REFERENCE := $(PIN) gatesyn ref --threads $(THREADS)
-PLACE_AND_ROUTE := $(PIN) laypnr -exit -no_init -threads $(THREADS)
+PLACE_AND_ROUTE := $(PIN) laypnr -exit -no_init -threads $(FLOW_THREADS)
 VERILATE := poppy verilate
 SIMULATE := poppy sim
 # four-state run of a testbench top from a file list, with the cell models' timing off

@@ -35,7 +35,7 @@ VIEW_SUM := $(if $(filter final,$(VIEW_STAGE)),final,place)
 # scripts, settings or earlier stages changed. The placer and router give the same result only at the same
 # thread count.
 define write_sum
-$(shell mkdir -p build/$(1) && { echo threads $(THREADS); sha256sum $(3) 2>&1; } | sha256sum > build/$(1)/$(2).sum.new && \
+$(shell mkdir -p build/$(1) && { echo threads $(FLOW_THREADS); sha256sum $(3) 2>&1; } | sha256sum > build/$(1)/$(2).sum.new && \
   if cmp -s build/$(1)/$(2).sum.new build/$(1)/$(2).sum; then rm build/$(1)/$(2).sum.new; \
   else mv build/$(1)/$(2).sum.new build/$(1)/$(2).sum; fi)
 endef

@@ -85,8 +85,10 @@ a thin margin.
      - The merge treats forward and zero-fill alike, and the hazard partition
        treats zero-fill as final.
      - Forwarding run on the ECO revision, trim over one granule and over
-       both.
-     - open: the ECO revision is not built
+       both. Message model of the zero-fill revision, with a merge that
+       passes zero-fill beside a clear granule as a weakened variant.
+     - passed: forward run on the RTL of the ECO revision, message model
+       (variant caught, issued ahead of an older conflicting piece)
    * - R8
      - ``rst_n`` falls between edges and a flop-driven ready is still high at
        the next edge, so a command transfers and is lost.

@@ -263,7 +263,7 @@ A decision is one of four kinds.
      - slot 0, tag from the command, opcode 3
    * - release
      - once for each piece whose first decision was hold, when it is released
-     - issue, forward, zero-fill
+     - issue, forward
      - 1
      - 0
      - 0
@@ -300,14 +300,14 @@ block by block. A piece accepted later never blocks an older one.
 * A forwarded read carries W's buffer pointer and the offset
   ``P.lba - W.lba`` modulo 2^48, which is always 0 to 31. W may itself be held.
 * In the ECO revision, the read rule also applies with trim in place of write,
-  and gives the zero-fill verdict with pointer and offset zero.
+  and gives the zero-fill verdict (see Zero-fill revision).
 
 A held piece is evaluated again whenever a piece it waits on is removed, by the
 same rules and against the pieces outstanding at that time. It stays held,
 without a new decision, while any older conflicting piece remains outstanding.
-When none remains, it receives its release decision with verdict issue, forward
-or zero-fill. A released read can be forwarded from a write that is still
-outstanding.
+When none remains, it receives its release decision with verdict issue or
+forward, never zero-fill (see Zero-fill revision). A released read can be
+forwarded from a write that is still outstanding.
 
 A forwarded or zero-filled read keeps its slot until its own completion. It
 blocks nothing extra, because reads never wait for reads, but it still holds
@@ -332,6 +332,150 @@ until both of the following have happened:
 
 No decision that forwards from a write is sent after that write's retire
 decision.
+
+Zero-fill revision
+------------------
+
+The ECO revision answers a read that one outstanding trim fully covers with
+the zero-fill verdict, where the base revision holds the read until the trim
+has completed. The user answers such a read with zeros. The ports, the
+decision word, the registers, completions and the order and timing rules are
+the same in both revisions.
+
+The verdict of a read P comes from its deciding pieces, one for each granule
+of P. The deciding piece of a granule is the youngest outstanding write or
+trim that is older than P and overlaps P in that granule, as for a forward.
+Reads are never deciding pieces, and older writes and trims beneath the
+deciding piece do not count.
+
+.. list-table:: Verdict of a read
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Deciding pieces
+     - Base revision
+     - ECO revision
+   * - none in any granule of P
+     - issue
+     - issue
+   * - one write W in every granule of P, covering all blocks of P in each
+     - forward from W
+     - forward from W
+   * - one trim T in every granule of P, covering all blocks of P in each
+     - hold
+     - zero-fill
+   * - any other combination
+     - hold
+     - hold
+
+Other combinations include a granule with no deciding piece beside one that
+has one, a deciding piece that covers only part of P's blocks in its granule,
+two different trims or writes in the two granules, and a write in one granule
+with a trim in the other. The trim T may itself be held, so the zero-fill
+decision can leave before T's release.
+
+A zero-filled read names no buffer. Its decisions carry pointer and offset
+zero, the buffer rule under Completions does not apply to it, and the trim's
+own decisions place no condition on the user. Otherwise it is handled like a
+forwarded read. It is outstanding until its valid completion, which the back
+end must send, it keeps its slot until then, and it holds later writes and
+trims over its blocks.
+
+.. list-table:: Decisions of a zero-filled read
+   :header-rows: 1
+   :widths: 22 18 12 12 12 12 12
+
+   * - Decision
+     - Verdict
+     - Release
+     - Reject
+     - Retire
+     - Pointer
+     - Offset
+   * - first
+     - 3 (zero-fill)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - retire, after its completion
+     - 0
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+
+A release decision never has verdict zero-fill. For a held read to be
+zero-filled later, the trim T that would then decide every granule must have
+been outstanding at the read's first decision. In a granule that caused the
+hold, T either does not overlap the read, and never will, or a younger write
+or trim over the read's blocks decided. Those blocks lie inside T, so that
+piece waits for T and is removed only after T. A held read whose covering
+trims complete while it waits is therefore released with verdict issue, once
+the last piece that holds it has been removed.
+
+No counter counts zero-fill. FORWARDS counts forwards only and HOLDS counts
+first decisions with verdict hold, so a covered read that adds one to HOLDS in
+the base revision adds nothing in the ECO revision.
+
+The cases below give the decisions of a read R when every completion is sent
+well after the decisions it depends on, so that no piece falls in the window
+of Pieces that meet. Granule 0 holds blocks 0 to 31 and granule 1 blocks 32 to
+63. The older pieces are accepted in the order listed and are all outstanding
+when R is accepted. Each is completed after R's first decision, as soon as it
+has a final verdict.
+
+.. list-table:: Zero-fill cases
+   :header-rows: 1
+   :widths: 30 12 29 29
+
+   * - Older pieces
+     - Read R
+     - Base revision
+     - ECO revision
+   * - trim 0 to 31
+     - 8 to 15
+     - hold, released with issue after the trim's completion
+     - zero-fill
+   * - trim 16 to 47
+     - 28 to 35
+     - hold, released with issue after the trim's completion
+     - zero-fill
+   * - write 0 to 31, then trim 8 to 15, which is held on the write
+     - 8 to 11
+     - hold, released with issue after the trim's completion
+     - zero-fill, while the trim is held
+   * - trim 0 to 31, then write 8 to 15, which is held on the trim
+     - 8 to 15
+     - forward from the write
+     - forward from the write
+   * - trim 0 to 31, then write 8 to 11, which is held on the trim
+     - 8 to 15
+     - hold, released with issue after the write's completion
+     - as base
+   * - trim 0 to 31
+     - 28 to 35
+     - hold, released with issue after the trim's completion
+     - as base
+   * - trim 0 to 31, trim 32 to 63, completed in either order
+     - 28 to 35
+     - hold, released with issue after the second trim's completion, with no
+       decision for R in between
+     - as base
+   * - trim 0 to 31, write 32 to 63, completed in either order
+     - 28 to 35
+     - hold, released with issue after the second completion
+     - as base
+   * - trim 0 to 31, then read 8 to 15
+     - 8 to 15
+     - hold, released with issue after the trim's completion
+     - zero-fill, like the first read
+
+A write of block 8 accepted after R in the last row is held in both
+revisions, and released with issue once the trim and both reads have
+completed.
 
 Order and timing
 ----------------
@@ -565,6 +709,10 @@ The meeting cases below follow from this rule.
        the rule above. A forward from the write always leaves before the
        write's retire decision, so the buffer rule under Completions settles
        when the buffer can be reused.
+   * - A read racing the completion of the trim that covers it, in the ECO
+       revision
+     - The read is either zero-filled or decided without the trim, by the
+       rule above. It is never held on that trim alone.
    * - A command whose set is nearly full
      - A set is nearly full when three or fewer of its ``WAYS`` entries are
        free, and each granule of an outstanding piece takes one entry in its

@@ -26,6 +26,14 @@ each. Each command is drawn from nine that make every collision of interest:
 partial and two-granule writes, covered and uncovered reads, a two-granule
 trim, and writes that meet one reader only.
 
+The constant ``ECO_REVISION`` selects the zero-fill revision. The bank then
+gives zero-fill where the youngest older overlap of a read in its granule is a
+covering trim, and the merge passes forward and zero-fill alike. Its menu
+trades the write of block 0 for a trim of granule 0 and adds a trim of
+granule 1, ten commands in all, so that a two-granule read can meet one trim
+over both granules, one trim in each granule, a trim beside a write or beside
+a clear granule, and a covering trim beneath a younger partial write.
+
 The model checks:
 
 * ownership: a slot has one owner, a held piece is on exactly one waiter
@@ -34,10 +42,12 @@ The model checks:
   while a remove or replay for it is in flight;
 * data: a forward names the youngest older write over every block of the
   read, with the right offset, and its buffer has not been given back when
-  the forward is delivered;
+  the forward is delivered; a zero-fill is given only where every block's
+  youngest older write or trim is one trim, the one the bank named;
 * order: first decisions leave in command order, no piece is issued while
   an older conflicting piece is not completed, a hold has a conflict, and a
-  release goes only to a held piece;
+  release goes only to a held piece; in the zero-fill revision a release never
+  has verdict zero-fill, and a read under one covering trim is never held;
 * deadlock: every state that has no rule left is the drained state, in
   which every piece has retired (the model has no cycles, so this is the
   same as reaching the drained state from every state).
@@ -74,6 +84,11 @@ modelled. The reserved opcode, invalid completions, a low ``dec_ready`` and
 the west and north input registers are left out of this model. The message
 model covers the first three.
 
+The pipeline model has no zero-fill revision. The revision changes the code
+that a compare returns, not the bank's timing or bypasses, and the hazard
+partition acts on zero-fill as on a forward without the pointer read, which
+is one record access fewer.
+
 Sizes and margin
 ----------------
 
@@ -104,43 +119,60 @@ exactly.
      - one entry per piece
      - 2, 1, 1, 1, 1, 1
      - 20,283,871
-     - 60 s
+     - 92 s
    * - message model with reuse and invalid completions
      - 3
      - 2
      - one entry per piece
      - 2, 1, 1, 2, 1, 1
      - 909,410
-     - 2 s
+     - 3 s
+   * - message model, zero-fill revision
+     - 4
+     - 4
+     - one entry per piece
+     - 2, 1, 1, 1, 1, 1
+     - 29,087,737
+     - 159 s
+   * - message model, zero-fill revision with reuse and invalid completions
+     - 3
+     - 2
+     - one entry per piece
+     - 2, 1, 1, 2, 1, 1
+     - 1,265,475
+     - 5 s
    * - pipeline model
      - 3
      - 4
      - 4
      - 3, 1, 1, 2, 1, 1
      - 2,176,380
-     - 21 s
+     - 26 s
    * - pipeline model, one set filled
      - 4, reads and writes of granule 0
      - 4
      - 4
      - 4, 1, 1, 2, 1, 1
      - 1,173,035
-     - 8 s
+     - 15 s
    * - pipeline model, waiter lists
      - 4, reads and writes of granule 0
      - 4
      - 8
      - 3, 1, 1, 2, 1, 1
      - 11,682,091
-     - 102 s
+     - 248 s
 
-Times are wall times of the verifier alone on 8 threads. The largest run
-needs 6 GB. With generating and compiling the verifiers and the weakened
-variants below, ``make model`` took about 13 minutes. The run with one
-set filled has a result queue of 4, because three credits cannot fill a set
-of four ways within the window of the margin. Cover properties check that
+Times are wall times of the verifier alone, from one run of ``make model`` on
+4 threads (``MODEL_THREADS=4``). On 8 threads the base runs took 60 s, 2 s,
+21 s, 8 s and 102 s. The largest run needs 6 GB. With generating and
+compiling the verifiers and the weakened variants below, ``make model`` took
+about 21 minutes on 4 threads. The run with one set filled has a result queue
+of 4, because three credits cannot fill a set of four ways within the window
+of the margin. Cover properties check that
 the filled set, the folded waiter held again and a forward from a held
-write are reached in every run.
+write are reached in every run of the pipeline model, and that a zero-fill
+from a held trim is reached in both zero-fill runs.
 
 Weakened variants
 -----------------
@@ -185,6 +217,13 @@ is kept as a testbench input in ``tests/cases``.
    * - margin 2 (flag when free ways are fewer than 3)
      - insert met a full set (4 inserts into 3 ways)
      - ``set_fill_one_granule``, ``set_fill_two_granules``
+   * - zero-fill revision's checks on a bank without zero-fill
+     - read held under one trim
+     - ``zero_fill_under_one_trim``
+   * - zero-fill revision with a merge that passes zero-fill beside a clear
+       granule, as if both were clear
+     - issued ahead of an older conflicting piece
+     - ``zero_fill_beside_clear_granule``
 
 No run of the design as specified found an error.
 
@@ -217,7 +256,11 @@ Decisions recorded in the specification
 * A completion for a slot whose retire has not yet been seen can meet a new
   piece in that slot once the slot is reused. The user must not complete a
   slot again before its next first decision.
-* A read can be forwarded from a write that is itself still held.
+* A read can be forwarded from a write that is itself still held, and
+  zero-filled from a held trim.
+* A release decision never has verdict zero-fill. A piece that holds a read
+  over its covering trim is younger than the trim and overlaps it, so it waits
+  for the trim, and the read's next lookup no longer finds the trim.
 * The nearly-full margin is 3 at every ``WAYS``, because it counts starts in
   flight, not ways.
 * The result queue must hold at least the transactions that can be in flight
@@ -240,12 +283,22 @@ leaves, and it is given only to a held piece. A retire must follow a valid
 completion, and it must not precede a forward from its piece. The reserved
 opcode gets a reject with zero fields. A core reset clears the ledger.
 ``--drained`` also requires every piece decided, released and retired at the
-end, and ``--eco`` allows zero-fill.
+end, and ``--eco`` allows zero-fill in first decisions. A release with
+zero-fill fails in either revision, although the window of a completed trim
+alone would allow it.
 
 The checker rejects the two doctored traces in ``tests/cases``
 (``trace_early_release`` and ``trace_late_forward``) and accepts
 ``trace_legal``. It also accepts 20 random runs of the reference model and
 rejects each of them with a verdict changed.
+
+For the zero-fill revision, ``revision_decisions`` lists reads near trims with
+the whole decision sequence of each revision, which the reference model must
+give. Random lookups show that the revisions differ only where the base
+revision holds a read that one trim covers. The checker accepts random runs
+of the zero-fill revision with ``--eco`` and rejects them without it, and it
+rejects ``trace_zero_fill_release``, whose read is released with zero-fill
+while its trim and the write that held it have completed but not retired.
 
 Open points
 -----------

@@ -128,7 +128,42 @@ over a set of older entries that depends on the kind.
 An entry overlaps X when its tag matches X's tag and its block range meets X's
 range in the granule. The per-way class (conflict, forward candidate, zero-fill
 candidate) is made in ``ocu_bank_type_decode`` and the youngest selection in
-``ocu_bank_compare``.
+``ocu_bank_compare``. The type decode also holds the cover check, which is true
+when the entry's range contains X's range in the granule
+(``entry_low <= piece_low`` and ``piece_high <= entry_high``).
+
+.. list-table:: Class of an overlapping entry
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Piece X
+     - Entry
+     - Base revision
+     - ECO revision
+   * - write or trim
+     - any opcode
+     - hold
+     - hold
+   * - read
+     - read
+     - clear
+     - clear
+   * - read
+     - write, covering X
+     - forward
+     - forward
+   * - read
+     - trim, covering X
+     - hold
+     - zero-fill
+   * - read
+     - write or trim, not covering X
+     - hold
+     - hold
+
+An entry that does not overlap X is clear. The compare takes the youngest older
+entry whose class is not clear, so the entry that decides a zero-fill is the
+one that would decide a forward, and older entries beneath it do not count.
 
 .. list-table:: Granule result
    :header-rows: 1
@@ -151,7 +186,8 @@ candidate) is made in ``ocu_bank_type_decode`` and the youngest selection in
    * - zero-fill
      - 3
      - ECO revision only, as forward with a trim in place of the write. The
-       base revision holds on the trim.
+       base revision holds on the trim. The blocker field names the trim, and
+       the forward offset is 0.
 
 With R.lo the first block of X in its first granule, the forward offset is
 ``R.lo - Y.offset``, or ``32 - Y.offset + R.lo`` when Y's entry is a
@@ -185,6 +221,20 @@ The merge treats forward and zero-fill alike and the hazard partition treats
 zero-fill as a final verdict like forward, so the ECO changes the bank alone.
 For a remove, the fold result is accepted only when one bank found the waiter
 and the waiter covers one granule (see Folded replay).
+
+The merge compares codes and blockers only, so a granule with zero-fill beside
+one with forward, clear or zero-fill from another trim gives hold, and zero-fill
+passes only when both granules name the same trim (design review, R7).
+
+A two-granule read covered by trim T0 in its first granule and by trim T1 in
+its second gets zero-fill from both banks with different blockers, and the
+merge holds it on T0. Because the read covers two granules, T0's remove does
+not fold it, and the walk replays it to both banks. Its first granule is then
+clear and its second still zero-fill, which merges to hold on T1. T1's remove
+replays it again, and it is released with issue. When T1 completes first, the
+read is on T0's list alone and nothing happens to it until T0's remove, whose
+replay finds both granules clear. Either way the read gets one release
+decision, with verdict issue, after the later of the two removes.
 
 Pipeline
 --------
@@ -477,6 +527,12 @@ it back, and writes X's link word with the old head as next. Because pushes,
 releases and removes are processed in result order, a piece whose lookup saw a
 blocker is on that blocker's list before the blocker's remove result arrives,
 and a lookup issued after a remove cannot see the removed entry.
+
+Zero-fill is acted on like a forward without the pointer read. The record
+becomes decided, no list is touched, and the decision carries pointer and
+offset zero. ``forward_pulse`` is raised for forward alone, so FORWARDS does
+not count zero-fill. A zero-filled piece is completed and retired like any
+other, and its retire decision is the usual one.
 
 Completion check
 ~~~~~~~~~~~~~~~~
@@ -1183,8 +1239,24 @@ ECO
 ---
 
 The ECO revision gives a read that one outstanding trim fully covers the
-zero-fill verdict instead of a hold. It changes only
-``ocu_bank_type_decode`` in the bank, on the order of 60 gates, and is applied
-by script to the routed bank with macros, clock tree and ports frozen, at most
-150 cells added and 400 moved. The top and the hazard partition pass the
-verdict through unchanged.
+zero-fill verdict instead of a hold (Jersey-OCU interface, Zero-fill
+revision). It changes only ``ocu_bank_type_decode`` in the bank, where a
+covering trim entry gives zero-fill for a read. The cover check that the
+forward already uses serves the trim as well, so each way gains a few gates
+for its class and no flop. Synthesized alone, the type decode grows from 29
+to 33 cells, four a way and 40 at ten ways. The whole bank synthesizes to
+9,177 cells against 9,084, with the same 2,356 registers, because synthesis
+also restructures the compare around the changed decode. The change is
+applied by script to the routed bank with macros, clock tree and ports
+frozen, at most 150 cells added and 400 moved. The top and the hazard
+partition pass the verdict through unchanged, as given under Merge at the top
+and Result processing.
+
+The frozen RTL stays as it is, so that make rebuilds the base database. The
+change is a patch in ``eco/``, which make applies to a copy of ``rtl/`` under
+``build/eco/rtl``. The design files in ``eco/designs`` name that copy and run
+the testbench with ``+revision=zero_fill``. The patched bank is synthesized
+on its own, with the bank's constraints and synthesis script, to
+``build/eco/ocu_index_bank/synth.v``. The reference model and the message
+model take the revision as an option, and ``make model`` checks both
+revisions (Protocol models).

@@ -17,7 +17,13 @@ pipeline_fill_SET := PIECES=4 MENU_FIRST=4 MENU_LAST=6 RESULT_DEPTH=4
 pipeline_list_MODEL := pipeline
 pipeline_list_SET := PIECES=4 MENU_FIRST=4 WAYS=8
 
-MODEL_RUNS := messages messages_small pipeline pipeline_fill pipeline_list
+# the ECO revision's zero-fill, with the trims of its own menu
+messages_eco_MODEL := messages
+messages_eco_SET := ECO_REVISION=true MENU_LAST=9
+messages_eco_small_MODEL := messages
+messages_eco_small_SET := $(messages_small_SET) $(messages_eco_SET)
+
+MODEL_RUNS := messages messages_small pipeline pipeline_fill pipeline_list messages_eco messages_eco_small
 
 # weakened variants, each with the errors it may report; the threads of a
 # run race, so the first error found can differ between runs
@@ -61,9 +67,16 @@ pipeline_next_MODEL := pipeline
 pipeline_next_SET := $(pipeline_list_SET) SAVED_NEXT=false
 pipeline_next_EXPECT := walk replays a piece of another list|slot freed with a waiter on its list
 
+messages_eco_bank_MODEL := messages
+messages_eco_bank_SET := $(messages_eco_SET) BANK_ZERO_FILL=false
+messages_eco_bank_EXPECT := read held under one trim
+messages_eco_merge_MODEL := messages
+messages_eco_merge_SET := $(messages_eco_SET) MERGE_ZERO_FILL=false
+messages_eco_merge_EXPECT := issued ahead of an older conflicting piece|zero-fill over live data|zero-fill from the wrong trim
+
 MODEL_VARIANTS := messages_fold messages_next messages_walk messages_head messages_retire \
   messages_check pipeline_start pipeline_bypass pipeline_forwarding pipeline_stall \
-  pipeline_fold pipeline_margin pipeline_next
+  pipeline_fold pipeline_margin pipeline_next messages_eco_bank messages_eco_merge
 
 model_base = $(MODEL_SOURCE)/$(or $($(1)_MODEL),$(1)).m
 model_edits = $(foreach setting,$($(1)_SET),-e 's/^\(  $(word 1,$(subst =, ,$(setting))):\).*/\1 $(word 2,$(subst =, ,$(setting)));/')

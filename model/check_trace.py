@@ -112,6 +112,10 @@ class Checker:
             self.fail(cycle, f"{where}: tag or opcode differs from the command")
         if decision.verdict == HOLD or decision.reject:
             self.fail(cycle, f"{where}: verdict hold or reject flag in a release")
+        # a piece that holds a read waits itself for the read's covering trim, so no
+        # release zero-fills, although the window alone would allow it
+        if decision.verdict == ZERO_FILL:
+            self.fail(cycle, f"{where}: verdict zero-fill in a release")
         outcomes = self.ledger.legal_outcomes(piece, cycle, cycle, self.eco)
         self.match(cycle, where, piece, decision, outcomes)
         piece.released = cycle

@@ -8,8 +8,8 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 from check_trace import TraceError, check
-from ocu_model import (FORWARD, HOLD, ISSUE, LBA_MASK, READ, RESERVED, TRIM, WRITE, ZERO_FILL,
-                       Command, Decision, decide, run)
+from ocu_model import (FORWARD, HOLD, ISSUE, LBA_MASK, OPCODE_NAMES, READ, RESERVED, TRIM,
+                       VERDICT_NAMES, WRITE, ZERO_FILL, Command, Decision, decide, run)
 
 CASES = ROOT / "tests" / "cases"
 
@@ -141,7 +141,7 @@ def test_checker_rejects_a_doctored_trace(name, message):
         check((CASES / name).read_text().splitlines())
 
 
-def trace_from_run(events):
+def trace_from_run(events, eco=False):
     """Trace of a unit that decides at once, with slots taken lowest first."""
     commands = [value for kind, value in events if kind == "cmd"]
     lines, slots, free = [], {}, list(range(1024))
@@ -153,7 +153,7 @@ def trace_from_run(events):
             lines.append(f"EVENT {cycle} cmd {value.encode():032x}")
         else:
             lines.append(f"EVENT {cycle} cpl {slots[value]}")
-        decisions = run(events[:step + 1])
+        decisions = run(events[:step + 1], eco)
         for decision_kind, index, outcome in decisions[done:]:
             command = commands[index]
             cycle += 1
@@ -178,13 +178,13 @@ def trace_from_run(events):
     return lines
 
 
-def random_events(seed, count=40):
+def random_events(seed, count=40, opcodes=(READ, READ, WRITE, WRITE, TRIM, RESERVED)):
     generator = random.Random(seed)
     events, live = [], []
     for tag in range(count):
         if live and generator.random() < 0.4:
             events.append(("cpl", live.pop(generator.randrange(len(live)))))
-        opcode = generator.choice([READ, READ, WRITE, WRITE, TRIM, RESERVED])
+        opcode = generator.choice(opcodes)
         command = Command(opcode, generator.randrange(60, 70), generator.randint(1, 4),
                           generator.randrange(1 << 24), tag)
         index = len([e for e in events if e[0] == "cmd"])
@@ -223,3 +223,109 @@ def test_checker_rejects_a_changed_verdict(seed):
         doctored[number] = f"{fields[0]} {fields[1]} dec {changed.encode():024x}"
         with pytest.raises(TraceError):
             check(doctored)
+
+
+# zero-fill revision
+
+def revision_cases():
+    cases, case = [], None
+    for line in (CASES / "revision_decisions.table").read_text().splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "case":
+            case = {"name": line[5:], "events": [], "base": None, "zero_fill": None}
+            cases.append(case)
+        elif fields[0] == "cmd":
+            opcode = OPCODE_NAMES[fields[1]]
+            pointer = int(fields[4]) if len(fields) > 4 else 0
+            case["events"].append(("cmd", Command(opcode, int(fields[2]), int(fields[3]), pointer)))
+        elif fields[0] == "cpl":
+            case["events"].append(("cpl", int(fields[1])))
+        else:
+            text = line.split(None, 1)[1]
+            case[fields[0]] = case["base"] if text == "as base" else [
+                tuple(decision.split()) for decision in text.split(", ")]
+    return cases
+
+
+def decision_list(decisions):
+    listed = []
+    for kind, index, outcome in decisions:
+        if kind == "retire":
+            listed.append((kind, str(index)))
+        else:
+            listed.append((kind, str(index), VERDICT_NAMES[outcome.verdict]))
+    return listed
+
+
+@pytest.mark.parametrize("case", revision_cases(), ids=lambda case: case["name"])
+def test_revision_decisions(case):
+    assert decision_list(run(case["events"])) == case["base"]
+    assert decision_list(run(case["events"], eco=True)) == case["zero_fill"]
+
+
+def test_zero_fill_names_no_buffer():
+    outcome = verdict(read(8, 8), write(0, 32, pointer=5), trim(0, 32), eco=True)
+    assert (outcome.verdict, outcome.pointer, outcome.offset) == (ZERO_FILL, 0, 0)
+    word = Decision(ZERO_FILL, slot=3, tag=0x1234, opcode=READ).encode()
+    assert word & 0x7 == ZERO_FILL
+    assert Decision.decode(word) == Decision(ZERO_FILL, False, False, 3, 0x1234, READ, 0, 0, False)
+
+
+def test_zero_fill_needs_one_trim_in_both_granules():
+    assert verdict(read(28, 8), trim(16, 32), eco=True).verdict == ZERO_FILL
+    assert verdict(read(28, 8), trim(0, 32), trim(32, 32), eco=True).verdict == HOLD
+    assert verdict(read(28, 8), trim(0, 32), write(32, 32), eco=True).verdict == HOLD
+    assert verdict(read(28, 8), write(0, 32), trim(32, 32), eco=True).verdict == HOLD
+    assert verdict(read(28, 8), trim(0, 32), eco=True).verdict == HOLD
+    assert verdict(read(28, 8), trim(0, 64), write(40, 4), eco=True).verdict == ZERO_FILL
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_revisions_differ_only_where_a_trim_covers_a_read(seed):
+    generator = random.Random(seed)
+    for _ in range(200):
+        older = [Command(generator.choice([READ, WRITE, TRIM]), generator.randrange(20, 44),
+                         generator.randint(1, 20), generator.randrange(1 << 24))
+                 for _ in range(generator.randint(0, 5))]
+        piece = Command(generator.choice([READ, READ, WRITE, TRIM]), generator.randrange(24, 40),
+                        generator.randint(1, 12))
+        base = verdict(piece, *older)
+        eco = verdict(piece, *older, eco=True)
+        if eco.verdict == ZERO_FILL:
+            assert base.verdict == HOLD and piece.opcode == READ
+            source = older[eco.source]
+            assert source.opcode == TRIM and piece.blocks() <= source.blocks()
+            assert not any(command.opcode in (WRITE, TRIM) and command.blocks() & piece.blocks()
+                           for command in older[eco.source + 1:])
+        else:
+            assert eco.key() == base.key()
+
+
+@pytest.mark.parametrize("seed", range(20))
+def test_no_release_zero_fills(seed):
+    events = random_events(seed, 60, (READ, READ, READ, WRITE, TRIM, TRIM))
+    decisions = run(events, eco=True)
+    assert any(outcome.verdict == ZERO_FILL for kind, _, outcome in decisions if kind == "first")
+    assert not [index for kind, index, outcome in decisions
+                if kind == "release" and outcome.verdict == ZERO_FILL]
+
+
+@pytest.mark.parametrize("seed", range(10))
+def test_checker_takes_zero_fill_in_the_zero_fill_revision_only(seed):
+    lines = trace_from_run(random_events(seed, 40, (READ, READ, READ, WRITE, TRIM, TRIM)), eco=True)
+    check(lines, eco=True)
+    with pytest.raises(TraceError, match="zero-fill verdict in the base revision"):
+        check(lines)
+
+
+def test_checker_rejects_a_zero_fill_release():
+    # the trim and the write have completed but not retired, so the window alone would allow zero-fill
+    lines = (CASES / "trace_zero_fill_release.txt").read_text().splitlines()
+    with pytest.raises(TraceError, match="release of command 2: verdict zero-fill"):
+        check(lines, eco=True)
+    fields = lines[-1].split()
+    decision = Decision.decode(int(fields[3], 16))
+    issued = Decision(ISSUE, True, False, decision.slot, decision.tag, decision.opcode)
+    check(lines[:-1] + [f"{fields[0]} {fields[1]} dec {issued.encode():024x}"], eco=True)

@@ -18,6 +18,11 @@ const
   COMPLETION_DEPTH: 1;
   WALK_DEPTH: 1;
   BAD_COMPLETIONS: 0;
+  MENU_LAST: 8;
+
+  -- the ECO revision zero-fills a read that one trim covers, and its menu trades
+  -- the write of block 0 for a trim of granule 0 and adds one of granule 1
+  ECO_REVISION: false;
 
   -- design choices; each false value is a weakened variant
   FOLD_ONE_GRANULE_ONLY: true;
@@ -26,6 +31,8 @@ const
   HEAD_AT_WALK: true;
   RETIRE_DECISION: true;
   CHECK_COMPLETION: true;
+  BANK_ZERO_FILL: true;
+  MERGE_ZERO_FILL: true;
 
 type
   piece_t: 0..PIECES-1;
@@ -33,9 +40,9 @@ type
   block_t: 0..BLOCKS-1;
   granule_t: 0..GRANULES-1;
   count_t: 0..PIECES;
-  menu_t: 0..8;
+  menu_t: 0..MENU_LAST;
   opcode_t: enum { READ, WRITE, TRIM };
-  code_t: enum { ISSUE, FORWARD, HOLD };
+  code_t: enum { ISSUE, FORWARD, HOLD, ZERO_FILL };
   kind_t: enum { INSERT, REMOVE, REPLAY };
   state_t: enum { FREE, HELD, DECIDED, COMPLETING };
   decision_kind_t: enum { FIRST, RELEASE, RETIRE };
@@ -245,6 +252,49 @@ begin
   return true;
 end;
 
+-- zeros are right for a block whose youngest older write or trim is a trim
+function zeros_legal(p: piece_t): boolean;
+var
+  v: count_t;
+begin
+  for b: block_t do
+    if covers_block(p, b) then
+      v := version(p, b);
+      if v = PIECES then
+        return false;
+      endif;
+      if piece[v].opcode != TRIM then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- the rule of the ECO revision: one trim is the version of every block
+function zero_fill_legal(p: piece_t; source: piece_t): boolean;
+begin
+  if piece[p].opcode != READ | piece[source].opcode != TRIM then
+    return false;
+  endif;
+  for b: block_t do
+    if covers_block(p, b) & version(p, b) != source then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function one_trim_covers(p: piece_t): boolean;
+begin
+  for q: piece_t do
+    if q < p & zero_fill_legal(p, q) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 function hold_legal(p: piece_t): boolean;
 begin
   for q: piece_t do
@@ -295,6 +345,8 @@ begin
           if e.opcode = WRITE & e.low <= low & high <= e.high then
             outcome.code := FORWARD;
             outcome.offset := (start + BLOCKS - e.start) % BLOCKS;
+          elsif ECO_REVISION & BANK_ZERO_FILL & e.opcode = TRIM & e.low <= low & high <= e.high then
+            outcome.code := ZERO_FILL;
           else
             outcome.code := HOLD;
           endif;
@@ -314,6 +366,8 @@ begin
   return SLOTS;
 end;
 
+-- forward and zero-fill pass only with the same code and blocker in both
+-- granules, and any other mix holds on the first granule that found a source
 procedure merge(var total: result_t; part: result_t; first: boolean);
 begin
   if first then
@@ -327,8 +381,11 @@ begin
     total := part;
   elsif total.code = ISSUE & part.code = ISSUE then
     total := part;
-  elsif total.code = FORWARD & part.code = FORWARD & total.blocker = part.blocker then
-  elsif total.code = FORWARD then
+  elsif !MERGE_ZERO_FILL & (total.code = ISSUE | total.code = ZERO_FILL)
+        & (part.code = ISSUE | part.code = ZERO_FILL) then
+    total := part;
+  elsif total.code = part.code & total.blocker = part.blocker then
+  elsif total.code != ISSUE then
     total.code := HOLD;
     undefine total.offset;
   else
@@ -467,6 +524,13 @@ begin
     d.pointer := records[outcome.blocker].pointer;
     d.offset := outcome.offset;
     assert forward_legal(p, d.pointer) "forward from the wrong write";
+  elsif outcome.code = ZERO_FILL then
+    -- the unit sends pointer zero; the model keeps the trim there for the checks
+    assert kind = FIRST "zero-fill in a release";
+    assert zeros_legal(p) "zero-fill over live data";
+    d.pointer := records[outcome.blocker].pointer;
+    d.offset := 0;
+    assert zero_fill_legal(p, d.pointer) "zero-fill from the wrong trim";
   else
     assert issue_legal(p) "issued ahead of an older conflicting piece";
     d.pointer := records[x].pointer;
@@ -479,6 +543,7 @@ procedure act(x: slot_t; outcome: result_t; kind: decision_kind_t);
 begin
   assert records[x].state = HELD "result for a piece that is not held";
   if outcome.code = HOLD then
+    assert !(ECO_REVISION & one_trim_covers(owner(x))) "read held under one trim";
     push_waiter(x, outcome.blocker);
     if kind = FIRST then
       decide(x, outcome, kind);
@@ -528,6 +593,9 @@ end;
 -- two-granule trim, and writes that touch one reader only
 function menu_opcode(i: menu_t): opcode_t;
 begin
+  if ECO_REVISION & (i = 3 | i = 9) then
+    return TRIM;
+  endif;
   switch i
   case 0, 1, 2, 3: return WRITE;
   case 8: return TRIM;
@@ -539,7 +607,7 @@ function menu_low(i: menu_t): block_t;
 begin
   switch i
   case 0, 1, 4, 5: return 1;
-  case 2, 7: return 2;
+  case 2, 7, 9: return 2;
   case 8: return 1;
   else return 0;
   endswitch;
@@ -547,9 +615,13 @@ end;
 
 function menu_high(i: menu_t): block_t;
 begin
+  if ECO_REVISION & i = 3 then
+    return 1;
+  endif;
   switch i
   case 0, 4, 6: return 1;
   case 3: return 0;
+  case 9: return 3;
   else return 2;
   endswitch;
 end;
@@ -1049,6 +1121,12 @@ invariant "only held pieces wait"
   forall x: slot_t do
     waits_on_valid[x] -> records[x].state = HELD
   endforall;
+
+cover "zero-fill from a held trim"
+  !ECO_REVISION | exists i: 0..DECISION_DEPTH-1 do
+    i < decision_count & decisions[i].kind = FIRST & decisions[i].code = ZERO_FILL
+    & !piece[decisions[i].pointer].final_seen
+  endexists;
 
 invariant "one owner per slot"
   forall p: piece_t do

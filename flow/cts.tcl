@@ -254,6 +254,56 @@ foreach pass {1 2 3 4 5 6 7} {
 }
 set_dont_touch [concat {*}[lmap {name tap_item} $taps { lmap buffer [lindex $tap_item 1] { $buffer getName } }]]
 
+# where the straps beside the macros' pin edges keep stacks on one row pair in two, each tap buffer gets the
+# stacks of its own two rails back, copied from a stack of the same strap on another rail: the last tap
+# beside a macro's clock pin drew the bank's worst drop, 0.63%, from rails without one
+if {[info exists restore_tap_stacks] && $restore_tap_stacks} {
+  set restored 0
+  foreach {name tap_item} $taps {
+    foreach buffer [lindex $tap_item 1] {
+      set box [$buffer getBBox]
+      foreach net {VDD VSS} {
+        set swire [lindex [[$block findNet $net] getSWires] 0]
+        set rails {}
+        set stacks {}
+        foreach shape [$swire getWires] {
+          set layer [expr {[$shape isVia] ? "" : [[$shape getTechLayer] getName]}]
+          if {$layer eq "M2" && [$shape getDX] > [microns 1.0]} {
+            if {[$shape xMin] <= [$box xMin] && [$shape xMax] >= [$box xMax]
+                && [$shape yCenter] in [list [$box yMin] [$box yMax]]} {
+              lappend rails [$shape yCenter]
+            }
+            continue
+          }
+          if {[$shape isVia]} {
+            if {[$shape getBlockVia] eq "NULL" || ![regexp {^VIA(23|34|45)} [[$shape getBlockVia] getName]]} continue
+          } elseif {$layer ni {M3 M4} || [$shape getDX] > [microns 0.5]} continue
+          if {abs([$shape xCenter] - [$box xCenter]) > [microns 3.0]} continue
+          dict lappend stacks [$shape xCenter] $shape
+        }
+        foreach rail_y [lsort -unique $rails] {
+          dict for {x shapes} $stacks {
+            if {[llength [lsearch -all -exact [lmap shape $shapes { $shape yCenter }] $rail_y]]} continue
+            set template [[lindex $shapes 0] yCenter]
+            foreach shape $shapes {
+              if {[$shape yCenter] != $template} continue
+              if {[$shape isVia]} {
+                odb::dbSBox_create $swire [$shape getBlockVia] $x $rail_y STRIPE
+              } else {
+                set shift [expr {$rail_y - $template}]
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [expr {[$shape yMin] + $shift}] \
+                  [$shape xMax] [expr {[$shape yMax] + $shift}] STRIPE
+              }
+              incr restored
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "restored $restored stack shapes on the tap buffers' rails"
+}
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc

@@ -8,6 +8,12 @@ define_pdn_grid -name core -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset $strap_offset
+if {[info exists pin_edge_straps]} {
+  set die_width [dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]]
+  foreach strap $pin_edge_straps {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $die_width -offset $strap -number_of_straps 1
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
@@ -41,4 +47,9 @@ if {[info exists rail_stacks_beside_macros] && !$rail_stacks_beside_macros} {
     }
   }
   puts "removed $removed shapes of rail stacks beside the macros"
+}
+
+# a level's own changes to its grid
+if {[file exists flow/$level/power.tcl]} {
+  source flow/$level/power.tcl
 }

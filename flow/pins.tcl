@@ -32,5 +32,12 @@ if {$level in $partitions} {
       lappend excluded -exclude [format "%s:%.3f-%.3f" $edge [expr {$strap - 0.15}] [expr {$strap + 0.45}]]
     }
   }
+  if {[info exists pin_edge_straps]} {
+    foreach strap $pin_edge_straps {
+      foreach edge {top bottom} {
+        lappend excluded -exclude [format "%s:%.3f-%.3f" $edge [expr {$strap - 0.15}] [expr {$strap + 0.45}]]
+      }
+    }
+  }
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096 {*}$excluded

@@ -12,6 +12,8 @@ set pin_sides {bottom *}
 set strap_pitch 10.8
 set strap_offset 3.564
 set rail_stacks_beside_macros 0
+set edge_strap_inset 0.5
+set strap_pair_width 0.312
 
 # placement
 set place_density 0.62
@@ -25,3 +27,4 @@ set scan_columns 1
 
 # clock tree
 set split_clock_gates 1
+set restore_tap_stacks 1

@@ -7,38 +7,191 @@ clocks, two resets, three valid/ready links on ``clk``, a register port on
 interface (Jersey-OCU interface) and its design in the plan (Jersey-OCU design
 plan). These notes give what the chip needs to place it.
 
+Hand-off views
+--------------
+
+``make handoff`` collects the views of one revision from the routed layouts
+into ``build/handoff/REVISION``, one folder a level, and writes
+``manifest.sha256`` beside them with the SHA-256 of every file, so that
+``sha256sum -c manifest.sha256`` checks a copy. ``REVISION`` is ``base``, the
+default, or ``zero_fill``. Each level's folder holds the same files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - the routed layout with fill. The top's contains both partitions'
+       layouts.
+   * - ``LEVEL.lef``
+     - the abstract, with the supply pins
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing views at SS, TT and FF, each written from the routed layout and
+       its extraction in a session of its own corner. Input arcs count no
+       driving cell, so the chip's own driver is counted once.
+   * - ``LEVEL.v``
+     - the routed netlist without tap and fill cells
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of the routed layout, one file a corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of the functional and the scan shift mode
+
+The zero-fill revision also carries ``eco/`` with the RTL patch and the layout
+ECO script that make it from the base database. It changes the bank, and with
+it the top, whose layout contains the bank's and whose views are timed against
+the bank's views. The hazard partition is the base one in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - Base revision
+     - Zero-fill revision
+   * - ``ocu_index_bank``
+     - the routed base layout
+     - the ECO layout of the bank
+   * - ``ocu_hazard``
+     - the routed base layout
+     - the base files
+   * - ``jersey_ocu``
+     - the routed base layout
+     - the top's layout with the ECO bank
+   * - ``eco/``
+     -
+     - RTL patch and layout ECO script
+
+The ASAP7 platform's extraction rules hold a single process corner, so a
+level's three SPEF files come from one extraction and are identical (the
+manifest shows one hash for all three). The corner spread is in the cells'
+Liberty views only. The sign-off runs of ``r11_signoff`` extract the same way
+and give the same wire capacitance at SS, TT and FF (29.12 pF at the top).
+
+The SDC of a mode is that mode's constraint files, as sign-off reads them,
+written back by the timing engine after they were read on the routed layout
+with its built clock tree. Loops and the sign-off helper that the project's
+files use are resolved, so each port budget names one register clock pin at
+the mean clock arrival (``-reference_pin``). Times are in ps, the unit of the
+ASAP7 libraries.
+
+A level is redone when the content of its layout, views, scripts or
+constraints changes. It fails, and the target with it, when
+
+* an input is missing,
+* its views or GDS are older than its routed database, or the top's database
+  or GDS is older than a partition's views or GDS,
+* a SPEF read back at any corner leaves a loaded net without parasitics,
+* a written SDC, read back alone, gives another worst slack than the
+  project's constraints in any path group, for setup or hold, at any corner,
+* or its inputs change while it is being collected.
+
+The base revision has been collected at every level and passed every check
+above, and its SPEF files equal the flow's own final extraction. The design is
+not signed off (Jersey-OCU, Status). The hand-off SDC files have been read
+back as above but not run through sign-off. The zero-fill revision has not
+been collected, because its routed layouts do not exist yet.
+``make handoff REVISION=zero_fill`` fails on the missing files.
+
+Assembly of the top
+-------------------
+
+The top places four copies of the bank and one hazard partition as fixed
+blocks. Its netlist instantiates them by module name and holds none of their
+logic, so a flat netlist is the top's netlist with the bank's and the hazard
+partition's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 32 20
+
+   * - Instance
+     - Module
+     - Origin (um)
+     - Orientation
+   * - ``u_bank0``
+     - ``ocu_index_bank``
+     - 12.096, 110.160
+     - R0
+   * - ``u_bank1``
+     - ``ocu_index_bank``
+     - 191.376, 110.160
+     - R0
+   * - ``u_bank2``
+     - ``ocu_index_bank``
+     - 12.096, 0
+     - MX
+   * - ``u_bank3``
+     - ``ocu_index_bank``
+     - 191.376, 0
+     - MX
+   * - ``u_hazard``
+     - ``ocu_hazard``
+     - 370.656, 0
+     - R0
+
+The top's abstract is 434.16 x 217.08 um, the bank's 167.616 x 98.28 um and
+the hazard partition's 58.32 x 208.44 um. The top's SPEF holds the top's own
+nets only. For flat timing, each partition's SPEF is read onto its instances
+(``read_spef -path u_bank0`` and so on, the bank's file four times), as
+``make flat-timing`` does. On the layouts of ``r11_signoff`` flat timing gives
++11.89 ps of setup at SS and +8.88 ps of hold at FF in the functional mode.
+
 Clocks
 ------
 
 ``clk`` (``core_clk``, 800 MHz) is balanced with the host interface and flash
 back-end trees. Inside the block, insertion delay from the ``clk`` pin to any
 flop is at most 600 ps and skew between flops at most 100 ps, at SS and at FF.
-The block's partitions build their own trees to a fixed internal insertion
-delay (planned 200 ps), and the top drives each partition clock pin that much
-earlier than its own flops, so the block presents one balanced tree at the
-``clk`` pin. The chip balances the neighbouring trees to the block's mean
-insertion delay.
+Each partition builds its own tree, and the top drives each partition clock
+pin earlier than its own flops by the partition's insertion, so the block
+presents one balanced tree at the ``clk`` pin. The chip balances the
+neighbouring trees to the block's mean insertion delay.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 46 14 14 26
 
    * - Figure
-     - Value
-   * - insertion, ``clk`` pin to any flop
-     - at most 600 ps
-   * - skew between flops
-     - at most 100 ps
-   * - mean insertion at SS
-     - to come from the first clock-tree run
-   * - mean insertion at FF
-     - to come from the first clock-tree run
+     - SS
+     - FF
+     - Source
+   * - mean insertion, ``clk`` pin to all 16,534 flops
+     - 413.1 ps
+     - 243.0 ps
+     - ``make clock-check``
+   * - least and greatest insertion
+     - 390.4 to 429.4 ps
+     - 231.3 to 253.7 ps
+     - ``make clock-check``
+   * - skew between all flops
+     - 39.0 ps
+     - 22.4 ps
+     - ``make clock-check``
+   * - mean arrival at the top's own flops
+     - 410 ps
+     - 244 ps
+     - sign-off
+   * - insertion inside the bank and the hazard partition
+     - 230 ps, 211 ps
+     -
+     - sign-off
+   * - SRAM clock advance over their flops
+     - 41.3 to 71.2 ps
+     -
+     - ``make clock-check``
 
-SRAM clock pins are tapped about 60 ps ahead of the flops, are left out of the
-skew figure and are not seen from outside.
+All figures are from the layouts of ``r11_signoff``, the sign-off ones from
+its whole runs and the others from ``make signoff-own`` on the same layouts.
+The top's sign-off run gives 305 ps at TT for the mean arrival at its own
+flops. The SRAM clock pins are tapped ahead of the flops that drive them,
+because the macros need 50 ps of hold on their inputs. They are left out of
+the skew figure and are not seen from outside.
 
 ``reg_clk`` (100 MHz) is asynchronous to ``clk`` and needs no balance with it.
-It reaches only the register port flops near the west edge. In scan shift both
+It reaches only the register port flops near the west edge, with a mean
+arrival of 119 ps at SS and 72 ps at FF (``r11_signoff``). In scan shift both
 clocks run at 100 MHz.
 
 Port timing
@@ -46,7 +199,8 @@ Port timing
 
 Budgets are the delay outside the block, measured from the mean clock arrival
 at the block's flops. The block meets them with its port registers placed at
-the pins. Hold is checked with an outside delay of 0.
+the pins. Hold is checked with an outside delay of 0. In the hand-off SDC each
+budget counts from the clock pin of one register at that mean arrival.
 
 .. list-table::
    :header-rows: 1
@@ -85,22 +239,52 @@ the pins. Hold is checked with an outside delay of 0.
      -
      -
 
+The top's whole sign-off run in ``r11_signoff`` meets these budgets in both
+modes at SS and FF, with a worst setup slack of +24.8 ps and a worst hold
+slack of +8.5 ps over all paths.
+
 ``cmd_ready``, ``cpl_ready`` and ``dec_valid`` also fall combinationally when
 ``rst_n`` falls. That path is asynchronous and is not timed against ``clk``.
 
 Power
 -----
 
-The block carries power on M8 and M9 across the die, fed from the chip's bump
-array. Partitions present their supply pins on M5 straps, and the top joins
-them to M8 and M9 with via stacks. The 24 macros draw 62 mW. Logic power will
-come from the activity of the testbench workload run.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
+straps across the die, 1.6 um wide at a 21.6 um pitch, which the chip feeds
+from its bump array. The top's sign-off run assumes ``VDD`` and ``VSS`` bumps
+alternating on a 43.2 um array. Partitions present their supply pins on M5
+straps, and the top joins them to its M9 straps through via stacks.
 
-The static drop limit is 2% per rail. A cell inside a partition sees the top's
-drop and its own partition's drop in series, so the limit is split as
-1.4% for the top, via stacks included, and 0.6% inside each partition. The
-block's figure assumes ideal supplies at the bumps, so the chip's own drop up
-to the bumps is outside it.
+The static drop limit is 2% per rail at SS (0.63 V). A cell inside a
+partition sees the top's drop and its own partition's drop in series, so the
+limit is shared out between the levels. The figures assume ideal supplies at
+the bumps, so the chip's own drop up to the bumps is outside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Level
+     - Share of the limit
+     - Measured in ``r11_signoff``
+   * - ``jersey_ocu``, via stacks included
+     - 1.4%
+     - 25.3% on ``VDD``, 36.6% on ``VSS``, open
+   * - ``ocu_index_bank``
+     - 0.6%
+     - 0.633% on ``VDD``, 0.632% on ``VSS``, open
+   * - ``ocu_hazard``
+     - 0.6%
+     - 0.56%
+
+The drop analysis takes 3.0 mW for each of the 20 256x128 SRAMs, 2.0 mW for
+each of the four 256x64 and 1.5 mW for each of the four 256x32, 74 mW in all.
+Sign-off gives 155.0 mW for the die, of which 28.4 mW in each bank and
+36.0 mW in the hazard partition (``r11_signoff``). The top's drop is open
+because its own rails in the west column, the east strip and the channel
+between the bank columns reach no M9 strap of one of the two nets. Until the
+top's grid meets its share, the chip can rely on the shares but not on the
+top's figure.
 
 Resets
 ------
@@ -185,3 +369,18 @@ The project's scan shift check flushes a pattern through every chain.
 * The reset synchronizers are left out of the chains.
 * Clock gates take ``scan_en`` on their test enable, so gated flops shift too.
 * ``scan_en`` is held low in functional operation.
+
+Zero-fill revision
+------------------
+
+The ECO leaves the ports, the macros and the clock tree of the base layout as
+they are, so both revisions have the same ports, registers, port budgets and
+floorplan, and the chip selects one by the hand-off folder it takes. In the
+zero-fill revision a read that one outstanding trim fully covers gets verdict
+3 (zero-fill) in its first decision, where the base revision holds it. The
+back end answers such a read with zeros. It names no buffer (pointer and
+offset are zero), and the back end must still send its completion, which
+retires it and frees its slot. A release decision never carries zero-fill,
+and the base revision never gives verdict 3. The rules, with the cases in
+which a covered read is still held, are in the interface (Jersey-OCU
+interface, Zero-fill revision).

@@ -79,7 +79,7 @@
       "+test=one_bank +seed=2",
       "+test=read_write +seed=3",
       "+test=latency",
-      "+test=forward +seed=4",
+      "+test=forward+zero_fill +seed=4",
       "+test=holds +seed=5",
       "+test=full_set +seed=6",
       "+test=errors +seed=7",

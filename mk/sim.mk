@@ -8,7 +8,7 @@ SIM_JOBS ?= 8
 
 # one entry per run, plusargs joined by commas; the same list stands in design.json
 SIM_RUNS ?= test=workload,seed=1 test=one_bank,seed=2 test=read_write,seed=3 test=latency \
-            test=forward,seed=4 test=holds,seed=5 test=full_set,seed=6 test=errors,seed=7 \
+            test=forward+zero_fill,seed=4 test=holds,seed=5 test=full_set,seed=6 test=errors,seed=7 \
             test=core_reset,seed=8 test=reg_reset,seed=9 test=registers test=stress,seed=10
 
 SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

@@ -92,6 +92,7 @@ module jersey_ocu_tb;
 
   // run state
   string test_name = "workload";
+  bit zero_fill = 1'b0;
   bit trace_on = 1'b0;
   longint cycle = 0;
   longint watchdog_limit = 200000;
@@ -118,6 +119,10 @@ module jersey_ocu_tb;
     longint accept_cycle;
     longint decision_cycle;
     longint complete_cycle;
+    longint release_cycle;
+    logic [95:0] first_word;
+    logic [95:0] release_word;
+    logic [95:0] retire_word;
   } piece_t;
 
   piece_t pieces [MAX_PIECES];
@@ -251,7 +256,7 @@ module jersey_ocu_tb;
                piece_text(eval_candidates[i]));
     foreach (eval_kind[i])
       $display("  allowed: %s%s", verdict_name(2'(eval_kind[i])),
-               (eval_kind[i] == V_FORWARD) ? $sformatf(" from piece %0d", eval_source[i]) : "");
+               (eval_kind[i] inside {V_FORWARD, V_ZERO}) ? $sformatf(" from piece %0d", eval_source[i]) : "");
   endfunction
 
   // conflict rules
@@ -320,10 +325,11 @@ module jersey_ocu_tb;
           continue;
         end
         source = (first >= 0) ? eval_candidates[first] : -1;
-        if (first >= 0 && (parts == 1 || second == first) && pieces[source].op == OP_WRITE &&
+        if (first >= 0 && (parts == 1 || second == first) &&
+            (pieces[source].op == OP_WRITE || (zero_fill && pieces[source].op == OP_TRIM)) &&
             range_covers(pieces[source].lba, pieces[source].count, part_lba[0], part_count[0]) &&
             (parts == 1 || range_covers(pieces[source].lba, pieces[source].count, part_lba[1], part_count[1])))
-          add_outcome(V_FORWARD, source);
+          add_outcome((pieces[source].op == OP_WRITE) ? V_FORWARD : V_ZERO, source);
         else
           add_outcome(V_HOLD, -1);
       end
@@ -378,9 +384,11 @@ module jersey_ocu_tb;
       int source;
       if (eval_kind[i] != int'(verdict))
         continue;
+      source = eval_source[i];
+      if (verdict == V_ZERO)
+        return source;
       if (verdict != V_FORWARD)
         return -1;
-      source = eval_source[i];
       if (pieces[source].pointer == pointer && (pieces[id].lba - pieces[source].lba) == 48'(offset))
         return source;
     end
@@ -444,6 +452,10 @@ module jersey_ocu_tb;
     pieces[id].accept_cycle = cycle;
     pieces[id].decision_cycle = -1;
     pieces[id].complete_cycle = -1;
+    pieces[id].release_cycle = -1;
+    pieces[id].first_word = '0;
+    pieces[id].release_word = '0;
+    pieces[id].retire_word = '0;
     first_pending.push_back(id);
     tag_piece[int'(pieces[id].tag)] = id;
     accept_log.push_back(cycle);
@@ -512,6 +524,7 @@ module jersey_ocu_tb;
     if (word[29:14] != pieces[id].tag || word[31:30] != pieces[id].op)
       decision_failure($sformatf("first decision out of command order, expected %s", piece_text(id)), -1, word);
     pieces[id].decision_cycle = cycle;
+    pieces[id].first_word = word;
     if (pieces[id].measure) begin
       int latency;
       latency = int'(cycle - pieces[id].accept_cycle);
@@ -529,7 +542,7 @@ module jersey_ocu_tb;
       decision_failure("reject flag on a valid opcode", id, word);
     if (slot_owner[slot] >= 0)
       decision_failure($sformatf("slot %0d still belongs to %s", slot, piece_text(slot_owner[slot])), id, word);
-    if (verdict == V_ZERO)
+    if (verdict == V_ZERO && !zero_fill)
       decision_failure("zero-fill verdict in the base revision", id, word);
     slot_owner[slot] = id;
     pieces[id].slot = int'(slot);
@@ -566,6 +579,8 @@ module jersey_ocu_tb;
       decision_failure($sformatf("release names the wrong piece, slot belongs to %s", piece_text(id)), -1, word);
     if (verdict == V_HOLD || verdict == V_ZERO)
       decision_failure("release with a hold or zero-fill verdict", id, word);
+    pieces[id].release_cycle = cycle;
+    pieces[id].release_word = word;
     evaluate(id);
     source = match_outcome(id, verdict, word[55:32], word[60:56]);
     if (source == -2)
@@ -591,6 +606,7 @@ module jersey_ocu_tb;
     if (word[29:14] != pieces[id].tag || word[31:30] != pieces[id].op)
       decision_failure($sformatf("retire names the wrong piece, slot belongs to %s", piece_text(id)), -1, word);
     pieces[id].state = ST_RETIRED;
+    pieces[id].retire_word = word;
     m_retires++;
     slot_owner[word[13:4]] = -1;
     m_occupancy--;
@@ -842,17 +858,8 @@ module jersey_ocu_tb;
     end
   end
 
-  initial begin : main
-    int seed;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    if ($value$plusargs("seed=%d", seed))
-      random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
-    if (random_state == 0)
-      random_state = 64'h1;
-    trace_on = $test$plusargs("trace");
-    steps.power_up();
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": steps.test_workload();
       "one_bank": steps.test_one_bank();
       "read_write": steps.test_read_write();
@@ -865,8 +872,37 @@ module jersey_ocu_tb;
       "reg_reset": steps.test_reg_reset();
       "registers": steps.test_registers();
       "stress": steps.test_stress();
-      default: fail($sformatf("unknown test %s", test_name));
+      "zero_fill": steps.test_zero_fill();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin : main
+    int seed;
+    int first;
+    string revision;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("revision=%s", revision))
+      case (revision)
+        "base": zero_fill = 1'b0;
+        "zero_fill": zero_fill = 1'b1;
+        default: fail($sformatf("unknown revision %s", revision));
+      endcase
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    if (random_state == 0)
+      random_state = 64'h1;
+    trace_on = $test$plusargs("trace");
+    steps.power_up();
+
+    // +test=forward+zero_fill runs the named tests one after the other
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == "+") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
     steps.drain("end of run");
     $display("FIGURE cycles %0d", cycle);
     $display("%0d commands accepted, %0d valid completions", piece_count, completion_order);

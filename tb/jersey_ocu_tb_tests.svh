@@ -451,6 +451,8 @@
       if (verdict == V_FORWARD && (pieces[id].source != source || 48'(offset) != pieces[id].lba - pieces[source].lba))
         fail($sformatf("%s: forwarded from piece %0d, expected piece %0d offset %0d", what, pieces[id].source,
                        source, offset));
+      if (verdict == V_ZERO && source >= 0 && pieces[id].source != source)
+        fail($sformatf("%s: zero-filled on piece %0d, expected piece %0d", what, pieces[id].source, source));
     endtask
 
     task expect_held(input int id, input string what);
@@ -462,7 +464,8 @@
     task expect_final(input int id, input logic [1:0] verdict, input int source, input int limit,
                                 input string what);
       wait_final(id, limit);
-      if (pieces[id].final_verdict != verdict || (verdict == V_FORWARD && pieces[id].source != source))
+      if (pieces[id].final_verdict != verdict || (verdict == V_FORWARD && pieces[id].source != source) ||
+          (verdict == V_ZERO && source >= 0 && pieces[id].source != source))
         fail($sformatf("%s: final verdict %s from %0d, expected %s from %0d for %s", what,
                        verdict_name(pieces[id].final_verdict), pieces[id].source, verdict_name(verdict), source,
                        piece_text(id)));
@@ -491,7 +494,7 @@
         limit = 4000;
       script_piece(tag, id);
       source = -1;
-      if (code == 3 || code == 5)
+      if (code inside {3, 5, 11, 12})
         script_piece(source_tag, source);
       case (code)
         1: expect_held(id, what);
@@ -517,6 +520,8 @@
             fail($sformatf("%s: first decision %0d cycles after acceptance", what,
                            pieces[id].decision_cycle - pieces[id].accept_cycle));
         end
+        11: expect_first(id, V_ZERO, source, 0, what);
+        12: expect_final(id, V_ZERO, source, limit, what);
         default: fail($sformatf("unknown expectation code %0d", code));
       endcase
     endtask
@@ -528,7 +533,8 @@
     //   4 check the piece tagged a: b is 1 held now, 2 final issue, 3 final forward
     //     from tag c at offset d, 4 first issue, 5 first forward from tag c at
     //     offset d, 6 first hold, 7 final, 8 rejected, 9 retired, 10 first
-    //     decision at most c cycles after acceptance; e cycles to wait
+    //     decision at most c cycles after acceptance, 11 first zero-fill on the trim
+    //     tagged c, 12 final zero-fill on the trim tagged c; e cycles to wait
     //   5 settle
     //   6 wait for queued completions to be accepted, then a cycles
     //   7 background traffic off (a=0) or on (a=1)
@@ -539,6 +545,18 @@
       int position;
       bit running;
       int file;
+
+      // a case whose expectations change in the zero-fill revision has its own copy
+      if (zero_fill) begin
+        string variant;
+        variant = {path.substr(0, path.len() - 5), "_zero_fill.hex"};
+        file = $fopen(variant, "r");
+        if (file != 0) begin
+          $fclose(file);
+          path = variant;
+        end
+      end
+
       file = $fopen(path, "r");
       if (file == 0)
         fail($sformatf("case file %s not found", path));
@@ -862,7 +880,10 @@
       expect_first(id, V_HOLD, -1, 0, "latency write hold");
       latency_probe(OP_TRIM, 48'h2018, 16, 1'b1, trim_id);
       latency_probe(OP_READ, 48'h201c, 8, 1'b1, id);
-      expect_first(id, V_HOLD, -1, 0, "latency read on trim");
+      if (zero_fill)
+        expect_first(id, V_ZERO, trim_id, 0, "latency read on trim");
+      else
+        expect_first(id, V_HOLD, -1, 0, "latency read on trim");
       latency_probe(OP_WRITE, 48'h3018, 16, 1'b1, write_id);
       latency_probe(OP_READ, 48'h301c, 8, 1'b1, id);
       expect_first(id, V_FORWARD, write_id, 4, "latency two-granule forward");
@@ -1073,6 +1094,8 @@
       play_case("bypass_oldest_update");
       play_case("start_spacing_one_set");
       play_case("completion_races_lookup");
+      play_case("zero_fill_under_one_trim");
+      play_case("zero_fill_beside_clear_granule");
     endtask
 
     // holds and releases
@@ -1094,18 +1117,30 @@
       end
       wait_decided(blocker_id, 400);
       wait_cycles(150);
-      held = 0;
-      for (int id = first_waiter; id < piece_count; id++)
-        if (pieces[id].state != ST_FLIGHT) begin
-          if (pieces[id].state != ST_HELD)
-            fail($sformatf("waiter not held on its trim: %s", piece_text(id)));
-          held++;
+
+      // every waiter lies inside the trim, so it is zero-filled and retires on its own
+      if (zero_fill) begin
+        for (int id = first_waiter; id < first_waiter + 16; id++) begin
+          expect_first(id, V_ZERO, blocker_id, 0, "read inside an outstanding trim");
+          wait_retired(id, 2000);
         end
-      if (held < 6)
-        fail($sformatf("only %0d waiters held on one trim", held));
-      complete_piece(blocker_id);
-      for (int id = first_waiter; id < first_waiter + 16; id++)
-        expect_final(id, V_ISSUE, -1, 2000, "waiter after its trim completed");
+        if (pieces[blocker_id].state != ST_FINAL)
+          fail($sformatf("trim no longer outstanding: %s", piece_text(blocker_id)));
+        complete_piece(blocker_id);
+      end else begin
+        held = 0;
+        for (int id = first_waiter; id < piece_count; id++)
+          if (pieces[id].state != ST_FLIGHT) begin
+            if (pieces[id].state != ST_HELD)
+              fail($sformatf("waiter not held on its trim: %s", piece_text(id)));
+            held++;
+          end
+        if (held < 6)
+          fail($sformatf("only %0d waiters held on one trim", held));
+        complete_piece(blocker_id);
+        for (int id = first_waiter; id < first_waiter + 16; id++)
+          expect_final(id, V_ISSUE, -1, 2000, "waiter after its trim completed");
+      end
       finish_group("many waiters");
 
       // waiters on a write: reads inside it are forwarded, writes and reads past it wait
@@ -1369,7 +1404,16 @@
 
       // completion for a held slot
       trim_id = push_manual(OP_TRIM, 48'h5200, 16);
-      held_id = push_manual(OP_READ, 48'h5204, 4);
+
+      // the covered read is zero-filled there, so a read past the trim's end stands in as the held one
+      if (zero_fill) begin
+        int covered_id;
+        covered_id = push_manual(OP_READ, 48'h5204, 4);
+        expect_first(covered_id, V_ZERO, trim_id, 0, "read inside a trim");
+        held_id = push_manual(OP_READ, 48'h520c, 8);
+      end else begin
+        held_id = push_manual(OP_READ, 48'h5204, 4);
+      end
       expect_held(held_id, "read on a trim");
       queue_completion(pieces[held_id].slot, cycle, -1);
       settle(24, 4000);
@@ -1921,6 +1965,401 @@
       stop_polling();
       dec_ready_percent = 100;
       cmd_gap_percent = 0;
+    endtask
+
+    // zero-fill revision
+
+    task expect_covered(input int id, input int trim_id, input string what);
+      if (zero_fill)
+        expect_first(id, V_ZERO, trim_id, 0, what);
+      else
+        expect_first(id, V_HOLD, -1, 0, what);
+    endtask
+
+    task expect_still_held(input int id, input int quiet, input string what);
+      wait_cycles(quiet);
+      if (pieces[id].state != ST_HELD)
+        fail($sformatf("%s: expected still held, %s", what, piece_text(id)));
+    endtask
+
+    function void expect_word(logic [95:0] word, logic [1:0] verdict, bit release_flag, bit retire_flag, int id,
+                              string what);
+      logic [95:0] expected;
+      expected = '0;
+      expected[1:0] = verdict;
+      expected[2] = release_flag;
+      expected[13:4] = 10'(pieces[id].slot);
+      expected[29:14] = pieces[id].tag;
+      expected[31:30] = pieces[id].op;
+      expected[61] = retire_flag;
+      if (word !== expected)
+        fail($sformatf("%s: decision %024h, expected %024h for %s", what, word, expected, piece_text(id)));
+    endfunction
+
+    // granule aligned, 8 granules apart
+    function logic [47:0] zero_fill_lba(int index);
+      return 48'h0000_0120_0000 + 48'(index * 256);
+    endfunction
+
+    // the youngest older write or trim decides, reads never do
+    task zero_fill_deciding();
+      logic [47:0] base;
+      int trim_id;
+      int younger_trim;
+      int write_id;
+      int read_id;
+      int second_read;
+      int later_trim;
+      int id;
+
+      // trim alone
+      base = zero_fill_lba(0);
+      trim_id = push_manual(OP_TRIM, base, 32);
+      read_id = push_manual(OP_READ, base + 48'd8, 8);
+      expect_first(trim_id, V_ISSUE, -1, 0, "trim over nothing");
+      expect_covered(read_id, trim_id, "read inside a trim");
+      complete_piece(trim_id);
+      wait_retired(trim_id, 400);
+      if (!zero_fill)
+        expect_final(read_id, V_ISSUE, -1, 400, "read after its trim completed");
+      finish_group("trim alone");
+
+      // a trim held on an older write decides before its own release
+      base = zero_fill_lba(1);
+      write_id = push_manual(OP_WRITE, base, 32);
+      trim_id = push_manual(OP_TRIM, base + 48'd8, 8);
+      read_id = push_manual(OP_READ, base + 48'd8, 4);
+      expect_held(trim_id, "trim inside a write");
+      expect_covered(read_id, trim_id, "read inside a held trim");
+      if (zero_fill) begin
+        complete_piece(read_id);
+        wait_retired(read_id, 400);
+        if (pieces[trim_id].state != ST_HELD)
+          fail($sformatf("trim released before the zero-filled read retired: %s", piece_text(trim_id)));
+      end
+      complete_piece(write_id);
+      expect_final(trim_id, V_ISSUE, -1, 400, "trim after the write completed");
+      if (!zero_fill) begin
+        expect_still_held(read_id, 40, "read on a released trim");
+        complete_piece(trim_id);
+        expect_final(read_id, V_ISSUE, -1, 400, "read after the trim completed");
+      end
+      finish_group("trim held on a write");
+
+      // a younger write over the whole read
+      base = zero_fill_lba(2);
+      trim_id = push_manual(OP_TRIM, base, 32);
+      write_id = push_manual(OP_WRITE, base + 48'd8, 8);
+      read_id = push_manual(OP_READ, base + 48'd8, 8);
+      id = push_manual(OP_READ, base + 48'd10, 4);
+      expect_held(write_id, "write inside a trim");
+      expect_first(read_id, V_FORWARD, write_id, 0, "read on a younger covering write");
+      expect_first(id, V_FORWARD, write_id, 2, "read inside a younger covering write");
+      finish_group("younger covering write");
+
+      // older pieces beneath the deciding trim do not count
+      base = zero_fill_lba(3);
+      write_id = push_manual(OP_WRITE, base, 32);
+      trim_id = push_manual(OP_TRIM, base, 32);
+      read_id = push_manual(OP_READ, base + 48'd4, 4);
+      younger_trim = push_manual(OP_TRIM, base + 48'd16, 16);
+      second_read = push_manual(OP_READ, base + 48'd20, 4);
+      id = push_manual(OP_READ, base + 48'd12, 8);
+      expect_covered(read_id, trim_id, "read on a trim over a write");
+      expect_covered(second_read, younger_trim, "read on the younger of two trims");
+      expect_first(id, V_HOLD, -1, 0, "read on two trims, the younger one covering part");
+      finish_group("trims over a write");
+
+      // a trim that covers only part of the read
+      base = zero_fill_lba(4);
+      trim_id = push_manual(OP_TRIM, base, 8);
+      read_id = push_manual(OP_READ, base + 48'd4, 8);
+      expect_first(read_id, V_HOLD, -1, 0, "read past the end of a trim");
+      complete_piece(trim_id);
+      expect_final(read_id, V_ISSUE, -1, 400, "read after the trim completed");
+      finish_group("trim over part of a read");
+
+      // two reads on one trim, then a write and a trim behind both reads
+      base = zero_fill_lba(5);
+      trim_id = push_manual(OP_TRIM, base, 32);
+      read_id = push_manual(OP_READ, base + 48'd8, 8);
+      second_read = push_manual(OP_READ, base + 48'd8, 8);
+      write_id = push_manual(OP_WRITE, base + 48'd8, 1);
+      later_trim = push_manual(OP_TRIM, base + 48'd12, 2);
+      expect_covered(read_id, trim_id, "first read inside a trim");
+      expect_covered(second_read, trim_id, "second read inside the same trim");
+      expect_held(write_id, "write behind the reads");
+      expect_held(later_trim, "trim behind the reads");
+      complete_piece(trim_id);
+      wait_retired(trim_id, 400);
+      if (!zero_fill) begin
+        expect_final(read_id, V_ISSUE, -1, 400, "first read after the trim completed");
+        expect_final(second_read, V_ISSUE, -1, 400, "second read after the trim completed");
+      end
+      expect_still_held(write_id, 40, "write behind two reads");
+      expect_still_held(later_trim, 0, "trim behind two reads");
+      complete_piece(read_id);
+      wait_retired(read_id, 400);
+      expect_still_held(write_id, 40, "write behind the second read");
+      expect_still_held(later_trim, 0, "trim behind the second read");
+      complete_piece(second_read);
+      expect_final(write_id, V_ISSUE, -1, 400, "write after both reads completed");
+      expect_final(later_trim, V_ISSUE, -1, 400, "trim after both reads completed");
+      finish_group("reads on one trim");
+    endtask
+
+    // reads at and past the edges of a trim of each length
+    task zero_fill_lengths();
+      for (int length = 1; length <= 32; length++) begin
+        logic [47:0] lba;
+        int start;
+        int span;
+        int trim_id;
+        int exact_id;
+        int part_id;
+        int past_id;
+        int before_id;
+        lba = zero_fill_lba(40 + length) + 48'((length * 7) % 32);
+        start = random_range(0, length - 1);
+        span = random_range(1, length - start);
+        trim_id = push_manual(OP_TRIM, lba, length);
+        exact_id = push_manual(OP_READ, lba, length);
+        part_id = push_manual(OP_READ, lba + 48'(start), span);
+        past_id = push_manual(OP_READ, lba + 48'(length - 1), 2);
+        before_id = push_manual(OP_READ, lba - 48'h1, 2);
+        expect_covered(exact_id, trim_id, "read of the trimmed blocks");
+        expect_covered(part_id, trim_id, "read inside the trim");
+        expect_first(past_id, V_HOLD, -1, 0, "read one block past the trim");
+        expect_first(before_id, V_HOLD, -1, 0, "read one block before the trim");
+        complete_piece(trim_id);
+        expect_final(past_id, V_ISSUE, -1, 400, "read past the trim after its completion");
+        expect_final(before_id, V_ISSUE, -1, 400, "read before the trim after its completion");
+        if (!zero_fill) begin
+          expect_final(exact_id, V_ISSUE, -1, 400, "read of the trimmed blocks after the trim's completion");
+          expect_final(part_id, V_ISSUE, -1, 400, "read inside the trim after its completion");
+        end
+        finish_group("trim lengths");
+      end
+    endtask
+
+    // a read covered by a trim and then partly by a younger write waits for the write
+    task zero_fill_partial_write();
+      logic [47:0] base;
+      int trim_id;
+      int write_id;
+      int read_id;
+      int beside_id;
+      int inside_id;
+      base = zero_fill_lba(6);
+      trim_id = push_manual(OP_TRIM, base, 32);
+      write_id = push_manual(OP_WRITE, base + 48'd8, 4);
+      read_id = push_manual(OP_READ, base + 48'd8, 8);
+      beside_id = push_manual(OP_READ, base + 48'd16, 8);
+      inside_id = push_manual(OP_READ, base + 48'd9, 2);
+      expect_held(write_id, "write inside a trim");
+      expect_first(read_id, V_HOLD, -1, 0, "read on a trim and part of a younger write");
+      expect_covered(beside_id, trim_id, "read beside the younger write");
+      expect_first(inside_id, V_FORWARD, write_id, 1, "read inside the younger write");
+      complete_piece(trim_id);
+      expect_final(write_id, V_ISSUE, -1, 400, "write after the trim completed");
+      wait_retired(trim_id, 400);
+      expect_still_held(read_id, 40, "read on the write after the trim completed");
+      complete_piece(write_id);
+      expect_final(read_id, V_ISSUE, -1, 400, "read after the write completed");
+      finish_group("trim and part of a younger write");
+    endtask
+
+    // two-granule reads, blocks 28 to 35 of a granule pair
+    task zero_fill_two_granules();
+      logic [47:0] base;
+      int first_id;
+      int second_id;
+      int read_id;
+      int write_id;
+
+      // one trim in each granule, completed in either order
+      for (int order = 0; order < 2; order++) begin
+        base = zero_fill_lba(7 + order);
+        first_id = push_manual(OP_TRIM, base, 32);
+        second_id = push_manual(OP_TRIM, base + 48'd32, 32);
+        read_id = push_manual(OP_READ, base + 48'd28, 8);
+        expect_first(read_id, V_HOLD, -1, 0, "two-granule read on a trim in each granule");
+        complete_piece((order == 0) ? first_id : second_id);
+        wait_retired((order == 0) ? first_id : second_id, 400);
+        expect_still_held(read_id, 60, "two-granule read after one of its two trims completed");
+        complete_piece((order == 0) ? second_id : first_id);
+        expect_final(read_id, V_ISSUE, -1, 400, "two-granule read after both trims completed");
+        finish_group("trim in each granule");
+      end
+
+      // one trim over both granules
+      base = zero_fill_lba(9);
+      first_id = push_manual(OP_TRIM, base + 48'd16, 32);
+      read_id = push_manual(OP_READ, base + 48'd28, 8);
+      expect_covered(read_id, first_id, "two-granule read inside a two-granule trim");
+      complete_piece(first_id);
+      if (!zero_fill)
+        expect_final(read_id, V_ISSUE, -1, 400, "two-granule read after its trim completed");
+      finish_group("trim over both granules");
+
+      // a trim in the first granule only
+      base = zero_fill_lba(10);
+      first_id = push_manual(OP_TRIM, base, 32);
+      read_id = push_manual(OP_READ, base + 48'd28, 8);
+      expect_first(read_id, V_HOLD, -1, 0, "two-granule read with a trim in its first granule only");
+      complete_piece(first_id);
+      expect_final(read_id, V_ISSUE, -1, 400, "two-granule read after the trim completed");
+      finish_group("trim in one granule");
+
+      // a trim in the first granule and a write in the second, completed in either order
+      for (int order = 0; order < 2; order++) begin
+        base = zero_fill_lba(11 + order);
+        first_id = push_manual(OP_TRIM, base, 32);
+        write_id = push_manual(OP_WRITE, base + 48'd32, 32);
+        read_id = push_manual(OP_READ, base + 48'd28, 8);
+        expect_first(write_id, V_ISSUE, -1, 0, "write beside a trim");
+        expect_first(read_id, V_HOLD, -1, 0, "two-granule read on a trim and a write");
+        complete_piece((order == 0) ? first_id : write_id);
+        wait_retired((order == 0) ? first_id : write_id, 400);
+        if (order == 0)
+          expect_still_held(read_id, 60, "two-granule read on a write after the trim completed");
+        else
+          expect_still_held(read_id, 60, "two-granule read on a trim after the write completed");
+        complete_piece((order == 0) ? write_id : first_id);
+        expect_final(read_id, V_ISSUE, -1, 400, "two-granule read after the trim and the write completed");
+        finish_group("trim and write");
+      end
+
+      // a trim over both granules and a younger write over the second part of the read
+      base = zero_fill_lba(13);
+      first_id = push_manual(OP_TRIM, base + 48'd16, 32);
+      write_id = push_manual(OP_WRITE, base + 48'd32, 8);
+      read_id = push_manual(OP_READ, base + 48'd28, 8);
+      expect_held(write_id, "write inside a trim");
+      expect_first(read_id, V_HOLD, -1, 0, "two-granule read on a trim and a younger write");
+      complete_piece(first_id);
+      expect_final(write_id, V_ISSUE, -1, 400, "write after the trim completed");
+      wait_retired(first_id, 400);
+      expect_still_held(read_id, 60, "two-granule read on the write after the trim completed");
+      complete_piece(write_id);
+      expect_final(read_id, V_ISSUE, -1, 400, "two-granule read after the write completed");
+      finish_group("trim and younger write");
+    endtask
+
+    // covering trims that complete while the read waits never lead to a zero-fill release
+    task zero_fill_trim_completes();
+      logic [47:0] base;
+      int trim_id;
+      int younger_trim;
+      int read_id;
+      int zero_filled;
+      int issued;
+
+      base = zero_fill_lba(14);
+      trim_id = push_manual(OP_TRIM, base, 32);
+      younger_trim = push_manual(OP_TRIM, base + 48'd8, 4);
+      read_id = push_manual(OP_READ, base + 48'd8, 8);
+      expect_held(younger_trim, "trim inside a trim");
+      expect_first(read_id, V_HOLD, -1, 0, "read on a trim and a younger trim over part of it");
+      complete_piece(trim_id);
+      expect_final(younger_trim, V_ISSUE, -1, 400, "younger trim after the older one completed");
+      wait_retired(trim_id, 400);
+      expect_still_held(read_id, 40, "read after its covering trim completed");
+      complete_piece(younger_trim);
+      expect_final(read_id, V_ISSUE, -1, 400, "read after both trims completed");
+      finish_group("covering trim completes first");
+
+      // the covering trim's completion close to the read's command, both orders
+      zero_filled = 0;
+      issued = 0;
+      for (int shift = -4; shift <= 6; shift++) begin
+        base = zero_fill_lba(24 + shift);
+        trim_id = push_manual(OP_TRIM, base + 48'd8, 16);
+        wait_decided(trim_id, 400);
+        wait_cycles(20);
+        if (shift < 0) begin
+          request_completion(trim_id);
+          while (!(pieces[trim_id].state inside {ST_COMPLETING, ST_RETIRED}))
+            @(tick);
+          wait_cycles(-shift - 1);
+          read_id = push_manual(OP_READ, base + 48'd12, 8);
+        end else begin
+          read_id = push_manual(OP_READ, base + 48'd12, 8);
+          wait_accepted(read_id);
+          wait_cycles(shift);
+          request_completion(trim_id);
+        end
+        wait_decided(read_id, 400);
+        if (zero_fill && pieces[read_id].first_verdict == V_HOLD)
+          fail($sformatf("read held on the completing trim that covers it: %s", piece_text(read_id)));
+        zero_filled += int'(pieces[read_id].first_verdict == V_ZERO);
+        issued += int'(pieces[read_id].first_verdict == V_ISSUE);
+        wait_final(read_id, 400);
+        wait_retired(trim_id, 400);
+        finish_group("trim race");
+      end
+      $display("reads racing their trim's completion: %0d zero-filled, %0d issued, %0d held", zero_filled, issued,
+               11 - zero_filled - issued);
+    endtask
+
+    // decision words of a covered read, with pointers in the commands that must not come back
+    task zero_fill_flags();
+      logic [47:0] base;
+      logic [31:0] forwards_before;
+      logic [31:0] holds_before;
+      logic [31:0] forwards_after;
+      logic [31:0] holds_after;
+      int trim_id;
+      int read_id;
+      settle(24, 4000);
+      reg_read(R_FORWARDS, forwards_before);
+      reg_read(R_HOLDS, holds_before);
+
+      base = zero_fill_lba(32);
+      trim_id = next_id();
+      push_command(OP_TRIM, base + 48'd16, 32, 24'h5a_5a5a, take_tag(), 1'b0, 0, 0, 1'b0);
+      read_id = next_id();
+      push_command(OP_READ, base + 48'd21, 8, 24'h3c_3c3c, take_tag(), 1'b0, 0, 0, 1'b0);
+      if (zero_fill) begin
+        expect_first(read_id, V_ZERO, trim_id, 0, "read inside a trim with pointers");
+        expect_word(pieces[read_id].first_word, V_ZERO, 1'b0, 1'b0, read_id, "first decision of a zero-filled read");
+        settle(24, 4000);
+        check_registers("zero-filled read outstanding");
+        complete_piece(read_id);
+        wait_retired(read_id, 400);
+        if (pieces[read_id].release_cycle >= 0)
+          fail($sformatf("zero-filled read got a release decision: %s", piece_text(read_id)));
+        if (pieces[trim_id].state != ST_FINAL)
+          fail($sformatf("trim no longer outstanding at the zero-filled read's retire: %s", piece_text(trim_id)));
+      end else begin
+        expect_first(read_id, V_HOLD, -1, 0, "read inside a trim with pointers");
+        expect_word(pieces[read_id].first_word, V_HOLD, 1'b0, 1'b0, read_id, "first decision of a held read");
+        complete_piece(trim_id);
+        expect_final(read_id, V_ISSUE, -1, 400, "read after its trim completed");
+        expect_word(pieces[read_id].release_word, V_ISSUE, 1'b1, 1'b0, read_id, "release of a held read");
+        complete_piece(read_id);
+        wait_retired(read_id, 400);
+      end
+      expect_word(pieces[read_id].retire_word, V_ISSUE, 1'b0, 1'b1, read_id, "retire of the read");
+      finish_group("zero-fill flags");
+
+      settle(24, 4000);
+      reg_read(R_FORWARDS, forwards_after);
+      reg_read(R_HOLDS, holds_after);
+      if (forwards_after != forwards_before)
+        fail($sformatf("FORWARDS went from %0d to %0d over a read on a trim", forwards_before, forwards_after));
+      if (holds_after != holds_before + (zero_fill ? 0 : 1))
+        fail($sformatf("HOLDS went from %0d to %0d over a read on a trim", holds_before, holds_after));
+      check_registers("after the zero-fill flags");
+    endtask
+
+    task test_zero_fill();
+      zero_fill_deciding();
+      zero_fill_lengths();
+      zero_fill_partial_write();
+      zero_fill_two_granules();
+      zero_fill_trim_completes();
+      zero_fill_flags();
     endtask
 
   endclass

@@ -67,7 +67,7 @@
       "+test=one_bank +seed=2 +revision=zero_fill",
       "+test=read_write +seed=3 +revision=zero_fill",
       "+test=latency +revision=zero_fill",
-      "+test=forward +seed=4 +revision=zero_fill",
+      "+test=forward+zero_fill +seed=4 +revision=zero_fill",
       "+test=holds +seed=5 +revision=zero_fill",
       "+test=full_set +seed=6 +revision=zero_fill",
       "+test=errors +seed=7 +revision=zero_fill",

@@ -1,7 +1,7 @@
 """Write the top's supply feed points under its bumps: python3 flow/power_sources.py DEF [TOML]
 
 The bumps stand on a square array, VDD and VSS alternating like a chessboard. Each bump feeds the M9 straps
-of its own net that run under its pad, at three points along each. With a TOML file the [power] table at its
+of its own net that run under its pad, over the pad's whole length. With a TOML file the [power] table at its
 end is written anew, else the table is printed.
 """
 import re
@@ -9,7 +9,8 @@ import sys
 
 PITCH = 43.2
 PAD = 16.0
-ALONG = (-6.0, 0.0, 6.0)
+# a source point is a 1.6 um square; ten of them tile the strap under the pad
+ALONG = tuple(-7.2 + 1.6 * step for step in range(10))
 NETS = ("VDD", "VSS")
 MARK = "# the [power] table below is written by flow/power_sources.py from the top's DEF; do not edit it by hand"
 

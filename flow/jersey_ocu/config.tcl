@@ -6,9 +6,18 @@ set partition_orientations {ocu_index_bank {R0 R0 MX MX} ocu_hazard {R0}}
 set pin_sides {bottom clk bottom rst_n bottom reg_clk bottom reg_rst_n left cmd_* left reg_* right dec_* top cpl_* bottom *}
 
 # power
-set strap_width 1.6
-set strap_pitch 21.6
-set partition_strap_pitch 10.8
+set strap_width 2.0
+set strap_pitch 10.8
+set stack_pitch 21.6
+set tie_width 1.89
+set tie_pitch 10.8
+# the M8 straps' edges lie midway between rails
+set tie_offset 2.97
+set strap_offset 5.4
+set edge_offset 2.08
+set strap_clearance 1.0
+set array_clearance 2.0
+set rail_overlap 0.4
 
 # placement
 set place_density 0.60

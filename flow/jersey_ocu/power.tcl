@@ -1,5 +1,5 @@
-# rails on M1 and M2 for the top's own cells and straps on M9 across the die, which carry the supply pins under
-# the bumps; each partition gets M8 straps over its outline, joined down to its M5 supply pins by via stacks
+# rails on M1 and M2 for the top's own cells, M9 straps across the die, which carry the supply pins under the
+# bumps, and M8 straps over each partition, which join its M5 supply pins and tie the M9 straps together
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -8,35 +8,378 @@ set_voltage_domain -power VDD -ground VSS
 # every via above M5 at a cut pitch of 0.114, because pdngen's default arrays break the V6 and V8 spacing rules
 set cut_pitch 0.114
 
-# M8 stays out of the core grid: pdngen takes the nearest strap layer over the rails as theirs, and M8 runs
-# parallel to them
+# strips of the top's own rows beside and between the partitions, as x ranges
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_low [dbu_to_microns [$die xMin]]
+set die_high [dbu_to_microns [$die xMax]]
+set spans {}
+foreach inst [block_macros] {
+  lappend spans [list [dbu_to_microns [[$inst getBBox] xMin]] [dbu_to_microns [[$inst getBBox] xMax]]]
+}
+set strips {}
+set left $die_low
+foreach span [lsort -real -index 0 $spans] {
+  lassign $span low high
+  if {$low > $left} {
+    lappend strips [list $left $low]
+  }
+  set left [expr {max($left, $high)}]
+}
+if {$left < $die_high} {
+  lappend strips [list $left $die_high]
+}
+
+# M9 straps of both nets across the die, one every half pitch, VSS first; the rails' stacks reach every
+# second strap of a net, so that they leave the M3 to M7 tracks of the spine as before
+set straps {}
+set stackless {}
+for {set x $strap_offset} {$x + $strap_width / 2 <= $die_high} {set x [expr {$x + $strap_pitch / 2}]} {
+  lappend straps [list [expr {[llength $straps] % 2 ? "VDD" : "VSS"}] $x $strap_width]
+  if {([llength $straps] - 1) % 4 >= 2} {
+    lappend stackless $x
+  }
+}
+
+# the partitions cut the rails, so a strip's rows reach only the straps above the strip itself. Each strip
+# gets a strap at each partition edge beside it, just inside its rows, VSS at a partition's east edge and VDD
+# at its west edge, and M8 patches tie it to the partition's M8 straps below. Straps of the array too close
+# to them give way
+set edge_straps {}
+foreach strip $strips {
+  lassign $strip low high
+  if {$low > $die_low} {
+    lappend edge_straps [list VSS [expr {$low + $edge_offset}] $strap_width $low]
+  }
+  if {$high < $die_high} {
+    lappend edge_straps [list VDD [expr {$high - $edge_offset}] $strap_width $high]
+  }
+}
+
+proc clear_of {strap others clearance} {
+  lassign $strap net x width
+  foreach other $others {
+    lassign $other other_net other_x other_width
+    if {abs($x - $other_x) < ($width + $other_width) / 2 + $clearance} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set straps [concat [lmap strap $straps {
+  if {![clear_of $strap $edge_straps $array_clearance]} continue
+  set strap
+}] [lmap strap $edge_straps { lrange $strap 0 2 }]]
+# the strip between the hazard partition and the die edge is tied across by M9 patches of the far strap's net
+# (see below), so the last strap over the partition must be of that net
+foreach strip $strips {
+  lassign $strip low high
+  if {$high < $die_high || $low <= $die_low} continue
+  set last [lindex [lsort -real -index 1 [lmap strap $straps {
+    if {[lindex $strap 1] >= $low} continue
+    set strap
+  }]] end]
+  if {[lindex $last 0] eq "VSS"} {
+    set straps [lsearch -all -inline -not -exact $straps $last]
+  }
+}
+set stackless [lmap x $stackless {
+  if {[lsearch -real -index 1 $straps $x] < 0} continue
+  set x
+}]
+
+# a strip with a partition on one side only keeps a strap of the other net among its rows, which the spine's
+# and the north strip's rails and the bumps feed
+foreach strip $strips {
+  lassign $strip low high
+  set first [expr {$low + ($low > $die_low ? $pin_halo : 0)}]
+  set last [expr {$high - ($high < $die_high ? $pin_halo : 0)}]
+  foreach net {VSS VDD} {
+    set found 0
+    foreach strap $straps {
+      lassign $strap strap_net x width
+      if {$strap_net eq $net && min($x + $width / 2, $last) - max($x - $width / 2, $first) >= $rail_overlap} {
+        set found 1
+      }
+    }
+    # pdngen wants a strap's offset and width within the die, so a strap beside the die edge is narrower
+    foreach width [list $strap_width 1.6 1.2 1.0 0.72] {
+      foreach x [list [expr {$first + $width / 2}] [expr {min($last - $width / 2, $die_high - $width)}]] {
+        if {$found} break
+        set strap [list $net $x $width]
+        if {[clear_of $strap $straps $strap_clearance]} {
+          lappend straps $strap
+          set found 1
+        }
+      }
+    }
+    if {!$found} {
+      error [format "no room for a %s strap over the rows from %.3f to %.3f um" $net $first $last]
+    }
+  }
+}
+# a rail must reach a stack of its net within half the array's pitch for its net, as over the array; the
+# pin windows keep no stacks, so the spine between them and the strips get straps where a net falls short
+proc reach_gaps {net intervals windows} {
+  global straps rail_overlap
+  global stackless
+  set stacks {}
+  foreach strap $straps {
+    lassign $strap strap_net x width
+    if {$strap_net ne $net || $x in $stackless} continue
+    foreach interval $intervals {
+      lassign $interval low high
+      if {min($x + $width / 2, $high) - max($x - $width / 2, $low) < $rail_overlap} continue
+      set in_window 0
+      foreach window $windows {
+        if {$x > [lindex $window 0] && $x < [lindex $window 1]} {
+          set in_window 1
+        }
+      }
+      if {!$in_window} {
+        lappend stacks $x
+      }
+    }
+  }
+  set worst {0 0}
+  foreach interval $intervals {
+    lassign $interval low high
+    for {set point $low} {$point <= $high} {set point [expr {$point + 0.2}]} {
+      set in_window 0
+      foreach window $windows {
+        if {$point > [lindex $window 0] && $point < [lindex $window 1]} {
+          set in_window 1
+        }
+      }
+      if {$in_window} continue
+      set distance 1e9
+      foreach x $stacks {
+        set distance [expr {min($distance, abs($point - $x))}]
+      }
+      if {$distance > [lindex $worst 0]} {
+        set worst [list $distance $point]
+      }
+    }
+  }
+  return $worst
+}
+
+set spine_low [expr {$die_low}]
+set spine_high [expr {$hazard_x - $pin_halo}]
+set windows [lsort -real -index 0 [lmap window $pin_windows {
+  list [dbu_to_microns [lindex $window 0]] [dbu_to_microns [lindex $window 2]]
+}]]
+set regions [list [list [list [list $spine_low $spine_high]] $windows]]
+foreach strip $strips {
+  lassign $strip low high
+  lappend regions [list [list [list [expr {$low + ($low > $die_low ? $pin_halo : 0)}] \
+    [expr {$high - ($high < $die_high ? $pin_halo : 0)}]]] {}]
+}
+foreach region $regions {
+  lassign $region intervals region_windows
+  foreach net {VSS VDD} {
+    while {1} {
+      lassign [reach_gaps $net $intervals $region_windows] distance point
+      if {$distance <= $stack_pitch / 2} break
+
+      # a strap of the array without stacks near the point takes them
+      set best {}
+      foreach x $stackless {
+        set strap [lsearch -inline -real -index 1 $straps $x]
+        if {[lindex $strap 0] ne $net || abs($x - $point) > $stack_pitch / 2} continue
+        set inside 0
+        foreach interval $intervals {
+          lassign $interval low high
+          if {min($x + $strap_width / 2, $high) - max($x - $strap_width / 2, $low) >= $rail_overlap} {
+            set inside 1
+          }
+        }
+        foreach window $region_windows {
+          if {$x > [lindex $window 0] && $x < [lindex $window 1]} {
+            set inside 0
+          }
+        }
+        if {$inside && (![llength $best] || abs($x - $point) < abs($best - $point))} {
+          set best $x
+        }
+      }
+      if {[llength $best]} {
+        puts [format "%s strap at %.3f um takes stacks for rails %.1f um from one" $net $best $distance]
+        set stackless [lsearch -all -inline -not -real $stackless $best]
+        continue
+      }
+
+      for {set x [expr {$point - 8.0}]} {$x <= $point + 8.0} {set x [expr {$x + 0.054}]} {
+        set strap [list $net $x $strap_width]
+        if {![clear_of $strap $straps $strap_clearance]} continue
+        set inside 0
+        foreach interval $intervals {
+          lassign $interval low high
+          if {min($x + $strap_width / 2, $high) - max($x - $strap_width / 2, $low) >= $rail_overlap} {
+            set inside 1
+          }
+        }
+        foreach window $region_windows {
+          if {$x > [lindex $window 0] && $x < [lindex $window 1]} {
+            set inside 0
+          }
+        }
+        if {$inside && (![llength $best] || abs($x - $point) < abs([lindex $best 1] - $point))} {
+          set best $strap
+        }
+      }
+      if {![llength $best]} {
+        puts [format "no room for a %s strap within reach of %.3f um" $net $point]
+        break
+      }
+      puts [format "%s strap at %.3f um for rails %.1f um from a stack" $net [lindex $best 1] $distance]
+      lappend straps $best
+    }
+  }
+}
+
+set straps [lsort -real -index 1 $straps]
+puts "M9 straps: [join [lmap strap $straps {format {%s %.3f} {*}[lrange $strap 0 1]}] {, }]"
+
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset 5.4
+foreach strap $straps {
+  lassign $strap net x width
+  add_pdn_stripe -grid core -layer M9 -nets $net -width $width -offset $x \
+    -pitch [expr {$die_high - $die_low}] -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 # four cuts a via keep each rail's stack 0.4 um wide, where a whole strap's width took the M2 to M4 tracks that
 # cross the straps and overflowed the spine's global routes
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 4
 
-define_pdn_grid -macro -cells $partitions -name partitions
-# the offset puts the straps' edges midway between rails, so that no rail's stack ends on an edge
-add_pdn_stripe -grid partitions -layer M8 -width $strap_width -pitch $partition_strap_pitch -offset 2.835
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch
+# the partitions' M8 straps reach their outlines, untrimmed, so that they meet the edge straps. A partition's
+# M5 pins join them by stacks four cuts tall: stacks of the full strap width left M6 pieces 1.5 um tall,
+# against the 0.64 um that M6 allows across its direction. The offset puts the straps' edges midway between
+# rails
+define_pdn_grid -macro -cells $partitions -name partitions -grid_over_boundary
+add_pdn_stripe -grid partitions -layer M8 -width $tie_width -pitch $tie_pitch -offset $tie_offset
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch -max_rows 4
 add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch $cut_pitch
 
-pdngen
+pdngen -skip_trim
 
-# a rail's stack up to an M9 strap stops at M7 where a partition's M8 strap covers it, since its own V8 cuts
-# would foul those of the strap; and the stacks come out wholly in the pin windows, whose wires need every M3 to
+# the patches run from the partition edge across the edge strap on each of the partition's M8 straps of the
+# strap's net, with a via array where they cross it
+set tie_via ""
+foreach via [$block getVias] {
+  if {[string match [format "via8_9_%d_%d_*" [expr {round($strap_width * 1000)}] [expr {round($tie_width * 1000)}]] [$via getName]]} {
+    set tie_via $via
+  }
+}
+if {$tie_via eq ""} {
+  error "no via from an M8 strap to an M9 strap to copy for the edge straps' ties"
+}
+# in the strip between the hazard partition and the die edge, the strap of the other net stands at the die
+# edge, and M8 patches of its net would cross the edge strap's stacks. So the edge strap there runs on M8,
+# across the M8 patches of its net and with its stacks ending on it, and M9 patches tie the far strap to the
+# nearest M9 strap of its net over the partition, above the edge strap
+set lone_strips [lmap strip $strips {
+  if {[lindex $strip 1] < $die_high || [lindex $strip 0] <= $die_low} continue
+  set strip
+}]
+set m8_straps_at {}
+foreach strap $edge_straps {
+  lassign $strap net x width edge
+  foreach strip $lone_strips {
+    if {$edge == [lindex $strip 0]} {
+      lappend m8_straps_at $x
+    }
+  }
+}
+
+set ties 0
+foreach strap $edge_straps {
+  lassign $strap net x width edge
+  set edge [microns $edge]
+  set low [microns [expr {$x - $width / 2}]]
+  set high [microns [expr {$x + $width / 2}]]
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  foreach shape [$swire getWires] {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M8" || [$shape getDY] < [microns 1.0]} continue
+    if {[$shape xMax] == $edge && $low > $edge} {
+      odb::dbSBox_create $swire [$shape getTechLayer] $edge [$shape yMin] $high [$shape yMax] STRIPE
+    } elseif {[$shape xMin] == $edge && $high < $edge} {
+      odb::dbSBox_create $swire [$shape getTechLayer] $low [$shape yMin] $edge [$shape yMax] STRIPE
+    } else {
+      continue
+    }
+    if {$x ni $m8_straps_at} {
+      odb::dbSBox_create $swire $tie_via [microns $x] [$shape yCenter] STRIPE
+    }
+    incr ties
+  }
+}
+puts "tied the edge straps by $ties M8 patches"
+
+foreach x $m8_straps_at {
+  set strap [lsearch -inline -real -index 1 $edge_straps $x]
+  lassign $strap net x width edge
+  set low [microns [expr {$x - $width / 2}]]
+  set high [microns [expr {$x + $width / 2}]]
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  foreach shape [$swire getWires] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M9" && [$shape xMin] == $low && [$shape xMax] == $high} {
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer M8] $low [$shape yMin] $high [$shape yMax] STRIPE
+      odb::dbSBox_destroy $shape
+    }
+  }
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach pin [$bterm getBPins] {
+      set boxes [lmap box [$pin getBoxes] {
+        if {[$box xMin] == $low && [$box xMax] == $high} continue
+        list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }]
+      if {[llength $boxes] == [llength [$pin getBoxes]]} continue
+      odb::dbBPin_destroy $pin
+      set pin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        odb::dbBox_create $pin {*}$box
+      }
+      $pin setPlacementStatus FIRM
+    }
+  }
+
+  # the far strap of the other net and the nearest M9 strap of that net over the partition
+  set other [expr {$net eq "VDD" ? "VSS" : "VDD"}]
+  set far [lindex [lsort -real -index 1 [lmap candidate $straps {
+    if {[lindex $candidate 0] ne $other || [lindex $candidate 1] < $x} continue
+    set candidate
+  }]] 0]
+  set near [lindex [lsort -real -index 1 [lmap candidate $straps {
+    if {[lindex $candidate 0] ne $other || [lindex $candidate 1] > $edge} continue
+    set candidate
+  }]] end]
+  set from [microns [expr {[lindex $near 1] - [lindex $near 2] / 2}]]
+  set to [microns [expr {[lindex $far 1] + [lindex $far 2] / 2}]]
+  set other_swire [lindex [[$block findNet $other] getSWires] 0]
+  set patches 0
+  foreach shape [$other_swire getWires] {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M8" || [$shape getDY] < [microns 1.0]} continue
+    if {[$shape xMax] != [microns $edge]} continue
+    odb::dbSBox_create $other_swire [[ord::get_db_tech] findLayer M9] $from [$shape yMin] $to [$shape yMax] STRIPE
+    incr patches
+  }
+  puts [format "strip strap %s at %.3f um on M8, %s strap at %.3f um tied by %d M9 patches" \
+    $net $x $other [lindex $far 1] $patches]
+}
+
+# a rail's stack up to an M9 strap stops at M7 where an M8 strap covers it, since its own V8 cuts would foul
+# those of the strap; and the stacks come out wholly in the pin windows, whose wires need every M3 to
 # M6 track there, while the spine's rails keep stacks further along their rows
-set block [ord::get_db_block]
-set partition_straps {}
+set m8_straps {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach shape [$swire getWires] {
       if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M8" && [$shape getDY] > [microns 0.2]} {
-        lappend partition_straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        lappend m8_straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
@@ -46,6 +389,17 @@ proc centered_in {shape boxes} {
   foreach box $boxes {
     lassign $box x1 y1 x2 y2
     if {[$shape xCenter] > $x1 && [$shape xCenter] < $x2 && [$shape yCenter] > $y1 && [$shape yCenter] < $y2} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc on_stackless {shape} {
+  global stackless strap_width
+  set x [dbu_to_microns [$shape xCenter]]
+  foreach strap $stackless {
+    if {abs($x - $strap) < $strap_width / 2} {
       return 1
     }
   }
@@ -75,14 +429,14 @@ foreach net {VDD VSS} {
       } elseif {[[$shape getTechLayer] getName] ni {M3 M4 M5 M6 M7 M8}} continue
       if {[$shape getDY] > [microns 0.2] || [$shape getDX] > [microns 2.0]} continue
       set upper [expr {[$shape isVia] ? $bottom eq "M8" : [[$shape getTechLayer] getName] eq "M8"}]
-      if {[centered_in $shape $pin_windows] || ($upper && [overlaps $shape $partition_straps])} {
+      if {[centered_in $shape $pin_windows] || ($upper && [overlaps $shape $m8_straps]) || [on_stackless $shape]} {
         odb::dbSBox_destroy $shape
         incr removed
       }
     }
   }
 }
-puts "removed $removed shapes of rail stacks at the partitions' straps and pin windows"
+puts "removed $removed shapes of rail stacks at the M8 straps and in the pin windows"
 
 # the platform gives M8 and M9 no resistance, which the grid analysis needs; values of the extraction rules
 set_layer_rc -layer M8 -resistance 8.4e-3

@@ -1004,8 +1004,8 @@ a wide partition spread does not set the flat skew alone.
      - at most 600 ps
      - at most 100 ps
 
-SRAM clock pins are tapped about 60 ps ahead of the flops that drive them,
-because the macros need 50 ps of hold on all input pins. The taps are left out
+SRAM clock pins are tapped 40 to 75 ps ahead of the flops that drive them at
+SS, because the macros need 50 ps of hold on all input pins. The taps are left out
 of the flop skew. The advance also gives the 218 ps macro read (240 ps with
 the 10% derate on the typical-only view) more room into the pin-row capture
 flops.
@@ -1018,6 +1018,16 @@ and wire delay, about 10 ps. The tap is set from FF hold and SS setup together
 in the first clock-tree run, which records hold at FF on all SRAM input pins
 (design review, R12). The macro timing comes from a typical-only model, so
 these figures are estimates.
+
+The clock stage aims each tap chain at 60 ps. A chain is a whole number of
+BUFx12 stages every 50 um from the tree net whose arrival comes nearest, so
+the routed taps land between 42 and 72 ps ahead at SS and between 21 and 40 ps
+at FF (bank and hazard partition, routed in the closure run). The plan takes
+that range rather than the 60 ps aim, because the SRAM pins hold it at both
+ends: the worst hold on any SRAM input at FF is 26.8 ps in the bank and 33.2 ps
+in the hazard partition, with none under 10 ps, and no setup path into or out
+of a macro is among the worst that the final stage reports for either
+partition at SS.
 
 ``reg_clk`` clocks only the register port flops in the west column. The
 address, write flag and write data are captured on ``reg_clk`` as ``reg_req``
@@ -1044,9 +1054,9 @@ Power
      - Each
      - Total
    * - ``fakeram_256x128``
-     - 16
+     - 20
      - 3.0 mW
-     - 48 mW
+     - 60 mW
    * - ``fakeram_256x64``
      - 4
      - 2.0 mW
@@ -1056,19 +1066,105 @@ Power
      - 1.5 mW
      - 6 mW
    * - all
-     - 24
+     - 28
      -
-     - 62 mW
+     - 74 mW
 
-A bank draws 12 mW of macro power and the hazard partition 14 mW. Logic power
+A bank draws 15 mW of macro power and the hazard partition 14 mW. Logic power
 comes from the activity of the testbench workload run.
 
 The static drop limit is 2% per rail, VDD and VSS each. A partition cell sees
 the drop of the top grid from the bumps to the partition's M5 pins and then
 the drop inside the partition, so the two add. The limit is split as 1.4%
-for the top, via stacks included, and 0.6% inside each partition. The top
-carries the current of the whole die on M8 and M9, while a partition's path
-from its M5 straps to a cell is short.
+for the top, via stacks included, and 0.6% inside each partition, 9.8 mV and
+4.2 mV at 0.7 V.
+
+Sheet and via resistances are those of the sign-off grid check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Element
+     - Resistance
+     - Per unit
+   * - rail, M1 and M2 of 18 nm in parallel
+     - 1.268 and 0.832 ohm a square
+     - 28 ohm/um
+   * - M5 strap, 0.12 um
+     - 0.463 ohm a square
+     - 3.9 ohm/um
+   * - M8 or M9 strap, 1.6 um
+     - 0.401 ohm a square
+     - 0.25 ohm/um
+   * - rail stack M2 to M9, four cuts a level
+     - 17.2, 17.2, 11.8, 11.8, 8.2, 8.2, 6.3 ohm a cut
+     - 20 ohm
+   * - rail stack M2 to M5, bank, two or three cuts
+     - 17.2, 17.2, 11.8 ohm a cut
+     - 20 ohm
+
+Partition grid
+~~~~~~~~~~~~~~
+
+Each partition has rails on M1 and M2 and strap pairs on M5 every 10.8 um,
+0.12 um wide, which are also its supply pins. The macros' M4 pins join the
+straps over them. In the bank, the clock taps and address buffers gather in
+the rows along each macro's pin edge, where a regular strap can be 7 um away
+along 28 ohm/um of rail. Each pin edge therefore gets a strap pair of its own
+just inside its rows, placed from the macros' pins. Its stacks take M3 and M4
+tracks where the pins' wires turn into the channel, so they stand on one row
+pair in two, and the clock stage adds the stacks of each tap buffer's own two
+rails once the taps are placed. Below the macros, where the rows carry the
+wires between the channels, these straps end.
+
+Top grid
+~~~~~~~~
+
+The bumps are 16 um pads on a 43.2 um array, VDD and VSS alternating like a
+chessboard, and each pad feeds the M9 straps of its net that run under it, over
+its whole length. The M9 straps are 2 um wide and alternate every 5.4 um, so a
+pad covers one or two straps of its net. Over each partition, M8 straps 1.89 um
+wide, both nets every 10.8 um, join the partition's M5 pins by stacks of four
+rows of cuts, which keep the M6 pieces inside the 0.64 um that M6 allows across
+its direction, and meet every M9 strap of their net. The M8 straps' edges lie
+midway between rails.
+
+The top's own cells have rails on M1 and M2. They reach every second M9 strap
+of a net by stacks of four cuts a level, 0.4 um wide, so that the spine keeps
+its M3 to M7 tracks, and the pin windows of the spine keep no stacks. The
+partitions cut the rails, so the rows of a strip beside or between partitions
+reach only the straps above the strip. Each strip therefore gets a strap at
+each partition edge beside it, just inside its rows, VSS at a partition's east
+edge and VDD at its west edge, and M8 patches tie it to every M8 strap of its
+net on the partition. In the 5.2 um strip between the hazard partition and the
+die edge, the VDD strap stands at the die edge, where M8 patches of VDD would
+cross the stacks of the VSS strap. The VSS strap there runs on M8, with its
+patches and its stacks ending on it, and M9 patches tie the VDD strap to the
+hazard partition's last VDD strap. Where a rail outside the pin windows lies
+more than 10.8 um from a stack of its net, an M9 strap takes stacks there.
+
+The top's own cells draw 5.3 mW at the typical corner (power report of the
+whole run ``r11_signoff``), 7.6 mA on each rail, of which 4.4 mA in the spine,
+1.9 mA in the channel between the bank columns, 0.6 mA beside the hazard
+partition, 0.5 mA in the east strip and 0.3 mA in the west column. The drop
+splits into the rails, the stacks and the straps:
+
+* Rails: the spine carries about 0.54 uA for each um of rail, and a rail fed
+  from both ends over L um drops 0.54 uA x 28 ohm/um x L^2 / 8, 0.9 mV for a
+  stack of its net every 21.6 um and 3.0 mV across a 40 um pin window.
+* Stacks: one stack feeds 21.6 um of rail, 12 uA through 20 ohm, 0.2 mV.
+* Straps: an M9 strap of the spine gathers 0.13 mA and carries it at most
+  43 um to a bump of its net at 0.2 ohm/um, 0.6 mV.
+
+Together they stay under 5 mV, half of the top's 9.8 mV. The partitions draw
+far more. The sign-off grid check charges each partition with its own run's
+power and feeds it in at the middle of each of the partition's supply pins.
+The hazard partition's 36 mW is 51 mA, 8.5 mA on each of its six M5 pins of a
+net, and at 3.9 ohm/um of M5 pin and 7 ohm for a four-row stack from M5 to M8,
+one stack a pin within a um or two of the middle already drops 60 to 90 mV.
+The grid check's figures, the run records ``r13_supply_grids`` and
+``r14_closure_run`` and what would close the gap are given there.
 
 Timing budgets
 --------------

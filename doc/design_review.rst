@@ -113,14 +113,17 @@ a thin margin.
        written maximum delay.
      - Sign-off timing and crossing checks on the top. Register runs at
        100 MHz, first access after each reset included.
-     - register runs passed; early timing checks passed; whole timing not run
+     - passed: whole sign-off timing and crossing checks of the top in both
+       modes, r11_signoff, and the closure run
    * - R11
      - Alternating reads and writes of one range in one bank need two
        inserts, two removes and a replay, nine macro cycles per eight.
      - serious
      - Folded replay of the head waiter inside the remove.
      - One-bank throughput and read-then-write runs.
-     - open: one bank 4.028 cycles, read then write 3.899 (r04_throughput)
+     - open: one bank 4.028 cycles, read then write 3.899 (r04_throughput);
+       the followers of F1 reach 3.709 on their branch and are not adopted
+       (r12_one_bank_headroom)
    * - R12
      - The 60 ps SRAM clock advance shrinks to about 30 ps at FF, leaving about
        10 ps of hold on SRAM inputs.
@@ -129,8 +132,8 @@ a thin margin.
      - First clock-tree run record, hold at FF on the SRAM input pins.
        Sign-off hold at FF.
      - passed: hold at FF on every SRAM input pin of the routed partitions,
-       worst 21.5 ps (bank) and 33.2 ps (hazard), with taps 41 to 71 ps ahead
-       at SS, r09_partitions_routed
+       worst 26.8 ps (bank) and 33.2 ps (hazard), with taps 42 to 72 ps ahead
+       at SS, r09_partitions_routed and the closure run
    * - S1
      - The folded replay releases a two-granule waiter after checking only the
        granule of the bank that found it, while its other granule still
@@ -184,4 +187,53 @@ a thin margin.
      - passed: full set run
 
 Statuses are those of the testbench, the models and the placement runs at
-commit e8e8aa1 (``WAYS`` = 10).
+commit e8e8aa1 (``WAYS`` = 10), brought up to date from the later runs named
+in them.
+
+Followers
+---------
+
+A change for the one-bank rate, in which a transaction to the set started two
+cycles before takes that row from the bypass and shares its write-back, was
+reviewed in the same way against the requirements, the changed plan and the
+interface manual (run record ``r12_one_bank_headroom``). Port collisions, the
+bypass of in-flight updates, the fold and the walk, full sets and resets in
+mid-traffic were worked through and hold. The change is not adopted, so its
+findings stand as the cases that it would have to pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 10 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - Four inserts to four sets of one bank on consecutive edges start at 2,
+       3 and 4; the fourth is refused at 5, 6 and 7 by their write-backs and
+       starts at 8, so its decision comes 16 edges after its command, against
+       14 without contention.
+     - serious
+     - Restate the bound with starts to one bank as contention, or keep
+       starts to a bank apart as before.
+     - latency case C0 to C3
+     - not adopted
+   * - F2
+     - A remove takes the slot in which a held piece could follow its blocker,
+       so the held piece reads the macros itself, the bank is full at 4.0
+       cycles a command and any replay goes above it.
+     - serious
+     - A command that would follow goes ahead of a remove in that slot, and
+       the plan states the share of followers that the scheduler keeps.
+     - one-bank run with removes spaced by two
+     - not adopted
+   * - F3
+     - The changed plan calls its 4.0 without followers "as before", where the
+       run measured 4.028.
+     - minor
+     - Correct the sentence.
+     - none
+     - not adopted

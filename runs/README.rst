@@ -202,3 +202,30 @@ router's violations.
      - 98, 6, 0
      - 0
      - OPEN, PASS, OPEN
+   * - ``r12_one_bank_headroom``
+     - testbench, bank placed, branch ``onebank``
+     - simulation, placement
+     - +57.20 at placement
+     - 0
+     - 
+     - n/a
+     - n/a
+     - one bank 4.028 to 3.709 cycles a command, bank 9,677 cells placed; not adopted
+   * - ``r13_supply_grids``
+     - ocu_index_bank
+     - routed, flow report and grid check
+     - +15.64
+     - 0
+     - +8.84
+     - 20
+     - 0
+     - drop 0.633% to 0.238%
+   * - ``r13_supply_grids``
+     - jersey_ocu
+     - routed, flow report and grid check
+     - +21.82
+     - 0
+     - +10.16
+     - 0
+     - 0
+     - drop 36.6% to 17.0% at the hazard partition's pins, 3.5% at the top's own cells

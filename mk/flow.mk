@@ -152,8 +152,8 @@ early:
 	done
 
 # every level from its sources to GDS and routed views, partitions first, then a whole sign-off run of each
-# level, the project's own checks on the routed netlists and the hand-off views; every step runs, and any
-# failure fails the target
+# level, the project's own checks on the routed netlists and the hand-off views, then the same for the
+# zero-fill revision on the routed base; every step runs, and any failure fails the target
 SIGNOFF_FLAGS ?=
 ROUTED := VIEW_STAGE=final FLAT_STAGE=final SCAN_STAGE=final RESET_STAGE=final
 
@@ -161,7 +161,8 @@ signoff:
 	$(foreach partition,$(PARTITIONS),$(MAKE) final LEVEL=$(partition) $(ROUTED) &&) \
 	  $(MAKE) final LEVEL=jersey_ocu $(ROUTED)
 	fail=0; for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || fail=1; done; \
-	  $(MAKE) signoff-own $(ROUTED) || fail=1; $(MAKE) handoff $(ROUTED) || fail=1; exit $$fail
+	  $(MAKE) signoff-own $(ROUTED) || fail=1; $(MAKE) handoff $(ROUTED) || fail=1; \
+	  $(MAKE) signoff-eco || fail=1; exit $$fail
 
 check-floorplan: build/$(LEVEL)/3_place.odb
 	$(PYTHON) flow/check_floorplan.py $(LEVEL) build/$(LEVEL)
@@ -173,6 +174,8 @@ test:
 ci:
 	for level in $(PARTITIONS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
 	signoff run signoff/jersey_ocu.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-rtl
+	for level in ocu_index_bank jersey_ocu; do signoff run signoff/eco/$$level.toml --only lock,design,bench || exit 1; done
 	$(MAKE) check-traces
 	$(MAKE) reset-check-rtl
 	$(MAKE) place LEVEL=ocu_index_bank

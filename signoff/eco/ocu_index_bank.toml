@@ -1,0 +1,80 @@
+include = "signoff/ocu_index_bank.limits.toml"
+name = "ocu_index_bank-$revision"
+design = "eco/designs/ocu_index_bank.json"
+
+[vars]
+revision = "zero_fill"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ocu_index_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ocu_index_bank.shift.sdc"]
+
+# partition ports are registered inside, so the top wire keeps the cycle less 250 ps
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 9.75]
+output_ns = [0.0, 9.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[macro]]
+name = "fakeram_256x128"
+
+# the bench runs the whole design, so the other partition's memories need their models here too
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the partition's reset asserts asynchronously and reaches only its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizer stays out of the chains and holds its function while the chains shift"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched by location after synthesis"
+
+# the revision is a patch on the routed base bank: ports, pins, outline and clock tree stay, and so do the
+# places of macros and registers
+[frozen]
+start = "build/ocu_index_bank/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_*", "rebuffer*", "remap*", "load_slew*"]
+reason = "the patch removes dead gates, and its placement and repair move gates and buffers of the synthesis and the repairs, within the goal on moved cells"
+
+[files]
+synth = "build/eco/ocu_index_bank/synth.v"
+def = "build/eco/ocu_index_bank/final.def"
+gds = "build/eco/ocu_index_bank/final.gds"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 400

@@ -37,8 +37,10 @@ def overflow(level):
     if "Final congestion report" not in log:
         sys.exit(f"build/{level}/5_global_route.log: no overflow figure")
     last = log[log.rindex("Final congestion report"):]
-    if "left an overflow of" in last:
-        sys.exit(f"build/{level}/5_global_route.log: an incremental route left overflow with no figure after it")
+    # an incremental route that left overflow and rerouted without a later figure gives its own count
+    left = re.findall(r"left an overflow of (\d+)\. Rerouting", last)
+    if left:
+        return f"{left[-1]} before a last reroute"
     total = re.search(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)", last, re.M)
     if not total:
         sys.exit(f"build/{level}/5_global_route.log: no total in the last congestion report")

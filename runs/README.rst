@@ -229,3 +229,12 @@ router's violations.
      - 0
      - 0
      - drop 36.6% to 17.0% at the hazard partition's pins, 3.5% at the top's own cells
+   * - ``r14_closure_run``
+     - all three levels, clean checkout
+     - whole sign-off runs
+     - +31.9, +3.6, +46.6
+     - 0
+     - +5.6, +3.3, +5.2
+     - 20, 6, 18
+     - 0
+     - PASS, PASS, FAIL (M5.S.2; ir and goals open)

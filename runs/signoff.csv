@@ -9,19 +9,19 @@ jersey_ocu,bench_read_write_cycles_per_command,3.899
 jersey_ocu,bench_read_write_cycles_per_completion,3.903
 jersey_ocu,bench_window_end_ns,56220
 jersey_ocu,bench_window_start_ns,14288.8
-jersey_ocu,cell_area_um2,2798.75
+jersey_ocu,cell_area_um2,2655.34
 jersey_ocu,core_area_um2,94247.5
 jersey_ocu,die_area_um2,94247.5
 jersey_ocu,excepted_endpoints,1072
 jersey_ocu,exceptions,8
-jersey_ocu,hold_slack_ns,0.008475
+jersey_ocu,hold_slack_ns,0.00522
 jersey_ocu,max_delays_ns,1.25
 jersey_ocu,period_ns,1.25
-jersey_ocu,power_mw,154.978
-jersey_ocu,setup_slack_ns,0.024821
-jersey_ocu,synth_cells,12804
+jersey_ocu,power_mw,154.947
+jersey_ocu,setup_slack_ns,0.046598
+jersey_ocu,synth_cells,12662
 jersey_ocu,timed_endpoints,15372
-jersey_ocu,wire_length_um,185164
+jersey_ocu,wire_length_um,186832
 ocu_hazard,bench_cycles,56895
 ocu_hazard,bench_cycles_per_command,3.494
 ocu_hazard,bench_cycles_per_completion,3.494
@@ -55,16 +55,16 @@ ocu_index_bank,bench_read_write_cycles_per_command,3.899
 ocu_index_bank,bench_read_write_cycles_per_completion,3.903
 ocu_index_bank,bench_window_end_ns,56220
 ocu_index_bank,bench_window_start_ns,14288.8
-ocu_index_bank,cell_area_um2,1792.45
+ocu_index_bank,cell_area_um2,1803.88
 ocu_index_bank,core_area_um2,16473.3
 ocu_index_bank,die_area_um2,16473.3
 ocu_index_bank,excepted_endpoints,8
 ocu_index_bank,exceptions,4
-ocu_index_bank,hold_slack_ns,0.007082
+ocu_index_bank,hold_slack_ns,0.00561
 ocu_index_bank,max_delays_ns,1.25
 ocu_index_bank,period_ns,1.25
-ocu_index_bank,power_mw,28.3889
-ocu_index_bank,setup_slack_ns,0.03159
+ocu_index_bank,power_mw,28.3951
+ocu_index_bank,setup_slack_ns,0.031924
 ocu_index_bank,synth_cells,9079
 ocu_index_bank,timed_endpoints,10900
-ocu_index_bank,wire_length_um,184510
+ocu_index_bank,wire_length_um,181289

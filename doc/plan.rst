@@ -1331,6 +1331,15 @@ The RTL was frozen at commit 83b5449, with line and branch coverage at 99.8%
 and 99.7% and coverage in every CI run. From then on an RTL change needs a
 reason from a report, a review or a failing test, given in its commit.
 
+Netlist freeze
+--------------
+
+The netlists and layouts of the closure run, ``make signoff`` from a clean
+checkout of commit 7914928 (run record ``r14_closure_run``), are frozen. That
+run's routed bank, hazard partition and top are the base of the ECO. Later
+commits change no input of a base stage, so their stage sums stay as they
+were and ``make`` rebuilds the same databases, byte for byte.
+
 ECO
 ---
 
@@ -1356,3 +1365,20 @@ on its own, with the bank's constraints and synthesis script, to
 ``build/eco/ocu_index_bank/synth.v``. The reference model and the message
 model take the revision as an option, and ``make model`` checks both
 revisions (Protocol models).
+
+The layout of the change is a stage of its own on the routed base bank
+(``flow/ocu_index_bank/eco.tcl``, ``make eco-final``). Synthesis rebuilds the
+logic behind many endpoints, so the patch is found by function:
+``flow/eco_cones.py`` compares the routed base netlist with the patched
+synthesis, proposes equal nets by simulation and proves each pair with a
+solver, and copies only the logic that differs, 66 gates and 23 inverters
+into the one changed register input, ``u_pipeline.res_code[0]``. The stage
+reads the base database, places the new cells with every base cell held,
+repairs the slew and the setup that the change breaks, puts back every base
+cell that the repair resized or moved off the paths that the patch made late,
+reroutes the nets that it touched, fills, extracts and writes the database,
+the GDS and the views. No flop is added, so no clock leaf or scan chain
+changes. The top keeps its own layout and takes the revised bank by its
+abstract and GDS (``make eco-top``). Equivalence of the routed revised bank
+to its patched RTL is proved by the sign-off command and by the project's
+equivalence job (``make eco-equivalence``).

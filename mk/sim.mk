@@ -71,7 +71,7 @@ sim-one: $(SIM_BIN)
 
 # traced runs checked against the reference model, side by side with make -j4
 TRACE_DIR := $(SIM_DIR)/traces
-TRACE_TESTS ?= workload forward holds full_set
+TRACE_TESTS ?= workload forward+zero_fill holds full_set
 trace_plusargs = $(subst $(comma), +,$(filter test=$(1) test=$(1)$(comma)%,$(SIM_RUNS)))
 
 .PHONY: check-traces

@@ -12,7 +12,7 @@ from check_trace import TraceError, check
 from ocu_model import FORWARD, HOLD, ISSUE, WRITE, Command, Decision
 
 TRACES = Path(os.environ.get("TRACE_DIR", ROOT / "build" / "sim" / "traces"))
-REAL = ["forward", "holds"]
+REAL = ["forward+zero_fill", "holds"]
 
 
 def event(cycle, kind, value):

@@ -63,11 +63,21 @@ $(ECO_BANK)/views/done: $(ECO_BANK)/views.sum $(ECO_BANK)/final.odb
 	$(PYTHON) flow/open_pins.py $(ECO_BANK)/views/ocu_index_bank.lef
 	touch $@
 
-# the top keeps its own layout and takes the revised bank by its abstract and its GDS
+# the top keeps its own layout and takes the revised bank by its abstract and its GDS; its database, netlist
+# and parasitics are the base ones, and its views are written again against the revised bank's
 $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sum $(ECO_BANK)/final.gds $(ECO_BANK)/views/done
 	$(PYTHON) flow/gds.py $(BASE_TOP)/final.def $@ $(ECO_BANK)/views/ocu_index_bank.lef $(ECO_BANK)/final.gds \
 	  build/ocu_hazard/views/ocu_hazard.lef build/ocu_hazard/final.gds > $(ECO_TOP)/gds.log 2>&1 \
 	  || { tail -n 25 $(ECO_TOP)/gds.log; exit 1; }
 	@cat $(ECO_TOP)/gds.log
+	cp $(BASE_TOP)/final.def $(BASE_TOP)/final.odb $(BASE_TOP)/final.v $(BASE_TOP)/final.spef $(ECO_TOP)/
+	ln -sfn ../ocu_hazard build/eco/ocu_hazard
+	@mkdir -p $(ECO_TOP)/views
+	for corner in slow typical fast; do \
+	  CORNER=$$corner LEVEL=jersey_ocu OUT=$(ECO_TOP) VIEW_STAGE=final $(PLACE_AND_ROUTE) flow/views.tcl \
+	    > $(ECO_TOP)/views_$$corner.log 2>&1 || { tail -n 25 $(ECO_TOP)/views_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) flow/open_pins.py $(ECO_TOP)/views/jersey_ocu.lef
+	touch $@
 
 include tools/eco_layout.mk

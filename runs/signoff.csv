@@ -22,6 +22,29 @@ jersey_ocu,setup_slack_ns,0.046598
 jersey_ocu,synth_cells,12662
 jersey_ocu,timed_endpoints,15372
 jersey_ocu,wire_length_um,186832
+jersey_ocu-zero_fill,bench_cycles,56743
+jersey_ocu-zero_fill,bench_cycles_per_command,3.47
+jersey_ocu-zero_fill,bench_cycles_per_completion,3.471
+jersey_ocu-zero_fill,bench_decision_latency_cycles,12
+jersey_ocu-zero_fill,bench_one_bank_cycles_per_command,4.024
+jersey_ocu-zero_fill,bench_one_bank_cycles_per_completion,4.024
+jersey_ocu-zero_fill,bench_read_write_cycles_per_command,3.899
+jersey_ocu-zero_fill,bench_read_write_cycles_per_completion,3.903
+jersey_ocu-zero_fill,bench_window_end_ns,55883.8
+jersey_ocu-zero_fill,bench_window_start_ns,14245
+jersey_ocu-zero_fill,cell_area_um2,2655.34
+jersey_ocu-zero_fill,core_area_um2,94247.5
+jersey_ocu-zero_fill,die_area_um2,94247.5
+jersey_ocu-zero_fill,excepted_endpoints,1072
+jersey_ocu-zero_fill,exceptions,8
+jersey_ocu-zero_fill,hold_slack_ns,0.00522
+jersey_ocu-zero_fill,max_delays_ns,1.25
+jersey_ocu-zero_fill,period_ns,1.25
+jersey_ocu-zero_fill,power_mw,155.071
+jersey_ocu-zero_fill,setup_slack_ns,0.046598
+jersey_ocu-zero_fill,synth_cells,12662
+jersey_ocu-zero_fill,timed_endpoints,15372
+jersey_ocu-zero_fill,wire_length_um,186832
 ocu_hazard,bench_cycles,56895
 ocu_hazard,bench_cycles_per_command,3.494
 ocu_hazard,bench_cycles_per_completion,3.494
@@ -68,3 +91,26 @@ ocu_index_bank,setup_slack_ns,0.031924
 ocu_index_bank,synth_cells,9079
 ocu_index_bank,timed_endpoints,10900
 ocu_index_bank,wire_length_um,181289
+ocu_index_bank-zero_fill,bench_cycles,56743
+ocu_index_bank-zero_fill,bench_cycles_per_command,3.47
+ocu_index_bank-zero_fill,bench_cycles_per_completion,3.471
+ocu_index_bank-zero_fill,bench_decision_latency_cycles,12
+ocu_index_bank-zero_fill,bench_one_bank_cycles_per_command,4.024
+ocu_index_bank-zero_fill,bench_one_bank_cycles_per_completion,4.024
+ocu_index_bank-zero_fill,bench_read_write_cycles_per_command,3.899
+ocu_index_bank-zero_fill,bench_read_write_cycles_per_completion,3.903
+ocu_index_bank-zero_fill,bench_window_end_ns,55883.8
+ocu_index_bank-zero_fill,bench_window_start_ns,14245
+ocu_index_bank-zero_fill,cell_area_um2,1838.13
+ocu_index_bank-zero_fill,core_area_um2,16473.3
+ocu_index_bank-zero_fill,die_area_um2,16473.3
+ocu_index_bank-zero_fill,excepted_endpoints,8
+ocu_index_bank-zero_fill,exceptions,4
+ocu_index_bank-zero_fill,hold_slack_ns,0.005115
+ocu_index_bank-zero_fill,max_delays_ns,1.25
+ocu_index_bank-zero_fill,period_ns,1.25
+ocu_index_bank-zero_fill,power_mw,28.4269
+ocu_index_bank-zero_fill,setup_slack_ns,0.033149
+ocu_index_bank-zero_fill,synth_cells,9172
+ocu_index_bank-zero_fill,timed_endpoints,10900
+ocu_index_bank-zero_fill,wire_length_um,183339

@@ -87,12 +87,16 @@ constraints changes. It fails, and the target with it, when
   project's constraints in any path group, for setup or hold, at any corner,
 * or its inputs change while it is being collected.
 
-The base revision has been collected at every level and passed every check
-above, and its SPEF files equal the flow's own final extraction. The design is
-not signed off (Jersey-OCU, Status). The hand-off SDC files have been read
-back as above but not run through sign-off. The zero-fill revision has not
-been collected, because its routed layouts do not exist yet.
-``make handoff REVISION=zero_fill`` fails on the missing files.
+Both revisions were collected in the tree of the closure run (run records
+``r14_closure_run`` and ``r15_zero_fill_eco``) and passed every check above,
+and their SPEF files equal the flow's own final extraction. In the zero-fill
+revision the top's database, netlist and parasitics are the base top's, since
+its own layout does not change, while its GDS holds the revised bank and its
+timing views are written again against the revised bank's views. The hand-off
+carries the ECO script ``eco.tcl`` and the RTL patch; the script also runs
+``flow/eco_cones.py`` of this repository. The design is not signed off
+(Jersey-OCU, Status). The hand-off SDC files have been read back as above but
+not run through sign-off.
 
 Assembly of the top
 -------------------

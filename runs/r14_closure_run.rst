@@ -123,4 +123,5 @@ The deck draws a fifth of each die's 10 um windows a run. On the same GDS,
      - pass each, 36 of 126 windows a seed
    * - jersey_ocu
      - 11, 12
-     - see the README; the seeds ran after this record
+     - pass each, 194 of 968 windows a seed; a third seed had not finished
+       when this record was written

@@ -101,7 +101,12 @@ the one-bank rate (4.024 cycles a command on the revision's bench):
 Its VDD drop item in that run read a stale table of bump feed points, copied
 into the revision's configuration before the base top's grid was last
 changed; the table was written again from the top's layout, and the drop
-check was run once more on its own (README).
+check, run once more on its own, gives the base top's figures:
+
+.. code-block:: text
+
+    fail drop/VDD: 13.48 % (at most 1.4), 94.4 mV at u_hazard (399.806, 104.22)
+    fail drop/VSS: 17.064 % (at most 1.4), 119 mV at u_hazard (399.802, 104.22)
 
 The project's own checks with the revised bank in place of the base one
 (``make signoff-own-eco``) pass:
@@ -121,5 +126,7 @@ After the revision's sign-off runs, a second make call rebuilt the stage from
 files of equal content (an ECO design file was written anew, which made its
 synthesis look out of date), and the GDS came out the same, SHA-256
 814763d6. The hand-off age check then found the views older than the
-database, so the views were written again before the zero-fill hand-off was
-collected (README).
+database, so the views were written again, the zero-fill top was given its
+own copy of the base top's database and views written against the revised
+bank, and the zero-fill hand-off was collected and its manifest checked
+(commit 0bd252e); the top's GDS stayed the one signed off, SHA-256 5255bb40.

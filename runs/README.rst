@@ -238,3 +238,12 @@ router's violations.
      - 20, 6, 18
      - 0
      - PASS, PASS, FAIL (M5.S.2; ir and goals open)
+   * - ``r15_zero_fill_eco``
+     - ocu_index_bank and jersey_ocu, zero-fill revision
+     - ECO stage and whole sign-off runs
+     - +33.1 (bank), +46.6 (top)
+     - 0
+     - +5.1, +5.2
+     - n/a
+     - 0
+     - bank PASS, 106 cells added and 199 moved; top OPEN

@@ -122,6 +122,5 @@ The deck draws a fifth of each die's 10 um windows a run. On the same GDS,
      - 11, 12, 13
      - pass each, 36 of 126 windows a seed
    * - jersey_ocu
-     - 11, 12
-     - pass each, 194 of 968 windows a seed; a third seed had not finished
-       when this record was written
+     - 11, 12, 13
+     - pass each, 194 of 968 windows a seed

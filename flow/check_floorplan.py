@@ -26,6 +26,10 @@ def tcl_settings(path):
     """Plain 'set name value' lines of a settings file, values as written."""
     settings = {}
     for line in open(path):
+        sourced = re.match(r"\s*source\s+(\S+)\s*$", line)
+        if sourced:
+            settings.update(tcl_settings(sourced.group(1)))
+            continue
         match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if match:
             value = match.group(2)
@@ -257,6 +261,8 @@ def check(level, folder, settings_dir):
                     misses.append(f"channel of {gap_y:.2f} um between partitions")
 
         # partitions turned as planned, and each bank's pin edge across the spine from another bank's
+        if "partition_orientations" not in config:
+            misses.append("no planned orientations of the partitions")
         for master, wanted in re.findall(r"(\w+)\s+\{([^}]*)\}", config.get("partition_orientations", "")):
             found = [c[4] for c in sorted((c for c in placed if c[1] == master), key=lambda c: c[0])]
             if found != wanted.split():

@@ -1,10 +1,18 @@
-"""Open a level's abstract at its edge pins: python3 flow/open_pins.py LEF
+"""Open a level's abstract at its edge pins: python3 flow/open_pins.py LEF [GDS]
 
 The abstract's obstructions cover each layer in use over the whole outline and a little beyond it, pins
 included, so that every wire onto a pin from outside would short them. Each signal pin on the outline gets a
 notch on its own layer, where the level holds only that pin and its own wire. A notch on the layer above as well
-let the top's wires meet the level's own wires to neighbouring pins there.
+let the top's wires meet the level's own wires to neighbouring pins there. With the level's GDS, each notch
+stops short of the level's other shapes on its layer by the layer's spacing, since the top's router sees none
+of them.
+
+A partition's M5 supply straps are pins only where the top's M8 straps of their net cross them (the plan in
+flow/partition_pins.tcl). The top's grid check feeds a partition's power in at the middle of each of its supply
+pins, and a whole strap as one pin would put all of that strap's current onto the one stack nearest its
+middle, where the top feeds it in fact through every stack along it.
 """
+import os
 import re
 import sys
 
@@ -13,6 +21,21 @@ import sys
 SIDE = 0.08
 DEPTH = 0.15
 THINNEST = 0.05
+# the deck's spacing on M2 to M7 is 40 nm; a notch keeps 5 nm more from the level's other shapes
+CLEARANCE = 0.045
+SUPPLY_LAYER = "M5"
+PLAN = os.path.join(os.path.dirname(os.path.abspath(__file__)), "partition_pins.tcl")
+LAYER_MAP = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "KLayout", "asap7.lyt")
+
+
+def plan_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+        if match:
+            value = match.group(2)
+            settings[match.group(1)] = value[1:-1] if value.startswith("{") else value
+    return settings
 
 
 def subtract(box, cut):
@@ -33,36 +56,171 @@ def subtract(box, cut):
     return pieces
 
 
-def notches(text):
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+class OwnShapes:
+    """The level's shapes on its routing layers, from its GDS."""
+
+    def __init__(self, gds):
+        import klayout.db as db
+
+        self.db = db
+        self.layout = db.Layout()
+        self.layout.read(gds)
+        self.top = self.layout.top_cell()
+        self.numbers = dict(
+            (name, (int(layer), int(datatype)))
+            for name, layer, datatype in re.findall(r"(M\d) : (\d+)/(\d+)", open(LAYER_MAP).read())
+        )
+
+    def others(self, layer, pin, window, pins):
+        """Boxes of the level's shapes near a pin that neither touch it nor are pins, in um."""
+        dbu = self.layout.dbu
+        to_dbu = lambda box: self.db.Box(*(round(value / dbu) for value in box))
+        number = self.layout.find_layer(*self.numbers[layer])
+        near = self.db.Region()
+        if number is not None:
+            near = self.db.Region(self.top.begin_shapes_rec_overlapping(number, to_dbu(window)))
+        near = near.merged() & self.db.Region(to_dbu(window))
+        touching = near.interacting(self.db.Region(to_dbu(pin)))
+        near = near - self.db.Region([to_dbu(box) for box in pins])
+        result = []
+        for polygon in (near - touching).each():
+            box = polygon.bbox()
+            result.append((box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu))
+        return result
+
+
+def clear_notch(cut, pin, side, shapes):
+    """Make a notch shallower where the level's other shapes lie ahead of the pin.
+
+    The top's wire runs onto the pin along its track and may end anywhere in the notch, so the notch stops a
+    spacing short of any other shape across the pin's own width. Shapes beside the pin are the level's wires to
+    neighbouring pins, which the top's wire passes at its track's spacing."""
+    x1, y1, x2, y2 = pin
+    a1, b1, a2, b2 = cut
+    for box in shapes:
+        if side in ("bottom", "top") and (box[2] <= x1 - CLEARANCE or box[0] >= x2 + CLEARANCE):
+            continue
+        if side in ("left", "right") and (box[3] <= y1 - CLEARANCE or box[1] >= y2 + CLEARANCE):
+            continue
+        if side == "bottom" and box[3] > y2:
+            b2 = min(b2, max(y2, box[1] - CLEARANCE))
+        elif side == "top" and box[1] < y1:
+            b1 = max(b1, min(y1, box[3] + CLEARANCE))
+        elif side == "left" and box[2] > x2:
+            a2 = min(a2, max(x2, box[0] - CLEARANCE))
+        elif side == "right" and box[0] < x1:
+            a1 = max(a1, min(x1, box[2] + CLEARANCE))
+    return (a1, b1, a2, b2)
+
+
+def notches(text, shapes):
     width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", text).groups())
     cuts = {}
+    clipped = 0
+    pins = {}
+    layer = None
+    for line in text[: text.index("\n  OBS\n")].splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"]:
+            pins.setdefault(layer, []).append(tuple(float(value) for value in words[1:5]))
     for match in re.finditer(r"  PIN (\S+)\n(.*?)\n  END \1\n", text, re.S):
         body = match.group(2)
         if re.search(r"USE (POWER|GROUND)", body):
             continue
         for shape in re.finditer(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", body):
             layer = shape.group(1)
-            x1, y1, x2, y2 = (float(value) for value in shape.groups()[1:])
+            pin = tuple(float(value) for value in shape.groups()[1:])
+            x1, y1, x2, y2 = pin
             if y1 <= 0.001:
-                cut = (x1 - SIDE, -1.0, x2 + SIDE, y2 + DEPTH)
+                side, cut = "bottom", (x1 - SIDE, -1.0, x2 + SIDE, y2 + DEPTH)
             elif y2 >= height - 0.001:
-                cut = (x1 - SIDE, y1 - DEPTH, x2 + SIDE, height + 1.0)
+                side, cut = "top", (x1 - SIDE, y1 - DEPTH, x2 + SIDE, height + 1.0)
             elif x1 <= 0.001:
-                cut = (-1.0, y1 - SIDE, x2 + DEPTH, y2 + SIDE)
+                side, cut = "left", (-1.0, y1 - SIDE, x2 + DEPTH, y2 + SIDE)
             elif x2 >= width - 0.001:
-                cut = (x1 - DEPTH, y1 - SIDE, width + 1.0, y2 + SIDE)
+                side, cut = "right", (x1 - DEPTH, y1 - SIDE, width + 1.0, y2 + SIDE)
             else:
                 continue
+            if shapes is not None:
+                window = (cut[0] - CLEARANCE, cut[1] - CLEARANCE, cut[2] + CLEARANCE, cut[3] + CLEARANCE)
+                notch = clear_notch(cut, pin, side, shapes.others(layer, pin, window, pins[layer]))
+                if notch != cut:
+                    clipped += 1
+                    print(f"{match.group(1)} {layer}: notch {' '.join('%.3f' % v for v in notch)}")
+                cut = notch
             cuts.setdefault(layer, []).append(cut)
-    return cuts
+    return cuts, clipped
+
+
+def strap_heights(plan, macro, height, net):
+    """Heights of the top's M8 straps of a net that cross the partition in every placement of it."""
+    orientations = dict(re.findall(r"(\w+)\s+\{([^}]*)\}", plan["partition_orientations"]))
+    if macro not in orientations:
+        return None
+    width = float(plan["tie_width"])
+    pitch = float(plan["tie_pitch"])
+    offsets = dict(re.findall(r"(\w+)\s+(\S+)", plan["tie_offsets"]))
+    first = float(offsets[macro]) + (pitch / 2 if net == "VDD" else 0.0)
+    heights = []
+    centre = first
+    while centre <= height + 1e-6:
+        heights.append(round(centre, 4))
+        centre += pitch
+    common = None
+    for orientation in orientations[macro].split():
+        if orientation in ("R0", "MY"):
+            placed = set(heights)
+        elif orientation in ("MX", "R180"):
+            placed = set(round(height - centre, 4) for centre in heights)
+        else:
+            raise SystemExit(f"{macro}: no strap plan for orientation {orientation}")
+        common = placed if common is None else common & placed
+    return [(centre - width / 2, centre + width / 2) for centre in sorted(common)]
+
+
+def supply_pins(text, plan):
+    """Split each M5 supply strap of a partition into pins under the top's M8 straps of its net. A strap
+    that ends under an M8 strap has no pin there, since the stack would not fit on it."""
+    macro = re.search(r"^MACRO (\S+)", text, re.M).group(1)
+    height = float(re.search(r"SIZE \S+ BY (\S+) ;", text).group(1))
+    counts = {}
+    for net in ("VDD", "VSS"):
+        spans = strap_heights(plan, macro, height, net)
+        if spans is None:
+            return text, counts
+        match = re.search(rf"  PIN {net}\n(.*?)\n  END {net}\n", text, re.S)
+        layer = re.search(rf"(      LAYER {SUPPLY_LAYER} ;\n)((?:        RECT .*\n)+)", match.group(1) + "\n")
+        if not layer:
+            raise SystemExit(f"{macro}: no {SUPPLY_LAYER} supply pins on {net}")
+        pins = []
+        for rect in re.findall(r"RECT\s+(\S+) (\S+) (\S+) (\S+) ;", layer.group(2)):
+            x1, y1, x2, y2 = (float(value) for value in rect)
+            for low, high in spans:
+                if low >= y1 and high <= y2:
+                    pins.append("        RECT  %.3f %.3f %.3f %.3f ;\n" % (x1, low, x2, high))
+        if not pins:
+            raise SystemExit(f"{macro}: no {net} strap under a strap of the top")
+        body = match.group(1) + "\n"
+        body = body.replace(layer.group(0), layer.group(1) + "".join(pins), 1)
+        text = text[: match.start(1)] + body[:-1] + text[match.end(1):]
+        counts[net] = len(pins)
+    return text, counts
 
 
 def main():
     lef = sys.argv[1]
+    shapes = OwnShapes(sys.argv[2]) if len(sys.argv) > 2 else None
     text = open(lef).read()
+    text, counts = supply_pins(text, plan_settings(PLAN))
     start = text.index("\n  OBS\n") + 1
     end = text.index("\n  END\n", start) + 1
-    cuts = notches(text)
+    cuts, clipped = notches(text, shapes)
     lines = ["  OBS"]
     count = 0
     for layer, *corners in re.findall(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text[start:end]):
@@ -74,7 +232,9 @@ def main():
         lines.extend("     RECT  %.3f %.3f %.3f %.3f ;" % box for box in boxes)
         count += len(boxes)
     open(lef, "w").write(text[:start] + "\n".join(lines) + "\n" + text[end:])
-    print(f"{lef}: {sum(len(value) for value in cuts.values())} notches, {count} obstruction boxes")
+    supply = ", ".join(f"{count} {net} pins" for net, count in counts.items())
+    print(f"{lef}: {sum(len(value) for value in cuts.values())} notches ({clipped} clipped to the level's own "
+          f"shapes), {count} obstruction boxes{', ' + supply if supply else ''}")
 
 
 if __name__ == "__main__":

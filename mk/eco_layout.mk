@@ -20,7 +20,8 @@ $(call eco_sum,$(ECO_BANK),patch,$(BASE_BANK)/final.v $(ECO_BANK)/synth.v flow/e
 $(call eco_sum,$(ECO_BANK),eco,$(ECO_BANK)/patch.sum $(BASE_BANK)/final.odb $(BASE_BANK)/final_summary.rpt \
   $(ECO_STAGE_FILES))
 $(call eco_sum,$(ECO_BANK),gds,$(ECO_BANK)/eco.sum flow/gds.py)
-$(call eco_sum,$(ECO_BANK),views,$(ECO_BANK)/eco.sum flow/views.tcl flow/open_pins.py)
+$(call eco_sum,$(ECO_BANK),views,$(ECO_BANK)/eco.sum $(ECO_BANK)/gds.sum flow/views.tcl flow/open_pins.py \
+  flow/partition_pins.tcl)
 $(call eco_sum,$(ECO_TOP),gds,$(ECO_BANK)/gds.sum $(ECO_BANK)/views.sum $(BASE_TOP)/final.def \
   build/ocu_hazard/final.gds build/ocu_hazard/views/ocu_hazard.lef flow/gds.py)
 endif
@@ -54,13 +55,15 @@ $(ECO_BANK)/final.gds: $(ECO_BANK)/gds.sum $(ECO_BANK)/final.odb
 	  || { tail -n 25 $(ECO_BANK)/gds.log; exit 1; }
 	@cat $(ECO_BANK)/gds.log
 
-$(ECO_BANK)/views/done: $(ECO_BANK)/views.sum $(ECO_BANK)/final.odb
+$(ECO_BANK)/views/done: $(ECO_BANK)/views.sum $(ECO_BANK)/final.odb $(ECO_BANK)/final.gds
 	@mkdir -p $(@D)
 	for corner in slow typical fast; do \
 	  CORNER=$$corner LEVEL=ocu_index_bank OUT=$(ECO_BANK) VIEW_STAGE=final $(PLACE_AND_ROUTE) flow/views.tcl \
 	    > $(ECO_BANK)/views_$$corner.log 2>&1 || { tail -n 25 $(ECO_BANK)/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) flow/open_pins.py $(ECO_BANK)/views/ocu_index_bank.lef
+	$(PYTHON) flow/open_pins.py $(ECO_BANK)/views/ocu_index_bank.lef $(ECO_BANK)/final.gds > $(ECO_BANK)/open_pins.log 2>&1 \
+	  || { tail -n 25 $(ECO_BANK)/open_pins.log; exit 1; }
+	@tail -n 1 $(ECO_BANK)/open_pins.log
 	touch $@
 
 # the top keeps its own layout and takes the revised bank by its abstract and its GDS; its database, netlist
@@ -77,7 +80,9 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sum $(ECO_BANK)/final.gds $(ECO_BANK)/views
 	  CORNER=$$corner LEVEL=jersey_ocu OUT=$(ECO_TOP) VIEW_STAGE=final $(PLACE_AND_ROUTE) flow/views.tcl \
 	    > $(ECO_TOP)/views_$$corner.log 2>&1 || { tail -n 25 $(ECO_TOP)/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) flow/open_pins.py $(ECO_TOP)/views/jersey_ocu.lef
+	$(PYTHON) flow/open_pins.py $(ECO_TOP)/views/jersey_ocu.lef $@ > $(ECO_TOP)/open_pins.log 2>&1 \
+	  || { tail -n 25 $(ECO_TOP)/open_pins.log; exit 1; }
+	@tail -n 1 $(ECO_TOP)/open_pins.log
 	touch $@
 
 include tools/eco_layout.mk

@@ -58,7 +58,7 @@ $(call write_sum,$(1),final,build/$(1)/route.sum $(call stage_script,$(1),final)
   $(call CONSTRAINTS,$(1)))
 $(call write_sum,$(1),gds,build/$(1)/final.sum flow/gds.py)
 $(call write_sum,$(1),views,build/$(1)/$(VIEW_SUM).sum $(call stage_script,$(1),views) flow/open_pins.py \
-  $(FLOW_COMMON) $(call CONSTRAINTS,$(1)))
+  flow/partition_pins.tcl $(FLOW_COMMON) $(call CONSTRAINTS,$(1)) $(if $(filter final,$(VIEW_STAGE)),build/$(1)/gds.sum))
 endef
 
 ifneq ($(wildcard designs/*.json),)
@@ -117,13 +117,18 @@ build/%/final.gds: build/%/gds.sum | build/%/final.odb
 
 build/jersey_ocu/final.gds: | $(foreach partition,$(PARTITIONS),build/$(partition)/final.gds)
 
-build/%/views/done: build/%/views.sum | build/%/$(VIEW_STAGE).odb
+# routed views keep their notches clear of the level's own wires, which its GDS gives
+VIEW_GDS = $(if $(filter final,$(VIEW_STAGE)),build/$(1)/final.gds)
+
+build/%/views/done: build/%/views.sum | build/%/$(VIEW_STAGE).odb $(call VIEW_GDS,%)
 	@mkdir -p $(@D)
 	for corner in slow typical fast; do \
 	  CORNER=$$corner LEVEL=$* OUT=build/$* $(PLACE_AND_ROUTE) $(call stage_script,$*,views) > build/$*/views_$$corner.log 2>&1 \
 	    || { tail -n 25 build/$*/views_$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) flow/open_pins.py build/$*/views/$*.lef
+	$(PYTHON) flow/open_pins.py build/$*/views/$*.lef $(call VIEW_GDS,$*) > build/$*/open_pins.log 2>&1 \
+	  || { tail -n 25 build/$*/open_pins.log; exit 1; }
+	@tail -n 1 build/$*/open_pins.log
 	touch $@
 
 build/%/3_place.png: build/%/3_place.odb

@@ -2,17 +2,13 @@
 set aspect 2.0
 set pin_halo 1.08
 set edge_halo 0.54
-set partition_orientations {ocu_index_bank {R0 R0 MX MX} ocu_hazard {R0}}
+source flow/partition_pins.tcl
 set pin_sides {bottom clk bottom rst_n bottom reg_clk bottom reg_rst_n left cmd_* left reg_* right dec_* top cpl_* bottom *}
 
 # power
 set strap_width 2.0
 set strap_pitch 10.8
 set stack_pitch 21.6
-set tie_width 1.89
-set tie_pitch 10.8
-# the M8 straps' edges lie midway between rails
-set tie_offset 2.97
 set strap_offset 5.4
 set edge_offset 2.08
 set strap_clearance 1.0

@@ -263,6 +263,129 @@ dict for {name chain} $chains {
 }
 set_dont_touch [concat clock_port_buffer {*}[lmap {name chain} $chains { lmap buffer $chain { $buffer getName } }]]
 
+# the rails in the pin windows have no stacks over some 40 um, and the clock buffers and gates there, which
+# switch every cycle, drew the top's worst drop along them. Each gets a stack of each net on its own rails at
+# the nearest M9 strap of the net, copied from a whole stack of that net elsewhere
+set windows [lmap blockage [$block getBlockages] {
+  if {![$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}]
+set clock_cells [lmap inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|clockgate|.*_clock_tap_|top_clock_delay)} [$inst getName]]} continue
+  set box [$inst getBBox]
+  set inside 0
+  foreach window $windows {
+    lassign $window x1 y1 x2 y2
+    if {[$box xCenter] > $x1 && [$box xCenter] < $x2 && [$box yCenter] > $y1 && [$box yCenter] < $y2} {
+      set inside 1
+    }
+  }
+  if {!$inside} continue
+  set inst
+}]
+set m8_shapes {}
+foreach net {VDD VSS} {
+  foreach shape [[lindex [[$block findNet $net] getSWires] 0] getWires] {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M8"} {
+      lappend m8_shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+set added 0
+foreach net {VDD VSS} {
+  set swire [lindex [[$block findNet $net] getSWires] 0]
+  set rails {}
+  set straps {}
+  set stacks {}
+  foreach shape [$swire getWires] {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+      if {[[$via getBottomLayer] getName] ni {M2 M3 M4 M5 M6 M7 M8} || [$shape getDY] > [microns 0.2]} continue
+      dict lappend stacks [list [$shape xCenter] [$shape yCenter]] $shape
+      continue
+    }
+    set layer [[$shape getTechLayer] getName]
+    if {$layer eq "M2" && [$shape getDX] > [microns 1.0]} {
+      lappend rails [list [$shape xMin] [$shape yCenter] [$shape xMax]]
+    } elseif {$layer eq "M9" && [$shape getDY] > [microns 20.0] && [$shape getDX] == [microns $strap_width]} {
+      lappend straps [$shape xCenter]
+    } elseif {$layer in {M3 M4 M5 M6 M7 M8} && [$shape getDX] <= [microns $strap_width] && [$shape getDY] <= [microns 0.2]} {
+      dict lappend stacks [list [$shape xCenter] [$shape yCenter]] $shape
+    }
+  }
+
+  # a whole stack has a via from each layer from M2 up to M9
+  set template {}
+  dict for {place shapes} $stacks {
+    set vias [lsort -unique [lmap shape $shapes {
+      if {![$shape isVia]} continue
+      set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+      [$via getBottomLayer] getName
+    }]]
+    if {[llength $vias] != 7} continue
+    foreach strap $straps {
+      if {abs([lindex $place 0] - $strap) < [microns [expr {$strap_width / 2}]]} {
+        set template [list $place $shapes [expr {[lindex $place 0] - $strap}]]
+        break
+      }
+    }
+    if {[llength $template]} break
+  }
+  if {![llength $template]} {
+    error "no whole rail stack of $net to copy"
+  }
+  lassign $template template_place template_shapes template_offset
+  lassign $template_place template_x template_y
+
+  foreach inst $clock_cells {
+    set box [$inst getBBox]
+    set strap_x [lindex $straps 0]
+    foreach strap $straps {
+      if {abs($strap - [$box xCenter]) < abs($strap_x - [$box xCenter])} {
+        set strap_x $strap
+      }
+    }
+    if {abs($strap_x - [$box xCenter]) > [microns [expr {$strap_pitch / 2}]]} continue
+    set strap_x [expr {$strap_x + $template_offset}]
+    foreach rail $rails {
+      lassign $rail low rail_y high
+      if {$rail_y ni [list [$box yMin] [$box yMax]] || $low > $strap_x || $high < $strap_x} continue
+      if {[dict exists $stacks [list $strap_x $rail_y]]} continue
+      set dx [expr {$strap_x - $template_x}]
+      set dy [expr {$rail_y - $template_y}]
+      set footprint [list [expr {$strap_x - [microns 0.3]}] [expr {$rail_y - [microns 0.3]}] \
+        [expr {$strap_x + [microns 0.3]}] [expr {$rail_y + [microns 0.3]}]]
+      set blocked 0
+      foreach m8 $m8_shapes {
+        lassign $m8 x1 y1 x2 y2
+        if {$x1 < [lindex $footprint 2] && $x2 > [lindex $footprint 0] && $y1 < [lindex $footprint 3] && $y2 > [lindex $footprint 1]} {
+          set blocked 1
+        }
+      }
+      if {$blocked} continue
+      set copies {}
+      foreach shape $template_shapes {
+        if {[$shape isVia]} {
+          if {[$shape getBlockVia] ne "NULL"} {
+            lappend copies [odb::dbSBox_create $swire [$shape getBlockVia] [expr {[$shape xCenter] + $dx}] \
+              [expr {[$shape yCenter] + $dy}] STRIPE]
+          } else {
+            lappend copies [odb::dbSBox_create $swire [$shape getTechVia] [expr {[$shape xCenter] + $dx}] \
+              [expr {[$shape yCenter] + $dy}] STRIPE]
+          }
+        } else {
+          lappend copies [odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $dx}] \
+            [expr {[$shape yMin] + $dy}] [expr {[$shape xMax] + $dx}] [expr {[$shape yMax] + $dy}] STRIPE]
+        }
+      }
+      dict set stacks [list $strap_x $rail_y] $copies
+      incr added
+    }
+  }
+}
+puts "added $added rail stacks for [llength $clock_cells] clock cells in the pin windows"
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
@@ -274,7 +397,11 @@ report_slacks $corners $out/4_cts_summary.rpt "tree"
 
 # repair at both corners; hold inside a partition reads some picoseconds worse in flat timing
 set hold_margin 6
+# the mode's constraints hold scan_en by case analysis, which hides the slew of its nets from repair; sign-off
+# judges it, and a buffer placed for timing drove two partitions' scan_en pins at 0.39 ns
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -25,7 +25,8 @@ report_slacks $corners $out/5_global_route_summary.rpt "global route"
 # repair on the routes' wires, at both corners as after the tree; repair_design is left out, since on routes
 # it buffers every net into or over a partition against its neighbours' coupling, which no limit asks for,
 # and the spine then overflows (the report below shows the limits kept)
-set hold_margin 6
+# hold at FF fell by 7.5 ps from these routes to the extracted wires on a port path into the register port
+set hold_margin 10
 repair_timing -setup -hold -hold_margin $hold_margin
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/5_global_route_electrical.rpt
 global_route -start_incremental

@@ -259,12 +259,100 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 4
 # M5 pins join them by stacks four cuts tall: stacks of the full strap width left M6 pieces 1.5 um tall,
 # against the 0.64 um that M6 allows across its direction. The offset puts the straps' edges midway between
 # rails
-define_pdn_grid -macro -cells $partitions -name partitions -grid_over_boundary
-add_pdn_stripe -grid partitions -layer M8 -width $tie_width -pitch $tie_pitch -offset $tie_offset
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch $cut_pitch -max_rows 4
-add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch $cut_pitch
+foreach partition $partitions {
+  define_pdn_grid -macro -cells $partition -name ${partition}_ties -grid_over_boundary
+  add_pdn_stripe -grid ${partition}_ties -layer M8 -width $tie_width -pitch $tie_pitch \
+    -offset [dict get $tie_offsets $partition]
+  add_pdn_connect -grid ${partition}_ties -layers {M5 M8} -cut_pitch $cut_pitch -max_rows 4
+  add_pdn_connect -grid ${partition}_ties -layers {M8 M9} -cut_pitch $cut_pitch
+}
 
 pdngen -skip_trim
+
+# a strap of the partitions' grid that reaches past a partition's lower or upper edge meets no supply pin
+# there, and would cover the rails and stacks of the rows beyond: it goes, with its vias
+set tie_boxes {}
+foreach inst [block_macros] {
+  if {[[$inst getMaster] getName] ni $partitions} continue
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    set outside {}
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M8" || [$shape getDY] != [microns $tie_width]} continue
+      if {[$shape xMax] <= [$box xMin] || [$shape xMin] >= [$box xMax]} continue
+      if {[$shape yMax] <= [$box yMin] || [$shape yMin] >= [$box yMax]} continue
+      if {[$shape yMin] >= [$box yMin] && [$shape yMax] <= [$box yMax]} continue
+      lappend outside $shape
+    }
+    foreach strap $outside {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} continue
+        set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+        if {[[$via getBottomLayer] getName] ni {M7 M8}} continue
+        if {[$shape xCenter] > [$strap xMin] && [$shape xCenter] < [$strap xMax]
+            && [$shape yCenter] > [$strap yMin] && [$shape yCenter] < [$strap yMax]} {
+          odb::dbSBox_destroy $shape
+        }
+      }
+      odb::dbSBox_destroy $strap
+      incr removed_ties
+    }
+  }
+}
+puts "removed [expr {[info exists removed_ties] ? $removed_ties : 0}] partition straps that cross a partition's edge"
+
+# each partition supply pin lies under an M8 strap of its net and takes a stack, or the grid check would feed
+# that pin's share of the partition's current into a floating node
+set unfed {}
+foreach inst [block_macros] {
+  set master [$inst getMaster]
+  if {[$master getName] ni $partitions} continue
+  set box [$inst getBBox]
+  set mirrored [expr {[$inst getOrient] in {MX R180}}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    set vias {}
+    foreach swire [[$block findNet [$mterm getName]] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} continue
+        set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
+        if {[[$via getBottomLayer] getName] eq "M5"} {
+          lappend vias [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach geometry [$mpin getGeometry] {
+        if {[[$geometry getTechLayer] getName] ne "M5"} continue
+        set x1 [expr {[$box xMin] + [$geometry xMin]}]
+        set x2 [expr {[$box xMin] + [$geometry xMax]}]
+        if {$mirrored} {
+          set y1 [expr {[$box yMax] - [$geometry yMax]}]
+          set y2 [expr {[$box yMax] - [$geometry yMin]}]
+        } else {
+          set y1 [expr {[$box yMin] + [$geometry yMin]}]
+          set y2 [expr {[$box yMin] + [$geometry yMax]}]
+        }
+        set fed 0
+        foreach via $vias {
+          lassign $via a1 b1 a2 b2
+          if {$a1 < $x2 && $a2 > $x1 && $b1 < $y2 && $b2 > $y1} {
+            set fed 1
+            break
+          }
+        }
+        if {!$fed} {
+          lappend unfed [format "%s %s (%.3f %.3f)" [$inst getName] [$mterm getName] \
+            [dbu_to_microns $x1] [dbu_to_microns $y1]]
+        }
+      }
+    }
+  }
+}
+if {[llength $unfed]} {
+  error "[llength $unfed] partition supply pins take no stack: [join [lrange $unfed 0 9] {, }]"
+}
 
 # the patches run from the partition edge across the edge strap on each of the partition's M8 straps of the
 # strap's net, with a via array where they cross it

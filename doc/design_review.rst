@@ -123,7 +123,9 @@ a thin margin.
      - One-bank throughput and read-then-write runs.
      - open: one bank 4.028 cycles, read then write 3.899 (r04_throughput);
        the followers of F1 reach 3.709 on their branch and are not adopted
-       (r12_one_bank_headroom)
+       (r12_one_bank_headroom); followers ahead of removes reach 3.333 but
+       leave plain one-bank traffic at 4.0 and are not adopted (G1,
+       r17_one_bank_third)
    * - R12
      - The 60 ps SRAM clock advance shrinks to about 30 ps at FF, leaving about
        10 ps of hold on SRAM inputs.
@@ -233,6 +235,64 @@ findings stand as the cases that it would have to pass.
    * - F3
      - The changed plan calls its 4.0 without followers "as before", where the
        run measured 4.028.
+     - minor
+     - Correct the sentence.
+     - none
+     - not adopted
+
+Followers ahead of removes
+--------------------------
+
+The third change for the one-bank rate lets a command that would follow its
+blocker go ahead of the remove and replay heads, each head passed once, and
+restates the decision bound with starts to one bank as contention. It was
+reviewed in the same way, by a reviewer with no part in it, against the
+requirements, the changed plan, the interface manual and the branch's runs
+(run record ``r17_one_bank_third``). F1 to F3 are answered in its text. The
+change is not adopted, so these findings too stand as cases that it would
+have to pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 10 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - Writes to distinct ranges of one bank, no two overlapping, have no
+       blocker to follow: each command still costs an insert and a remove,
+       four macro cycles, and the run gave 3.999 to 4.004 cycles a command
+       over seeds 1 to 8, above the interface's 4.0 on seven.
+     - serious
+     - A remove that reads and writes only its slot's macro, with the
+       scheduler arbitrating per macro, or a narrower interface promise,
+       which the requirements do not allow.
+     - one-bank run without overlaps (``one_bank_plain``, on the branch
+       only)
+     - not adopted
+   * - G2
+     - A first decision after at most one start to its bank in the three
+       cycles before it can come exactly at the 14-edge bound, with no spare
+       edge.
+     - minor
+     - State the bound with its worst case worked, or start fewer
+       transactions in a row to one bank.
+     - latency case C0 to C3
+     - not adopted
+   * - G3
+     - A command may not take a bank that a waiting remove or replay needs;
+       only an RTL assertion (a wait of at most seven cycles) states it.
+     - minor
+     - State the rule and its bound in the plan.
+     - remove behind a follower chain
+     - not adopted
+   * - G4
+     - A sentence of the interface on the priority of removes over commands
+       no longer holds once a follower can pass a remove.
      - minor
      - Correct the sentence.
      - none

@@ -98,28 +98,44 @@ def clear_notch(cut, pin, side, shapes):
 
     The top's wire runs onto the pin along its track and may end anywhere in the notch, so the notch stops a
     spacing short of any other shape across the pin's own width. Shapes beside the pin are the level's wires to
-    neighbouring pins, which the top's wire passes at its track's spacing."""
+    neighbouring pins, which the top's wire passes at its track's spacing.
+
+    Notches of neighbouring pins overlap, so a shallower notch alone is opened again by its neighbours. Each
+    shape that makes a notch shallower therefore also gives a keep-out: the shape grown by the spacing, within
+    the notch and beyond the pin, which stays obstructed whatever the other notches open."""
     x1, y1, x2, y2 = pin
     a1, b1, a2, b2 = cut
+    keepouts = []
     for box in shapes:
         if side in ("bottom", "top") and (box[2] <= x1 - CLEARANCE or box[0] >= x2 + CLEARANCE):
             continue
         if side in ("left", "right") and (box[3] <= y1 - CLEARANCE or box[1] >= y2 + CLEARANCE):
             continue
+        grown = (box[0] - CLEARANCE, box[1] - CLEARANCE, box[2] + CLEARANCE, box[3] + CLEARANCE)
         if side == "bottom" and box[3] > y2:
             b2 = min(b2, max(y2, box[1] - CLEARANCE))
+            beyond = (cut[0], y2, cut[2], cut[3])
         elif side == "top" and box[1] < y1:
             b1 = max(b1, min(y1, box[3] + CLEARANCE))
+            beyond = (cut[0], cut[1], cut[2], y1)
         elif side == "left" and box[2] > x2:
             a2 = min(a2, max(x2, box[0] - CLEARANCE))
+            beyond = (x2, cut[1], cut[2], cut[3])
         elif side == "right" and box[0] < x1:
             a1 = max(a1, min(x1, box[2] + CLEARANCE))
-    return (a1, b1, a2, b2)
+            beyond = (cut[0], cut[1], x1, cut[3])
+        else:
+            continue
+        keepout = (max(grown[0], beyond[0]), max(grown[1], beyond[1]), min(grown[2], beyond[2]), min(grown[3], beyond[3]))
+        if keepout[0] < keepout[2] and keepout[1] < keepout[3]:
+            keepouts.append(keepout)
+    return (a1, b1, a2, b2), keepouts
 
 
 def notches(text, shapes):
     width, height = (float(value) for value in re.search(r"SIZE (\S+) BY (\S+) ;", text).groups())
     cuts = {}
+    keepouts = {}
     clipped = 0
     pins = {}
     layer = None
@@ -149,13 +165,14 @@ def notches(text, shapes):
                 continue
             if shapes is not None:
                 window = (cut[0] - CLEARANCE, cut[1] - CLEARANCE, cut[2] + CLEARANCE, cut[3] + CLEARANCE)
-                notch = clear_notch(cut, pin, side, shapes.others(layer, pin, window, pins[layer]))
+                notch, kept = clear_notch(cut, pin, side, shapes.others(layer, pin, window, pins[layer]))
+                keepouts.setdefault(layer, []).extend(kept)
                 if notch != cut:
                     clipped += 1
                     print(f"{match.group(1)} {layer}: notch {' '.join('%.3f' % v for v in notch)}")
                 cut = notch
             cuts.setdefault(layer, []).append(cut)
-    return cuts, clipped
+    return cuts, keepouts, clipped
 
 
 def strap_heights(plan, macro, height, net):
@@ -220,7 +237,7 @@ def main():
     text, counts = supply_pins(text, plan_settings(PLAN))
     start = text.index("\n  OBS\n") + 1
     end = text.index("\n  END\n", start) + 1
-    cuts, clipped = notches(text, shapes)
+    cuts, keepouts, clipped = notches(text, shapes)
     lines = ["  OBS"]
     count = 0
     for layer, *corners in re.findall(r"LAYER (\S+) ;\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;", text[start:end]):
@@ -228,6 +245,8 @@ def main():
         for cut in cuts.get(layer, []):
             boxes = [piece for box in boxes for piece in subtract(box, cut)]
         boxes = [box for box in boxes if min(box[2] - box[0], box[3] - box[1]) >= THINNEST]
+        # keep-outs are listed once, on the layer's first obstruction
+        boxes += sorted(set(keepouts.pop(layer, [])))
         lines.append(f"    LAYER {layer} ;")
         lines.extend("     RECT  %.3f %.3f %.3f %.3f ;" % box for box in boxes)
         count += len(boxes)

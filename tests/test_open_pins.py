@@ -86,3 +86,25 @@ def test_partition_without_supply_straps_fails(tmp_path):
     result, _ = abstract(tmp_path, text=text)
     assert result.returncode != 0
     assert "no M5 supply pins on VSS" in result.stdout + result.stderr
+
+
+def test_neighbouring_notch_does_not_reopen_a_shallower_one(tmp_path):
+    # a neighbour 0.096 um to the right: its full-depth notch overlaps scan_out[1]'s track
+    neighbour = ("  PIN scan_out[2]\n    DIRECTION OUTPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER M5 ;\n"
+                 "        RECT  10.104 0 10.128 0.084 ;\n    END\n  END scan_out[2]\n")
+    text = (CASES / "bank.lef").read_text().replace("  PIN scan_out[0]\n", neighbour + "  PIN scan_out[0]\n", 1)
+    shapes = [
+        (10.008, 0.0, 10.032, 0.084),
+        (10.008, 0.181, 10.032, 1.0),
+        (10.104, 0.0, 10.128, 0.084),
+        (10.104, 0.084, 10.128, 2.0),
+        (20.008, 0.0, 20.032, 2.0),
+    ]
+    result, text = abstract(tmp_path, text=text, shapes=shapes)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan_out[1] M5: notch 9.928 -1.000 10.112 0.136" in result.stdout
+    # scan_out[1]'s track stays obstructed from 45 nm short of its own wire, while the neighbour's own track,
+    # whose wire touches its pin, keeps the full depth
+    assert not obstructed(text, 10.02, 0.13) and obstructed(text, 10.02, 0.14)
+    assert obstructed(text, 10.03, 0.2)
+    assert not obstructed(text, 10.116, 0.2) and obstructed(text, 10.116, 0.24)

@@ -8,6 +8,93 @@ set ::clock_tree_built 1
 read_constraints constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 file delete $out/final_summary.rpt $out/final_clock.rpt
+set block [ord::get_db_block]
+
+# hold on the extracted wires. Global routing estimates a long wire slower than extraction finds it, so a
+# path from a port into the register port lost 12 ps of hold at FF between the repaired global routes and the
+# extracted layout (12.6 ps to 0.7 ps), more than the global-route margin. Endpoints under the margin here
+# get hold buffers on the routed layout: every other cell stays where it is, and only the nets whose pins
+# changed are routed again
+set hold_margin 8
+proc hold_endpoints_under {margin} {
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $margin} {
+      incr count
+    }
+  }
+  return $count
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+  }
+  lsort $pins
+}
+proc hold_cells {status cells} {
+  global block
+  foreach name $cells {
+    [$block findInst $name] setPlacementStatus $status
+  }
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/final_routed.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/final_routed.spef
+}
+set under [hold_endpoints_under $hold_margin]
+puts "hold on the extracted wires: $under endpoints under $hold_margin ps"
+if {$under} {
+  set base_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set base_pins [$net getName] [net_pins $net]
+  }
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed [$inst getName]
+    }
+  }
+  set_wire_values
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  hold_cells LOCKED $placed
+  detailed_placement
+  hold_cells PLACED $placed
+  global_connect
+  global_route -end_incremental
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq [net_pins $net]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "hold repair: [llength $placed] cells held in place, $rerouted nets routed again"
+  detailed_route -output_drc $out/final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+  set report [open $out/final_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+  puts "router violations $violations after the hold repair"
+  if {$violations} {
+    error "the hold repair left $violations router violations"
+  }
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/final_routed.spef
+  foreach corner $corners {
+    read_spef -corner $corner $out/final_routed.spef
+  }
+  puts "hold on the extracted wires after repair: [hold_endpoints_under $hold_margin] endpoints under $hold_margin ps"
+}
 
 # fill every row; decap cells are left out, since after routing they can break spacing to the wires
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -2,7 +2,9 @@ LEVEL ?= ocu_index_bank
 PARTITIONS := ocu_index_bank ocu_hazard
 LEVELS := $(PARTITIONS) jersey_ocu
 PYTHON ?= python3
-PYTEST ?= $(PYTHON) -m pytest
+# the tests want a Python that has pytest; the default one may lack it where the system one has it
+PYTEST_PYTHON := $(firstword $(foreach python,$(PYTHON) /usr/bin/python3,$(shell $(python) -c 'import pytest' 2>/dev/null && echo $(python))) no-python-with-pytest)
+PYTEST ?= $(PYTEST_PYTHON) -m pytest
 
 design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 $(foreach level,$(LEVELS),$(eval RTL_$(level) := $(call design_files,$(level))))

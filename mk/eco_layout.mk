@@ -15,8 +15,14 @@ $(shell mkdir -p $(1) && { echo threads $(FLOW_THREADS); sha256sum $(3) 2>&1; } 
   else mv $(1)/$(2).sum.new $(1)/$(2).sum; fi)
 endef
 
+# the revision's synthesis has a sum of its sources, so that its netlist is redone only when they change;
+# the stages after it hash sums and base files only, never a file that this chain writes itself, so that a
+# later make call computes the same sums and redoes nothing
+$(call eco_sum,$(ECO_BANK),synth,$(ECO_BUILD)/rtl.sum eco/designs/ocu_index_bank.json tools/synth.tcl \
+  $(wildcard constraints/*.sdc))
+
 ifneq ($(wildcard $(BASE_BANK)/final.odb),)
-$(call eco_sum,$(ECO_BANK),patch,$(BASE_BANK)/final.v $(ECO_BANK)/synth.v flow/eco_cones.py)
+$(call eco_sum,$(ECO_BANK),patch,$(BASE_BANK)/final.v $(ECO_BANK)/synth.sum flow/eco_cones.py)
 $(call eco_sum,$(ECO_BANK),eco,$(ECO_BANK)/patch.sum $(BASE_BANK)/final.odb $(BASE_BANK)/final_summary.rpt \
   $(ECO_STAGE_FILES))
 $(call eco_sum,$(ECO_BANK),gds,$(ECO_BANK)/eco.sum flow/gds.py)
@@ -38,24 +44,24 @@ eco-top: $(ECO_TOP)/final.gds
 
 # the patch comes from the routed base netlist and the new synthesis, and the stage applies it to a copy of
 # the base database; the base itself is only read
-$(ECO_BANK)/eco_patch.tcl: $(ECO_BANK)/patch.sum $(ECO_BANK)/synth.v
+$(ECO_BANK)/eco_patch.tcl: $(ECO_BANK)/patch.sum | $(ECO_BANK)/synth.v
 	$(PIN) $(PYTHON) flow/eco_cones.py $(BASE_BANK)/final.v $(ECO_BANK)/synth.v $@ \
 	  > $(ECO_BANK)/eco_cones.log 2>&1 || { tail -n 25 $(ECO_BANK)/eco_cones.log; exit 1; }
 	@head -n 1 $@
 
-$(ECO_BANK)/final.odb: $(ECO_BANK)/eco.sum $(ECO_BANK)/eco_patch.tcl
+$(ECO_BANK)/final.odb: $(ECO_BANK)/eco.sum | $(ECO_BANK)/eco_patch.tcl
 	LEVEL=ocu_index_bank OUT=$(ECO_BANK) BASE=$(BASE_BANK) PATCH=$(ECO_BANK)/eco_patch.tcl \
 	  $(PLACE_AND_ROUTE) flow/ocu_index_bank/eco.tcl > $(ECO_BANK)/eco.log 2>&1 \
 	  || { tail -n 25 $(ECO_BANK)/eco.log; exit 1; }
 	touch $@
 	@cat $(ECO_BANK)/eco_summary.rpt
 
-$(ECO_BANK)/final.gds: $(ECO_BANK)/gds.sum $(ECO_BANK)/final.odb
+$(ECO_BANK)/final.gds: $(ECO_BANK)/gds.sum | $(ECO_BANK)/final.odb
 	$(PYTHON) flow/gds.py $(ECO_BANK)/final.def $@ > $(ECO_BANK)/gds.log 2>&1 \
 	  || { tail -n 25 $(ECO_BANK)/gds.log; exit 1; }
 	@cat $(ECO_BANK)/gds.log
 
-$(ECO_BANK)/views/done: $(ECO_BANK)/views.sum $(ECO_BANK)/final.odb $(ECO_BANK)/final.gds
+$(ECO_BANK)/views/done: $(ECO_BANK)/views.sum | $(ECO_BANK)/final.odb $(ECO_BANK)/final.gds
 	@mkdir -p $(@D)
 	for corner in slow typical fast; do \
 	  CORNER=$$corner LEVEL=ocu_index_bank OUT=$(ECO_BANK) VIEW_STAGE=final $(PLACE_AND_ROUTE) flow/views.tcl \
@@ -68,7 +74,7 @@ $(ECO_BANK)/views/done: $(ECO_BANK)/views.sum $(ECO_BANK)/final.odb $(ECO_BANK)/
 
 # the top keeps its own layout and takes the revised bank by its abstract and its GDS; its database, netlist
 # and parasitics are the base ones, and its views are written again against the revised bank's
-$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sum $(ECO_BANK)/final.gds $(ECO_BANK)/views/done
+$(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sum | $(ECO_BANK)/final.gds $(ECO_BANK)/views/done
 	$(PYTHON) flow/gds.py $(BASE_TOP)/final.def $@ $(ECO_BANK)/views/ocu_index_bank.lef $(ECO_BANK)/final.gds \
 	  build/ocu_hazard/views/ocu_hazard.lef build/ocu_hazard/final.gds > $(ECO_TOP)/gds.log 2>&1 \
 	  || { tail -n 25 $(ECO_TOP)/gds.log; exit 1; }

@@ -114,7 +114,8 @@ a thin margin.
      - Sign-off timing and crossing checks on the top. Register runs at
        100 MHz, first access after each reset included.
      - passed: whole sign-off timing and crossing checks of the top in both
-       modes, r11_signoff, and the closure run
+       modes, r11_signoff, the closure run and the freeze run
+       (r18_freeze_run)
    * - R11
      - Alternating reads and writes of one range in one bank need two
        inserts, two removes and a replay, nine macro cycles per eight.

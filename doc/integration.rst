@@ -66,8 +66,8 @@ the bank's views. The hazard partition is the base one in both revisions.
 The ASAP7 platform's extraction rules hold a single process corner, so a
 level's three SPEF files come from one extraction and are identical (the
 manifest shows one hash for all three). The corner spread is in the cells'
-Liberty views only. The sign-off runs of ``r11_signoff`` extract the same way
-and give the same wire capacitance at SS, TT and FF (29.12 pF at the top).
+Liberty views only. The sign-off runs of ``r18_freeze_run`` extract the same
+way, and the top's SPEF files at SS and FF there are the same file.
 
 The SDC of a mode is that mode's constraint files, as sign-off reads them,
 written back by the timing engine after they were read on the routed layout
@@ -87,15 +87,16 @@ constraints changes. It fails, and the target with it, when
   project's constraints in any path group, for setup or hold, at any corner,
 * or its inputs change while it is being collected.
 
-Both revisions were collected in the tree of the closure run (run records
-``r14_closure_run`` and ``r15_zero_fill_eco``) and passed every check above,
-and their SPEF files equal the flow's own final extraction. In the zero-fill
+The base was collected in the freeze run (run record ``r18_freeze_run``), and
+the zero-fill revision from the same layouts in the working tree after a fix
+to its make chain (same record); both passed every check above, and their
+SPEF files equal the flow's own final extraction. In the zero-fill
 revision the top's database, netlist and parasitics are the base top's, since
 its own layout does not change, while its GDS holds the revised bank and its
 timing views are written again against the revised bank's views. The hand-off
 carries the ECO script ``eco.tcl`` and the RTL patch; the script also runs
-``flow/eco_cones.py`` of this repository. The design is not signed off
-(Jersey-OCU, Status). The hand-off SDC files have been read back as above but
+``flow/eco_cones.py`` of this repository. The partitions sign off in both
+revisions; the top is open on the one-bank rate alone (Jersey-OCU, Status). The hand-off SDC files have been read back as above but
 not run through sign-off.
 
 Assembly of the top
@@ -139,8 +140,9 @@ The top's abstract is 434.16 x 217.08 um, the bank's 167.616 x 98.28 um and
 the hazard partition's 58.32 x 208.44 um. The top's SPEF holds the top's own
 nets only. For flat timing, each partition's SPEF is read onto its instances
 (``read_spef -path u_bank0`` and so on, the bank's file four times), as
-``make flat-timing`` does. On the layouts of ``r11_signoff`` flat timing gives
-+11.89 ps of setup at SS and +8.88 ps of hold at FF in the functional mode.
+``make flat-timing`` does. On the layouts of ``r18_freeze_run`` flat timing
+gives +7.48 ps of setup at SS and +9.80 ps of hold at FF in the functional
+mode.
 
 Clocks
 ------
@@ -162,40 +164,40 @@ neighbouring trees to the block's mean insertion delay.
      - FF
      - Source
    * - mean insertion, ``clk`` pin to all 16,534 flops
-     - 413.1 ps
-     - 243.0 ps
+     - 421.4 ps
+     - 248.5 ps
      - ``make clock-check``
    * - least and greatest insertion
-     - 390.4 to 429.4 ps
-     - 231.3 to 253.7 ps
+     - 391.6 to 438.8 ps
+     - 225.7 to 261.7 ps
      - ``make clock-check``
    * - skew between all flops
-     - 39.0 ps
-     - 22.4 ps
+     - 47.2 ps
+     - 36.0 ps
      - ``make clock-check``
    * - mean arrival at the top's own flops
-     - 410 ps
-     - 244 ps
+     - 411 ps
+     - 241 ps
      - sign-off
    * - insertion inside the bank and the hazard partition
-     - 230 ps, 211 ps
+     - 245 ps, 211 ps
      -
      - sign-off
    * - SRAM clock advance over their flops
-     - 41.3 to 71.2 ps
-     -
+     - 41.3 to 72.4 ps
+     - 20.8 to 39.5 ps
      - ``make clock-check``
 
-All figures are from the layouts of ``r11_signoff``, the sign-off ones from
-its whole runs and the others from ``make signoff-own`` on the same layouts.
-The top's sign-off run gives 305 ps at TT for the mean arrival at its own
-flops. The SRAM clock pins are tapped ahead of the flops that drive them,
+All figures are from the layouts of ``r18_freeze_run``, the sign-off ones
+from its whole runs and the others from ``make signoff-own`` on the same
+layouts. The top's sign-off run gives 303 ps at TT for the mean arrival at its
+own flops. The SRAM clock pins are tapped ahead of the flops that drive them,
 because the macros need 50 ps of hold on their inputs. They are left out of
 the skew figure and are not seen from outside.
 
 ``reg_clk`` (100 MHz) is asynchronous to ``clk`` and needs no balance with it.
 It reaches only the register port flops near the west edge, with a mean
-arrival of 119 ps at SS and 72 ps at FF (``r11_signoff``). In scan shift both
+arrival of 167 ps at SS and 98 ps at FF (``r18_freeze_run``). In scan shift both
 clocks run at 100 MHz.
 
 Port timing
@@ -243,9 +245,9 @@ budget counts from the clock pin of one register at that mean arrival.
      -
      -
 
-The top's whole sign-off run in ``r11_signoff`` meets these budgets in both
-modes at SS and FF, with a worst setup slack of +24.8 ps and a worst hold
-slack of +8.5 ps over all paths.
+The top's whole sign-off run in ``r18_freeze_run`` meets these budgets in
+both modes at SS and FF, with a worst setup slack of +24.8 ps and a worst hold
+slack of +11.7 ps over all paths.
 
 ``cmd_ready``, ``cpl_ready`` and ``dec_valid`` also fall combinationally when
 ``rst_n`` falls. That path is asynchronous and is not timed against ``clk``.
@@ -254,10 +256,14 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
-straps across the die, 1.6 um wide at a 21.6 um pitch, which the chip feeds
-from its bump array. The top's sign-off run assumes ``VDD`` and ``VSS`` bumps
-alternating on a 43.2 um array. Partitions present their supply pins on M5
-straps, and the top joins them to its M9 straps through via stacks.
+straps across the die, 2.0 um wide, ``VDD`` and ``VSS`` alternating every
+5.4 um, which the chip feeds from its bump array. The top's sign-off run
+assumes 16 um ``VDD`` and ``VSS`` bumps alternating like a chessboard on a
+43.2 um array, each feeding the M9 straps of its net under its whole pad.
+Partitions present their supply pins on M5 straps. A partition's abstract
+shows a strap as a pin only where the top's M8 straps of the same net cross
+it (1.35 um wide, each net every 5.4 um), and the top joins every such pin to
+its M8 strap through a via stack, and the M8 straps to the M9 straps.
 
 The static drop limit is 2% per rail at SS (0.63 V). A cell inside a
 partition sees the top's drop and its own partition's drop in series, so the
@@ -270,13 +276,13 @@ the bumps, so the chip's own drop up to the bumps is outside them.
 
    * - Level
      - Share of the limit
-     - Measured in ``r11_signoff``
+     - Measured in ``r18_freeze_run``
    * - ``jersey_ocu``, via stacks included
      - 1.4%
-     - 25.3% on ``VDD``, 36.6% on ``VSS``, open
+     - 1.12% on ``VDD``, 1.38% on ``VSS``
    * - ``ocu_index_bank``
      - 0.6%
-     - 0.633% on ``VDD``, 0.632% on ``VSS``, open
+     - 0.24%
    * - ``ocu_hazard``
      - 0.6%
      - 0.56%
@@ -284,11 +290,10 @@ the bumps, so the chip's own drop up to the bumps is outside them.
 The drop analysis takes 3.0 mW for each of the 20 256x128 SRAMs, 2.0 mW for
 each of the four 256x64 and 1.5 mW for each of the four 256x32, 74 mW in all.
 Sign-off gives 155.0 mW for the die, of which 28.4 mW in each bank and
-36.0 mW in the hazard partition (``r11_signoff``). The top's drop is open
-because its own rails in the west column, the east strip and the channel
-between the bank columns reach no M9 strap of one of the two nets. Until the
-top's grid meets its share, the chip can rely on the shares but not on the
-top's figure.
+36.0 mW in the hazard partition (``r18_freeze_run``). The top's worst points
+are its own cells in the west column (``VSS``) and the east strip (``VDD``),
+not the partitions' pins; the top meets its share with 0.02 points to spare
+on ``VSS``.
 
 Resets
 ------

@@ -1108,15 +1108,25 @@ Partition grid
 ~~~~~~~~~~~~~~
 
 Each partition has rails on M1 and M2 and strap pairs on M5 every 10.8 um,
-0.12 um wide, which are also its supply pins. The macros' M4 pins join the
-straps over them. In the bank, the clock taps and address buffers gather in
-the rows along each macro's pin edge, where a regular strap can be 7 um away
-along 28 ohm/um of rail. Each pin edge therefore gets a strap pair of its own
-just inside its rows, placed from the macros' pins. Its stacks take M3 and M4
-tracks where the pins' wires turn into the channel, so they stand on one row
-pair in two, and the clock stage adds the stacks of each tap buffer's own two
-rails once the taps are placed. Below the macros, where the rows carry the
-wires between the channels, these straps end.
+0.12 um wide. The macros' M4 pins join the straps over them. In the bank, the
+clock taps and address buffers gather in the rows along each macro's pin edge,
+where a regular strap can be 7 um away along 28 ohm/um of rail. Each pin edge
+therefore gets a strap pair of its own just inside its rows, placed from the
+macros' pins. Its stacks take M3 and M4 tracks where the pins' wires turn into
+the channel, so they stand on one row pair in two, and the clock stage adds
+the stacks of each tap buffer's own two rails once the taps are placed. Below
+the macros, where the rows carry the wires between the channels, these straps
+end.
+
+The straps are the partition's supply pins, but its abstract shows them only
+where the top's M8 straps of the same net cross them (below), each pin as
+tall as the M8 strap. The top feeds a strap through the stack at every such
+crossing, and the sign-off grid check of the top draws a partition's current
+at the middle of each of its pins. A whole strap as one pin would put all of
+its current onto the one stack nearest its middle. A crossing that not every
+placement of the partition has (a bank stands both upright and mirrored), or
+where a strap ends under the M8 strap, gives no pin. The bank then has 347
+VDD and 363 VSS pins, the hazard partition 228 and 234.
 
 Top grid
 ~~~~~~~~
@@ -1124,25 +1134,35 @@ Top grid
 The bumps are 16 um pads on a 43.2 um array, VDD and VSS alternating like a
 chessboard, and each pad feeds the M9 straps of its net that run under it, over
 its whole length. The M9 straps are 2 um wide and alternate every 5.4 um, so a
-pad covers one or two straps of its net. Over each partition, M8 straps 1.89 um
-wide, both nets every 10.8 um, join the partition's M5 pins by stacks of four
-rows of cuts, which keep the M6 pieces inside the 0.64 um that M6 allows across
-its direction, and meet every M9 strap of their net. The M8 straps' edges lie
-midway between rails.
+pad covers one or two straps of its net. Over each partition, M8 straps 1.35 um
+wide, VSS and VDD alternating every 2.7 um, join the partition's M5 pins by
+stacks of four rows of cuts, which keep the M6 pieces inside the 0.64 um that
+M6 allows across its direction, and meet every M9 strap of their net. Wider M8
+straps at this pitch break the 1.0 um spacing that M8 wants beside a wide
+strap. The first VSS strap stands 3.24 um above a bank's lower edge, so that
+a mirrored bank has its straps at the same heights, and 1.62 um above the
+hazard partition's, so that no strap crosses its upper edge; an M8 strap that
+would cross a partition's upper or lower edge meets no pin and is left out.
+The M8 straps' edges lie midway between rails.
 
 The top's own cells have rails on M1 and M2. They reach every second M9 strap
 of a net by stacks of four cuts a level, 0.4 um wide, so that the spine keeps
-its M3 to M7 tracks, and the pin windows of the spine keep no stacks. The
-partitions cut the rails, so the rows of a strip beside or between partitions
-reach only the straps above the strip. Each strip therefore gets a strap at
-each partition edge beside it, just inside its rows, VSS at a partition's east
-edge and VDD at its west edge, and M8 patches tie it to every M8 strap of its
-net on the partition. In the 5.2 um strip between the hazard partition and the
-die edge, the VDD strap stands at the die edge, where M8 patches of VDD would
-cross the stacks of the VSS strap. The VSS strap there runs on M8, with its
-patches and its stacks ending on it, and M9 patches tie the VDD strap to the
-hazard partition's last VDD strap. Where a rail outside the pin windows lies
-more than 10.8 um from a stack of its net, an M9 strap takes stacks there.
+its M3 to M7 tracks, and the pin windows of the spine keep no stacks. A pin
+window's rails then run some 40 um without a stack, and the clock buffers and
+gates there, which switch every cycle, dropped 1.3% along them. The clock
+stage therefore gives each clock buffer and gate in a pin window a stack of
+each net on its own two rails at the nearest M9 strap of the net, 67 stacks
+for 53 cells. The partitions cut the rails, so the rows of a strip beside or
+between partitions reach only the straps above the strip. Each strip therefore
+gets a strap at each partition edge beside it, just inside its rows, VSS at a
+partition's east edge and VDD at its west edge, and M8 patches tie it to every
+M8 strap of its net on the partition. In the 5.2 um strip between the hazard
+partition and the die edge, the VDD strap stands at the die edge, where M8
+patches of VDD would cross the stacks of the VSS strap. The VSS strap there
+runs on M8, with its patches and its stacks ending on it, and M9 patches tie
+the VDD strap to the hazard partition's last VDD strap. Where a rail outside
+the pin windows lies more than 10.8 um from a stack of its net, an M9 strap
+takes stacks there.
 
 The top's own cells draw 5.3 mW at the typical corner (power report of the
 whole run ``r11_signoff``), 7.6 mA on each rail, of which 4.4 mA in the spine,
@@ -1152,19 +1172,30 @@ splits into the rails, the stacks and the straps:
 
 * Rails: the spine carries about 0.54 uA for each um of rail, and a rail fed
   from both ends over L um drops 0.54 uA x 28 ohm/um x L^2 / 8, 0.9 mV for a
-  stack of its net every 21.6 um and 3.0 mV across a 40 um pin window.
+  stack of its net every 21.6 um and 3.0 mV across a 40 um pin window. A
+  clock buffer draws far more than its share of rail, which the stacks at the
+  clock cells cover.
 * Stacks: one stack feeds 21.6 um of rail, 12 uA through 20 ohm, 0.2 mV.
 * Straps: an M9 strap of the spine gathers 0.13 mA and carries it at most
   43 um to a bump of its net at 0.2 ohm/um, 0.6 mV.
 
 Together they stay under 5 mV, half of the top's 9.8 mV. The partitions draw
-far more. The sign-off grid check charges each partition with its own run's
-power and feeds it in at the middle of each of the partition's supply pins.
-The hazard partition's 36 mW is 51 mA, 8.5 mA on each of its six M5 pins of a
-net, and at 3.9 ohm/um of M5 pin and 7 ohm for a four-row stack from M5 to M8,
-one stack a pin within a um or two of the middle already drops 60 to 90 mV.
-The grid check's figures, the run records ``r13_supply_grids`` and
-``r14_closure_run`` and what would close the gap are given there.
+far more. The grid check charges each partition with its own run's power,
+the hazard partition's 36 mW being 51 mA on each net. Spread over its 228 VDD
+pins, that is 0.22 mA a pin, 1.6 mV through a four-row stack of 7 ohm from
+M5 to M8. An M8 strap gathers the pins of some six M5 straps, 1.3 mA, and
+carries it at most 5.4 um at 0.30 ohm/um to an M9 strap of its net, under
+1 mV. The rest is the M8 and M9 mesh between the partition and the bumps
+nearest to it. With one pin a strap, as in
+``r14_closure_run``, the same current took 8.5 mA a pin through one stack and
+a um of M5, 94 mV. The grid check's worst drop in the freeze run is 1.38%
+on VSS (9.6 mV, at a register of the west column) and 1.12% on VDD (7.8 mV,
+at a clock buffer of the east strip), and the partitions' supply pins reach
+1.05% (a bank, VDD) and 0.81% (the hazard partition, VDD) (``r18_freeze_run``,
+from the grid check's voltage files). The top's own
+cells, not the partitions, now set the figure, and the rail estimate above
+(under 5 mV) leaves out that the top's cells gather in the register port and
+along the clock cells rather than spreading evenly.
 
 Timing budgets
 --------------
@@ -1334,11 +1365,15 @@ reason from a report, a review or a failing test, given in its commit.
 Netlist freeze
 --------------
 
-The netlists and layouts of the closure run, ``make signoff`` from a clean
-checkout of commit 7914928 (run record ``r14_closure_run``), are frozen. That
-run's routed bank, hazard partition and top are the base of the ECO. Later
-commits change no input of a base stage, so their stage sums stay as they
-were and ``make`` rebuilds the same databases, byte for byte.
+The netlists and layouts of the freeze run, ``make signoff`` from a clean
+checkout of commit 6908ecd with an empty build folder (run record
+``r18_freeze_run``), are frozen. That run's routed bank, hazard partition and
+top are the base of the ECO, in place of those of the first closure run
+(``r14_closure_run``, at commit 7914928), after which the top's supply grid,
+the partitions' pin views and the top's last stage changed
+(``r16_partition_supply_pins``). Later commits change no input of a base
+stage, so their stage sums stay as they were and ``make`` rebuilds the same
+databases, byte for byte.
 
 ECO
 ---

@@ -247,3 +247,30 @@ router's violations.
      - n/a
      - 0
      - bank PASS, 106 cells added and 199 moved; top OPEN
+   * - ``r16_partition_supply_pins``
+     - jersey_ocu
+     - routed, sign-off ``ir``, ``drc`` and ``slack,electrical`` alone
+     - +30.8, then +24.8
+     - 0
+     - +9.76, then +11.7 after the post-route hold repair
+     - 15 before a last reroute
+     - 0
+     - drop 17.06% to 1.32%; M5.S.2 at a bank pin cured by notch keep-outs
+   * - ``r17_one_bank_third``
+     - testbench, branch ``onebank``
+     - simulation
+     - 
+     - 
+     - 
+     - n/a
+     - n/a
+     - one bank 4.028 to 3.333 cycles a command, plain one-bank traffic 3.999 to 4.004; not adopted
+   * - ``r18_freeze_run``
+     - all three levels and the zero-fill revision, clean checkout
+     - whole sign-off runs
+     - +31.9, +3.6, +24.8
+     - 0
+     - +5.6, +3.3, +11.7
+     - 20, 6, 15 before a last reroute
+     - 0
+     - PASS, PASS, OPEN (goals, listed); zero-fill bank PASS, top OPEN (the same row)

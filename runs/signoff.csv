@@ -9,19 +9,19 @@ jersey_ocu,bench_read_write_cycles_per_command,3.899
 jersey_ocu,bench_read_write_cycles_per_completion,3.903
 jersey_ocu,bench_window_end_ns,56220
 jersey_ocu,bench_window_start_ns,14288.8
-jersey_ocu,cell_area_um2,2655.34
+jersey_ocu,cell_area_um2,2658.78
 jersey_ocu,core_area_um2,94247.5
 jersey_ocu,die_area_um2,94247.5
 jersey_ocu,excepted_endpoints,1072
 jersey_ocu,exceptions,8
-jersey_ocu,hold_slack_ns,0.00522
+jersey_ocu,hold_slack_ns,0.011678
 jersey_ocu,max_delays_ns,1.25
 jersey_ocu,period_ns,1.25
-jersey_ocu,power_mw,154.947
-jersey_ocu,setup_slack_ns,0.046598
+jersey_ocu,power_mw,154.977
+jersey_ocu,setup_slack_ns,0.024793
 jersey_ocu,synth_cells,12662
 jersey_ocu,timed_endpoints,15372
-jersey_ocu,wire_length_um,186832
+jersey_ocu,wire_length_um,182362
 jersey_ocu-zero_fill,bench_cycles,56743
 jersey_ocu-zero_fill,bench_cycles_per_command,3.47
 jersey_ocu-zero_fill,bench_cycles_per_completion,3.471
@@ -32,19 +32,19 @@ jersey_ocu-zero_fill,bench_read_write_cycles_per_command,3.899
 jersey_ocu-zero_fill,bench_read_write_cycles_per_completion,3.903
 jersey_ocu-zero_fill,bench_window_end_ns,55883.8
 jersey_ocu-zero_fill,bench_window_start_ns,14245
-jersey_ocu-zero_fill,cell_area_um2,2655.34
+jersey_ocu-zero_fill,cell_area_um2,2658.78
 jersey_ocu-zero_fill,core_area_um2,94247.5
 jersey_ocu-zero_fill,die_area_um2,94247.5
 jersey_ocu-zero_fill,excepted_endpoints,1072
 jersey_ocu-zero_fill,exceptions,8
-jersey_ocu-zero_fill,hold_slack_ns,0.00522
+jersey_ocu-zero_fill,hold_slack_ns,0.011678
 jersey_ocu-zero_fill,max_delays_ns,1.25
 jersey_ocu-zero_fill,period_ns,1.25
-jersey_ocu-zero_fill,power_mw,155.071
-jersey_ocu-zero_fill,setup_slack_ns,0.046598
+jersey_ocu-zero_fill,power_mw,155.102
+jersey_ocu-zero_fill,setup_slack_ns,0.024793
 jersey_ocu-zero_fill,synth_cells,12662
 jersey_ocu-zero_fill,timed_endpoints,15372
-jersey_ocu-zero_fill,wire_length_um,186832
+jersey_ocu-zero_fill,wire_length_um,182362
 ocu_hazard,bench_cycles,56895
 ocu_hazard,bench_cycles_per_command,3.494
 ocu_hazard,bench_cycles_per_completion,3.494

@@ -247,7 +247,7 @@ Followers ahead of removes
 The third change for the one-bank rate lets a command that would follow its
 blocker go ahead of the remove and replay heads, each head passed once, and
 restates the decision bound with starts to one bank as contention. It was
-reviewed in the same way, by a reviewer with no part in it, against the
+reviewed in the same way, independently of the change, against the
 requirements, the changed plan, the interface manual and the branch's runs
 (run record ``r17_one_bank_third``). F1 to F3 are answered in its text. The
 change is not adopted, so these findings too stand as cases that it would

@@ -79,14 +79,14 @@ Both protocol models passed every run with every weakened variant caught.
 Review
 ------
 
-The changed plan, the interface and the branch's runs went to a reviewer
-with no part in the change, given the requirements and the changed plan.
-The earlier findings F1 to F3 are answered in the text. Its new findings
+The changed plan, the interface and the branch's runs were reviewed
+independently of the change, against the requirements and the changed plan.
+The earlier findings F1 to F3 are answered in the text. The review's new findings
 (design review, Followers ahead of removes, G1 to G4):
 
 * G1, serious: one-bank traffic without overlaps has no blocker to follow,
   so every command still costs an insert and a remove, four macro cycles.
-  The reviewer added a bench run of plain one-bank writes to distinct ranges
+  The review added a bench run of plain one-bank writes to distinct ranges
   (``one_bank_plain``), which gave 3.999 to 4.004 cycles a command over seeds
   1 to 8 and failed the interface's 4.0 on seven of them. The goal's run has
   overlapping pairs, which followers serve; the interface promises the rate
@@ -126,4 +126,4 @@ record's macro index in the completion, and the scheduler arbitrating per
 macro, and was not attempted.
 
 Not done: the layouts of the branch, and the bench run ``one_bank_plain`` on
-main (the reviewer's patch was not kept).
+main (the review's patch was not kept).

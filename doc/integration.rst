@@ -87,10 +87,12 @@ constraints changes. It fails, and the target with it, when
   project's constraints in any path group, for setup or hold, at any corner,
 * or its inputs change while it is being collected.
 
-The base was collected in the freeze run (run record ``r18_freeze_run``), and
-the zero-fill revision from the same layouts in the working tree after a fix
-to its make chain (same record); both passed every check above, and their
-SPEF files equal the flow's own final extraction. In the zero-fill
+Both revisions were collected in the repeat of the freeze run at commit
+898f3ed (run record ``r18_freeze_run``) and passed every check above. There
+the base levels' SPEF files equal the flow's own final extraction byte for
+byte; the zero-fill bank's hold the same 12,731 nets as its stage's
+extraction, with its added nets in another order of the name map, and were
+not compared further. In the zero-fill
 revision the top's database, netlist and parasitics are the base top's, since
 its own layout does not change, while its GDS holds the revised bank and its
 timing views are written again against the revised bank's views. The hand-off

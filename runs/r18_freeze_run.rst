@@ -189,3 +189,24 @@ files that it found; neither touches a layout or a sign-off verdict:
   collected with its manifest checked.
 
 The whole run took 2 h 06 min on 15 cores, at most 7.1 GB resident.
+
+The repeat at 898f3ed
+---------------------
+
+``make signoff SIGNOFF_FLAGS="--record -j 12"`` then ran once more from a
+clean clone of commit 898f3ed with an empty build folder, and ended with
+status 0 in 1 h 29 min. It gave the same five verdicts, the same recorded
+figures (``runs/signoff.csv`` unchanged) and the same GDS, byte for byte, of
+the bank, the hazard partition, the top and both zero-fill levels
+(eb1a57ed, dc8d3ad7, 573735b6, 814763d6, 773a437a). The own checks passed,
+the layout tests included (``2 passed``), the zero-fill stage ran once, the
+equivalence gave ``EQUIVALENT``, and both hand-offs were collected with
+their manifests checked:
+
+.. code-block:: text
+
+    SIGNOFF PASS ocu_index_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ocu_hazard: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN jersey_ocu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ocu_index_bank-zero_fill: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN jersey_ocu-zero_fill (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record

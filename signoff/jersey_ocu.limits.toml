@@ -106,6 +106,32 @@ max = 4.0
 figure = "bench_decision_latency_cycles"
 max = 14
 
+# the rate also holds when every piece falls in one bank, with overlapping pairs and without, and when a read is
+# followed by a write of the same blocks
+[[goal]]
+figure = "bench_one_bank_cycles_per_command"
+max = 4.0
+
+[[goal]]
+figure = "bench_one_bank_cycles_per_completion"
+max = 4.0
+
+[[goal]]
+figure = "bench_one_bank_plain_cycles_per_command"
+max = 4.0
+
+[[goal]]
+figure = "bench_one_bank_plain_cycles_per_completion"
+max = 4.0
+
+[[goal]]
+figure = "bench_read_write_cycles_per_command"
+max = 4.0
+
+[[goal]]
+figure = "bench_read_write_cycles_per_completion"
+max = 4.0
+
 # outline at RTL freeze, sized from the starting utilization of the requirements
 [[goal]]
 figure = "die_area_um2"

@@ -120,24 +120,6 @@ synth = "build/jersey_ocu/synth.v"
 def = "build/jersey_ocu/final.def"
 gds = "build/eco/jersey_ocu/final.gds"
 
-# the requirements' rate also holds when all traffic falls in one bank and when a read is followed by a write
-# of the same blocks
-[[goal]]
-figure = "bench_one_bank_cycles_per_command"
-max = 4.0
-
-[[goal]]
-figure = "bench_one_bank_cycles_per_completion"
-max = 4.0
-
-[[goal]]
-figure = "bench_read_write_cycles_per_command"
-max = 4.0
-
-[[goal]]
-figure = "bench_read_write_cycles_per_completion"
-max = 4.0
-
 # the [power] table below is written by flow/power_sources.py from the top's DEF; do not edit it by hand
 # VDD and VSS bumps alternate on a 43.2 um array, twice the M9 strap pitch, so that each 16 um pad covers
 # one strap of either net

@@ -30,7 +30,7 @@ VIEW_SUM := $(if $(filter final,$(VIEW_STAGE)),final,place)
 
 .NOTINTERMEDIATE:
 
-.PHONY: synth floorplan place cts global_route route final trial ci equivalence early check-floorplan test signoff
+.PHONY: synth floorplan place cts global_route route final trial ci equivalence early check-floorplan test signoff pytest-present
 
 # each stage's sum is the hash of its inputs, of the thread count and of the sum before it; it is rewritten
 # (while make reads this file) only when that content changes, so make reruns exactly the stages whose
@@ -164,7 +164,11 @@ early:
 SIGNOFF_FLAGS ?=
 ROUTED := VIEW_STAGE=final FLAT_STAGE=final SCAN_STAGE=final RESET_STAGE=final
 
-signoff:
+# the layout tests at the end need pytest, so a machine without it stops before the first stage
+pytest-present:
+	@$(PYTEST) --version >/dev/null 2>&1 || { echo "no Python here has the module pytest, which the layout tests of make signoff need (Debian: python3-pytest)"; exit 1; }
+
+signoff: pytest-present
 	$(foreach partition,$(PARTITIONS),$(MAKE) final LEVEL=$(partition) $(ROUTED) &&) \
 	  $(MAKE) final LEVEL=jersey_ocu $(ROUTED)
 	fail=0; for level in $(LEVELS); do signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) || fail=1; done; \

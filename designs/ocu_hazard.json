@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=one_bank +seed=2",
+      "+test=one_bank+one_bank_plain +seed=2",
       "+test=read_write +seed=3",
       "+test=latency",
       "+test=forward+zero_fill +seed=4",

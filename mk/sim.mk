@@ -7,7 +7,7 @@ SIM_PERIOD_NS ?= 1.25
 SIM_JOBS ?= 8
 
 # one entry per run, plusargs joined by commas; the same list stands in design.json
-SIM_RUNS ?= test=workload,seed=1 test=one_bank,seed=2 test=read_write,seed=3 test=latency \
+SIM_RUNS ?= test=workload,seed=1 test=one_bank+one_bank_plain,seed=2 test=read_write,seed=3 test=latency \
             test=forward+zero_fill,seed=4 test=holds,seed=5 test=full_set,seed=6 test=errors,seed=7 \
             test=core_reset,seed=8 test=reg_reset,seed=9 test=registers test=stress,seed=10
 

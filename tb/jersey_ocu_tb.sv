@@ -862,6 +862,7 @@ module jersey_ocu_tb;
     case (name)
       "workload": steps.test_workload();
       "one_bank": steps.test_one_bank();
+      "one_bank_plain": steps.test_one_bank_plain();
       "read_write": steps.test_read_write();
       "latency": steps.test_latency();
       "forward": steps.test_forward();

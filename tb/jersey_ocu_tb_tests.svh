@@ -825,6 +825,32 @@
       report_rate(base + 2 * pairs / 5, base + 2 * pairs * 4 / 5, "one_bank_");
     endtask
 
+    // one-granule pieces in one bank, each in a granule never used before
+    task test_one_bank_plain();
+      int total;
+      int base;
+      logic [42:0] granule;
+      total = 8000;
+
+      // an earlier test of the run may leave pieces that the new ranges could overlap
+      finish_group("one_bank_plain");
+
+      base = accept_log.size();
+      granule = 43'(random64()) & ~43'h3;
+      auto_delay_min = 0;
+      auto_delay_max = 3;
+      for (int i = 0; i < total; i++) begin
+        int offset;
+        keep_queue_below(4);
+        granule = granule + 43'(random_range(1, 4) * 4);
+        offset = random_range(0, 31);
+        push_auto(random_op(60, 30, 10), {granule, 5'(offset)}, random_range(1, 32 - offset));
+      end
+      while (accept_log.size() < base + total)
+        @(tick);
+      report_rate(base + total * 2 / 5, base + total * 4 / 5, "one_bank_plain_");
+    endtask
+
     task test_read_write();
       int pairs;
       int base;

@@ -64,7 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1 +revision=zero_fill",
-      "+test=one_bank +seed=2 +revision=zero_fill",
+      "+test=one_bank+one_bank_plain +seed=2 +revision=zero_fill",
       "+test=read_write +seed=3 +revision=zero_fill",
       "+test=latency +revision=zero_fill",
       "+test=forward+zero_fill +seed=4 +revision=zero_fill",

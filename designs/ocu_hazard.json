@@ -66,10 +66,10 @@
       "+test=workload +seed=1",
       "+test=one_bank+one_bank_plain +seed=2",
       "+test=read_write +seed=3",
-      "+test=latency",
-      "+test=forward+zero_fill +seed=4",
-      "+test=holds +seed=5",
-      "+test=full_set +seed=6",
+      "+test=latency+latency_after_removes",
+      "+test=forward+zero_fill+zero_fill_two_trims +seed=4",
+      "+test=holds+long_lived_entry +seed=5",
+      "+test=full_set+full_set_drain+flagged_blocker +seed=6",
       "+test=errors +seed=7",
       "+test=core_reset +seed=8",
       "+test=reg_reset +seed=9",

@@ -7,8 +7,9 @@ SIM_PERIOD_NS ?= 1.25
 SIM_JOBS ?= 8
 
 # one entry per run, plusargs joined by commas; the same list stands in design.json
-SIM_RUNS ?= test=workload,seed=1 test=one_bank+one_bank_plain,seed=2 test=read_write,seed=3 test=latency \
-            test=forward+zero_fill,seed=4 test=holds,seed=5 test=full_set,seed=6 test=errors,seed=7 \
+SIM_RUNS ?= test=workload,seed=1 test=one_bank+one_bank_plain,seed=2 test=read_write,seed=3 \
+            test=latency+latency_after_removes test=forward+zero_fill+zero_fill_two_trims,seed=4 \
+            test=holds+long_lived_entry,seed=5 test=full_set+full_set_drain+flagged_blocker,seed=6 test=errors,seed=7 \
             test=core_reset,seed=8 test=reg_reset,seed=9 test=registers test=stress,seed=10
 
 SIM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -69,10 +70,11 @@ sim-one: $(SIM_BIN)
 	$(call sim_run,test=$(TEST)$(if $(SEED),$(comma)seed=$(SEED)),$(PLUSARGS)); \
 	exit $$fail
 
-# traced runs checked against the reference model, side by side with make -j4
+# traced runs checked against the reference model, side by side with make -j4; a trace is named
+# by the first tests of its run, so that a test chained on later still lands in the same trace
 TRACE_DIR := $(SIM_DIR)/traces
 TRACE_TESTS ?= workload forward+zero_fill holds full_set
-trace_plusargs = $(subst $(comma), +,$(filter test=$(1) test=$(1)$(comma)%,$(SIM_RUNS)))
+trace_plusargs = $(subst $(comma), +,$(firstword $(filter test=$(1) test=$(1)$(comma)% test=$(1)+%,$(SIM_RUNS))))
 
 .PHONY: check-traces
 

@@ -874,6 +874,11 @@ module jersey_ocu_tb;
       "registers": steps.test_registers();
       "stress": steps.test_stress();
       "zero_fill": steps.test_zero_fill();
+      "full_set_drain": steps.test_full_set_drain();
+      "long_lived_entry": steps.test_long_lived_entry();
+      "latency_after_removes": steps.test_latency_after_removes();
+      "zero_fill_two_trims": steps.test_zero_fill_two_trims();
+      "flagged_blocker": steps.test_flagged_blocker();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -2388,4 +2388,375 @@
       zero_fill_flags();
     endtask
 
+    // review cases at the ports
+
+    // the same bank and set as granule, with a tag picked by index
+    function logic [47:0] same_set_lba(logic [42:0] granule, int index, int offset);
+      return {granule ^ (43'(index) * 43'h404), 5'(offset)};
+    endfunction
+
+    task expect_prompt(input int id, input string what);
+      wait_decided(id, 400);
+      if (pieces[id].decision_cycle - pieces[id].accept_cycle > longint'(LATENCY_LIMIT))
+        fail($sformatf("%s: first decision %0d edges after its command, limit %0d with nothing contending: %s", what,
+                       pieces[id].decision_cycle - pieces[id].accept_cycle, LATENCY_LIMIT, piece_text(id)));
+    endtask
+
+    task lone_insert(input logic [1:0] op, input logic [47:0] lba, input int count, input string what,
+                     output int id);
+      settle(24, 4000);
+      id = push_manual(op, lba, count);
+      expect_prompt(id, what);
+    endtask
+
+    // completions of count pieces from first on, and the edge that took the last of them
+    task wait_completions(input int first, input int count, output longint accepted);
+      int waited;
+      waited = 0;
+      for (int id = first; id < first + count; id++)
+        while (!(pieces[id].state inside {ST_COMPLETING, ST_RETIRED})) begin
+          @(tick);
+          waited++;
+          if (waited > 4000)
+            fail($sformatf("completion never accepted: %s", piece_text(id)));
+        end
+      accepted = 0;
+      for (int id = first; id < first + count; id++)
+        if (pieces[id].complete_cycle > accepted)
+          accepted = pieces[id].complete_cycle;
+    endtask
+
+    // seven lone inserts of distinct tags; the seventh leaves three ways free and flags the set
+    task fill_to_mark(input logic [42:0] granule, input int tag_index, output int first);
+      int id;
+      first = next_id();
+      for (int k = 0; k < WAYS - 3; k++) begin
+        int offset;
+        offset = random_range(0, 31);
+        lone_insert(random_op(40, 45, 15), same_set_lba(granule, tag_index + k, offset), random_range(1, 32 - offset),
+                    $sformatf("insert %0d into a set with room", k + 1), id);
+        expect_first(id, V_ISSUE, -1, 0, "insert of a tag of its own");
+      end
+    endtask
+
+    // auto-completed commands in the other three banks
+    function void push_other_banks(logic [42:0] granule, int count);
+      for (int i = 0; i < count; i++) begin
+        int offset;
+        offset = random_range(0, 31);
+        push_command(random_op(40, 45, 15), {granule + 43'(1 + i % 3) + 43'(4 * random_range(1, 6)), 5'(offset)},
+                     random_range(1, 32 - offset), take_pointer(), take_tag(), 1'b1, 0, 8, 1'b0);
+      end
+    endfunction
+
+    task expect_drained_insert(input int id, input longint accepted, input string what);
+      wait_decided(id, 400);
+      $display("%s: decided %0d cycles after the last completion", what, pieces[id].decision_cycle - accepted);
+      if (pieces[id].decision_cycle - accepted > 40)
+        fail($sformatf("%s: decided %0d cycles after the completions that freed its set: %s", what,
+                       pieces[id].decision_cycle - accepted, piece_text(id)));
+    endtask
+
+    task test_full_set_drain();
+      logic [42:0] granule;
+      longint accepted;
+      int first;
+      int waiting_id;
+      int stream_first;
+      int id;
+
+      finish_group("full set drain");
+      granule = 43'h0_0061_5a7;
+
+      // an insert past the mark waits with the stream behind it
+      fill_to_mark(granule, 0, first);
+      waiting_id = push_manual(OP_WRITE, same_set_lba(granule, 20, 8), 8);
+      stream_first = next_id();
+      push_other_banks(granule, 16);
+      wait_cycles(200);
+      if (pieces[waiting_id].state != ST_FLIGHT)
+        fail($sformatf("insert into a nearly full set decided with no completion: %s", piece_text(waiting_id)));
+      if (!cmd_valid || piece_count >= stream_first + 16)
+        fail("commands behind an insert into a nearly full set did not wait");
+      for (int k = 0; k < 3; k++)
+        request_completion(first + k);
+      wait_completions(first, 3, accepted);
+
+      // the interface bounds a decision only while nothing contends, and removes are still under way
+      // here, so the bench takes 40 cycles from the last completion as its own limit
+      expect_drained_insert(waiting_id, accepted, "waiting insert");
+      for (id = stream_first; id < stream_first + 16; id++)
+        wait_decided(id, 400);
+      finish_group("waiting insert");
+
+      // three completions right after the insert that flags the set, and an insert behind them
+      fill_to_mark(granule, 40, first);
+      for (int k = 0; k < 3; k++)
+        request_completion(first + k);
+      waiting_id = push_manual(OP_READ, same_set_lba(granule, 60, 0), 32);
+      stream_first = next_id();
+      push_other_banks(granule, 16);
+      wait_completions(first, 3, accepted);
+      expect_drained_insert(waiting_id, accepted, "insert behind the completions");
+      for (id = stream_first; id < stream_first + 16; id++)
+        wait_decided(id, 400);
+
+      // five ways taken, so the set has room again
+      lone_insert(OP_WRITE, same_set_lba(granule, 61, 3), 4, "insert after the set drained", id);
+      expect_first(id, V_ISSUE, -1, 0, "insert after the set drained");
+      finish_group("set drained");
+    endtask
+
+    // a write kept outstanding while hundreds of pieces pass through its set
+    task test_long_lived_entry();
+      logic [42:0] granule;
+      int write_id;
+      int first;
+      int total;
+      int read_id;
+      int overlap_id;
+      int held;
+
+      finish_group("long-lived entry");
+      granule = 43'h0_0093_3c5;
+      write_id = push_manual(OP_WRITE, {granule, 5'd4}, 8);
+      expect_first(write_id, V_ISSUE, -1, 0, "long-lived write");
+
+      // blocks 0 to 3 and 12 to 31 of its granule, the next granule, and other tags of its set
+      total = 240;
+      first = next_id();
+      for (int i = 0; i < total; i++) begin
+        int offset;
+        int count;
+        logic [47:0] lba;
+        case (random_range(0, 3))
+          0: begin
+            offset = random_range(12, 31);
+            count = random_range(1, 32 - offset);
+            lba = {granule, 5'(offset)};
+          end
+          1: begin
+            offset = random_range(0, 3);
+            count = random_range(1, 4 - offset);
+            lba = {granule, 5'(offset)};
+          end
+          2: begin
+            offset = random_range(12, 31);
+            count = random_range(33 - offset, 32);
+            lba = {granule, 5'(offset)};
+          end
+          default: begin
+            offset = random_range(0, 31);
+            count = random_range(1, 32 - offset);
+            lba = same_set_lba(granule, random_range(1, 255), offset);
+          end
+        endcase
+        keep_queue_below(3);
+        push_command(random_op(40, 45, 15), lba, count, take_pointer(), take_tag(), 1'b1, 0, 12, 1'b0);
+      end
+      held = 0;
+      for (int id = first; id < first + total; id++) begin
+        wait_retired(id, 8000);
+        held += int'(pieces[id].held);
+      end
+      $display("long-lived write outstanding over %0d pieces of its set, %0d of them held", total, held);
+      if (pieces[write_id].state != ST_FINAL)
+        fail($sformatf("long-lived write no longer outstanding: %s", piece_text(write_id)));
+
+      read_id = push_manual(OP_READ, {granule, 5'd6}, 4);
+      overlap_id = push_manual(OP_WRITE, {granule, 5'd10}, 4);
+      expect_first(read_id, V_FORWARD, write_id, 2, "read inside the long-lived write");
+      if (pieces[read_id].first_word[55:32] != pieces[write_id].pointer)
+        fail($sformatf("forward pointer %06h, long-lived write has %06h", pieces[read_id].first_word[55:32],
+                       pieces[write_id].pointer));
+      expect_first(overlap_id, V_HOLD, -1, 0, "write over the end of the long-lived write");
+      complete_piece(read_id);
+      wait_retired(read_id, 400);
+      expect_still_held(overlap_id, 40, "write on the long-lived write");
+      complete_piece(write_id);
+      expect_final(overlap_id, V_ISSUE, -1, 400, "write after the long-lived write completed");
+      if (pieces[overlap_id].release_cycle <= pieces[write_id].complete_cycle)
+        fail($sformatf("write released before the long-lived write's completion: %s", piece_text(overlap_id)));
+      finish_group("long-lived entry");
+    endtask
+
+    // eight pieces of one bank, outstanding in eight sets, then completed together
+    task removes_burst(input logic [42:0] granule, output int first, output longint accepted);
+      settle(24, 4000);
+      first = next_id();
+      for (int i = 0; i < 8; i++)
+        void'(push_manual(OP_WRITE, {granule + 43'(4 * i), 5'(i)}, 8));
+      for (int id = first; id < first + 8; id++)
+        expect_first(id, V_ISSUE, -1, 0, "write of the burst");
+      settle(24, 4000);
+      for (int id = first; id < first + 8; id++)
+        request_completion(id);
+      wait_completions(first, 8, accepted);
+    endtask
+
+    function int retires_due(int first, int count);
+      int due;
+      due = 0;
+      for (int id = first; id < first + count; id++)
+        due += int'(pieces[id].state != ST_RETIRED);
+      return due;
+    endfunction
+
+    task test_latency_after_removes();
+      logic [42:0] granule;
+      longint accepted;
+      int first;
+      int id;
+      int due;
+      int latency;
+
+      finish_group("latency after removes");
+      granule = 43'h0_00c0_0102;
+
+      // one bank removes one piece every second cycle, so retires of the burst can still be leaving
+      // 20 cycles after it; such a command has a transaction waiting beside it and no bound
+      removes_burst(granule, first, accepted);
+      wait_cycles(int'(accepted + 18 - cycle));
+      id = push_manual(OP_READ, same_set_lba(granule + 43'd28, 5, 0), 8);
+      wait_accepted(id);
+      due = retires_due(first, 8);
+      wait_decided(id, 400);
+      $display("command %0d cycles after the burst, %0d retires still due: decided after %0d edges",
+               pieces[id].accept_cycle - accepted, due, pieces[id].decision_cycle - pieces[id].accept_cycle);
+      finish_group("command 20 cycles after the burst");
+
+      // from 20 cycles on, and once every retire has left, nothing waits and the bound holds
+      removes_burst(granule + 43'h80, first, accepted);
+      wait_cycles(int'(accepted + 18 - cycle));
+      while (retires_due(first, 8) > 0)
+        @(tick);
+      id = push_manual(OP_READ, same_set_lba(granule + 43'h80 + 43'd28, 5, 0), 8);
+      wait_accepted(id);
+      if (retires_due(first, 8) > 0 || !(pieces[id].accept_cycle >= accepted + 20))
+        fail("bench error: lone command sent before the burst was done");
+      expect_prompt(id, "lone command after removes");
+      $display("lone command %0d cycles after the burst: decided after %0d edges", pieces[id].accept_cycle - accepted,
+               pieces[id].decision_cycle - pieces[id].accept_cycle);
+      finish_group("lone command after removes");
+
+      // the interface gives no bound while removes are waiting, so this latency is reported only
+      removes_burst(granule + 43'h100, first, accepted);
+      id = push_manual(OP_READ, same_set_lba(granule + 43'h100 + 43'd28, 5, 0), 8);
+      wait_decided(id, 400);
+      latency = int'(pieces[id].decision_cycle - pieces[id].accept_cycle);
+      $display("command %0d cycles after the burst, %0d retires due at its decision",
+               pieces[id].accept_cycle - accepted, retires_due(first, 8));
+      $display("FIGURE latency_after_removes_cycles %0d", latency);
+      finish_group("command behind removes");
+    endtask
+
+    // a read inside two trims of one granule; the younger trim decides and is still held on the older one
+    task test_zero_fill_two_trims();
+      // the last shape has an older trim over part of the read, so only the younger one can give zero-fill
+      int older_start [5] = '{0, 0, 4, 0, 0};
+      int older_count [5] = '{32, 32, 24, 32, 12};
+      int younger_start [5] = '{8, 0, 8, 24, 8};
+      int younger_count [5] = '{8, 32, 16, 16, 8};
+      int read_start [5] = '{8, 12, 10, 26, 8};
+      int read_count [5] = '{4, 8, 12, 4, 8};
+      for (int shape = 0; shape < 5; shape++) begin
+        logic [47:0] base;
+        int older;
+        int younger;
+        int read_id;
+        string what;
+        what = $sformatf("read %0d+%0d under trims %0d+%0d and %0d+%0d", read_start[shape], read_count[shape],
+                         older_start[shape], older_count[shape], younger_start[shape], younger_count[shape]);
+        base = zero_fill_lba(80 + shape);
+        older = push_manual(OP_TRIM, base + 48'(older_start[shape]), older_count[shape]);
+        younger = push_manual(OP_TRIM, base + 48'(younger_start[shape]), younger_count[shape]);
+        read_id = push_manual(OP_READ, base + 48'(read_start[shape]), read_count[shape]);
+        expect_first(older, V_ISSUE, -1, 0, "older trim");
+        expect_held(younger, "younger trim over the older one");
+        if (zero_fill) begin
+          expect_first(read_id, V_ZERO, younger, 0, what);
+          expect_word(pieces[read_id].first_word, V_ZERO, 1'b0, 1'b0, read_id, what);
+          complete_piece(read_id);
+          wait_retired(read_id, 400);
+          expect_still_held(younger, 0, "younger trim after the zero-filled read retired");
+          complete_piece(older);
+          expect_final(younger, V_ISSUE, -1, 400, "younger trim after the older one completed");
+        end else begin
+          expect_first(read_id, V_HOLD, -1, 0, what);
+          complete_piece(older);
+          expect_final(younger, V_ISSUE, -1, 400, "younger trim after the older one completed");
+          wait_retired(older, 400);
+          expect_still_held(read_id, 40, {what, " after the older trim retired"});
+          complete_piece(younger);
+          expect_final(read_id, V_ISSUE, -1, 400, {what, " after the younger trim completed"});
+          if (pieces[read_id].release_cycle <= pieces[younger].complete_cycle)
+            fail($sformatf("%s: released before the younger trim's completion", what));
+        end
+        finish_group("two trims");
+      end
+    endtask
+
+    // a two-granule write whose set in its second bank is at the mark, with waiters in its first granule
+    task test_flagged_blocker();
+      logic [42:0] granule;
+      longint accepted;
+      int first;
+      int blocker_id;
+      int probe_id;
+      int write_waiter;
+      int read_waiter;
+      int second_probe;
+      int id;
+
+      finish_group("flagged blocker");
+      granule = 43'h0_00b4_7e1;
+      first = next_id();
+      for (int k = 0; k < WAYS - 4; k++) begin
+        int offset;
+        offset = random_range(0, 31);
+        lone_insert(random_op(40, 45, 15), same_set_lba(granule + 43'd1, k + 1, offset), random_range(1, 32 - offset),
+                    "insert beside the blocker's second granule", id);
+      end
+      lone_insert(OP_WRITE, {granule, 5'd16}, 32, "two-granule blocker", blocker_id);
+      expect_first(blocker_id, V_ISSUE, -1, 0, "two-granule blocker");
+
+      // the blocker's second set is at the mark, so an insert there waits for a completion
+      probe_id = push_manual(OP_READ, same_set_lba(granule + 43'd1, 9, 0), 4);
+      wait_cycles(200);
+      if (pieces[probe_id].state != ST_FLIGHT)
+        fail($sformatf("insert into the blocker's nearly full set decided with no completion: %s",
+                       piece_text(probe_id)));
+      request_completion(first);
+      wait_completions(first, 1, accepted);
+      expect_drained_insert(probe_id, accepted, "insert beside the blocker");
+
+      // waiters in the first granule, and a second insert that finds the second set at the mark again
+      write_waiter = push_manual(OP_WRITE, {granule, 5'd20}, 4);
+      read_waiter = push_manual(OP_READ, {granule, 5'd12}, 8);
+      expect_first(write_waiter, V_HOLD, -1, 0, "write inside the blocker");
+      expect_first(read_waiter, V_HOLD, -1, 0, "read over the start of the blocker");
+      second_probe = push_manual(OP_WRITE, same_set_lba(granule + 43'd1, 11, 4), 4);
+      expect_still_held(write_waiter, 200, "write inside the blocker");
+      expect_still_held(read_waiter, 0, "read over the start of the blocker");
+      if (pieces[second_probe].state != ST_FLIGHT)
+        fail($sformatf("second insert into the blocker's nearly full set decided with no completion: %s",
+                       piece_text(second_probe)));
+
+      complete_piece(blocker_id);
+      wait_completions(blocker_id, 1, accepted);
+      expect_final(write_waiter, V_ISSUE, -1, 400, "write after the blocker completed");
+      expect_final(read_waiter, V_ISSUE, -1, 400, "read after the blocker completed");
+      if (pieces[write_waiter].release_cycle <= accepted || pieces[read_waiter].release_cycle <= accepted)
+        fail("waiter released before the blocker's completion");
+      expect_drained_insert(second_probe, accepted, "second insert beside the blocker");
+      wait_retired(blocker_id, 400);
+
+      // six ways taken once the blocker and the first probe have left
+      complete_piece(probe_id);
+      wait_retired(probe_id, 400);
+      lone_insert(OP_WRITE, same_set_lba(granule + 43'd1, 10, 0), 8, "insert after the blocker left", id);
+      expect_first(id, V_ISSUE, -1, 0, "insert after the blocker left");
+      finish_group("flagged blocker");
+    endtask
+
   endclass

@@ -66,10 +66,10 @@
       "+test=workload +seed=1 +revision=zero_fill",
       "+test=one_bank+one_bank_plain +seed=2 +revision=zero_fill",
       "+test=read_write +seed=3 +revision=zero_fill",
-      "+test=latency +revision=zero_fill",
-      "+test=forward+zero_fill +seed=4 +revision=zero_fill",
-      "+test=holds +seed=5 +revision=zero_fill",
-      "+test=full_set +seed=6 +revision=zero_fill",
+      "+test=latency+latency_after_removes +revision=zero_fill",
+      "+test=forward+zero_fill+zero_fill_two_trims +seed=4 +revision=zero_fill",
+      "+test=holds+long_lived_entry +seed=5 +revision=zero_fill",
+      "+test=full_set+full_set_drain+flagged_blocker +seed=6 +revision=zero_fill",
       "+test=errors +seed=7 +revision=zero_fill",
       "+test=core_reset +seed=8 +revision=zero_fill",
       "+test=reg_reset +seed=9 +revision=zero_fill",

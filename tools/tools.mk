@@ -7,6 +7,8 @@ override FLOW_THREADS := 8
 PIN := taskset -c $(CPUS)
 export FLOW_HOME ?= /opt/orfs/flow
 export THREADS
+# the router's own options for the top's post-route hold repair, which flow/jersey_ocu/final.tcl sources
+export HOLD_REPAIR := tools/hold_repair.tcl
 
 SYNTHESIZE := THREADS=$(FLOW_THREADS) $(PIN) gatesyn
 REFERENCE := $(PIN) gatesyn ref --threads $(THREADS)

@@ -57,7 +57,7 @@ $(call write_sum,$(1),global_route,build/$(1)/cts.sum $(call stage_script,$(1),g
 $(call write_sum,$(1),route,build/$(1)/global_route.sum $(call stage_script,$(1),route) $(call flow_route,$(1)) \
   flow/$(1)/config.tcl)
 $(call write_sum,$(1),final,build/$(1)/route.sum $(call stage_script,$(1),final) $(call flow_route,$(1)) \
-  $(call CONSTRAINTS,$(1)))
+  $(call CONSTRAINTS,$(1)) $(if $(wildcard flow/$(1)/final.tcl),$(HOLD_REPAIR)))
 $(call write_sum,$(1),gds,build/$(1)/final.sum flow/gds.py)
 $(call write_sum,$(1),views,build/$(1)/$(VIEW_SUM).sum $(call stage_script,$(1),views) flow/open_pins.py \
   flow/partition_pins.tcl $(FLOW_COMMON) $(call CONSTRAINTS,$(1)) $(if $(filter final,$(VIEW_STAGE)),build/$(1)/gds.sum))

@@ -16,6 +16,13 @@ set block [ord::get_db_block]
 # get hold buffers on the routed layout: every other cell stays where it is, and only the nets whose pins
 # changed are routed again
 set hold_margin 8
+if {[info exists ::env(HOLD_REPAIR)]} {
+  source $::env(HOLD_REPAIR)
+} else {
+  proc repair_hold_ends {margin} {
+    repair_timing -hold -hold_margin $margin
+  }
+}
 proc hold_endpoints_under {margin} {
   set count 0
   foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
@@ -63,7 +70,7 @@ if {$under} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
   global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
+  repair_hold_ends $hold_margin
   hold_cells LOCKED $placed
   detailed_placement
   hold_cells PLACED $placed

@@ -28,12 +28,14 @@ $(call eco_sum,$(ECO_BANK),eco,$(ECO_BANK)/patch.sum $(BASE_BANK)/final.odb $(BA
 $(call eco_sum,$(ECO_BANK),gds,$(ECO_BANK)/eco.sum flow/gds.py)
 $(call eco_sum,$(ECO_BANK),views,$(ECO_BANK)/eco.sum $(ECO_BANK)/gds.sum flow/views.tcl flow/open_pins.py \
   flow/partition_pins.tcl)
+$(call eco_sum,$(ECO_BANK),equivalence,$(ECO_BANK)/eco.sum $(ECO_BUILD)/rtl.sum $(BASE_BANK)/synth.sum \
+  tools/eqcheck/job.yaml flow/functional_netlist.tcl)
 $(call eco_sum,$(ECO_TOP),gds,$(ECO_BANK)/gds.sum $(ECO_BANK)/views.sum $(BASE_TOP)/final.def \
   build/ocu_hazard/final.gds build/ocu_hazard/views/ocu_hazard.lef flow/gds.py)
 endif
 
 # the base layouts are only read here, and make signoff builds them first
-$(ECO_BANK)/patch.sum $(ECO_BANK)/eco.sum $(ECO_TOP)/gds.sum:
+$(ECO_BANK)/patch.sum $(ECO_BANK)/eco.sum $(ECO_BANK)/equivalence.sum $(ECO_TOP)/gds.sum:
 	@echo "no routed base layout: make final for each base level first"; exit 1
 
 .PHONY: eco-final eco-top
@@ -60,6 +62,7 @@ $(ECO_BANK)/final.gds: $(ECO_BANK)/gds.sum | $(ECO_BANK)/final.odb
 	$(PYTHON) flow/gds.py $(ECO_BANK)/final.def $@ > $(ECO_BANK)/gds.log 2>&1 \
 	  || { tail -n 25 $(ECO_BANK)/gds.log; exit 1; }
 	@cat $(ECO_BANK)/gds.log
+	sha256sum $(ECO_BANK)/final.odb > $(ECO_BANK)/gds.from
 
 $(ECO_BANK)/views/done: $(ECO_BANK)/views.sum | $(ECO_BANK)/final.odb $(ECO_BANK)/final.gds
 	@mkdir -p $(@D)
@@ -70,6 +73,7 @@ $(ECO_BANK)/views/done: $(ECO_BANK)/views.sum | $(ECO_BANK)/final.odb $(ECO_BANK
 	$(PYTHON) flow/open_pins.py $(ECO_BANK)/views/ocu_index_bank.lef $(ECO_BANK)/final.gds > $(ECO_BANK)/open_pins.log 2>&1 \
 	  || { tail -n 25 $(ECO_BANK)/open_pins.log; exit 1; }
 	@tail -n 1 $(ECO_BANK)/open_pins.log
+	sha256sum $(ECO_BANK)/final.odb $(ECO_BANK)/final.gds > $(ECO_BANK)/views/from.sha256
 	touch $@
 
 # the top keeps its own layout and takes the revised bank by its abstract and its GDS; its database, netlist
@@ -80,6 +84,8 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sum | $(ECO_BANK)/final.gds $(ECO_BANK)/vie
 	  || { tail -n 25 $(ECO_TOP)/gds.log; exit 1; }
 	@cat $(ECO_TOP)/gds.log
 	cp $(BASE_TOP)/final.def $(BASE_TOP)/final.odb $(BASE_TOP)/final.v $(BASE_TOP)/final.spef $(ECO_TOP)/
+	sha256sum $(ECO_BANK)/views/ocu_index_bank.lef build/ocu_hazard/views/ocu_hazard.lef > $(ECO_TOP)/final.from
+	sha256sum $(ECO_TOP)/final.odb $(ECO_BANK)/final.gds build/ocu_hazard/final.gds > $(ECO_TOP)/gds.from
 	ln -sfn ../ocu_hazard build/eco/ocu_hazard
 	@mkdir -p $(ECO_TOP)/views
 	for corner in slow typical fast; do \
@@ -89,6 +95,7 @@ $(ECO_TOP)/final.gds: $(ECO_TOP)/gds.sum | $(ECO_BANK)/final.gds $(ECO_BANK)/vie
 	$(PYTHON) flow/open_pins.py $(ECO_TOP)/views/jersey_ocu.lef $@ > $(ECO_TOP)/open_pins.log 2>&1 \
 	  || { tail -n 25 $(ECO_TOP)/open_pins.log; exit 1; }
 	@tail -n 1 $(ECO_TOP)/open_pins.log
+	sha256sum $(ECO_TOP)/final.odb $@ > $(ECO_TOP)/views/from.sha256
 	touch $@
 
 include tools/eco_layout.mk

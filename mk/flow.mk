@@ -106,6 +106,8 @@ build/%/6_route.odb: build/%/route.sum | build/%/5_global_route.odb
 # the layout that sign-off reads is written before extraction; its DEF is final.def
 build/%/final.odb: build/%/final.sum | build/%/6_route.odb
 	$(call stage,final,final)
+	sha256sum $(if $(filter-out $(PARTITIONS),$*),$(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef)) \
+	  /dev/null > build/$*/final.from
 	@grep -h "^placed" build/$*/final.log
 	@cat build/$*/final_summary.rpt
 	@grep -h "^macro input hold" build/$*/final_macro_hold.rpt
@@ -116,6 +118,8 @@ build/%/final.gds: build/%/gds.sum | build/%/final.odb
 	  $(if $(filter-out $(PARTITIONS),$*),$(foreach partition,$(PARTITIONS),build/$(partition)/views/$(partition).lef \
 	  build/$(partition)/final.gds)) > build/$*/gds.log 2>&1 || { tail -n 25 build/$*/gds.log; exit 1; }
 	@cat build/$*/gds.log
+	sha256sum build/$*/final.odb $(if $(filter-out $(PARTITIONS),$*),$(foreach partition,$(PARTITIONS),build/$(partition)/final.gds)) \
+	  > build/$*/gds.from
 
 build/jersey_ocu/final.gds: | $(foreach partition,$(PARTITIONS),build/$(partition)/final.gds)
 
@@ -131,6 +135,7 @@ build/%/views/done: build/%/views.sum | build/%/$(VIEW_STAGE).odb $(call VIEW_GD
 	$(PYTHON) flow/open_pins.py build/$*/views/$*.lef $(call VIEW_GDS,$*) > build/$*/open_pins.log 2>&1 \
 	  || { tail -n 25 build/$*/open_pins.log; exit 1; }
 	@tail -n 1 build/$*/open_pins.log
+	sha256sum build/$*/$(VIEW_STAGE).odb $(call VIEW_GDS,$*) > build/$*/views/from.sha256
 	touch $@
 
 build/%/3_place.png: build/%/3_place.odb

@@ -23,13 +23,11 @@ handoff_inputs = $(addprefix $(call handoff_layout,$(1))/,final.odb final.gds fi
   $(if $(filter-out $(PARTITIONS),$(1)),$(foreach partition,$(PARTITIONS),$(call handoff_views,$(partition))))
 handoff_files = $(call handoff_inputs,$(1)) $(HANDOFF_SCRIPTS) flow/$(1)/config.tcl $(call CONSTRAINTS,$(1))
 
-# pairs of files of which the first must be the newer: the views and GDS after the routed database, and the
-# top after the partitions' views and GDS that it was laid out and merged with
-handoff_order = $(foreach file,$(call handoff_views,$(1)) $(call handoff_layout,$(1))/final.gds, \
-    $(file):$(call handoff_layout,$(1))/final.odb) \
-  $(if $(filter-out $(PARTITIONS),$(1)),$(foreach partition,$(PARTITIONS), \
-    $(call handoff_layout,$(1))/final.odb:$(call handoff_layout,$(partition))/views/$(partition).lef \
-    $(call handoff_layout,$(1))/final.gds:$(call handoff_layout,$(partition))/final.gds))
+# each view, GDS and top database records the content of what it was built from, which must still be there:
+# the views and GDS of the routed database, and the top of the partitions' views and GDS that it was laid out
+# and merged with
+handoff_records = $(call handoff_layout,$(1))/views/from.sha256 $(call handoff_layout,$(1))/gds.from \
+  $(if $(filter-out $(PARTITIONS),$(1)),$(call handoff_layout,$(1))/final.from)
 
 # each level's sum is the hash of its layout, views, scripts and constraints, written as the stages' sums are,
 # and only when the hand-off is asked for, since it reads every layout
@@ -54,8 +52,9 @@ define handoff_level
 $(HANDOFF_WORK)/$(1).sha256: $(HANDOFF_WORK)/$(1).sum | $(if $(filter-out $(PARTITIONS),$(1)),$(PARTITIONS:%=$(HANDOFF_WORK)/%.sha256))
 	@missing=; for file in $(call handoff_files,$(1)); do [ -f $$$$file ] || missing="$$$$missing $$$$file"; done; \
 	  [ -z "$$$$missing" ] || { echo "handoff $(REVISION) $(1): missing$$$$missing"; exit 1; }
-	@for pair in $(call handoff_order,$(1)); do \
-	  [ $$$${pair%%:*} -nt $$$${pair#*:} ] || { echo "handoff $(REVISION) $(1): $$$${pair%%:*} is older than $$$${pair#*:}"; exit 1; }; \
+	@for record in $(call handoff_records,$(1)); do \
+	  [ -f $$$$record ] || { echo "handoff $(REVISION) $(1): no record $$$$record of what it was built from"; exit 1; }; \
+	  sha256sum --quiet -c $$$$record || { echo "handoff $(REVISION) $(1): $$$$record names inputs that have changed since"; exit 1; }; \
 	done
 	sha256sum $(call handoff_files,$(1)) > $(HANDOFF_WORK)/$(1).inputs
 	rm -f $(HANDOFF)/manifest.sha256

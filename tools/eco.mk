@@ -10,9 +10,10 @@ build/eco/ocu_index_bank/synth.v: build/eco/ocu_index_bank/synth.sum | build/eco
 
 # the zero-fill bank's routed netlist against its patched RTL, scan outputs aside and scan_en held low, as the
 # placed netlist of each level is proved; registers keep their base names, so the base bank's hints serve. The
-# routed netlist's copies of split clock gates leave registers unpaired unless the reset is named
-build/eco/ocu_index_bank/equivalence.pass: build/eco/ocu_index_bank/final.odb build/eco/rtl.applied tools/eqcheck/job.yaml \
-  flow/functional_netlist.tcl
+# routed netlist's copies of split clock gates leave registers unpaired unless the reset is named. The proof is
+# redone when the content of its inputs changes (equivalence.sum, mk/eco_layout.mk), not their dates
+build/eco/ocu_index_bank/equivalence.pass: build/eco/ocu_index_bank/equivalence.sum | build/eco/ocu_index_bank/final.odb \
+  build/eco/rtl.applied
 	$(eval work := $(realpath build)/eco/ocu_index_bank/equivalence)
 	rm -rf $(work) && mkdir -p $(work)/inputs
 	$(REFERENCE) --top ocu_index_bank $(foreach lib,$(STD_LIBS) $(SRAM_LIBS),--lib $(lib)) --remove-port scan_out \

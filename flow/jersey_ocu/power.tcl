@@ -119,6 +119,28 @@ foreach strip $strips {
     }
   }
 }
+# the west strip's strap of the other net gets M8 patches across its edge strap (see below), and the edge
+# strap's stacks under them stop at M7, so the rails there take a narrow strap of the edge strap's net between
+# the die edge and the far strap
+foreach strip $strips {
+  lassign $strip low high
+  if {$low > $die_low || $high >= $die_high} continue
+  set edge_net [lindex [lsearch -inline -real -index 3 $edge_straps $high] 0]
+  set far [lsort -real -index 1 [lmap strap $straps {
+    if {[lindex $strap 0] eq $edge_net || [lindex $strap 1] > $high} continue
+    set strap
+  }]]
+  if {![llength $far]} continue
+  lassign [lindex $far 0] far_net far_x far_width
+  set width 1.0
+  set strap [list $edge_net [expr {($low + $far_x - $far_width / 2) / 2}] $width]
+  if {![clear_of $strap $straps $strap_clearance] || [lindex $strap 1] - $width / 2 < $low} {
+    error [format "no room for a %s strap west of the %s strap at %.3f um" $edge_net $far_net $far_x]
+  }
+  lappend straps $strap
+  puts [format "%s strap at %.3f um for the rails under the west strip's %s patches" $edge_net [lindex $strap 1] $far_net]
+}
+
 # a rail must reach a stack of its net within half the array's pitch for its net, as over the array; the
 # pin windows keep no stacks, so the spine between them and the strips get straps where a net falls short
 proc reach_gaps {net intervals windows} {
@@ -407,6 +429,31 @@ foreach strap $edge_straps {
 }
 puts "tied the edge straps by $ties M8 patches"
 
+# the strip at the die's west edge has a partition on its east side only, so its strap of the other net met
+# the bumps only along the spine's M2 rails, and its cells dropped most of the top. That strap gets M8
+# patches too, from the partition edge across the strip on each of the partition's M8 straps of its net,
+# with a via array where they meet it. The edge strap's stacks under them stop at M7 (see below)
+set far_ties 0
+foreach strip $strips {
+  lassign $strip low high
+  if {$low > $die_low || $high >= $die_high} continue
+  set edge_net [lindex [lsearch -inline -real -index 3 $edge_straps $high] 0]
+  foreach strap $straps {
+    lassign $strap net x width
+    if {$net eq $edge_net || $x - $width / 2 < $low || $x + $width / 2 > $high} continue
+    set swire [lindex [[$block findNet $net] getSWires] 0]
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M8" || [$shape getDY] < [microns 1.0]} continue
+      if {[$shape xMin] != [microns $high]} continue
+      odb::dbSBox_create $swire [$shape getTechLayer] [microns [expr {$x - $width / 2}]] [$shape yMin] \
+        [microns $high] [$shape yMax] STRIPE
+      odb::dbSBox_create $swire $tie_via [microns $x] [$shape yCenter] STRIPE
+      incr far_ties
+    }
+  }
+}
+puts "tied the west strip's far straps by $far_ties M8 patches"
+
 foreach x $m8_straps_at {
   set strap [lsearch -inline -real -index 1 $edge_straps $x]
   lassign $strap net x width edge
@@ -464,10 +511,12 @@ foreach x $m8_straps_at {
 # M6 track there, while the spine's rails keep stacks further along their rows
 set m8_straps {}
 foreach net {VDD VSS} {
+  dict set m8_straps_of $net {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach shape [$swire getWires] {
       if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M8" && [$shape getDY] > [microns 0.2]} {
         lappend m8_straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        dict lappend m8_straps_of $net [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
   }
@@ -506,10 +555,13 @@ proc overlaps {shape boxes} {
 
 # a rail stack is the flat shapes on M3 to M8 and the vias between M2 and M9 at one place on a rail; the
 # partitions' own stacks stand upright
+# a V7 cut under an M8 strap of the other net would join the two nets
 set removed 0
 foreach net {VDD VSS} {
+  set other_m8 [dict get $m8_straps_of [expr {$net eq "VDD" ? "VSS" : "VDD"}]]
   foreach swire [[$block findNet $net] getSWires] {
     foreach shape [$swire getWires] {
+      set bottom ""
       if {[$shape isVia]} {
         set via [expr {[$shape getBlockVia] ne "NULL" ? [$shape getBlockVia] : [$shape getTechVia]}]
         set bottom [[$via getBottomLayer] getName]
@@ -517,7 +569,8 @@ foreach net {VDD VSS} {
       } elseif {[[$shape getTechLayer] getName] ni {M3 M4 M5 M6 M7 M8}} continue
       if {[$shape getDY] > [microns 0.2] || [$shape getDX] > [microns 2.0]} continue
       set upper [expr {[$shape isVia] ? $bottom eq "M8" : [[$shape getTechLayer] getName] eq "M8"}]
-      if {[centered_in $shape $pin_windows] || ($upper && [overlaps $shape $m8_straps]) || [on_stackless $shape]} {
+      set foreign [expr {$bottom eq "M7" && [overlaps $shape $other_m8]}]
+      if {[centered_in $shape $pin_windows] || ($upper && [overlaps $shape $m8_straps]) || $foreign || [on_stackless $shape]} {
         odb::dbSBox_destroy $shape
         incr removed
       }

@@ -86,10 +86,12 @@ class OwnShapes:
         near = near.merged() & self.db.Region(to_dbu(window))
         touching = near.interacting(self.db.Region(to_dbu(pin)))
         near = near - self.db.Region([to_dbu(box) for box in pins])
+        wired = near.interacting(self.db.Region([to_dbu(box) for box in pins]))
         result = []
         for polygon in (near - touching).each():
             box = polygon.bbox()
-            result.append((box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu))
+            on_pin = not (self.db.Region(polygon) & wired).is_empty()
+            result.append((box.left * dbu, box.bottom * dbu, box.right * dbu, box.top * dbu, on_pin))
         return result
 
 
@@ -102,14 +104,22 @@ def clear_notch(cut, pin, side, shapes):
 
     Notches of neighbouring pins overlap, so a shallower notch alone is opened again by its neighbours. Each
     shape that makes a notch shallower therefore also gives a keep-out: the shape grown by the spacing, within
-    the notch and beyond the pin, which stays obstructed whatever the other notches open."""
+    the notch and beyond the pin, which stays obstructed whatever the other notches open. A shape beside the
+    pin that lies in the notch and joins no pin stays obstructed as it is, or the top's router could land a via
+    on it there, and the router keeps its own spacing from it. A neighbouring pin's own wire stays open, since
+    the top's wire to that pin meets it."""
     x1, y1, x2, y2 = pin
     a1, b1, a2, b2 = cut
     keepouts = []
-    for box in shapes:
-        if side in ("bottom", "top") and (box[2] <= x1 - CLEARANCE or box[0] >= x2 + CLEARANCE):
-            continue
-        if side in ("left", "right") and (box[3] <= y1 - CLEARANCE or box[1] >= y2 + CLEARANCE):
+    for *box, on_pin in shapes:
+        beside = side in ("bottom", "top") and (box[2] <= x1 - CLEARANCE or box[0] >= x2 + CLEARANCE)
+        beside = beside or side in ("left", "right") and (box[3] <= y1 - CLEARANCE or box[1] >= y2 + CLEARANCE)
+        if beside:
+            if on_pin:
+                continue
+            inside = (max(box[0], cut[0]), max(box[1], cut[1]), min(box[2], cut[2]), min(box[3], cut[3]))
+            if inside[0] < inside[2] and inside[1] < inside[3]:
+                keepouts.append(inside)
             continue
         grown = (box[0] - CLEARANCE, box[1] - CLEARANCE, box[2] + CLEARANCE, box[3] + CLEARANCE)
         if side == "bottom" and box[3] > y2:

@@ -108,3 +108,25 @@ def test_neighbouring_notch_does_not_reopen_a_shallower_one(tmp_path):
     assert not obstructed(text, 10.02, 0.13) and obstructed(text, 10.02, 0.14)
     assert obstructed(text, 10.03, 0.2)
     assert not obstructed(text, 10.116, 0.2) and obstructed(text, 10.116, 0.24)
+
+
+def test_shape_beside_pins_stays_obstructed_in_their_notches(tmp_path):
+    # a wire of the level between scan_out[1] and a neighbour 0.192 um to the right, touching neither pin, lies
+    # in both notches; the top's router landed a via on such a wire once, which shorted two partition pins
+    neighbour = ("  PIN scan_out[2]\n    DIRECTION OUTPUT ;\n    USE SIGNAL ;\n    PORT\n      LAYER M5 ;\n"
+                 "        RECT  10.200 0 10.224 0.084 ;\n    END\n  END scan_out[2]\n")
+    text = (CASES / "bank.lef").read_text().replace("  PIN scan_out[0]\n", neighbour + "  PIN scan_out[0]\n", 1)
+    shapes = [
+        (10.008, 0.0, 10.032, 0.084),
+        (10.008, 0.084, 10.032, 1.0),
+        (10.200, 0.0, 10.224, 0.084),
+        (10.200, 0.084, 10.224, 1.0),
+        (10.096, 0.084, 10.120, 1.0),
+        (20.008, 0.0, 20.032, 2.0),
+    ]
+    result, text = abstract(tmp_path, text=text, shapes=shapes)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert obstructed(text, 10.108, 0.1) and obstructed(text, 10.110, 0.2)
+    # both pins keep their own tracks open, and the gaps beside the wire stay open
+    assert not obstructed(text, 10.02, 0.2) and not obstructed(text, 10.212, 0.2)
+    assert not obstructed(text, 10.07, 0.2) and not obstructed(text, 10.15, 0.2)

@@ -16,6 +16,13 @@ stitch_chains $scan_domains $scan_excluded [expr {[info exists scan_not_last] ? 
 global_placement -density $place_density -timing_driven -routability_driven
 estimate_parasitics -placement
 buffer_ports
+# a level may hold its port nets as buffer_ports left them, so that no later repair that rebuilds logic takes a
+# port's buffer out and leaves the port on a gate
+if {[info exists keep_port_nets] && $keep_port_nets} {
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 repair_design
 repair_timing -setup
 global_connect
@@ -43,6 +50,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $out/3_place.v
 # the netlist for the equivalence check leaves out the scan outputs, which the RTL ties low
 foreach bterm [[ord::get_db_block] getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 0
     odb::dbBTerm_destroy $bterm
   }
 }

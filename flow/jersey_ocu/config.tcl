@@ -17,6 +17,8 @@ set rail_overlap 0.4
 
 # placement
 set place_density 0.60
+# the setup repair at placement once rebuilt the logic behind cpl_valid and left the port on an AND gate
+set keep_port_nets 1
 set signal_layers M2-M7
 set clock_layers M4-M7
 

@@ -14,8 +14,9 @@ set block [ord::get_db_block]
 # path from a port into the register port lost 12 ps of hold at FF between the repaired global routes and the
 # extracted layout (12.6 ps to 0.7 ps), more than the global-route margin. Endpoints under the margin here
 # get hold buffers on the routed layout: every other cell stays where it is, and only the nets whose pins
-# changed are routed again
-set hold_margin 8
+# changed are routed again. Sign-off reads the hold of a path from an input port up to 5 ps below this
+# extraction; a margin of 17 ps to cover that took 343 buffers for 671 ends, so the margin stays at 12 ps
+set hold_margin 12
 if {[info exists ::env(HOLD_REPAIR)]} {
   source $::env(HOLD_REPAIR)
 } else {

@@ -337,8 +337,8 @@ record keeps with the change's RTL.
      - None.
      - Pipeline model, no macro read and written in one cycle. Bank
        assertion.
-     - branch: bank assertion held in every bench run of both revisions; not
-       adopted
+     - branch: bank assertion held in every bench run of both revisions, and
+       the pipeline model passes; not adopted
    * - H2
      - A word remove of a way whose word still waits in the queue, because
        its macro has been read in every cycle since the insert. The remove
@@ -430,7 +430,8 @@ record keeps with the change's RTL.
        bit clears at 107.
      - Pipeline model with word removes and the map. Full set run, three
        completions right after the insert that flags the set.
-     - passes on the branch and on main (``full_set_drain``)
+     - passes on the branch and on main (``full_set_drain``); the pipeline
+       model fails the first plan's rule and passes the plan's
    * - H9
      - The write queue lets an uncontended command miss 14 edges. With
        ``wq_used`` seen two cycles late, word removes of macro 0 start at 0
@@ -565,4 +566,5 @@ record keeps with the change's RTL.
      - none
      - None.
      - Pipeline model, deadlock check. Workload run.
-     - branch: workload and stress runs pass; model not run; not adopted
+     - branch: workload and stress runs pass, and the pipeline model's deadlock
+       check; not adopted

@@ -37,10 +37,12 @@ plan answered both before the RTL was written (place credits with a reserve,
 renumbering as a transaction of its own, the remove-kind rule), and the
 interface's latency statement is unchanged.
 
-The change was built on branches off the main line, and its RTL and plan are
-kept here as ``r20_one_bank_insertion_order.patch``, written by ``git diff``
-of rtl/, doc/plan.rst and doc/interface.rst between the main line at 9936591
-and the merged branch at e346424. It applies to the frozen RTL with
+The change was built on branches off the main line, and its RTL, plan and
+models are kept here as ``r20_one_bank_insertion_order.patch``, written by
+``git diff`` of rtl/, doc/plan.rst and doc/interface.rst between the main line
+at 9936591 and the merged RTL branch at e346424, followed by that of model/,
+mk/model.mk and doc/models.rst between the reviewed plan (58c009d) and the
+models' branch (1508efb). It applies to the frozen RTL with
 ``git apply``; the design files of every level must then also list
 ``rtl/ocu_bank_write_queue.sv``. The main line keeps the frozen RTL.
 
@@ -94,6 +96,24 @@ revisions), the main line's from the same testbench on the frozen RTL.
      - 434.160 x 217.080 um, 94,247 um2
      - about 553 x 276 um, about 153,000 um2 (derived from the outline script, not laid out)
 
+Protocol models
+---------------
+
+Both Murphi models were changed before the RTL was judged, to the plan as the
+review left it: the message model holds commands while the completion queue
+is full, and the pipeline model has the write queue, word removes, orders,
+place credits and renumbering transactions, at reduced sizes (6 ways, or 4 in
+the filled-set and waiter-list runs, queues of 4 to 6 places with a reserve
+of 2). Every real run passed, the longest in about 100 s on 8 threads
+(pipeline model, 4,532,857 states). Every weakened variant was caught but
+one: a queue without replacement of a waiting word of the same set and macro
+is never reached at these sizes, since the pick spreads words over the
+macros, and that variant stays in the model's make file as a listed miss. The
+first plan's remove rule failed the new check that a set has room once its
+traffic stops (review H8), and the plan's rule passes it. Not modelled: that
+a command with nothing waiting is refused at most once, the reserve of five
+at full size, reset and the register port.
+
 Every one-bank figure is under the adoption bar of 3.9 on every seed, read
 then write and the workload are better than on the main line, and the
 uncontended decision stays at 12 cycles.
@@ -119,5 +139,7 @@ its own short queue and its own credits, would shrink the selects by about
 the number of macros, but needs the insert's macro to be chosen where the
 scheduler can count it, which the plan does not yet give.
 
-Not done: the layouts of the branch beyond the bank's placement trial; the
-pipeline model's run (see below).
+Not done: the layouts of the branch beyond the bank's placement trial, and
+the bench cases that the model work asked for (a read in a word's write cycle,
+a long-waiting word at capture, a stream of inserts into one set that needs
+the command hold).

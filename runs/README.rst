@@ -274,3 +274,30 @@ router's violations.
      - 20, 6, 15 before a last reroute
      - 0
      - PASS, PASS, OPEN (goals, listed); zero-fill bank PASS, top OPEN (the same row)
+   * - ``r19_top_repair_and_west_column``
+     - jersey_ocu
+     - routed, sign-off without ``drc``, then with it
+     - +45.2, +24.0, +40.0
+     - 0
+     - +9.9, +11.4, +7.9
+     - 27 before a last reroute
+     - 0
+     - hold repair 210 buffers to 12; VSS drop 1.38% to 1.07%; a short at a bank's pins and a port without its buffer found and cured
+   * - ``r20_one_bank_insertion_order``
+     - testbench, models, bank placed, branches off the main line
+     - simulation, synthesis, placement
+     - +21.7 at placement
+     - 0
+     - 
+     - n/a
+     - n/a
+     - one bank 3.101 to 3.129 and plain 2.627 to 2.660 cycles a command; bank 32,891 cells synthesized, 227.232 um wide; not adopted
+   * - ``r21_clean_run``
+     - all three levels and the zero-fill revision, clean checkout
+     - whole sign-off runs
+     - +31.9, +3.6, +40.0
+     - 0
+     - +5.6, +3.3, +7.9
+     - 20, 6, 27 before a last reroute
+     - 0
+     - PASS, PASS, OPEN (goals, listed); zero-fill bank PASS, top OPEN (the same row); DRC seeds 24 to 26 pass

@@ -66,7 +66,7 @@ the bank's views. The hazard partition is the base one in both revisions.
 The ASAP7 platform's extraction rules hold a single process corner, so a
 level's three SPEF files come from one extraction and are identical (the
 manifest shows one hash for all three). The corner spread is in the cells'
-Liberty views only. The sign-off runs of ``r18_freeze_run`` extract the same
+Liberty views only. The sign-off runs of ``r21_clean_run`` extract the same
 way, and the top's SPEF files at SS and FF there are the same file.
 
 The SDC of a mode is that mode's constraint files, as sign-off reads them,
@@ -80,8 +80,9 @@ A level is redone when the content of its layout, views, scripts or
 constraints changes. It fails, and the target with it, when
 
 * an input is missing,
-* its views or GDS are older than its routed database, or the top's database
-  or GDS is older than a partition's views or GDS,
+* its views, its GDS or the top's database no longer match the hashes that
+  they recorded, when they were built, of the routed database, the GDS and
+  the partitions' views and GDS that they were made from,
 * a SPEF read back at any corner leaves a loaded net without parasitics,
 * a written SDC, read back alone, gives another worst slack than the
   project's constraints in any path group, for setup or hold, at any corner,
@@ -142,8 +143,8 @@ The top's abstract is 434.16 x 217.08 um, the bank's 167.616 x 98.28 um and
 the hazard partition's 58.32 x 208.44 um. The top's SPEF holds the top's own
 nets only. For flat timing, each partition's SPEF is read onto its instances
 (``read_spef -path u_bank0`` and so on, the bank's file four times), as
-``make flat-timing`` does. On the layouts of ``r18_freeze_run`` flat timing
-gives +7.48 ps of setup at SS and +9.80 ps of hold at FF in the functional
+``make flat-timing`` does. On the layouts of ``r21_clean_run`` flat timing
+gives +8.32 ps of setup at SS and +9.80 ps of hold at FF in the functional
 mode.
 
 Clocks
@@ -166,20 +167,20 @@ neighbouring trees to the block's mean insertion delay.
      - FF
      - Source
    * - mean insertion, ``clk`` pin to all 16,534 flops
-     - 421.4 ps
-     - 248.5 ps
+     - 439.4 ps
+     - 260.7 ps
      - ``make clock-check``
    * - least and greatest insertion
-     - 391.6 to 438.8 ps
-     - 225.7 to 261.7 ps
+     - 410.7 to 455.1 ps
+     - 241.8 to 272.7 ps
      - ``make clock-check``
    * - skew between all flops
-     - 47.2 ps
-     - 36.0 ps
+     - 44.4 ps
+     - 31.0 ps
      - ``make clock-check``
    * - mean arrival at the top's own flops
-     - 411 ps
-     - 241 ps
+     - 428 ps
+     - 255 ps
      - sign-off
    * - insertion inside the bank and the hazard partition
      - 245 ps, 211 ps
@@ -190,16 +191,16 @@ neighbouring trees to the block's mean insertion delay.
      - 20.8 to 39.5 ps
      - ``make clock-check``
 
-All figures are from the layouts of ``r18_freeze_run``, the sign-off ones
+All figures are from the layouts of ``r21_clean_run``, the sign-off ones
 from its whole runs and the others from ``make signoff-own`` on the same
-layouts. The top's sign-off run gives 303 ps at TT for the mean arrival at its
+layouts. The top's sign-off run gives 319 ps at TT for the mean arrival at its
 own flops. The SRAM clock pins are tapped ahead of the flops that drive them,
 because the macros need 50 ps of hold on their inputs. They are left out of
 the skew figure and are not seen from outside.
 
 ``reg_clk`` (100 MHz) is asynchronous to ``clk`` and needs no balance with it.
 It reaches only the register port flops near the west edge, with a mean
-arrival of 167 ps at SS and 98 ps at FF (``r18_freeze_run``). In scan shift both
+arrival of 124 ps at SS and 74 ps at FF (``r21_clean_run``). In scan shift both
 clocks run at 100 MHz.
 
 Port timing
@@ -247,9 +248,9 @@ budget counts from the clock pin of one register at that mean arrival.
      -
      -
 
-The top's whole sign-off run in ``r18_freeze_run`` meets these budgets in
-both modes at SS and FF, with a worst setup slack of +24.8 ps and a worst hold
-slack of +11.7 ps over all paths.
+The top's whole sign-off run in ``r21_clean_run`` meets these budgets in
+both modes at SS and FF, with a worst setup slack of +40.0 ps and a worst hold
+slack of +7.9 ps over all paths.
 
 ``cmd_ready``, ``cpl_ready`` and ``dec_valid`` also fall combinationally when
 ``rst_n`` falls. That path is asynchronous and is not timed against ``clk``.
@@ -278,10 +279,10 @@ the bumps, so the chip's own drop up to the bumps is outside them.
 
    * - Level
      - Share of the limit
-     - Measured in ``r18_freeze_run``
+     - Measured in ``r21_clean_run``
    * - ``jersey_ocu``, via stacks included
      - 1.4%
-     - 1.12% on ``VDD``, 1.38% on ``VSS``
+     - 1.16% on ``VDD``, 1.07% on ``VSS``
    * - ``ocu_index_bank``
      - 0.6%
      - 0.24%
@@ -292,10 +293,10 @@ the bumps, so the chip's own drop up to the bumps is outside them.
 The drop analysis takes 3.0 mW for each of the 20 256x128 SRAMs, 2.0 mW for
 each of the four 256x64 and 1.5 mW for each of the four 256x32, 74 mW in all.
 Sign-off gives 155.0 mW for the die, of which 28.4 mW in each bank and
-36.0 mW in the hazard partition (``r18_freeze_run``). The top's worst points
-are its own cells in the west column (``VSS``) and the east strip (``VDD``),
-not the partitions' pins; the top meets its share with 0.02 points to spare
-on ``VSS``.
+36.0 mW in the hazard partition (``r21_clean_run``). The top's worst points
+are its own cells in the spine, a clock buffer on ``VDD`` and a cell beside
+the hazard partition on ``VSS``, not the partitions' pins; the top meets its
+share with 0.24 points to spare.
 
 Resets
 ------

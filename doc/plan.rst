@@ -326,7 +326,11 @@ cycles used. A held one-granule piece is released inside its blocker's remove
 when all traffic falls in one bank and every second piece is held, as long as
 no blocker has a second waiter. Each further waiter costs a replay, which is
 two more bank cycles. The one-bank testbench run measures 4.028 cycles a
-command for that reason (run record ``r04_throughput``).
+command for that reason (run record ``r04_throughput``), and plain one-bank
+traffic without overlaps 3.998 to 4.003. Entries kept in insertion order, with
+single-word updates through a write queue, bring both under 3.2 but make the
+bank's logic 3.5 times larger, and are not part of this design (run record
+``r20_one_bank_insertion_order``).
 
 Scheduler and queues
 ~~~~~~~~~~~~~~~~~~~~
@@ -1365,15 +1369,15 @@ reason from a report, a review or a failing test, given in its commit.
 Netlist freeze
 --------------
 
-The netlists and layouts of the freeze run, ``make signoff`` from a clean
-checkout of commit 6908ecd with an empty build folder (run record
-``r18_freeze_run``), are frozen. That run's routed bank, hazard partition and
-top are the base of the ECO, in place of those of the first closure run
-(``r14_closure_run``, at commit 7914928), after which the top's supply grid,
-the partitions' pin views and the top's last stage changed
-(``r16_partition_supply_pins``). Later commits change no input of a base
-stage, so their stage sums stay as they were and ``make`` rebuilds the same
-databases, byte for byte.
+The netlists and layouts of the clean run ``make signoff`` from a clean
+checkout of commit 97cd3e1 with an empty build folder (run record
+``r21_clean_run``) are frozen, and are the base of the ECO. Its bank and
+hazard partition are byte for byte those of the earlier freeze run
+(``r18_freeze_run``, at commit 6908ecd). Its top was laid out again after the
+west column's supply, the post-route hold repair, the partitions' abstracts
+and the top's port nets changed (``r19_top_repair_and_west_column``). Later
+commits change no input of a base stage, so their stage sums stay as they
+were and ``make`` rebuilds the same databases, byte for byte.
 
 ECO
 ---

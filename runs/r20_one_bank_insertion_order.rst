@@ -99,8 +99,9 @@ revisions), the main line's from the same testbench on the frozen RTL.
 Protocol models
 ---------------
 
-Both Murphi models were changed before the RTL was judged, to the plan as the
-review left it: the message model holds commands while the completion queue
+Both Murphi models were changed alongside the RTL, not before it as the order
+of work asks, and were finished before the change was judged, to the plan as
+the review left it: the message model holds commands while the completion queue
 is full, and the pipeline model has the write queue, word removes, orders,
 place credits and renumbering transactions, at reduced sizes (6 ways, or 4 in
 the filled-set and waiter-list runs, queues of 4 to 6 places with a reserve

@@ -491,10 +491,14 @@ Order and timing
   appear in the first decision of a new piece. The choice of a free slot is the
   unit's. When all slots are allocated, commands wait and ``cmd_ready`` goes
   low.
-* With ``dec_ready`` held high and nothing contending inside the unit (no other
-  transaction waiting, a free slot and no nearly-full set), a first decision
+* With ``dec_ready`` held high and nothing contending, a first decision
   transfers at most 14 ``clk`` edges after the edge that transferred its
-  command.
+  command. Nothing contends when no other transaction waits inside the unit, a
+  slot is free, the piece's sets are not nearly full, and no other command
+  that uses one of the piece's banks (``g[1:0]`` of either granule) was
+  transferred in the five edges before its command. For example, commands to
+  one bank transferred at edges 0, 3 and 4 can receive their first decisions
+  at edges 13, 16 and 19.
 * Under sustained load the unit takes one command and one completion every four
   cycles. Over a workload run, cycles per accepted command and cycles per
   accepted completion are each at most 4.0. This also holds when all traffic

@@ -62,8 +62,8 @@ way ``2k`` in bits [63:0] of its word and way ``2k + 1`` in bits [127:64].
      - Field
      - Meaning
    * - [0]
-     - valid
-     -
+     - unused
+     - written 0 and never read, since the valid bits are kept in flops
    * - [2:1]
      - opcode
      - 0 read, 1 write, 2 trim
@@ -85,7 +85,8 @@ way ``2k`` in bits [63:0] of its word and way ``2k + 1`` in bits [127:64].
      -
    * - [28:25]
      - rank
-     - age within the set, 0 youngest. Four bits at any ``WAYS``.
+     - age within the set, 0 youngest and higher older. Ranks of valid
+       entries differ but may have gaps. Four bits at any ``WAYS``.
    * - [61:29]
      - tag
      -
@@ -97,6 +98,14 @@ The block range of an entry in its granule is ``[0, length]`` for a
 continuation entry and ``[offset, offset + length]`` otherwise. The entry keeps
 no way number elsewhere. A remove or a replay finds its entry in the set by
 slot.
+
+Each bank keeps the valid bits of its ways in flops beside the macros, one bit
+for each set and way (2,560 at ten ways), reset to 0. A way's entry counts only
+while its valid bit is set. The bits of a set are read with the set address in
+the macro read cycle and captured beside the row, and they are written one set
+at a time through a per-set enable, so that a remove changes one bit without
+writing the macros. The reset sweep still writes every row to 0, so the macros
+hold known data, but only the valid flops decide which ways count.
 
 Bank operation
 ~~~~~~~~~~~~~~
@@ -112,18 +121,27 @@ over a set of older entries that depends on the kind.
      - Function
    * - insert
      - X is a new piece. The older entries are all valid entries. After the
-       result, X is written into a free way with rank 0 and the valid entries
-       age by one. The top guarantees a free way (see Nearly-full rule). A bank
-       that finds none drops the insert and raises its sticky ``overflow``
-       output, which an assertion also reports in simulation.
+       result, X is written into a free way with rank 0, and the
+       valid entries are renumbered 1 to n in their old order. The whole row
+       is written back and the way's valid bit is set. The top guarantees a
+       free way (see Nearly-full rule). A bank that finds none drops the
+       insert and raises its sticky ``overflow`` output, which an assertion
+       also reports in simulation.
    * - remove
-     - Clears the entry of the completing slot and closes the rank gap above
-       it. When a folded replay is requested and the waiter's entry is in the
-       set after the clear, the waiter's result is computed over the entries
-       older than it (higher rank) and returned in the same pass.
+     - Clears the valid bit of the completing slot's entry and writes nothing
+       to the macros. The ranks of the other entries keep their gap. When a
+       folded replay is requested and the waiter's entry is in the set after
+       the clear, the waiter's result is computed over the entries older than
+       it (higher rank) and returned in the same pass.
    * - replay
      - Finds X's own entry by slot and computes the result over the entries
-       older than it. The row is unchanged.
+       older than it. Nothing is written.
+
+Only an insert writes the macros, so an insert takes two macro cycles and a
+remove or a replay one. The renumbering gives the new rank of a valid entry as
+one plus the number of valid entries of lower rank, so ranks of valid entries
+never exceed ``WAYS - 1`` after an insert, and a remove never raises a rank.
+Ranks therefore fit in four bits at any ``WAYS``.
 
 An entry overlaps X when its tag matches X's tag and its block range meets X's
 range in the granule. The per-way class (conflict, forward candidate, zero-fill
@@ -270,13 +288,19 @@ it is a flop output during that cycle.
        cycle
    * - 5
      - bank
-     - 512-bit row in the pin-row capture flops
+     - 640-bit row in the pin-row capture flops, the set's valid bits in the
+       flops beside them
    * - 6
      - bank
      - bypass select, compare and merge, registered at the end of the cycle
    * - 7
      - bank
-     - result at the bank output ports, merged row in the write registers
+     - result at the bank output ports, the insert's merged row in the write
+       registers, the valid bits of the set after the transaction in the
+       update register
+   * - 8
+     - bank
+     - the set's valid flops hold the bits written from the update register
    * - 8
      - top
      - merge register, granule results joined with the side data
@@ -293,52 +317,88 @@ it is a flop output during that cycle.
      - top
      - east output register, ``dec_valid``
 
-The merged row is written at the end of cycle 9, five cycles after the read.
-The decision queue at the top is passed by when empty, so the east register
-loads the hazard output directly. The command transfers on the edge that starts
-cycle 0 and the decision on the edge that ends cycle 12, which is 13 edges and
-one inside the limit of 14.
+An insert's merged row is written at the end of cycle 9, five cycles after the
+read. The decision queue at the top is passed by when empty, so the east
+register loads the hazard output directly. The command transfers on the edge
+that starts cycle 0 and the decision on the edge that ends cycle 12, which is
+13 edges and one inside the limit of 14.
 
 Bank timing
 ~~~~~~~~~~~
 
 A transaction visible at a bank's inputs in cycle t reads its set at the end of
-t + 2, returns its result at the bank outputs in t + 5, and writes its merged
-row at the end of t + 7. The latency is the same for all kinds, so results
-return in issue order.
+t + 2, takes the set's valid bits from the flops in t + 3, returns its result
+at the bank outputs in t + 5 and writes the set's valid bits at the end of
+t + 5. An insert also writes its merged row to the macros at the end of t + 7.
+The latency is the same for all kinds, so results return in issue order.
 
-Each macro has one port. The start rule, enforced by the top scheduler and
-asserted in the bank, therefore allows a transaction at a bank in cycle t only
-when none was visible there in t - 1 or in t - 5. Read and write then never
-share a macro cycle. A read at t + 2 can find at most two earlier transactions
-to its set still unwritten, from t - 2 and t - 4, and the compare selects
-between the captured row and their merged rows.
+Each macro has one port, and only inserts write. The start rule, enforced by
+the top scheduler and asserted in the bank, allows a transaction at a bank in
+cycle t only when all of the following hold.
 
-The scheduler also refuses a start three cycles after the last start on a
-bank when that start itself came three cycles after its predecessor. Without
-this, a greedy pick can lock a bank into one start every three cycles, which
-costs a third of its rate.
+* No transaction to the same set was visible in t - 1, whatever its kind.
+* No insert was visible in t - 5, since its write would share the macro cycle
+  with this read.
+* For an insert, no insert was visible in t - 1.
 
-One bank can start at most every second cycle. Each start uses the macros
-twice, so a bank does one insert and one remove per four cycles with all macro
-cycles used. A held one-granule piece is released inside its blocker's remove
-(see Folded replay), so one command and one completion every four cycles hold
-when all traffic falls in one bank and every second piece is held, as long as
-no blocker has a second waiter. Each further waiter costs a replay, which is
-two more bank cycles. The one-bank testbench run measures 4.028 cycles a
-command for that reason (run record ``r04_throughput``), and plain one-bank
-traffic without overlaps 3.998 to 4.003. Entries kept in insertion order, with
-single-word updates through a write queue, bring both under 3.2 but make the
-bank's logic 3.5 times larger, and are not part of this design (run record
-``r20_one_bank_insertion_order``).
+Removes and replays to other sets may therefore start in consecutive cycles,
+and a bank can start a transaction every cycle.
+
+A read at t + 2 can miss earlier updates of its set. Valid bits reach the
+flops at the end of the updating transaction's t + 5, so only a transaction
+from t - 2 is unseen, and its valid bits come from its update register. Rows
+reach the macros only from inserts, at the end of their t + 7, so inserts from
+t - 2, t - 3 and t - 4 are unseen. The first rule leaves at most two
+transactions of the set among t - 4 to t - 2 (t - 4 and t - 2, or t - 3
+alone), and no compare feeds the next cycle's compare. The compare takes the
+merged row of the latest insert to its set among them, or the captured row,
+together with the valid bits of a transaction from t - 2, or the captured
+bits. A remove's cleared bit therefore counts as an update of its set. The
+bank keeps the merged rows of its last two inserts. Since inserts are never in
+adjacent cycles, at most one other insert compares between the latest insert
+to the set and the compare that needs it, so two rows are enough.
+
+A greedy pick can settle into one insert every three cycles at a bank, with
+removes between them. That is the bank's own bound below, so the rule of the
+first design against one start every three cycles is dropped.
+
+An insert uses the macros twice and a remove or a replay once, so one command
+and its completion take three macro cycles at one bank, and plain one-bank
+traffic needs three cycles a command with every macro cycle used. A held
+one-granule piece is released inside its blocker's remove (see Folded replay).
+Each further waiter of a blocker costs a replay, one more macro cycle, so
+one-bank traffic in which every second piece is held needs about 3.04 cycles
+a command at the rate of second waiters in run record ``r12_one_bank_headroom``
+(298 replays to 8,000 commands). The first design wrote the row back on every
+transaction and needed four cycles a command (4.028 with overlapping pairs and
+3.998 to 4.003 plain, run records ``r04_throughput`` and ``r21_clean_run``).
+Entries kept in insertion order with single-word updates through a write queue
+brought both under 3.2 at 3.5 times the bank's logic and were not adopted (run
+record ``r20_one_bank_insertion_order``).
+
+A first decision leaves 14 edges after its command only when the command's
+transaction starts in cycle 1 or 2. With no other transaction waiting, it is
+refused in cycle 1 by an insert to one of its banks that started in cycle 0
+or in cycle -4, or by a transaction to one of its sets in cycle 0, and in
+cycle 2 by an insert to one of its banks that started in cycle -3. A command
+started in cycle 0 or -4 was accepted one or five edges earlier, and one
+started in cycle -3 four edges earlier, so a decision can leave later than 14
+edges only when two other commands that use one of its banks were accepted in
+the five edges before it. The interface states the bound for commands with no
+other command to one of their banks accepted in those five edges. Commands to
+one bank accepted at edges 0, 3 and 4 start in cycles 1, 4 and 7, and their
+decisions leave 13, 13 and 15 edges after their commands. Removes and replays
+wait ahead of commands, so a remove can take cycle 0 from a command only when
+it was waiting itself.
 
 Scheduler and queues
 ~~~~~~~~~~~~~~~~~~~~
 
 The scheduler picks at most one transaction a cycle, in the order remove,
 replay, command, from the heads of its queues. A transaction needs a result
-credit, and each bank it uses must be free under the start rule (a six-cycle
-start history per bank). An insert also needs the nearly-full bit of each of
+credit, and each bank it uses must be free under the start rule. For the rule
+the scheduler keeps, for each bank, the set of the start in the cycle before
+and a five-cycle history of insert starts. An insert also needs the nearly-full bit of each of
 its sets clear, and a command other than a reject needs a prefetched slot. A
 reject uses no bank and runs down a delay line of the bank latency, so it keeps
 its place among the results.
@@ -405,14 +465,16 @@ the command stream.
 The margin of 3 follows from the start rule. Let transaction A be visible at a
 bank in cycle t. Its result reaches the top in t + 5, and the bit it writes
 governs transactions visible from t + 7 on. Transactions at the same bank in
-t + 1 to t + 6 were issued without it. The start rule excludes t + 1 (the cycle
-after A) and t + 5 (A's write), and forbids two starts in adjacent cycles among
-t + 2, t + 3, t + 4 and t + 6. At most three inserts (t + 2, t + 4, t + 6) can
-therefore reach A's set between A's issue and the first issue that sees A's
-result. That first insert needs a fourth way. A clear bit means the latest
-result showed at least 4 free ways, enough for the three unseen inserts and the
-new one. Flagging at fewer than 3 free ways, as first planned, lets the fourth
-insert meet a full set (design review, S5).
+t + 1 to t + 6 were issued without it. None of them is at A's set in t + 1,
+and no two inserts are in adjacent cycles, so at most three inserts (t + 2,
+t + 4, t + 6) can reach A's set between A's issue and the first issue that
+sees A's result. That first insert needs a fourth way. A clear bit means the
+latest result showed at least 4 free ways, enough for the three unseen inserts
+and the new one. The first design reached the same count by other rules (a
+start in t + 1 or t + 5 was refused at any set), and flagging at fewer than 3
+free ways, as first planned there, let the fourth insert meet a full set
+(design review, S5). A remove between the inserts frees a way that the count
+ignores, so the margin stays safe.
 
 Results of removes and replays write the bit too. Each result counts all
 earlier transactions to its set, through the bypass, so the latest result
@@ -607,11 +669,12 @@ Partitions and ports
    * - Partition
      - Contents
    * - index bank
-     - ``ocu_bank_set_memory`` (macros and reset sweep), ``ocu_bank_pipeline``
+     - ``ocu_bank_set_memory`` (macros and reset sweep), ``ocu_bank_valid_array``
+       (valid flops, per-set enables, read select), ``ocu_bank_pipeline``
        (read-modify-write pipeline, start check, bypass), ``ocu_bank_compare``
        (compare, age, free-way pick, result), ``ocu_bank_type_decode`` (per-way
-       class and cover check, the ECO site), ``ocu_bank_merge`` (insert or
-       clear a way, ranks)
+       class and cover check, the ECO site), ``ocu_bank_merge`` (insert a way,
+       clear a valid bit, renumber ranks)
    * - hazard
      - slot table and waiter links with their sweep, record pipeline, free map,
        decision, completion check, walk and retire
@@ -1332,6 +1395,10 @@ the top, 70,922 in all, plus 19,077 tap cells.
 
 The count stays about 49,600 cells (44%) short of the estimate at synthesis,
 and 41,100 (37%) after placement.
+
+Release 2 keeps the valid bits in flops (see Index), which adds 2,560 flops
+with their per-set enables and read select to each bank, about 5,000 to 7,000
+cells. The outlines are derived again from its synthesis.
 The estimate allowed 20,000 cells a bank, but a bank holds about 2,300 flops
 (the captured row, two bypass rows and the pipeline) and a compare of ten ways
 that synthesizes to about 7,000 gates. Nothing was added or cut to move the

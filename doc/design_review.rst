@@ -568,3 +568,299 @@ record keeps with the change's RTL.
      - Pipeline model, deadlock check. Workload run.
      - branch: workload and stress runs pass, and the pipeline model's deadlock
        check; not adopted
+
+Removes without a row write-back
+--------------------------------
+
+Release 2 keeps the valid bits of each bank in flops beside the macros. A
+remove reads its row and clears one valid flop, a replay only reads, and an
+insert writes its whole row back with the ranks of the valid entries
+renumbered. The start rule is given by kind, and the interface states the
+condition of the latency bound at the ports. The changed plan and interface
+were reviewed against the requirements by working concrete cases through them
+cycle by cycle, before any model or RTL of the change existed. Cycles are
+those in which a transaction is visible at the bank inputs, except where a
+row counts edges at the ports, and ``WAYS`` is 10. Rows with severity none
+record a case that was worked and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 10 8
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - W1
+     - The plan gives two cycles for reading the valid flops. Index and the
+       cycle 5 row of Pipeline capture a set's bits beside the row at the end
+       of t + 2, while Bank timing counts only a transaction from t - 2 as
+       unseen, which holds only for a read in t + 3. With the capture at the
+       end of t + 2, a transaction from t - 3 writes the flops on the same
+       edge and is missed. A remove of slot 17 (way 3 of set 5) at 20 and an
+       overlapping insert to set 5 at 23 find no bypass source at 21, so the
+       insert still sees slot 17, holds on it or forwards from it after its
+       remove, and its update sets way 3 valid again at the end of 28. An
+       insert of slot 40 into way 4 of set 5 at 20 followed by an insert to
+       set 5 at 23 sees way 4 free in the first insert's row, can pick it,
+       and drops slot 40 from the index.
+     - serious
+     - Read the valid flops in t + 3 with the set from the stage register of
+       that cycle, select the update register over them on a set match (it
+       holds the bits of a transaction from t - 2 in that cycle), and
+       capture at the end of t + 3. Correct the Index sentence and the
+       cycle 5 row to match.
+     - Pipeline model with the valid flops, update register and capture
+       cycle as the plan states them. Bench case in one set, remove then
+       overlapping insert and insert then insert at spacings 2 to 6.
+     - open
+   * - W2
+     - Bank timing lets the compare in t + 4 take the bits of a transaction
+       from t - 2 from its update register. That register holds them only in
+       t + 3, because a start to another set at t - 1, which the new rule
+       allows, loads it at the end of t + 3. A remove of slot 17 in set 5 at
+       20, a remove in set 9 at 21 and an overlapping insert to set 5 at 22
+       leave set 9's bits in the register at the insert's compare in 26, so
+       the insert uses stale bits and sees slot 17. An insert into set 5 at
+       10, a replay in set 9 at 11 and a remove in set 5 at 12 (the pipeline
+       table loads every kind's bits) make the remove write set 5's bits back
+       without the new entry.
+     - serious
+     - The select of W1 in t + 3. The sentence on the compare taking "the
+       valid bits of a transaction from t - 2" must name the cycle and the
+       register of that select.
+     - Pipeline model as for W1. Bench case with a remove or replay of
+       another set between two transactions of one set two cycles apart.
+     - open
+   * - W3
+     - Many removes between two inserts. A set filled to ten ways holds ranks
+       9 to 0. Removes of the entries at ranks 1 to 8 leave ranks 9 and 0,
+       and the next insert renumbers them 2 and 1 and takes rank 0. Ranks
+       never exceed 9 after an insert and a remove never raises one, so four
+       bits hold, and the order of the survivors is kept across the gaps.
+     - none
+     - None.
+     - Full set run at 10 ways with removes between inserts.
+     - open
+   * - W4
+     - A lookup after a remove of one set, at each spacing. From t - 1 it is
+       refused by the first rule. With W1 and W2 fixed, a remove from t - 2
+       is taken from the update register in t + 3, one from t - 3 from the
+       flops written at the end of t + 2, and those from t - 4 to t - 6 from
+       the flops. A remove writes no row, so only the valid bits matter, and
+       the lookup never sees the removed entry.
+     - none
+     - None, once W1 and W2 are fixed.
+     - As W1.
+     - open
+   * - W5
+     - A remove and an insert to one set in adjacent cycles, in either
+       order. The second is refused by the first rule and starts two cycles
+       later at the earliest, where the bypass covers it. With a start to
+       another set between them the case fails as in W2.
+     - none
+     - None beyond W2.
+     - As W2.
+     - open
+   * - W6
+     - A folded replay over a renumbered row. Set 5 holds write A (rank 3),
+       write S (rank 2), write F held on S (rank 1) and read G (rank 0). A's
+       remove leaves a gap at 3, and an insert renumbers S, F and G to 3, 2
+       and 1. S's remove with F as fold clears S and evaluates F over the
+       valid entries above F's rank, now none, so F is released with issue.
+       With an insert to set 5 two cycles before the remove, the compare
+       takes that insert's renumbered row and its bits, which agree.
+     - none
+     - None.
+     - Pipeline model, fold after a renumbering insert. Holds run.
+     - open
+   * - W7
+     - A set under the margin of 3. Transaction A at set 5 in t. Starts in
+       t + 1 to t + 6 issue without its result. The first rule refuses set 5
+       at t + 1, inserts are never adjacent, and t + 5 is refused to all only
+       when A is an insert, so at most three inserts (t + 2, t + 4, t + 6)
+       are unseen and the fourth, at t + 7, sees A's bit. A clear bit means
+       at most 6 used, so the four inserts fill at most 10. Were the bit
+       written a cycle later, t + 2 to t + 7 still hold at most three
+       non-adjacent inserts. A remove in place of an insert only frees a way.
+     - none
+     - None.
+     - Pipeline model with a set of ``WAYS`` entries. Full set run.
+     - open
+   * - W8
+     - Reset of the valid flops. All flops reset synchronously, and the plan
+       writes each set's bits through a per-set enable. If that enable is a
+       clock gate, the reset reaches only sets whose gate is open, the other
+       bits keep their power-up X, and the first insert to such a set after
+       the sweep returns an unknown ``res_used`` and writes X back. An update
+       write on the edge that reset starts must also lose to the reset.
+     - minor
+     - State in Index that the enables are forced on during reset, or that
+       the sweep clears each set's bits as it writes its row, and that reset
+       takes priority over the update write.
+     - Four-state reset simulation. Reset runs in mid-traffic and a command
+       in the first cycle after ready.
+     - open
+   * - W9
+     - Scan. A shift fills the 2,560 valid flops of a bank with the shifted
+       pattern, while the macro rows keep their old entries. A set bit then
+       revives an old entry with its tag and slot, and later pieces hold on
+       a slot that no completion will remove. The plan does not say that
+       function after a shift needs a core reset, and each bank chain grows
+       by about 1,280 flops.
+     - minor
+     - State in Index that the valid flops are cleared only by the core reset
+       and that a core reset follows any scan shift before function. Give
+       the new chain lengths.
+     - Scan shift simulation through every chain, then a core reset and a
+       command after ready.
+     - open
+   * - W10
+     - The zero-fill type decode. A read covered by trims T0 (rank 4) and T1
+       (rank 2) of set 5, with a removed write still in the row at rank 3,
+       is decided by the valid entry of lowest rank whose class is not
+       clear, T1, as before. The type decode sees opcode, overlap and range
+       only, and the ranks and valid bits only choose among its classes, so
+       the deciding entry and the site of the patch are unchanged.
+     - none
+     - None.
+     - Forward run on the zero-fill revision with a removed entry between
+       two covering trims.
+     - open
+   * - W11
+     - Netlist freeze and ECO still describe the frozen bank of the first
+       design (9,084 to 9,177 cells, 2,356 registers, no flop added).
+       Release 2 changes that bank, so the cone copy of the ECO and its
+       layout stage have no valid base as written.
+     - minor
+     - State that Release 2 is a new base with its own netlist freeze, and
+       that the patch and its layout stage run again on it, with the figures
+       of that run.
+     - ECO equivalence and ECO sign-off on the new base.
+     - open
+   * - W12
+     - The latency burst. Commands to one bank at edges 0, 3 and 4 start in
+       cycles 1, 4 and 7 and decide at edges 13, 16 and 19, as stated. With
+       no command to its banks in the five edges before it and nothing
+       waiting at its transfer, a command is refused at most once. A start
+       in the command's cycle 0 was itself waiting at the transfer, so only
+       an insert from cycle -4 can refuse cycle 1, and cycle 2 could then be
+       refused only by an insert from -3, next to the one at -4. No burst
+       over 14 edges was found under the stated condition.
+     - none
+     - None.
+     - Latency bench case, edges 0, 3 and 4 to one bank.
+     - open
+   * - W13
+     - Commands to one bank at edges -10, -7, -6, -1 and 0 start in cycles
+       -9, -6, -3, 0 and 3, so the last decides 15 edges after its command
+       with one command (edge -1) in the five edges before it. The plan's
+       derivation assumes the earlier commands started without delay. The
+       interface's condition, no such command at all, still excludes the
+       case.
+     - minor
+     - Correct the Bank timing sentence to "only when another command to
+       one of its banks was accepted in those five edges", and "leaves 14
+       edges after its command" to "within 14 edges".
+     - Latency bench case, edges -10, -7, -6, -1 and 0.
+     - open
+   * - W14
+     - A completion of a piece in set 5 of bank 1, transferred a few edges
+       before a command to the same set, issues its remove in the command's
+       cycle 1, since removes go first. The command is refused in cycle 2 by
+       the first rule, starts in 3, and decides 15 edges after its transfer,
+       with no command to bank 1 in the five edges before. The interface
+       does not say whether a completion inside the unit is a waiting
+       transaction, and the testbench cannot see transactions.
+     - minor
+     - State the condition at the ports: no completion transferred in the N
+       edges before the command, with N derived in the plan from the path
+       from completion to remove, and waiting judged at the edge that
+       transfers the command.
+     - Latency bench case, a completion in the same set at each spacing
+       before a command.
+     - open
+   * - W15
+     - Outline. The 2,560 scan flops of a bank at about 0.35 um2, the
+       ten-bit read select over 256 sets and the enables come to about
+       1,300 um2. At 52% and 98.28 um height the bank widens from 167.184 um
+       to about 192 um, and the die from 432 um to about 482 um at 216 um,
+       2.23:1 against the required 2:1. The plan defers this, and Sizing
+       still says a bank holds about 2,300 flops, now about 4,900, with
+       twice the clock sinks. These are estimates.
+     - minor
+     - Derive the Release 2 outlines, die and channels in Floorplan with the
+       2:1 shape kept, for example a taller die with the hazard partition
+       derived again, and correct the flop count in Sizing.
+     - Floorplan check in CI. Placement run of Release 2.
+     - open
+   * - W16
+     - The per-set enable is not defined. As a hold mux on each flop, the
+       10,240 valid flops of the four banks are clocked every cycle, which
+       the power plan and the 0.6% partition drop leave out. As a clock
+       gate, it is 256 gates a bank.
+     - minor
+     - One ``ocu_clock_gate`` per set, with ``scan_en`` on its test enable
+       and the reset forcing of W8, named under Partitions and ports. Logic
+       power taken again from the workload run.
+     - Power and static IR drop of the Release 2 bank run.
+     - open
+   * - W17
+     - The renumbering compares the ranks of ten ways pairwise (45 four-bit
+       compares) and counts up to nine valid entries below each, from the
+       selected row and bits into the merged-row register that the next
+       compare of the set takes from the bypass. The loop figure in Timing
+       budgets (1,000 ps at placement, 150 ps spare) predates it.
+     - minor
+     - Budget the renumbering in Timing budgets, or show that it runs beside
+       the tag compares and give its depth.
+     - Bank synthesis timing report.
+     - open
+   * - W18
+     - Two kept rows. With an insert to set 5 at t - 4, the next inserts
+       fall at t - 2 or t - 1 but not both, so one other row is merged
+       before the compare at t + 4 needs the set 5 row. The row of an insert
+       at t' is needed until t' + 8, and the next but one insert merges at
+       the end of t' + 8 at the earliest, after that compare. The same rows
+       hold each insert until its write at the end of t' + 7. Sound, with no
+       spare cycle.
+     - none
+     - None.
+     - Pipeline model, inserts at t - 4 and t - 2 before a compare at t.
+     - open
+   * - W19
+     - Pairs, back-to-back starts, result order and credits. A pair starts
+       only when both banks pass the rule and writes both rows at t + 7.
+       Removes and replays of sets 5, 9 and 5 at 20, 21 and 22 pass once W1
+       and W2 are fixed. Every kind returns at t + 5 and rejects run a delay
+       line, so results stay in issue order. The scheduler still starts one
+       transaction a cycle, so 16 result credits over the 11-cycle loop
+       still suffice.
+     - none
+     - None.
+     - Workload run. Pipeline model, deadlock check.
+     - open
+   * - W20
+     - Stepping the three start rules with removes first, commands always
+       waiting at one bank, one remove per command returned 20 to 100 cycles
+       after its insert and random sets of 256, gives 3.43 to 3.52 cycles a
+       command, not three. Inserts settle two cycles apart, each refuses the
+       start five cycles later, and the removes fit only into every second
+       cycle (starts I, I, I, R, R, R two cycles apart). The 4.0 target keeps
+       a margin of about 12%.
+     - minor
+     - Give the greedy figure in Bank timing in place of "three cycles a
+       command", or refuse an insert two cycles after an insert, which gave
+       3.01 to 3.46 in the same stepping.
+     - One-bank throughput runs, plain and with every second piece held.
+     - open
+   * - W21
+     - The names table gives ``WAYS`` as 8, while Index (2,560 flops at ten
+       ways), Pipeline (640-bit row), Sizing and the interface's CONFIG use
+       10.
+     - minor
+     - Give 10 in the names table.
+     - None.
+     - open

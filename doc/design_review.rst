@@ -615,7 +615,8 @@ record a case that was worked and found sound.
      - Pipeline model with the valid flops, update register and capture
        cycle as the plan states them. Bench case in one set, remove then
        overlapping insert and insert then insert at spacings 2 to 6.
-     - open
+     - plan changed: the bits are read in t + 3 and captured with the row at
+       the end of t + 3
    * - W2
      - Bank timing lets the compare in t + 4 take the bits of a transaction
        from t - 2 from its update register. That register holds them only in
@@ -633,7 +634,8 @@ record a case that was worked and found sound.
        register of that select.
      - Pipeline model as for W1. Bench case with a remove or replay of
        another set between two transactions of one set two cycles apart.
-     - open
+     - plan changed: the select is decided in t + 3, and the update travels in
+       the merged-row registers, which keep two transactions
    * - W3
      - Many removes between two inserts. A set filled to ten ways holds ranks
        9 to 0. Removes of the entries at ranks 1 to 8 leave ranks 9 and 0,
@@ -643,7 +645,7 @@ record a case that was worked and found sound.
      - none
      - None.
      - Full set run at 10 ways with removes between inserts.
-     - open
+     - plan unchanged
    * - W4
      - A lookup after a remove of one set, at each spacing. From t - 1 it is
        refused by the first rule. With W1 and W2 fixed, a remove from t - 2
@@ -654,7 +656,7 @@ record a case that was worked and found sound.
      - none
      - None, once W1 and W2 are fixed.
      - As W1.
-     - open
+     - plan changed as W1 and W2, and rows now written at the end of t + 5
    * - W5
      - A remove and an insert to one set in adjacent cycles, in either
        order. The second is refused by the first rule and starts two cycles
@@ -663,7 +665,7 @@ record a case that was worked and found sound.
      - none
      - None beyond W2.
      - As W2.
-     - open
+     - plan changed as W2
    * - W6
      - A folded replay over a renumbered row. Set 5 holds write A (rank 3),
        write S (rank 2), write F held on S (rank 1) and read G (rank 0). A's
@@ -675,7 +677,7 @@ record a case that was worked and found sound.
      - none
      - None.
      - Pipeline model, fold after a renumbering insert. Holds run.
-     - open
+     - plan unchanged
    * - W7
      - A set under the margin of 3. Transaction A at set 5 in t. Starts in
        t + 1 to t + 6 issue without its result. The first rule refuses set 5
@@ -688,7 +690,9 @@ record a case that was worked and found sound.
      - none
      - None.
      - Pipeline model with a set of ``WAYS`` entries. Full set run.
-     - open
+     - plan changed: with the insert's write three cycles after its read and
+       no spacing of inserts, the count is worked again in Nearly-full rule
+       and stays at three
    * - W8
      - Reset of the valid flops. All flops reset synchronously, and the plan
        writes each set's bits through a per-set enable. If that enable is a
@@ -702,7 +706,8 @@ record a case that was worked and found sound.
        takes priority over the update write.
      - Four-state reset simulation. Reset runs in mid-traffic and a command
        in the first cycle after ready.
-     - open
+     - plan changed: per-set clock gates opened by the write or the reset, and
+       the reset wins
    * - W9
      - Scan. A shift fills the 2,560 valid flops of a bank with the shifted
        pattern, while the macro rows keep their old entries. A set bit then
@@ -716,7 +721,8 @@ record a case that was worked and found sound.
        the new chain lengths.
      - Scan shift simulation through every chain, then a core reset and a
        command after ready.
-     - open
+     - plan changed: a core reset follows any shift; chain lengths are taken
+       from the placed design
    * - W10
      - The zero-fill type decode. A read covered by trims T0 (rank 4) and T1
        (rank 2) of set 5, with a removed write still in the row at rank 3,
@@ -728,7 +734,7 @@ record a case that was worked and found sound.
      - None.
      - Forward run on the zero-fill revision with a removed entry between
        two covering trims.
-     - open
+     - plan unchanged
    * - W11
      - Netlist freeze and ECO still describe the frozen bank of the first
        design (9,084 to 9,177 cells, 2,356 registers, no flop added).
@@ -739,7 +745,8 @@ record a case that was worked and found sound.
        that the patch and its layout stage run again on it, with the figures
        of that run.
      - ECO equivalence and ECO sign-off on the new base.
-     - open
+     - answered at the decision on the change: a new base gets its own freeze,
+       and the patch runs again on it
    * - W12
      - The latency burst. Commands to one bank at edges 0, 3 and 4 start in
        cycles 1, 4 and 7 and decide at edges 13, 16 and 19, as stated. With
@@ -752,7 +759,8 @@ record a case that was worked and found sound.
      - none
      - None.
      - Latency bench case, edges 0, 3 and 4 to one bank.
-     - open
+     - plan changed: with the new rule the burst starts in 1, 5 and 6 and
+       decides at edges 13, 17 and 18
    * - W13
      - Commands to one bank at edges -10, -7, -6, -1 and 0 start in cycles
        -9, -6, -3, 0 and 3, so the last decides 15 edges after its command
@@ -765,7 +773,8 @@ record a case that was worked and found sound.
        one of its banks was accepted in those five edges", and "leaves 14
        edges after its command" to "within 14 edges".
      - Latency bench case, edges -10, -7, -6, -1 and 0.
-     - open
+     - plan changed: the derivation counts a command that waited as a waiting
+       transaction, and the sentence says within 14 edges
    * - W14
      - A completion of a piece in set 5 of bank 1, transferred a few edges
        before a command to the same set, issues its remove in the command's
@@ -781,7 +790,9 @@ record a case that was worked and found sound.
        transfers the command.
      - Latency bench case, a completion in the same set at each spacing
        before a command.
-     - open
+     - answered in part: the interface counts a completion's remove as a
+       waiting transaction; the number of edges from a completion to its
+       remove is not stated at the ports
    * - W15
      - Outline. The 2,560 scan flops of a bank at about 0.35 um2, the
        ten-bit read select over 256 sets and the enables come to about
@@ -795,7 +806,7 @@ record a case that was worked and found sound.
        2:1 shape kept, for example a taller die with the hazard partition
        derived again, and correct the flop count in Sizing.
      - Floorplan check in CI. Placement run of Release 2.
-     - open
+     - open until the new synthesis and floorplan
    * - W16
      - The per-set enable is not defined. As a hold mux on each flop, the
        10,240 valid flops of the four banks are clocked every cycle, which
@@ -806,7 +817,7 @@ record a case that was worked and found sound.
        and the reset forcing of W8, named under Partitions and ports. Logic
        power taken again from the workload run.
      - Power and static IR drop of the Release 2 bank run.
-     - open
+     - plan changed: one clock gate a set
    * - W17
      - The renumbering compares the ranks of ten ways pairwise (45 four-bit
        compares) and counts up to nine valid entries below each, from the
@@ -817,7 +828,7 @@ record a case that was worked and found sound.
      - Budget the renumbering in Timing budgets, or show that it runs beside
        the tag compares and give its depth.
      - Bank synthesis timing report.
-     - open
+     - open until the new synthesis
    * - W18
      - Two kept rows. With an insert to set 5 at t - 4, the next inserts
        fall at t - 2 or t - 1 but not both, so one other row is merged
@@ -829,7 +840,8 @@ record a case that was worked and found sound.
      - none
      - None.
      - Pipeline model, inserts at t - 4 and t - 2 before a compare at t.
-     - open
+     - plan changed: the insert writes at the end of t + 5, so only a
+       transaction from t - 2 is unseen and two kept rows cover it
    * - W19
      - Pairs, back-to-back starts, result order and credits. A pair starts
        only when both banks pass the rule and writes both rows at t + 7.
@@ -841,7 +853,7 @@ record a case that was worked and found sound.
      - none
      - None.
      - Workload run. Pipeline model, deadlock check.
-     - open
+     - plan unchanged
    * - W20
      - Stepping the three start rules with removes first, commands always
        waiting at one bank, one remove per command returned 20 to 100 cycles
@@ -855,7 +867,8 @@ record a case that was worked and found sound.
        command", or refuse an insert two cycles after an insert, which gave
        3.01 to 3.46 in the same stepping.
      - One-bank throughput runs, plain and with every second piece held.
-     - open
+     - plan changed: the write moved to t + 5, the rule keeping inserts apart
+       was dropped, and the same stepping gives 3.00
    * - W21
      - The names table gives ``WAYS`` as 8, while Index (2,560 flops at ten
        ways), Pipeline (640-bit row), Sizing and the interface's CONFIG use
@@ -863,4 +876,53 @@ record a case that was worked and found sound.
      - minor
      - Give 10 in the names table.
      - None.
-     - open
+     - plan changed
+
+The answers were put into the plan before any RTL of the change. The largest
+is the write of an insert's row at the end of t + 5 instead of t + 7, which
+leaves one unseen transaction for a lookup and lets inserts to other sets
+start in consecutive cycles (W18, W20). The first description of the change
+had already been worked through three cases, V1 to V3, which the plan also
+answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 29 10 8
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - V1
+     - Three updates of one set in flight at a lookup. An insert at s - 3,
+       removes at s - 2 and s - 1 (read-only, so allowed by a rule on writes
+       alone) and an insert at s would need the captured row and three
+       updates, one of them straight from the previous cycle's compare.
+     - serious
+     - No start at a set in the cycle after a start at the same set, of any
+       kind.
+     - Pipeline model, no same-set rule as a weakened variant. Bench case of
+       removes and inserts to one set in consecutive cycles.
+     - plan changed: first start rule
+   * - V2
+     - Commands to three sets of one bank accepted at edges 0, 3 and 4. With
+       the first description's rules the third starts in cycle 9 and decides
+       16 edges after its command, while the interface promised 14 whenever
+       no other transaction waits. The first design has the same weakness.
+     - serious
+     - State the bound's condition at the ports, counting recent commands
+       to the same bank, drop the rule against one start every three cycles,
+       and add the burst to the latency measurement.
+     - Latency bench case, edges 0, 3 and 4.
+     - plan changed: condition in the interface, rule dropped; with the
+       write at t + 5 the burst decides at 13, 17 and 18
+   * - V3
+     - A fallback that carries the inserted way in the bank result and the
+       slot record needs two 4-bit fields, which takes the 57-bit record to
+       65 bits against the 64-bit word.
+     - minor
+     - Cut the state field to 2 bits, if the fallback is taken.
+     - Record layout in the plan.
+     - fallback not taken

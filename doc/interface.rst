@@ -493,12 +493,14 @@ Order and timing
   low.
 * With ``dec_ready`` held high and nothing contending, a first decision
   transfers at most 14 ``clk`` edges after the edge that transferred its
-  command. Nothing contends when no other transaction waits inside the unit, a
-  slot is free, the piece's sets are not nearly full, and no other command
-  that uses one of the piece's banks (``g[1:0]`` of either granule) was
-  transferred in the five edges before its command. For example, commands to
-  one bank transferred at edges 0, 3 and 4 can receive their first decisions
-  at edges 13, 16 and 19.
+  command. Nothing contends when a slot is free, the piece's sets are not
+  nearly full, no other command that uses one of the piece's banks
+  (``g[1:0]`` of either granule) was transferred in the three edges before its
+  command, and no other transaction waits inside the unit from its command's
+  transfer until its lookup starts. A completion becomes such a transaction
+  some cycles after its transfer. For example, commands to one bank
+  transferred at edges 0, 3 and 4 with nothing else in flight receive their
+  first decisions at edges 13, 17 and 18.
 * Under sustained load the unit takes one command and one completion every four
   cycles. Over a workload run, cycles per accepted command and cycles per
   accepted completion are each at most 4.0. This also holds when all traffic

@@ -36,7 +36,7 @@ and the flow.
    * - resets, active low
      - ``rst_n`` (core), ``reg_rst_n`` (register port)
    * - ways per set
-     - ``WAYS``, 8
+     - ``WAYS``, 10
 
 ``WAYS`` is a localparam in the package ``ocu_pkg``, and all modules take it
 from there. A hardened partition is instantiated without parameter overrides,
@@ -101,11 +101,15 @@ slot.
 
 Each bank keeps the valid bits of its ways in flops beside the macros, one bit
 for each set and way (2,560 at ten ways), reset to 0. A way's entry counts only
-while its valid bit is set. The bits of a set are read with the set address in
-the macro read cycle and captured beside the row, and they are written one set
-at a time through a per-set enable, so that a remove changes one bit without
-writing the macros. The reset sweep still writes every row to 0, so the macros
-hold known data, but only the valid flops decide which ways count.
+while its valid bit is set. The bits of a set are read in the cycle after the
+macro read, while the macros drive the row, and are captured with it. They are
+written one set at a time, and each set has its own clock gate (with
+``scan_en`` on its test enable) that the write or the reset opens, so that a
+remove changes one bit without writing the macros and only the written set is
+clocked. The reset clears every set, and wins over a write in the same cycle.
+The reset sweep still writes every row to 0, so the macros hold known data,
+but only the valid flops decide which ways count. A scan shift leaves random
+valid bits, so the core is reset after shifting before it is used again.
 
 Bank operation
 ~~~~~~~~~~~~~~
@@ -288,19 +292,16 @@ it is a flop output during that cycle.
        cycle
    * - 5
      - bank
-     - 640-bit row in the pin-row capture flops, the set's valid bits in the
-       flops beside them
+     - 640-bit row from the macros and the set's valid bits from the flops,
+       captured together at the end of the cycle, bypass select
    * - 6
      - bank
-     - bypass select, compare and merge, registered at the end of the cycle
+     - compare and merge, registered at the end of the cycle
    * - 7
      - bank
-     - result at the bank output ports, the insert's merged row in the write
-       registers, the valid bits of the set after the transaction in the
-       update register
-   * - 8
-     - bank
-     - the set's valid flops hold the bits written from the update register
+     - result at the bank output ports; an insert's merged row is written to
+       the macros and the valid bits of an insert or remove to the flops at
+       the end of the cycle
    * - 8
      - top
      - merge register, granule results joined with the side data
@@ -317,7 +318,7 @@ it is a flop output during that cycle.
      - top
      - east output register, ``dec_valid``
 
-An insert's merged row is written at the end of cycle 9, five cycles after the
+An insert's merged row is written at the end of cycle 7, three cycles after the
 read. The decision queue at the top is passed by when empty, so the east
 register loads the hazard output directly. The command transfers on the edge
 that starts cycle 0 and the decision on the edge that ends cycle 12, which is
@@ -327,69 +328,69 @@ Bank timing
 ~~~~~~~~~~~
 
 A transaction visible at a bank's inputs in cycle t reads its set at the end of
-t + 2, takes the set's valid bits from the flops in t + 3, returns its result
-at the bank outputs in t + 5 and writes the set's valid bits at the end of
-t + 5. An insert also writes its merged row to the macros at the end of t + 7.
-The latency is the same for all kinds, so results return in issue order.
+t + 2, captures the row and the set's valid bits at the end of t + 3, compares
+in t + 4 and returns its result at the bank outputs in t + 5. At the end of
+t + 5, an insert writes its merged row to the macros, and an insert or a
+remove writes the set's valid bits to the flops, both from the merged-row
+register. The latency is the same for all kinds, so results return in issue
+order.
 
 Each macro has one port, and only inserts write. The start rule, enforced by
 the top scheduler and asserted in the bank, allows a transaction at a bank in
-cycle t only when all of the following hold.
+cycle t only when both of the following hold.
 
 * No transaction to the same set was visible in t - 1, whatever its kind.
-* No insert was visible in t - 5, since its write would share the macro cycle
+* No insert was visible in t - 3, since its write would share the macro cycle
   with this read.
-* For an insert, no insert was visible in t - 1.
 
-Removes and replays to other sets may therefore start in consecutive cycles,
-and a bank can start a transaction every cycle.
+Transactions to other sets may therefore start in consecutive cycles, inserts
+included, and a bank can start a transaction every cycle.
 
-A read at t + 2 can miss earlier updates of its set. Valid bits reach the
-flops at the end of the updating transaction's t + 5, so only a transaction
-from t - 2 is unseen, and its valid bits come from its update register. Rows
-reach the macros only from inserts, at the end of their t + 7, so inserts from
-t - 2, t - 3 and t - 4 are unseen. The first rule leaves at most two
-transactions of the set among t - 4 to t - 2 (t - 4 and t - 2, or t - 3
-alone), and no compare feeds the next cycle's compare. The compare takes the
-merged row of the latest insert to its set among them, or the captured row,
-together with the valid bits of a transaction from t - 2, or the captured
-bits. A remove's cleared bit therefore counts as an update of its set. The
-bank keeps the merged rows of its last two inserts. Since inserts are never in
-adjacent cycles, at most one other insert compares between the latest insert
-to the set and the compare that needs it, so two rows are enough.
-
-A greedy pick can settle into one insert every three cycles at a bank, with
-removes between them. That is the bank's own bound below, so the rule of the
-first design against one start every three cycles is dropped.
+A read at t + 2 and the valid bits taken in t + 3 miss only the update of a
+transaction from t - 2. One from t - 1 is not at the same set, and one from
+t - 3 has written its bits at the end of t + 2 and is not an insert, so it
+wrote no row. The compare therefore takes the merged row of a transaction to
+its set from t - 2, with its valid bits, when there is one, and the captured
+row with the captured bits otherwise. The select is decided in t + 3 from the
+set of the transaction in the result stage. The bank keeps the merged rows of
+its last two transactions, since a transaction from t - 1 moves the row of
+t - 2 to the second register at the end of t + 3. A remove's cleared bit
+travels in its merged row like any other update, and no compare feeds the next
+cycle's compare.
 
 An insert uses the macros twice and a remove or a replay once, so one command
-and its completion take three macro cycles at one bank, and plain one-bank
-traffic needs three cycles a command with every macro cycle used. A held
-one-granule piece is released inside its blocker's remove (see Folded replay).
-Each further waiter of a blocker costs a replay, one more macro cycle, so
-one-bank traffic in which every second piece is held needs about 3.04 cycles
-a command at the rate of second waiters in run record ``r12_one_bank_headroom``
-(298 replays to 8,000 commands). The first design wrote the row back on every
-transaction and needed four cycles a command (4.028 with overlapping pairs and
-3.998 to 4.003 plain, run records ``r04_throughput`` and ``r21_clean_run``).
-Entries kept in insertion order with single-word updates through a write queue
-brought both under 3.2 at 3.5 times the bank's logic and were not adopted (run
-record ``r20_one_bank_insertion_order``).
+and its completion take three macro cycles at one bank. A held one-granule
+piece is released inside its blocker's remove (see Folded replay). Each
+further waiter of a blocker costs a replay, one more macro cycle, so one-bank
+traffic in which every second piece is held needs about 3.04 cycles a command
+at the rate of second waiters in run record ``r12_one_bank_headroom`` (298
+replays to 8,000 commands). With removes first and a command always waiting,
+a greedy pick under these two rules uses every macro cycle, 3.00 cycles a
+command when stepped with removes returned 20 to 100 cycles after their
+inserts. A rule that also kept inserts two cycles apart gave 3.43 to 3.52 in
+the same stepping, so there is none (design review, W20). The first design
+wrote the row back on every transaction and needed four cycles a command
+(4.028 with overlapping pairs and 3.998 to 4.003 plain, run records
+``r04_throughput`` and ``r21_clean_run``). Entries kept in insertion order
+with single-word updates through a write queue brought both under 3.2 at 3.5
+times the bank's logic and were not adopted (run record
+``r20_one_bank_insertion_order``). The rule of the first design against one
+start every three cycles guarded a bank that could start only every second
+cycle, and is dropped.
 
-A first decision leaves 14 edges after its command only when the command's
-transaction starts in cycle 1 or 2. With no other transaction waiting, it is
-refused in cycle 1 by an insert to one of its banks that started in cycle 0
-or in cycle -4, or by a transaction to one of its sets in cycle 0, and in
-cycle 2 by an insert to one of its banks that started in cycle -3. A command
-started in cycle 0 or -4 was accepted one or five edges earlier, and one
-started in cycle -3 four edges earlier, so a decision can leave later than 14
-edges only when two other commands that use one of its banks were accepted in
-the five edges before it. The interface states the bound for commands with no
-other command to one of their banks accepted in those five edges. Commands to
-one bank accepted at edges 0, 3 and 4 start in cycles 1, 4 and 7, and their
-decisions leave 13, 13 and 15 edges after their commands. Removes and replays
-wait ahead of commands, so a remove can take cycle 0 from a command only when
-it was waiting itself.
+A first decision leaves within 14 edges of its command when the command's
+transaction starts in cycle 1 or 2. It is refused in cycle 1 by an insert to
+one of its banks from cycle -2 or by a transaction to one of its sets from
+cycle 0, and in cycle 2 by an insert to one of its banks from cycle -1 or by a
+transaction to one of its sets that took cycle 1. A command that did not wait
+and started in cycle -2, -1 or 0 was accepted three, two or one edge earlier,
+and a remove or replay that took cycle 1 was waiting or arrived while the
+command waited. The interface therefore states the bound for a command with
+no other command to one of its banks accepted in the three edges before it,
+and with no other transaction waiting or arriving before it starts. Commands
+to one bank at edges 0, 3 and 4 start in cycles 1, 5 and 6 (the second
+refused by the first one's write) and decide 13, 14 and 14 edges after their
+commands.
 
 Scheduler and queues
 ~~~~~~~~~~~~~~~~~~~~
@@ -398,7 +399,7 @@ The scheduler picks at most one transaction a cycle, in the order remove,
 replay, command, from the heads of its queues. A transaction needs a result
 credit, and each bank it uses must be free under the start rule. For the rule
 the scheduler keeps, for each bank, the set of the start in the cycle before
-and a five-cycle history of insert starts. An insert also needs the nearly-full bit of each of
+and a three-cycle history of insert starts. An insert also needs the nearly-full bit of each of
 its sets clear, and a command other than a reject needs a prefetched slot. A
 reject uses no bank and runs down a delay line of the bank latency, so it keeps
 its place among the results.
@@ -466,15 +467,15 @@ The margin of 3 follows from the start rule. Let transaction A be visible at a
 bank in cycle t. Its result reaches the top in t + 5, and the bit it writes
 governs transactions visible from t + 7 on. Transactions at the same bank in
 t + 1 to t + 6 were issued without it. None of them is at A's set in t + 1,
-and no two inserts are in adjacent cycles, so at most three inserts (t + 2,
-t + 4, t + 6) can reach A's set between A's issue and the first issue that
-sees A's result. That first insert needs a fourth way. A clear bit means the
-latest result showed at least 4 free ways, enough for the three unseen inserts
-and the new one. The first design reached the same count by other rules (a
-start in t + 1 or t + 5 was refused at any set), and flagging at fewer than 3
-free ways, as first planned there, let the fourth insert meet a full set
-(design review, S5). A remove between the inserts frees a way that the count
-ignores, so the margin stays safe.
+and no two transactions to A's set are in adjacent cycles, so at most three
+inserts (t + 2, t + 4, t + 6) can reach A's set between A's issue and the
+first issue that sees A's result. That first insert needs a fourth way. A
+clear bit means the latest result showed at least 4 free ways, enough for the
+three unseen inserts and the new one. A remove between the inserts only frees
+a way that the count ignores. The first design reached the same count by
+other rules (a start in t + 1 or t + 5 was refused at any set), and flagging
+at fewer than 3 free ways, as first planned there, let the fourth insert meet
+a full set (design review, S5).
 
 Results of removes and replays write the bit too. Each result counts all
 earlier transactions to its set, through the bypass, so the latest result

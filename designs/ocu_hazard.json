@@ -38,6 +38,7 @@
       "rtl/ocu_bank_pipeline.sv",
       "rtl/ocu_bank_set_memory.sv",
       "rtl/ocu_bank_type_decode.sv",
+      "rtl/ocu_bank_valid_array.sv",
       "rtl/ocu_command_input.sv",
       "rtl/ocu_completion_input.sv",
       "rtl/ocu_decision_output.sv",

@@ -7,6 +7,7 @@
     "rtl/ocu_bank_pipeline.sv",
     "rtl/ocu_bank_set_memory.sv",
     "rtl/ocu_bank_type_decode.sv",
+    "rtl/ocu_bank_valid_array.sv",
     "rtl/ocu_clock_gate.sv",
     "rtl/ocu_sram_256x128.sv",
     "rtl/ocu_reset_sync.sv",

@@ -250,6 +250,7 @@ module jersey_ocu
     .slot_push_id           (slot_push_id),
     .slot_pop               (slot_pop),
     .hres_credit            (hres_credit),
+    .completion_ready       (cpl_ready),
     .res_valid              (res_valid),
     .res_set                (res_set),
     .res_nearly_full        (res_nearly_full),

@@ -9,22 +9,24 @@ module ocu_bank_merge
 );
 
   logic insert;
-  logic clear;
-  logic [RANK_WIDTH-1:0] clear_rank;
 
   assign insert = |insert_way;
-  assign clear = |clear_way;
+
+  // an insert renumbers the valid entries 1 to n in their old order, since removes leave gaps
+  logic [RANK_WIDTH-1:0] renumbered [WAYS];
 
   always_comb begin
-    clear_rank = '0;
     for (int i = 0; i < WAYS; i++) begin
-      if (clear_way[i]) begin
-        clear_rank |= row[i].rank;
+      renumbered[i] = RANK_WIDTH'(1);
+      for (int j = 0; j < WAYS; j++) begin
+        if (j != i && row[j].valid && row[j].rank < row[i].rank) begin
+          renumbered[i] = renumbered[i] + 1'b1;
+        end
       end
     end
   end
 
-  // insert at rank 0 and age the rest, or clear and close the gap
+  // insert at rank 0, or clear one valid bit and leave the ranks
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
       merged_row[i] = row[i];
@@ -35,11 +37,9 @@ module ocu_bank_merge
         merged_row[i].rank = '0;
         merged_row[i].spare = '0;
       end else if (insert && row[i].valid) begin
-        merged_row[i].rank = row[i].rank + 1'b1;
+        merged_row[i].rank = renumbered[i];
       end else if (clear_way[i]) begin
         merged_row[i].valid = 1'b0;
-      end else if (clear && row[i].valid && row[i].rank > clear_rank) begin
-        merged_row[i].rank = row[i].rank - 1'b1;
       end
     end
   end

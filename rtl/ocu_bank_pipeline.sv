@@ -75,16 +75,17 @@ module ocu_bank_pipeline
     logic fold_valid;
   } stage_t;
 
+  function automatic logic [WAYS-1:0] valid_of(input way_entry_t [WAYS-1:0] entries);
+    for (int i = 0; i < WAYS; i++) begin
+      valid_of[i] = entries[i].valid;
+    end
+  endfunction
+
   // valid chain, the result register is stage 5
   logic valid_1;
   logic valid_2;
   logic valid_3;
   logic valid_4;
-  logic valid_6;
-  logic valid_7;
-  logic write_6;
-  logic [SET_WIDTH-1:0] set_6;
-  logic [SET_WIDTH-1:0] set_7;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -93,18 +94,12 @@ module ocu_bank_pipeline
       valid_3 <= 1'b0;
       valid_4 <= 1'b0;
       res_valid <= 1'b0;
-      valid_6 <= 1'b0;
-      write_6 <= 1'b0;
-      valid_7 <= 1'b0;
     end else begin
       valid_1 <= txn_valid;
       valid_2 <= valid_1;
       valid_3 <= valid_2;
       valid_4 <= valid_3;
       res_valid <= valid_4;
-      valid_6 <= res_valid;
-      write_6 <= res_valid && res_kind != KIND_REPLAY;
-      valid_7 <= valid_6;
     end
   end
 
@@ -174,61 +169,62 @@ module ocu_bank_pipeline
     fold_slot_2 <= fold_slot_1;
   end
 
-  // bypass select, decoded a cycle ahead from the set matches
+  // valid flops of every set, read in stage 3 beside the macro output
+  logic [WAYS-1:0] flop_valid;
+  logic valid_write;
+
+  assign valid_write = res_valid && res_kind != KIND_REPLAY;
+
+  ocu_bank_valid_array u_valid_array (
+    .clk(clk),
+    .reset(reset),
+    .read_set(stage_3.set),
+    .read_valid(flop_valid),
+    .write_enable(valid_write),
+    .write_set(res_set),
+    .write_valid(valid_of(merged_q))
+  );
+
+  // bypass select, decoded a cycle ahead; only a transaction two cycles earlier has an update that the macros
+  // and the valid flops do not yet hold, and a transaction in the cycle between moves its row to previous_q
   logic match_5;
-  logic match_6;
-  logic match_7;
+  logic take_merged_next;
+  logic take_previous_next;
+  logic take_captured_next;
   logic [WAYS-1:0] take_merged;
   logic [WAYS-1:0] take_previous;
   logic [WAYS-1:0] take_captured;
 
   assign match_5 = res_valid && res_set == stage_3.set;
-  assign match_6 = valid_6 && set_6 == stage_3.set;
-  assign match_7 = valid_7 && set_7 == stage_3.set;
+  assign take_merged_next = match_5 && !valid_4;
+  assign take_previous_next = match_5 && valid_4;
+  assign take_captured_next = !match_5;
 
   // slot matches and occupancy of the row that the compare will select, a cycle early
-  logic take_merged_next;
-  logic take_previous_next;
-  logic take_captured_next;
   logic [WAYS-1:0] next_valid;
   logic [WAYS-1:0] own_match_next;
   logic [WAYS-1:0] fold_match_next;
   logic [USED_WIDTH-1:0] valid_count_next;
-
-  // with two rows pending, the older one has moved on to previous_q
-  assign take_merged_next = match_5 || match_6 || (match_7 && !res_valid);
-  assign take_previous_next = match_7 && res_valid && !match_5;
-  assign take_captured_next = !(match_5 || match_6 || match_7);
+  logic [USED_WIDTH-1:0] merged_count;
+  logic [USED_WIDTH-1:0] flop_count;
 
   // each source counted on its own, so that the count waits for no select
-  logic [USED_WIDTH-1:0] merged_count;
-  logic [USED_WIDTH-1:0] previous_count;
-  logic [USED_WIDTH-1:0] read_count;
-
   always_comb begin
     merged_count = '0;
-    previous_count = '0;
-    read_count = '0;
+    flop_count = '0;
     for (int i = 0; i < WAYS; i++) begin
       merged_count += USED_WIDTH'(merged_q[i].valid);
-      previous_count += USED_WIDTH'(previous_q[i].valid);
-      read_count += USED_WIDTH'(read_row[i].valid);
+      flop_count += USED_WIDTH'(flop_valid[i]);
     end
   end
 
-  assign valid_count_next = ({USED_WIDTH{take_merged_next}} & merged_count)
-                          | ({USED_WIDTH{take_previous_next}} & previous_count)
-                          | ({USED_WIDTH{take_captured_next}} & read_count);
+  assign next_valid = match_5 ? valid_of(merged_q) : flop_valid;
+  assign valid_count_next = match_5 ? merged_count : flop_count;
 
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
       logic [SLOT_WIDTH-1:0] slot;
-      next_valid[i] = (take_merged_next && merged_q[i].valid)
-                    || (take_previous_next && previous_q[i].valid)
-                    || (take_captured_next && read_row[i].valid);
-      slot = ({SLOT_WIDTH{take_merged_next}} & merged_q[i].slot)
-           | ({SLOT_WIDTH{take_previous_next}} & previous_q[i].slot)
-           | ({SLOT_WIDTH{take_captured_next}} & read_row[i].slot);
+      slot = match_5 ? merged_q[i].slot : read_row[i].slot;
       own_match_next[i] = next_valid[i] && slot == stage_3.slot;
       fold_match_next[i] = next_valid[i] && slot == fold_slot_3;
     end
@@ -254,11 +250,14 @@ module ocu_bank_pipeline
     .gated_clk(stage_4_clk)
   );
 
+  logic [WAYS-1:0] compare_valid;
+
   always_ff @(posedge stage_4_clk) begin
     stage_4 <= stage_3;
     take_merged <= {WAYS{take_merged_next}};
     take_previous <= {WAYS{take_previous_next}};
     take_captured <= {WAYS{take_captured_next}};
+    compare_valid <= next_valid;
     own_match <= own_match_next;
     fold_match <= fold_match_next;
     valid_count <= valid_count_next;
@@ -272,6 +271,7 @@ module ocu_bank_pipeline
       row[i] = ({$bits(way_entry_t){take_merged[i]}} & merged_q[i])
              | ({$bits(way_entry_t){take_previous[i]}} & previous_q[i])
              | ({$bits(way_entry_t){take_captured[i]}} & captured_row[i]);
+      row[i].valid = compare_valid[i];
     end
   end
 
@@ -342,32 +342,25 @@ module ocu_bank_pipeline
     end
   end
 
-  // write back five cycles after the read
-  logic write_merged;
-  logic write_previous;
+  // an insert writes its merged row three cycles after its read, the macro controls taking the request a cycle
+  // ahead; the valid bit of the macro word is written 0 and never read
+  logic write_now;
 
-  always_ff @(posedge clk) begin
-    set_6 <= res_set;
-    set_7 <= set_6;
-  end
+  assign write_request = valid_4 && stage_4.kind == KIND_INSERT;
+  assign write_set = stage_4.set;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      write_merged <= 1'b0;
-      write_previous <= 1'b0;
+      write_now <= 1'b0;
     end else begin
-      write_merged <= write_6 && !valid_4;
-      write_previous <= write_6 && valid_4;
+      write_now <= write_request;
     end
   end
 
-  assign write_request = write_6;
-  assign write_set = set_6;
-
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
-      write_row[i] = ({$bits(way_entry_t){write_merged}} & merged_q[i])
-                   | ({$bits(way_entry_t){write_previous}} & previous_q[i]);
+      write_row[i] = {$bits(way_entry_t){write_now}} & merged_q[i];
+      write_row[i].valid = 1'b0;
     end
   end
 
@@ -375,7 +368,9 @@ module ocu_bank_pipeline
   // whose input starts low is reset only at the first rising edge, where a check
   // would see the random start state
   // checks
-  start_rule: assert property (@(negedge clk) disable iff (reset) txn_valid |-> !valid_1 && !res_valid);
+  same_set_apart: assert property (@(negedge clk) disable iff (reset) txn_valid && valid_1 |-> txn_set != set_1);
+  read_clear_of_write: assert property (@(negedge clk) disable iff (reset)
+    txn_valid |-> !(valid_3 && stage_3.kind == KIND_INSERT));
   start_after_init: assert property (@(negedge clk) disable iff (reset) txn_valid |-> init_done);
   known_kind: assert property (@(negedge clk) disable iff (reset) txn_valid |-> txn_kind != 2'd3);
   insert_finds_free_way: assert property (@(negedge clk) disable iff (reset) valid_4 && stage_4.kind == KIND_INSERT |-> found);

@@ -29,6 +29,7 @@ module ocu_scheduler
   output logic            slot_pop,
 
   input  logic            hres_credit,
+  input  logic            completion_ready,
 
   input  logic [3:0]      res_valid,
   input  logic [3:0][7:0] res_set,
@@ -63,8 +64,15 @@ module ocu_scheduler
   logic                   slot_valid;
   logic [CREDIT_BITS-1:0] credits;
   logic                   credit_available;
-  logic [3:0][5:0]        started;
-  logic [3:0]             bank_free;
+  logic [3:0]             last_started;
+  logic [3:0][7:0]        last_set;
+  logic [3:0][2:0]        inserted;
+  logic [3:0][7:0]        remove_set;
+  logic [3:0][7:0]        replay_set;
+  logic [3:0][7:0]        issue_set;
+  logic [3:0]             remove_free;
+  logic [3:0]             replay_free;
+  logic [3:0]             command_free;
   logic [3:0][255:0]      nearly_full;
   logic [3:0]             set_full;
   logic [3:0]             mask_remove;
@@ -148,12 +156,22 @@ module ocu_scheduler
     end
   end
 
-  // under full load a greedy schedule can settle into one start every three cycles, below the rate a bank
-  // needs, so a start three cycles after the last is refused when the last also came three cycles after its
-  // predecessor. refusing every start three cycles apart would hold each bank to one parity and delay pairs.
+  // start rule per bank: no start at the set of the last cycle's start, and none three cycles after an insert,
+  // whose row write takes the macro cycle of this start's read
+  function automatic logic [3:0][7:0] sets_of(input logic [18:0] location);
+    for (int k = 0; k < 4; k++) begin
+      sets_of[k] = (2'(k) == location[1:0]) ? location[9:2] : location[17:10];
+    end
+  endfunction
+
+  assign remove_set = sets_of(remove_head_location);
+  assign replay_set = sets_of(replay_head_location);
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      bank_free[k] = ~started[k][0] & ~started[k][4] & ~(started[k][2] & started[k][5]);
+      remove_free[k] = ~inserted[k][2] & ~(last_started[k] & (last_set[k] == remove_set[k]));
+      replay_free[k] = ~inserted[k][2] & ~(last_started[k] & (last_set[k] == replay_set[k]));
+      command_free[k] = ~inserted[k][2] & ~(last_started[k] & (last_set[k] == command_bank_set[k]));
     end
   end
 
@@ -168,12 +186,14 @@ module ocu_scheduler
   assign source_command = mask_command & ~mask_remove & ~mask_replay;
 
   assign credit_available = credits != '0;
-  assign remove_ready = remove_head_valid & credit_available & ((mask_remove & ~bank_free) == 4'b0000);
-  assign replay_ready = replay_head_valid & credit_available & ((mask_replay & ~(bank_free & source_replay)) == 4'b0000);
-  assign command_ready = command_valid & credit_available
+  assign remove_ready = remove_head_valid & credit_available & ((mask_remove & ~remove_free) == 4'b0000);
+  assign replay_ready = replay_head_valid & credit_available & ((mask_replay & ~(replay_free & source_replay)) == 4'b0000);
+  // a command waits while the completion queue is full, so that completions and their removes drain before new
+  // pieces enter; otherwise held pieces pile up and starve the completion checks of record cycles
+  assign command_ready = command_valid & credit_available & completion_ready
                        & (command_reserved
                           | (slot_valid
-                             & ((mask_command & ~(bank_free & source_command)) == 4'b0000)
+                             & ((mask_command & ~(command_free & source_command)) == 4'b0000)
                              & ((mask_command & set_full) == 4'b0000)));
 
   assign issue_remove = remove_ready;
@@ -184,18 +204,30 @@ module ocu_scheduler
                     | (issue_replay ? mask_replay : 4'b0000)
                     | (issue_command ? mask_command : 4'b0000);
   assign command_pop = issue_command;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      issue_set[k] = issue_remove ? remove_set[k] : issue_replay ? replay_set[k] : command_bank_set[k];
+    end
+  end
   assign slot_pop_now = issue_command & ~command_reserved;
 
   always_ff @(posedge clk) begin
+    last_set <= issue_set;
+  end
+
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      started <= '0;
+      last_started <= '0;
+      inserted <= '0;
       credits <= CREDIT_BITS'(RESULT_QUEUE_DEPTH);
       rmv_credit <= 1'b0;
       rpl_credit <= 1'b0;
       slot_pop <= 1'b0;
     end else begin
+      last_started <= bank_issue;
       for (int k = 0; k < 4; k++) begin
-        started[k] <= {started[k][4:0], bank_issue[k]};
+        inserted[k] <= {inserted[k][1:0], issue_command & mask_command[k]};
       end
       credits <= credits - CREDIT_BITS'(issue_any) + CREDIT_BITS'(hres_credit);
       rmv_credit <= issue_remove;
@@ -215,8 +247,10 @@ module ocu_scheduler
   credit_returned_only_when_spent: assert property (@(posedge clk) disable iff (!reset_n)
     hres_credit |-> (credits != CREDIT_BITS'(RESULT_QUEUE_DEPTH)) || issue_any);
 
-  start_rule: assert property (@(posedge clk) disable iff (!reset_n)
-    (bank_issue & ~bank_free) == 4'b0000);
+  for (genvar k = 0; k < 4; k++) begin : g_check
+    start_rule: assert property (@(posedge clk) disable iff (!reset_n)
+      bank_issue[k] |-> !inserted[k][2] && !(last_started[k] && last_set[k] == issue_set[k]));
+  end
 
   one_issue_per_cycle: assert property (@(posedge clk) disable iff (!reset_n)
     $onehot0({issue_remove, issue_replay, issue_command}));

@@ -174,8 +174,10 @@ module ocu_spine
   assign busy = side_stage_valid != '0;
 
   for (genvar k = 0; k < 4; k++) begin : g_check
-    start_rule: assert property (@(posedge clk) disable iff (!reset_n)
-      txn_valid[k] |-> !$past(txn_valid[k], 1) && !$past(txn_valid[k], 5));
+    same_set_apart: assert property (@(posedge clk) disable iff (!reset_n)
+      txn_valid[k] && $past(txn_valid[k], 1) |-> txn_set[k] != $past(txn_set[k], 1));
+    read_clear_of_write: assert property (@(posedge clk) disable iff (!reset_n)
+      txn_valid[k] |-> !($past(txn_valid[k], 3) && $past(txn_kind[k], 3) == KIND_INSERT));
   end
 
 endmodule

@@ -7,6 +7,7 @@
     "build/eco/rtl/ocu_bank_pipeline.sv",
     "build/eco/rtl/ocu_bank_set_memory.sv",
     "build/eco/rtl/ocu_bank_type_decode.sv",
+    "build/eco/rtl/ocu_bank_valid_array.sv",
     "build/eco/rtl/ocu_clock_gate.sv",
     "build/eco/rtl/ocu_command_input.sv",
     "build/eco/rtl/ocu_completion_check.sv",

@@ -193,6 +193,7 @@ ci:
 	$(MAKE) eco-rtl
 	for level in ocu_index_bank jersey_ocu; do signoff run signoff/eco/$$level.toml --only lock,design,bench || exit 1; done
 	$(MAKE) check-traces
+	$(MAKE) sim-cases
 	$(MAKE) reset-check-rtl
 	$(MAKE) place LEVEL=ocu_index_bank
 	$(MAKE) equivalence LEVEL=ocu_index_bank

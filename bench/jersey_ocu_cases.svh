@@ -1,0 +1,407 @@
+  // removes and inserts of one set in adjacent cycles, commands shifted against three back-to-back completions
+  task automatic case_same_set();
+    for (int shift = -6; shift <= 6; shift++) begin
+      logic [42:0] granule [6];
+      int write [6];
+      int read_met;
+      int write_met;
+      int read_kept;
+      int write_kept;
+      int read_last;
+      longint base;
+
+      for (int k = 0; k < 6; k++) begin
+        granule[k] = set_granule(16 + shift + 6, 1, 77, k);
+        write[k] = push(OP_WRITE, block(granule[k], 0), 16, -1);
+      end
+      for (int k = 0; k < 6; k++)
+        expect_first(write[k], V_ISSUE, -1, "same_set fill");
+      wait_cycles(30);
+
+      base = cycle + 8;
+      complete(write[0], base);
+      complete(write[1], base + 1);
+      complete(write[2], base + 2);
+      read_met = push(OP_READ, block(granule[0], 2), 4, 0, base + shift);
+      write_met = push(OP_WRITE, block(granule[1], 8), 2, 0, base + shift + 1);
+      read_kept = push(OP_READ, block(granule[3], 4), 8, 0, base + shift + 2);
+      write_kept = push(OP_WRITE, block(granule[4], 0), 1, 0, base + shift + 3);
+      read_last = push(OP_READ, block(granule[2], 15), 1, 0, base + shift + 4);
+
+      expect_first_met(read_met, V_FORWARD, write[0], V_ISSUE, write[0], "same_set read on a completed write");
+      expect_first_met(write_met, V_HOLD, -1, V_ISSUE, write[1], "same_set write on a completed write");
+      expect_first(read_kept, wrong("same_set") ? V_ISSUE : V_FORWARD, write[3], "same_set read on a kept write");
+      expect_first(write_kept, V_HOLD, -1, "same_set write on a kept write");
+      expect_first_met(read_last, V_FORWARD, write[2], V_ISSUE, write[2], "same_set read on the last completed write");
+      $display("same_set shift %0d: completions at %0d %0d %0d, commands at %0d %0d %0d %0d %0d", shift,
+               pieces[write[0]].complete_cycle - base, pieces[write[1]].complete_cycle - base,
+               pieces[write[2]].complete_cycle - base, pieces[read_met].accept_cycle - base,
+               pieces[write_met].accept_cycle - base, pieces[read_kept].accept_cycle - base,
+               pieces[write_kept].accept_cycle - base, pieces[read_last].accept_cycle - base);
+
+      for (int k = 3; k < 6; k++)
+        complete(write[k]);
+      expect_release(write_kept, V_ISSUE, -1, write[4], "same_set write released");
+      finish_all("same_set");
+    end
+  endtask
+
+  // a lookup 1 to 8 edges after the completion of a piece in its set
+  task automatic case_remove_distance();
+    for (int distance = 1; distance <= 8; distance++) begin
+      logic [42:0] granule;
+      logic [42:0] neighbour;
+      int write;
+      int other;
+      int read;
+      int clear;
+      int behind;
+      longint base;
+
+      granule = set_granule(40 + distance, 2, 140, 0);
+      neighbour = set_granule(40 + distance, 2, 140, 1);
+      write = push(OP_WRITE, block(granule, 0), 32, -1);
+      other = push(OP_WRITE, block(neighbour, 0), 8, -1);
+      expect_first(write, V_ISSUE, -1, "remove_distance write");
+      expect_first(other, V_ISSUE, -1, "remove_distance neighbour");
+      wait_cycles(30);
+
+      base = cycle + 6;
+      complete(write, base);
+      read = push(OP_READ, block(granule, 8), 8, -1, base + distance);
+      wait_first(read);
+      if (pieces[read].accept_cycle - pieces[write].complete_cycle != distance)
+        fail($sformatf("remove_distance: read transferred %0d edges after the completion, wanted %0d",
+                       pieces[read].accept_cycle - pieces[write].complete_cycle, distance));
+      expect_first_met(read, V_FORWARD, write, V_ISSUE, write, "remove_distance read");
+
+      // once the write has retired its entry is gone, and the read's own entry is in
+      wait_retired(write);
+      $display("remove_distance %0d: read %s, decided %0d edges after the completion, write retired %0d edges after it",
+               distance, verdict_text(pieces[read].first_verdict, pieces[read].first_source),
+               pieces[read].first_cycle - pieces[write].complete_cycle,
+               pieces[write].retire_cycle - pieces[write].complete_cycle);
+      clear = push(OP_WRITE, block(granule, 20), 2, 0);
+      behind = push(OP_WRITE, block(granule, 12), 2, 0);
+      expect_first(clear, (wrong("remove_distance") && distance == 1) ? V_HOLD : V_ISSUE, -1,
+                   "remove_distance write over the retired write alone");
+      expect_first(behind, V_HOLD, -1, "remove_distance write over the read");
+      complete(read);
+      expect_release(behind, V_ISSUE, -1, read, "remove_distance write released");
+      finish_all("remove_distance");
+    end
+  endtask
+
+  // a set filled to its nearly-full limit, most entries removed, and inserts again; forwards name the youngest write
+  task automatic case_age_order();
+    logic [42:0] granule [8];
+    int whole;
+    int others [5];
+    int front;
+    int read_front;
+    int middle;
+    int read_middle;
+    int late;
+    int read_tail;
+    int read_far;
+    int read_split;
+
+    for (int k = 0; k < 8; k++)
+      granule[k] = set_granule(60, 3, 201, k);
+    whole = push(OP_WRITE, block(granule[0], 0), 32, -1);
+    for (int k = 0; k < 5; k++)
+      others[k] = push(OP_WRITE, block(granule[k + 1], 0), 4, -1);
+    front = push(OP_WRITE, block(granule[0], 0), 8, -1);
+    expect_first(whole, V_ISSUE, -1, "age_order first write");
+    for (int k = 0; k < 5; k++)
+      expect_first(others[k], V_ISSUE, -1, "age_order fill");
+    expect_first(front, V_HOLD, -1, "age_order write under the first");
+
+    // seven entries leave three ways free, so the next insert waits for a remove
+    read_front = push(OP_READ, block(granule[0], 2), 4, -1);
+    wait_cycles(80);
+    if (pieces[read_front].first_cycle >= 0)
+      fail($sformatf("age_order: %s decided while its set was nearly full", piece_text(read_front)));
+    for (int k = 0; k < 5; k++)
+      complete(others[k], cycle + 2 + k);
+    expect_first(read_front, V_FORWARD, front, "age_order read after the removes");
+    if (pieces[read_front].first_cycle <= pieces[others[0]].complete_cycle)
+      fail("age_order: read decided before any entry of its set was freed");
+
+    middle = push(OP_WRITE, block(granule[0], 2), 4, -1);
+    read_middle = push(OP_READ, block(granule[0], 3), 1, -1);
+    late = push(OP_WRITE, block(granule[6], 0), 4, -1);
+    read_tail = push(OP_READ, block(granule[0], 6), 2, -1);
+    read_far = push(OP_READ, block(granule[0], 20), 4, -1);
+    read_split = push(OP_READ, block(granule[0], 4), 4, -1);
+    expect_first(middle, V_HOLD, -1, "age_order write over the read");
+    expect_first(read_middle, V_FORWARD, wrong("age_order") ? front : middle, "age_order youngest covering write");
+    expect_first(late, V_ISSUE, -1, "age_order insert after the removes");
+    expect_first(read_tail, V_FORWARD, front, "age_order older write beyond the youngest");
+    expect_first(read_far, V_FORWARD, whole, "age_order oldest write");
+    expect_first(read_split, V_HOLD, -1, "age_order youngest write covers part");
+
+    complete(whole);
+    expect_release(front, V_ISSUE, -1, whole, "age_order write after the first");
+    wait_cycles(40);
+    expect_still_held(middle, "age_order write behind a read and a write");
+    complete(read_front);
+    complete(front);
+    expect_release(middle, V_ISSUE, -1, front, "age_order middle write");
+    wait_cycles(40);
+    expect_still_held(read_split, "age_order read behind the middle write");
+    complete(middle);
+    expect_release(read_split, V_ISSUE, -1, middle, "age_order read released");
+  endtask
+
+  // a held read whose blocker completes while entries of its set are removed and inserted around it
+  task automatic case_folded_replay();
+    logic [42:0] granule [6];
+    int others [3];
+    int low;
+    int blocker;
+    int waiter;
+    int younger_write;
+    int younger_read;
+    int inserted [2];
+
+    for (int k = 0; k < 6; k++)
+      granule[k] = set_granule(80, 0, 33, k);
+    for (int k = 0; k < 3; k++)
+      others[k] = push(OP_WRITE, block(granule[k + 1], 0), 4, -1);
+    low = push(OP_WRITE, block(granule[0], 0), 4, -1);
+    blocker = push(OP_WRITE, block(granule[0], 4), 8, -1);
+    waiter = push(OP_READ, block(granule[0], 2), 4, -1);
+    younger_write = push(OP_WRITE, block(granule[0], 2), 4, -1);
+    younger_read = push(OP_READ, block(granule[0], 2), 4, -1);
+    for (int k = 0; k < 3; k++)
+      expect_first(others[k], V_ISSUE, -1, "folded_replay fill");
+    expect_first(low, V_ISSUE, -1, "folded_replay low write");
+    expect_first(blocker, V_ISSUE, -1, "folded_replay blocker");
+    expect_first(waiter, V_HOLD, -1, "folded_replay waiter");
+    expect_first(younger_write, V_HOLD, -1, "folded_replay younger write");
+    expect_first(younger_read, V_FORWARD, younger_write, "folded_replay read on the held younger write");
+    wait_cycles(40);
+
+    complete(others[0]);
+    complete(others[1], cycle + 2);
+    wait_cycles(30);
+    inserted[0] = push(OP_WRITE, block(granule[4], 0), 4, -1);
+    expect_first(inserted[0], V_ISSUE, -1, "folded_replay insert before the fold");
+    wait_cycles(30);
+
+    // the fold finds the low write older than the waiter and keeps it held
+    complete(blocker);
+    wait_retired(blocker);
+    wait_cycles(40);
+    if (wrong("folded_replay"))
+      expect_release(waiter, V_ISSUE, -1, blocker, "folded_replay waiter after its blocker");
+    expect_still_held(waiter, "folded_replay waiter after its blocker");
+    complete(others[2]);
+    inserted[1] = push(OP_WRITE, block(granule[5], 0), 4, -1, cycle + 2);
+    expect_first(inserted[1], V_ISSUE, -1, "folded_replay insert beside a remove");
+    wait_cycles(40);
+    expect_still_held(waiter, "folded_replay waiter after the renumbering");
+
+    complete(low);
+    expect_release(waiter, V_ISSUE, -1, low, "folded_replay waiter released");
+    wait_cycles(40);
+    expect_still_held(younger_write, "folded_replay younger write behind the waiter");
+    complete(waiter);
+    complete(younger_read);
+    expect_release(younger_write, V_ISSUE, -1, waiter, "folded_replay younger write released");
+  endtask
+
+  // latency of first decisions, with the bound asserted where the interface gives it
+  function automatic bit shares_bank(int a, int b);
+    logic [1:0] a_bank;
+    logic [1:0] b_bank;
+    bit a_pair;
+    bit b_pair;
+    a_bank = pieces[a].lba[6:5];
+    b_bank = pieces[b].lba[6:5];
+    a_pair = first_part(pieces[a].lba, pieces[a].count) < pieces[a].count;
+    b_pair = first_part(pieces[b].lba, pieces[b].count) < pieces[b].count;
+    return a_bank == b_bank || (a_pair && a_bank + 2'd1 == b_bank) || (b_pair && b_bank + 2'd1 == a_bank);
+  endfunction
+
+  // no other command to one of its banks transferred in the five edges before it
+  function automatic bit bank_quiet(int id, int first, int last);
+    for (int other = first; other <= last; other++)
+      if (other != id && pieces[other].accept_cycle < pieces[id].accept_cycle &&
+          pieces[other].accept_cycle >= pieces[id].accept_cycle - BANK_WINDOW && shares_bank(id, other))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // no completion in flight and no release while the command waits for its decision
+  function automatic bit unit_quiet(int id, int first, int last);
+    for (int other = first; other <= last; other++) begin
+      if (other == id)
+        continue;
+      if (pieces[other].complete_cycle >= 0 && pieces[other].complete_cycle <= pieces[id].first_cycle &&
+          pieces[other].retire_cycle >= pieces[id].accept_cycle - 1)
+        return 1'b0;
+      if (pieces[other].release_cycle >= pieces[id].accept_cycle - 1 &&
+          pieces[other].release_cycle <= pieces[id].first_cycle)
+        return 1'b0;
+      if (pieces[other].accept_cycle < pieces[id].accept_cycle && pieces[other].first_cycle > pieces[id].accept_cycle &&
+          pieces[other].first_verdict == V_HOLD)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic burst(string name, logic [47:0] lba [3], int count [3], int bound);
+    int id [3];
+    int edges [3] = '{0, 3, 4};
+    longint base;
+    finish_all(name);
+    wait_cycles(40);
+    base = cycle + 4;
+    for (int i = 0; i < 3; i++)
+      id[i] = push(i == 1 ? OP_READ : OP_WRITE, lba[i], count[i], 2, base + edges[i]);
+    for (int i = 0; i < 3; i++) begin
+      int latency;
+      wait_first(id[i]);
+      if (pieces[id[i]].accept_cycle != base + edges[i])
+        fail($sformatf("%s: command %0d transferred at edge %0d, not %0d", name, i, pieces[id[i]].accept_cycle - base,
+                       edges[i]));
+      latency = int'(pieces[id[i]].first_cycle - pieces[id[i]].accept_cycle);
+      $display("FIGURE %s_latency_edges_%0d %0d", name, edges[i], latency);
+      if (bank_quiet(id[i], id[0], id[2])) begin
+        $display("%s: command at edge %0d meets the bound's condition, %0d edges", name, edges[i], latency);
+        if (latency > bound)
+          fail($sformatf("%s: command at edge %0d decided after %0d edges, bound %0d", name, edges[i], latency, bound));
+      end else
+        $display("%s: command at edge %0d follows a command to its bank, %0d edges (not judged)", name, edges[i],
+                 latency);
+    end
+    finish_all(name);
+  endtask
+
+  task automatic case_latency();
+    logic [47:0] lba [3];
+    int count [3];
+    int bound;
+    int first;
+    int last;
+    int judged;
+    int judged_max;
+    int busy;
+    int busy_max;
+    int busy_over;
+    int other;
+    int other_max;
+    longint next;
+
+    bound = wrong("latency") ? 11 : LATENCY_BOUND;
+
+    // one bank, three sets
+    lba[0] = block(set_granule(100, 1, 10, 0), 0);
+    lba[1] = block(set_granule(100, 1, 20, 0), 4);
+    lba[2] = block(set_granule(100, 1, 30, 0), 8);
+    count = '{4, 8, 2};
+    burst("burst", lba, count, bound);
+
+    // a two-granule piece at edge 3 in banks 1 and 2, then bank 3 alone at edge 4
+    lba[0] = block(set_granule(101, 1, 11, 0), 0);
+    lba[1] = block(set_granule(101, 1, 21, 0), 28);
+    lba[2] = block(set_granule(101, 3, 31, 0), 0);
+    count = '{4, 8, 4};
+    burst("burst_pair", lba, count, bound);
+
+    // random gaps and banks, completions answered promptly
+    first = pushed;
+    next = cycle + 4;
+    for (int i = 0; i < 3000; i++) begin
+      int id;
+      int offset;
+      logic [1:0] op;
+      offset = random_range(0, 31);
+      op = (random_range(0, 99) < 50) ? OP_READ : (random_range(0, 99) < 70) ? OP_WRITE : OP_TRIM;
+      id = push(op, block({25'd102, 18'(random_range(0, 4095))}, offset), random_range(1, 32), random_range(0, 2), next);
+      while (pieces[id].accept_cycle < 0)
+        @(tick);
+      next = pieces[id].accept_cycle + random_range(1, 8);
+    end
+    last = pushed - 1;
+    finish_all("latency");
+
+    judged = 0;
+    judged_max = 0;
+    busy = 0;
+    busy_max = 0;
+    busy_over = 0;
+    other = 0;
+    other_max = 0;
+    for (int id = first; id <= last; id++) begin
+      int latency;
+      latency = int'(pieces[id].first_cycle - pieces[id].accept_cycle);
+      if (!bank_quiet(id, first, last)) begin
+        other++;
+        other_max = (latency > other_max) ? latency : other_max;
+      end else if (!unit_quiet(id, first, last)) begin
+        busy++;
+        busy_over += int'(latency > LATENCY_BOUND);
+        busy_max = (latency > busy_max) ? latency : busy_max;
+      end else begin
+        judged++;
+        judged_max = (latency > judged_max) ? latency : judged_max;
+        if (latency > bound)
+          fail($sformatf("latency: %s decided after %0d edges with nothing contending, bound %0d", piece_text(id),
+                         latency, bound));
+      end
+    end
+    $display("latency: %0d commands meet the bound's condition, %0d meet the bank condition with completions or releases in flight (%0d of them over %0d edges), %0d follow a command to one of their banks",
+             judged, busy, busy_over, LATENCY_BOUND, other);
+    $display("FIGURE random_latency_max_uncontended %0d", judged_max);
+    $display("FIGURE random_latency_max_bank_quiet_with_completions %0d", busy_max);
+    $display("FIGURE random_latency_max_after_bank_command %0d", other_max);
+    $display("FIGURE random_latency_commands %0d %0d %0d", judged, busy, other);
+    if (judged == 0)
+      fail("latency: no random command met the bound's condition, so none was judged");
+  endtask
+
+  // one-granule pieces in one bank, each completed as soon as its decision arrives
+  task automatic case_one_bank();
+    int total;
+    int first;
+    int window_first;
+    int window_last;
+    int completions;
+    real per_command;
+    real per_completion;
+    real limit;
+    longint window_start;
+    longint window_end;
+    total = 2000;
+    limit = wrong("one_bank") ? 3.0 : 4.0;
+    finish_all("one_bank");
+    first = pushed;
+    for (int i = 0; i < total; i++) begin
+      int offset;
+      logic [1:0] op;
+      while (command_queue.size() >= 4)
+        @(tick);
+      offset = random_range(0, 31);
+      op = (random_range(0, 99) < 60) ? OP_READ : (random_range(0, 99) < 75) ? OP_WRITE : OP_TRIM;
+      void'(push(op, block(set_granule(110 + i / 256, 2, i % 256, 0), offset), random_range(1, 32 - offset), 0));
+    end
+    while (accepted < pushed)
+      @(tick);
+    window_first = first + total / 5;
+    window_last = first + total * 4 / 5;
+    window_start = pieces[window_first].accept_cycle;
+    window_end = pieces[window_last].accept_cycle;
+    per_command = real'(window_end - window_start) / real'(window_last - window_first);
+    completions = 0;
+    foreach (completion_log[i])
+      if (completion_log[i] > window_start && completion_log[i] <= window_end)
+        completions++;
+    per_completion = real'(window_end - window_start) / real'(completions);
+    $display("FIGURE one_bank_plain_cycles_per_command %0.3f", per_command);
+    $display("FIGURE one_bank_plain_cycles_per_completion %0.3f", per_completion);
+    if (per_command > limit)
+      fail($sformatf("one_bank: %0.3f cycles a command, the interface allows %0.1f", per_command, limit));
+  endtask

@@ -1,0 +1,687 @@
+`timescale 1ns/1ps
+
+module jersey_ocu_cases_tb;
+  import jersey_ocu_tb_pkg::*;
+
+  localparam int PIECES = 16384;
+  localparam int LATENCY_BOUND = 14;
+  localparam int BANK_WINDOW = 5;
+
+  real period_ns = 1.25;
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic [127:0] cmd_data = '0;
+  logic dec_valid;
+  logic dec_ready = 1'b1;
+  logic [95:0] dec_data;
+  logic cpl_valid = 1'b0;
+  logic cpl_ready;
+  logic [9:0] cpl_slot = '0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+
+  jersey_ocu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .dec_valid(dec_valid),
+    .dec_ready(dec_ready),
+    .dec_data(dec_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_slot(cpl_slot),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.37;
+    forever #5.0 reg_clk = ~reg_clk;
+  end
+
+  // run state
+  string case_name = "";
+  string wrong_case = "";
+  bit trace_on = 1'b0;
+  longint cycle = 0;
+  longint watchdog = 400000;
+  logic [63:0] random_state = 64'h2f6b_13d7_a5c1_9e03;
+
+  function automatic logic [63:0] random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low)
+      return low;
+    return low + int'(random64() % 64'(high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    $display("BENCH FAIL case=%s cycle=%0d: %s", case_name, cycle, message);
+    $finish;
+  endfunction
+
+  // +wrong_expectation=NAME swaps one expectation of case NAME for a wrong one
+  function automatic bit wrong(string name);
+    return wrong_case == name;
+  endfunction
+
+  // pieces
+  typedef struct {
+    logic [1:0] op;
+    logic [47:0] lba;
+    int count;
+    logic [23:0] pointer;
+    logic [15:0] tag;
+    int state;
+    int slot;
+    int auto_delay;
+    longint earliest;
+    longint accept_cycle;
+    longint first_cycle;
+    longint release_cycle;
+    longint complete_cycle;
+    longint retire_cycle;
+    logic [1:0] first_verdict;
+    logic [1:0] release_verdict;
+    int first_source;
+    int release_source;
+    bit held;
+  } piece_t;
+
+  piece_t pieces [PIECES];
+  int pushed = 0;
+  int accepted = 0;
+  int oldest_live = 0;
+  int first_pending [$];
+  int slot_owner [SLOTS];
+  int command_queue [$];
+  int completion_queue [$];
+  int current_command = -1;
+  int current_completion = -1;
+  longint completion_log [$];
+
+  // sampled just before each edge
+  logic s_cmd_ready = 1'b0;
+  logic s_cpl_ready = 1'b0;
+  logic s_dec_valid = 1'b0;
+  logic [95:0] s_dec_data = '0;
+  bit cmd_taken = 1'b0;
+  bit cpl_taken = 1'b0;
+  bit dec_taken = 1'b0;
+
+  event tick;
+
+  function automatic string piece_text(int id);
+    return $sformatf("piece %0d %s lba %012h count %0d slot %0d accepted %0d completed %0d retired %0d",
+                     id, op_name(pieces[id].op), pieces[id].lba, pieces[id].count, pieces[id].slot,
+                     pieces[id].accept_cycle, pieces[id].complete_cycle, pieces[id].retire_cycle);
+  endfunction
+
+  function automatic string verdict_text(logic [1:0] verdict, int source);
+    case (verdict)
+      V_ISSUE: return "issue";
+      V_FORWARD: return $sformatf("forward from piece %0d", source);
+      V_HOLD: return "hold";
+      default: return "zero-fill";
+    endcase
+  endfunction
+
+  function automatic bit live(int id);
+    return pieces[id].state inside {ST_FLIGHT, ST_HELD, ST_FINAL, ST_COMPLETING};
+  endfunction
+
+  // the verdicts the decision rules allow for piece id decided now
+  int allowed_verdict [$];
+  int allowed_source [$];
+
+  function automatic void allow(int verdict, int source);
+    foreach (allowed_verdict[i])
+      if (allowed_verdict[i] == verdict && allowed_source[i] == source)
+        return;
+    allowed_verdict.push_back(verdict);
+    allowed_source.push_back(source);
+  endfunction
+
+  function automatic void read_verdict(int id, int chosen [$]);
+    logic [47:0] part_lba [2];
+    int part_count [2];
+    int parts;
+    int youngest [2];
+    part_count[0] = first_part(pieces[id].lba, pieces[id].count);
+    part_lba[0] = pieces[id].lba;
+    part_count[1] = pieces[id].count - part_count[0];
+    part_lba[1] = pieces[id].lba + 48'(part_count[0]);
+    parts = (part_count[1] > 0) ? 2 : 1;
+    youngest[0] = -1;
+    youngest[1] = -1;
+    for (int part = 0; part < parts; part++)
+      foreach (chosen[c])
+        if (ranges_overlap(part_lba[part], part_count[part], pieces[chosen[c]].lba, pieces[chosen[c]].count))
+          youngest[part] = chosen[c];
+    if (youngest[0] < 0 && youngest[1] < 0) begin
+      allow(V_ISSUE, -1);
+      return;
+    end
+    for (int part = 0; part < parts; part++)
+      if (youngest[part] < 0 || pieces[youngest[part]].op != OP_WRITE ||
+          !range_covers(pieces[youngest[part]].lba, pieces[youngest[part]].count, part_lba[part], part_count[part]) ||
+          youngest[part] != youngest[0]) begin
+        allow(V_HOLD, -1);
+        return;
+      end
+    allow(V_FORWARD, youngest[0]);
+  endfunction
+
+  // an older piece counts until its completion is transferred, is free to count
+  // until its retire, and no longer counts after that
+  function automatic void decide(int id);
+    int certain [$];
+    int maybe [$];
+    allowed_verdict.delete();
+    allowed_source.delete();
+    for (int other = oldest_live; other < id; other++) begin
+      if (pieces[other].state == ST_RETIRED && pieces[other].retire_cycle >= 0)
+        continue;
+      if (pieces[id].op == OP_READ && pieces[other].op == OP_READ)
+        continue;
+      if (!ranges_overlap(pieces[id].lba, pieces[id].count, pieces[other].lba, pieces[other].count))
+        continue;
+      if (pieces[other].complete_cycle < 0)
+        certain.push_back(other);
+      else
+        maybe.push_back(other);
+    end
+    if (maybe.size() > 10)
+      fail($sformatf("%0d completing pieces overlap %s, too many to enumerate", maybe.size(), piece_text(id)));
+    if (pieces[id].op != OP_READ) begin
+      if (certain.size() > 0)
+        allow(V_HOLD, -1);
+      else begin
+        allow(V_ISSUE, -1);
+        if (maybe.size() > 0)
+          allow(V_HOLD, -1);
+      end
+      return;
+    end
+    for (int mask = 0; mask < (1 << maybe.size()); mask++) begin
+      int chosen [$];
+      chosen = certain;
+      foreach (maybe[m])
+        if (mask[m])
+          chosen.push_back(maybe[m]);
+      chosen.sort();
+      read_verdict(id, chosen);
+    end
+  endfunction
+
+  function automatic int match_decision(int id, logic [95:0] word, string kind);
+    logic [1:0] verdict;
+    string names;
+    verdict = word[1:0];
+    decide(id);
+    foreach (allowed_verdict[i]) begin
+      int source;
+      source = allowed_source[i];
+      if (allowed_verdict[i] != int'(verdict))
+        continue;
+      if (verdict != V_FORWARD)
+        return -1;
+      if (pieces[source].pointer == word[55:32] && pieces[id].lba - pieces[source].lba == 48'(word[60:56]))
+        return source;
+    end
+    names = "";
+    foreach (allowed_verdict[i])
+      names = {names, " ", verdict_text(2'(allowed_verdict[i]), allowed_source[i])};
+    fail($sformatf("%s decision %024h for %s is not legal; allowed:%s", kind, word, piece_text(id), names));
+    return -2;
+  endfunction
+
+  // completions
+  function automatic void queue_completion(int id, longint earliest);
+    pieces[id].earliest = earliest;
+    completion_queue.push_back(id);
+  endfunction
+
+  function automatic void became_final(int id);
+    if (pieces[id].auto_delay >= 0)
+      queue_completion(id, cycle + 1 + longint'(pieces[id].auto_delay));
+  endfunction
+
+  // port events
+  function automatic void on_first(logic [95:0] word);
+    int id;
+    int source;
+    if (first_pending.size() == 0)
+      fail($sformatf("first decision %024h with no command waiting for one", word));
+    id = first_pending.pop_front();
+    if (word[29:14] != pieces[id].tag || word[31:30] != pieces[id].op)
+      fail($sformatf("first decision %024h out of command order, expected %s", word, piece_text(id)));
+    if (word[3] || word[2])
+      fail($sformatf("first decision %024h has reject or release set", word));
+    if (slot_owner[word[13:4]] >= 0)
+      fail($sformatf("slot %0d of %s still belongs to %s", word[13:4], piece_text(id),
+                     piece_text(slot_owner[word[13:4]])));
+    slot_owner[word[13:4]] = id;
+    pieces[id].slot = int'(word[13:4]);
+    pieces[id].first_cycle = cycle;
+    if (wrong("scoreboard") && word[1:0] == V_FORWARD)
+      word[60:56] = word[60:56] + 5'd1;
+    source = match_decision(id, word, "first");
+    pieces[id].first_verdict = word[1:0];
+    pieces[id].first_source = source;
+    if (word[1:0] == V_HOLD) begin
+      pieces[id].state = ST_HELD;
+      pieces[id].held = 1'b1;
+    end else begin
+      pieces[id].state = ST_FINAL;
+      became_final(id);
+    end
+  endfunction
+
+  function automatic void on_release(logic [95:0] word);
+    int id;
+    id = slot_owner[word[13:4]];
+    if (id < 0 || pieces[id].state != ST_HELD)
+      fail($sformatf("release %024h for slot %0d, which holds no held piece", word, word[13:4]));
+    if (word[29:14] != pieces[id].tag || word[31:30] != pieces[id].op)
+      fail($sformatf("release %024h names the wrong piece, slot belongs to %s", word, piece_text(id)));
+    if (word[3] || !(word[1:0] inside {V_ISSUE, V_FORWARD}))
+      fail($sformatf("release %024h with reject, hold or zero-fill", word));
+    pieces[id].release_cycle = cycle;
+    pieces[id].release_source = match_decision(id, word, "release");
+    pieces[id].release_verdict = word[1:0];
+    pieces[id].state = ST_FINAL;
+    became_final(id);
+  endfunction
+
+  function automatic void on_retire(logic [95:0] word);
+    int id;
+    id = slot_owner[word[13:4]];
+    if (word[1:0] != V_ISSUE || word[2] || word[3])
+      fail($sformatf("retire %024h with a verdict, release or reject", word));
+    if (id < 0 || pieces[id].state != ST_COMPLETING)
+      fail($sformatf("retire %024h for slot %0d without an accepted completion", word, word[13:4]));
+    if (word[29:14] != pieces[id].tag || word[31:30] != pieces[id].op)
+      fail($sformatf("retire %024h names the wrong piece, slot belongs to %s", word, piece_text(id)));
+    pieces[id].retire_cycle = cycle;
+    pieces[id].state = ST_RETIRED;
+    slot_owner[word[13:4]] = -1;
+  endfunction
+
+  function automatic void on_decision(logic [95:0] word);
+    if (trace_on) begin
+      if (wrong("trace") && !word[61] && !word[2] && word[1:0] == V_ISSUE && first_pending.size() > 0 &&
+          pieces[first_pending[0]].op == OP_WRITE)
+        $display("EVENT %0d dec %024h", cycle, {word[95:2], V_FORWARD});
+      else
+        $display("EVENT %0d dec %024h", cycle, word);
+    end
+    if (word[95:62] != 0)
+      fail($sformatf("decision %024h has bits above the retire flag", word));
+    if (word[1:0] != V_FORWARD && word[60:32] != 0)
+      fail($sformatf("decision %024h has a pointer or offset without a forward", word));
+    if (word[1:0] == V_ZERO)
+      fail($sformatf("decision %024h has the zero-fill verdict in the base revision", word));
+    if (word[61])
+      on_retire(word);
+    else if (word[2])
+      on_release(word);
+    else
+      on_first(word);
+  endfunction
+
+  function automatic void on_completion(int id);
+    if (trace_on)
+      $display("EVENT %0d cpl %0d", cycle, pieces[id].slot);
+    if (pieces[id].state != ST_FINAL)
+      fail($sformatf("bench completed %s, which is not final", piece_text(id)));
+    pieces[id].state = ST_COMPLETING;
+    pieces[id].complete_cycle = cycle;
+    completion_log.push_back(cycle);
+  endfunction
+
+  function automatic void on_command(int id);
+    if (trace_on)
+      $display("EVENT %0d cmd %032h", cycle, cmd_data);
+    if (id != accepted)
+      fail($sformatf("command %0d accepted out of order", id));
+    accepted++;
+    pieces[id].state = ST_FLIGHT;
+    pieces[id].accept_cycle = cycle;
+    first_pending.push_back(id);
+  endfunction
+
+  // transfers at the edge, drive at 20%, sample at 80%
+  task automatic at_edge();
+    dec_taken = s_dec_valid && dec_ready;
+    cpl_taken = cpl_valid && s_cpl_ready;
+    cmd_taken = cmd_valid && s_cmd_ready;
+    if (dec_taken)
+      on_decision(s_dec_data);
+    if (cpl_taken)
+      on_completion(current_completion);
+    if (cmd_taken)
+      on_command(current_command);
+    if (cycle % 256 == 0)
+      while (oldest_live < accepted && pieces[oldest_live].state == ST_RETIRED)
+        oldest_live++;
+    if (cycle > watchdog)
+      fail($sformatf("watchdog: still running after %0d cycles", watchdog));
+  endtask
+
+  task automatic drive();
+    if (cmd_taken)
+      cmd_valid = 1'b0;
+    if (!cmd_valid && command_queue.size() > 0 && pieces[command_queue[0]].earliest <= cycle + 1) begin
+      int id;
+      id = command_queue.pop_front();
+      current_command = id;
+      cmd_data = command_word(pieces[id].op, pieces[id].lba, pieces[id].count, pieces[id].pointer,
+                              pieces[id].tag, 33'(random64()));
+      cmd_valid = 1'b1;
+    end
+    if (cpl_taken)
+      cpl_valid = 1'b0;
+    if (!cpl_valid && completion_queue.size() > 0 && pieces[completion_queue[0]].earliest <= cycle + 1) begin
+      current_completion = completion_queue.pop_front();
+      cpl_slot = 10'(pieces[current_completion].slot);
+      cpl_valid = 1'b1;
+    end
+  endtask
+
+  task automatic sample();
+    logic previous_valid;
+    logic [95:0] previous_data;
+    previous_valid = s_dec_valid;
+    previous_data = s_dec_data;
+    s_cmd_ready = cmd_ready;
+    s_cpl_ready = cpl_ready;
+    s_dec_valid = dec_valid;
+    s_dec_data = dec_data;
+    if (rst_n && previous_valid && !dec_taken && (!s_dec_valid || s_dec_data != previous_data))
+      fail($sformatf("decision %024h withdrawn or changed before its transfer", previous_data));
+  endtask
+
+  initial begin : cycle_loop
+    for (int slot = 0; slot < SLOTS; slot++)
+      slot_owner[slot] = -1;
+    forever begin
+      @(posedge clk);
+      cycle++;
+      at_edge();
+      #(period_ns * 0.2);
+      drive();
+      #(period_ns * 0.6);
+      sample();
+      ->tick;
+    end
+  end
+
+  // stimulus
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick);
+  endtask
+
+  // granule k of set `set` in bank `bank`, inside a region of its own
+  function automatic logic [42:0] set_granule(int region, int bank, int set, int k);
+    return {25'(region), 8'(k), 8'(set) ^ 8'(k), 2'(bank)};
+  endfunction
+
+  function automatic logic [47:0] block(logic [42:0] granule, int offset);
+    return {granule, 5'(offset)};
+  endfunction
+
+  // auto_delay: cycles from the final verdict to the completion, -1 for none
+  function automatic int push(logic [1:0] op, logic [47:0] lba, int count, int auto_delay, longint earliest = 0);
+    int id;
+    id = pushed;
+    if (id >= PIECES)
+      fail("piece table full");
+    pushed++;
+    pieces[id].op = op;
+    pieces[id].lba = lba;
+    pieces[id].count = count;
+    pieces[id].pointer = 24'h40_0000 + 24'(id);
+    pieces[id].tag = 16'(id) ^ 16'h5000;
+    pieces[id].state = ST_NONE;
+    pieces[id].slot = -1;
+    pieces[id].auto_delay = auto_delay;
+    pieces[id].earliest = earliest;
+    pieces[id].accept_cycle = -1;
+    pieces[id].first_cycle = -1;
+    pieces[id].release_cycle = -1;
+    pieces[id].complete_cycle = -1;
+    pieces[id].retire_cycle = -1;
+    pieces[id].first_verdict = V_ISSUE;
+    pieces[id].release_verdict = V_ISSUE;
+    pieces[id].first_source = -1;
+    pieces[id].release_source = -1;
+    pieces[id].held = 1'b0;
+    command_queue.push_back(id);
+    return id;
+  endfunction
+
+  task automatic wait_first(int id, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (pieces[id].first_cycle < 0) begin
+      @(tick);
+      if (++waited > limit)
+        fail($sformatf("no first decision within %0d cycles for %s", limit, piece_text(id)));
+    end
+  endtask
+
+  task automatic wait_final(int id, int limit = 2000);
+    int waited;
+    wait_first(id, limit);
+    waited = 0;
+    while (pieces[id].state == ST_HELD) begin
+      @(tick);
+      if (++waited > limit)
+        fail($sformatf("not released within %0d cycles: %s", limit, piece_text(id)));
+    end
+  endtask
+
+  task automatic wait_retired(int id, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (pieces[id].state != ST_RETIRED) begin
+      @(tick);
+      if (++waited > limit)
+        fail($sformatf("no retire within %0d cycles: %s", limit, piece_text(id)));
+    end
+  endtask
+
+  // completion of a final piece, transferred at edge `at` or as soon after as the unit takes it
+  task automatic complete(int id, longint at = 0);
+    wait_final(id);
+    if (pieces[id].state != ST_FINAL || pieces[id].auto_delay >= 0)
+      fail($sformatf("case completes %s twice", piece_text(id)));
+    pieces[id].auto_delay = 0;
+    queue_completion(id, at);
+  endtask
+
+  // everything pushed so far is accepted, completed and retired
+  task automatic finish_all(string what);
+    int waited;
+    waited = 0;
+    forever begin
+      bit done;
+      done = command_queue.size() == 0 && !cmd_valid && completion_queue.size() == 0 && !cpl_valid &&
+             first_pending.size() == 0;
+      for (int id = oldest_live; id < pushed; id++) begin
+        if (pieces[id].state == ST_FINAL && pieces[id].auto_delay < 0) begin
+          pieces[id].auto_delay = 0;
+          queue_completion(id, 0);
+        end
+        if (pieces[id].state != ST_RETIRED)
+          done = 1'b0;
+      end
+      if (done)
+        break;
+      @(tick);
+      if (++waited > 20000) begin
+        for (int id = oldest_live; id < pushed; id++)
+          if (pieces[id].state != ST_RETIRED)
+            $display("  not retired: %s", piece_text(id));
+        fail($sformatf("%s: pieces never retired", what));
+      end
+    end
+    repeat (16) begin
+      @(tick);
+      if (s_dec_valid)
+        fail($sformatf("%s: decision %024h after every piece retired", what, s_dec_data));
+    end
+  endtask
+
+  // expectations
+  task automatic expect_first(int id, logic [1:0] verdict, int source, string what);
+    wait_first(id);
+    if (pieces[id].first_verdict != verdict || (verdict == V_FORWARD && pieces[id].first_source != source))
+      fail($sformatf("%s: first decision %s, expected %s, for %s", what,
+                     verdict_text(pieces[id].first_verdict, pieces[id].first_source), verdict_text(verdict, source),
+                     piece_text(id)));
+  endtask
+
+  // the meeting rule leaves two outcomes open; the one without the completed piece is forced after its retire
+  task automatic expect_first_met(int id, logic [1:0] with_verdict, int with_source, logic [1:0] without_verdict,
+                                  int met, string what);
+    bit with_ok;
+    bit without_ok;
+    wait_first(id);
+    with_ok = pieces[id].first_verdict == with_verdict &&
+              (with_verdict != V_FORWARD || pieces[id].first_source == with_source);
+    without_ok = pieces[id].first_verdict == without_verdict;
+    if (pieces[met].retire_cycle >= 0 && pieces[met].retire_cycle < pieces[id].first_cycle)
+      with_ok = 1'b0;
+    if (pieces[met].complete_cycle < 0 || pieces[met].complete_cycle >= pieces[id].first_cycle)
+      without_ok = 1'b0;
+    if (!with_ok && !without_ok)
+      fail($sformatf("%s: first decision %s for %s, expected %s while piece %0d counts or %s without it (%s)",
+                     what, verdict_text(pieces[id].first_verdict, pieces[id].first_source), piece_text(id),
+                     verdict_text(with_verdict, with_source), met, verdict_text(without_verdict, -1),
+                     piece_text(met)));
+  endtask
+
+  task automatic expect_release(int id, logic [1:0] verdict, int source, int after, string what);
+    wait_final(id);
+    if (!pieces[id].held || pieces[id].release_verdict != verdict ||
+        (verdict == V_FORWARD && pieces[id].release_source != source))
+      fail($sformatf("%s: release %s, expected %s, for %s", what,
+                     verdict_text(pieces[id].release_verdict, pieces[id].release_source),
+                     verdict_text(verdict, source), piece_text(id)));
+    if (after >= 0 && (pieces[after].complete_cycle < 0 || pieces[id].release_cycle <= pieces[after].complete_cycle))
+      fail($sformatf("%s: %s released at cycle %0d, before the completion of %s", what, piece_text(id),
+                     pieces[id].release_cycle, piece_text(after)));
+  endtask
+
+  task automatic expect_still_held(int id, string what);
+    if (pieces[id].state != ST_HELD)
+      fail($sformatf("%s: %s was released at cycle %0d while an older conflicting piece is outstanding",
+                     what, piece_text(id), pieces[id].release_cycle));
+  endtask
+
+  `include "jersey_ocu_cases.svh"
+
+  // power-up
+  task automatic power_up();
+    int waited;
+    #0.001;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    if (trace_on) begin
+      $display("EVENT 0 reset core begin");
+      $display("EVENT 0 reset reg begin");
+    end
+    repeat (6) @(posedge reg_clk);
+    #2.1;
+    reg_rst_n = 1'b1;
+    if (trace_on)
+      $display("EVENT %0d reset reg end", cycle);
+    wait_cycles(6);
+    rst_n = 1'b1;
+    if (trace_on)
+      $display("EVENT %0d reset core end", cycle);
+    waited = 0;
+    while (!s_cmd_ready) begin
+      @(tick);
+      if (++waited > 1000)
+        fail("cmd_ready never rose after reset");
+    end
+  endtask
+
+  task automatic run_case(string name);
+    case_name = name;
+    case (name)
+      "same_set": case_same_set();
+      "remove_distance": case_remove_distance();
+      "age_order": case_age_order();
+      "folded_replay": case_folded_replay();
+      "latency": case_latency();
+      "one_bank": case_one_bank();
+      default: fail($sformatf("unknown case %s", name));
+    endcase
+    finish_all(name);
+    $display("case %s done at cycle %0d", name, cycle);
+  endtask
+
+  initial begin : main
+    string names;
+    int seed;
+    int first;
+    if (!$value$plusargs("case=%s", names))
+      names = "same_set+remove_distance+age_order+folded_replay";
+    void'($value$plusargs("wrong_expectation=%s", wrong_case));
+    if ($value$plusargs("seed=%d", seed))
+      random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
+    trace_on = $test$plusargs("trace");
+    power_up();
+    first = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == "+") begin
+        run_case(names.substr(first, i - 1));
+        first = i + 1;
+      end
+    case_name = names;
+    $display("FIGURE cycles %0d", cycle);
+    $display("%0d commands accepted, %0d completions", accepted, completion_log.size());
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,53 @@
+# the second testbench: directed cases with their own expectations, each run traced and its trace checked
+# against the reference model
+CASES_DIR := $(SIM_DIR)/cases
+CASES_BIN := $(CASES_DIR)/obj/jersey_ocu_cases_tb
+CASES_JOBS ?= 4
+CASES_TB := bench/jersey_ocu_cases_tb.sv
+CASES_TB_INC := bench/jersey_ocu_cases.svh
+
+CASES_RUNS ?= case=same_set case=remove_distance case=age_order case=folded_replay case=latency,seed=1 \
+              case=one_bank,seed=2
+
+CASES_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+               -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+               --x-initial unique --x-assign unique -Itb -Ibench -Irtl -j $(CASES_JOBS) \
+               --top-module jersey_ocu_cases_tb --Mdir $(CASES_DIR)/obj -o jersey_ocu_cases_tb
+
+.PHONY: sim-cases sim-cases-build sim-case
+
+$(CASES_BIN): $(SIM_RTL) tb/jersey_ocu_tb_pkg.sv $(CASES_TB) $(CASES_TB_INC) $(SIM_MODELS)
+	@mkdir -p $(CASES_DIR)
+	$(VERILATE) $(CASES_FLAGS) $(SIM_MODELS) $(SIM_CELLS) $(SIM_RTL) tb/jersey_ocu_tb_pkg.sv $(CASES_TB) \
+	  > $(CASES_DIR)/build.log 2>&1 || { tail -n 30 $(CASES_DIR)/build.log; exit 1; }
+
+sim-cases-build: $(CASES_BIN)
+
+# a run passes when its last line is BENCH PASS and the reference model accepts every decision of its trace
+define cases_run
+	name=$$(echo $(1) | sed 's/,.*//; s/^case=//'); log=$(CASES_DIR)/$$name.log; \
+	start=$$(date +%s.%N); \
+	$(CASES_BIN) +$$(echo $(1) | sed 's/,/ +/g') +trace $(2) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+	verdict=$$(grep -v '^- \|^FIGURE \|^EVENT ' $$log | grep -v '^\s*$$' | tail -n 1); \
+	if [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error\|BENCH FAIL' $$log; then \
+	  printf 'FAIL %-24s %6.1f s  %s\n' $(1) $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; fail=1; \
+	elif ! result=$$(grep '^EVENT ' $$log | python3 model/check_trace.py --drained /dev/stdin 2>&1); then \
+	  printf 'FAIL %-24s %6.1f s  trace: %s\n' $(1) $$seconds "$${result#*: }"; fail=1; \
+	else \
+	  printf 'PASS %-24s %6.1f s  trace: %s  %s\n' $(1) $$seconds "$${result#*: }" \
+	    "$$(grep '^FIGURE [a-z_]*\(latency\|cycles_per\)' $$log | sed 's/^FIGURE //' | tr '\n' ' ')"; \
+	fi
+endef
+
+sim-cases: $(CASES_BIN)
+	@fail=0; \
+	$(foreach run,$(CASES_RUNS),$(call cases_run,$(run));) \
+	$(PYTEST) -q -m bench_cases tests/test_bench_cases.py || fail=1; \
+	exit $$fail
+
+# make sim-case CASE=age_order [PLUSARGS=+wrong_expectation=age_order]
+sim-case: $(CASES_BIN)
+	@fail=0; \
+	$(call cases_run,case=$(CASE),$(PLUSARGS)); \
+	exit $$fail

@@ -1,0 +1,51 @@
+import subprocess
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+BENCH = ROOT / "build" / "sim" / "cases" / "obj" / "jersey_ocu_cases_tb"
+
+pytestmark = pytest.mark.bench_cases
+
+
+@pytest.fixture
+def bench():
+    assert BENCH.exists(), f"build the cases testbench first (make sim-cases-build): {BENCH}"
+    return BENCH
+
+
+def run_case(bench, name, *plusargs):
+    return subprocess.run([str(bench), f"+case={name}", *plusargs], cwd=ROOT, capture_output=True, text=True,
+                          timeout=120)
+
+
+def test_case_passes(bench):
+    result = run_case(bench, "age_order")
+    assert "BENCH PASS" in result.stdout and "BENCH FAIL" not in result.stdout, result.stdout[-2000:]
+
+
+@pytest.mark.parametrize("name, message", [
+    ("age_order", "age_order youngest covering write: first decision forward from piece"),
+    ("folded_replay", "not released within 2000 cycles: piece 5 read"),
+])
+def test_wrong_expectation_fails(bench, name, message):
+    result = run_case(bench, name, f"+wrong_expectation={name}")
+    assert "BENCH PASS" not in result.stdout
+    assert f"BENCH FAIL case={name}" in result.stdout and message in result.stdout, result.stdout[-2000:]
+
+
+def test_wrong_expectation_fails_make(bench):
+    result = subprocess.run(["make", "-s", "--no-print-directory", "sim-case", "CASE=age_order",
+                             "PLUSARGS=+wrong_expectation=age_order"], cwd=ROOT, capture_output=True, text=True,
+                            timeout=300)
+    assert result.returncode != 0
+    assert result.stdout.startswith("FAIL case=age_order"), result.stdout
+
+
+def test_flipped_trace_fails_the_reference_model(bench):
+    result = subprocess.run(["make", "-s", "--no-print-directory", "sim-case", "CASE=folded_replay",
+                             "PLUSARGS=+wrong_expectation=trace"], cwd=ROOT, capture_output=True, text=True,
+                            timeout=300)
+    assert result.returncode != 0
+    assert "trace:" in result.stdout and "verdict forward is not legal" in result.stdout, result.stdout

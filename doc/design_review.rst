@@ -759,8 +759,11 @@ record a case that was worked and found sound.
      - none
      - None.
      - Latency bench case, edges 0, 3 and 4 to one bank.
-     - plan changed: with the new rule the burst starts in 1, 5 and 6 and
-       decides at edges 13, 17 and 18
+     - plan changed: with the new rule and the pipeline table corrected (it
+       had counted one cycle too many before the command's pick, which the
+       testbench showed), the burst starts in cycles 0, 4 and 5 and decides
+       at edges 12, 16 and 17; the cases testbench measures 12, 13 and 13
+       edges after each command
    * - W13
      - Commands to one bank at edges -10, -7, -6, -1 and 0 start in cycles
        -9, -6, -3, 0 and 3, so the last decides 15 edges after its command
@@ -917,7 +920,7 @@ answers.
        and add the burst to the latency measurement.
      - Latency bench case, edges 0, 3 and 4.
      - plan changed: condition in the interface, rule dropped; with the
-       write at t + 5 the burst decides at 13, 17 and 18
+       write at t + 5 the burst decides at 12, 16 and 17
    * - V3
      - A fallback that carries the inserted way in the bank result and the
        slot record needs two 4-bit fields, which takes the 57-bit record to

@@ -496,17 +496,18 @@ Order and timing
   command. Nothing contends when a slot is free, the piece's sets are not
   nearly full, no other command that uses one of the piece's banks
   (``g[1:0]`` of either granule) was transferred in the three edges before its
-  command, and no other transaction waits inside the unit from its command's
-  transfer until its lookup starts. A completion becomes such a transaction
-  some cycles after its transfer. For example, commands to one bank
-  transferred at edges 0, 3 and 4 with nothing else in flight receive their
-  first decisions at edges 13, 17 and 18.
+  command, and no other transaction waits inside the unit from three cycles
+  before its command's transfer until its lookup starts. A completion becomes
+  such a transaction some cycles after its transfer. For example, commands to
+  one bank transferred at edges 0, 3 and 4 with nothing else in flight receive
+  their first decisions at edges 12, 16 and 17.
 * Under sustained load the unit takes one command and one completion every four
   cycles. Over a workload run, cycles per accepted command and cycles per
   accepted completion are each at most 4.0. This also holds when all traffic
   falls in one bank and when every second piece is held.
 * ``cpl_ready`` goes low while the completion queues inside the unit are full,
   and ``cmd_ready`` while a command waits at the head of the command stream.
+  Commands wait while ``cpl_ready`` is low, so that completions drain first.
 * The user must complete each piece that has a final verdict without waiting
   for the decisions of later commands. The command stream can otherwise stall
   on a nearly-full set (see Special cases).

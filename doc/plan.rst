@@ -275,54 +275,52 @@ it is a flop output during that cycle.
      - Stage
    * - 0
      - top
-     - command in the west input register
+     - command in the west input register, decode and split (bank, set, tag,
+       first, last and start per granule), slot from the prefetch queue,
+       scheduler pick
    * - 1
      - top
-     - decode and split (bank, set, tag, first, last and start per granule),
-       slot from the prefetch queue, scheduler pick
-   * - 2
-     - top
      - transaction on the spine, visible at the bank input ports
-   * - 3
+   * - 2
      - bank
      - input register
-   * - 4
+   * - 3
      - bank
      - set address register drives the macros, which sample at the end of the
        cycle
-   * - 5
+   * - 4
      - bank
      - 640-bit row from the macros and the set's valid bits from the flops,
        captured together at the end of the cycle, bypass select
-   * - 6
+   * - 5
      - bank
      - compare and merge, registered at the end of the cycle
-   * - 7
+   * - 6
      - bank
      - result at the bank output ports; an insert's merged row is written to
        the macros and the valid bits of an insert or remove to the flops at
        the end of the cycle
-   * - 8
+   * - 7
      - top
      - merge register, granule results joined with the side data
-   * - 9
+   * - 8
      - hazard
      - input register, slot table read for a forward pointer
-   * - 10
+   * - 9
      - hazard
      - record captured, verdict and link actions decided
-   * - 11
+   * - 10
      - hazard
      - decision at the hazard output ports, own record and link words written
-   * - 12
+   * - 11
      - top
      - east output register, ``dec_valid``
 
-An insert's merged row is written at the end of cycle 7, three cycles after the
+An insert's merged row is written at the end of cycle 6, three cycles after the
 read. The decision queue at the top is passed by when empty, so the east
 register loads the hazard output directly. The command transfers on the edge
-that starts cycle 0 and the decision on the edge that ends cycle 12, which is
-13 edges and one inside the limit of 14.
+that starts cycle 0 and the decision on the edge that ends cycle 11, which is
+12 edges and two inside the limit of 14.
 
 Bank timing
 ~~~~~~~~~~~
@@ -368,7 +366,12 @@ replays to 8,000 commands). With removes first and a command always waiting,
 a greedy pick under these two rules uses every macro cycle, 3.00 cycles a
 command when stepped with removes returned 20 to 100 cycles after their
 inserts. A rule that also kept inserts two cycles apart gave 3.43 to 3.52 in
-the same stepping, so there is none (design review, W20). The first design
+the same stepping, so there is none (design review, W20). The one-bank bench
+runs measure 3.01 cycles a command plain and 3.29 to 3.31 with overlapping
+pairs over seeds 1 to 8 (run record ``r22_removes_without_write_back``). A
+pair's second piece is at the set of the first, so it may not start in the
+cycle after it, and that cycle is lost unless a remove waits, which the
+stepping above does not model. The first design
 wrote the row back on every transaction and needed four cycles a command
 (4.028 with overlapping pairs and 3.998 to 4.003 plain, run records
 ``r04_throughput`` and ``r21_clean_run``). Entries kept in insertion order
@@ -378,19 +381,21 @@ times the bank's logic and were not adopted (run record
 start every three cycles guarded a bank that could start only every second
 cycle, and is dropped.
 
-A first decision leaves within 14 edges of its command when the command's
-transaction starts in cycle 1 or 2. It is refused in cycle 1 by an insert to
-one of its banks from cycle -2 or by a transaction to one of its sets from
-cycle 0, and in cycle 2 by an insert to one of its banks from cycle -1 or by a
-transaction to one of its sets that took cycle 1. A command that did not wait
-and started in cycle -2, -1 or 0 was accepted three, two or one edge earlier,
-and a remove or replay that took cycle 1 was waiting or arrived while the
-command waited. The interface therefore states the bound for a command with
-no other command to one of its banks accepted in the three edges before it,
-and with no other transaction waiting or arriving before it starts. Commands
-to one bank at edges 0, 3 and 4 start in cycles 1, 5 and 6 (the second
-refused by the first one's write) and decide 13, 14 and 14 edges after their
-commands.
+A first decision leaves 12 edges after its command when the command's
+transaction starts in cycle 0, and within 14 edges when it starts by cycle 2.
+It is refused in cycle 0 by an insert to one of its banks from cycle -3 or a
+transaction to one of its sets from cycle -1, in cycle 1 by an insert from
+cycle -2 or a start at one of its sets in cycle 0, and in cycle 2 by an insert
+from cycle -1 or a start at one of its sets in cycle 1. A command that did not
+wait started in the cycle of its transfer, so three refusals need three other
+commands to its banks transferred in the three edges before it, or other
+transactions that waited in that time or took cycles 0 and 1. The interface
+therefore states the bound for a command with no other command to one of its
+banks transferred in the three edges before it, and no other transaction
+waiting from three cycles before its transfer until its start. Commands to one
+bank at edges 0, 3 and 4 start in cycles 0, 4 and 5 (the second refused by
+the first one's write, the third waiting behind the second) and decide 12, 13
+and 13 edges after their commands.
 
 Scheduler and queues
 ~~~~~~~~~~~~~~~~~~~~
@@ -399,7 +404,13 @@ The scheduler picks at most one transaction a cycle, in the order remove,
 replay, command, from the heads of its queues. A transaction needs a result
 credit, and each bank it uses must be free under the start rule. For the rule
 the scheduler keeps, for each bank, the set of the start in the cycle before
-and a three-cycle history of insert starts. An insert also needs the nearly-full bit of each of
+and a three-cycle history of insert starts. A command also waits while
+``cpl_ready`` is low, that is while the completion queue in the hazard
+partition is full. Each completion needs a record cycle for its check, which
+competes with the results, and without this wait commands entered faster than
+completions were checked: held pieces piled up behind slow removes, and read
+then write traffic fell from 3.9 to 4.4 cycles a command (run record
+``r22_removes_without_write_back``). An insert also needs the nearly-full bit of each of
 its sets clear, and a command other than a reject needs a prefetched slot. A
 reject uses no bank and runs down a delay line of the bank latency, so it keeps
 its place among the results.
@@ -446,9 +457,9 @@ its place among the results.
      - 8
      - a place is reserved at completion check
 
-The result queue depth covers the credit loop. A credit spent in cycle 1 comes
-back as a pulse once the result leaves the hazard's queue in cycle 10, reaches
-the top in cycle 11 and can be spent again in cycle 12, 11 cycles later. With
+The result queue depth covers the credit loop. A credit spent in cycle 0 comes
+back as a pulse once the result leaves the hazard's queue in cycle 9, reaches
+the top in cycle 10 and can be spent again in cycle 11, 11 cycles later. With
 16 credits the scheduler never waits for one while the hazard takes a result
 each cycle, and the 5 spare entries absorb record-pipeline stalls.
 

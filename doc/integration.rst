@@ -367,9 +367,11 @@ stitched by location within each partition after synthesis.
      - top
      - ``reg_clk``
 
-At ten ways the placed netlists (run ``r05_ways_ten``) have chains of 1,164
-flops in each bank, 1,873 and 1,872 in the hazard partition, 3,373 on
+The placed netlists of run ``r22_removes_without_write_back`` have chains of
+2,432 flops in each bank, 1,867 and 1,866 in the hazard partition, 3,397 on
 ``core_clk`` and 47 on ``reg_clk`` at the top. The longest is top chain 10.
+Each bank's chains hold its 2,560 valid flops, which decide what the index
+holds, so the core must be reset after a shift before it is used again.
 Chains of odd length invert, since the scan flop has only an inverting output.
 The project's scan shift check flushes a pattern through every chain.
 

@@ -947,8 +947,8 @@ Partition outlines follow from the synthesized cell area, the macro area and
 the starting utilization, with macros counted in the utilization. Flops count
 at the area of their scan twins, since they are swapped after the floorplan.
 The plan's estimate was 20,000 cells a partition at about 0.15 um2 a cell. The
-figures below are from the placement run at ``WAYS`` = 10 (run record
-``r05_ways_ten``).
+figures below are from the synthesis and placement of run record
+``r22_removes_without_write_back`` at ``WAYS`` = 10.
 
 .. list-table::
    :header-rows: 1
@@ -961,11 +961,11 @@ figures below are from the placement run at ``WAYS`` = 10 (run record
      - 20,000
      - 20,000
    * - cells, synthesis
-     - 9,200
-     - 12,783
+     - 14,195
+     - 12,727
    * - cell area with scan flops
-     - 1,516 um2
-     - 2,319 um2
+     - 2,850 um2
+     - 2,309 um2
    * - macros
      - 5 of 16.72 x 84.00 um
      - 4 of 16.72 x 42.00 um, 4 of 8.36 x 42.00 um
@@ -976,21 +976,26 @@ figures below are from the placement run at ``WAYS`` = 10 (run record
      - 52%
      - 54%
    * - height
-     - (4 x 42 + 40 - 12) / 2, on the row grid 98.28 um
-     - 2 x 98.28 + 12, on the row grid 208.44 um
+     - (4 x 42 + 51 - 12) / 2, on the row grid 103.68 um
+     - 2 x 103.68 + 12, on the row grid 219.24 um
    * - width, area over height
-     - (1,516 + 7,022) / 0.52 / 98.28, on the grid 167.184 um
-     - (2,319 + 4,213) / 0.54 / 208.44, on the grid 58.32 um
+     - (2,850 + 7,022) / 0.52 / 103.68, on the grid 183.168 um
+     - (2,309 + 4,213) / 0.54 / 219.24, on the grid 55.296 um
 
 The heights come first. The hazard partition stacks four 42 um macros around a
-40 um port window, and the two bank rows with the spine between them match its
-height, so the spine lines up with the port window. A bank row of 98.28 um
-holds an upright 84 um macro and the port registers between the macros and the
-spine. The widths follow from the areas, snapped to the placement grid.
+port window, and the two bank rows with the spine between them match its
+height, so the spine lines up with the port window. A bank row holds an
+upright 84 um macro and the port registers between the macros and the spine.
+The widths follow from the areas, snapped to the placement grid. The window
+is the one free choice. At 51 um the die comes out at 2:1 with the least
+north strip that keeps the bank height on the pitch of the top's M8 straps in
+both bank orientations (103.68 um, as 98.28 um was). The first design used
+40 um, which with the grown banks would have left a 2:1 die of 486 x 243 um
+with a north strip 35 um deep.
 
 The die is exactly 2:1 and is sized from the partitions, strips and channels.
-The height is set by the hazard partition and the north strip, and twice that
-height leaves a west column of 10.8 um for the command and register pins.
+Its width is set by the banks, the hazard partition and the channels, and
+half of it leaves a north strip of 11.88 um.
 
 .. list-table::
    :header-rows: 1
@@ -999,15 +1004,15 @@ height leaves a west column of 10.8 um for the command and register pins.
    * - Across, west to east
      - um
    * - west column (command and register pins, input registers, synchronizers)
-     - 10.8
+     - 12.096
    * - bank, channel, bank, channel
-     - 167.184 + 11.664 + 167.184 + 11.664
+     - 183.168 + 11.664 + 183.168 + 11.664
    * - hazard partition
-     - 58.32
+     - 55.296
    * - east strip (decision queue and output register)
      - 5.184
    * - die width
-     - 432.0
+     - 462.24
 
 .. list-table::
    :header-rows: 1
@@ -1016,14 +1021,15 @@ height leaves a west column of 10.8 um for the command and register pins.
    * - Down, north to south
      - um
    * - north strip (completion input register)
-     - 7.56
+     - 11.88
    * - bank, spine, bank, or the hazard partition
-     - 98.28 + 11.88 + 98.28 = 208.44
+     - 103.68 + 10.8 + 103.68 = 218.16, or 219.24
    * - die height
-     - 216.0
+     - 231.12
 
 Every channel is below the 12 um allowed: 11.664 um between partitions and
-11.88 um for the spine.
+10.8 um for the spine. The die of the first design was 432 x 216 um, and its
+die-area goals are listed against these outlines in signoff/pending.
 
 .. code-block:: text
 
@@ -1408,13 +1414,14 @@ the top, 70,922 in all, plus 19,077 tap cells.
 The count stays about 49,600 cells (44%) short of the estimate at synthesis,
 and 41,100 (37%) after placement.
 
-Release 2 keeps the valid bits in flops (see Index), which adds 2,560 flops
-with their per-set enables and read select to each bank, about 5,000 to 7,000
-cells. The outlines are derived again from its synthesis.
-The estimate allowed 20,000 cells a bank, but a bank holds about 2,300 flops
-(the captured row, two bypass rows and the pipeline) and a compare of ten ways
-that synthesizes to about 7,000 gates. Nothing was added or cut to move the
-count.
+The estimate allowed 20,000 cells a bank, but a bank of the first design held
+about 2,300 flops (the captured row, two bypass rows and the pipeline) and a
+compare of ten ways that synthesizes to about 7,000 gates. Release 2 keeps the
+valid bits in flops (see Index), 2,560 more flops a bank with their per-set
+clock gates and read select, and a bank synthesizes to 14,195 cells, the
+hazard partition to 12,727 and the top to 12,822, 82,329 in all (run record
+``r22_removes_without_write_back``), 27% short of the estimate. Nothing was
+added or cut to move the count.
 
 Verification
 ------------
@@ -1441,9 +1448,15 @@ testbench passes, and coverage from RTL freeze on.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 83b5449, with line and branch coverage at 99.8%
-and 99.7% and coverage in every CI run. From then on an RTL change needs a
-reason from a report, a review or a failing test, given in its commit.
+The RTL was first frozen at commit 83b5449, with line and branch coverage at
+99.8% and 99.7% and coverage in every CI run. From then on an RTL change needs
+a reason from a report, a review or a failing test, given in its commit.
+
+RTL freeze 2 is the merge of the removes without a row write-back (run record
+``r22_removes_without_write_back``), taken for the one-bank goal that the
+first design missed with every row written back on every transaction. Its
+reason is the pending goal rows and the review of the change (design review,
+Removes without a row write-back). From it on, the same rule holds.
 
 Netlist freeze
 --------------
@@ -1454,16 +1467,20 @@ checkout of commit 97cd3e1 with an empty build folder (run record
 hazard partition are byte for byte those of the earlier freeze run
 (``r18_freeze_run``, at commit 6908ecd). Its top was laid out again after the
 west column's supply, the post-route hold repair, the partitions' abstracts
-and the top's port nets changed (``r19_top_repair_and_west_column``). Later
-commits change no input of a base stage, so their stage sums stay as they
-were and ``make`` rebuilds the same databases, byte for byte.
+and the top's port nets changed (``r19_top_repair_and_west_column``). That
+freeze is the base of release 1.2, which rebuilds from its own commit. RTL
+freeze 2 starts a new base, whose netlist freeze and zero-fill ECO come with
+its closure.
 
 ECO
 ---
 
 The ECO revision gives a read that one outstanding trim fully covers the
 zero-fill verdict instead of a hold (Jersey-OCU interface, Zero-fill
-revision). It changes only ``ocu_bank_type_decode`` in the bank, where a
+revision). The figures below are those of release 1.2, on the first design's
+bank. The patch applies unchanged to the RTL of freeze 2, whose bench runs
+pass in the zero-fill revision, and its layout is redone on the new base. It
+changes only ``ocu_bank_type_decode`` in the bank, where a
 covering trim entry gives zero-fill for a read. The cover check that the
 forward already uses serves the trim as well, so each way gains a few gates
 for its class and no flop. Synthesized alone, the type decode grows from 29

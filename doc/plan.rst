@@ -103,13 +103,14 @@ Each bank keeps the valid bits of its ways in flops beside the macros, one bit
 for each set and way (2,560 at ten ways), reset to 0. A way's entry counts only
 while its valid bit is set. The bits of a set are read in the cycle after the
 macro read, while the macros drive the row, and are captured with it. They are
-written one set at a time, and each set has its own clock gate (with
-``scan_en`` on its test enable) that the write or the reset opens, so that a
-remove changes one bit without writing the macros and only the written set is
-clocked. The reset clears every set, and wins over a write in the same cycle.
-The reset sweep still writes every row to 0, so the macros hold known data,
-but only the valid flops decide which ways count. A scan shift leaves random
-valid bits, so the core is reset after shifting before it is used again.
+written one set at a time through clock gates that only the write or the reset
+opens (two a set as synthesis infers them, with ``scan_en`` on their test
+enable), so that a remove changes one bit without writing the macros and only
+the written set is clocked. The reset clears every set, and wins over a write
+in the same cycle. The reset sweep still writes every row to 0, so the macros
+hold known data, but only the valid flops decide which ways count. A scan shift
+leaves random valid bits, so the core is reset after shifting before it is used
+again.
 
 Bank operation
 ~~~~~~~~~~~~~~

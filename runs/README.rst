@@ -301,3 +301,12 @@ router's violations.
      - 20, 6, 27 before a last reroute
      - 0
      - PASS, PASS, OPEN (goals, listed); zero-fill bank PASS, top OPEN (the same row); DRC seeds 24 to 26 pass
+   * - ``r22_removes_without_write_back``
+     - all three levels, RTL freeze 2
+     - placement
+     - +66.8, +67.0, +23.7
+     - 0
+     - not read
+     - n/a
+     - n/a
+     - one bank 3.287 to 3.305 with pairs and 3.008 to 3.015 plain; cells 14,195, 12,727, 12,822; die 462.24 x 231.12 um; adopted

@@ -1,0 +1,161 @@
+r22: removes without a row write-back, the fourth architecture for the one-bank rate
+===================================================================================
+
+Every transaction of the first design read the whole row of its set and wrote
+it back, because an insert aged every entry and a remove cleared its valid bit
+and closed its rank gap. One-bank traffic therefore used four macro cycles a
+command and its completion, and the top sat on its goal of 4.0 (4.028 with
+overlapping pairs, 3.998 to 4.003 plain, ``r21_clean_run``). Here the valid
+bits move out of the macros into flops beside them, 256 sets of ``WAYS`` bits a
+bank (``ocu_bank_valid_array``). A remove reads its row and clears one valid
+bit, a replay only reads, and only an insert writes its row, with the ranks of
+its valid entries renumbered 1 to n. The insert's write moved from five to
+three cycles after its read, so a lookup misses only the update of a
+transaction from two cycles earlier, whose merged row it takes from the bypass,
+and the start rule is two rules: no start at a set in the cycle after a start
+at the same set, and none three cycles after an insert at the bank.
+
+Order of work
+-------------
+
+The plan and interface were changed first (2176cd0) and reviewed against the
+requirements by concrete cases before any model or RTL existed (design review,
+Removes without a row write-back, W1 to W21). The review found the valid bits
+read a cycle too early (W1), an update register that a start to another set
+overwrote (W2), and, by stepping the rules, 3.43 to 3.52 cycles a command
+where the plan counted three (W20). The plan answered all three before the RTL
+(3b86040): the bits are read with the row in t + 3, every update travels in the
+merged-row registers, and the insert writes at t + 5 with no rule keeping
+inserts apart, which stepped at 3.00. The RTL was then written on a branch.
+The pipeline model was brought to the plan in parallel with the RTL and
+finished after it (see Protocol models below).
+
+Commands wait for completions
+-----------------------------
+
+The first RTL met the one-bank figures at once (3.232 with pairs, 2.999 plain),
+but read then write fell from 3.899 to 4.394 cycles a command and the workload
+from 3.494 to 3.812. The bank was not at fault: with the first design's start
+rule forced onto the new bank, the figures came back to those of the first
+design (3.929 and 3.568), and a model of every set's row checked beside each
+compare found no difference over whole runs. The cause was in the hazard
+partition, which is unchanged. With commands entering at the new rate, pieces
+outstanding in read then write rose from 12 to 22 to between 87 and 354. Each
+completion needs a record cycle for its check, the checks lost those cycles to
+the denser stream of results and to the walks, and the median time from a
+completion to its remove request grew from 8 to 396 cycles. Held pieces then
+piled up behind slow removes (5,009 of 8,000 held at first against 4,081), and
+every extra hold cost a walk and a replay.
+
+A command now waits while ``cpl_ready`` is low, that is while the completion
+queue of the hazard partition is full. Limits on the result credits left to
+commands, or a command every second cycle, did not restore read then write
+(4.12 to 5.41) or cost the one-bank rate (3.88); a wait on any completion in
+flight gave 5.40. The wait on a full queue gave the figures below, and costs
+the one-bank runs with pairs about 0.07 cycles a command.
+
+Figures
+-------
+
+Bench figures are from the project's simulator on the branch (RTL 609b986),
+seeds 1 to 8 where a range is given; the first design's are from the same
+testbench on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - frozen RTL
+     - removes without write-back
+   * - one bank, overlapping pairs, cycles a command
+     - 4.015 to 4.028
+     - 3.287 to 3.305 (a completion 3.288 to 3.304; zero-fill revision 3.282 to 3.311)
+   * - one bank, plain, cycles a command
+     - 3.998 to 4.003
+     - 3.008 to 3.015 (a completion 3.008 to 3.015; zero-fill revision the same)
+   * - read then write, cycles a command
+     - 3.899 to 3.989
+     - 3.714 to 3.759
+   * - workload, cycles a command, seed 1
+     - 3.494
+     - 2.877 (zero-fill revision 2.863)
+   * - decision latency, uncontended, cycles
+     - 12
+     - 12
+   * - commands to one bank at edges 0, 3 and 4, edges to each decision (cases testbench)
+     - 12, 12, 15
+     - 12, 13, 13
+   * - twelve bench runs of both revisions, the cases testbench and its traces
+     - pass
+     - pass
+   * - synthesized cells: bank, hazard, top, all
+     - 9,084; 12,727; 12,643; 61,706
+     - 14,195; 12,727; 12,822; 82,329
+   * - bank flops and clock gates, synthesized
+     - 2,356 and 16
+     - 4,866 and 528
+   * - bank outline at 52%
+     - 167.616 x 98.280 um (16,473 um2)
+     - 183.168 x 103.680 um (18,991 um2)
+   * - hazard outline at 54%
+     - 58.320 x 208.440 um (12,156 um2)
+     - 55.296 x 219.240 um (12,123 um2)
+   * - top die at 2:1
+     - 434.160 x 217.080 um (94,247 um2)
+     - 462.240 x 231.120 um (106,833 um2)
+   * - placed setup at SS, bank, hazard, top
+     - +66.2, +54.7, +26.5 ps
+     - +66.8, +67.0, +23.7 ps
+
+Setup is the placement stage's worst slack at the slow corner with scan flops,
+clock gates, derates and uncertainty. The bank's worst path runs from a bypass
+select register through the compare into the rank bits of a merged row
+(``take_captured[6]`` to ``merged_pair_q[27]``), the renumbering that the
+review asked to budget (W17). The hazard's is an output port
+(``rmv_location[9]``) and the top's the command input (``cmd_valid`` to
+``u_command_input.ready_q``), as before. The scheduler's own worst path fell
+from +90.7 to +41.6 ps with the set compares of the start rule.
+
+The one-bank runs with pairs stay 0.25 above the plain ones. A pair's second
+piece is at the set of the first, so it may not start in the cycle after it,
+and that cycle is lost when no remove waits; the remaining 0.07 is the wait for
+completions. Replays are 30 in 8,000 commands, so second waiters cost almost
+nothing here.
+
+Floorplan
+---------
+
+The bank's width follows from its cell area at 52% as before. With the old
+port window of 40 um the banks stood 98.28 um tall and 193.536 um wide, and the
+2:1 die came out 486.0 x 243.0 um with a north strip 35 um deep. The window is
+now 51 um, so the banks are 103.68 um tall: a height at which the top's M8
+straps cross a bank at the same heights in both orientations (the first try,
+105.3 um, failed the abstract's strap check). The die is 462.24 x 231.12 um
+with a north strip of 11.88 um, channels of 11.664 um and a spine of 10.8 um.
+The hazard partition is 219.24 um tall to match. The bump tables of both
+revisions were written again from the placed top. The placer put the valid flops in the
+bank's centre channel beside the compare (2,250 of 2,560 between 80 and 120
+um, and 285 in the east channel).
+
+Protocol models
+---------------
+
+PENDING
+
+Decision
+--------
+
+Adopted. Every condition holds: one bank with pairs and plain at most 3.8 on
+every seed (3.311 and 3.015 at worst), read then write and the workload better
+than before, the uncontended decision still 12 edges, the bank at 14,195
+synthesized cells against 20,000, and placed setup positive at every level.
+The die-area goals of the bank and the top hold the first design's outlines
+and are listed in signoff/pending with the new figures; the hazard partition's
+stays within its goal.
+
+Not done here: routing, sign-off and the zero-fill ECO on the new base, which
+the next round takes. The cases testbench bounds the latency only for commands
+with nothing else in flight, one of 3,000 in its random part; the others are
+reported (15 and 17 edges at most with completions or commands to their banks
+nearby).

@@ -101,16 +101,16 @@ slot.
 
 Each bank keeps the valid bits of its ways in flops beside the macros, one bit
 for each set and way (2,560 at ten ways), reset to 0. A way's entry counts only
-while its valid bit is set. The bits of a set are read in the cycle after the
-macro read, while the macros drive the row, and are captured with it. They are
-written one set at a time through clock gates that only the write or the reset
-opens (two a set as synthesis infers them, with ``scan_en`` on their test
-enable), so that a remove changes one bit without writing the macros and only
-the written set is clocked. The reset clears every set, and wins over a write
-in the same cycle. The reset sweep still writes every row to 0, so the macros
-hold known data, but only the valid flops decide which ways count. A scan shift
-leaves random valid bits, so the core is reset after shifting before it is used
-again.
+while its valid bit is set. The bits of a set are read in the macro read cycle
+and registered, with the updates that the flops do not yet hold taken from the
+pipeline (see Bank timing). They are written one set at a time, a cycle after
+the result, through clock gates that only the write or the reset opens (two a
+set as synthesis infers them, with ``scan_en`` on their test enable), so that a
+remove changes one bit without writing the macros and only the written set is
+clocked. The reset clears every set, and wins over a write in the same cycle.
+The reset sweep still writes every row to 0, so the macros hold known data, but
+only the valid flops decide which ways count. A scan shift leaves random valid
+bits, so the core is reset after shifting before it is used again.
 
 Bank operation
 ~~~~~~~~~~~~~~
@@ -288,19 +288,20 @@ it is a flop output during that cycle.
    * - 3
      - bank
      - set address register drives the macros, which sample at the end of the
-       cycle
+       cycle; the set's valid bits read from the flops and registered
    * - 4
      - bank
-     - 640-bit row from the macros and the set's valid bits from the flops,
-       captured together at the end of the cycle, bypass select
+     - 640-bit row from the macros captured at the end of the cycle, bypass
+       select
    * - 5
      - bank
      - compare and merge, registered at the end of the cycle
    * - 6
      - bank
      - result at the bank output ports; an insert's merged row is written to
-       the macros and the valid bits of an insert or remove to the flops at
-       the end of the cycle
+       the macros at the end of the cycle, and the valid bits of an insert or
+       remove go to the write register, which writes the flops at the end of
+       cycle 7
    * - 7
      - top
      - merge register, granule results joined with the side data
@@ -326,13 +327,14 @@ that starts cycle 0 and the decision on the edge that ends cycle 11, which is
 Bank timing
 ~~~~~~~~~~~
 
-A transaction visible at a bank's inputs in cycle t reads its set at the end of
-t + 2, captures the row and the set's valid bits at the end of t + 3, compares
-in t + 4 and returns its result at the bank outputs in t + 5. At the end of
-t + 5, an insert writes its merged row to the macros, and an insert or a
-remove writes the set's valid bits to the flops, both from the merged-row
-register. The latency is the same for all kinds, so results return in issue
-order.
+A transaction visible at a bank's inputs in cycle t reads its set from the
+macros and the set's valid bits from the flops at the end of t + 2, captures
+the row at the end of t + 3, compares in t + 4 and returns its result at the
+bank outputs in t + 5. At the end of t + 5, an insert writes its merged row
+to the macros from the merged-row register, and an insert or a remove loads
+the set's new valid bits into the write register, which writes them to the
+flops at the end of t + 6. The latency is the same for all kinds, so results
+return in issue order.
 
 Each macro has one port, and only inserts write. The start rule, enforced by
 the top scheduler and asserted in the bank, allows a transaction at a bank in
@@ -345,17 +347,25 @@ cycle t only when both of the following hold.
 Transactions to other sets may therefore start in consecutive cycles, inserts
 included, and a bank can start a transaction every cycle.
 
-A read at t + 2 and the valid bits taken in t + 3 miss only the update of a
-transaction from t - 2. One from t - 1 is not at the same set, and one from
-t - 3 has written its bits at the end of t + 2 and is not an insert, so it
-wrote no row. The compare therefore takes the merged row of a transaction to
-its set from t - 2, with its valid bits, when there is one, and the captured
-row with the captured bits otherwise. The select is decided in t + 3 from the
-set of the transaction in the result stage. The bank keeps the merged rows of
-its last two transactions, since a transaction from t - 1 moves the row of
-t - 2 to the second register at the end of t + 3. A remove's cleared bit
-travels in its merged row like any other update, and no compare feeds the next
-cycle's compare.
+A read of the macros at t + 2 misses only the row of an insert from t - 2.
+One from t - 1 is not at the same set, and no insert stands at t - 3. The
+valid flops at t + 2 miss the bits of transactions from t - 2, t - 3 and
+t - 4, which reach them only at the end of t + 4, t + 3 and t + 2. The
+read of the flops therefore takes the bits of a transaction to its set from
+t - 3 from its merged-row register, or else those from t - 4 from the write
+register, and registers them. In t + 3, the compare's select takes the merged
+row of a transaction to its set from t - 2, with its valid bits, when there
+is one, and the captured row with the registered bits otherwise; it is decided
+from the set of the transaction in the result stage. The bank keeps the
+merged rows of its last two transactions, since a transaction from t - 1
+moves the row of t - 2 to the second register at the end of t + 3. A remove's
+cleared bit travels in its merged row like any other update, and no compare
+feeds the next cycle's compare. The read of the flops and the write of the
+bits each have a cycle of their own, because the 256-way read select and the
+per-set enables span the whole bank: with the read in the capture cycle and
+the write straight from the result, the first global route of the bank
+missed setup by 225 ps on the read and by 133 ps on the enables (run record
+``r22_removes_without_write_back``).
 
 An insert uses the macros twice and a remove or a replay once, so one command
 and its completion take three macro cycles at one bank. A held one-granule

@@ -169,21 +169,50 @@ module ocu_bank_pipeline
     fold_slot_2 <= fold_slot_1;
   end
 
-  // valid flops of every set, read in stage 3 beside the macro output
+  // valid flops of every set, read in stage 2 with the macro read and registered. The flops are written a
+  // cycle after the result, so the updates of the transactions three and four cycles ahead, which they do not
+  // hold yet, come from the merged-row register and the write register
   logic [WAYS-1:0] flop_valid;
-  logic valid_write;
+  logic [WAYS-1:0] read_valid_next;
+  logic [WAYS-1:0] read_valid;
+  logic update;
+  logic pending;
+  logic [SET_WIDTH-1:0] pending_set;
+  logic [WAYS-1:0] pending_valid;
+  logic [15:0] write_high;
+  logic [15:0] write_low;
 
-  assign valid_write = res_valid && res_kind != KIND_REPLAY;
+  assign update = res_valid && res_kind != KIND_REPLAY;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending <= 1'b0;
+      write_high <= '0;
+    end else begin
+      pending <= update;
+      write_high <= update ? 16'(1) << res_set[7:4] : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_set <= res_set;
+    pending_valid <= valid_of(merged_q);
+    write_low <= 16'(1) << res_set[3:0];
+  end
 
   ocu_bank_valid_array u_valid_array (
     .clk(clk),
     .reset(reset),
-    .read_set(stage_3.set),
+    .read_set(stage_2.set),
     .read_valid(flop_valid),
-    .write_enable(valid_write),
-    .write_set(res_set),
-    .write_valid(valid_of(merged_q))
+    .write_high(write_high),
+    .write_low(write_low),
+    .write_valid(pending_valid)
   );
+
+  assign read_valid_next = (res_valid && res_set == stage_2.set) ? valid_of(merged_q)
+                         : (pending && pending_set == stage_2.set) ? pending_valid
+                         : flop_valid;
 
   // bypass select, decoded a cycle ahead; only a transaction two cycles earlier has an update that the macros
   // and the valid flops do not yet hold, and a transaction in the cycle between moves its row to previous_q
@@ -206,20 +235,20 @@ module ocu_bank_pipeline
   logic [WAYS-1:0] fold_match_next;
   logic [USED_WIDTH-1:0] valid_count_next;
   logic [USED_WIDTH-1:0] merged_count;
-  logic [USED_WIDTH-1:0] flop_count;
+  logic [USED_WIDTH-1:0] read_count;
 
   // each source counted on its own, so that the count waits for no select
   always_comb begin
     merged_count = '0;
-    flop_count = '0;
+    read_count = '0;
     for (int i = 0; i < WAYS; i++) begin
       merged_count += USED_WIDTH'(merged_q[i].valid);
-      flop_count += USED_WIDTH'(flop_valid[i]);
+      read_count += USED_WIDTH'(read_valid[i]);
     end
   end
 
-  assign next_valid = match_5 ? valid_of(merged_q) : flop_valid;
-  assign valid_count_next = match_5 ? merged_count : flop_count;
+  assign next_valid = match_5 ? valid_of(merged_q) : read_valid;
+  assign valid_count_next = match_5 ? merged_count : read_count;
 
   always_comb begin
     for (int i = 0; i < WAYS; i++) begin
@@ -240,6 +269,7 @@ module ocu_bank_pipeline
   always_ff @(posedge stage_3_clk) begin
     stage_3 <= stage_2;
     fold_slot_3 <= fold_slot_2;
+    read_valid <= read_valid_next;
   end
 
   // compare stage registers and bypass select

@@ -405,3 +405,256 @@
     if (per_command > limit)
       fail($sformatf("one_bank: %0.3f cycles a command, the interface allows %0.1f", per_command, limit));
   endtask
+
+  // granule of set `set` in bank `bank` whose tag is 0, so its block 0 matches a row swept to zero
+  function automatic logic [42:0] swept_granule(int bank, int set);
+    return {33'd0, 8'(set), 2'(bank)};
+  endfunction
+
+  // entries written, forwarded and held in sets of every bank, a burst of commands and completions
+  // cut by a core reset, then writes that would meet any entry the reset left behind
+  task automatic case_reset_clears_index();
+    int sets [8] = '{0, 1, 2, 63, 128, 170, 254, 255};
+    logic [42:0] granule [4][8];
+    int write [4][8];
+    int read [4][8];
+    int held [4][8];
+    int burst [12];
+    int swept [4][8];
+    int again [4][8];
+    int lost;
+    longint base;
+
+    // three entries in each set
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++) begin
+        granule[bank][i] = set_granule(120, bank, sets[i], 1 + i);
+        write[bank][i] = push(OP_WRITE, block(granule[bank][i], 0), 16, -1);
+        read[bank][i] = push(OP_READ, block(granule[bank][i], 4), 4, -1);
+        held[bank][i] = push((i % 2 == 1) ? OP_TRIM : OP_WRITE, block(granule[bank][i], 8), 4, -1);
+      end
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++) begin
+        expect_first(write[bank][i], V_ISSUE, -1, "reset_clears_index write");
+        expect_first(read[bank][i], V_FORWARD, write[bank][i], "reset_clears_index read");
+        expect_first(held[bank][i], V_HOLD, -1, "reset_clears_index held piece");
+      end
+    wait_cycles(30);
+
+    // completions, releases and new commands in flight at the reset
+    base = cycle + 4;
+    for (int i = 0; i < 4; i++) begin
+      complete(write[0][i], base + i);
+      complete(read[1][i], base + 2 * i);
+      complete(read[2][i + 4], base + 3 * i);
+    end
+    for (int i = 0; i < 12; i++) begin
+      logic [1:0] op;
+      op = (i % 3 == 0) ? OP_READ : (i % 3 == 1) ? OP_WRITE : OP_TRIM;
+      burst[i] = push(op, block(set_granule(121, i % 4, sets[i % 8], i), 2 * i), 8, 0, base + i);
+    end
+    wait_cycles(int'(base + 6 - cycle));
+    core_reset(10);
+
+    // commands that waited through the reset meet an empty index
+    lost = 0;
+    foreach (burst[i])
+      if (pieces[burst[i]].state == ST_LOST)
+        lost++;
+      else
+        expect_first(burst[i], V_ISSUE, -1, "reset_clears_index command across the reset");
+    $display("reset_clears_index: %0d of 12 burst commands lost to the reset", lost);
+
+    // block 0 of the tag-0 granule in every set used, then the granules used before the reset
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++)
+        swept[bank][i] = push(OP_WRITE, block(swept_granule(bank, sets[i]), 0), 1 + (5 * i + bank) % 32, 0);
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++)
+        again[bank][i] = push(OP_WRITE, block(granule[bank][i], 0), 16, 0);
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++)
+        expect_first(swept[bank][i], (wrong("reset_clears_index") && bank == 0 && i == 0) ? V_HOLD : V_ISSUE, -1,
+                     "reset_clears_index write over a swept row");
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++)
+        expect_first(again[bank][i], V_ISSUE, -1, "reset_clears_index write over an entry from before the reset");
+  endtask
+
+  // random traffic in granules below 1,024, with the reset at an edge and for a length the seed picks,
+  // then a write over block 0 of every granule that was used
+  task automatic case_reset_every_bank();
+    int sets [6] = '{0, 3, 64, 129, 200, 255};
+    bit anchored [1024];
+    bit used [1024];
+    int anchor [4][6];
+    int over [4][6];
+    int reset_at;
+    int low_cycles;
+    int first_check;
+    int checks;
+
+    // one outstanding piece at block 0 of a granule in each of six sets of every bank
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 6; i++) begin
+        logic [42:0] granule;
+        logic [1:0] op;
+        granule = swept_granule(bank, sets[i]);
+        op = (i % 3 == 0) ? OP_READ : (i % 3 == 1) ? OP_WRITE : OP_TRIM;
+        anchored[int'(granule)] = 1'b1;
+        used[int'(granule)] = 1'b1;
+        anchor[bank][i] = push(op, block(granule, 0), 4 + 4 * i, -1);
+        over[bank][i] = push(op == OP_TRIM ? OP_READ : OP_WRITE, block(granule, 2), 2, -1);
+      end
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 6; i++) begin
+        expect_first(anchor[bank][i], V_ISSUE, -1, "reset_every_bank anchor");
+        expect_first(over[bank][i], V_HOLD, -1, "reset_every_bank piece over the anchor");
+      end
+
+    // traffic around the anchors, answered promptly
+    reset_at = random_range(80, 240);
+    low_cycles = random_range(4, 40);
+    for (int i = 0; i < 320; i++) begin
+      int offset;
+      int count;
+      int g;
+      logic [1:0] op;
+      if (i == reset_at) begin
+        $display("reset_every_bank: core reset after %0d commands, %0d edges low, %0d commands waiting", i,
+                 low_cycles + 1, command_queue.size() + int'(cmd_valid));
+        core_reset(low_cycles);
+      end
+      while (command_queue.size() >= 3)
+        @(tick);
+      offset = random_range(0, 31);
+      count = random_range(1, 32);
+      do
+        g = random_range(0, 1023);
+      while (anchored[g] || (offset + count > 32 && anchored[(g + 1) % 1024]));
+      used[g] = 1'b1;
+      if (offset + count > 32 && g < 1023)
+        used[g + 1] = 1'b1;
+      op = (random_range(0, 99) < 45) ? OP_READ : (random_range(0, 99) < 65) ? OP_WRITE : OP_TRIM;
+      void'(push(op, block(43'(g), offset), count, random_range(0, 12)));
+    end
+    finish_all("reset_every_bank traffic");
+
+    // nothing is outstanding, so every write issues
+    first_check = pushed;
+    for (int g = 0; g < 1024; g++)
+      if (used[g])
+        void'(push(OP_WRITE, block(43'(g), 0), random_range(1, 32), 0));
+    checks = pushed - first_check;
+    for (int id = first_check; id < pushed; id++)
+      expect_first(id, (wrong("reset_every_bank") && id == first_check) ? V_HOLD : V_ISSUE, -1,
+                   "reset_every_bank write over block 0 after the reset");
+    $display("reset_every_bank: %0d granules written after the reset", checks);
+  endtask
+
+  // two-granule pieces over banks b and b + 1, the wrap from bank 3 to bank 0 and the wrap of the LBA space
+  // included; after their retires, writes in each granule find nothing left
+  int pair_check_low [$];
+  int pair_check_high [$];
+  int pair_check_read [$];
+
+  task automatic check_pair_removed(logic [42:0] granule, bit flip);
+    int id;
+    id = push(OP_WRITE, block(granule, 16), 16, -1);
+    pair_check_low.push_back(id);
+    expect_first(id, flip ? V_HOLD : V_ISSUE, -1, "two_granule_removes_clear write in the first granule after the retires");
+    id = push(OP_WRITE, block(granule + 43'd1, 0), 16, -1);
+    pair_check_high.push_back(id);
+    expect_first(id, V_ISSUE, -1, "two_granule_removes_clear write in the second granule after the retires");
+    id = push(OP_READ, block(granule, 20), 24, -1);
+    pair_check_read.push_back(id);
+    expect_first(id, V_HOLD, -1, "two_granule_removes_clear read over two writes");
+  endtask
+
+  task automatic case_two_granule_removes_clear();
+    logic [42:0] granule [$];
+    int write [$];
+    int read [$];
+    int trim [$];
+
+    // no set takes more than four entries; in bank 3 the two sets differ, except where the carry also
+    // turns the upper field (sets 128 and 128, and the wrap to granule 0)
+    for (int bank = 0; bank < 4; bank++) begin
+      granule.push_back(set_granule(130, bank, 17 + 40 * bank, 0));
+      granule.push_back(set_granule(131, bank, 200 + 7 * bank, 5));
+    end
+    granule.push_back({25'd132, 8'd3, 8'hff, 2'd3});
+    granule.push_back({25'd133, 8'd127, 8'hff, 2'd3});
+    granule.push_back({25'd134, 8'd40, 8'h7f, 2'd3});
+    granule.push_back('1);
+    pair_check_low.delete();
+    pair_check_high.delete();
+    pair_check_read.delete();
+
+    // neighbours in both granules, a write across them, a read forwarded from it, and on every
+    // second pair a trim held on both
+    foreach (granule[n]) begin
+      logic [42:0] next;
+      int low;
+      int high;
+      next = granule[n] + 43'd1;
+      $display("two_granule_removes_clear: granule %011h bank %0d set %0d, then bank %0d set %0d", granule[n],
+               bank_of(granule[n]), set_of(granule[n]), bank_of(next), set_of(next));
+      low = push(OP_WRITE, block(granule[n], 0), 8, -1);
+      high = push(OP_WRITE, block(next, 24), 8, -1);
+      write.push_back(push(OP_WRITE, block(granule[n], 16), 32, -1));
+      read.push_back(push(OP_READ, block(granule[n], 24), 16, -1));
+      trim.push_back((n % 2 == 0) ? push(OP_TRIM, block(granule[n], 28), 8, -1) : -1);
+      expect_first(low, V_ISSUE, -1, "two_granule_removes_clear neighbour in the first granule");
+      expect_first(high, V_ISSUE, -1, "two_granule_removes_clear neighbour in the second granule");
+    end
+    foreach (granule[n]) begin
+      expect_first(write[n], V_ISSUE, -1, "two_granule_removes_clear write");
+      expect_first(read[n], V_FORWARD, write[n], "two_granule_removes_clear read");
+      if (trim[n] >= 0)
+        expect_first(trim[n], V_HOLD, -1, "two_granule_removes_clear trim");
+    end
+    wait_cycles(30);
+
+    // write and read removed in either order
+    foreach (granule[n]) begin
+      if (n % 4 < 2) begin
+        complete(write[n]);
+        complete(read[n], cycle + 3);
+      end else begin
+        complete(read[n]);
+        complete(write[n], cycle + 3);
+      end
+    end
+    foreach (granule[n])
+      if (trim[n] < 0) begin
+        wait_retired(write[n]);
+        wait_retired(read[n]);
+        check_pair_removed(granule[n], wrong("two_granule_removes_clear") && n == 1);
+      end
+
+    // the trims go once both pieces have been removed
+    foreach (granule[n])
+      if (trim[n] >= 0) begin
+        expect_release(trim[n], V_ISSUE, -1, -1, "two_granule_removes_clear trim released");
+        if (pieces[trim[n]].release_cycle <= pieces[write[n]].complete_cycle ||
+            pieces[trim[n]].release_cycle <= pieces[read[n]].complete_cycle)
+          fail($sformatf("two_granule_removes_clear: %s released before the write and the read completed",
+                         piece_text(trim[n])));
+        complete(trim[n]);
+      end
+    foreach (granule[n])
+      if (trim[n] >= 0) begin
+        wait_retired(write[n]);
+        wait_retired(read[n]);
+        wait_retired(trim[n]);
+        check_pair_removed(granule[n], 1'b0);
+      end
+
+    foreach (pair_check_low[i]) begin
+      complete(pair_check_low[i]);
+      complete(pair_check_high[i], cycle + 2);
+    end
+    foreach (pair_check_read[i])
+      expect_release(pair_check_read[i], V_ISSUE, -1, pair_check_high[i], "two_granule_removes_clear read released");
+  endtask

@@ -165,6 +165,10 @@ module jersey_ocu_cases_tb;
     return pieces[id].state inside {ST_FLIGHT, ST_HELD, ST_FINAL, ST_COMPLETING};
   endfunction
 
+  function automatic bit gone(int id);
+    return pieces[id].state inside {ST_RETIRED, ST_LOST};
+  endfunction
+
   // the verdicts the decision rules allow for piece id decided now
   int allowed_verdict [$];
   int allowed_source [$];
@@ -216,6 +220,8 @@ module jersey_ocu_cases_tb;
     allowed_source.delete();
     for (int other = oldest_live; other < id; other++) begin
       if (pieces[other].state == ST_RETIRED && pieces[other].retire_cycle >= 0)
+        continue;
+      if (pieces[other].state == ST_LOST)
         continue;
       if (pieces[id].op == OP_READ && pieces[other].op == OP_READ)
         continue;
@@ -398,13 +404,44 @@ module jersey_ocu_cases_tb;
     if (cmd_taken)
       on_command(current_command);
     if (cycle % 256 == 0)
-      while (oldest_live < accepted && pieces[oldest_live].state == ST_RETIRED)
+      while (oldest_live < accepted && gone(oldest_live))
         oldest_live++;
     if (cycle > watchdog)
       fail($sformatf("watchdog: still running after %0d cycles", watchdog));
   endtask
 
+  // core reset in traffic
+  bit reset_request = 1'b0;
+  bit in_core_reset = 1'b0;
+
+  // every accepted piece is dropped with its slot. A presented completion is withdrawn while ready is low,
+  // because a new piece could take its slot before the unit checks it.
+  function automatic void drop_pieces();
+    for (int id = oldest_live; id < pushed; id++)
+      if (pieces[id].state != ST_NONE && !gone(id))
+        pieces[id].state = ST_LOST;
+    first_pending.delete();
+    completion_queue.delete();
+    for (int slot = 0; slot < SLOTS; slot++)
+      slot_owner[slot] = -1;
+    cpl_valid = 1'b0;
+    current_completion = -1;
+  endfunction
+
   task automatic drive();
+    if (reset_request && !in_core_reset) begin
+      rst_n = 1'b0;
+      in_core_reset = 1'b1;
+      if (trace_on)
+        $display("EVENT %0d reset core begin", cycle);
+      drop_pieces();
+    end else if (!reset_request && in_core_reset) begin
+      rst_n = 1'b1;
+      in_core_reset = 1'b0;
+      if (trace_on)
+        $display("EVENT %0d reset core end", cycle);
+    end
+
     if (cmd_taken)
       cmd_valid = 1'b0;
     if (!cmd_valid && command_queue.size() > 0 && pieces[command_queue[0]].earliest <= cycle + 1) begin
@@ -549,7 +586,7 @@ module jersey_ocu_cases_tb;
           pieces[id].auto_delay = 0;
           queue_completion(id, 0);
         end
-        if (pieces[id].state != ST_RETIRED)
+        if (!gone(id))
           done = 1'b0;
       end
       if (done)
@@ -557,7 +594,7 @@ module jersey_ocu_cases_tb;
       @(tick);
       if (++waited > 20000) begin
         for (int id = oldest_live; id < pushed; id++)
-          if (pieces[id].state != ST_RETIRED)
+          if (!gone(id))
             $display("  not retired: %s", piece_text(id));
         fail($sformatf("%s: pieces never retired", what));
       end
@@ -616,6 +653,24 @@ module jersey_ocu_cases_tb;
                      what, piece_text(id), pieces[id].release_cycle));
   endtask
 
+  // rst_n low for `low_cycles` edges, then back to the first edge where a command can transfer
+  task automatic core_reset(int low_cycles);
+    int waited;
+    reset_request = 1'b1;
+    while (!in_core_reset)
+      @(tick);
+    wait_cycles(low_cycles);
+    reset_request = 1'b0;
+    while (in_core_reset)
+      @(tick);
+    waited = 0;
+    while (!s_cmd_ready) begin
+      @(tick);
+      if (++waited > 1000)
+        fail("cmd_ready never rose after the core reset");
+    end
+  endtask
+
   `include "jersey_ocu_cases.svh"
 
   // power-up
@@ -654,6 +709,9 @@ module jersey_ocu_cases_tb;
       "folded_replay": case_folded_replay();
       "latency": case_latency();
       "one_bank": case_one_bank();
+      "reset_clears_index": case_reset_clears_index();
+      "reset_every_bank": case_reset_every_bank();
+      "two_granule_removes_clear": case_two_granule_removes_clear();
       default: fail($sformatf("unknown case %s", name));
     endcase
     finish_all(name);

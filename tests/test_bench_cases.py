@@ -28,6 +28,8 @@ def test_case_passes(bench):
 @pytest.mark.parametrize("name, message", [
     ("age_order", "age_order youngest covering write: first decision forward from piece"),
     ("folded_replay", "not released within 2000 cycles: piece 5 read"),
+    ("two_granule_removes_clear", "two_granule_removes_clear write in the first granule after the retires: "
+                                  "first decision issue, expected hold"),
 ])
 def test_wrong_expectation_fails(bench, name, message):
     result = run_case(bench, name, f"+wrong_expectation={name}")

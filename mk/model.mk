@@ -16,6 +16,9 @@ pipeline_fill_MODEL := pipeline
 pipeline_fill_SET := PIECES=4 MENU_FIRST=4 MENU_LAST=6 RESULT_DEPTH=4
 pipeline_list_MODEL := pipeline
 pipeline_list_SET := PIECES=4 MENU_FIRST=4 WAYS=8
+# two sets in bank 0, so read-only starts to the other set can follow a start
+pipeline_sets_MODEL := pipeline
+pipeline_sets_SET := MENU_FIRST=4 MENU_LAST=9 WAYS=8
 
 # the ECO revision's zero-fill, with the trims of its own menu
 messages_eco_MODEL := messages
@@ -23,7 +26,8 @@ messages_eco_SET := ECO_REVISION=true MENU_LAST=9
 messages_eco_small_MODEL := messages
 messages_eco_small_SET := $(messages_small_SET) $(messages_eco_SET)
 
-MODEL_RUNS := messages messages_small pipeline pipeline_fill pipeline_list messages_eco messages_eco_small
+MODEL_RUNS := messages messages_small pipeline pipeline_fill pipeline_list pipeline_sets messages_eco \
+  messages_eco_small
 
 # weakened variants, each with the errors it may report; the threads of a
 # run race, so the first error found can differ between runs
@@ -48,9 +52,23 @@ messages_check_EXPECT := only held pieces wait
 pipeline_start_MODEL := pipeline
 pipeline_start_SET := START_GAP_FIVE=false
 pipeline_start_EXPECT := macro read and write in one cycle
+pipeline_same_set_MODEL := pipeline
+pipeline_same_set_SET := $(pipeline_sets_SET) SAME_SET_GAP=false
+pipeline_same_set_EXPECT := compare used stale valid bits|compare used a stale row
 pipeline_bypass_MODEL := pipeline
 pipeline_bypass_SET := BYPASS_OLDEST=false
 pipeline_bypass_EXPECT := compare used a stale row
+pipeline_clear_MODEL := pipeline
+pipeline_clear_SET := $(pipeline_sets_SET) BYPASS_CLEAR=false
+pipeline_clear_EXPECT := compare used stale valid bits
+pipeline_rows_MODEL := pipeline
+pipeline_rows_SET := $(pipeline_sets_SET) INSERT_ROWS=1
+pipeline_rows_EXPECT := compare used a stale row
+# ranks that only age overflow once an entry outlives WAYS inserts; one
+# result credit keeps the nearly-full bit exact, so a margin of 0 is safe
+pipeline_renumber_MODEL := pipeline
+pipeline_renumber_SET := PIECES=5 MENU_FIRST=6 MENU_LAST=7 MARGIN=0 RESULT_DEPTH=1 RENUMBER=false
+pipeline_renumber_EXPECT := rank overflow
 pipeline_forwarding_MODEL := pipeline
 pipeline_forwarding_SET := RECORD_FORWARDING=false
 pipeline_forwarding_EXPECT := record pipeline read a stale record
@@ -75,8 +93,9 @@ messages_eco_merge_SET := $(messages_eco_SET) MERGE_ZERO_FILL=false
 messages_eco_merge_EXPECT := issued ahead of an older conflicting piece|zero-fill over live data|zero-fill from the wrong trim
 
 MODEL_VARIANTS := messages_fold messages_next messages_walk messages_head messages_retire \
-  messages_check pipeline_start pipeline_bypass pipeline_forwarding pipeline_stall \
-  pipeline_fold pipeline_margin pipeline_next messages_eco_bank messages_eco_merge
+  messages_check pipeline_start pipeline_same_set pipeline_bypass pipeline_clear pipeline_rows \
+  pipeline_renumber pipeline_forwarding pipeline_stall pipeline_fold pipeline_margin pipeline_next \
+  messages_eco_bank messages_eco_merge
 
 model_base = $(MODEL_SOURCE)/$(or $($(1)_MODEL),$(1)).m
 model_edits = $(foreach setting,$($(1)_SET),-e 's/^\(  $(word 1,$(subst =, ,$(setting))):\).*/\1 $(word 2,$(subst =, ,$(setting)));/')

@@ -1,16 +1,11 @@
--- cycle model of the bank and hazard pipelines.  One rule is one clock
--- cycle: the scheduler, the spine, both banks with their macros, captured
--- rows, bypasses and write registers, the nearly-full map, the top merge,
--- the result queue, the record pipeline over the slot and link macros, the
--- completion check, the walk, the free map with its prefetch, the request
--- queues and every credit.  Blocks 0..3 form two granules of two blocks,
--- one per bank, each with one set.  Slots share MACROS macros by slot mod
--- MACROS, as slot[1:0] selects one of four in the design.  The reserved
--- opcode, invalid completions, decision back-pressure and the west and
--- north input registers are left out; the message model covers the first
--- three.  With as many macros as slots, the two record words of one op
--- never share a macro, so the extra cycle the design needs then is not
--- modelled.
+-- one rule is one clock cycle.  Blocks 0..5 form three granules of two
+-- blocks: granules 0 and 2 are two sets of bank 0 and granule 1 is the one
+-- set of bank 1, so a piece over blocks 3 and 4 uses banks 1 and 0.  Slots
+-- share MACROS record macros by slot mod MACROS, as slot[1:0] selects one of
+-- four in the design.  With as many macros as slots the two record words of
+-- one op never share a macro, so the extra cycle the design takes then is not
+-- modelled.  The reserved opcode, invalid completions, decision back-pressure
+-- and the west and north input registers are left out.
 
 const
   PIECES: 3;
@@ -18,8 +13,10 @@ const
   MACROS: 4;
   WAYS: 4;
   MARGIN: 3;
-  BLOCKS: 4;
-  GRANULES: 2;
+  BLOCKS: 6;
+  GRANULES: 3;
+  BANKS: 2;
+  INSERT_ROWS: 2;
   RESULT_DEPTH: 3;
   REMOVE_DEPTH: 1;
   REPLAY_DEPTH: 1;
@@ -28,13 +25,16 @@ const
   WALK_DEPTH: 1;
   MENU_FIRST: 0;
   MENU_LAST: 7;
-  NO_COMMAND: 8;
+  NO_COMMAND: 10;
   DRAIN_BOUND: 60;
   AGES: 9;
 
   -- design choices; each false value is a weakened variant
   START_GAP_FIVE: true;
+  SAME_SET_GAP: true;
   BYPASS_OLDEST: true;
+  BYPASS_CLEAR: true;
+  RENUMBER: true;
   RECORD_FORWARDING: true;
   RECORD_STALL: true;
   SAVED_NEXT: true;
@@ -45,6 +45,7 @@ type
   slot_t: 0..SLOTS-1;
   block_t: 0..BLOCKS-1;
   granule_t: 0..GRANULES-1;
+  bank_t: 0..BANKS-1;
   way_t: 0..WAYS-1;
   rank_t: 0..WAYS-1;
   age_t: 0..AGES-1;
@@ -58,7 +59,6 @@ type
   op_kind_t: enum { OP_RESULT, OP_CHECK, OP_HEAD, OP_STEP, OP_END };
 
   entry_t: record
-    valid: boolean;
     slot: slot_t;
     opcode: opcode_t;
     low: block_t;
@@ -69,6 +69,7 @@ type
   end;
 
   row_t: array [way_t] of entry_t;
+  bits_t: array [way_t] of boolean;
 
   bank_result_t: record
     found: boolean;
@@ -189,11 +190,14 @@ var
   decisions: array [0..DECISION_DEPTH-1] of decision_t;
   decision_count: 0..DECISION_DEPTH;
 
-  -- spine and banks
+  -- spine and banks, one row and one set of valid flops for each granule
   pipe: array [age_t] of stage_t;
   captured: array [3..4] of array [granule_t] of row_t;
+  captured_bits: array [granule_t] of bits_t;
+  update: array [granule_t] of bits_t;
   merged: array [5..8] of array [granule_t] of row_t;
   macro: array [granule_t] of row_t;
+  flops: array [granule_t] of bits_t;
 
   -- hazard
   results: array [0..RESULT_DEPTH-1] of hres_t;
@@ -220,6 +224,7 @@ var
 
   -- reference state
   arch_row: array [granule_t] of row_t;
+  arch_bits: array [granule_t] of bits_t;
   arch_record: array [slot_t] of record_t;
   arch_link: array [slot_t] of link_t;
   waits_on_valid: array [slot_t] of boolean;
@@ -235,6 +240,11 @@ var
 function granule_of(b: block_t): granule_t;
 begin
   return b / 2;
+end;
+
+function bank_of(g: granule_t): bank_t;
+begin
+  return g % BANKS;
 end;
 
 function in_granule(p: piece_t; g: granule_t): boolean;
@@ -320,10 +330,11 @@ begin
 end;
 
 -- 0 w[1,2]  1 w[2,2]  2 r[1,2]  3 t[1,2]  4 r[1,1]  5 w[1,1]  6 r[0,1]  7 w[0,0]
+-- 8 w[4,4]  9 w[3,4]
 function menu_opcode(i: menu_t): opcode_t;
 begin
   switch i
-  case 0, 1, 5, 7: return WRITE;
+  case 0, 1, 5, 7, 8, 9: return WRITE;
   case 3: return TRIM;
   else return READ;
   endswitch;
@@ -334,6 +345,8 @@ begin
   switch i
   case 1: return 2;
   case 6, 7: return 0;
+  case 8: return 4;
+  case 9: return 3;
   else return 1;
   endswitch;
 end;
@@ -343,19 +356,20 @@ begin
   switch i
   case 4, 5, 6: return 1;
   case 7: return 0;
+  case 8, 9: return 4;
   else return 2;
   endswitch;
 end;
 
 -- bank function
 
-function used_ways(row: row_t): 0..WAYS;
+function used_ways(bits: bits_t): 0..WAYS;
 var
   n: 0..WAYS;
 begin
   n := 0;
   for w: way_t do
-    if row[w].valid then
+    if bits[w] then
       n := n + 1;
     endif;
   endfor;
@@ -363,7 +377,7 @@ begin
 end;
 
 -- youngest conflicting entry older than first_rank
-procedure compare(row: row_t; opcode: opcode_t; low: block_t; high: block_t;
+procedure compare(row: row_t; bits: bits_t; opcode: opcode_t; low: block_t; high: block_t;
                   start: block_t; first_rank: 0..WAYS; var result: bank_result_t);
 var
   best: 0..WAYS;
@@ -374,8 +388,8 @@ begin
   undefine result.offset;
   best := WAYS;
   for w: way_t do
-    e := row[w];
-    if e.valid then
+    if bits[w] then
+      e := row[w];
       if e.rank >= first_rank & e.rank < best & e.low <= high & low <= e.high
          & (opcode != READ | e.opcode != READ) then
         best := e.rank;
@@ -392,10 +406,10 @@ begin
   endfor;
 end;
 
-function way_of(row: row_t; s: slot_t): 0..WAYS;
+function way_of(row: row_t; bits: bits_t; s: slot_t): 0..WAYS;
 begin
   for w: way_t do
-    if row[w].valid then
+    if bits[w] then
       if row[w].slot = s then
         return w;
       endif;
@@ -404,23 +418,27 @@ begin
   return WAYS;
 end;
 
-procedure bank_step(g: granule_t; var st: stage_t; source: row_t; var merged_row: row_t);
+-- the compare, the insert's merged row and the valid bits after the transaction
+procedure bank_step(g: granule_t; var st: stage_t; source: row_t; source_bits: bits_t;
+                    var merged_row: row_t; var bits: bits_t);
 var
   row: row_t;
   w: 0..WAYS;
   f: 0..WAYS;
-  r: rank_t;
   e: entry_t;
   p: piece_t;
+  lower: 0..WAYS;
+  ranks: array [way_t] of rank_t;
   fold_result: bank_result_t;
 begin
   row := source;
+  bits := source_bits;
+  undefine merged_row;
   undefine st.result[g];
   st.result[g].fold_found := false;
   switch st.kind
   case INSERT:
     p := st.piece;
-    e.valid := true;
     e.slot := st.slot;
     e.opcode := piece[p].opcode;
     e.low := (piece[p].low > 2 * g ? piece[p].low : 2 * g);
@@ -428,41 +446,51 @@ begin
     e.start := piece[p].low;
     e.pair := granule_of(piece[p].low) != granule_of(piece[p].high);
     e.rank := 0;
-    compare(row, e.opcode, e.low, e.high, e.start, 0, st.result[g]);
+    compare(row, bits, e.opcode, e.low, e.high, e.start, 0, st.result[g]);
     w := WAYS;
     for k: way_t do
-      if w = WAYS & !row[k].valid then
+      if w = WAYS & !bits[k] then
         w := k;
       endif;
     endfor;
     assert w < WAYS "insert met a full set";
     st.result[g].found := true;
+
+    -- new rank is one more than the count of valid entries below it
     for k: way_t do
-      if row[k].valid then
-        assert row[k].rank < WAYS - 1 "rank overflow";
-        row[k].rank := row[k].rank + 1;
-      endif;
-    endfor;
-    row[w] := e;
-  case REMOVE:
-    w := way_of(row, st.slot);
-    assert w < WAYS "remove found no entry";
-    st.result[g].found := true;
-    r := row[w].rank;
-    undefine row[w];
-    row[w].valid := false;
-    for k: way_t do
-      if row[k].valid then
-        if row[k].rank > r then
-          row[k].rank := row[k].rank - 1;
+      if bits[k] then
+        if RENUMBER then
+          lower := 0;
+          for j: way_t do
+            if bits[j] & row[j].rank < row[k].rank then
+              lower := lower + 1;
+            endif;
+          endfor;
+          ranks[k] := lower + 1;
+        else
+          assert row[k].rank < WAYS - 1 "rank overflow";
+          ranks[k] := row[k].rank + 1;
         endif;
       endif;
     endfor;
+    for k: way_t do
+      if bits[k] then
+        row[k].rank := ranks[k];
+      endif;
+    endfor;
+    row[w] := e;
+    bits[w] := true;
+    merged_row := row;
+  case REMOVE:
+    w := way_of(row, bits, st.slot);
+    assert w < WAYS "remove found no entry";
+    st.result[g].found := true;
+    bits[w] := false;
     if st.fold_valid then
-      f := way_of(row, st.fold_slot);
+      f := way_of(row, bits, st.fold_slot);
       if f < WAYS then
         e := row[f];
-        compare(row, e.opcode, e.low, e.high, e.start, e.rank + 1, fold_result);
+        compare(row, bits, e.opcode, e.low, e.high, e.start, e.rank + 1, fold_result);
         st.result[g].code := fold_result.code;
         if fold_result.code != ISSUE then
           st.result[g].blocker := fold_result.blocker;
@@ -475,14 +503,13 @@ begin
       endif;
     endif;
   case REPLAY:
-    w := way_of(row, st.slot);
+    w := way_of(row, bits, st.slot);
     assert w < WAYS "replay found no entry";
     st.result[g].found := true;
     e := row[w];
-    compare(row, e.opcode, e.low, e.high, e.start, e.rank + 1, st.result[g]);
+    compare(row, bits, e.opcode, e.low, e.high, e.start, e.rank + 1, st.result[g]);
   endswitch;
-  st.result[g].used := used_ways(row);
-  merged_row := row;
+  st.result[g].used := used_ways(bits);
 end;
 
 -- top merge of granule results
@@ -873,19 +900,31 @@ end;
 
 -- called after the shift, so pipe[1] started one cycle before the new
 -- transaction and pipe[5] five cycles before it
-function banks_free(mask: array [granule_t] of boolean): boolean;
+function banks_free(mask: array [granule_t] of boolean; insert: boolean): boolean;
 begin
   for g: granule_t do
     if mask[g] then
-      if pipe[1].valid & pipe[1].mask[g] then
+      if SAME_SET_GAP & pipe[1].valid & pipe[1].mask[g] then
         return false;
       endif;
-      if START_GAP_FIVE & pipe[5].valid & pipe[5].mask[g] then
-        return false;
-      endif;
+      for h: granule_t do
+        if bank_of(h) = bank_of(g) then
+          if START_GAP_FIVE & pipe[5].valid & pipe[5].kind = INSERT & pipe[5].mask[h] then
+            return false;
+          endif;
+          if insert & pipe[1].valid & pipe[1].kind = INSERT & pipe[1].mask[h] then
+            return false;
+          endif;
+        endif;
+      endfor;
     endif;
   endfor;
   return true;
+end;
+
+function bank_used(st: stage_t; b: bank_t): boolean;
+begin
+  return st.valid & exists g: granule_t do st.mask[g] & bank_of(g) = b endexists;
 end;
 
 function all_retired(): boolean;
@@ -905,11 +944,12 @@ var
   old_pipe: array [age_t] of stage_t;
   old_nearly_full: array [granule_t] of boolean;
   new_captured: array [granule_t] of row_t;
+  new_captured_bits: array [granule_t] of bits_t;
+  new_update: array [granule_t] of bits_t;
   new_merged: array [granule_t] of row_t;
   source: row_t;
   chosen: 0..AGES;
-  reading: boolean;
-  writing: boolean;
+  newer: 0..AGES;
   h: hres_t;
   issue: stage_t;
   picked: boolean;
@@ -994,39 +1034,76 @@ begin
     progress := true;
   endif;
 
-  -- banks: macro read at age 2, compare at age 4, write at age 7; a result
-  -- at age 5 sets the nearly-full bit that the scheduler sees next cycle
+  -- banks: macro read at the end of age 2, valid flops taken in age 3,
+  -- compare at age 4, result and valid flop write in age 5, and an insert's
+  -- macro write at the end of age 7; a result at age 5 sets the nearly-full
+  -- bit that the scheduler sees next cycle
   old_nearly_full := nearly_full;
   old_pipe := pipe;
   undefine new_captured;
+  undefine new_captured_bits;
+  undefine new_update;
   undefine new_merged;
+  for b: bank_t do
+    assert !(bank_used(old_pipe[2], b) & bank_used(old_pipe[7], b) & old_pipe[7].kind = INSERT)
+      "macro read and write in one cycle";
+  endfor;
   for g: granule_t do
-    reading := old_pipe[2].valid & old_pipe[2].mask[g];
-    writing := old_pipe[7].valid & old_pipe[7].mask[g];
-    assert !(reading & writing) "macro read and write in one cycle";
     if old_pipe[4].valid & old_pipe[4].mask[g] then
-      -- bypass: the youngest earlier transaction whose write came after the read
+      -- row of the latest insert to the set two to four cycles ahead; the bank
+      -- keeps the rows of its last INSERT_ROWS inserts
       chosen := AGES;
-      for a: 5..8 do
+      for a: 6..8 do
         if chosen = AGES & (BYPASS_OLDEST | a < 8) then
-          if old_pipe[a].valid & old_pipe[a].mask[g] then
+          if old_pipe[a].valid & old_pipe[a].kind = INSERT & old_pipe[a].mask[g] then
             chosen := a;
           endif;
         endif;
       endfor;
+      newer := 0;
       if chosen < AGES then
+        for a: 5..8 do
+          if a < chosen & bank_used(old_pipe[a], bank_of(g)) & old_pipe[a].kind = INSERT then
+            newer := newer + 1;
+          endif;
+        endfor;
+      endif;
+      if chosen < AGES & newer < INSERT_ROWS then
         source := merged[chosen][g];
       else
         source := captured[4][g];
       endif;
-      assert source = arch_row[g] "compare used a stale row";
-      bank_step(g, old_pipe[4], source, new_merged[g]);
-      arch_row[g] := new_merged[g];
+      assert captured_bits[g] = arch_bits[g] "compare used stale valid bits";
+      assert forall w: way_t do arch_bits[g][w] -> source[w] = arch_row[g][w] endforall
+        "compare used a stale row";
+      bank_step(g, old_pipe[4], source, captured_bits[g], new_merged[g], new_update[g]);
+      arch_bits[g] := new_update[g];
+      if old_pipe[4].kind = INSERT then
+        arch_row[g] := new_merged[g];
+      endif;
+      for w: way_t do
+        if !arch_bits[g][w] then
+          undefine arch_row[g][w];
+        endif;
+      endfor;
     endif;
-    if reading then
+
+    -- valid bits of a transaction to the set two cycles ahead come from its
+    -- update register, since its flop write lands at the end of this cycle
+    if old_pipe[3].valid & old_pipe[3].mask[g] then
+      if old_pipe[5].valid & old_pipe[5].mask[g] & (BYPASS_CLEAR | old_pipe[5].kind != REMOVE) then
+        new_captured_bits[g] := update[g];
+      else
+        new_captured_bits[g] := flops[g];
+      endif;
+    endif;
+    if old_pipe[2].valid & old_pipe[2].mask[g] then
       new_captured[g] := macro[g];
     endif;
-    if writing then
+    if old_pipe[5].valid & old_pipe[5].mask[g] & old_pipe[5].kind != REPLAY then
+      flops[g] := update[g];
+    endif;
+    if old_pipe[7].valid & old_pipe[7].kind = INSERT & old_pipe[7].mask[g] then
       macro[g] := merged[7][g];
     endif;
     if old_pipe[5].valid & old_pipe[5].mask[g] then
@@ -1057,6 +1134,8 @@ begin
   merged[5] := new_merged;
   captured[4] := captured[3];
   captured[3] := new_captured;
+  captured_bits := new_captured_bits;
+  update := new_update;
   undefine pipe[0];
   pipe[0].valid := false;
 
@@ -1347,7 +1426,7 @@ begin
     for g: granule_t do
       mask[g] := in_granule(p, g);
     endfor;
-    if banks_free(mask) then
+    if banks_free(mask, false) then
       picked := true;
       issue.kind := REMOVE;
       issue.slot := remove_queue[0].slot;
@@ -1371,7 +1450,7 @@ begin
     for g: granule_t do
       mask[g] := in_granule(p, g);
     endfor;
-    if banks_free(mask) then
+    if banks_free(mask, false) then
       picked := true;
       issue.kind := REPLAY;
       issue.slot := replay_queue[0];
@@ -1392,7 +1471,7 @@ begin
     for g: granule_t do
       mask[g] := in_granule(p, g);
     endfor;
-    if banks_free(mask)
+    if banks_free(mask, true)
        & forall g: granule_t do !(mask[g] & old_nearly_full[g]) endforall then
       picked := true;
       issue.kind := INSERT;
@@ -1546,9 +1625,10 @@ begin
     nearly_full[g] := false;
     for w: way_t do
       undefine macro[g][w];
-      macro[g][w].valid := false;
+      flops[g][w] := false;
     endfor;
     arch_row[g] := macro[g];
+    arch_bits[g] := flops[g];
   endfor;
   undefine remove_queue;
   remove_count := 0;
@@ -1561,6 +1641,8 @@ begin
     pipe[a].valid := false;
   endfor;
   undefine captured;
+  undefine captured_bits;
+  undefine update;
   undefine merged;
   undefine results;
   result_count := 0;
@@ -1606,19 +1688,29 @@ invariant "held piece waits on one list or replays"
     arch_record[x].state = HELD -> (waits_on_valid[x] != replay_pending(x))
   endforall;
 
-invariant "ranks are dense"
+invariant "ranks of valid entries are distinct and below WAYS"
   forall g: granule_t do
     forall w: way_t do
-      arch_row[g][w].valid ->
-        (arch_row[g][w].rank < used_ways(arch_row[g])
+      arch_bits[g][w] ->
+        (arch_row[g][w].rank < WAYS
          & forall v: way_t do
-             (v != w & arch_row[g][v].valid) -> arch_row[g][v].rank != arch_row[g][w].rank
+             (v != w & arch_bits[g][v]) -> arch_row[g][v].rank != arch_row[g][w].rank
            endforall)
     endforall
   endforall;
 
+invariant "rank order is insertion order"
+  forall g: granule_t do
+    forall w: way_t do
+      forall v: way_t do
+        (arch_bits[g][w] & arch_bits[g][v] & arch_row[g][v].rank < arch_row[g][w].rank)
+          -> owner(arch_row[g][w].slot) < owner(arch_row[g][v].slot)
+      endforall
+    endforall
+  endforall;
+
 cover "set full"
-  PIECES < WAYS | exists g: granule_t do used_ways(arch_row[g]) = WAYS endexists;
+  PIECES < WAYS | exists g: granule_t do used_ways(arch_bits[g]) = WAYS endexists;
 
 cover "folded waiter held again"
   exists x: slot_t do
@@ -1628,4 +1720,27 @@ cover "folded waiter held again"
 cover "forward from a held write"
   exists p: piece_t do
     p < next_piece & piece[p].forwarded_from_valid & !piece[piece[p].forwarded_from].final_seen
+  endexists;
+
+cover "read-only start beside a start to another set of its bank"
+  MENU_LAST < 8 | exists b: bank_t do
+    bank_used(pipe[0], b) & bank_used(pipe[1], b) & pipe[0].kind != INSERT
+    & forall g: granule_t do !(pipe[0].mask[g] & pipe[1].mask[g]) endforall
+  endexists;
+
+cover "compare takes the older of two kept insert rows"
+  MENU_LAST < 8 | exists g: granule_t do
+    pipe[4].valid & pipe[4].mask[g]
+    & exists a: 6..8 do
+        pipe[a].valid & pipe[a].kind = INSERT & pipe[a].mask[g]
+        & forall c: 6..8 do (c < a & pipe[c].valid) -> !pipe[c].mask[g] endforall
+        & exists c: 5..8 do
+            c < a & pipe[c].valid & pipe[c].kind = INSERT & bank_used(pipe[c], bank_of(g))
+          endexists
+      endexists
+  endexists;
+
+cover "remove cleared a bit two cycles before a compare of its set"
+  WAYS < 8 | exists g: granule_t do
+    pipe[4].valid & pipe[4].mask[g] & pipe[6].valid & pipe[6].kind = REMOVE & pipe[6].mask[g]
   endexists;

@@ -34,6 +34,7 @@ const
   SAME_SET_GAP: true;
   BYPASS_OLDEST: true;
   BYPASS_CLEAR: true;
+  VALID_READ_LATE: true;
   RENUMBER: true;
   RECORD_FORWARDING: true;
   RECORD_STALL: true;
@@ -193,6 +194,7 @@ var
   -- spine and banks, one row and one set of valid flops for each granule
   pipe: array [age_t] of stage_t;
   captured: array [3..4] of array [granule_t] of row_t;
+  early_bits: array [granule_t] of bits_t;
   captured_bits: array [granule_t] of bits_t;
   update: array [granule_t] of bits_t;
   merged: array [5..8] of array [granule_t] of row_t;
@@ -944,6 +946,7 @@ var
   old_pipe: array [age_t] of stage_t;
   old_nearly_full: array [granule_t] of boolean;
   new_captured: array [granule_t] of row_t;
+  new_early_bits: array [granule_t] of bits_t;
   new_captured_bits: array [granule_t] of bits_t;
   new_update: array [granule_t] of bits_t;
   new_merged: array [granule_t] of row_t;
@@ -1041,6 +1044,7 @@ begin
   old_nearly_full := nearly_full;
   old_pipe := pipe;
   undefine new_captured;
+  undefine new_early_bits;
   undefine new_captured_bits;
   undefine new_update;
   undefine new_merged;
@@ -1093,12 +1097,17 @@ begin
     if old_pipe[3].valid & old_pipe[3].mask[g] then
       if old_pipe[5].valid & old_pipe[5].mask[g] & (BYPASS_CLEAR | old_pipe[5].kind != REMOVE) then
         new_captured_bits[g] := update[g];
-      else
+      elsif VALID_READ_LATE then
         new_captured_bits[g] := flops[g];
+      else
+        new_captured_bits[g] := early_bits[g];
       endif;
     endif;
     if old_pipe[2].valid & old_pipe[2].mask[g] then
       new_captured[g] := macro[g];
+      if !VALID_READ_LATE then
+        new_early_bits[g] := flops[g];
+      endif;
     endif;
     if old_pipe[5].valid & old_pipe[5].mask[g] & old_pipe[5].kind != REPLAY then
       flops[g] := update[g];
@@ -1134,6 +1143,7 @@ begin
   merged[5] := new_merged;
   captured[4] := captured[3];
   captured[3] := new_captured;
+  early_bits := new_early_bits;
   captured_bits := new_captured_bits;
   update := new_update;
   undefine pipe[0];
@@ -1641,6 +1651,7 @@ begin
     pipe[a].valid := false;
   endfor;
   undefine captured;
+  undefine early_bits;
   undefine captured_bits;
   undefine update;
   undefine merged;

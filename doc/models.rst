@@ -56,33 +56,53 @@ Pipeline model
 --------------
 
 ``model/murphi/pipeline.m`` is one rule per clock cycle. It contains the
-scheduler with the start rule, the spine, both banks with their macros, the
-row read two cycles after the start, the captured row, the compare four
-cycles after the start with the select between the captured row and the
-merged rows of up to three earlier transactions, the write registers and
-the macro write seven cycles after the start, the set rows with ways and
-ranks, the nearly-full map with its margin, the top merge, the result queue
-and its credits, the record pipeline (read, decide with forwarding from the
-write stage, write, with a stall when a read meets a write on one macro),
-slot records, waiter links, the completion check, the walk with the saved
-next pointer, the walk queue and its reservation, the free map with its
-prefetch, the remove, replay and decision queues with their credits.
-Decisions are taken in the cycle they reach the top queue.
+scheduler with the start rule, the spine and both banks. Each bank has its
+macros, the valid flops, the row read at the end of the second cycle after
+the start, the valid bits taken in the third with the bypass from the update
+register, and the compare in the fourth cycle. The compare selects between
+the captured row and the merged rows of the bank's last two inserts. The
+update register is written to the valid flops in the fifth cycle, and an
+insert writes its merged row to the macros at the end of the seventh. Set
+rows hold ways and ranks, removes and replays only read, and inserts
+renumber the ranks of their merged row. The model also contains the
+nearly-full map with its margin, the top merge, the result queue and its
+credits, and the record pipeline (read, decide with forwarding from the write
+stage, write, with a stall when a read meets a write on one macro). Beside
+these it holds the slot records, waiter links, the completion check, the walk
+with the saved next pointer, the walk queue and its reservation, the free map
+with its prefetch, and the remove, replay and decision queues with their
+credits. Decisions are taken in the cycle they reach the top queue.
+
+Blocks 0 to 5 form three granules of two blocks. Granules 0 and 2 are two
+sets of bank 0 and granule 1 is the one set of bank 1, so removes, replays
+and inserts to two sets of one bank can start in consecutive cycles. A piece
+over blocks 3 and 4 uses banks 1 and 0, as a piece over the last granule of
+bank 3 and the next granule does in the unit. Commands 0 to 7 of the menu
+use granules 0 and 1 only. Commands 8 (a write of block 4) and 9 (a write of
+blocks 3 and 4) reach the second set of bank 0.
 
 The model checks the properties of the message model and, in addition, that
 a macro is never read and written in one cycle, that every compare uses the
-newest row of its set, that every record and link word used by the record
-pipeline is the newest, that an insert never meets a full set, and that the
-ranks of a set are always dense. For deadlock, the user may at any state
-stop sending commands and answer everything at once; the pipelines must
-then drain with no gap longer than 60 cycles between decisions.
+newest row and the newest valid bits of its set, that every record and link
+word used by the record pipeline is the newest, and that an insert never
+meets a full set. The ranks of the valid entries of a set must differ and
+stay below ``WAYS``, and their order must be the order in which the entries
+were inserted. Only the ways whose valid bit is set are compared with the
+reference row, because a remove leaves its entry in the macros. For
+deadlock, the user may at any state stop sending commands and answer
+everything at once; the pipelines must then drain with no gap longer than 60
+cycles between decisions.
 
 Slots share four record and four link macros by ``slot mod 4`` as in the
 design, but with four slots the two record words of one result never share
 a macro, so the extra cycle that the design needs for that case is not
 modelled. The reserved opcode, invalid completions, a low ``dec_ready`` and
 the west and north input registers are left out of this model. The message
-model covers the first three.
+model covers the first three. The start rule is the scheduler's, and the
+bank's own assertion of it is not modelled, because the weakened variants
+must show what the bank does after a wrong start. The model keeps one row
+and one set of valid flops for each granule, not 256 sets a bank, and no set
+address can alias another.
 
 The pipeline model has no zero-fill revision. The revision changes the code
 that a compare returns, not the bank's timing or bypasses, and the hazard
@@ -95,13 +115,15 @@ Sizes and margin
 The nearly-full margin follows from the pipeline, not from ``WAYS``. A
 result that leaves a bank five cycles after its start sets the map bit that
 governs starts from seven cycles after it. A start at cycle t is therefore
-governed by the occupancy after the last start at or before t-7. Under the
-start rule, at most three further starts to the bank fall between t-6 and
-t-1 (at t-6, t-4 and t-2). A set must be flagged when its free ways are no
-more than 3, so the insert at t still finds a free way. The margin is 3 at
-every ``WAYS``. With 4 ways, the models let a set take new inserts only
-while its last result shows it empty, and four inserts in a burst fill it
-exactly.
+governed by the occupancy after the last start at or before t-7. No start
+at t-6 is at the same set as one at t-7, and inserts at one bank are never in
+adjacent cycles, so at most three inserts reach the set between t-6 and t-1
+(at t-6, t-4 and t-2). A set must be flagged when its free ways are no more
+than 3, so the insert at t still finds a free way. The margin is 3 at every
+``WAYS``. With 4 ways, the models let a set take new inserts only while its
+last result shows it empty, and four inserts in a burst fill it exactly. With
+8 ways a set takes inserts beside up to four entries, which is where a remove
+two cycles ahead of an insert to its set can happen.
 
 .. list-table:: Runs of ``make model``
    :header-rows: 1
@@ -119,67 +141,86 @@ exactly.
      - one entry per piece
      - 2, 1, 1, 1, 1, 1
      - 20,283,871
-     - 92 s
+     - 50 s
    * - message model with reuse and invalid completions
      - 3
      - 2
      - one entry per piece
      - 2, 1, 1, 2, 1, 1
      - 909,410
-     - 3 s
+     - 2 s
    * - message model, zero-fill revision
      - 4
      - 4
      - one entry per piece
      - 2, 1, 1, 1, 1, 1
      - 29,087,737
-     - 159 s
+     - 108 s
    * - message model, zero-fill revision with reuse and invalid completions
      - 3
      - 2
      - one entry per piece
      - 2, 1, 1, 2, 1, 1
      - 1,265,475
-     - 5 s
+     - 4 s
    * - pipeline model
      - 3
      - 4
      - 4
      - 3, 1, 1, 2, 1, 1
-     - 2,176,380
-     - 26 s
+     - 2,238,437
+     - 21 s
    * - pipeline model, one set filled
      - 4, reads and writes of granule 0
      - 4
      - 4
      - 4, 1, 1, 2, 1, 1
-     - 1,173,035
-     - 15 s
+     - 1,240,570
+     - 16 s
    * - pipeline model, waiter lists
      - 4, reads and writes of granule 0
      - 4
      - 8
      - 3, 1, 1, 2, 1, 1
-     - 11,682,091
-     - 248 s
+     - 13,646,609
+     - 290 s
+   * - pipeline model, two sets in bank 0
+     - 3, commands 4 to 9
+     - 4
+     - 8
+     - 3, 1, 1, 2, 1, 1
+     - 1,806,567
+     - 42 s
 
 Times are wall times of the verifier alone, from one run of ``make model`` on
-4 threads (``MODEL_THREADS=4``). On 8 threads the base runs took 60 s, 2 s,
-21 s, 8 s and 102 s. The largest run needs 6 GB. With generating and
-compiling the verifiers and the weakened variants below, ``make model`` took
-about 21 minutes on 4 threads. The run with one set filled has a result queue
-of 4, because three credits cannot fill a set of four ways within the window
-of the margin. Cover properties check that
-the filled set, the folded waiter held again and a forward from a held
+8 threads, on a machine shared with other jobs. The run with waiter lists
+took 203 s in a run of its own on a lighter load, and it comes closest to
+the limit of five minutes. It needs 9.4 GB, and every other run needs 2.5 GB
+or less. With generating and compiling the verifiers and the weakened
+variants below, ``make model`` took 27 minutes, and the variant of the valid
+read cycle, added after that run, takes about one minute more. The run with
+one set filled has a result queue of 4, because three credits cannot fill a
+set of four ways within the window of the margin. Cover properties check
+that the filled set, the folded waiter held again and a forward from a held
 write are reached in every run of the pipeline model, and that a zero-fill
-from a held trim is reached in both zero-fill runs.
+from a held trim is reached in both zero-fill runs. In the runs with 8 ways,
+a remove two cycles ahead of a compare of its set is reached, and in the run
+with two sets in bank 0 a remove or replay starts in the cycle after a start
+to the other set, and a compare takes the row of the older of the two kept
+inserts.
 
 Weakened variants
 -----------------
 
 Each design choice is a constant of the models, and ``make model`` also runs
 every weakened variant and requires the error it names. Each counterexample
-is kept as a testbench input in ``tests/cases``.
+is kept as a testbench input in ``tests/cases``. The variants of the valid
+bypass, the kept rows and the gap at one set run on the model with two sets
+in bank 0 and 8 ways, because with 4 ways a set takes an insert only while
+empty, and no remove or replay of the set can then come next to an insert.
+The renumbering variant needs an entry that outlives four inserts to its set,
+so it runs with five pieces and with a margin of 0, which one result credit
+makes safe.
 
 .. list-table::
    :header-rows: 1
@@ -205,12 +246,29 @@ is kept as a testbench input in ``tests/cases``.
    * - completion taken without checking the record
      - a held piece completes while it waits
      - ``invalid_completions``
-   * - start rule without the write cycle
+   * - start rule without the gap of five cycles after an insert
      - macro read and write in one cycle
-     - ``start_spacing_one_set``
-   * - no bypass from the update four cycles ahead
+     - ``insert_write_gap``
+   * - start rule without the gap at one set (a remove in the cycle after an
+       insert to its set)
+     - compare used stale valid bits
+     - ``same_set_consecutive``
+   * - no row bypass from the insert four cycles ahead
      - compare used a stale row
-     - ``bypass_oldest_update``
+     - ``bypass_insert_four_ahead``
+   * - valid flops read in the macro read cycle, with the bypass from two
+       cycles ahead only
+     - compare used stale valid bits
+     - ``valid_read_cycle``
+   * - no valid bypass from a remove two cycles ahead (inserts only)
+     - compare used stale valid bits
+     - ``clear_bypass_two_ahead``
+   * - the row of the last insert kept, not of the last two
+     - compare used a stale row
+     - ``two_insert_rows``
+   * - ranks that age at each insert and are never renumbered
+     - rank overflow (five pieces, four ways, margin 0, one result credit)
+     - ``rank_aging_wraps``
    * - no forwarding in the record pipeline, or no stall
      - record pipeline read a stale record
      - ``read_behind_covering_write``, ``read_behind_covering_write_tight``
@@ -239,7 +297,14 @@ order, and only ``wait`` lines take cycles. A ``cpl`` line waits for the
 piece's final decision, so that its slot is known; a piece that is held with
 nothing left to release it gets its completion at once, as an invalid one.
 Each case must drain by itself, every piece retired and none held. Model block b is LBA 30 + b, so model
-granules 0 and 1 are granules 0 and 1 of the unit, in banks 0 and 1.
+granules 0 and 1 are granules 0 and 1 of the unit, in banks 0 and 1. Model
+blocks 4 and 5 are LBA 128 and 129, in granule 4, which is set 1 of bank 0,
+and the model's piece over blocks 3 and 4 is LBA 127 to 128 (banks 3 and 0).
+Later comment lines give the start cycles that the case aims at and the
+decisions of the reference model (first, release, with the verdict). Where
+the start cycles depend on the path from the completion port to the
+scheduler, the case repeats its commands with the completion a few cycles
+earlier or later, so that one round meets the intended cycle.
 
 Decisions recorded in the specification
 ---------------------------------------
@@ -263,6 +328,15 @@ Decisions recorded in the specification
   for the trim, and the read's next lookup no longer finds the trim.
 * The nearly-full margin is 3 at every ``WAYS``, because it counts starts in
   flight, not ways.
+* The valid flops of a set must be read in the cycle after the macro read,
+  when the row is in the capture flops. Read in the macro read cycle, they
+  miss the bits that a transaction to the set three cycles ahead writes at
+  the end of that cycle, and the bypass from the update register covers only
+  the transaction two cycles ahead. An insert three cycles after an insert to
+  its set then misses the first entry.
+* A replay loads the update register with the bits it found, so that the
+  bypass can take the register of any transaction two cycles ahead, but it
+  does not write the valid flops.
 * The result queue must hold at least the transactions that can be in flight
   from the scheduler to the hazard partition, or the credits, not the
   margin, bound the inserts into one set.
@@ -308,3 +382,12 @@ follows, because the trace does not show the error bits. The pipeline model
 does not cover two record words of one result on one macro, a low
 ``dec_ready``, or slot reuse (it has as many slots as pieces). The message
 model covers reuse with three pieces and two slots only.
+
+The testbench plays cases by name, and the seven cases of the second release
+(``insert_write_gap``, ``same_set_consecutive``, ``bypass_insert_four_ahead``,
+``valid_read_cycle``, ``clear_bypass_two_ahead``, ``two_insert_rows`` and
+``rank_aging_wraps``) are not yet in its list. ``start_spacing_one_set`` and ``bypass_oldest_update``
+were written for the first design's start rule and stay in the list as plain
+traffic. The latency bound at the ports under the new start rule (decisions
+13, 13 and 15 edges after commands at edges 0, 3 and 4) is not modelled,
+because the model leaves out the west input register.

@@ -16,7 +16,7 @@ pipeline_fill_MODEL := pipeline
 pipeline_fill_SET := PIECES=4 MENU_FIRST=4 MENU_LAST=6 RESULT_DEPTH=4
 pipeline_list_MODEL := pipeline
 pipeline_list_SET := PIECES=4 MENU_FIRST=4 WAYS=8
-# two sets in bank 0, so read-only starts to the other set can follow a start
+# two sets in bank 0, so starts to the other set can follow a start
 pipeline_sets_MODEL := pipeline
 pipeline_sets_SET := MENU_FIRST=4 MENU_LAST=9 WAYS=8
 
@@ -50,23 +50,20 @@ messages_check_MODEL := messages
 messages_check_SET := $(messages_small_SET) CHECK_COMPLETION=false
 messages_check_EXPECT := only held pieces wait
 pipeline_start_MODEL := pipeline
-pipeline_start_SET := START_GAP_FIVE=false
+pipeline_start_SET := INSERT_WRITE_GAP=false
 pipeline_start_EXPECT := macro read and write in one cycle
 pipeline_same_set_MODEL := pipeline
 pipeline_same_set_SET := $(pipeline_sets_SET) SAME_SET_GAP=false
 pipeline_same_set_EXPECT := compare used stale valid bits|compare used a stale row
 pipeline_bypass_MODEL := pipeline
-pipeline_bypass_SET := BYPASS_OLDEST=false
+pipeline_bypass_SET := ROW_BYPASS=false
 pipeline_bypass_EXPECT := compare used a stale row
 pipeline_valid_read_MODEL := pipeline
-pipeline_valid_read_SET := VALID_READ_LATE=false
+pipeline_valid_read_SET := $(pipeline_sets_SET) VALID_READ_LATE=false
 pipeline_valid_read_EXPECT := compare used stale valid bits
-pipeline_clear_MODEL := pipeline
-pipeline_clear_SET := $(pipeline_sets_SET) BYPASS_CLEAR=false
-pipeline_clear_EXPECT := compare used stale valid bits
-pipeline_rows_MODEL := pipeline
-pipeline_rows_SET := $(pipeline_sets_SET) INSERT_ROWS=1
-pipeline_rows_EXPECT := compare used a stale row
+pipeline_previous_MODEL := pipeline
+pipeline_previous_SET := $(pipeline_sets_SET) PREVIOUS_ROW=false
+pipeline_previous_EXPECT := compare used a stale row
 # ranks that only age overflow once an entry outlives WAYS inserts; one
 # result credit keeps the nearly-full bit exact, so a margin of 0 is safe
 pipeline_renumber_MODEL := pipeline
@@ -97,7 +94,7 @@ messages_eco_merge_EXPECT := issued ahead of an older conflicting piece|zero-fil
 
 MODEL_VARIANTS := messages_fold messages_next messages_walk messages_head messages_retire \
   messages_check pipeline_start pipeline_same_set pipeline_bypass pipeline_valid_read \
-  pipeline_clear pipeline_rows pipeline_renumber pipeline_forwarding pipeline_stall pipeline_fold pipeline_margin pipeline_next \
+  pipeline_previous pipeline_renumber pipeline_forwarding pipeline_stall pipeline_fold pipeline_margin pipeline_next \
   messages_eco_bank messages_eco_merge
 
 model_base = $(MODEL_SOURCE)/$(or $($(1)_MODEL),$(1)).m

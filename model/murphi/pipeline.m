@@ -16,25 +16,27 @@ const
   BLOCKS: 6;
   GRANULES: 3;
   BANKS: 2;
-  INSERT_ROWS: 2;
   RESULT_DEPTH: 3;
   REMOVE_DEPTH: 1;
   REPLAY_DEPTH: 1;
   DECISION_DEPTH: 2;
   COMPLETION_DEPTH: 1;
+  COMMAND_DEPTH: 2;
+  PREFETCH_DEPTH: 2;
   WALK_DEPTH: 1;
   MENU_FIRST: 0;
   MENU_LAST: 7;
   NO_COMMAND: 10;
   DRAIN_BOUND: 60;
-  AGES: 9;
+  AGES: 7;
 
   -- design choices; each false value is a weakened variant
-  START_GAP_FIVE: true;
+  INSERT_WRITE_GAP: true;
   SAME_SET_GAP: true;
-  BYPASS_OLDEST: true;
-  BYPASS_CLEAR: true;
+  ROW_BYPASS: true;
+  PREVIOUS_ROW: true;
   VALID_READ_LATE: true;
+  COMPLETION_WAIT: true;
   RENUMBER: true;
   RECORD_FORWARDING: true;
   RECORD_STALL: true;
@@ -178,10 +180,9 @@ type
 
 var
   -- top
-  command_valid: boolean;
-  command_piece: piece_t;
-  prefetch_valid: boolean;
-  prefetch_slot: slot_t;
+  command_count: 0..COMMAND_DEPTH;
+  prefetch: array [0..PREFETCH_DEPTH-1] of slot_t;
+  prefetch_count: 0..PREFETCH_DEPTH;
   result_credits: 0..RESULT_DEPTH;
   nearly_full: array [granule_t] of boolean;
   remove_queue: array [0..REMOVE_DEPTH-1] of remove_request_t;
@@ -191,13 +192,15 @@ var
   decisions: array [0..DECISION_DEPTH-1] of decision_t;
   decision_count: 0..DECISION_DEPTH;
 
-  -- spine and banks, one row and one set of valid flops for each granule
+  -- spine and banks, one row and one set of valid flops for each granule,
+  -- and the merged-row registers for each bank
   pipe: array [age_t] of stage_t;
   captured: array [3..4] of array [granule_t] of row_t;
   early_bits: array [granule_t] of bits_t;
   captured_bits: array [granule_t] of bits_t;
-  update: array [granule_t] of bits_t;
-  merged: array [5..8] of array [granule_t] of row_t;
+  merged_row: array [bank_t] of row_t;
+  merged_bits: array [bank_t] of bits_t;
+  previous_row: array [bank_t] of row_t;
   macro: array [granule_t] of row_t;
   flops: array [granule_t] of bits_t;
 
@@ -420,9 +423,9 @@ begin
   return WAYS;
 end;
 
--- the compare, the insert's merged row and the valid bits after the transaction
+-- the compare, and the merged row with its valid bits after the transaction
 procedure bank_step(g: granule_t; var st: stage_t; source: row_t; source_bits: bits_t;
-                    var merged_row: row_t; var bits: bits_t);
+                    var merged: row_t; var bits: bits_t);
 var
   row: row_t;
   w: 0..WAYS;
@@ -435,7 +438,6 @@ var
 begin
   row := source;
   bits := source_bits;
-  undefine merged_row;
   undefine st.result[g];
   st.result[g].fold_found := false;
   switch st.kind
@@ -482,7 +484,6 @@ begin
     endfor;
     row[w] := e;
     bits[w] := true;
-    merged_row := row;
   case REMOVE:
     w := way_of(row, bits, st.slot);
     assert w < WAYS "remove found no entry";
@@ -512,6 +513,7 @@ begin
     compare(row, bits, e.opcode, e.low, e.high, e.start, e.rank + 1, st.result[g]);
   endswitch;
   st.result[g].used := used_ways(bits);
+  merged := row;
 end;
 
 -- top merge of granule results
@@ -900,33 +902,30 @@ begin
   return false;
 end;
 
--- called after the shift, so pipe[1] started one cycle before the new
--- transaction and pipe[5] five cycles before it
-function banks_free(mask: array [granule_t] of boolean; insert: boolean): boolean;
-begin
-  for g: granule_t do
-    if mask[g] then
-      if SAME_SET_GAP & pipe[1].valid & pipe[1].mask[g] then
-        return false;
-      endif;
-      for h: granule_t do
-        if bank_of(h) = bank_of(g) then
-          if START_GAP_FIVE & pipe[5].valid & pipe[5].kind = INSERT & pipe[5].mask[h] then
-            return false;
-          endif;
-          if insert & pipe[1].valid & pipe[1].kind = INSERT & pipe[1].mask[h] then
-            return false;
-          endif;
-        endif;
-      endfor;
-    endif;
-  endfor;
-  return true;
-end;
-
 function bank_used(st: stage_t; b: bank_t): boolean;
 begin
   return st.valid & exists g: granule_t do st.mask[g] & bank_of(g) = b endexists;
+end;
+
+-- called after the shift, so pipe[1] started one cycle before the new
+-- transaction and pipe[3] three cycles before it; a bank that a waiting
+-- transaction of higher priority needs is taken by no other
+function banks_free(mask: array [granule_t] of boolean; reserved: array [bank_t] of boolean): boolean;
+begin
+  for g: granule_t do
+    if mask[g] then
+      if reserved[bank_of(g)] then
+        return false;
+      endif;
+      if SAME_SET_GAP & pipe[1].valid & pipe[1].mask[g] then
+        return false;
+      endif;
+      if INSERT_WRITE_GAP & bank_used(pipe[3], bank_of(g)) & pipe[3].kind = INSERT then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
 end;
 
 function all_retired(): boolean;
@@ -948,11 +947,13 @@ var
   new_captured: array [granule_t] of row_t;
   new_early_bits: array [granule_t] of bits_t;
   new_captured_bits: array [granule_t] of bits_t;
-  new_update: array [granule_t] of bits_t;
-  new_merged: array [granule_t] of row_t;
+  loaded: array [bank_t] of boolean;
+  new_merged_row: array [bank_t] of row_t;
+  new_merged_bits: array [bank_t] of bits_t;
   source: row_t;
-  chosen: 0..AGES;
-  newer: 0..AGES;
+  b: bank_t;
+  reserved: array [bank_t] of boolean;
+  completion_ready: boolean;
   h: hres_t;
   issue: stage_t;
   picked: boolean;
@@ -988,6 +989,7 @@ begin
   undefine hazard_decision;
   undefine remove_out;
   undefine replay_out;
+  completion_ready := completion_count < COMPLETION_DEPTH;
 
   -- user takes a decision (dec_ready held high)
   if decision_count > 0 then
@@ -1037,53 +1039,47 @@ begin
     progress := true;
   endif;
 
-  -- banks: macro read at the end of age 2, valid flops taken in age 3,
-  -- compare at age 4, result and valid flop write in age 5, and an insert's
-  -- macro write at the end of age 7; a result at age 5 sets the nearly-full
-  -- bit that the scheduler sees next cycle
+  -- banks: macro read at the end of age 2, row and valid bits captured at
+  -- the end of age 3, compare and merged-row load in age 4, and in age 5 the
+  -- result, the valid flop write and an insert's macro write, both from the
+  -- merged-row register; the result also sets the nearly-full bit that the
+  -- scheduler sees next cycle
   old_nearly_full := nearly_full;
   old_pipe := pipe;
   undefine new_captured;
   undefine new_early_bits;
   undefine new_captured_bits;
-  undefine new_update;
-  undefine new_merged;
+  undefine new_merged_row;
+  undefine new_merged_bits;
   for b: bank_t do
-    assert !(bank_used(old_pipe[2], b) & bank_used(old_pipe[7], b) & old_pipe[7].kind = INSERT)
+    loaded[b] := false;
+    assert !(bank_used(old_pipe[2], b) & bank_used(old_pipe[5], b) & old_pipe[5].kind = INSERT)
       "macro read and write in one cycle";
   endfor;
   for g: granule_t do
+    b := bank_of(g);
+
+    -- only a transaction to the set from two cycles before has an update that
+    -- the macros and flops lack; one at the bank in the cycle between has
+    -- since pushed its merged row to the previous register
     if old_pipe[4].valid & old_pipe[4].mask[g] then
-      -- row of the latest insert to the set two to four cycles ahead; the bank
-      -- keeps the rows of its last INSERT_ROWS inserts
-      chosen := AGES;
-      for a: 6..8 do
-        if chosen = AGES & (BYPASS_OLDEST | a < 8) then
-          if old_pipe[a].valid & old_pipe[a].kind = INSERT & old_pipe[a].mask[g] then
-            chosen := a;
-          endif;
+      if ROW_BYPASS & old_pipe[6].valid & old_pipe[6].mask[g] then
+        if PREVIOUS_ROW & bank_used(old_pipe[5], b) then
+          source := previous_row[b];
+        else
+          source := merged_row[b];
         endif;
-      endfor;
-      newer := 0;
-      if chosen < AGES then
-        for a: 5..8 do
-          if a < chosen & bank_used(old_pipe[a], bank_of(g)) & old_pipe[a].kind = INSERT then
-            newer := newer + 1;
-          endif;
-        endfor;
-      endif;
-      if chosen < AGES & newer < INSERT_ROWS then
-        source := merged[chosen][g];
       else
         source := captured[4][g];
       endif;
       assert captured_bits[g] = arch_bits[g] "compare used stale valid bits";
       assert forall w: way_t do arch_bits[g][w] -> source[w] = arch_row[g][w] endforall
         "compare used a stale row";
-      bank_step(g, old_pipe[4], source, captured_bits[g], new_merged[g], new_update[g]);
-      arch_bits[g] := new_update[g];
+      bank_step(g, old_pipe[4], source, captured_bits[g], new_merged_row[b], new_merged_bits[b]);
+      loaded[b] := true;
+      arch_bits[g] := new_merged_bits[b];
       if old_pipe[4].kind = INSERT then
-        arch_row[g] := new_merged[g];
+        arch_row[g] := new_merged_row[b];
       endif;
       for w: way_t do
         if !arch_bits[g][w] then
@@ -1092,11 +1088,11 @@ begin
       endfor;
     endif;
 
-    -- valid bits of a transaction to the set two cycles ahead come from its
-    -- update register, since its flop write lands at the end of this cycle
+    -- valid bits with the row, from the merged-row register of a transaction
+    -- to the set two cycles ahead, whose flop write lands at the end of this cycle
     if old_pipe[3].valid & old_pipe[3].mask[g] then
-      if old_pipe[5].valid & old_pipe[5].mask[g] & (BYPASS_CLEAR | old_pipe[5].kind != REMOVE) then
-        new_captured_bits[g] := update[g];
+      if old_pipe[5].valid & old_pipe[5].mask[g] then
+        new_captured_bits[g] := merged_bits[b];
       elsif VALID_READ_LATE then
         new_captured_bits[g] := flops[g];
       else
@@ -1109,14 +1105,25 @@ begin
         new_early_bits[g] := flops[g];
       endif;
     endif;
-    if old_pipe[5].valid & old_pipe[5].mask[g] & old_pipe[5].kind != REPLAY then
-      flops[g] := update[g];
-    endif;
-    if old_pipe[7].valid & old_pipe[7].kind = INSERT & old_pipe[7].mask[g] then
-      macro[g] := merged[7][g];
-    endif;
+
+    -- writes at the end of age 5
     if old_pipe[5].valid & old_pipe[5].mask[g] then
+      if old_pipe[5].kind != REPLAY then
+        flops[g] := merged_bits[b];
+      endif;
+      if old_pipe[5].kind = INSERT then
+        macro[g] := merged_row[b];
+      endif;
       nearly_full[g] := WAYS - old_pipe[5].result[g].used <= MARGIN;
+    endif;
+  endfor;
+
+  -- every transaction loads its merged row, and the row there moves on
+  for b: bank_t do
+    if loaded[b] then
+      previous_row[b] := merged_row[b];
+      merged_row[b] := new_merged_row[b];
+      merged_bits[b] := new_merged_bits[b];
     endif;
   endfor;
 
@@ -1137,17 +1144,26 @@ begin
       pipe[AGES - a] := old_pipe[AGES - a - 1];
     endif;
   endfor;
-  merged[8] := merged[7];
-  merged[7] := merged[6];
-  merged[6] := merged[5];
-  merged[5] := new_merged;
   captured[4] := captured[3];
   captured[3] := new_captured;
   early_bits := new_early_bits;
   captured_bits := new_captured_bits;
-  update := new_update;
   undefine pipe[0];
   pipe[0].valid := false;
+
+  -- registers that no transaction reads again are cleared to keep the state
+  -- space small; a merged row serves its own ages 5 and 6, its bits age 5
+  for b: bank_t do
+    if !bank_used(pipe[5], b) then
+      undefine merged_bits[b];
+      if !bank_used(pipe[6], b) then
+        undefine merged_row[b];
+      endif;
+    endif;
+    if !(bank_used(pipe[5], b) & bank_used(pipe[6], b)) then
+      undefine previous_row[b];
+    endif;
+  endfor;
 
   -- record pipeline, stage 3: writes land at the end of this cycle
   old3 := stage[3];
@@ -1431,12 +1447,15 @@ begin
   -- scheduler: remove, then replay, then the command at the head
   picked := false;
   undefine issue;
+  for b: bank_t do
+    reserved[b] := false;
+  endfor;
   if remove_count > 0 & result_credits > 0 then
     p := owner(remove_queue[0].slot);
     for g: granule_t do
       mask[g] := in_granule(p, g);
     endfor;
-    if banks_free(mask, false) then
+    if banks_free(mask, reserved) then
       picked := true;
       issue.kind := REMOVE;
       issue.slot := remove_queue[0].slot;
@@ -1455,12 +1474,20 @@ begin
       remove_credits := remove_credits + 1;
     endif;
   endif;
+  if remove_count > 0 then
+    p := owner(remove_queue[0].slot);
+    for g: granule_t do
+      if in_granule(p, g) then
+        reserved[bank_of(g)] := true;
+      endif;
+    endfor;
+  endif;
   if !picked & replay_count > 0 & result_credits > 0 then
     p := owner(replay_queue[0]);
     for g: granule_t do
       mask[g] := in_granule(p, g);
     endfor;
-    if banks_free(mask, false) then
+    if banks_free(mask, reserved) then
       picked := true;
       issue.kind := REPLAY;
       issue.slot := replay_queue[0];
@@ -1476,25 +1503,40 @@ begin
       replay_credits := replay_credits + 1;
     endif;
   endif;
-  if !picked & command_valid & prefetch_valid & result_credits > 0 then
-    p := command_piece;
+  if replay_count > 0 then
+    p := owner(replay_queue[0]);
+    for g: granule_t do
+      if in_granule(p, g) then
+        reserved[bank_of(g)] := true;
+      endif;
+    endfor;
+  endif;
+
+  -- a command also waits while the completion queue is full (cpl_ready low)
+  if !picked & command_count > 0 & prefetch_count > 0 & result_credits > 0
+     & (completion_ready | !COMPLETION_WAIT) then
+    p := next_piece - command_count;
     for g: granule_t do
       mask[g] := in_granule(p, g);
     endfor;
-    if banks_free(mask, true)
+    if banks_free(mask, reserved)
        & forall g: granule_t do !(mask[g] & old_nearly_full[g]) endforall then
       picked := true;
       issue.kind := INSERT;
-      issue.slot := prefetch_slot;
+      issue.slot := prefetch[0];
       issue.piece := p;
       issue.fold_valid := false;
-      assert owner(prefetch_slot) = PIECES "slot has two owners";
-      piece[p].slot := prefetch_slot;
+      assert owner(prefetch[0]) = PIECES "slot has two owners";
+      piece[p].slot := prefetch[0];
       piece[p].holds_slot := true;
-      prefetch_valid := false;
-      undefine prefetch_slot;
-      command_valid := false;
-      undefine command_piece;
+      for i: 0..PREFETCH_DEPTH-1 do
+        if i + 1 < prefetch_count then
+          prefetch[i] := prefetch[i + 1];
+        endif;
+      endfor;
+      prefetch_count := prefetch_count - 1;
+      undefine prefetch[prefetch_count];
+      command_count := command_count - 1;
     endif;
   endif;
   if picked then
@@ -1511,8 +1553,8 @@ begin
 
   -- free map and slot prefetch
   if push_valid then
-    prefetch_valid := true;
-    prefetch_slot := push_slot;
+    prefetch[prefetch_count] := push_slot;
+    prefetch_count := prefetch_count + 1;
     push_valid := false;
     undefine push_slot;
   endif;
@@ -1521,7 +1563,7 @@ begin
       free_map[hazard_decision.slot] := true;
     endif;
   endif;
-  if !prefetch_valid & !push_valid then
+  if prefetch_count < PREFETCH_DEPTH then
     free_slot := SLOTS;
     for x: slot_t do
       if free_slot = SLOTS & free_map[x] then
@@ -1535,9 +1577,9 @@ begin
     endif;
   endif;
 
-  -- command accepted into the head register
+  -- command accepted into the command queue
   if offer != NO_COMMAND then
-    assert !command_valid "command without ready";
+    assert command_count < COMMAND_DEPTH "command without ready";
     p := next_piece;
     piece[p].opcode := menu_opcode(offer);
     piece[p].low := menu_low(offer);
@@ -1550,8 +1592,7 @@ begin
     piece[p].retire_seen := false;
     piece[p].forwarded_from_valid := false;
     next_piece := next_piece + 1;
-    command_valid := true;
-    command_piece := p;
+    command_count := command_count + 1;
   endif;
 
   if draining then
@@ -1566,7 +1607,7 @@ end;
 
 function busy(): boolean;
 begin
-  return !all_retired() | command_valid | decision_count > 0 | completion_count > 0
+  return !all_retired() | command_count > 0 | decision_count > 0 | completion_count > 0
     | walk_count > 0 | result_count > 0
     | exists a: age_t do pipe[a].valid endexists
     | exists i: 2..3 do stage[i].valid endexists;
@@ -1585,7 +1626,7 @@ ruleset offer: menu_t; complete: 0..PIECES do
   rule "cycle"
     !draining
     & (offer = NO_COMMAND
-       | (MENU_FIRST <= offer & offer <= MENU_LAST & next_piece < PIECES & !command_valid))
+       | (MENU_FIRST <= offer & offer <= MENU_LAST & next_piece < PIECES & command_count < COMMAND_DEPTH))
     & can_complete(complete)
   ==>
   begin
@@ -1626,10 +1667,9 @@ end;
 
 startstate
 begin
-  command_valid := false;
-  undefine command_piece;
-  prefetch_valid := false;
-  undefine prefetch_slot;
+  command_count := 0;
+  undefine prefetch;
+  prefetch_count := 0;
   result_credits := RESULT_DEPTH;
   for g: granule_t do
     nearly_full[g] := false;
@@ -1653,8 +1693,9 @@ begin
   undefine captured;
   undefine early_bits;
   undefine captured_bits;
-  undefine update;
-  undefine merged;
+  undefine merged_row;
+  undefine merged_bits;
+  undefine previous_row;
   undefine results;
   result_count := 0;
   for i: 2..3 do
@@ -1733,25 +1774,22 @@ cover "forward from a held write"
     p < next_piece & piece[p].forwarded_from_valid & !piece[piece[p].forwarded_from].final_seen
   endexists;
 
-cover "read-only start beside a start to another set of its bank"
+cover "insert beside an insert to another set of its bank"
   MENU_LAST < 8 | exists b: bank_t do
-    bank_used(pipe[0], b) & bank_used(pipe[1], b) & pipe[0].kind != INSERT
-    & forall g: granule_t do !(pipe[0].mask[g] & pipe[1].mask[g]) endforall
+    bank_used(pipe[0], b) & bank_used(pipe[1], b) & pipe[0].kind = INSERT & pipe[1].kind = INSERT
   endexists;
 
-cover "compare takes the older of two kept insert rows"
+cover "compare takes the previous merged row"
   MENU_LAST < 8 | exists g: granule_t do
-    pipe[4].valid & pipe[4].mask[g]
-    & exists a: 6..8 do
-        pipe[a].valid & pipe[a].kind = INSERT & pipe[a].mask[g]
-        & forall c: 6..8 do (c < a & pipe[c].valid) -> !pipe[c].mask[g] endforall
-        & exists c: 5..8 do
-            c < a & pipe[c].valid & pipe[c].kind = INSERT & bank_used(pipe[c], bank_of(g))
-          endexists
-      endexists
+    pipe[4].valid & pipe[4].mask[g] & pipe[6].valid & pipe[6].mask[g] & bank_used(pipe[5], bank_of(g))
   endexists;
 
 cover "remove cleared a bit two cycles before a compare of its set"
   WAYS < 8 | exists g: granule_t do
     pipe[4].valid & pipe[4].mask[g] & pipe[6].valid & pipe[6].kind = REMOVE & pipe[6].mask[g]
+  endexists;
+
+cover "remove wrote its bits as a transaction to its set took them"
+  WAYS < 8 | exists g: granule_t do
+    pipe[3].valid & pipe[3].mask[g] & pipe[6].valid & pipe[6].kind = REMOVE & pipe[6].mask[g]
   endexists;

@@ -56,26 +56,41 @@ Pipeline model
 --------------
 
 ``model/murphi/pipeline.m`` is one rule per clock cycle. It contains the
-scheduler with the start rule, the spine and both banks. Each bank has its
-macros, the valid flops, the row read at the end of the second cycle after
-the start, the valid bits taken in the third with the bypass from the update
-register, and the compare in the fourth cycle. The compare selects between
-the captured row and the merged rows of the bank's last two inserts. The
-update register is written to the valid flops in the fifth cycle, and an
-insert writes its merged row to the macros at the end of the seventh. Set
-rows hold ways and ranks, removes and replays only read, and inserts
-renumber the ranks of their merged row. The model also contains the
-nearly-full map with its margin, the top merge, the result queue and its
-credits, and the record pipeline (read, decide with forwarding from the write
-stage, write, with a stall when a read meets a write on one macro). Beside
-these it holds the slot records, waiter links, the completion check, the walk
-with the saved next pointer, the walk queue and its reservation, the free map
-with its prefetch, and the remove, replay and decision queues with their
-credits. Decisions are taken in the cycle they reach the top queue.
+scheduler with the start rule, the spine and both banks. The scheduler serves
+removes, then replays, then the command at the head, and a transaction never
+takes a bank that a waiting transaction of higher priority needs. A command
+also waits while the completion queue is full (``cpl_ready`` low). Commands
+enter a queue of two places, and the slot prefetch holds two slots, so a
+command can start in every cycle.
+
+Each bank has its macros, the valid flops and two merged-row registers. A
+transaction visible at the bank in cycle t reads the row at the end of t + 2,
+takes the set's valid bits from the flops in t + 3, compares in t + 4 and
+returns its result in t + 5. Every transaction loads its merged row, with the
+valid bits after it, into the merged-row register at the end of its compare,
+and the row held there moves to the previous register. At the end of t + 5 an
+insert writes the merged row to the macros, and an insert or a remove writes
+the bits to the flops, both from the merged-row register. Removes and replays
+leave the row unchanged and only read, and inserts renumber the ranks of their
+merged row.
+
+Only a transaction to the set from t - 2 has an update that the macros and
+flops lack at the read. The bits then come from the merged-row register in
+t + 3, and the compare takes that transaction's row from the merged-row
+register, or from the previous register when a transaction at the bank from
+t - 1 has loaded its own row since. Otherwise the compare takes the captured
+row and bits. The model also contains the nearly-full map with its margin, the
+top merge, the result queue and its credits, and the record pipeline (read,
+decide with forwarding from the write stage, write, with a stall when a read
+meets a write on one macro). Beside these it holds the slot records, waiter
+links, the completion check, the walk with the saved next pointer, the walk
+queue and its reservation, the free map, and the remove, replay and decision
+queues with their credits. Decisions are taken in the cycle they reach the top
+queue.
 
 Blocks 0 to 5 form three granules of two blocks. Granules 0 and 2 are two
-sets of bank 0 and granule 1 is the one set of bank 1, so removes, replays
-and inserts to two sets of one bank can start in consecutive cycles. A piece
+sets of bank 0 and granule 1 is the one set of bank 1, so transactions to two
+sets of one bank can start in consecutive cycles. A piece
 over blocks 3 and 4 uses banks 1 and 0, as a piece over the last granule of
 bank 3 and the next granule does in the unit. Commands 0 to 7 of the menu
 use granules 0 and 1 only. Commands 8 (a write of block 4) and 9 (a write of
@@ -97,12 +112,15 @@ Slots share four record and four link macros by ``slot mod 4`` as in the
 design, but with four slots the two record words of one result never share
 a macro, so the extra cycle that the design needs for that case is not
 modelled. The reserved opcode, invalid completions, a low ``dec_ready`` and
-the west and north input registers are left out of this model. The message
+the west and north input registers are left out of this model. The completion
+queue has one place, against four in the unit, so the wait on ``cpl_ready``
+holds every command back while a completion waits for its check. The message
 model covers the first three. The start rule is the scheduler's, and the
 bank's own assertion of it is not modelled, because the weakened variants
 must show what the bank does after a wrong start. The model keeps one row
 and one set of valid flops for each granule, not 256 sets a bank, and no set
-address can alias another.
+address can alias another. The merged-row registers are cleared in the model
+once no transaction can read them again, to keep the state space small.
 
 The pipeline model has no zero-fill revision. The revision changes the code
 that a compare returns, not the bank's timing or bypasses, and the hazard
@@ -115,15 +133,15 @@ Sizes and margin
 The nearly-full margin follows from the pipeline, not from ``WAYS``. A
 result that leaves a bank five cycles after its start sets the map bit that
 governs starts from seven cycles after it. A start at cycle t is therefore
-governed by the occupancy after the last start at or before t-7. No start
-at t-6 is at the same set as one at t-7, and inserts at one bank are never in
-adjacent cycles, so at most three inserts reach the set between t-6 and t-1
-(at t-6, t-4 and t-2). A set must be flagged when its free ways are no more
+governed by the occupancy after the last start at or before t-7. No two starts
+at one set are in adjacent cycles, so at most three inserts reach the set
+between t-6 and t-1 (at t-6, t-4 and t-2), even though inserts to other sets
+may start in every cycle. A set must be flagged when its free ways are no more
 than 3, so the insert at t still finds a free way. The margin is 3 at every
 ``WAYS``. With 4 ways, the models let a set take new inserts only while its
 last result shows it empty, and four inserts in a burst fill it exactly. With
 8 ways a set takes inserts beside up to four entries, which is where a remove
-two cycles ahead of an insert to its set can happen.
+two or three cycles ahead of another transaction to its set can happen.
 
 .. list-table:: Runs of ``make model``
    :header-rows: 1
@@ -168,56 +186,58 @@ two cycles ahead of an insert to its set can happen.
      - 4
      - 4
      - 3, 1, 1, 2, 1, 1
-     - 2,238,437
-     - 21 s
+     - 2,105,444
+     - 19 s
    * - pipeline model, one set filled
      - 4, reads and writes of granule 0
      - 4
      - 4
      - 4, 1, 1, 2, 1, 1
-     - 1,240,570
-     - 16 s
+     - 1,147,527
+     - 11 s
    * - pipeline model, waiter lists
      - 4, reads and writes of granule 0
      - 4
      - 8
      - 3, 1, 1, 2, 1, 1
-     - 13,646,609
-     - 290 s
+     - 9,871,319
+     - 158 s
    * - pipeline model, two sets in bank 0
      - 3, commands 4 to 9
      - 4
      - 8
      - 3, 1, 1, 2, 1, 1
-     - 1,806,567
-     - 42 s
+     - 1,591,476
+     - 26 s
 
-Times are wall times of the verifier alone, from one run of ``make model`` on
-8 threads, on a machine shared with other jobs. The run with waiter lists
-took 203 s in a run of its own on a lighter load, and it comes closest to
-the limit of five minutes. It needs 9.4 GB, and every other run needs 2.5 GB
-or less. With generating and compiling the verifiers and the weakened
-variants below, ``make model`` took 27 minutes, and the variant of the valid
-read cycle, added after that run, takes about one minute more. The run with
-one set filled has a result queue of 4, because three credits cannot fill a
-set of four ways within the window of the margin. Cover properties check
-that the filled set, the folded waiter held again and a forward from a held
-write are reached in every run of the pipeline model, and that a zero-fill
-from a held trim is reached in both zero-fill runs. In the runs with 8 ways,
-a remove two cycles ahead of a compare of its set is reached, and in the run
-with two sets in bank 0 a remove or replay starts in the cycle after a start
-to the other set, and a compare takes the row of the older of the two kept
-inserts.
+Times are wall times of the verifier alone on 8 threads. The message model
+runs are from an earlier ``make model`` on a machine shared with other jobs,
+and the message model has not changed since. The pipeline runs were each
+measured with no other model running. The run with waiter lists comes closest
+to the limit of five minutes and needs 5.1 GB, and every other pipeline run
+needs less than 1 GB. Generating and compiling one pipeline verifier takes
+about a minute. The run with one set filled has a result queue of 4, because
+three credits cannot fill a set of four ways within the window of the margin.
+Cover properties check that the filled set, the folded waiter held again and
+a forward from a held write are reached in every run of the pipeline model,
+and that a zero-fill from a held trim is reached in both zero-fill runs. In the
+runs with 8 ways, a remove two cycles ahead of a compare of its set and a
+remove three cycles ahead of another transaction's flop read of its set are
+reached. In the run with two sets in bank 0, an insert starts in the cycle
+after an insert to the other set, and a compare takes its row from the
+previous register.
 
 Weakened variants
 -----------------
 
 Each design choice is a constant of the models, and ``make model`` also runs
 every weakened variant and requires the error it names. Each counterexample
-is kept as a testbench input in ``tests/cases``. The variants of the valid
-bypass, the kept rows and the gap at one set run on the model with two sets
-in bank 0 and 8 ways, because with 4 ways a set takes an insert only while
-empty, and no remove or replay of the set can then come next to an insert.
+is kept as a testbench input in ``tests/cases``, and those of the pipeline's
+start rule and bypasses in ``tests/cases/release2``. The variants of the
+previous register, the valid read cycle and the gap at one set run on the
+model with two sets in bank 0 and 8 ways. The previous register needs the
+other set of bank 0, and with 4 ways a set takes an insert only while empty,
+so no remove can come three cycles before another transaction to its set.
 The renumbering variant needs an entry that outlives four inserts to its set,
 so it runs with five pieces and with a margin of 0, which one result credit
 makes safe.
@@ -246,26 +266,23 @@ makes safe.
    * - completion taken without checking the record
      - a held piece completes while it waits
      - ``invalid_completions``
-   * - start rule without the gap of five cycles after an insert
+   * - start rule without the gap of three cycles after an insert
      - macro read and write in one cycle
      - ``insert_write_gap``
-   * - start rule without the gap at one set (a remove in the cycle after an
+   * - start rule without the gap at one set (an insert in the cycle after an
        insert to its set)
      - compare used stale valid bits
      - ``same_set_consecutive``
-   * - no row bypass from the insert four cycles ahead
+   * - no row bypass from two cycles ahead (the captured row always)
      - compare used a stale row
-     - ``bypass_insert_four_ahead``
-   * - valid flops read in the macro read cycle, with the bypass from two
-       cycles ahead only
-     - compare used stale valid bits
+     - ``bypass_insert_two_ahead``
+   * - valid flops read in the macro read cycle
+     - compare used stale valid bits (a remove three cycles ahead)
      - ``valid_read_cycle``
-   * - no valid bypass from a remove two cycles ahead (inserts only)
-     - compare used stale valid bits
-     - ``clear_bypass_two_ahead``
-   * - the row of the last insert kept, not of the last two
+   * - one merged-row register (the compare takes it after a transaction to
+       another set in the cycle between)
      - compare used a stale row
-     - ``two_insert_rows``
+     - ``previous_merged_row``
    * - ranks that age at each insert and are never renumbered
      - rank overflow (five pieces, four ways, margin 0, one result credit)
      - ``rank_aging_wraps``
@@ -283,7 +300,14 @@ makes safe.
      - issued ahead of an older conflicting piece
      - ``zero_fill_beside_clear_granule``
 
-No run of the design as specified found an error.
+No run of the design as specified found an error. The first plan of the
+second release wrote an insert's row five cycles after its read and kept the
+rows of the last two inserts, with an update register for the valid bits.
+Its variants of the kept insert rows and of the valid bypass from a remove
+(``two_insert_rows``, ``clear_bypass_two_ahead``) were dropped with that
+design. Every transaction now passes its row and bits through the merged-row
+registers, so a remove two cycles ahead is covered by the row bypass, and
+some rounds of ``valid_read_cycle`` start a write there.
 
 Testbench inputs
 ----------------
@@ -301,7 +325,9 @@ granules 0 and 1 are granules 0 and 1 of the unit, in banks 0 and 1. Model
 blocks 4 and 5 are LBA 128 and 129, in granule 4, which is set 1 of bank 0,
 and the model's piece over blocks 3 and 4 is LBA 127 to 128 (banks 3 and 0).
 Later comment lines give the start cycles that the case aims at and the
-decisions of the reference model (first, release, with the verdict). Where
+decisions of the reference model (first, release, with the verdict). Start
+cycles count from the edge of the first command, and a command that does not
+wait starts in the cycle of its edge. Where
 the start cycles depend on the path from the completion port to the
 scheduler, the case repeats its commands with the completion a few cycles
 earlier or later, so that one round meets the intended cycle.
@@ -328,15 +354,14 @@ Decisions recorded in the specification
   for the trim, and the read's next lookup no longer finds the trim.
 * The nearly-full margin is 3 at every ``WAYS``, because it counts starts in
   flight, not ways.
-* The valid flops of a set must be read in the cycle after the macro read,
-  when the row is in the capture flops. Read in the macro read cycle, they
-  miss the bits that a transaction to the set three cycles ahead writes at
-  the end of that cycle, and the bypass from the update register covers only
-  the transaction two cycles ahead. An insert three cycles after an insert to
-  its set then misses the first entry.
-* A replay loads the update register with the bits it found, so that the
-  bypass can take the register of any transaction two cycles ahead, but it
-  does not write the valid flops.
+* The valid flops of a set must be read in the cycle after the macro read.
+  Read in the macro read cycle, they miss the bits that a remove of the set
+  three cycles ahead writes at the end of that cycle, and the bypass covers
+  only the transaction two cycles ahead.
+* A replay or a remove loads the merged-row register like an insert, so that
+  the bypass can take the register of any transaction two cycles ahead. A
+  replay does not write the valid flops, and only an insert writes the
+  macros.
 * The result queue must hold at least the transactions that can be in flight
   from the scheduler to the hazard partition, or the credits, not the
   margin, bound the inserts into one set.
@@ -383,11 +408,10 @@ does not cover two record words of one result on one macro, a low
 ``dec_ready``, or slot reuse (it has as many slots as pieces). The message
 model covers reuse with three pieces and two slots only.
 
-The testbench plays cases by name, and the seven cases of the second release
-(``insert_write_gap``, ``same_set_consecutive``, ``bypass_insert_four_ahead``,
-``valid_read_cycle``, ``clear_bypass_two_ahead``, ``two_insert_rows`` and
-``rank_aging_wraps``) are not yet in its list. ``start_spacing_one_set`` and ``bypass_oldest_update``
-were written for the first design's start rule and stay in the list as plain
-traffic. The latency bound at the ports under the new start rule (decisions
-13, 13 and 15 edges after commands at edges 0, 3 and 4) is not modelled,
-because the model leaves out the west input register.
+The cases testbench does not yet play the six cases in
+``tests/cases/release2``, whose start cycles assume the final start rule and
+the unit's prefetch and command queues. ``start_spacing_one_set`` and
+``bypass_oldest_update`` were written for the first design's start rule and
+stay in the list as plain traffic. The latency bound at the ports under the
+start rule (decisions 12, 13 and 13 edges after commands at edges 0, 3 and 4)
+is not modelled, because the model leaves out the west input register.

@@ -17,6 +17,11 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_flop findITerm SE] connect $scan_enable
+  # a flop that the floorplan put into a placement group keeps its place there
+  set group [$inst getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $scan_flop
+  }
   odb::dbInst_destroy $inst
   $scan_flop rename $name
   incr swapped

@@ -58,9 +58,12 @@ pipeline_same_set_EXPECT := compare used stale valid bits|compare used a stale r
 pipeline_bypass_MODEL := pipeline
 pipeline_bypass_SET := ROW_BYPASS=false
 pipeline_bypass_EXPECT := compare used a stale row
-pipeline_valid_read_MODEL := pipeline
-pipeline_valid_read_SET := $(pipeline_sets_SET) VALID_READ_LATE=false
-pipeline_valid_read_EXPECT := compare used stale valid bits
+pipeline_valid_merged_MODEL := pipeline
+pipeline_valid_merged_SET := $(pipeline_sets_SET) VALID_MERGED_BYPASS=false
+pipeline_valid_merged_EXPECT := compare used stale valid bits
+pipeline_valid_write_MODEL := pipeline
+pipeline_valid_write_SET := VALID_WRITE_BYPASS=false
+pipeline_valid_write_EXPECT := compare used stale valid bits
 pipeline_previous_MODEL := pipeline
 pipeline_previous_SET := $(pipeline_sets_SET) PREVIOUS_ROW=false
 pipeline_previous_EXPECT := compare used a stale row
@@ -93,8 +96,8 @@ messages_eco_merge_SET := $(messages_eco_SET) MERGE_ZERO_FILL=false
 messages_eco_merge_EXPECT := issued ahead of an older conflicting piece|zero-fill over live data|zero-fill from the wrong trim
 
 MODEL_VARIANTS := messages_fold messages_next messages_walk messages_head messages_retire \
-  messages_check pipeline_start pipeline_same_set pipeline_bypass pipeline_valid_read \
-  pipeline_previous pipeline_renumber pipeline_forwarding pipeline_stall pipeline_fold pipeline_margin pipeline_next \
+  messages_check pipeline_start pipeline_same_set pipeline_bypass pipeline_valid_merged \
+  pipeline_valid_write pipeline_previous pipeline_renumber pipeline_forwarding pipeline_stall pipeline_fold pipeline_margin pipeline_next \
   messages_eco_bank messages_eco_merge
 
 model_base = $(MODEL_SOURCE)/$(or $($(1)_MODEL),$(1)).m

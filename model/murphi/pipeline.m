@@ -35,7 +35,8 @@ const
   SAME_SET_GAP: true;
   ROW_BYPASS: true;
   PREVIOUS_ROW: true;
-  VALID_READ_LATE: true;
+  VALID_MERGED_BYPASS: true;
+  VALID_WRITE_BYPASS: true;
   COMPLETION_WAIT: true;
   RENUMBER: true;
   RECORD_FORWARDING: true;
@@ -193,14 +194,17 @@ var
   decision_count: 0..DECISION_DEPTH;
 
   -- spine and banks, one row and one set of valid flops for each granule,
-  -- and the merged-row registers for each bank
+  -- and the merged-row and valid write registers for each bank
   pipe: array [age_t] of stage_t;
   captured: array [3..4] of array [granule_t] of row_t;
-  early_bits: array [granule_t] of bits_t;
+  read_bits: array [granule_t] of bits_t;
   captured_bits: array [granule_t] of bits_t;
   merged_row: array [bank_t] of row_t;
   merged_bits: array [bank_t] of bits_t;
   previous_row: array [bank_t] of row_t;
+  pending: array [bank_t] of boolean;
+  pending_granule: array [bank_t] of granule_t;
+  pending_bits: array [bank_t] of bits_t;
   macro: array [granule_t] of row_t;
   flops: array [granule_t] of bits_t;
 
@@ -945,7 +949,7 @@ var
   old_pipe: array [age_t] of stage_t;
   old_nearly_full: array [granule_t] of boolean;
   new_captured: array [granule_t] of row_t;
-  new_early_bits: array [granule_t] of bits_t;
+  new_read_bits: array [granule_t] of bits_t;
   new_captured_bits: array [granule_t] of bits_t;
   loaded: array [bank_t] of boolean;
   new_merged_row: array [bank_t] of row_t;
@@ -1039,15 +1043,14 @@ begin
     progress := true;
   endif;
 
-  -- banks: macro read at the end of age 2, row and valid bits captured at
-  -- the end of age 3, compare and merged-row load in age 4, and in age 5 the
-  -- result, the valid flop write and an insert's macro write, both from the
-  -- merged-row register; the result also sets the nearly-full bit that the
-  -- scheduler sees next cycle
+  -- banks: macro and valid flop read at the end of age 2, row captured at
+  -- the end of age 3, compare and merged-row load in age 4, result and an
+  -- insert's macro write in age 5, valid flop write in age 6.  The result
+  -- also sets the nearly-full bit that the scheduler sees next cycle
   old_nearly_full := nearly_full;
   old_pipe := pipe;
   undefine new_captured;
-  undefine new_early_bits;
+  undefine new_read_bits;
   undefine new_captured_bits;
   undefine new_merged_row;
   undefine new_merged_bits;
@@ -1088,34 +1091,55 @@ begin
       endfor;
     endif;
 
-    -- valid bits with the row, from the merged-row register of a transaction
-    -- to the set two cycles ahead, whose flop write lands at the end of this cycle
+    -- compare bits, select as for the row
     if old_pipe[3].valid & old_pipe[3].mask[g] then
       if old_pipe[5].valid & old_pipe[5].mask[g] then
         new_captured_bits[g] := merged_bits[b];
-      elsif VALID_READ_LATE then
-        new_captured_bits[g] := flops[g];
       else
-        new_captured_bits[g] := early_bits[g];
+        new_captured_bits[g] := read_bits[g];
       endif;
     endif;
+
+    -- the flops lack the bits of the transactions to the set from three and
+    -- four cycles before, which are still in the merged-row register and the
+    -- write register; the write register's own write lands at the end of
+    -- this cycle
     if old_pipe[2].valid & old_pipe[2].mask[g] then
       new_captured[g] := macro[g];
-      if !VALID_READ_LATE then
-        new_early_bits[g] := flops[g];
+      if VALID_MERGED_BYPASS & old_pipe[5].valid & old_pipe[5].mask[g] then
+        new_read_bits[g] := merged_bits[b];
+      elsif VALID_WRITE_BYPASS & pending[b] & pending_granule[b] = g then
+        new_read_bits[g] := pending_bits[b];
+      else
+        new_read_bits[g] := flops[g];
       endif;
     endif;
 
     -- writes at the end of age 5
     if old_pipe[5].valid & old_pipe[5].mask[g] then
-      if old_pipe[5].kind != REPLAY then
-        flops[g] := merged_bits[b];
-      endif;
       if old_pipe[5].kind = INSERT then
         macro[g] := merged_row[b];
       endif;
       nearly_full[g] := WAYS - old_pipe[5].result[g].used <= MARGIN;
     endif;
+  endfor;
+
+  -- valid write register: flop write at the end of age 6, loaded at the
+  -- end of age 5 by an insert or a remove
+  for b: bank_t do
+    if pending[b] then
+      flops[pending_granule[b]] := pending_bits[b];
+    endif;
+    pending[b] := false;
+    undefine pending_granule[b];
+    undefine pending_bits[b];
+    for g: granule_t do
+      if bank_of(g) = b & old_pipe[5].valid & old_pipe[5].mask[g] & old_pipe[5].kind != REPLAY then
+        pending[b] := true;
+        pending_granule[b] := g;
+        pending_bits[b] := merged_bits[b];
+      endif;
+    endfor;
   endfor;
 
   -- every transaction loads its merged row, and the row there moves on
@@ -1146,7 +1170,7 @@ begin
   endfor;
   captured[4] := captured[3];
   captured[3] := new_captured;
-  early_bits := new_early_bits;
+  read_bits := new_read_bits;
   captured_bits := new_captured_bits;
   undefine pipe[0];
   pipe[0].valid := false;
@@ -1691,11 +1715,16 @@ begin
     pipe[a].valid := false;
   endfor;
   undefine captured;
-  undefine early_bits;
+  undefine read_bits;
   undefine captured_bits;
   undefine merged_row;
   undefine merged_bits;
   undefine previous_row;
+  for b: bank_t do
+    pending[b] := false;
+  endfor;
+  undefine pending_granule;
+  undefine pending_bits;
   undefine results;
   result_count := 0;
   for i: 2..3 do
@@ -1789,7 +1818,12 @@ cover "remove cleared a bit two cycles before a compare of its set"
     pipe[4].valid & pipe[4].mask[g] & pipe[6].valid & pipe[6].kind = REMOVE & pipe[6].mask[g]
   endexists;
 
-cover "remove wrote its bits as a transaction to its set took them"
+cover "flop read takes a remove's bits from the merged-row register"
   WAYS < 8 | exists g: granule_t do
-    pipe[3].valid & pipe[3].mask[g] & pipe[6].valid & pipe[6].kind = REMOVE & pipe[6].mask[g]
+    pipe[2].valid & pipe[2].mask[g] & pipe[5].valid & pipe[5].kind = REMOVE & pipe[5].mask[g]
+  endexists;
+
+cover "flop read takes the bits of the write register"
+  exists g: granule_t do
+    pipe[2].valid & pipe[2].mask[g] & pipe[6].valid & pipe[6].kind != REPLAY & pipe[6].mask[g]
   endexists;

@@ -63,23 +63,29 @@ also waits while the completion queue is full (``cpl_ready`` low). Commands
 enter a queue of two places, and the slot prefetch holds two slots, so a
 command can start in every cycle.
 
-Each bank has its macros, the valid flops and two merged-row registers. A
-transaction visible at the bank in cycle t reads the row at the end of t + 2,
-takes the set's valid bits from the flops in t + 3, compares in t + 4 and
-returns its result in t + 5. Every transaction loads its merged row, with the
-valid bits after it, into the merged-row register at the end of its compare,
-and the row held there moves to the previous register. At the end of t + 5 an
-insert writes the merged row to the macros, and an insert or a remove writes
-the bits to the flops, both from the merged-row register. Removes and replays
-leave the row unchanged and only read, and inserts renumber the ranks of their
-merged row.
+Each bank has its macros, the valid flops, two merged-row registers and the
+valid write register. A transaction visible at the bank in cycle t reads the
+row from the macros and the set's valid bits from the flops at the end of
+t + 2, captures the row at the end of t + 3, compares in t + 4 and returns its
+result in t + 5. Every transaction loads its merged row, with the valid bits
+after it, into the merged-row register at the end of its compare, and the row
+held there moves to the previous register. At the end of t + 5 an insert
+writes the merged row to the macros, and an insert or a remove loads the bits
+into the write register, which writes them to the flops at the end of t + 6.
+Removes and replays leave the row unchanged and only read, and inserts
+renumber the ranks of their merged row.
 
-Only a transaction to the set from t - 2 has an update that the macros and
-flops lack at the read. The bits then come from the merged-row register in
-t + 3, and the compare takes that transaction's row from the merged-row
-register, or from the previous register when a transaction at the bank from
-t - 1 has loaded its own row since. Otherwise the compare takes the captured
-row and bits. The model also contains the nearly-full map with its margin, the
+The flops read at t + 2 lack the bits of transactions to the set from t - 2,
+t - 3 and t - 4. The read takes the bits of a transaction from t - 3 from the
+merged-row register, or else those of one from t - 4 from the write register,
+whose write to the flops lands at the end of the same cycle. In t + 3 the
+compare's select takes the row and bits of a transaction to the set from
+t - 2, the row from the merged-row register, or from the previous register
+when a transaction at the bank from t - 1 has loaded its own row since.
+Otherwise the compare takes the captured row and the bits read at t + 2. The
+macros lack only the row of an insert from t - 2, because the start rule
+keeps every start three cycles after an insert off the bank. The model also
+contains the nearly-full map with its margin, the
 top merge, the result queue and its credits, and the record pipeline (read,
 decide with forwarding from the write stage, write, with a stall when a read
 meets a write on one macro). Beside these it holds the slot records, waiter
@@ -119,8 +125,9 @@ model covers the first three. The start rule is the scheduler's, and the
 bank's own assertion of it is not modelled, because the weakened variants
 must show what the bank does after a wrong start. The model keeps one row
 and one set of valid flops for each granule, not 256 sets a bank, and no set
-address can alias another. The merged-row registers are cleared in the model
-once no transaction can read them again, to keep the state space small.
+address can alias another. The merged-row and write registers are cleared in
+the model once no transaction can read them again, to keep the state space
+small.
 
 The pipeline model has no zero-fill revision. The revision changes the code
 that a compare returns, not the bank's timing or bypasses, and the hazard
@@ -194,21 +201,21 @@ two or three cycles ahead of another transaction to its set can happen.
      - 4
      - 4, 1, 1, 2, 1, 1
      - 1,147,527
-     - 11 s
+     - 12 s
    * - pipeline model, waiter lists
      - 4, reads and writes of granule 0
      - 4
      - 8
      - 3, 1, 1, 2, 1, 1
      - 9,871,319
-     - 158 s
+     - 156 s
    * - pipeline model, two sets in bank 0
      - 3, commands 4 to 9
      - 4
      - 8
      - 3, 1, 1, 2, 1, 1
      - 1,591,476
-     - 26 s
+     - 23 s
 
 Times are wall times of the verifier alone on 8 threads. The message model
 runs are from an earlier ``make model`` on a machine shared with other jobs,
@@ -220,10 +227,11 @@ about a minute. The run with one set filled has a result queue of 4, because
 three credits cannot fill a set of four ways within the window of the margin.
 Cover properties check that the filled set, the folded waiter held again and
 a forward from a held write are reached in every run of the pipeline model,
-and that a zero-fill from a held trim is reached in both zero-fill runs. In the
-runs with 8 ways, a remove two cycles ahead of a compare of its set and a
-remove three cycles ahead of another transaction's flop read of its set are
-reached. In the run with two sets in bank 0, an insert starts in the cycle
+and that a zero-fill from a held trim is reached in both zero-fill runs. Every pipeline
+run reaches a flop read that takes the bits of an insert or a remove from the
+write register. In the runs with 8 ways, a remove two cycles ahead of a
+compare of its set is reached, and so is a remove three cycles ahead of a
+flop read of its set, which takes the bits from the merged-row register. In the run with two sets in bank 0, an insert starts in the cycle
 after an insert to the other set, and a compare takes its row from the
 previous register.
 
@@ -234,8 +242,8 @@ Each design choice is a constant of the models, and ``make model`` also runs
 every weakened variant and requires the error it names. Each counterexample
 is kept as a testbench input in ``tests/cases``, and those of the pipeline's
 start rule and bypasses in ``tests/cases/release2``. The variants of the
-previous register, the valid read cycle and the gap at one set run on the
-model with two sets in bank 0 and 8 ways. The previous register needs the
+previous register, the flop read without the merged-row register and the gap
+at one set run on the model with two sets in bank 0 and 8 ways. The previous register needs the
 other set of bank 0, and with 4 ways a set takes an insert only while empty,
 so no remove can come three cycles before another transaction to its set.
 The renumbering variant needs an entry that outlives four inserts to its set,
@@ -276,9 +284,12 @@ makes safe.
    * - no row bypass from two cycles ahead (the captured row always)
      - compare used a stale row
      - ``bypass_insert_two_ahead``
-   * - valid flops read in the macro read cycle
+   * - flop read without the bits of the merged-row register
      - compare used stale valid bits (a remove three cycles ahead)
      - ``valid_read_cycle``
+   * - flop read without the bits of the write register
+     - compare used stale valid bits (an insert four cycles ahead)
+     - ``valid_write_register``, ``valid_read_cycle``
    * - one merged-row register (the compare takes it after a transaction to
        another set in the cycle between)
      - compare used a stale row
@@ -354,10 +365,10 @@ Decisions recorded in the specification
   for the trim, and the read's next lookup no longer finds the trim.
 * The nearly-full margin is 3 at every ``WAYS``, because it counts starts in
   flight, not ways.
-* The valid flops of a set must be read in the cycle after the macro read.
-  Read in the macro read cycle, they miss the bits that a remove of the set
-  three cycles ahead writes at the end of that cycle, and the bypass covers
-  only the transaction two cycles ahead.
+* The valid flops of a set are read in the macro read cycle, when they miss
+  the bits of the transactions to the set from three and four cycles before.
+  Both bypasses are needed at the read, because the compare's select covers
+  only the transaction two cycles before.
 * A replay or a remove loads the merged-row register like an insert, so that
   the bypass can take the register of any transaction two cycles ahead. A
   replay does not write the valid flops, and only an insert writes the
@@ -408,7 +419,7 @@ does not cover two record words of one result on one macro, a low
 ``dec_ready``, or slot reuse (it has as many slots as pieces). The message
 model covers reuse with three pieces and two slots only.
 
-The cases testbench does not yet play the six cases in
+The cases testbench does not yet play the seven cases in
 ``tests/cases/release2``, whose start cycles assume the final start rule and
 the unit's prefetch and command queues. ``start_spacing_one_set`` and
 ``bypass_oldest_update`` were written for the first design's start rule and

@@ -364,7 +364,7 @@ feeds the next cycle's compare. The read of the flops and the write of the
 bits each have a cycle of their own, because the 256-way read select and the
 per-set enables span the whole bank: with the read in the capture cycle and
 the write straight from the result, the first global route of the bank
-missed setup by 225 ps on the read and by 133 ps on the enables (run record
+missed setup by 225 ps on the read and by 132 ps on the enables (run record
 ``r22_removes_without_write_back``).
 
 An insert uses the macros twice and a remove or a replay once, so one command
@@ -412,7 +412,8 @@ Scheduler and queues
 ~~~~~~~~~~~~~~~~~~~~
 
 The scheduler picks at most one transaction a cycle, in the order remove,
-replay, command, from the heads of its queues. A transaction needs a result
+replay, command, from the heads of its queues, and a lower priority never
+takes a bank that a waiting higher priority needs. A transaction needs a result
 credit, and each bank it uses must be free under the start rule. For the rule
 the scheduler keeps, for each bank, the set of the start in the cycle before
 and a three-cycle history of insert starts. A command also waits while
@@ -1056,11 +1057,17 @@ die-area goals are listed against these outlines in signoff/pending.
 
 Each bank holds its macros upright in facing pairs (``MY`` then ``R0``), so
 the pin edges of a pair face a compare channel for four ways. With five macros
-at ten ways, the fifth faces a channel of its own at the east edge. The bank's ports
-are on the edge facing the spine, and a halo runs along each macro pin edge.
-The hazard partition stacks its slot table macros on its east side facing west
-and its link macros on its west side facing east, two above and two below a
-port window of about 40 um level with the spine. The clock trunk climbs the
+at ten ways, the fifth faces a channel of its own at the east edge. The valid
+array (its flops, its read select up to the register of the bits read, and
+the clock and enable gates in front of the flops) is a placement group in a
+region along the bank's east edge, sized from its cell area at the placement
+density (20.3 um of the 33 um channel), so that the fifth macro's capture and
+compare keep the rest of the channel. Only the set, the bits read and the bits
+written cross from it to the compare. The bank's ports are on the edge facing
+the spine, and a halo runs along each macro pin edge. The hazard partition
+stacks its slot table macros on its east side facing west and its link macros
+on its west side facing east, two above and two below a port window of 51 um
+level with the spine. The clock trunk climbs the
 channel between the west and east banks from the south edge.
 
 Partitions route signals on M2 to M5 and have their supply pins on M5 straps.

@@ -6,4 +6,4 @@ set tie_width 1.35
 set tie_pitch 5.4
 # centre of the first strap. The straps' edges lie midway between rails; a bank's straps stand at the same
 # heights in both of its orientations, and the hazard partition's keep clear of its upper edge
-set tie_offsets {ocu_index_bank 3.24 ocu_hazard 1.62}
+set tie_offsets {ocu_index_bank 3.78 ocu_hazard 1.62}

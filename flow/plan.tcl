@@ -1,13 +1,15 @@
 # top geometry in um, from which every level takes its outline
 set spine 12.0
 set channel 12.0
-set west_column 10.0
+# the west column holds a supply strap of each net beside its edge strap, which 10.8 um had no room for
+set west_column 11.0
 set north_strip 6.0
 set east_strip 5.0
-# the port window sets the bank height. At 51 um the banks are 103.68 um tall, a height at which the top's M8
-# straps cross a bank at the same heights in both its orientations, and the die comes out at 2:1 with a north
-# strip of 12 um, where 40 um left it 35 um deep once the banks had grown
-set port_window 51.0
+# the port window sets the bank height. At 53.5 um the banks are 104.76 um tall: the top's M8 straps cross a
+# bank at the same heights in both its orientations, the spine between the rows keeps 11.88 um on the 2.16 um
+# grid, and the die comes out at 2:1 with a north strip of 7.56 um, where 40 um left it 35 um deep once the
+# banks had grown
+set port_window 53.5
 
 # the hazard partition stacks two slot table macros above the port window and two below, and its height
 # sets the two bank rows and the spine between them

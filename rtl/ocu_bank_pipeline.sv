@@ -214,8 +214,8 @@ module ocu_bank_pipeline
                          : (pending && pending_set == stage_2.set) ? pending_valid
                          : flop_valid;
 
-  // bypass select, decoded a cycle ahead; only a transaction two cycles earlier has an update that the macros
-  // and the valid flops do not yet hold, and a transaction in the cycle between moves its row to previous_q
+  // bypass select, decoded a cycle ahead; only a transaction two cycles earlier has an update that neither the
+  // macros nor the registered valid bits hold, and a transaction in the cycle between moves its row to previous_q
   logic match_5;
   logic take_merged_next;
   logic take_previous_next;

@@ -123,6 +123,71 @@ and that cycle is lost when no remove waits; the remaining 0.07 is the wait for
 completions. Replays are 30 in 8,000 commands, so second waiters cost almost
 nothing here.
 
+The bank at global route
+------------------------
+
+The decision rests on placement, but the bank was also taken through its clock
+tree and global route to see what placement hides. The first RTL placed at
++66.8 ps and then missed setup by 225 ps at global route, with 2,453 tracks
+of overflow after the router's passes (20 for the first design). The worst
+path ran from a valid flop, whose clock behind its gate arrived 230 ps late on
+long gated nets, through the 256-way read select and the count into
+``valid_count``; the next ran from the result register's set through the
+per-set enables to the sets' clock gates (-132 ps). The placer had spread the
+valid flops over all three channels, so their select lines, gated clocks and
+enables crossed the rows below the macros, where the congestion lay.
+
+Two changes followed. In the RTL (bc81067), the flops are read in the macro
+read cycle and the bits registered, with the updates of the transactions three
+and four cycles ahead taken from the merged-row register and a new write
+register, and the flops are written from that register a cycle after the
+result, each set's enable one gate from two one-hot halves of its number. In
+the floorplan (73eb675), the flops, their read select and their clock and
+enable gates form a placement group in a region along the east edge. Four
+tries were needed there. The scan swap creates new flops, which left the
+group: a group of the flops alone was emptied (-702 ps), and one that also
+held the read select and the gates kept those in the region while the flops
+stayed in the middle (-261 ps, 346,819 tracks over). The scan swap now keeps
+a flop in its group. A region over the whole east channel then pushed the
+fifth macro's own capture and compare out of it (-254 ps, 74,384 tracks
+over). The region that stands is sized from the group's cell area at the
+placement density, 20.3 um along the east edge: placement +65.3 ps, global
+route -121 ps before repair and +1.5 ps after it (an input port path), with
+79 tracks of overflow left.
+
+.. list-table:: Bank, slow corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - placed setup
+     - global route setup after repair
+     - overflow left, tracks
+   * - first RTL, no region
+     - +66.8 ps
+     - -224.8 ps
+     - 2,453
+   * - registered read, no region
+     - +85.2 ps
+     - -435.0 ps
+     - not read
+   * - registered read, group of the flops alone, emptied by the scan swap
+     - +59.8 ps
+     - -701.8 ps
+     - not read
+   * - registered read, group without its flops after the scan swap
+     - +51.0 ps
+     - -260.6 ps
+     - 346,819
+   * - registered read, region of the whole channel
+     - -40.4 ps
+     - -254.0 ps
+     - 74,384
+   * - registered read, sized region
+     - +65.3 ps
+     - +1.5 ps
+     - 79
+
 Floorplan
 ---------
 

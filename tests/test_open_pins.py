@@ -41,19 +41,19 @@ def obstructed(text, x, y):
 def test_supply_straps_become_pins_under_the_ties(tmp_path):
     result, text = abstract(tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "32 VDD pins, 33 VSS pins" in result.stdout
+    assert "34 VDD pins, 35 VSS pins" in result.stdout
 
-    # both orientations of a bank have VSS straps at 3.24 + 5.4 k, VDD ones only from 5.94 to 92.34
+    # both orientations of a bank have VSS straps at 3.78 + 5.4 k, VDD ones only from 6.48 to 98.28
     vss = pin_rects(text, "VSS")
     assert [round((low + high) / 2, 2) for x, low, _, high in vss if x == 3.696] == \
-        [round(3.24 + 5.4 * k, 2) for k in range(18)]
+        [round(3.78 + 5.4 * k, 2) for k in range(19)]
 
     # a strap that ends under a tie has no pin there
-    assert min(low for x, low, _, _ in vss if x == 14.496) == 18.765
+    assert min(low for x, low, _, _ in vss if x == 14.496) == 19.305
     vdd = pin_rects(text, "VDD")
-    assert (3.504, 10.665, 3.624, 12.015) in vdd
-    assert (3.504, 97.065, 3.624, 98.289) not in vdd
-    assert min(low for x, low, _, _ in vdd if x == 14.304) == 16.065
+    assert (3.504, 5.805, 3.624, 7.155) in vdd
+    assert (3.504, 103.005, 3.624, 104.355) not in vdd
+    assert min(low for x, low, _, _ in vdd if x == 14.304) == 16.605
     assert all(round(high - low, 3) == 1.35 for _, low, _, high in vdd + vss)
     assert "RECT  0 0.261 0.018 0.279 ;" in text
 
@@ -81,7 +81,7 @@ def test_without_layout_notches_keep_their_depth(tmp_path):
 
 
 def test_partition_without_supply_straps_fails(tmp_path):
-    text = (CASES / "bank.lef").read_text().replace("        RECT  3.696 -0.009 3.816 98.289 ;\n        RECT  14.496 14.064 14.616 98.289 ;\n", "")
+    text = (CASES / "bank.lef").read_text().replace("        RECT  3.696 -0.009 3.816 104.769 ;\n        RECT  14.496 14.064 14.616 104.769 ;\n", "")
     text = text.replace("      LAYER M5 ;\n    END\n  END VSS", "    END\n  END VSS")
     result, _ = abstract(tmp_path, text=text)
     assert result.returncode != 0

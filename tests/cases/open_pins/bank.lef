@@ -5,7 +5,7 @@ DIVIDERCHAR "/" ;
 MACRO ocu_index_bank
   FOREIGN ocu_index_bank 0 0 ;
   CLASS BLOCK ;
-  SIZE 30.000 BY 98.280 ;
+  SIZE 30.000 BY 104.760 ;
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
@@ -27,8 +27,8 @@ MACRO ocu_index_bank
     USE POWER ;
     PORT
       LAYER M5 ;
-        RECT  3.504 -0.023 3.624 98.289 ;
-        RECT  14.304 14.064 14.424 98.289 ;
+        RECT  3.504 -0.023 3.624 104.769 ;
+        RECT  14.304 14.064 14.424 104.769 ;
       LAYER M2 ;
         RECT  0 0.261 0.018 0.279 ;
     END
@@ -38,8 +38,8 @@ MACRO ocu_index_bank
     USE GROUND ;
     PORT
       LAYER M5 ;
-        RECT  3.696 -0.009 3.816 98.289 ;
-        RECT  14.496 14.064 14.616 98.289 ;
+        RECT  3.696 -0.009 3.816 104.769 ;
+        RECT  14.496 14.064 14.616 104.769 ;
     END
   END VSS
   OBS

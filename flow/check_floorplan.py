@@ -302,7 +302,7 @@ def check(level, folder, settings_dir):
                 scan_loads.setdefault(net, []).append((name, "QN"))
             elif cell in PARTITIONS and pin.startswith("scan_in["):
                 scan_loads.setdefault(net, []).append((name, "scan_out" + pin[len("scan_in"):]))
-            elif pin == "A" and cell.startswith(("BUF", "INV", "HB")):
+            elif pin == "A" and cell.startswith(("BUF", "INV", "CKINV", "HB")):
                 passes.setdefault(net, []).append(name)
 
     def next_flops(net, depth=0):

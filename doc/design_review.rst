@@ -615,8 +615,9 @@ record a case that was worked and found sound.
      - Pipeline model with the valid flops, update register and capture
        cycle as the plan states them. Bench case in one set, remove then
        overlapping insert and insert then insert at spacings 2 to 6.
-     - plan changed: the bits are read in t + 3 and captured with the row at
-       the end of t + 3
+     - plan changed, then the read moved to t + 2 with bypasses from t - 3 and
+       t - 4 for timing; passed: pipeline model (both bypass variants caught),
+       cases same_set and remove_distance
    * - W2
      - Bank timing lets the compare in t + 4 take the bits of a transaction
        from t - 2 from its update register. That register holds them only in
@@ -634,8 +635,7 @@ record a case that was worked and found sound.
        register of that select.
      - Pipeline model as for W1. Bench case with a remove or replay of
        another set between two transactions of one set two cycles apart.
-     - plan changed: the select is decided in t + 3, and the update travels in
-       the merged-row registers, which keep two transactions
+     - plan changed; passed: pipeline model, cases same_set
    * - W3
      - Many removes between two inserts. A set filled to ten ways holds ranks
        9 to 0. Removes of the entries at ranks 1 to 8 leave ranks 9 and 0,
@@ -645,7 +645,7 @@ record a case that was worked and found sound.
      - none
      - None.
      - Full set run at 10 ways with removes between inserts.
-     - plan unchanged
+     - passed: cases age_order, pipeline model rank checks
    * - W4
      - A lookup after a remove of one set, at each spacing. From t - 1 it is
        refused by the first rule. With W1 and W2 fixed, a remove from t - 2
@@ -656,7 +656,7 @@ record a case that was worked and found sound.
      - none
      - None, once W1 and W2 are fixed.
      - As W1.
-     - plan changed as W1 and W2, and rows now written at the end of t + 5
+     - passed: cases remove_distance at distances 1 to 8, pipeline model
    * - W5
      - A remove and an insert to one set in adjacent cycles, in either
        order. The second is refused by the first rule and starts two cycles
@@ -665,7 +665,7 @@ record a case that was worked and found sound.
      - none
      - None beyond W2.
      - As W2.
-     - plan changed as W2
+     - passed: cases same_set, pipeline model same-set variant caught
    * - W6
      - A folded replay over a renumbered row. Set 5 holds write A (rank 3),
        write S (rank 2), write F held on S (rank 1) and read G (rank 0). A's
@@ -677,7 +677,7 @@ record a case that was worked and found sound.
      - none
      - None.
      - Pipeline model, fold after a renumbering insert. Holds run.
-     - plan unchanged
+     - passed: cases folded_replay, holds run
    * - W7
      - A set under the margin of 3. Transaction A at set 5 in t. Starts in
        t + 1 to t + 6 issue without its result. The first rule refuses set 5
@@ -690,9 +690,7 @@ record a case that was worked and found sound.
      - none
      - None.
      - Pipeline model with a set of ``WAYS`` entries. Full set run.
-     - plan changed: with the insert's write three cycles after its read and
-       no spacing of inserts, the count is worked again in Nearly-full rule
-       and stays at three
+     - passed: pipeline_fill run and the margin variant, full set runs
    * - W8
      - Reset of the valid flops. All flops reset synchronously, and the plan
        writes each set's bits through a per-set enable. If that enable is a
@@ -706,8 +704,8 @@ record a case that was worked and found sound.
        takes priority over the update write.
      - Four-state reset simulation. Reset runs in mid-traffic and a command
        in the first cycle after ready.
-     - plan changed: per-set clock gates opened by the write or the reset, and
-       the reset wins
+     - plan changed; passed: cases reset_clears_index and reset_every_bank,
+       four-state reset check on the RTL
    * - W9
      - Scan. A shift fills the 2,560 valid flops of a bank with the shifted
        pattern, while the macro rows keep their old entries. A set bit then
@@ -721,8 +719,8 @@ record a case that was worked and found sound.
        the new chain lengths.
      - Scan shift simulation through every chain, then a core reset and a
        command after ready.
-     - plan changed: a core reset follows any shift; chain lengths are taken
-       from the placed design
+     - plan and integration notes changed; scan shift passes on every placed
+       level
    * - W10
      - The zero-fill type decode. A read covered by trims T0 (rank 4) and T1
        (rank 2) of set 5, with a removed write still in the row at rank 3,
@@ -734,7 +732,7 @@ record a case that was worked and found sound.
      - None.
      - Forward run on the zero-fill revision with a removed entry between
        two covering trims.
-     - plan unchanged
+     - passed: every bench run of the zero-fill revision on the new RTL
    * - W11
      - Netlist freeze and ECO still describe the frozen bank of the first
        design (9,084 to 9,177 cells, 2,356 registers, no flop added).
@@ -745,8 +743,8 @@ record a case that was worked and found sound.
        that the patch and its layout stage run again on it, with the figures
        of that run.
      - ECO equivalence and ECO sign-off on the new base.
-     - answered at the decision on the change: a new base gets its own freeze,
-       and the patch runs again on it
+     - plan changed: release 1.2 keeps the first base, and the ECO is redone
+       on the new one at closure
    * - W12
      - The latency burst. Commands to one bank at edges 0, 3 and 4 start in
        cycles 1, 4 and 7 and decide at edges 13, 16 and 19, as stated. With
@@ -759,11 +757,10 @@ record a case that was worked and found sound.
      - none
      - None.
      - Latency bench case, edges 0, 3 and 4 to one bank.
-     - plan changed: with the new rule and the pipeline table corrected (it
-       had counted one cycle too many before the command's pick, which the
-       testbench showed), the burst starts in cycles 0, 4 and 5 and decides
-       at edges 12, 16 and 17; the cases testbench measures 12, 13 and 13
-       edges after each command
+     - plan changed, with the pipeline table corrected (it had counted one
+       cycle too many before the command's pick): decisions at edges 12, 16
+       and 17; the cases testbench measures 12, 13 and 13 edges after each
+       command
    * - W13
      - Commands to one bank at edges -10, -7, -6, -1 and 0 start in cycles
        -9, -6, -3, 0 and 3, so the last decides 15 edges after its command
@@ -809,7 +806,8 @@ record a case that was worked and found sound.
        2:1 shape kept, for example a taller die with the hazard partition
        derived again, and correct the flop count in Sizing.
      - Floorplan check in CI. Placement run of Release 2.
-     - open until the new synthesis and floorplan
+     - plan changed: outlines, window and die derived from the new synthesis
+       (run record r22)
    * - W16
      - The per-set enable is not defined. As a hold mux on each flop, the
        10,240 valid flops of the four banks are clocked every cycle, which
@@ -820,7 +818,8 @@ record a case that was worked and found sound.
        and the reset forcing of W8, named under Partitions and ports. Logic
        power taken again from the workload run.
      - Power and static IR drop of the Release 2 bank run.
-     - plan changed: one clock gate a set
+     - plan changed: synthesis infers two gates a set, their enables one gate
+       from two one-hot halves of the set number
    * - W17
      - The renumbering compares the ranks of ten ways pairwise (45 four-bit
        compares) and counts up to nine valid entries below each, from the
@@ -831,7 +830,8 @@ record a case that was worked and found sound.
      - Budget the renumbering in Timing budgets, or show that it runs beside
        the tag compares and give its depth.
      - Bank synthesis timing report.
-     - open until the new synthesis
+     - measured: the renumbering is on the bank's worst placed path, +60.1 ps
+       at SS
    * - W18
      - Two kept rows. With an insert to set 5 at t - 4, the next inserts
        fall at t - 2 or t - 1 but not both, so one other row is merged
@@ -843,8 +843,7 @@ record a case that was worked and found sound.
      - none
      - None.
      - Pipeline model, inserts at t - 4 and t - 2 before a compare at t.
-     - plan changed: the insert writes at the end of t + 5, so only a
-       transaction from t - 2 is unseen and two kept rows cover it
+     - plan changed; passed: pipeline model, one-register variant caught
    * - W19
      - Pairs, back-to-back starts, result order and credits. A pair starts
        only when both banks pass the rule and writes both rows at t + 7.
@@ -856,7 +855,7 @@ record a case that was worked and found sound.
      - none
      - None.
      - Workload run. Pipeline model, deadlock check.
-     - plan unchanged
+     - passed: workload and stress runs, pipeline model deadlock check
    * - W20
      - Stepping the three start rules with removes first, commands always
        waiting at one bank, one remove per command returned 20 to 100 cycles
@@ -870,8 +869,8 @@ record a case that was worked and found sound.
        command", or refuse an insert two cycles after an insert, which gave
        3.01 to 3.46 in the same stepping.
      - One-bank throughput runs, plain and with every second piece held.
-     - plan changed: the write moved to t + 5, the rule keeping inserts apart
-       was dropped, and the same stepping gives 3.00
+     - plan changed; measured 3.008 to 3.015 plain and 3.287 to 3.305 with
+       pairs over seeds 1 to 8
    * - W21
      - The names table gives ``WAYS`` as 8, while Index (2,560 flops at ten
        ways), Pipeline (640-bit row), Sizing and the interface's CONFIG use
@@ -928,4 +927,4 @@ answers.
      - minor
      - Cut the state field to 2 bits, if the fallback is taken.
      - Record layout in the plan.
-     - fallback not taken
+     - plan changed

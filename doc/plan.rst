@@ -973,10 +973,10 @@ figures below are from the synthesis and placement of run record
      - 20,000
      - 20,000
    * - cells, synthesis
-     - 14,195
+     - 13,634
      - 12,727
    * - cell area with scan flops
-     - 2,850 um2
+     - 2,809 um2
      - 2,309 um2
    * - macros
      - 5 of 16.72 x 84.00 um
@@ -988,26 +988,32 @@ figures below are from the synthesis and placement of run record
      - 52%
      - 54%
    * - height
-     - (4 x 42 + 51 - 12) / 2, on the row grid 103.68 um
-     - 2 x 103.68 + 12, on the row grid 219.24 um
+     - (4 x 42 + 53.5 - 12) / 2, on the row grid 104.76 um
+     - 2 x 104.76 + 12, on the row grid 221.40 um
    * - width, area over height
-     - (2,850 + 7,022) / 0.52 / 103.68, on the grid 183.168 um
-     - (2,309 + 4,213) / 0.54 / 219.24, on the grid 55.296 um
+     - (2,809 + 7,022) / 0.52 / 104.76, on the grid 180.576 um
+     - (2,309 + 4,213) / 0.54 / 221.40, on the grid 54.864 um
 
 The heights come first. The hazard partition stacks four 42 um macros around a
 port window, and the two bank rows with the spine between them match its
 height, so the spine lines up with the port window. A bank row holds an
 upright 84 um macro and the port registers between the macros and the spine.
 The widths follow from the areas, snapped to the placement grid. The window
-is the one free choice. At 51 um the die comes out at 2:1 with the least
-north strip that keeps the bank height on the pitch of the top's M8 straps in
-both bank orientations (103.68 um, as 98.28 um was). The first design used
-40 um, which with the grown banks would have left a 2:1 die of 486 x 243 um
-with a north strip 35 um deep.
+is the one free choice. A bank height must put the top's M8 tie straps (at
+3.78 + 5.4 k um from a bank's lower edge) at the same heights in both bank
+orientations, which holds at 7.56 + 5.4 n um, and must leave a spine of
+11.88 um when the upper row is snapped to the 2.16 um grid, which holds for
+odd n. At 53.5 um the window gives 104.76 um, and the die comes out at 2:1
+with a north strip of 7.56 um. The first design used 40 um, which with the
+grown banks would have left a 2:1 die of 486 x 243 um with a north strip 35 um
+deep; a height of 103.68 um left a spine of 10.8 um, and the top's placement
+then spilled the nearly-full map into the channels (run record
+``r22_removes_without_write_back``).
 
 The die is exactly 2:1 and is sized from the partitions, strips and channels.
-Its width is set by the banks, the hazard partition and the channels, and
-half of it leaves a north strip of 11.88 um.
+Its width is set by the banks, the hazard partition, the channels and a west
+column of at least 11 um, which holds a supply strap of each net beside its
+edge strap, and half of it leaves a north strip of 7.56 um.
 
 .. list-table::
    :header-rows: 1
@@ -1016,15 +1022,15 @@ half of it leaves a north strip of 11.88 um.
    * - Across, west to east
      - um
    * - west column (command and register pins, input registers, synchronizers)
-     - 12.096
+     - 13.392
    * - bank, channel, bank, channel
-     - 183.168 + 11.664 + 183.168 + 11.664
+     - 180.576 + 11.664 + 180.576 + 11.664
    * - hazard partition
-     - 55.296
+     - 54.864
    * - east strip (decision queue and output register)
      - 5.184
    * - die width
-     - 462.24
+     - 457.92
 
 .. list-table::
    :header-rows: 1
@@ -1033,14 +1039,14 @@ half of it leaves a north strip of 11.88 um.
    * - Down, north to south
      - um
    * - north strip (completion input register)
-     - 11.88
+     - 7.56
    * - bank, spine, bank, or the hazard partition
-     - 103.68 + 10.8 + 103.68 = 218.16, or 219.24
+     - 104.76 + 11.88 + 104.76 = 221.40, the hazard partition's height
    * - die height
-     - 231.12
+     - 228.96
 
 Every channel is below the 12 um allowed: 11.664 um between partitions and
-10.8 um for the spine. The die of the first design was 432 x 216 um, and its
+11.88 um for the spine. The die of the first design was 432 x 216 um, and its
 die-area goals are listed against these outlines in signoff/pending.
 
 .. code-block:: text
@@ -1061,12 +1067,12 @@ at ten ways, the fifth faces a channel of its own at the east edge. The valid
 array (its flops, its read select up to the register of the bits read, and
 the clock and enable gates in front of the flops) is a placement group in a
 region along the bank's east edge, sized from its cell area at the placement
-density (20.3 um of the 33 um channel), so that the fifth macro's capture and
+density (20.3 um of the 32.3 um channel), so that the fifth macro's capture and
 compare keep the rest of the channel. Only the set, the bits read and the bits
 written cross from it to the compare. The bank's ports are on the edge facing
 the spine, and a halo runs along each macro pin edge. The hazard partition
 stacks its slot table macros on its east side facing west and its link macros
-on its west side facing east, two above and two below a port window of 51 um
+on its west side facing east, two above and two below a port window of 53.5 um
 level with the spine. The clock trunk climbs the
 channel between the west and east banks from the south edge.
 
@@ -1436,9 +1442,9 @@ The estimate allowed 20,000 cells a bank, but a bank of the first design held
 about 2,300 flops (the captured row, two bypass rows and the pipeline) and a
 compare of ten ways that synthesizes to about 7,000 gates. Release 2 keeps the
 valid bits in flops (see Index), 2,560 more flops a bank with their per-set
-clock gates and read select, and a bank synthesizes to 14,195 cells, the
-hazard partition to 12,727 and the top to 12,822, 82,329 in all (run record
-``r22_removes_without_write_back``), 27% short of the estimate. Nothing was
+clock gates and read select, and a bank synthesizes to 13,634 cells, the
+hazard partition to 12,727 and the top to 12,869, 80,132 in all (run record
+``r22_removes_without_write_back``), 28% short of the estimate. Nothing was
 added or cut to move the count.
 
 Verification

@@ -303,10 +303,10 @@ router's violations.
      - PASS, PASS, OPEN (goals, listed); zero-fill bank PASS, top OPEN (the same row); DRC seeds 24 to 26 pass
    * - ``r22_removes_without_write_back``
      - all three levels, RTL freeze 2
-     - placement
-     - +66.8, +67.0, +23.7
-     - 0
+     - placement; the bank also through global route
+     - +60.1, +56.9, -4.2; bank -13.6 after global route
+     - 0, 0, -4.2 at placement; bank -16.4 after global route
      - not read
+     - bank 152
      - n/a
-     - n/a
-     - one bank 3.287 to 3.305 with pairs and 3.008 to 3.015 plain; cells 14,195, 12,727, 12,822; die 462.24 x 231.12 um; adopted
+     - one bank 3.287 to 3.305 with pairs and 3.008 to 3.015 plain; cells 13,634, 12,727, 12,869; die 457.92 x 228.96 um; adopted

@@ -368,10 +368,10 @@ stitched by location within each partition after synthesis.
      - ``reg_clk``
 
 The placed netlists of run ``r22_removes_without_write_back`` have chains of
-2,432 flops in each bank, 1,867 and 1,866 in the hazard partition, 3,397 on
-``core_clk`` and 47 on ``reg_clk`` at the top. The longest is top chain 10.
-Each bank's chains hold its 2,560 valid flops, which decide what the index
-holds, so the core must be reset after a shift before it is used again.
+2,463 and 2,462 flops in each bank, 1,867 and 1,866 in the hazard partition,
+3,397 on ``core_clk`` and 47 on ``reg_clk`` at the top. The longest is top
+chain 10. Each bank's chains hold its 2,560 valid flops, which decide what the
+index holds, so the core must be reset after a shift before it is used again.
 Chains of odd length invert, since the scan flop has only an inverting output.
 The project's scan shift check flushes a pattern through every chain.
 

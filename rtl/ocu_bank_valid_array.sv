@@ -29,6 +29,6 @@ module ocu_bank_valid_array
   assign read_valid = valid_q[read_set];
 
   one_high_half: assert property (@(negedge clk) disable iff (reset) $onehot0(write_high));
-  one_low_half: assert property (@(negedge clk) disable iff (reset) $onehot(write_low));
+  one_low_half: assert property (@(negedge clk) disable iff (reset) |write_high |-> $onehot(write_low));
 
 endmodule

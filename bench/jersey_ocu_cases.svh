@@ -658,3 +658,93 @@
     foreach (pair_check_read[i])
       expect_release(pair_check_read[i], V_ISSUE, -1, pair_check_high[i], "two_granule_removes_clear read released");
   endtask
+
+  // a write in each of the 256 sets of every bank, read back through a forward while it is outstanding,
+  // a quarter of the sets at a time so that 520 slots are held
+  function automatic logic [42:0] every_set_granule(int bank, int set);
+    return set_granule(140, bank, set, 1 + bank);
+  endfunction
+
+  function automatic int every_set_start(int bank, int set);
+    return (set + bank) % 8;
+  endfunction
+
+  function automatic int every_set_length(int bank, int set);
+    return 32 - every_set_start(bank, set) - set % 4;
+  endfunction
+
+  task automatic case_every_set();
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      int next;
+      int first;
+      int write [4][64];
+      int read [4][64];
+      int spacer [4][2];
+      longint base;
+      longint at;
+
+      // In each bank the reads trail the writes by one set. Every read's lookup then follows an insert into an
+      // empty set and every write follows another insert, so a set whose valid bits copy the bank's last written
+      // row puts its write in a way that its read no longer sees. Spacer writes into empty sets of the next
+      // quarter keep that order for the first write and the last read. Commands transfer at every second edge,
+      // eight edges apart in a bank, so that each lookup finds the previous insert of its bank already written
+      // into the valid flops.
+      next = 64 * ((quarter + 1) % 4);
+      first = pushed;
+      base = cycle + 4;
+      at = base;
+      for (int bank = 0; bank < 4; bank++) begin
+        spacer[bank][0] = push(OP_WRITE, block(set_granule(141, bank, next, 2), 0), 32, -1, at);
+        at += 2;
+      end
+      for (int i = 0; i <= 64; i++) begin
+        if (i < 64)
+          for (int bank = 0; bank < 4; bank++) begin
+            int set;
+            set = 64 * quarter + i;
+            write[bank][i] = push(OP_WRITE, block(every_set_granule(bank, set), every_set_start(bank, set)),
+                                  every_set_length(bank, set), -1, at);
+            at += 2;
+          end
+        else
+          for (int bank = 0; bank < 4; bank++) begin
+            spacer[bank][1] = push(OP_WRITE, block(set_granule(141, bank, next + 1, 2), 0), 32, -1, at);
+            at += 2;
+          end
+        if (i > 0)
+          for (int bank = 0; bank < 4; bank++) begin
+            int set;
+            int offset;
+            int length;
+            set = 64 * quarter + i - 1;
+            length = every_set_length(bank, set);
+            offset = (3 * set + bank) % length;
+            read[bank][i - 1] = push(OP_READ,
+                                     block(every_set_granule(bank, set), every_set_start(bank, set) + offset),
+                                     1 + (5 * set + bank) % (length - offset), -1, at);
+            at += 2;
+          end
+      end
+
+      // every write issues and every read forwards from its own write
+      for (int bank = 0; bank < 4; bank++) begin
+        expect_first(spacer[bank][0], V_ISSUE, -1, "every_set spacer");
+        expect_first(spacer[bank][1], V_ISSUE, -1, "every_set spacer");
+      end
+      for (int i = 0; i < 64; i++)
+        for (int bank = 0; bank < 4; bank++) begin
+          expect_first(write[bank][i], V_ISSUE, -1, "every_set write");
+          if (wrong("every_set") && quarter == 2 && bank == 1 && i == 37)
+            expect_first(read[bank][i], V_ISSUE, -1, "every_set read");
+          else
+            expect_first(read[bank][i], V_FORWARD, write[bank][i], "every_set read");
+        end
+      for (int id = first; id < pushed; id++)
+        if (pieces[id].accept_cycle != base + 2 * (id - first))
+          fail($sformatf("every_set: %s transferred at edge %0d of the quarter, not %0d", piece_text(id),
+                         pieces[id].accept_cycle - base, 2 * (id - first)));
+      $display("every_set: sets %0d to %0d of every bank forwarded, %0d commands from edge %0d", 64 * quarter,
+               64 * quarter + 63, pushed - first, base);
+      finish_all($sformatf("every_set quarter %0d", quarter));
+    end
+  endtask

@@ -712,6 +712,7 @@ module jersey_ocu_cases_tb;
       "reset_clears_index": case_reset_clears_index();
       "reset_every_bank": case_reset_every_bank();
       "two_granule_removes_clear": case_two_granule_removes_clear();
+      "every_set": case_every_set();
       default: fail($sformatf("unknown case %s", name));
     endcase
     finish_all(name);

@@ -7,7 +7,8 @@ CASES_TB := bench/jersey_ocu_cases_tb.sv
 CASES_TB_INC := bench/jersey_ocu_cases.svh
 
 CASES_RUNS ?= case=same_set case=remove_distance case=age_order case=folded_replay case=latency,seed=1 \
-              case=one_bank,seed=2 case=reset_clears_index case=reset_every_bank,seed=3 case=two_granule_removes_clear
+              case=one_bank,seed=2 case=reset_clears_index case=reset_every_bank,seed=3 case=two_granule_removes_clear \
+              case=every_set
 
 CASES_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \

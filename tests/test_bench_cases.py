@@ -30,6 +30,7 @@ def test_case_passes(bench):
     ("folded_replay", "not released within 2000 cycles: piece 5 read"),
     ("two_granule_removes_clear", "two_granule_removes_clear write in the first granule after the retires: "
                                   "first decision issue, expected hold"),
+    ("every_set", "every_set read: first decision forward from piece 1337, expected issue, for piece 1349 read"),
 ])
 def test_wrong_expectation_fails(bench, name, message):
     result = run_case(bench, name, f"+wrong_expectation={name}")

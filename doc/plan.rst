@@ -101,15 +101,16 @@ slot.
 
 Each bank keeps the valid bits of its ways in flops beside the macros, one bit
 for each set and way (2,560 at ten ways), reset to 0. A way's entry counts only
-while its valid bit is set. The bits of a set are read in the cycle after the
-macro read, while the macros drive the row, and are captured with it. They are
-written one set at a time, and each set has its own clock gate (with
-``scan_en`` on its test enable) that the write or the reset opens, so that a
+while its valid bit is set. The bits of a set are read in the macro read cycle
+and registered, with the updates that the flops do not yet hold taken from the
+pipeline (see Bank timing). They are written one set at a time, a cycle after
+the result, through clock gates that only the write or the reset opens (two a
+set as synthesis infers them, with ``scan_en`` on their test enable), so that a
 remove changes one bit without writing the macros and only the written set is
 clocked. The reset clears every set, and wins over a write in the same cycle.
-The reset sweep still writes every row to 0, so the macros hold known data,
-but only the valid flops decide which ways count. A scan shift leaves random
-valid bits, so the core is reset after shifting before it is used again.
+The reset sweep still writes every row to 0, so the macros hold known data, but
+only the valid flops decide which ways count. A scan shift leaves random valid
+bits, so the core is reset after shifting before it is used again.
 
 Bank operation
 ~~~~~~~~~~~~~~
@@ -275,65 +276,65 @@ it is a flop output during that cycle.
      - Stage
    * - 0
      - top
-     - command in the west input register
+     - command in the west input register, decode and split (bank, set, tag,
+       first, last and start per granule), slot from the prefetch queue,
+       scheduler pick
    * - 1
      - top
-     - decode and split (bank, set, tag, first, last and start per granule),
-       slot from the prefetch queue, scheduler pick
-   * - 2
-     - top
      - transaction on the spine, visible at the bank input ports
-   * - 3
+   * - 2
      - bank
      - input register
-   * - 4
+   * - 3
      - bank
      - set address register drives the macros, which sample at the end of the
-       cycle
+       cycle; the set's valid bits read from the flops and registered
+   * - 4
+     - bank
+     - 640-bit row from the macros captured at the end of the cycle, bypass
+       select
    * - 5
      - bank
-     - 640-bit row from the macros and the set's valid bits from the flops,
-       captured together at the end of the cycle, bypass select
+     - compare and merge, registered at the end of the cycle
    * - 6
      - bank
-     - compare and merge, registered at the end of the cycle
-   * - 7
-     - bank
      - result at the bank output ports; an insert's merged row is written to
-       the macros and the valid bits of an insert or remove to the flops at
-       the end of the cycle
-   * - 8
+       the macros at the end of the cycle, and the valid bits of an insert or
+       remove go to the write register, which writes the flops at the end of
+       cycle 7
+   * - 7
      - top
      - merge register, granule results joined with the side data
-   * - 9
+   * - 8
      - hazard
      - input register, slot table read for a forward pointer
-   * - 10
+   * - 9
      - hazard
      - record captured, verdict and link actions decided
-   * - 11
+   * - 10
      - hazard
      - decision at the hazard output ports, own record and link words written
-   * - 12
+   * - 11
      - top
      - east output register, ``dec_valid``
 
-An insert's merged row is written at the end of cycle 7, three cycles after the
+An insert's merged row is written at the end of cycle 6, three cycles after the
 read. The decision queue at the top is passed by when empty, so the east
 register loads the hazard output directly. The command transfers on the edge
-that starts cycle 0 and the decision on the edge that ends cycle 12, which is
-13 edges and one inside the limit of 14.
+that starts cycle 0 and the decision on the edge that ends cycle 11, which is
+12 edges and two inside the limit of 14.
 
 Bank timing
 ~~~~~~~~~~~
 
-A transaction visible at a bank's inputs in cycle t reads its set at the end of
-t + 2, captures the row and the set's valid bits at the end of t + 3, compares
-in t + 4 and returns its result at the bank outputs in t + 5. At the end of
-t + 5, an insert writes its merged row to the macros, and an insert or a
-remove writes the set's valid bits to the flops, both from the merged-row
-register. The latency is the same for all kinds, so results return in issue
-order.
+A transaction visible at a bank's inputs in cycle t reads its set from the
+macros and the set's valid bits from the flops at the end of t + 2, captures
+the row at the end of t + 3, compares in t + 4 and returns its result at the
+bank outputs in t + 5. At the end of t + 5, an insert writes its merged row
+to the macros from the merged-row register, and an insert or a remove loads
+the set's new valid bits into the write register, which writes them to the
+flops at the end of t + 6. The latency is the same for all kinds, so results
+return in issue order.
 
 Each macro has one port, and only inserts write. The start rule, enforced by
 the top scheduler and asserted in the bank, allows a transaction at a bank in
@@ -346,17 +347,25 @@ cycle t only when both of the following hold.
 Transactions to other sets may therefore start in consecutive cycles, inserts
 included, and a bank can start a transaction every cycle.
 
-A read at t + 2 and the valid bits taken in t + 3 miss only the update of a
-transaction from t - 2. One from t - 1 is not at the same set, and one from
-t - 3 has written its bits at the end of t + 2 and is not an insert, so it
-wrote no row. The compare therefore takes the merged row of a transaction to
-its set from t - 2, with its valid bits, when there is one, and the captured
-row with the captured bits otherwise. The select is decided in t + 3 from the
-set of the transaction in the result stage. The bank keeps the merged rows of
-its last two transactions, since a transaction from t - 1 moves the row of
-t - 2 to the second register at the end of t + 3. A remove's cleared bit
-travels in its merged row like any other update, and no compare feeds the next
-cycle's compare.
+A read of the macros at t + 2 misses only the row of an insert from t - 2.
+One from t - 1 is not at the same set, and no insert stands at t - 3. The
+valid flops at t + 2 miss the bits of transactions from t - 2, t - 3 and
+t - 4, which reach them only at the end of t + 4, t + 3 and t + 2. The
+read of the flops therefore takes the bits of a transaction to its set from
+t - 3 from its merged-row register, or else those from t - 4 from the write
+register, and registers them. In t + 3, the compare's select takes the merged
+row of a transaction to its set from t - 2, with its valid bits, when there
+is one, and the captured row with the registered bits otherwise; it is decided
+from the set of the transaction in the result stage. The bank keeps the
+merged rows of its last two transactions, since a transaction from t - 1
+moves the row of t - 2 to the second register at the end of t + 3. A remove's
+cleared bit travels in its merged row like any other update, and no compare
+feeds the next cycle's compare. The read of the flops and the write of the
+bits each have a cycle of their own, because the 256-way read select and the
+per-set enables span the whole bank: with the read in the capture cycle and
+the write straight from the result, the first global route of the bank
+missed setup by 225 ps on the read and by 132 ps on the enables (run record
+``r22_removes_without_write_back``).
 
 An insert uses the macros twice and a remove or a replay once, so one command
 and its completion take three macro cycles at one bank. A held one-granule
@@ -368,7 +377,12 @@ replays to 8,000 commands). With removes first and a command always waiting,
 a greedy pick under these two rules uses every macro cycle, 3.00 cycles a
 command when stepped with removes returned 20 to 100 cycles after their
 inserts. A rule that also kept inserts two cycles apart gave 3.43 to 3.52 in
-the same stepping, so there is none (design review, W20). The first design
+the same stepping, so there is none (design review, W20). The one-bank bench
+runs measure 3.01 cycles a command plain and 3.29 to 3.31 with overlapping
+pairs over seeds 1 to 8 (run record ``r22_removes_without_write_back``). A
+pair's second piece is at the set of the first, so it may not start in the
+cycle after it, and that cycle is lost unless a remove waits, which the
+stepping above does not model. The first design
 wrote the row back on every transaction and needed four cycles a command
 (4.028 with overlapping pairs and 3.998 to 4.003 plain, run records
 ``r04_throughput`` and ``r21_clean_run``). Entries kept in insertion order
@@ -378,28 +392,37 @@ times the bank's logic and were not adopted (run record
 start every three cycles guarded a bank that could start only every second
 cycle, and is dropped.
 
-A first decision leaves within 14 edges of its command when the command's
-transaction starts in cycle 1 or 2. It is refused in cycle 1 by an insert to
-one of its banks from cycle -2 or by a transaction to one of its sets from
-cycle 0, and in cycle 2 by an insert to one of its banks from cycle -1 or by a
-transaction to one of its sets that took cycle 1. A command that did not wait
-and started in cycle -2, -1 or 0 was accepted three, two or one edge earlier,
-and a remove or replay that took cycle 1 was waiting or arrived while the
-command waited. The interface therefore states the bound for a command with
-no other command to one of its banks accepted in the three edges before it,
-and with no other transaction waiting or arriving before it starts. Commands
-to one bank at edges 0, 3 and 4 start in cycles 1, 5 and 6 (the second
-refused by the first one's write) and decide 13, 14 and 14 edges after their
-commands.
+A first decision leaves 12 edges after its command when the command's
+transaction starts in cycle 0, and within 14 edges when it starts by cycle 2.
+It is refused in cycle 0 by an insert to one of its banks from cycle -3 or a
+transaction to one of its sets from cycle -1, in cycle 1 by an insert from
+cycle -2 or a start at one of its sets in cycle 0, and in cycle 2 by an insert
+from cycle -1 or a start at one of its sets in cycle 1. A command that did not
+wait started in the cycle of its transfer, so three refusals need three other
+commands to its banks transferred in the three edges before it, or other
+transactions that waited in that time or took cycles 0 and 1. The interface
+therefore states the bound for a command with no other command to one of its
+banks transferred in the three edges before it, and no other transaction
+waiting from three cycles before its transfer until its start. Commands to one
+bank at edges 0, 3 and 4 start in cycles 0, 4 and 5 (the second refused by
+the first one's write, the third waiting behind the second) and decide 12, 13
+and 13 edges after their commands.
 
 Scheduler and queues
 ~~~~~~~~~~~~~~~~~~~~
 
 The scheduler picks at most one transaction a cycle, in the order remove,
-replay, command, from the heads of its queues. A transaction needs a result
+replay, command, from the heads of its queues, and a lower priority never
+takes a bank that a waiting higher priority needs. A transaction needs a result
 credit, and each bank it uses must be free under the start rule. For the rule
 the scheduler keeps, for each bank, the set of the start in the cycle before
-and a three-cycle history of insert starts. An insert also needs the nearly-full bit of each of
+and a three-cycle history of insert starts. A command also waits while
+``cpl_ready`` is low, that is while the completion queue in the hazard
+partition is full. Each completion needs a record cycle for its check, which
+competes with the results, and without this wait commands entered faster than
+completions were checked: held pieces piled up behind slow removes, and read
+then write traffic fell from 3.9 to 4.4 cycles a command (run record
+``r22_removes_without_write_back``). An insert also needs the nearly-full bit of each of
 its sets clear, and a command other than a reject needs a prefetched slot. A
 reject uses no bank and runs down a delay line of the bank latency, so it keeps
 its place among the results.
@@ -446,9 +469,9 @@ its place among the results.
      - 8
      - a place is reserved at completion check
 
-The result queue depth covers the credit loop. A credit spent in cycle 1 comes
-back as a pulse once the result leaves the hazard's queue in cycle 10, reaches
-the top in cycle 11 and can be spent again in cycle 12, 11 cycles later. With
+The result queue depth covers the credit loop. A credit spent in cycle 0 comes
+back as a pulse once the result leaves the hazard's queue in cycle 9, reaches
+the top in cycle 10 and can be spent again in cycle 11, 11 cycles later. With
 16 credits the scheduler never waits for one while the hazard takes a result
 each cycle, and the 5 spare entries absorb record-pipeline stalls.
 
@@ -936,8 +959,8 @@ Partition outlines follow from the synthesized cell area, the macro area and
 the starting utilization, with macros counted in the utilization. Flops count
 at the area of their scan twins, since they are swapped after the floorplan.
 The plan's estimate was 20,000 cells a partition at about 0.15 um2 a cell. The
-figures below are from the placement run at ``WAYS`` = 10 (run record
-``r05_ways_ten``).
+figures below are from the synthesis and placement of run record
+``r22_removes_without_write_back`` at ``WAYS`` = 10.
 
 .. list-table::
    :header-rows: 1
@@ -950,11 +973,11 @@ figures below are from the placement run at ``WAYS`` = 10 (run record
      - 20,000
      - 20,000
    * - cells, synthesis
-     - 9,200
-     - 12,783
+     - 13,634
+     - 12,727
    * - cell area with scan flops
-     - 1,516 um2
-     - 2,319 um2
+     - 2,809 um2
+     - 2,309 um2
    * - macros
      - 5 of 16.72 x 84.00 um
      - 4 of 16.72 x 42.00 um, 4 of 8.36 x 42.00 um
@@ -965,21 +988,32 @@ figures below are from the placement run at ``WAYS`` = 10 (run record
      - 52%
      - 54%
    * - height
-     - (4 x 42 + 40 - 12) / 2, on the row grid 98.28 um
-     - 2 x 98.28 + 12, on the row grid 208.44 um
+     - (4 x 42 + 53.5 - 12) / 2, on the row grid 104.76 um
+     - 2 x 104.76 + 12, on the row grid 221.40 um
    * - width, area over height
-     - (1,516 + 7,022) / 0.52 / 98.28, on the grid 167.184 um
-     - (2,319 + 4,213) / 0.54 / 208.44, on the grid 58.32 um
+     - (2,809 + 7,022) / 0.52 / 104.76, on the grid 180.576 um
+     - (2,309 + 4,213) / 0.54 / 221.40, on the grid 54.864 um
 
 The heights come first. The hazard partition stacks four 42 um macros around a
-40 um port window, and the two bank rows with the spine between them match its
-height, so the spine lines up with the port window. A bank row of 98.28 um
-holds an upright 84 um macro and the port registers between the macros and the
-spine. The widths follow from the areas, snapped to the placement grid.
+port window, and the two bank rows with the spine between them match its
+height, so the spine lines up with the port window. A bank row holds an
+upright 84 um macro and the port registers between the macros and the spine.
+The widths follow from the areas, snapped to the placement grid. The window
+is the one free choice. A bank height must put the top's M8 tie straps (at
+3.78 + 5.4 k um from a bank's lower edge) at the same heights in both bank
+orientations, which holds at 7.56 + 5.4 n um, and must leave a spine of
+11.88 um when the upper row is snapped to the 2.16 um grid, which holds for
+odd n. At 53.5 um the window gives 104.76 um, and the die comes out at 2:1
+with a north strip of 7.56 um. The first design used 40 um, which with the
+grown banks would have left a 2:1 die of 486 x 243 um with a north strip 35 um
+deep; a height of 103.68 um left a spine of 10.8 um, and the top's placement
+then spilled the nearly-full map into the channels (run record
+``r22_removes_without_write_back``).
 
 The die is exactly 2:1 and is sized from the partitions, strips and channels.
-The height is set by the hazard partition and the north strip, and twice that
-height leaves a west column of 10.8 um for the command and register pins.
+Its width is set by the banks, the hazard partition, the channels and a west
+column of at least 11 um, which holds a supply strap of each net beside its
+edge strap, and half of it leaves a north strip of 7.56 um.
 
 .. list-table::
    :header-rows: 1
@@ -988,15 +1022,15 @@ height leaves a west column of 10.8 um for the command and register pins.
    * - Across, west to east
      - um
    * - west column (command and register pins, input registers, synchronizers)
-     - 10.8
+     - 13.392
    * - bank, channel, bank, channel
-     - 167.184 + 11.664 + 167.184 + 11.664
+     - 180.576 + 11.664 + 180.576 + 11.664
    * - hazard partition
-     - 58.32
+     - 54.864
    * - east strip (decision queue and output register)
      - 5.184
    * - die width
-     - 432.0
+     - 457.92
 
 .. list-table::
    :header-rows: 1
@@ -1007,12 +1041,13 @@ height leaves a west column of 10.8 um for the command and register pins.
    * - north strip (completion input register)
      - 7.56
    * - bank, spine, bank, or the hazard partition
-     - 98.28 + 11.88 + 98.28 = 208.44
+     - 104.76 + 11.88 + 104.76 = 221.40, the hazard partition's height
    * - die height
-     - 216.0
+     - 228.96
 
 Every channel is below the 12 um allowed: 11.664 um between partitions and
-11.88 um for the spine.
+11.88 um for the spine. The die of the first design was 432 x 216 um, and its
+die-area goals are listed against these outlines in signoff/pending.
 
 .. code-block:: text
 
@@ -1028,11 +1063,17 @@ Every channel is below the 12 um allowed: 11.664 um between partitions and
 
 Each bank holds its macros upright in facing pairs (``MY`` then ``R0``), so
 the pin edges of a pair face a compare channel for four ways. With five macros
-at ten ways, the fifth faces a channel of its own at the east edge. The bank's ports
-are on the edge facing the spine, and a halo runs along each macro pin edge.
-The hazard partition stacks its slot table macros on its east side facing west
-and its link macros on its west side facing east, two above and two below a
-port window of about 40 um level with the spine. The clock trunk climbs the
+at ten ways, the fifth faces a channel of its own at the east edge. The valid
+array (its flops, its read select up to the register of the bits read, and
+the clock and enable gates in front of the flops) is a placement group in a
+region along the bank's east edge, sized from its cell area at the placement
+density (20.3 um of the 32.3 um channel), so that the fifth macro's capture and
+compare keep the rest of the channel. Only the set, the bits read and the bits
+written cross from it to the compare. The bank's ports are on the edge facing
+the spine, and a halo runs along each macro pin edge. The hazard partition
+stacks its slot table macros on its east side facing west and its link macros
+on its west side facing east, two above and two below a port window of 53.5 um
+level with the spine. The clock trunk climbs the
 channel between the west and east banks from the south edge.
 
 Partitions route signals on M2 to M5 and have their supply pins on M5 straps.
@@ -1397,13 +1438,14 @@ the top, 70,922 in all, plus 19,077 tap cells.
 The count stays about 49,600 cells (44%) short of the estimate at synthesis,
 and 41,100 (37%) after placement.
 
-Release 2 keeps the valid bits in flops (see Index), which adds 2,560 flops
-with their per-set enables and read select to each bank, about 5,000 to 7,000
-cells. The outlines are derived again from its synthesis.
-The estimate allowed 20,000 cells a bank, but a bank holds about 2,300 flops
-(the captured row, two bypass rows and the pipeline) and a compare of ten ways
-that synthesizes to about 7,000 gates. Nothing was added or cut to move the
-count.
+The estimate allowed 20,000 cells a bank, but a bank of the first design held
+about 2,300 flops (the captured row, two bypass rows and the pipeline) and a
+compare of ten ways that synthesizes to about 7,000 gates. Release 2 keeps the
+valid bits in flops (see Index), 2,560 more flops a bank with their per-set
+clock gates and read select, and a bank synthesizes to 13,634 cells, the
+hazard partition to 12,727 and the top to 12,869, 80,132 in all (run record
+``r22_removes_without_write_back``), 28% short of the estimate. Nothing was
+added or cut to move the count.
 
 Verification
 ------------
@@ -1430,9 +1472,15 @@ testbench passes, and coverage from RTL freeze on.
 RTL freeze
 ----------
 
-The RTL was frozen at commit 83b5449, with line and branch coverage at 99.8%
-and 99.7% and coverage in every CI run. From then on an RTL change needs a
-reason from a report, a review or a failing test, given in its commit.
+The RTL was first frozen at commit 83b5449, with line and branch coverage at
+99.8% and 99.7% and coverage in every CI run. From then on an RTL change needs
+a reason from a report, a review or a failing test, given in its commit.
+
+RTL freeze 2 is the merge of the removes without a row write-back (run record
+``r22_removes_without_write_back``), taken for the one-bank goal that the
+first design missed with every row written back on every transaction. Its
+reason is the pending goal rows and the review of the change (design review,
+Removes without a row write-back). From it on, the same rule holds.
 
 Netlist freeze
 --------------
@@ -1443,16 +1491,20 @@ checkout of commit 97cd3e1 with an empty build folder (run record
 hazard partition are byte for byte those of the earlier freeze run
 (``r18_freeze_run``, at commit 6908ecd). Its top was laid out again after the
 west column's supply, the post-route hold repair, the partitions' abstracts
-and the top's port nets changed (``r19_top_repair_and_west_column``). Later
-commits change no input of a base stage, so their stage sums stay as they
-were and ``make`` rebuilds the same databases, byte for byte.
+and the top's port nets changed (``r19_top_repair_and_west_column``). That
+freeze is the base of release 1.2, which rebuilds from its own commit. RTL
+freeze 2 starts a new base, whose netlist freeze and zero-fill ECO come with
+its closure.
 
 ECO
 ---
 
 The ECO revision gives a read that one outstanding trim fully covers the
 zero-fill verdict instead of a hold (Jersey-OCU interface, Zero-fill
-revision). It changes only ``ocu_bank_type_decode`` in the bank, where a
+revision). The figures below are those of release 1.2, on the first design's
+bank. The patch applies unchanged to the RTL of freeze 2, whose bench runs
+pass in the zero-fill revision, and its layout is redone on the new base. It
+changes only ``ocu_bank_type_decode`` in the bank, where a
 covering trim entry gives zero-fill for a read. The cover check that the
 forward already uses serves the trim as well, so each way gains a few gates
 for its class and no flop. Synthesized alone, the type decode grows from 29

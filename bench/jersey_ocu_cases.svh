@@ -1,0 +1,750 @@
+  // removes and inserts of one set in adjacent cycles, commands shifted against three back-to-back completions
+  task automatic case_same_set();
+    for (int shift = -6; shift <= 6; shift++) begin
+      logic [42:0] granule [6];
+      int write [6];
+      int read_met;
+      int write_met;
+      int read_kept;
+      int write_kept;
+      int read_last;
+      longint base;
+
+      for (int k = 0; k < 6; k++) begin
+        granule[k] = set_granule(16 + shift + 6, 1, 77, k);
+        write[k] = push(OP_WRITE, block(granule[k], 0), 16, -1);
+      end
+      for (int k = 0; k < 6; k++)
+        expect_first(write[k], V_ISSUE, -1, "same_set fill");
+      wait_cycles(30);
+
+      base = cycle + 8;
+      complete(write[0], base);
+      complete(write[1], base + 1);
+      complete(write[2], base + 2);
+      read_met = push(OP_READ, block(granule[0], 2), 4, 0, base + shift);
+      write_met = push(OP_WRITE, block(granule[1], 8), 2, 0, base + shift + 1);
+      read_kept = push(OP_READ, block(granule[3], 4), 8, 0, base + shift + 2);
+      write_kept = push(OP_WRITE, block(granule[4], 0), 1, 0, base + shift + 3);
+      read_last = push(OP_READ, block(granule[2], 15), 1, 0, base + shift + 4);
+
+      expect_first_met(read_met, V_FORWARD, write[0], V_ISSUE, write[0], "same_set read on a completed write");
+      expect_first_met(write_met, V_HOLD, -1, V_ISSUE, write[1], "same_set write on a completed write");
+      expect_first(read_kept, wrong("same_set") ? V_ISSUE : V_FORWARD, write[3], "same_set read on a kept write");
+      expect_first(write_kept, V_HOLD, -1, "same_set write on a kept write");
+      expect_first_met(read_last, V_FORWARD, write[2], V_ISSUE, write[2], "same_set read on the last completed write");
+      $display("same_set shift %0d: completions at %0d %0d %0d, commands at %0d %0d %0d %0d %0d", shift,
+               pieces[write[0]].complete_cycle - base, pieces[write[1]].complete_cycle - base,
+               pieces[write[2]].complete_cycle - base, pieces[read_met].accept_cycle - base,
+               pieces[write_met].accept_cycle - base, pieces[read_kept].accept_cycle - base,
+               pieces[write_kept].accept_cycle - base, pieces[read_last].accept_cycle - base);
+
+      for (int k = 3; k < 6; k++)
+        complete(write[k]);
+      expect_release(write_kept, V_ISSUE, -1, write[4], "same_set write released");
+      finish_all("same_set");
+    end
+  endtask
+
+  // a lookup 1 to 8 edges after the completion of a piece in its set
+  task automatic case_remove_distance();
+    for (int distance = 1; distance <= 8; distance++) begin
+      logic [42:0] granule;
+      logic [42:0] neighbour;
+      int write;
+      int other;
+      int read;
+      int clear;
+      int behind;
+      longint base;
+
+      granule = set_granule(40 + distance, 2, 140, 0);
+      neighbour = set_granule(40 + distance, 2, 140, 1);
+      write = push(OP_WRITE, block(granule, 0), 32, -1);
+      other = push(OP_WRITE, block(neighbour, 0), 8, -1);
+      expect_first(write, V_ISSUE, -1, "remove_distance write");
+      expect_first(other, V_ISSUE, -1, "remove_distance neighbour");
+      wait_cycles(30);
+
+      base = cycle + 6;
+      complete(write, base);
+      read = push(OP_READ, block(granule, 8), 8, -1, base + distance);
+      wait_first(read);
+      if (pieces[read].accept_cycle - pieces[write].complete_cycle != distance)
+        fail($sformatf("remove_distance: read transferred %0d edges after the completion, wanted %0d",
+                       pieces[read].accept_cycle - pieces[write].complete_cycle, distance));
+      expect_first_met(read, V_FORWARD, write, V_ISSUE, write, "remove_distance read");
+
+      // once the write has retired its entry is gone, and the read's own entry is in
+      wait_retired(write);
+      $display("remove_distance %0d: read %s, decided %0d edges after the completion, write retired %0d edges after it",
+               distance, verdict_text(pieces[read].first_verdict, pieces[read].first_source),
+               pieces[read].first_cycle - pieces[write].complete_cycle,
+               pieces[write].retire_cycle - pieces[write].complete_cycle);
+      clear = push(OP_WRITE, block(granule, 20), 2, 0);
+      behind = push(OP_WRITE, block(granule, 12), 2, 0);
+      expect_first(clear, (wrong("remove_distance") && distance == 1) ? V_HOLD : V_ISSUE, -1,
+                   "remove_distance write over the retired write alone");
+      expect_first(behind, V_HOLD, -1, "remove_distance write over the read");
+      complete(read);
+      expect_release(behind, V_ISSUE, -1, read, "remove_distance write released");
+      finish_all("remove_distance");
+    end
+  endtask
+
+  // a set filled to its nearly-full limit, most entries removed, and inserts again; forwards name the youngest write
+  task automatic case_age_order();
+    logic [42:0] granule [8];
+    int whole;
+    int others [5];
+    int front;
+    int read_front;
+    int middle;
+    int read_middle;
+    int late;
+    int read_tail;
+    int read_far;
+    int read_split;
+
+    for (int k = 0; k < 8; k++)
+      granule[k] = set_granule(60, 3, 201, k);
+    whole = push(OP_WRITE, block(granule[0], 0), 32, -1);
+    for (int k = 0; k < 5; k++)
+      others[k] = push(OP_WRITE, block(granule[k + 1], 0), 4, -1);
+    front = push(OP_WRITE, block(granule[0], 0), 8, -1);
+    expect_first(whole, V_ISSUE, -1, "age_order first write");
+    for (int k = 0; k < 5; k++)
+      expect_first(others[k], V_ISSUE, -1, "age_order fill");
+    expect_first(front, V_HOLD, -1, "age_order write under the first");
+
+    // seven entries leave three ways free, so the next insert waits for a remove
+    read_front = push(OP_READ, block(granule[0], 2), 4, -1);
+    wait_cycles(80);
+    if (pieces[read_front].first_cycle >= 0)
+      fail($sformatf("age_order: %s decided while its set was nearly full", piece_text(read_front)));
+    for (int k = 0; k < 5; k++)
+      complete(others[k], cycle + 2 + k);
+    expect_first(read_front, V_FORWARD, front, "age_order read after the removes");
+    if (pieces[read_front].first_cycle <= pieces[others[0]].complete_cycle)
+      fail("age_order: read decided before any entry of its set was freed");
+
+    middle = push(OP_WRITE, block(granule[0], 2), 4, -1);
+    read_middle = push(OP_READ, block(granule[0], 3), 1, -1);
+    late = push(OP_WRITE, block(granule[6], 0), 4, -1);
+    read_tail = push(OP_READ, block(granule[0], 6), 2, -1);
+    read_far = push(OP_READ, block(granule[0], 20), 4, -1);
+    read_split = push(OP_READ, block(granule[0], 4), 4, -1);
+    expect_first(middle, V_HOLD, -1, "age_order write over the read");
+    expect_first(read_middle, V_FORWARD, wrong("age_order") ? front : middle, "age_order youngest covering write");
+    expect_first(late, V_ISSUE, -1, "age_order insert after the removes");
+    expect_first(read_tail, V_FORWARD, front, "age_order older write beyond the youngest");
+    expect_first(read_far, V_FORWARD, whole, "age_order oldest write");
+    expect_first(read_split, V_HOLD, -1, "age_order youngest write covers part");
+
+    complete(whole);
+    expect_release(front, V_ISSUE, -1, whole, "age_order write after the first");
+    wait_cycles(40);
+    expect_still_held(middle, "age_order write behind a read and a write");
+    complete(read_front);
+    complete(front);
+    expect_release(middle, V_ISSUE, -1, front, "age_order middle write");
+    wait_cycles(40);
+    expect_still_held(read_split, "age_order read behind the middle write");
+    complete(middle);
+    expect_release(read_split, V_ISSUE, -1, middle, "age_order read released");
+  endtask
+
+  // a held read whose blocker completes while entries of its set are removed and inserted around it
+  task automatic case_folded_replay();
+    logic [42:0] granule [6];
+    int others [3];
+    int low;
+    int blocker;
+    int waiter;
+    int younger_write;
+    int younger_read;
+    int inserted [2];
+
+    for (int k = 0; k < 6; k++)
+      granule[k] = set_granule(80, 0, 33, k);
+    for (int k = 0; k < 3; k++)
+      others[k] = push(OP_WRITE, block(granule[k + 1], 0), 4, -1);
+    low = push(OP_WRITE, block(granule[0], 0), 4, -1);
+    blocker = push(OP_WRITE, block(granule[0], 4), 8, -1);
+    waiter = push(OP_READ, block(granule[0], 2), 4, -1);
+    younger_write = push(OP_WRITE, block(granule[0], 2), 4, -1);
+    younger_read = push(OP_READ, block(granule[0], 2), 4, -1);
+    for (int k = 0; k < 3; k++)
+      expect_first(others[k], V_ISSUE, -1, "folded_replay fill");
+    expect_first(low, V_ISSUE, -1, "folded_replay low write");
+    expect_first(blocker, V_ISSUE, -1, "folded_replay blocker");
+    expect_first(waiter, V_HOLD, -1, "folded_replay waiter");
+    expect_first(younger_write, V_HOLD, -1, "folded_replay younger write");
+    expect_first(younger_read, V_FORWARD, younger_write, "folded_replay read on the held younger write");
+    wait_cycles(40);
+
+    complete(others[0]);
+    complete(others[1], cycle + 2);
+    wait_cycles(30);
+    inserted[0] = push(OP_WRITE, block(granule[4], 0), 4, -1);
+    expect_first(inserted[0], V_ISSUE, -1, "folded_replay insert before the fold");
+    wait_cycles(30);
+
+    // the fold finds the low write older than the waiter and keeps it held
+    complete(blocker);
+    wait_retired(blocker);
+    wait_cycles(40);
+    if (wrong("folded_replay"))
+      expect_release(waiter, V_ISSUE, -1, blocker, "folded_replay waiter after its blocker");
+    expect_still_held(waiter, "folded_replay waiter after its blocker");
+    complete(others[2]);
+    inserted[1] = push(OP_WRITE, block(granule[5], 0), 4, -1, cycle + 2);
+    expect_first(inserted[1], V_ISSUE, -1, "folded_replay insert beside a remove");
+    wait_cycles(40);
+    expect_still_held(waiter, "folded_replay waiter after the renumbering");
+
+    complete(low);
+    expect_release(waiter, V_ISSUE, -1, low, "folded_replay waiter released");
+    wait_cycles(40);
+    expect_still_held(younger_write, "folded_replay younger write behind the waiter");
+    complete(waiter);
+    complete(younger_read);
+    expect_release(younger_write, V_ISSUE, -1, waiter, "folded_replay younger write released");
+  endtask
+
+  // latency of first decisions, with the bound asserted where the interface gives it
+  function automatic bit shares_bank(int a, int b);
+    logic [1:0] a_bank;
+    logic [1:0] b_bank;
+    bit a_pair;
+    bit b_pair;
+    a_bank = pieces[a].lba[6:5];
+    b_bank = pieces[b].lba[6:5];
+    a_pair = first_part(pieces[a].lba, pieces[a].count) < pieces[a].count;
+    b_pair = first_part(pieces[b].lba, pieces[b].count) < pieces[b].count;
+    return a_bank == b_bank || (a_pair && a_bank + 2'd1 == b_bank) || (b_pair && b_bank + 2'd1 == a_bank);
+  endfunction
+
+  // no other command to one of its banks transferred in the five edges before it
+  function automatic bit bank_quiet(int id, int first, int last);
+    for (int other = first; other <= last; other++)
+      if (other != id && pieces[other].accept_cycle < pieces[id].accept_cycle &&
+          pieces[other].accept_cycle >= pieces[id].accept_cycle - BANK_WINDOW && shares_bank(id, other))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // no completion in flight and no release while the command waits for its decision
+  function automatic bit unit_quiet(int id, int first, int last);
+    for (int other = first; other <= last; other++) begin
+      if (other == id)
+        continue;
+      if (pieces[other].complete_cycle >= 0 && pieces[other].complete_cycle <= pieces[id].first_cycle &&
+          pieces[other].retire_cycle >= pieces[id].accept_cycle - 1)
+        return 1'b0;
+      if (pieces[other].release_cycle >= pieces[id].accept_cycle - 1 &&
+          pieces[other].release_cycle <= pieces[id].first_cycle)
+        return 1'b0;
+      if (pieces[other].accept_cycle < pieces[id].accept_cycle && pieces[other].first_cycle > pieces[id].accept_cycle &&
+          pieces[other].first_verdict == V_HOLD)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic burst(string name, logic [47:0] lba [3], int count [3], int bound);
+    int id [3];
+    int edges [3] = '{0, 3, 4};
+    longint base;
+    finish_all(name);
+    wait_cycles(40);
+    base = cycle + 4;
+    for (int i = 0; i < 3; i++)
+      id[i] = push(i == 1 ? OP_READ : OP_WRITE, lba[i], count[i], 2, base + edges[i]);
+    for (int i = 0; i < 3; i++) begin
+      int latency;
+      wait_first(id[i]);
+      if (pieces[id[i]].accept_cycle != base + edges[i])
+        fail($sformatf("%s: command %0d transferred at edge %0d, not %0d", name, i, pieces[id[i]].accept_cycle - base,
+                       edges[i]));
+      latency = int'(pieces[id[i]].first_cycle - pieces[id[i]].accept_cycle);
+      $display("FIGURE %s_latency_edges_%0d %0d", name, edges[i], latency);
+      if (bank_quiet(id[i], id[0], id[2])) begin
+        $display("%s: command at edge %0d meets the bound's condition, %0d edges", name, edges[i], latency);
+        if (latency > bound)
+          fail($sformatf("%s: command at edge %0d decided after %0d edges, bound %0d", name, edges[i], latency, bound));
+      end else
+        $display("%s: command at edge %0d follows a command to its bank, %0d edges (not judged)", name, edges[i],
+                 latency);
+    end
+    finish_all(name);
+  endtask
+
+  task automatic case_latency();
+    logic [47:0] lba [3];
+    int count [3];
+    int bound;
+    int first;
+    int last;
+    int judged;
+    int judged_max;
+    int busy;
+    int busy_max;
+    int busy_over;
+    int other;
+    int other_max;
+    longint next;
+
+    bound = wrong("latency") ? 11 : LATENCY_BOUND;
+
+    // one bank, three sets
+    lba[0] = block(set_granule(100, 1, 10, 0), 0);
+    lba[1] = block(set_granule(100, 1, 20, 0), 4);
+    lba[2] = block(set_granule(100, 1, 30, 0), 8);
+    count = '{4, 8, 2};
+    burst("burst", lba, count, bound);
+
+    // a two-granule piece at edge 3 in banks 1 and 2, then bank 3 alone at edge 4
+    lba[0] = block(set_granule(101, 1, 11, 0), 0);
+    lba[1] = block(set_granule(101, 1, 21, 0), 28);
+    lba[2] = block(set_granule(101, 3, 31, 0), 0);
+    count = '{4, 8, 4};
+    burst("burst_pair", lba, count, bound);
+
+    // random gaps and banks, completions answered promptly
+    first = pushed;
+    next = cycle + 4;
+    for (int i = 0; i < 3000; i++) begin
+      int id;
+      int offset;
+      logic [1:0] op;
+      offset = random_range(0, 31);
+      op = (random_range(0, 99) < 50) ? OP_READ : (random_range(0, 99) < 70) ? OP_WRITE : OP_TRIM;
+      id = push(op, block({25'd102, 18'(random_range(0, 4095))}, offset), random_range(1, 32), random_range(0, 2), next);
+      while (pieces[id].accept_cycle < 0)
+        @(tick);
+      next = pieces[id].accept_cycle + random_range(1, 8);
+    end
+    last = pushed - 1;
+    finish_all("latency");
+
+    judged = 0;
+    judged_max = 0;
+    busy = 0;
+    busy_max = 0;
+    busy_over = 0;
+    other = 0;
+    other_max = 0;
+    for (int id = first; id <= last; id++) begin
+      int latency;
+      latency = int'(pieces[id].first_cycle - pieces[id].accept_cycle);
+      if (!bank_quiet(id, first, last)) begin
+        other++;
+        other_max = (latency > other_max) ? latency : other_max;
+      end else if (!unit_quiet(id, first, last)) begin
+        busy++;
+        busy_over += int'(latency > LATENCY_BOUND);
+        busy_max = (latency > busy_max) ? latency : busy_max;
+      end else begin
+        judged++;
+        judged_max = (latency > judged_max) ? latency : judged_max;
+        if (latency > bound)
+          fail($sformatf("latency: %s decided after %0d edges with nothing contending, bound %0d", piece_text(id),
+                         latency, bound));
+      end
+    end
+    $display("latency: %0d commands meet the bound's condition, %0d meet the bank condition with completions or releases in flight (%0d of them over %0d edges), %0d follow a command to one of their banks",
+             judged, busy, busy_over, LATENCY_BOUND, other);
+    $display("FIGURE random_latency_max_uncontended %0d", judged_max);
+    $display("FIGURE random_latency_max_bank_quiet_with_completions %0d", busy_max);
+    $display("FIGURE random_latency_max_after_bank_command %0d", other_max);
+    $display("FIGURE random_latency_commands %0d %0d %0d", judged, busy, other);
+    if (judged == 0)
+      fail("latency: no random command met the bound's condition, so none was judged");
+  endtask
+
+  // one-granule pieces in one bank, each completed as soon as its decision arrives
+  task automatic case_one_bank();
+    int total;
+    int first;
+    int window_first;
+    int window_last;
+    int completions;
+    real per_command;
+    real per_completion;
+    real limit;
+    longint window_start;
+    longint window_end;
+    total = 2000;
+    limit = wrong("one_bank") ? 3.0 : 4.0;
+    finish_all("one_bank");
+    first = pushed;
+    for (int i = 0; i < total; i++) begin
+      int offset;
+      logic [1:0] op;
+      while (command_queue.size() >= 4)
+        @(tick);
+      offset = random_range(0, 31);
+      op = (random_range(0, 99) < 60) ? OP_READ : (random_range(0, 99) < 75) ? OP_WRITE : OP_TRIM;
+      void'(push(op, block(set_granule(110 + i / 256, 2, i % 256, 0), offset), random_range(1, 32 - offset), 0));
+    end
+    while (accepted < pushed)
+      @(tick);
+    window_first = first + total / 5;
+    window_last = first + total * 4 / 5;
+    window_start = pieces[window_first].accept_cycle;
+    window_end = pieces[window_last].accept_cycle;
+    per_command = real'(window_end - window_start) / real'(window_last - window_first);
+    completions = 0;
+    foreach (completion_log[i])
+      if (completion_log[i] > window_start && completion_log[i] <= window_end)
+        completions++;
+    per_completion = real'(window_end - window_start) / real'(completions);
+    $display("FIGURE one_bank_plain_cycles_per_command %0.3f", per_command);
+    $display("FIGURE one_bank_plain_cycles_per_completion %0.3f", per_completion);
+    if (per_command > limit)
+      fail($sformatf("one_bank: %0.3f cycles a command, the interface allows %0.1f", per_command, limit));
+  endtask
+
+  // granule of set `set` in bank `bank` whose tag is 0, so its block 0 matches a row swept to zero
+  function automatic logic [42:0] swept_granule(int bank, int set);
+    return {33'd0, 8'(set), 2'(bank)};
+  endfunction
+
+  // entries written, forwarded and held in sets of every bank, a burst of commands and completions
+  // cut by a core reset, then writes that would meet any entry the reset left behind
+  task automatic case_reset_clears_index();
+    int sets [8] = '{0, 1, 2, 63, 128, 170, 254, 255};
+    logic [42:0] granule [4][8];
+    int write [4][8];
+    int read [4][8];
+    int held [4][8];
+    int burst [12];
+    int swept [4][8];
+    int again [4][8];
+    int lost;
+    longint base;
+
+    // three entries in each set
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++) begin
+        granule[bank][i] = set_granule(120, bank, sets[i], 1 + i);
+        write[bank][i] = push(OP_WRITE, block(granule[bank][i], 0), 16, -1);
+        read[bank][i] = push(OP_READ, block(granule[bank][i], 4), 4, -1);
+        held[bank][i] = push((i % 2 == 1) ? OP_TRIM : OP_WRITE, block(granule[bank][i], 8), 4, -1);
+      end
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++) begin
+        expect_first(write[bank][i], V_ISSUE, -1, "reset_clears_index write");
+        expect_first(read[bank][i], V_FORWARD, write[bank][i], "reset_clears_index read");
+        expect_first(held[bank][i], V_HOLD, -1, "reset_clears_index held piece");
+      end
+    wait_cycles(30);
+
+    // completions, releases and new commands in flight at the reset
+    base = cycle + 4;
+    for (int i = 0; i < 4; i++) begin
+      complete(write[0][i], base + i);
+      complete(read[1][i], base + 2 * i);
+      complete(read[2][i + 4], base + 3 * i);
+    end
+    for (int i = 0; i < 12; i++) begin
+      logic [1:0] op;
+      op = (i % 3 == 0) ? OP_READ : (i % 3 == 1) ? OP_WRITE : OP_TRIM;
+      burst[i] = push(op, block(set_granule(121, i % 4, sets[i % 8], i), 2 * i), 8, 0, base + i);
+    end
+    wait_cycles(int'(base + 6 - cycle));
+    core_reset(10);
+
+    // commands that waited through the reset meet an empty index
+    lost = 0;
+    foreach (burst[i])
+      if (pieces[burst[i]].state == ST_LOST)
+        lost++;
+      else
+        expect_first(burst[i], V_ISSUE, -1, "reset_clears_index command across the reset");
+    $display("reset_clears_index: %0d of 12 burst commands lost to the reset", lost);
+
+    // block 0 of the tag-0 granule in every set used, then the granules used before the reset
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++)
+        swept[bank][i] = push(OP_WRITE, block(swept_granule(bank, sets[i]), 0), 1 + (5 * i + bank) % 32, 0);
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++)
+        again[bank][i] = push(OP_WRITE, block(granule[bank][i], 0), 16, 0);
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++)
+        expect_first(swept[bank][i], (wrong("reset_clears_index") && bank == 0 && i == 0) ? V_HOLD : V_ISSUE, -1,
+                     "reset_clears_index write over a swept row");
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 8; i++)
+        expect_first(again[bank][i], V_ISSUE, -1, "reset_clears_index write over an entry from before the reset");
+  endtask
+
+  // random traffic in granules below 1,024, with the reset at an edge and for a length the seed picks,
+  // then a write over block 0 of every granule that was used
+  task automatic case_reset_every_bank();
+    int sets [6] = '{0, 3, 64, 129, 200, 255};
+    bit anchored [1024];
+    bit used [1024];
+    int anchor [4][6];
+    int over [4][6];
+    int reset_at;
+    int low_cycles;
+    int first_check;
+    int checks;
+
+    // one outstanding piece at block 0 of a granule in each of six sets of every bank
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 6; i++) begin
+        logic [42:0] granule;
+        logic [1:0] op;
+        granule = swept_granule(bank, sets[i]);
+        op = (i % 3 == 0) ? OP_READ : (i % 3 == 1) ? OP_WRITE : OP_TRIM;
+        anchored[int'(granule)] = 1'b1;
+        used[int'(granule)] = 1'b1;
+        anchor[bank][i] = push(op, block(granule, 0), 4 + 4 * i, -1);
+        over[bank][i] = push(op == OP_TRIM ? OP_READ : OP_WRITE, block(granule, 2), 2, -1);
+      end
+    for (int bank = 0; bank < 4; bank++)
+      for (int i = 0; i < 6; i++) begin
+        expect_first(anchor[bank][i], V_ISSUE, -1, "reset_every_bank anchor");
+        expect_first(over[bank][i], V_HOLD, -1, "reset_every_bank piece over the anchor");
+      end
+
+    // traffic around the anchors, answered promptly
+    reset_at = random_range(80, 240);
+    low_cycles = random_range(4, 40);
+    for (int i = 0; i < 320; i++) begin
+      int offset;
+      int count;
+      int g;
+      logic [1:0] op;
+      if (i == reset_at) begin
+        $display("reset_every_bank: core reset after %0d commands, %0d edges low, %0d commands waiting", i,
+                 low_cycles + 1, command_queue.size() + int'(cmd_valid));
+        core_reset(low_cycles);
+      end
+      while (command_queue.size() >= 3)
+        @(tick);
+      offset = random_range(0, 31);
+      count = random_range(1, 32);
+      do
+        g = random_range(0, 1023);
+      while (anchored[g] || (offset + count > 32 && anchored[(g + 1) % 1024]));
+      used[g] = 1'b1;
+      if (offset + count > 32 && g < 1023)
+        used[g + 1] = 1'b1;
+      op = (random_range(0, 99) < 45) ? OP_READ : (random_range(0, 99) < 65) ? OP_WRITE : OP_TRIM;
+      void'(push(op, block(43'(g), offset), count, random_range(0, 12)));
+    end
+    finish_all("reset_every_bank traffic");
+
+    // nothing is outstanding, so every write issues
+    first_check = pushed;
+    for (int g = 0; g < 1024; g++)
+      if (used[g])
+        void'(push(OP_WRITE, block(43'(g), 0), random_range(1, 32), 0));
+    checks = pushed - first_check;
+    for (int id = first_check; id < pushed; id++)
+      expect_first(id, (wrong("reset_every_bank") && id == first_check) ? V_HOLD : V_ISSUE, -1,
+                   "reset_every_bank write over block 0 after the reset");
+    $display("reset_every_bank: %0d granules written after the reset", checks);
+  endtask
+
+  // two-granule pieces over banks b and b + 1, the wrap from bank 3 to bank 0 and the wrap of the LBA space
+  // included; after their retires, writes in each granule find nothing left
+  int pair_check_low [$];
+  int pair_check_high [$];
+  int pair_check_read [$];
+
+  task automatic check_pair_removed(logic [42:0] granule, bit flip);
+    int id;
+    id = push(OP_WRITE, block(granule, 16), 16, -1);
+    pair_check_low.push_back(id);
+    expect_first(id, flip ? V_HOLD : V_ISSUE, -1, "two_granule_removes_clear write in the first granule after the retires");
+    id = push(OP_WRITE, block(granule + 43'd1, 0), 16, -1);
+    pair_check_high.push_back(id);
+    expect_first(id, V_ISSUE, -1, "two_granule_removes_clear write in the second granule after the retires");
+    id = push(OP_READ, block(granule, 20), 24, -1);
+    pair_check_read.push_back(id);
+    expect_first(id, V_HOLD, -1, "two_granule_removes_clear read over two writes");
+  endtask
+
+  task automatic case_two_granule_removes_clear();
+    logic [42:0] granule [$];
+    int write [$];
+    int read [$];
+    int trim [$];
+
+    // no set takes more than four entries; in bank 3 the two sets differ, except where the carry also
+    // turns the upper field (sets 128 and 128, and the wrap to granule 0)
+    for (int bank = 0; bank < 4; bank++) begin
+      granule.push_back(set_granule(130, bank, 17 + 40 * bank, 0));
+      granule.push_back(set_granule(131, bank, 200 + 7 * bank, 5));
+    end
+    granule.push_back({25'd132, 8'd3, 8'hff, 2'd3});
+    granule.push_back({25'd133, 8'd127, 8'hff, 2'd3});
+    granule.push_back({25'd134, 8'd40, 8'h7f, 2'd3});
+    granule.push_back('1);
+    pair_check_low.delete();
+    pair_check_high.delete();
+    pair_check_read.delete();
+
+    // neighbours in both granules, a write across them, a read forwarded from it, and on every
+    // second pair a trim held on both
+    foreach (granule[n]) begin
+      logic [42:0] next;
+      int low;
+      int high;
+      next = granule[n] + 43'd1;
+      $display("two_granule_removes_clear: granule %011h bank %0d set %0d, then bank %0d set %0d", granule[n],
+               bank_of(granule[n]), set_of(granule[n]), bank_of(next), set_of(next));
+      low = push(OP_WRITE, block(granule[n], 0), 8, -1);
+      high = push(OP_WRITE, block(next, 24), 8, -1);
+      write.push_back(push(OP_WRITE, block(granule[n], 16), 32, -1));
+      read.push_back(push(OP_READ, block(granule[n], 24), 16, -1));
+      trim.push_back((n % 2 == 0) ? push(OP_TRIM, block(granule[n], 28), 8, -1) : -1);
+      expect_first(low, V_ISSUE, -1, "two_granule_removes_clear neighbour in the first granule");
+      expect_first(high, V_ISSUE, -1, "two_granule_removes_clear neighbour in the second granule");
+    end
+    foreach (granule[n]) begin
+      expect_first(write[n], V_ISSUE, -1, "two_granule_removes_clear write");
+      expect_first(read[n], V_FORWARD, write[n], "two_granule_removes_clear read");
+      if (trim[n] >= 0)
+        expect_first(trim[n], V_HOLD, -1, "two_granule_removes_clear trim");
+    end
+    wait_cycles(30);
+
+    // write and read removed in either order
+    foreach (granule[n]) begin
+      if (n % 4 < 2) begin
+        complete(write[n]);
+        complete(read[n], cycle + 3);
+      end else begin
+        complete(read[n]);
+        complete(write[n], cycle + 3);
+      end
+    end
+    foreach (granule[n])
+      if (trim[n] < 0) begin
+        wait_retired(write[n]);
+        wait_retired(read[n]);
+        check_pair_removed(granule[n], wrong("two_granule_removes_clear") && n == 1);
+      end
+
+    // the trims go once both pieces have been removed
+    foreach (granule[n])
+      if (trim[n] >= 0) begin
+        expect_release(trim[n], V_ISSUE, -1, -1, "two_granule_removes_clear trim released");
+        if (pieces[trim[n]].release_cycle <= pieces[write[n]].complete_cycle ||
+            pieces[trim[n]].release_cycle <= pieces[read[n]].complete_cycle)
+          fail($sformatf("two_granule_removes_clear: %s released before the write and the read completed",
+                         piece_text(trim[n])));
+        complete(trim[n]);
+      end
+    foreach (granule[n])
+      if (trim[n] >= 0) begin
+        wait_retired(write[n]);
+        wait_retired(read[n]);
+        wait_retired(trim[n]);
+        check_pair_removed(granule[n], 1'b0);
+      end
+
+    foreach (pair_check_low[i]) begin
+      complete(pair_check_low[i]);
+      complete(pair_check_high[i], cycle + 2);
+    end
+    foreach (pair_check_read[i])
+      expect_release(pair_check_read[i], V_ISSUE, -1, pair_check_high[i], "two_granule_removes_clear read released");
+  endtask
+
+  // a write in each of the 256 sets of every bank, read back through a forward while it is outstanding,
+  // a quarter of the sets at a time so that 520 slots are held
+  function automatic logic [42:0] every_set_granule(int bank, int set);
+    return set_granule(140, bank, set, 1 + bank);
+  endfunction
+
+  function automatic int every_set_start(int bank, int set);
+    return (set + bank) % 8;
+  endfunction
+
+  function automatic int every_set_length(int bank, int set);
+    return 32 - every_set_start(bank, set) - set % 4;
+  endfunction
+
+  task automatic case_every_set();
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      int next;
+      int first;
+      int write [4][64];
+      int read [4][64];
+      int spacer [4][2];
+      longint base;
+      longint at;
+
+      // In each bank the reads trail the writes by one set. Every read's lookup then follows an insert into an
+      // empty set and every write follows another insert, so a set whose valid bits copy the bank's last written
+      // row puts its write in a way that its read no longer sees. Spacer writes into empty sets of the next
+      // quarter keep that order for the first write and the last read. Commands transfer at every second edge,
+      // eight edges apart in a bank, so that each lookup finds the previous insert of its bank already written
+      // into the valid flops.
+      next = 64 * ((quarter + 1) % 4);
+      first = pushed;
+      base = cycle + 4;
+      at = base;
+      for (int bank = 0; bank < 4; bank++) begin
+        spacer[bank][0] = push(OP_WRITE, block(set_granule(141, bank, next, 2), 0), 32, -1, at);
+        at += 2;
+      end
+      for (int i = 0; i <= 64; i++) begin
+        if (i < 64)
+          for (int bank = 0; bank < 4; bank++) begin
+            int set;
+            set = 64 * quarter + i;
+            write[bank][i] = push(OP_WRITE, block(every_set_granule(bank, set), every_set_start(bank, set)),
+                                  every_set_length(bank, set), -1, at);
+            at += 2;
+          end
+        else
+          for (int bank = 0; bank < 4; bank++) begin
+            spacer[bank][1] = push(OP_WRITE, block(set_granule(141, bank, next + 1, 2), 0), 32, -1, at);
+            at += 2;
+          end
+        if (i > 0)
+          for (int bank = 0; bank < 4; bank++) begin
+            int set;
+            int offset;
+            int length;
+            set = 64 * quarter + i - 1;
+            length = every_set_length(bank, set);
+            offset = (3 * set + bank) % length;
+            read[bank][i - 1] = push(OP_READ,
+                                     block(every_set_granule(bank, set), every_set_start(bank, set) + offset),
+                                     1 + (5 * set + bank) % (length - offset), -1, at);
+            at += 2;
+          end
+      end
+
+      // every write issues and every read forwards from its own write
+      for (int bank = 0; bank < 4; bank++) begin
+        expect_first(spacer[bank][0], V_ISSUE, -1, "every_set spacer");
+        expect_first(spacer[bank][1], V_ISSUE, -1, "every_set spacer");
+      end
+      for (int i = 0; i < 64; i++)
+        for (int bank = 0; bank < 4; bank++) begin
+          expect_first(write[bank][i], V_ISSUE, -1, "every_set write");
+          if (wrong("every_set") && quarter == 2 && bank == 1 && i == 37)
+            expect_first(read[bank][i], V_ISSUE, -1, "every_set read");
+          else
+            expect_first(read[bank][i], V_FORWARD, write[bank][i], "every_set read");
+        end
+      for (int id = first; id < pushed; id++)
+        if (pieces[id].accept_cycle != base + 2 * (id - first))
+          fail($sformatf("every_set: %s transferred at edge %0d of the quarter, not %0d", piece_text(id),
+                         pieces[id].accept_cycle - base, 2 * (id - first)));
+      $display("every_set: sets %0d to %0d of every bank forwarded, %0d commands from edge %0d", 64 * quarter,
+               64 * quarter + 63, pushed - first, base);
+      finish_all($sformatf("every_set quarter %0d", quarter));
+    end
+  endtask

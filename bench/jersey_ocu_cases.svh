@@ -748,3 +748,288 @@
       finish_all($sformatf("every_set quarter %0d", quarter));
     end
   endtask
+
+  // case files of the pipeline model, read at run time
+  string words [$];
+  int stated_release [$];
+  int stated_piece [$];
+  int stated_verdicts [$];
+  int stated_source [$];
+  int stated_offset [$];
+  int stated_after [$];
+
+  function automatic void split_words(string text);
+    string word;
+    words.delete();
+    word = "";
+    for (int i = 0; i <= text.len(); i++)
+      if (i == text.len() || text[i] inside {" ", "\t", "\n", "\r", ","}) begin
+        if (word.len() > 0)
+          words.push_back(word);
+        word = "";
+        if (i < text.len() && text[i] == ",")
+          words.push_back(",");
+      end else
+        word = {word, string'(text[i])};
+  endfunction
+
+  function automatic string stated_text(int clause);
+    string text;
+    text = "";
+    for (int verdict = 0; verdict < 3; verdict++)
+      if (stated_verdicts[clause][verdict]) begin
+        if (text.len() > 0)
+          text = {text, " or "};
+        if (verdict == V_FORWARD)
+          text = {text, $sformatf("forward from piece %0d", stated_source[clause])};
+        else
+          text = {text, verdict_text(2'(verdict), -1)};
+      end
+    return text;
+  endfunction
+
+  // one clause of an expected line: first|release K VERDICT [or VERDICT] [after completion J]
+  function automatic void read_clause(string path, int start, int stop, int commands);
+    int position;
+    int verdicts;
+    int source;
+    int offset;
+    int after;
+    string clause;
+    clause = "";
+    for (int i = start; i < stop; i++)
+      clause = {clause, (i > start) ? " " : "", words[i]};
+    if (stop - start < 3 || !(words[start] inside {"first", "release"}) || words[start + 1].atoi() >= commands ||
+        words[start + 1] != $sformatf("%0d", words[start + 1].atoi()))
+      fail($sformatf("%s: cannot read expectation \"%s\"", path, clause));
+    verdicts = 0;
+    source = -1;
+    offset = -1;
+    after = -1;
+    position = start + 2;
+    forever begin
+      if (position < stop && words[position] == "issue") begin
+        verdicts[V_ISSUE] = 1'b1;
+        position++;
+      end else if (position < stop && words[position] == "hold") begin
+        verdicts[V_HOLD] = 1'b1;
+        position++;
+      end else if (position + 3 < stop && words[position] == "forward" && words[position + 1] == "from" &&
+                   words[position + 2] == "piece") begin
+        verdicts[V_FORWARD] = 1'b1;
+        source = words[position + 3].atoi();
+        position += 4;
+        if (position + 2 < stop && words[position] == "with" && words[position + 1] == "offset") begin
+          offset = words[position + 2].atoi();
+          position += 3;
+        end
+      end else
+        fail($sformatf("%s: cannot read the verdict of \"%s\"", path, clause));
+      if (position < stop && words[position] == "or")
+        position++;
+      else
+        break;
+    end
+    if (position + 2 < stop && words[position] == "after" && words[position + 1] == "completion") begin
+      after = words[position + 2].atoi();
+      position += 3;
+    end
+    if (position != stop || source >= commands || after >= commands)
+      fail($sformatf("%s: cannot read expectation \"%s\"", path, clause));
+    stated_release.push_back(words[start] == "release");
+    stated_piece.push_back(words[start + 1].atoi());
+    stated_verdicts.push_back(verdicts);
+    stated_source.push_back(source);
+    stated_offset.push_back(offset);
+    stated_after.push_back(after);
+  endfunction
+
+  function automatic void read_expectations(string path, string text, int commands);
+    int start;
+    split_words(text);
+    words.push_back(",");
+    start = 0;
+    foreach (words[i])
+      if (words[i] == ",") begin
+        if (i > start)
+          read_clause(path, start, i, commands);
+        start = i + 1;
+      end
+  endfunction
+
+  // the last first decision with one stated verdict gets another
+  function automatic void spoil_expectation(string path);
+    for (int clause = stated_piece.size() - 1; clause >= 0; clause--)
+      if (!stated_release[clause] && $countones(stated_verdicts[clause]) == 1) begin
+        stated_verdicts[clause] = stated_verdicts[clause][V_ISSUE] ? (1 << V_HOLD) : (1 << V_ISSUE);
+        return;
+      end
+    fail($sformatf("%s: no first decision with one verdict to spoil", path));
+  endfunction
+
+  function automatic void check_stated(string path, int first, int commands);
+    bit [1:0] stated [];
+    stated = new[commands];
+    foreach (stated_piece[clause]) begin
+      int id;
+      int verdict;
+      int source;
+      string kind;
+      id = first + stated_piece[clause];
+      stated[stated_piece[clause]][stated_release[clause]] = 1'b1;
+      if (stated_release[clause]) begin
+        if (!pieces[id].held)
+          continue;
+        kind = "release";
+        verdict = pieces[id].release_verdict;
+        source = pieces[id].release_source;
+      end else begin
+        kind = "first decision";
+        verdict = pieces[id].first_verdict;
+        source = pieces[id].first_source;
+      end
+      if (!stated_verdicts[clause][verdict] ||
+          (verdict == V_FORWARD && (source != first + stated_source[clause] ||
+                                    (stated_offset[clause] >= 0 &&
+                                     pieces[id].lba - pieces[source].lba != 48'(stated_offset[clause])))))
+      begin
+        fail($sformatf("%s: %s %s, expected %s, for piece %0d", path, kind,
+                       verdict_text(2'(verdict), source - first), stated_text(clause), stated_piece[clause]));
+        return;
+      end
+      if (stated_release[clause] && stated_after[clause] >= 0 &&
+          pieces[id].release_cycle <= pieces[first + stated_after[clause]].complete_cycle) begin
+        fail($sformatf("%s: piece %0d released at cycle %0d, not after the completion of piece %0d at cycle %0d",
+                       path, stated_piece[clause], pieces[id].release_cycle, stated_after[clause],
+                       pieces[first + stated_after[clause]].complete_cycle));
+        return;
+      end
+    end
+    for (int index = 0; index < commands; index++) begin
+      if (!stated[index][0]) begin
+        fail($sformatf("%s: states no first decision for piece %0d", path, index));
+        return;
+      end
+      if (pieces[first + index].held && !stated[index][1]) begin
+        fail($sformatf("%s: piece %0d was held and the file states no release", path, index));
+        return;
+      end
+    end
+  endfunction
+
+  function automatic string edges_text(int first, int commands, int which);
+    string text;
+    longint base;
+    base = pieces[first].accept_cycle;
+    text = "";
+    for (int id = first; id < first + commands; id++) begin
+      longint at;
+      case (which)
+        0: at = pieces[id].accept_cycle;
+        1: at = pieces[id].first_cycle;
+        default: at = pieces[id].complete_cycle;
+      endcase
+      text = {text, $sformatf(" %0d", at - base)};
+    end
+    return text;
+  endfunction
+
+  // Commands and completions queue on their ports in file order and only a wait line takes cycles, as in the
+  // main testbench. A cpl line waits for the final decision of its piece, so that its slot is known.
+  task automatic play_file(string name, string path);
+    int file;
+    int first;
+    int commands;
+    int line_number;
+    int waited;
+    string line;
+    string expected;
+    string where;
+
+    file = $fopen(path, "r");
+    if (file == 0)
+      fail($sformatf("case file %s not found", path));
+    stated_release.delete();
+    stated_piece.delete();
+    stated_verdicts.delete();
+    stated_source.delete();
+    stated_offset.delete();
+    stated_after.delete();
+    first = pushed;
+    commands = 0;
+    line_number = 0;
+    expected = "";
+    line = "";
+    while ($fgets(line, file) > 0) begin
+      string keyword;
+      string letter;
+      logic [63:0] lba;
+      int count;
+      int pointer;
+      int index;
+      int id;
+      line_number++;
+      where = $sformatf("%s line %0d", path, line_number);
+      split_words(line);
+      if (words.size() == 0)
+        continue;
+      if (words[0][0] == "#") begin
+        if (words.size() > 1 && words[0] == "#" && words[1] == "expected:") begin
+          expected = {expected, ","};
+          for (int i = 2; i < words.size(); i++)
+            expected = {expected, " ", words[i]};
+        end
+        continue;
+      end
+      keyword = words[0];
+      if (keyword == "cmd") begin
+        lba = '0;
+        count = 0;
+        if ($sscanf(line, "%s %s %d %d", keyword, letter, lba, count) != 4 || count < 1 || count > 32 ||
+            lba >= 64'h1_0000_0000_0000 || !(letter inside {"r", "w", "t"}))
+          fail($sformatf("%s: malformed command", where));
+        id = push(letter == "r" ? OP_READ : letter == "w" ? OP_WRITE : OP_TRIM, lba[47:0], count, -1);
+        if ($sscanf(line, "%s %s %d %d %d", keyword, letter, lba, count, pointer) == 5)
+          pieces[id].pointer = 24'(pointer);
+        commands++;
+      end else if (keyword == "cpl") begin
+        index = -1;
+        if ($sscanf(line, "%s %d", keyword, index) != 2 || index < 0 || index >= commands)
+          fail($sformatf("%s: completion names no command of the case", where));
+        complete(first + index);
+      end else if (keyword == "wait") begin
+        count = -1;
+        if ($sscanf(line, "%s %d", keyword, count) != 2 || count < 0)
+          fail($sformatf("%s: malformed wait", where));
+        wait_cycles(count);
+      end else
+        fail($sformatf("%s: unknown line %s", where, keyword));
+    end
+    $fclose(file);
+    if (commands == 0)
+      fail($sformatf("case file %s holds no command", path));
+    read_expectations(path, expected, commands);
+    if (stated_piece.size() == 0)
+      fail($sformatf("case file %s states no expected decisions", path));
+    if (wrong(name))
+      spoil_expectation(path);
+
+    // the file must complete every piece itself
+    waited = 0;
+    for (int id = first; id < first + commands; id++)
+      while (pieces[id].state != ST_RETIRED) begin
+        @(tick);
+        if (++waited > 4000)
+          fail($sformatf("%s: piece %0d never retired: %s", path, id - first, piece_text(id)));
+      end
+
+    check_stated(path, first, commands);
+    $display("%s: %0d pieces, commands at edges%s", name, commands, edges_text(first, commands, 0));
+    $display("%s: first decisions at edges%s", name, edges_text(first, commands, 1));
+    $display("%s: completions at edges%s", name, edges_text(first, commands, 2));
+    for (int id = first; id < first + commands; id++)
+      $display("%s: piece %0d %s lba %0d count %0d, first %s%s", name, id - first, op_name(pieces[id].op),
+               pieces[id].lba, pieces[id].count, verdict_text(pieces[id].first_verdict, pieces[id].first_source - first),
+               pieces[id].held ? {", release ", verdict_text(pieces[id].release_verdict,
+                                                            pieces[id].release_source - first)} : "");
+  endtask

@@ -713,7 +713,7 @@ module jersey_ocu_cases_tb;
       "reset_every_bank": case_reset_every_bank();
       "two_granule_removes_clear": case_two_granule_removes_clear();
       "every_set": case_every_set();
-      default: fail($sformatf("unknown case %s", name));
+      default: play_file(name, {"tests/cases/release2/", name, ".txt"});
     endcase
     finish_all(name);
     $display("case %s done at cycle %0d", name, cycle);

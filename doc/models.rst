@@ -343,6 +343,39 @@ the start cycles depend on the path from the completion port to the
 scheduler, the case repeats its commands with the completion a few cycles
 earlier or later, so that one round meets the intended cycle.
 
+The cases in ``tests/cases/release2`` assume the final start rule and the
+unit's prefetch and command queues, and the cases testbench plays them (one
+run of ``make sim-cases`` a file, named by the file). It reads each file at
+run time with the same rules for commands, completions and waits, except that
+a piece left held fails the run. Its ``expected:`` comment lines are checked
+after the case drains. They hold clauses separated by commas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clause
+     - meaning
+   * - ``first K VERDICT``
+     - first decision of piece K
+   * - ``release K VERDICT``
+     - release of piece K, where piece K was held
+   * - ``... after completion J``
+     - the release leaves after the completion of piece J transferred
+
+A verdict is ``issue``, ``hold`` or ``forward from piece J with offset O``,
+and alternatives are joined by ``or``. Every piece needs a first clause, and
+every held piece a release clause. ``+wrong_expectation=CASE`` changes the
+last first clause with a single verdict (issue to hold, others to issue).
+
+The commands of ``bypass_insert_two_ahead``, ``insert_write_gap`` and
+``same_set_consecutive`` transfer at edges 0, 1 and 2, not at the edges 0, 1
+and 3 that their comments give, but the third still starts in cycle 4 behind
+the start rule. In ``valid_read_cycle`` the remove of the read starts five or
+six cycles after its completion transfers, so the rounds with the write 7, 8
+and 9 cycles after the completion are the ones that start it two, three and
+four cycles after the remove. The earlier rounds start the write before the
+remove, and the unit holds it and releases it with issue.
+
 Decisions recorded in the specification
 ---------------------------------------
 
@@ -419,9 +452,7 @@ does not cover two record words of one result on one macro, a low
 ``dec_ready``, or slot reuse (it has as many slots as pieces). The message
 model covers reuse with three pieces and two slots only.
 
-The cases testbench does not yet play the seven cases in
-``tests/cases/release2``, whose start cycles assume the final start rule and
-the unit's prefetch and command queues. ``start_spacing_one_set`` and
+``start_spacing_one_set`` and
 ``bypass_oldest_update`` were written for the first design's start rule and
 stay in the list as plain traffic. The latency bound at the ports under the
 start rule (decisions 12, 13 and 13 edges after commands at edges 0, 3 and 4)

@@ -10,6 +10,9 @@ CASES_RUNS ?= case=same_set case=remove_distance case=age_order case=folded_repl
               case=one_bank,seed=2 case=reset_clears_index case=reset_every_bank,seed=3 case=two_granule_removes_clear \
               case=every_set
 
+# every case file of the pipeline model is a run of its own, named by the file
+CASES_RUNS += $(patsubst %,case=%,$(basename $(notdir $(wildcard tests/cases/release2/*.txt))))
+
 CASES_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
                --x-initial unique --x-assign unique -Itb -Ibench -Irtl -j $(CASES_JOBS) \

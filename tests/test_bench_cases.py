@@ -31,6 +31,8 @@ def test_case_passes(bench):
     ("two_granule_removes_clear", "two_granule_removes_clear write in the first granule after the retires: "
                                   "first decision issue, expected hold"),
     ("every_set", "every_set read: first decision forward from piece 1337, expected issue, for piece 1349 read"),
+    ("previous_merged_row", "tests/cases/release2/previous_merged_row.txt: first decision forward from piece 0, "
+                            "expected issue, for piece 2"),
 ])
 def test_wrong_expectation_fails(bench, name, message):
     result = run_case(bench, name, f"+wrong_expectation={name}")

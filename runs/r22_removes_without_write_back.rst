@@ -236,7 +236,10 @@ rule, no bypass from t - 2, one merged-row register, no bypass at the valid
 read from t - 3 or from the write register, and no renumbering (rank
 overflow), besides the older ones. The message model was not run again,
 since it did not change. The counterexamples are written as port-level cases
-in ``tests/cases/release2``, which no testbench plays yet.
+in ``tests/cases/release2``, which the cases testbench plays, each against
+the decisions it states and through the reference model; one of them,
+``valid_read_cycle``, was given three more rounds, because its first rounds
+did not start the write at the distances from the remove that it aimed at.
 
 Decision
 --------

@@ -132,7 +132,8 @@ max = 4.0
 figure = "bench_read_write_cycles_per_completion"
 max = 4.0
 
-# outline at RTL freeze, sized from the starting utilization of the requirements
+# die at RTL freeze 2, exactly 2:1 around the partitions with channels under 12 um
+# (457.92 x 228.96 um)
 [[goal]]
 figure = "die_area_um2"
-max = 94250
+max = 104850

@@ -24,7 +24,8 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.040]
 
-# outline at RTL freeze, sized from the starting utilization of the requirements
+# outline at RTL freeze 2, sized from the starting utilization of the requirements
+# (13,634 cells of 2,809 um2 and five macros of 7,022 um2 at 52%, 180.576 x 104.760 um)
 [[goal]]
 figure = "die_area_um2"
-max = 16480
+max = 18920

@@ -51,6 +51,7 @@ module ocu_command_input
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic [10:0] occupancy_next;
+  logic        full_next;
   logic [ENTRY_BITS-1:0] head_entry;
 
   // decode in front of the skid
@@ -99,6 +100,11 @@ module ocu_command_input
   assign allocate = transfer & ~reserved;
   assign occupancy_next = occupancy + 11'(allocate) - 11'(retire);
 
+  // the full bit is taken from the carry into bit 10, not from the sum: through the adder, cmd_valid
+  // reached ready_q over a ten-stage ripple chain and missed the input budget
+  assign full_next = occupancy[10] ^ ((occupancy[9:0] == '1) & allocate & ~retire)
+                                   ^ ((occupancy[9:0] == '0) & retire & ~allocate);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
@@ -106,7 +112,7 @@ module ocu_command_input
       accepted <= 1'b0;
       rejected <= 1'b0;
     end else begin
-      ready_q <= init_done & accept_enable & (count_next != 2'd2) & ~occupancy_next[10];
+      ready_q <= init_done & accept_enable & (count_next != 2'd2) & ~full_next;
       occupancy <= occupancy_next;
       accepted <= transfer;
       rejected <= transfer & reserved;
@@ -114,6 +120,8 @@ module ocu_command_input
   end
 
   assign busy = head_valid;
+
+  full_from_carry: assert property (@(posedge clk) disable iff (!reset_n) full_next == occupancy_next[10]);
 
   occupancy_range: assert property (@(posedge clk) disable iff (!reset_n)
     occupancy <= 11'd1024 && !(retire && occupancy == '0));

@@ -189,7 +189,7 @@ blocks, numbered ``g = lba[47:5]``. A piece covers granule ``g`` and, when
 The index keeps granule ``g`` in bank ``g[1:0]`` and set
 ``g[9:2] xor g[17:10]``, and a set holds up to ``WAYS`` pieces (CONFIG). The
 mapping is seen at the ports only through the nearly-full stall described under
-Special cases.
+Special cases, and through the latency condition under Order and timing.
 
 Decision word
 -------------
@@ -491,16 +491,12 @@ Order and timing
   appear in the first decision of a new piece. The choice of a free slot is the
   unit's. When all slots are allocated, commands wait and ``cmd_ready`` goes
   low.
-* With ``dec_ready`` held high and nothing contending, a first decision
-  transfers at most 14 ``clk`` edges after the edge that transferred its
-  command. Nothing contends when a slot is free, the piece's sets are not
-  nearly full, no other command that uses one of the piece's banks
-  (``g[1:0]`` of either granule) was transferred in the three edges before its
-  command, and no other transaction waits inside the unit from three cycles
-  before its command's transfer until its lookup starts. A completion becomes
-  such a transaction some cycles after its transfer. For example, commands to
-  one bank transferred at edges 0, 3 and 4 with nothing else in flight receive
-  their first decisions at edges 12, 16 and 17.
+* With ``dec_ready`` held high, a first decision transfers at most 14 ``clk``
+  edges after the edge that transferred its command when the command meets
+  the latency condition below. For example, commands to one bank transferred
+  at edges 0, 3 and 4 with nothing else in flight receive their first
+  decisions at edges 12, 16 and 17. The first two meet the condition, and the
+  third does not, because the second is decided 12 edges after edge 4.
 * Under sustained load the unit takes one command and one completion every four
   cycles. Over a workload run, cycles per accepted command and cycles per
   accepted completion are each at most 4.0. This also holds when all traffic
@@ -511,6 +507,38 @@ Order and timing
 * The user must complete each piece that has a final verdict without waiting
   for the decisions of later commands. The command stream can otherwise stall
   on a nearly-full set (see Special cases).
+
+A command meets the latency condition when every clause below holds. Edges
+are counted from the edge that transferred the command (edge 0). Earlier
+commands, pieces and completions are those transferred since the last core
+reset, and a piece is outstanding until its retire decision has transferred.
+
+.. list-table:: Latency condition
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Clause
+     - Holds when
+   * - earlier commands
+     - The first decision of every earlier command has transferred by edge
+       11.
+   * - commands to its banks
+     - The first decision of every earlier command that uses one of the
+       command's banks (``g[1:0]`` of either granule) has transferred by
+       edge 10.
+   * - completions
+     - Every completion transferred before edge 12 has had its retire
+       decision transferred by edge 9.
+   * - held pieces
+     - Every earlier piece whose first decision was hold has had its release
+       decision transferred by edge 9.
+   * - ``cpl_ready``
+     - ``cpl_ready`` is high at edges 1 to 3.
+   * - sets
+     - At most ``WAYS - 4`` earlier pieces outstanding at edge 0 have a
+       granule in the set of either granule of the command.
+   * - slots
+     - At most 1,019 earlier pieces are outstanding at edge 0.
 
 Register port
 -------------

@@ -392,22 +392,6 @@ times the bank's logic and were not adopted (run record
 start every three cycles guarded a bank that could start only every second
 cycle, and is dropped.
 
-A first decision leaves 12 edges after its command when the command's
-transaction starts in cycle 0, and within 14 edges when it starts by cycle 2.
-It is refused in cycle 0 by an insert to one of its banks from cycle -3 or a
-transaction to one of its sets from cycle -1, in cycle 1 by an insert from
-cycle -2 or a start at one of its sets in cycle 0, and in cycle 2 by an insert
-from cycle -1 or a start at one of its sets in cycle 1. A command that did not
-wait started in the cycle of its transfer, so three refusals need three other
-commands to its banks transferred in the three edges before it, or other
-transactions that waited in that time or took cycles 0 and 1. The interface
-therefore states the bound for a command with no other command to one of its
-banks transferred in the three edges before it, and no other transaction
-waiting from three cycles before its transfer until its start. Commands to one
-bank at edges 0, 3 and 4 start in cycles 0, 4 and 5 (the second refused by
-the first one's write, the third waiting behind the second) and decide 12, 13
-and 13 edges after their commands.
-
 Scheduler and queues
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -474,6 +458,68 @@ back as a pulse once the result leaves the hazard's queue in cycle 9, reaches
 the top in cycle 10 and can be spent again in cycle 11, 11 cycles later. With
 16 credits the scheduler never waits for one while the hazard takes a result
 each cycle, and the 5 spare entries absorb record-pipeline stalls.
+
+Decision latency
+~~~~~~~~~~~~~~~~
+
+A first decision leaves 12 edges after its command when the command's
+transaction starts in cycle 0. It leaves within 14 edges when the transaction
+starts by cycle 2 and its result meets no other work in the record pipeline or
+at the decision output. The transactions that wait inside the unit cannot be
+seen at the ports, and a completion transferred a few edges before a command
+can delay it through its remove (design review, W14). The interface therefore
+states the condition of the 14-edge bound in port events (Jersey-OCU
+interface, Order and timing). Its clauses follow from the pipeline table, with
+cycles and edges counted from the command's transfer at edge 0.
+
+A command waits in a cycle that an older command, a remove or a replay takes,
+in a cycle where the start rule refuses one of its banks, and while
+``cpl_ready`` is low, no slot is prefetched or one of its sets is flagged
+nearly full. The start rule refuses it in cycle c after an insert to one of its
+banks in c - 3 or a transaction to one of its sets in c - 1.
+
+* Earlier commands. A first decision leaves at least 12 edges after its
+  transaction starts, so an earlier command decided by edge 11 started by
+  cycle -1, and one decided by edge 10 by cycle -2. Commands start in order.
+  When every earlier command is decided by edge 11 and every earlier command
+  to one of the command's banks by edge 10, no earlier command takes cycles 0
+  to 2, and of the earlier commands only inserts from cycles -3 and -2 can
+  refuse it, in cycles 0 and 1. It starts by cycle 2.
+* Completions. A completion passes the north input register, the completion
+  check in the record pipeline and the remove queue before its remove starts.
+  The remove's result goes through the record pipeline, and the walk then
+  sends the retire decision. That decision leaves the hazard partition at
+  least 10 cycles after the remove starts and transfers two edges later, as a
+  first decision does. A completion retired by edge 9 therefore started its
+  remove by cycle -3 and was done in the hazard partition by cycle 7. The
+  command's result uses the record pipeline in cycles 8 to 12 at the latest,
+  and a completion transferred at edge 12 or later reaches the hazard
+  partition in cycle 13. Any other completion can take a start cycle, a
+  record cycle or the decision output from the command.
+* Held pieces. A replay is sent only for a held piece, and the replay that
+  releases it is its last. The release decision leaves at least 12 edges after
+  that replay starts, so a piece released by edge 9 was last replayed by
+  cycle -3.
+* ``cpl_ready``. Its value in cycles 0 to 2 is the one seen at edges 1 to 3.
+* Sets and slots. The nearly-full flag of a set is written from each result at
+  the set. Its count of used ways takes in at most the earlier pieces with a
+  granule in the set that had not retired at edge 0, because a retire follows
+  its remove's result. At most ``WAYS - 4`` such pieces keep the flag clear.
+  At most 1,019 outstanding pieces leave at least five slots free, more than
+  the four places of the prefetch queue, so the queue is refilled as commands
+  take slots.
+
+The results of earlier commands then leave the record pipeline by cycle 9,
+since their decisions transfer by edge 11. A record access of theirs can stall
+the command's result only in cycles 8 and 9, which the result uses only when
+the command started in cycle 0 or 1, so the stall stays inside the two cycles
+of margin. The decision leaves by edge 14.
+
+Commands to one bank at edges 0, 3 and 4 start in cycles 0, 4 and 5 (the
+second refused by the first one's write, the third waiting behind the second)
+and decide 12, 13 and 13 edges after their commands. The first two meet the
+condition. The third misses it, because the second started a cycle after its
+transfer and is decided 12 edges after the third's.
 
 Nearly-full rule
 ----------------

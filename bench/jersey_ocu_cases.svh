@@ -252,6 +252,189 @@
     return 1'b1;
   endfunction
 
+  // The latency condition at the ports, judged from the edge `at` that transferred each decided command. Earlier
+  // pieces and completions are those since the last core reset.
+  localparam int BOUND_UNDECIDED = 0;
+  localparam int BOUND_MET = 1;
+  localparam int BOUND_EARLIER = 2;
+  localparam int BOUND_BANK = 3;
+  localparam int BOUND_COMPLETION = 4;
+  localparam int BOUND_HELD = 5;
+  localparam int BOUND_CPL_READY = 6;
+  localparam int BOUND_SETS = 7;
+  localparam longint NEVER = 64'd1 << 40;
+
+  string bound_missed_name [8] = '{"", "", "earlier decision", "decision of a command to its banks",
+                                   "completion in the unit", "held piece", "cpl_ready low", "set or slots full"};
+  int bound_state [PIECES];
+
+  function automatic int granules_of(int id, output logic [42:0] granule [2]);
+    granule[0] = granule_of(pieces[id].lba);
+    granule[1] = granule[0] + 43'd1;
+    return (first_part(pieces[id].lba, pieces[id].count) < pieces[id].count) ? 2 : 1;
+  endfunction
+
+  function automatic void judge_bound();
+    int oldest;
+    int completion;
+    int held_next;
+    int current_epoch;
+    longint latest_retire;
+    longint latest_release;
+    oldest = 0;
+    completion = 0;
+    held_next = 0;
+    current_epoch = -1;
+    latest_retire = -1;
+    latest_release = -1;
+    for (int id = 0; id < pushed; id++) begin
+      longint at;
+      logic [42:0] granule [2];
+      int granules;
+      int outstanding;
+      int in_set [2];
+
+      bound_state[id] = BOUND_UNDECIDED;
+      if (pieces[id].accept_cycle < 0 || pieces[id].first_cycle < 0)
+        continue;
+      at = pieces[id].accept_cycle;
+      if (pieces[id].epoch != current_epoch) begin
+        current_epoch = pieces[id].epoch;
+        latest_retire = -1;
+        latest_release = -1;
+      end
+
+      // completions and held pieces so far
+      while (completion < completed_piece.size() && pieces[completed_piece[completion]].complete_cycle <= at + 11)
+      begin
+        int other;
+        other = completed_piece[completion++];
+        if (pieces[other].epoch == current_epoch)
+          latest_retire = (pieces[other].retire_cycle < 0) ? NEVER :
+                          (pieces[other].retire_cycle > latest_retire) ? pieces[other].retire_cycle : latest_retire;
+      end
+      for (; held_next < id; held_next++)
+        if (pieces[held_next].epoch == current_epoch && pieces[held_next].held)
+          latest_release = (pieces[held_next].release_cycle < 0) ? NEVER :
+                           (pieces[held_next].release_cycle > latest_release) ? pieces[held_next].release_cycle :
+                           latest_release;
+
+      // outstanding pieces in its sets
+      while (oldest < id && (pieces[oldest].epoch != current_epoch ||
+                             (pieces[oldest].retire_cycle >= 0 && pieces[oldest].retire_cycle < at)))
+        oldest++;
+      granules = granules_of(id, granule);
+      outstanding = 0;
+      in_set = '{0, 0};
+      for (int other = oldest; other < id; other++) begin
+        logic [42:0] other_granule [2];
+        int other_granules;
+        if (pieces[other].epoch != current_epoch ||
+            (pieces[other].retire_cycle >= 0 && pieces[other].retire_cycle < at))
+          continue;
+        outstanding++;
+        other_granules = granules_of(other, other_granule);
+        for (int k = 0; k < granules; k++)
+          for (int j = 0; j < other_granules; j++)
+            if (bank_of(granule[k]) == bank_of(other_granule[j]) && set_of(granule[k]) == set_of(other_granule[j]))
+            begin
+              in_set[k]++;
+              break;
+            end
+      end
+
+      bound_state[id] = BOUND_MET;
+      if (id > 0 && pieces[id - 1].epoch == current_epoch && pieces[id - 1].first_cycle > at + 11)
+        bound_state[id] = BOUND_EARLIER;
+      else begin
+        for (int other = id - 1; other >= 0 && pieces[other].epoch == current_epoch &&
+                                 pieces[other].first_cycle > at + 10; other--)
+          if (shares_bank(id, other)) begin
+            bound_state[id] = BOUND_BANK;
+            break;
+          end
+      end
+      if (bound_state[id] != BOUND_MET)
+        continue;
+      if (latest_retire > at + 9)
+        bound_state[id] = BOUND_COMPLETION;
+      else if (latest_release > at + 9)
+        bound_state[id] = BOUND_HELD;
+      else if (cpl_ready_low.exists(at) || cpl_ready_low.exists(at + 1) || cpl_ready_low.exists(at + 2))
+        bound_state[id] = BOUND_CPL_READY;
+      else if (outstanding > SLOTS - 5 || in_set[0] > WAYS - 4 || in_set[1] > WAYS - 4)
+        bound_state[id] = BOUND_SETS;
+    end
+  endfunction
+
+  function automatic string bound_summary(int first, int last);
+    int met;
+    int largest;
+    judge_bound();
+    met = 0;
+    largest = 0;
+    for (int id = first; id <= last; id++)
+      if (bound_state[id] == BOUND_MET) begin
+        int latency;
+        latency = int'(pieces[id].first_cycle - pieces[id].accept_cycle);
+        met++;
+        largest = (latency > largest) ? latency : largest;
+      end
+    return $sformatf("%0d of %0d commands meet the bound's condition at the ports, %0d edges at most", met,
+                     last - first + 1, largest);
+  endfunction
+
+  // every decided command of the run that meets the condition is held to the bound
+  task automatic report_bound();
+    int bound;
+    int decided;
+    int met;
+    int largest;
+    int over;
+    int missed [8];
+    string text;
+    bound = wrong("latency_bound") ? LATENCY_BOUND - 1 : LATENCY_BOUND;
+    judge_bound();
+    decided = 0;
+    met = 0;
+    largest = 0;
+    over = 0;
+    missed = '{default: 0};
+    for (int id = 0; id < pushed; id++) begin
+      int latency;
+      if (bound_state[id] == BOUND_UNDECIDED)
+        continue;
+      decided++;
+      if (bound_state[id] != BOUND_MET) begin
+        missed[bound_state[id]]++;
+        continue;
+      end
+      met++;
+      latency = int'(pieces[id].first_cycle - pieces[id].accept_cycle);
+      largest = (latency > largest) ? latency : largest;
+      if (latency > bound) begin
+        over++;
+        if (over <= 10)
+          $display("over the latency bound: %s, first decision %0d edges after its command", piece_text(id),
+                   latency);
+      end
+    end
+    text = "";
+    for (int state = BOUND_EARLIER; state <= BOUND_SETS; state++)
+      text = {text, (state == BOUND_EARLIER) ? " " : ", ", $sformatf("%0d %s", missed[state],
+                                                                      bound_missed_name[state])};
+    $display("latency bound: %0d of %0d decided commands meet the condition at the ports; the others miss it by:%s",
+             met, decided, text);
+    $display("FIGURE bound_latency_commands %0d %0d", met, decided);
+    $display("FIGURE bound_latency_max %0d", largest);
+    // $finish takes effect at the next wait, which keeps the pass line out
+    if (over > 0) begin
+      fail($sformatf("%0d commands that meet the condition at the ports decided after more than %0d edges", over,
+                     bound));
+      @(tick);
+    end
+  endtask
+
   task automatic burst(string name, logic [47:0] lba [3], int count [3], int bound);
     int id [3];
     int edges [3] = '{0, 3, 4};
@@ -278,6 +461,11 @@
                  latency);
     end
     finish_all(name);
+    judge_bound();
+    for (int i = 0; i < 3; i++)
+      $display("%s: command at edge %0d %s", name, edges[i], (bound_state[id[i]] == BOUND_MET) ?
+               "meets the condition at the ports" :
+               {"misses the condition at the ports (", bound_missed_name[bound_state[id[i]]], ")"});
   endtask
 
   task automatic case_latency();
@@ -361,6 +549,32 @@
     $display("FIGURE random_latency_commands %0d %0d %0d", judged, busy, other);
     if (judged == 0)
       fail("latency: no random command met the bound's condition, so none was judged");
+    $display("latency: %s, with completions answered promptly", bound_summary(first, last));
+
+    // the same traffic with completions held back and sent in batches, so that the unit is free of them between
+    // the batches
+    first = pushed;
+    next = cycle + 4;
+    for (int i = 0; i < 1500; i++) begin
+      int id;
+      int offset;
+      logic [1:0] op;
+      offset = random_range(0, 31);
+      op = (random_range(0, 99) < 50) ? OP_READ : (random_range(0, 99) < 70) ? OP_WRITE : OP_TRIM;
+      id = push(op, block({25'd103, 18'(random_range(0, 4095))}, offset), random_range(1, 32), -1, next);
+      while (pieces[id].accept_cycle < 0)
+        @(tick);
+      next = pieces[id].accept_cycle + random_range(1, 8);
+      if (i % 32 == 31)
+        for (int other = first; other < pushed; other++)
+          if (pieces[other].state == ST_FINAL && pieces[other].auto_delay < 0) begin
+            pieces[other].auto_delay = 0;
+            queue_completion(other, 0);
+          end
+    end
+    last = pushed - 1;
+    finish_all("latency batches");
+    $display("latency: %s, with completions in batches", bound_summary(first, last));
   endtask
 
   // one-granule pieces in one bank, each completed as soon as its decision arrives

@@ -121,6 +121,7 @@ module jersey_ocu_cases_tb;
     int first_source;
     int release_source;
     bit held;
+    int epoch;
   } piece_t;
 
   piece_t pieces [PIECES];
@@ -134,6 +135,9 @@ module jersey_ocu_cases_tb;
   int current_command = -1;
   int current_completion = -1;
   longint completion_log [$];
+  int completed_piece [$];
+  int epoch = 0;
+  bit cpl_ready_low [longint];
 
   // sampled just before each edge
   logic s_cmd_ready = 1'b0;
@@ -379,6 +383,7 @@ module jersey_ocu_cases_tb;
     pieces[id].state = ST_COMPLETING;
     pieces[id].complete_cycle = cycle;
     completion_log.push_back(cycle);
+    completed_piece.push_back(id);
   endfunction
 
   function automatic void on_command(int id);
@@ -389,6 +394,7 @@ module jersey_ocu_cases_tb;
     accepted++;
     pieces[id].state = ST_FLIGHT;
     pieces[id].accept_cycle = cycle;
+    pieces[id].epoch = epoch;
     first_pending.push_back(id);
   endfunction
 
@@ -432,6 +438,7 @@ module jersey_ocu_cases_tb;
     if (reset_request && !in_core_reset) begin
       rst_n = 1'b0;
       in_core_reset = 1'b1;
+      epoch++;
       if (trace_on)
         $display("EVENT %0d reset core begin", cycle);
       drop_pieces();
@@ -470,6 +477,8 @@ module jersey_ocu_cases_tb;
     s_cpl_ready = cpl_ready;
     s_dec_valid = dec_valid;
     s_dec_data = dec_data;
+    if (!s_cpl_ready)
+      cpl_ready_low[cycle] = 1'b1;
     if (rst_n && previous_valid && !dec_taken && (!s_dec_valid || s_dec_data != previous_data))
       fail($sformatf("decision %024h withdrawn or changed before its transfer", previous_data));
   endtask
@@ -529,6 +538,7 @@ module jersey_ocu_cases_tb;
     pieces[id].first_source = -1;
     pieces[id].release_source = -1;
     pieces[id].held = 1'b0;
+    pieces[id].epoch = -1;
     command_queue.push_back(id);
     return id;
   endfunction
@@ -737,6 +747,7 @@ module jersey_ocu_cases_tb;
         first = i + 1;
       end
     case_name = names;
+    report_bound();
     $display("FIGURE cycles %0d", cycle);
     $display("%0d commands accepted, %0d completions", accepted, completion_log.size());
     $display("BENCH PASS");

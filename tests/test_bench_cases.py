@@ -54,3 +54,25 @@ def test_flipped_trace_fails_the_reference_model(bench):
                             timeout=300)
     assert result.returncode != 0
     assert "trace:" in result.stdout and "verdict forward is not legal" in result.stdout, result.stdout
+
+
+def figure(output, name):
+    for line in output.splitlines():
+        if line.startswith(f"FIGURE {name} "):
+            return [int(value) for value in line.split()[2:]]
+    raise AssertionError(f"no FIGURE {name} in the output")
+
+
+def test_every_set_meets_the_latency_condition(bench):
+    result = run_case(bench, "every_set")
+    assert "BENCH PASS" in result.stdout, result.stdout[-2000:]
+    met, decided = figure(result.stdout, "bound_latency_commands")
+    assert met == decided > 0
+    assert figure(result.stdout, "bound_latency_max")[0] <= 14
+
+
+def test_tightened_latency_bound_fails(bench):
+    result = run_case(bench, "latency", "+seed=1", "+wrong_expectation=latency_bound")
+    assert "BENCH PASS" not in result.stdout
+    assert "BENCH FAIL case=latency" in result.stdout, result.stdout[-2000:]
+    assert "that meet the condition at the ports decided after more than 13 edges" in result.stdout

@@ -51,6 +51,8 @@ module ocu_command_input
   logic [1:0]  count;
   logic [1:0]  count_next;
   logic [10:0] occupancy_next;
+  logic [10:0] occupancy_up;
+  logic [10:0] occupancy_down;
   logic        full_next;
   logic [ENTRY_BITS-1:0] head_entry;
 
@@ -98,10 +100,14 @@ module ocu_command_input
   // slots are counted from acceptance to the retire decision
   assign count_next = count + 2'(transfer) - 2'(pop);
   assign allocate = transfer & ~reserved;
-  assign occupancy_next = occupancy + 11'(allocate) - 11'(retire);
 
-  // the full bit is taken from the carry into bit 10, not from the sum: through the adder, cmd_valid
-  // reached ready_q over a ten-stage ripple chain and missed the input budget
+  // the count steps up or down from sums of the register alone, and the full bit from the carry into bit 10:
+  // through an adder, cmd_valid reached ready_q and the count over a ten-stage ripple chain and missed the
+  // input budget
+  assign occupancy_up = occupancy + 11'd1;
+  assign occupancy_down = occupancy - 11'd1;
+  assign occupancy_next = (allocate & ~retire) ? occupancy_up :
+                          (retire & ~allocate) ? occupancy_down : occupancy;
   assign full_next = occupancy[10] ^ ((occupancy[9:0] == '1) & allocate & ~retire)
                                    ^ ((occupancy[9:0] == '0) & retire & ~allocate);
 
@@ -121,7 +127,8 @@ module ocu_command_input
 
   assign busy = head_valid;
 
-  full_from_carry: assert property (@(posedge clk) disable iff (!reset_n) full_next == occupancy_next[10]);
+  count_step: assert property (@(posedge clk) disable iff (!reset_n)
+    occupancy_next == occupancy + 11'(allocate) - 11'(retire) && full_next == occupancy_next[10]);
 
   occupancy_range: assert property (@(posedge clk) disable iff (!reset_n)
     occupancy <= 11'd1024 && !(retire && occupancy == '0));

@@ -81,7 +81,9 @@ foreach inst [block_macros] {
 # tree
 # LVT buffers keep the tree near the planned insertion delay (RVT ones gave about 300 ps at SS)
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew 30
+# no skew is spent on data paths, since the port budgets count from the mean arrival: bounded at 30 ps, the
+# bank's tree came out 64 ps wide at SS, and its global route overflowed by 152 tracks against 20 at this bound
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L -max_skew 20 -useful_skew 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $out/4_cts_tree.rpt
@@ -154,7 +156,9 @@ proc nearest {boxes x y channel} {
   return $best
 }
 
-# buffers evenly along the way from a point of the net to the pin, the last one at the pin
+# buffers evenly along the way from a point of the net to the pin, the first one at that point, so that the
+# tree net carries no more than a stub: with the last buffer at the pin, the tree net took the whole way to
+# the macro, and four such wires on one net of the bank slowed its other branches by up to 60 ps at FF
 proc build_chain {name net from_x from_y to_iterm count} {
   global block chain_buffer edge_clearance
   set die [$block getDieArea]
@@ -169,8 +173,8 @@ proc build_chain {name net from_x from_y to_iterm count} {
     set previous [odb::dbNet_create $block ${name}_clock_$index]
     $previous setSigType CLOCK
     [$buffer findITerm Y] connect $previous
-    set x [expr {$from_x + ($to_x - $from_x) * $index / $count}]
-    set y [expr {$from_y + ($to_y - $from_y) * $index / $count}]
+    set x [expr {$from_x + ($to_x - $from_x) * ($index - 1) / $count}]
+    set y [expr {$from_y + ($to_y - $from_y) * ($index - 1) / $count}]
     set y [expr {min(max($y, [$die yMin] + $edge_clearance), [$die yMax] - $edge_clearance)}]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED

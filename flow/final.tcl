@@ -51,6 +51,12 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_AS
 # timing on extracted wires; the rules hold one corner, which serves both
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
+# the constraints are read again on the extracted wires, for the register nearest the mean clock arrival, and
+# the wires once more, since a load set after them is timed wrongly until they are read again
+foreach corner $corners {
+  read_spef -corner $corner $out/final.spef
+}
+read_constraints constraints/$level.func.sdc
 foreach corner $corners {
   read_spef -corner $corner $out/final.spef
 }

@@ -31,6 +31,10 @@ foreach inst [block_macros] {
 # is left to settle them
 global_route -congestion_report_file $out/5_global_route_congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
+# the port budgets count from the register nearest the mean clock arrival, which the routes move: read before
+# any wire was known, the constraints held the bank's input registers 50 ps apart from it at FF
+read_constraints constraints/$level.func.sdc
+estimate_parasitics -global_routing
 report_slacks $corners $out/5_global_route_summary.rpt "global route"
 
 # repair on the routes' wires, at both corners as after the tree

@@ -48,10 +48,17 @@ proc hold_cells {status cells} {
     [$block findInst $name] setPlacementStatus $status
   }
 }
+# the constraints are read again on the extracted wires, for the register nearest the mean clock arrival,
+# and the wires once more, since a load set after them is timed wrongly until they are read again
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final_routed.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/final_routed.spef
+foreach pass {1 2} {
+  foreach corner $corners {
+    read_spef -corner $corner $out/final_routed.spef
+  }
+  if {$pass == 1} {
+    read_constraints constraints/$level.func.sdc
+  }
 }
 set under [hold_endpoints_under $hold_margin]
 puts "hold on the extracted wires: $under endpoints under $hold_margin ps"
@@ -98,8 +105,13 @@ if {$under} {
   }
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/final_routed.spef
-  foreach corner $corners {
-    read_spef -corner $corner $out/final_routed.spef
+  foreach pass {1 2} {
+    foreach corner $corners {
+      read_spef -corner $corner $out/final_routed.spef
+    }
+    if {$pass == 1} {
+      read_constraints constraints/$level.func.sdc
+    }
   }
   puts "hold on the extracted wires after repair: [hold_endpoints_under $hold_margin] endpoints under $hold_margin ps"
 }
@@ -117,8 +129,13 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_AS
 # timing on extracted wires, the partitions by their views; the rules hold one corner, which serves both
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
+foreach pass {1 2} {
+  foreach corner $corners {
+    read_spef -corner $corner $out/final.spef
+  }
+  if {$pass == 1} {
+    read_constraints constraints/$level.func.sdc
+  }
 }
 report_slacks $corners $out/final_summary.rpt "extracted"
 report_top_clock_figures $corners $out/final_clock.rpt "extracted"

@@ -20,6 +20,9 @@ set_global_routing_layer_adjustment M4 0.05
 set_global_routing_layer_adjustment M5 0.0
 global_route -congestion_report_file $out/5_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# the port budgets count from the register nearest the mean clock arrival, which the routes move
+read_constraints constraints/$level.func.sdc
+estimate_parasitics -global_routing
 report_slacks $corners $out/5_global_route_summary.rpt "global route"
 
 # repair on the routes' wires, at both corners as after the tree; repair_design is left out, since on routes

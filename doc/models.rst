@@ -4,7 +4,8 @@ Protocol models
 The ordering and replay rules of the unit are checked by two Murphi models
 before the RTL, and the decisions at the ports are checked against a Python
 reference model. ``make model`` runs the Murphi models (outside CI, with the
-``rumur`` package, its C compiled with ``-O2 -mcx16`` and run on 8 threads).
+``rumur`` package, its C compiled with ``-O2 -mcx16`` and run on
+``MODEL_THREADS`` threads, 8 unless set).
 ``make check-model`` runs the tests of the reference model and of the trace
 checker.
 
@@ -159,75 +160,97 @@ two or three cycles ahead of another transaction to its set can happen.
      - ways
      - queues (result, remove, replay, decision, completion, walk)
      - states
+     - rules fired
      - time
-   * - message model
+   * - message model (``messages``)
      - 4
      - 4
      - one entry per piece
      - 2, 1, 1, 1, 1, 1
      - 20,283,871
-     - 50 s
-   * - message model with reuse and invalid completions
+     - 35,641,189
+     - 75 s
+   * - message model with reuse and invalid completions (``messages_small``)
      - 3
      - 2
      - one entry per piece
      - 2, 1, 1, 2, 1, 1
      - 909,410
-     - 2 s
-   * - message model, zero-fill revision
+     - 1,909,006
+     - 4 s
+   * - message model, zero-fill revision (``messages_eco``)
      - 4
      - 4
      - one entry per piece
      - 2, 1, 1, 1, 1, 1
      - 29,087,737
-     - 108 s
-   * - message model, zero-fill revision with reuse and invalid completions
+     - 50,880,925
+     - 237 s
+   * - message model, zero-fill revision with reuse and invalid completions (``messages_eco_small``)
      - 3
      - 2
      - one entry per piece
      - 2, 1, 1, 2, 1, 1
      - 1,265,475
-     - 4 s
-   * - pipeline model
+     - 2,660,452
+     - 8 s
+   * - pipeline model (``pipeline``)
      - 3
      - 4
      - 4
      - 3, 1, 1, 2, 1, 1
      - 2,105,444
-     - 19 s
-   * - pipeline model, one set filled
+     - 2,733,954
+     - 30 s
+   * - pipeline model, one set filled (``pipeline_fill``)
      - 4, reads and writes of granule 0
      - 4
      - 4
      - 4, 1, 1, 2, 1, 1
      - 1,147,527
-     - 12 s
-   * - pipeline model, waiter lists
+     - 1,531,129
+     - 19 s
+   * - pipeline model, waiter lists (``pipeline_list``)
      - 4, reads and writes of granule 0
      - 4
      - 8
      - 3, 1, 1, 2, 1, 1
      - 9,871,319
-     - 156 s
-   * - pipeline model, two sets in bank 0
+     - 13,485,224
+     - 380 s
+   * - pipeline model, two sets in bank 0 (``pipeline_sets``)
      - 3, commands 4 to 9
      - 4
      - 8
      - 3, 1, 1, 2, 1, 1
      - 1,591,476
-     - 23 s
+     - 2,099,471
+     - 66 s
 
-Times are wall times of the verifier alone on 8 threads. The message model
-runs are from an earlier ``make model`` on a machine shared with other jobs,
-and the message model has not changed since. The pipeline runs were each
-measured with no other model running. The run with waiter lists comes closest
-to the limit of five minutes and needs 5.1 GB, and every other pipeline run
-needs less than 1 GB. Generating and compiling one pipeline verifier takes
-about a minute. The run with one set filled has a result queue of 4, because
+Every run reports no error found. The figures are from one ``make model``
+at commit dda5e34, run as ``taskset -c 9-12 make -k model MODEL_THREADS=4
+CPUS=9-12`` on a machine shared with other jobs (``-k`` so that a failing
+run would not stop the rest). The make file passes ``MODEL_THREADS`` to the
+verifiers but pins nothing and ignores ``CPUS``, so the whole make ran under
+``taskset`` on cores 9 to 12. The models describe RTL freeze 2. Commit dda5e34
+changes only how the command input computes its full bit, which the models
+leave out.
+
+Times are wall times of the verifier alone on 4 threads. Every run gives the
+same state count as the earlier runs on 8 threads, because the search is
+exhaustive and the models have not changed, so only the times and the counts
+of rules fired are new. The whole make took 28 min 21 s, variants included.
+Generating and compiling a pipeline verifier takes about 35 s, and a message
+verifier about 10 s. The run with waiter lists took 380 s and 5.1 GB on 4
+threads, over the limit of five minutes, which it met on 8 threads (156 s). The
+zero-fill message model took 237 s. Every other pipeline run needs less than
+1 GB. The run with one set filled has a result queue of 4, because
 three credits cannot fill a set of four ways within the window of the margin.
-Cover properties check that the filled set, the folded waiter held again and
-a forward from a held write are reached in every run of the pipeline model,
-and that a zero-fill from a held trim is reached in both zero-fill runs. Every pipeline
+Cover properties check that the folded waiter held again and a forward from a
+held write are reached in every run of the pipeline model, and that a
+zero-fill from a held trim is reached in both zero-fill runs. The cover of the
+filled set is void where pieces are fewer than ways, so only the run with one
+set filled reaches it. Every pipeline
 run reaches a flop read that takes the bits of an insert or a remove from the
 write register. In the runs with 8 ways, a remove two cycles ahead of a
 compare of its set is reached, and so is a remove three cycles ahead of a
@@ -310,6 +333,141 @@ makes safe.
        granule, as if both were clear
      - issued ahead of an older conflicting piece
      - ``zero_fill_beside_clear_granule``
+
+In the same ``make model`` at dda5e34 every variant was caught with an error
+that it names, on 4 threads. Times are the verifier's own, in whole seconds.
+The threads race, so the states explored before the first error, and which
+of the named errors comes first, can differ from run to run.
+
+.. list-table:: Variants of ``make model`` at dda5e34
+   :header-rows: 1
+
+   * - variant
+     - base run
+     - states to the error
+     - rules fired
+     - time, s
+     - error seen
+   * - ``messages_fold``
+     - ``messages``
+     - 127,900
+     - 219,375
+     - 2
+     - issued ahead of an older conflicting piece
+   * - ``messages_next``
+     - ``messages``
+     - 698,375
+     - 1,317,423
+     - 6
+     - slot freed with a waiter on its list
+   * - ``messages_walk``
+     - ``messages``, one result credit
+     - 108,615
+     - 193,759
+     - 1
+     - deadlock
+   * - ``messages_head``
+     - ``messages``
+     - 61,430
+     - 109,812
+     - 1
+     - slot freed with a waiter on its list
+   * - ``messages_retire``
+     - ``messages``
+     - 2,556
+     - 3,803
+     - under 1
+     - forward from a released buffer
+   * - ``messages_check``
+     - ``messages_small``
+     - 170
+     - 263
+     - under 1
+     - only held pieces wait
+   * - ``pipeline_start``
+     - ``pipeline``
+     - 1,546
+     - 1,767
+     - 1
+     - macro read and write in one cycle
+   * - ``pipeline_same_set``
+     - ``pipeline_sets``
+     - 521
+     - 582
+     - under 1
+     - compare used stale valid bits
+   * - ``pipeline_bypass``
+     - ``pipeline``
+     - 1,295
+     - 1,594
+     - under 1
+     - compare used a stale row
+   * - ``pipeline_valid_merged``
+     - ``pipeline_sets``
+     - 123,869
+     - 159,438
+     - 5
+     - compare used stale valid bits
+   * - ``pipeline_valid_write``
+     - ``pipeline``
+     - 20,803
+     - 23,408
+     - 1
+     - compare used stale valid bits
+   * - ``pipeline_previous``
+     - ``pipeline_sets``
+     - 6,801
+     - 7,707
+     - 1
+     - compare used a stale row
+   * - ``pipeline_renumber``
+     - ``pipeline``, five pieces, margin 0
+     - 451,920
+     - 631,411
+     - 15
+     - rank overflow
+   * - ``pipeline_forwarding``
+     - ``pipeline``
+     - 761
+     - 914
+     - under 1
+     - record pipeline read a stale record
+   * - ``pipeline_stall``
+     - ``pipeline``
+     - 40,234
+     - 45,190
+     - 1
+     - record pipeline read a stale record
+   * - ``pipeline_fold``
+     - ``pipeline``
+     - 222,425
+     - 288,990
+     - 5
+     - issued ahead of an older conflicting piece
+   * - ``pipeline_margin``
+     - ``pipeline_fill``, 3 ways, margin 2
+     - 1,240
+     - 1,476
+     - under 1
+     - insert met a full set
+   * - ``pipeline_next``
+     - ``pipeline_list``
+     - 3,092,847
+     - 4,271,427
+     - 146
+     - walk replays a piece of another list
+   * - ``messages_eco_bank``
+     - ``messages_eco``
+     - 807
+     - 1,254
+     - under 1
+     - read held under one trim
+   * - ``messages_eco_merge``
+     - ``messages_eco``
+     - 2,890
+     - 4,182
+     - under 1
+     - issued ahead of an older conflicting piece
 
 No run of the design as specified found an error. The first plan of the
 second release wrote an insert's row five cycles after its read and kept the

@@ -122,11 +122,12 @@ a thin margin.
      - serious
      - Folded replay of the head waiter inside the remove.
      - One-bank throughput and read-then-write runs.
-     - open: one bank 4.028 cycles, read then write 3.899 (r04_throughput);
-       the followers of F1 reach 3.709 on their branch and are not adopted
-       (r12_one_bank_headroom); followers ahead of removes reach 3.333 but
-       leave plain one-bank traffic at 4.0 and are not adopted (G1,
-       r17_one_bank_third)
+     - passed on RTL freeze 2, whose removes write no row (run record r22):
+       one bank 3.287 to 3.305 cycles a command with overlapping pairs and
+       3.008 to 3.015 plain, read then write 3.714 to 3.759, over seeds 1 to
+       8, the same at dda5e34. Release 1.2 stays at 4.015 to 4.028 with
+       pairs. The followers (F1, G1) and the insertion order (run record r20)
+       were not adopted
    * - R12
      - The 60 ps SRAM clock advance shrinks to about 30 ps at FF, leaving about
        10 ps of hold on SRAM inputs.
@@ -583,6 +584,15 @@ those in which a transaction is visible at the bank inputs, except where a
 row counts edges at the ports, and ``WAYS`` is 10. Rows with severity none
 record a case that was worked and found sound.
 
+Each status names the run that settles its case. Models are from ``make
+model`` at commit dda5e34 (Protocol models, Sizes and margin), which passes
+every run and catches every variant. Testbench runs are from ``make sim`` at
+dda5e34, which passes all twelve runs and every case of the cases testbench
+with its trace accepted by the reference model, and from the one-bank and
+read-then-write runs at seeds 1 to 8 on the same commit (``make sim-one``).
+Their figures repeat those of run record r22 exactly. Placement is from
+``make trial`` at 189c10c.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 8 29 10 8
@@ -616,8 +626,11 @@ record a case that was worked and found sound.
        cycle as the plan states them. Bench case in one set, remove then
        overlapping insert and insert then insert at spacings 2 to 6.
      - plan changed, then the read moved to t + 2 with bypasses from t - 3 and
-       t - 4 for timing; passed: pipeline model (both bypass variants caught),
-       cases same_set and remove_distance
+       t - 4 for timing. Passed: every pipeline model run, with both variants
+       of the flop read caught (``pipeline_valid_merged``,
+       ``pipeline_valid_write``), and cases ``same_set``,
+       ``remove_distance``, ``valid_read_cycle`` and
+       ``valid_write_register``
    * - W2
      - Bank timing lets the compare in t + 4 take the bits of a transaction
        from t - 2 from its update register. That register holds them only in
@@ -635,7 +648,12 @@ record a case that was worked and found sound.
        register of that select.
      - Pipeline model as for W1. Bench case with a remove or replay of
        another set between two transactions of one set two cycles apart.
-     - plan changed; passed: pipeline model, cases same_set
+     - plan changed. Passed: pipeline model with two sets in bank 0
+       (``pipeline_sets``, 1,591,476 states) and the one-register variant
+       caught (``pipeline_previous``), cases ``same_set`` and
+       ``previous_merged_row``. Open: a bench case with a remove or replay of
+       another set between, because ``previous_merged_row`` puts a read
+       there
    * - W3
      - Many removes between two inserts. A set filled to ten ways holds ranks
        9 to 0. Removes of the entries at ranks 1 to 8 leave ranks 9 and 0,
@@ -645,7 +663,11 @@ record a case that was worked and found sound.
      - none
      - None.
      - Full set run at 10 ways with removes between inserts.
-     - passed: cases age_order, pipeline model rank checks
+     - passed: cases ``age_order`` (a set at its mark, five entries removed,
+       then inserts) and ``rank_aging_wraps``, the rank checks of every
+       pipeline model run and the renumbering variant caught
+       (``pipeline_renumber``, rank overflow), and the testbench's full set
+       run at 10 ways
    * - W4
      - A lookup after a remove of one set, at each spacing. From t - 1 it is
        refused by the first rule. With W1 and W2 fixed, a remove from t - 2
@@ -656,7 +678,8 @@ record a case that was worked and found sound.
      - none
      - None, once W1 and W2 are fixed.
      - As W1.
-     - passed: cases remove_distance at distances 1 to 8, pipeline model
+     - passed: cases ``remove_distance`` at distances 1 to 8 and
+       ``valid_read_cycle``, every pipeline model run
    * - W5
      - A remove and an insert to one set in adjacent cycles, in either
        order. The second is refused by the first rule and starts two cycles
@@ -665,7 +688,8 @@ record a case that was worked and found sound.
      - none
      - None beyond W2.
      - As W2.
-     - passed: cases same_set, pipeline model same-set variant caught
+     - passed: cases ``same_set`` and ``same_set_consecutive``, pipeline
+       model with the same-set variant caught (``pipeline_same_set``)
    * - W6
      - A folded replay over a renumbered row. Set 5 holds write A (rank 3),
        write S (rank 2), write F held on S (rank 1) and read G (rank 0). A's
@@ -677,7 +701,9 @@ record a case that was worked and found sound.
      - none
      - None.
      - Pipeline model, fold after a renumbering insert. Holds run.
-     - passed: cases folded_replay, holds run
+     - passed: case ``folded_replay`` and the testbench's holds run. In the
+       pipeline model every insert renumbers, and a folded waiter held again
+       is reached in every run
    * - W7
      - A set under the margin of 3. Transaction A at set 5 in t. Starts in
        t + 1 to t + 6 issue without its result. The first rule refuses set 5
@@ -690,7 +716,10 @@ record a case that was worked and found sound.
      - none
      - None.
      - Pipeline model with a set of ``WAYS`` entries. Full set run.
-     - passed: pipeline_fill run and the margin variant, full set runs
+     - passed: pipeline model with one set filled (``pipeline_fill``,
+       1,147,527 states) and the margin variant caught
+       (``pipeline_margin``), the testbench's full set and full set drain
+       runs
    * - W8
      - Reset of the valid flops. All flops reset synchronously, and the plan
        writes each set's bits through a per-set enable. If that enable is a
@@ -704,8 +733,9 @@ record a case that was worked and found sound.
        takes priority over the update write.
      - Four-state reset simulation. Reset runs in mid-traffic and a command
        in the first cycle after ready.
-     - plan changed; passed: cases reset_clears_index and reset_every_bank,
-       four-state reset check on the RTL
+     - plan changed. Passed: cases ``reset_clears_index`` and
+       ``reset_every_bank``, and the four-state reset check on the RTL
+       (``make reset-check-rtl`` at dda5e34)
    * - W9
      - Scan. A shift fills the 2,560 valid flops of a bank with the shifted
        pattern, while the macro rows keep their old entries. A set bit then
@@ -719,8 +749,9 @@ record a case that was worked and found sound.
        the new chain lengths.
      - Scan shift simulation through every chain, then a core reset and a
        command after ready.
-     - plan and integration notes changed; scan shift passes on every placed
-       level
+     - plan and integration notes changed. The scan shift check passes on
+       every placed level (``make trial`` at 189c10c, longest chain 3,397
+       flops). Open: no run follows a shift with a core reset and a command
    * - W10
      - The zero-fill type decode. A read covered by trims T0 (rank 4) and T1
        (rank 2) of set 5, with a removed write still in the row at rank 3,
@@ -732,7 +763,10 @@ record a case that was worked and found sound.
      - None.
      - Forward run on the zero-fill revision with a removed entry between
        two covering trims.
-     - passed: every bench run of the zero-fill revision on the new RTL
+     - open: every testbench run of the zero-fill revision passes on the new
+       RTL (run record r22), and ``zero_fill_two_trims`` decides reads under
+       two covering trims, but no run puts a removed write between the
+       trims
    * - W11
      - Netlist freeze and ECO still describe the frozen bank of the first
        design (9,084 to 9,177 cells, 2,356 registers, no flop added).
@@ -744,7 +778,8 @@ record a case that was worked and found sound.
        of that run.
      - ECO equivalence and ECO sign-off on the new base.
      - plan changed: release 1.2 keeps the first base, and the ECO is redone
-       on the new one at closure
+       on the new one at closure. Open: ECO equivalence and sign-off on the
+       new base have not been run
    * - W12
      - The latency burst. Commands to one bank at edges 0, 3 and 4 start in
        cycles 1, 4 and 7 and decide at edges 13, 16 and 19, as stated. With
@@ -758,9 +793,10 @@ record a case that was worked and found sound.
      - None.
      - Latency bench case, edges 0, 3 and 4 to one bank.
      - plan changed, with the pipeline table corrected (it had counted one
-       cycle too many before the command's pick): decisions at edges 12, 16
-       and 17; the cases testbench measures 12, 13 and 13 edges after each
-       command
+       cycle too many before the command's pick), so the decisions come at
+       edges 12, 16 and 17. Passed: case ``latency`` (seed 1) decides the
+       burst 12, 13 and 13 edges after each command, and the uncontended
+       latency of the testbench is 12 edges
    * - W13
      - Commands to one bank at edges -10, -7, -6, -1 and 0 start in cycles
        -9, -6, -3, 0 and 3, so the last decides 15 edges after its command
@@ -774,7 +810,8 @@ record a case that was worked and found sound.
        edges after its command" to "within 14 edges".
      - Latency bench case, edges -10, -7, -6, -1 and 0.
      - plan changed: the derivation counts a command that waited as a waiting
-       transaction, and the sentence says within 14 edges
+       transaction, and the sentence says within 14 edges. Open: no bench
+       case sends commands at edges -10, -7, -6, -1 and 0
    * - W14
      - A completion of a piece in set 5 of bank 1, transferred a few edges
        before a command to the same set, issues its remove in the command's
@@ -807,7 +844,9 @@ record a case that was worked and found sound.
        derived again, and correct the flop count in Sizing.
      - Floorplan check in CI. Placement run of Release 2.
      - plan changed: outlines, window and die derived from the new synthesis
-       (run record r22)
+       (run record r22). Passed: the floorplan check of every placed level
+       (``make trial`` at 189c10c), with the die at 457.92 x 228.96 um and
+       the banks at 180.576 x 104.760 um
    * - W16
      - The per-set enable is not defined. As a hold mux on each flop, the
        10,240 valid flops of the four banks are clocked every cycle, which
@@ -819,7 +858,10 @@ record a case that was worked and found sound.
        power taken again from the workload run.
      - Power and static IR drop of the Release 2 bank run.
      - plan changed: synthesis infers two gates a set, their enables one gate
-       from two one-hot halves of the set number
+       from two one-hot halves of the set number (528 clock gates in the
+       synthesized bank, run record r22). Open: power and static IR drop of
+       the Release 2 bank have not been run, since the bank has been taken
+       only to global route
    * - W17
      - The renumbering compares the ranks of ten ways pairwise (45 four-bit
        compares) and counts up to nine valid entries below each, from the
@@ -830,8 +872,8 @@ record a case that was worked and found sound.
      - Budget the renumbering in Timing budgets, or show that it runs beside
        the tag compares and give its depth.
      - Bank synthesis timing report.
-     - measured: the renumbering is on the bank's worst placed path, +60.1 ps
-       at SS
+     - passed: the renumbering is on the bank's worst placed path, +60.1 ps
+       at SS (``make trial`` at 189c10c)
    * - W18
      - Two kept rows. With an insert to set 5 at t - 4, the next inserts
        fall at t - 2 or t - 1 but not both, so one other row is merged
@@ -843,7 +885,9 @@ record a case that was worked and found sound.
      - none
      - None.
      - Pipeline model, inserts at t - 4 and t - 2 before a compare at t.
-     - plan changed; passed: pipeline model, one-register variant caught
+     - plan changed. Passed: pipeline model with two sets in bank 0
+       (``pipeline_sets``) and the one-register variant caught
+       (``pipeline_previous``), case ``previous_merged_row``
    * - W19
      - Pairs, back-to-back starts, result order and credits. A pair starts
        only when both banks pass the rule and writes both rows at t + 7.
@@ -855,7 +899,9 @@ record a case that was worked and found sound.
      - none
      - None.
      - Workload run. Pipeline model, deadlock check.
-     - passed: workload and stress runs, pipeline model deadlock check
+     - passed: the testbench's workload run (2.877 cycles a command, seed
+       1) and stress run, and the deadlock check of every pipeline model
+       run
    * - W20
      - Stepping the three start rules with removes first, commands always
        waiting at one bank, one remove per command returned 20 to 100 cycles
@@ -869,8 +915,9 @@ record a case that was worked and found sound.
        command", or refuse an insert two cycles after an insert, which gave
        3.01 to 3.46 in the same stepping.
      - One-bank throughput runs, plain and with every second piece held.
-     - plan changed; measured 3.008 to 3.015 plain and 3.287 to 3.305 with
-       pairs over seeds 1 to 8
+     - plan changed. Passed: the testbench's one-bank runs over seeds 1 to 8,
+       3.287 to 3.305 cycles a command with pairs and 3.008 to 3.015 plain,
+       and case ``one_bank`` (seed 2) at 3.011
    * - W21
      - The names table gives ``WAYS`` as 8, while Index (2,560 flops at ten
        ways), Pipeline (640-bit row), Sizing and the interface's CONFIG use
@@ -878,7 +925,8 @@ record a case that was worked and found sound.
      - minor
      - Give 10 in the names table.
      - None.
-     - plan changed
+     - plan changed. The testbench's registers run reads CONFIG as
+       0x0400_000A, 10 ways
 
 The answers were put into the plan before any RTL of the change. The largest
 is the write of an insert's row at the end of t + 5 instead of t + 7, which
@@ -907,7 +955,9 @@ answers.
        kind.
      - Pipeline model, no same-set rule as a weakened variant. Bench case of
        removes and inserts to one set in consecutive cycles.
-     - plan changed: first start rule
+     - plan changed: first start rule. Passed: pipeline model with the
+       same-set variant caught (``pipeline_same_set``), cases ``same_set``
+       and ``same_set_consecutive``
    * - V2
      - Commands to three sets of one bank accepted at edges 0, 3 and 4. With
        the first description's rules the third starts in cycle 9 and decides
@@ -927,4 +977,5 @@ answers.
      - minor
      - Cut the state field to 2 bits, if the fallback is taken.
      - Record layout in the plan.
-     - plan changed
+     - plan changed. No run is needed, because the fallback was not taken and
+       the record stays at 57 bits (plan, Slot record)

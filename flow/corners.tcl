@@ -127,3 +127,85 @@ proc report_slacks {corners file stage} {
   }
   close $channel
 }
+
+# extracted wires at every corner; the constraints are read again on them, since the port budgets count from
+# the register nearest the mean clock arrival, and the wires once more, since a load set after them is timed
+# wrongly until they are read again
+proc read_extracted {corners spef} {
+  global level
+  foreach pass {1 2} {
+    foreach corner $corners {
+      read_spef -corner $corner $spef
+    }
+    if {$pass == 1} {
+      read_constraints constraints/$level.func.sdc
+    }
+  }
+}
+
+proc hold_endpoints_under {margin} {
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && $slack < $margin} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+  }
+  lsort $pins
+}
+
+# a repair on the routed layout: the cells placed before it stay where they are, new and resized cells are
+# legalized around them, and only the nets whose pins changed are routed again
+proc repair_on_routes {repair top_layer drc_report} {
+  set block [ord::get_db_block]
+  set base_pins {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set base_pins [$net getName] [net_pins $net]
+  }
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+  global_route -start_incremental
+  uplevel #0 $repair
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  global_route -end_incremental
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq [net_pins $net]} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  puts "repair on the routes: [llength $placed] cells held in place, $rerouted nets routed again"
+  detailed_route -output_drc $drc_report -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
+  set report [open $drc_report]
+  set violations [regexp -all -line {^violation type} [read $report]]
+  close $report
+  puts "router violations $violations after the repair on the routes"
+  if {$violations} {
+    error "the repair on the routes left $violations router violations"
+  }
+}

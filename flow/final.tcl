@@ -20,9 +20,7 @@ proc slew_violators {} {
 }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final_routed.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/final_routed.spef
-}
+read_extracted $corners $out/final_routed.spef
 set swapped 0
 # the scan enable's nets are constant under the mode's case analysis, which hides their slew
 unset_case_analysis [get_ports scan_en]
@@ -38,6 +36,26 @@ foreach {line pin} $violators {
 puts "slew: [expr {[llength $violators] / 2}] pins over on the extracted wires, $swapped drivers swapped to LVT, [expr {[llength [slew_violators]] / 2}] pins over after"
 set_case_analysis 0 [get_ports scan_en]
 
+# setup and hold on the extracted wires. An input path's hold buffers are sized on the global routes, and on
+# the extracted wires two such paths of the bank missed setup by up to 6.4 ps with 23 ps of hold to spare at
+# FF. Endpoints that miss get a repair on the routed layout, which keeps a small hold margin for the flat
+# timing of the top
+set hold_margin 4
+set setup_slack [worst_slack -max]
+set under [hold_endpoints_under 0]
+puts [format "on the extracted wires: setup WNS %.2f ps, %d hold endpoints under 0" $setup_slack $under]
+if {$setup_slack < 0 || $under} {
+  set_wire_values
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+  repair_on_routes [list repair_timing -setup -hold -hold_margin $hold_margin] M5 $out/final_drc.rpt
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/final_routed.spef
+  read_extracted $corners $out/final_routed.spef
+  puts [format "after the repair on the routes: setup WNS %.2f ps, %d hold endpoints under 0" [worst_slack -max] \
+    [hold_endpoints_under 0]]
+}
+
 # fill every row; decap cells are left out, since after routing they can break spacing to the wires
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
@@ -51,15 +69,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_AS
 # timing on extracted wires; the rules hold one corner, which serves both
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-# the constraints are read again on the extracted wires, for the register nearest the mean clock arrival, and
-# the wires once more, since a load set after them is timed wrongly until they are read again
-foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
-}
-read_constraints constraints/$level.func.sdc
-foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
-}
+read_extracted $corners $out/final.spef
 report_slacks $corners $out/final_summary.rpt "extracted"
 report_clock_figures $corners $out/final_clock.rpt "extracted"
 report_macro_hold fast $out/final_macro_hold.rpt

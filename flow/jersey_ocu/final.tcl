@@ -24,95 +24,19 @@ if {[info exists ::env(HOLD_REPAIR)]} {
     repair_timing -hold -hold_margin $margin
   }
 }
-proc hold_endpoints_under {margin} {
-  set count 0
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"] {
-    set slack [get_property $pin slack_min]
-    if {$slack ne "INF" && $slack < $margin} {
-      incr count
-    }
-  }
-  return $count
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
-  }
-  lsort $pins
-}
-proc hold_cells {status cells} {
-  global block
-  foreach name $cells {
-    [$block findInst $name] setPlacementStatus $status
-  }
-}
-# the constraints are read again on the extracted wires, for the register nearest the mean clock arrival,
-# and the wires once more, since a load set after them is timed wrongly until they are read again
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final_routed.spef
-foreach pass {1 2} {
-  foreach corner $corners {
-    read_spef -corner $corner $out/final_routed.spef
-  }
-  if {$pass == 1} {
-    read_constraints constraints/$level.func.sdc
-  }
-}
+read_extracted $corners $out/final_routed.spef
 set under [hold_endpoints_under $hold_margin]
 puts "hold on the extracted wires: $under endpoints under $hold_margin ps"
 if {$under} {
-  set base_pins {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set base_pins [$net getName] [net_pins $net]
-  }
-  set placed {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      lappend placed [$inst getName]
-    }
-  }
   set_wire_values
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
-  global_route -start_incremental
-  repair_hold_ends $hold_margin
-  hold_cells LOCKED $placed
-  detailed_placement
-  hold_cells PLACED $placed
-  global_connect
-  global_route -end_incremental
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq [net_pins $net]} continue
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  puts "hold repair: [llength $placed] cells held in place, $rerouted nets routed again"
-  detailed_route -output_drc $out/final_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  set report [open $out/final_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $report]]
-  close $report
-  puts "router violations $violations after the hold repair"
-  if {$violations} {
-    error "the hold repair left $violations router violations"
-  }
+  repair_on_routes [list repair_hold_ends $hold_margin] M7 $out/final_drc.rpt
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/final_routed.spef
-  foreach pass {1 2} {
-    foreach corner $corners {
-      read_spef -corner $corner $out/final_routed.spef
-    }
-    if {$pass == 1} {
-      read_constraints constraints/$level.func.sdc
-    }
-  }
+  read_extracted $corners $out/final_routed.spef
   puts "hold on the extracted wires after repair: [hold_endpoints_under $hold_margin] endpoints under $hold_margin ps"
 }
 
@@ -129,14 +53,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_AS
 # timing on extracted wires, the partitions by their views; the rules hold one corner, which serves both
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-foreach pass {1 2} {
-  foreach corner $corners {
-    read_spef -corner $corner $out/final.spef
-  }
-  if {$pass == 1} {
-    read_constraints constraints/$level.func.sdc
-  }
-}
+read_extracted $corners $out/final.spef
 report_slacks $corners $out/final_summary.rpt "extracted"
 report_top_clock_figures $corners $out/final_clock.rpt "extracted"
 report_macro_hold fast $out/final_macro_hold.rpt

@@ -194,6 +194,7 @@ ci:
 	for level in ocu_index_bank jersey_ocu; do signoff run signoff/eco/$$level.toml --only lock,design,bench || exit 1; done
 	$(MAKE) check-traces
 	$(MAKE) sim-cases
+	$(MAKE) sim-units
 	$(MAKE) reset-check-rtl
 	$(MAKE) place LEVEL=ocu_index_bank
 	$(MAKE) equivalence LEVEL=ocu_index_bank

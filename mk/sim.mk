@@ -63,6 +63,7 @@ sim: $(SIM_BIN)
 	@fail=0; \
 	$(foreach run,$(SIM_RUNS),$(call sim_run,$(run));) \
 	$(MAKE) --no-print-directory sim-cases || fail=1; \
+	$(MAKE) --no-print-directory sim-units || fail=1; \
 	exit $$fail
 
 # make sim-one TEST=holds [SEED=5] [PLUSARGS=+trace]

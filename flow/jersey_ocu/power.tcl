@@ -582,3 +582,91 @@ puts "removed $removed shapes of rail stacks at the M8 straps and in the pin win
 # the platform gives M8 and M9 no resistance, which the grid analysis needs; values of the extraction rules
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# pins beside the rail stacks: the pins were placed before the grid, and an M5 pin at the die's foot 9 nm from
+# a stack's M5 shape broke the router's spacing and end-of-line rules. Such a pin moves along its edge to the
+# nearest place on its track grid that keeps the clearance to every supply shape and the pins' own spacing
+set pin_clearance [microns 0.2]
+set pin_step [microns 0.048]
+set supply_boxes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} continue
+      dict lappend supply_boxes [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+}
+proc pin_conflicts {layer box supply_boxes pin_boxes clearance spacing} {
+  lassign $box x0 y0 x1 y1
+  foreach other [expr {[dict exists $supply_boxes $layer] ? [dict get $supply_boxes $layer] : {}}] {
+    lassign $other a0 b0 a1 b1
+    if {$a0 < $x1 + $clearance && $a1 > $x0 - $clearance && $b0 < $y1 + $clearance && $b1 > $y0 - $clearance} {
+      return 1
+    }
+  }
+  foreach other [expr {[dict exists $pin_boxes $layer] ? [dict get $pin_boxes $layer] : {}}] {
+    lassign $other a0 b0 a1 b1
+    if {$a0 < $x1 + $spacing && $a1 > $x0 - $spacing && $b0 < $y1 + $spacing && $b1 > $y0 - $spacing} {
+      return 1
+    }
+  }
+  return 0
+}
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach geometry [$bpin getBoxes] {
+      dict lappend pin_boxes [[$geometry getTechLayer] getName] \
+        [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+    }
+  }
+}
+set moved_pins 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set bpin [lindex [$bterm getBPins] 0]
+  set geometry [lindex [$bpin getBoxes] 0]
+  set layer [[$geometry getTechLayer] getName]
+  set box [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+  set boxes [dict get $pin_boxes $layer]
+  set others [dict replace $pin_boxes $layer [lreplace $boxes [lsearch -exact $boxes $box] [lsearch -exact $boxes $box]]]
+  if {![pin_conflicts $layer $box $supply_boxes $others $pin_clearance [microns 0.04]]} continue
+  # pins on the top and bottom edges move in x, those on the sides in y
+  set along [expr {[$geometry yMin] <= [$die yMin] || [$geometry yMax] >= [$die yMax] ? 0 : 1}]
+  # the pin placer snaps a location to its own grid, so each place is tried and read back
+  set found {}
+  for {set step 1} {$step < 200 && ![llength $found]} {incr step} {
+    foreach sign {1 -1} {
+      set shift [expr {$sign * $step * $pin_step}]
+      set x [expr {([lindex $box 0] + [lindex $box 2]) / 2 + ($along ? 0 : $shift)}]
+      set y [expr {([lindex $box 1] + [lindex $box 3]) / 2 + ($along ? $shift : 0)}]
+      place_pin -pin_name [$bterm getName] -layer $layer -location [list [dbu_to_microns $x] [dbu_to_microns $y]] \
+        -pin_size [list [dbu_to_microns [expr {[lindex $box 2] - [lindex $box 0]}]] \
+        [dbu_to_microns [expr {[lindex $box 3] - [lindex $box 1]}]]] -force_to_die_boundary
+      set placed_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set trial [list [$placed_box xMin] [$placed_box yMin] [$placed_box xMax] [$placed_box yMax]]
+      if {![pin_conflicts $layer $trial $supply_boxes $others $pin_clearance [microns 0.04]]} {
+        set found $trial
+        break
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "no free place on its edge for pin [$bterm getName]"
+  }
+  dict set pin_boxes $layer [concat [dict get $others $layer] [list $found]]
+  lassign $found x0 y0 x1 y1
+  puts "pin [$bterm getName] moved [format %.3f [dbu_to_microns [expr {$x0 - [lindex $box 0] + $y0 - [lindex $box 1]}]]] um clear of the supply shapes"
+  incr moved_pins
+}
+puts "$moved_pins pins moved clear of the supply shapes"
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set geometry [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set box [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]
+  if {[pin_conflicts [[$geometry getTechLayer] getName] $box $supply_boxes {} $pin_clearance 0]} {
+    error "pin [$bterm getName] stands beside a supply shape after the moves"
+  }
+}

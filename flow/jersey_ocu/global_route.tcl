@@ -12,6 +12,15 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 file delete $out/5_global_route_summary.rpt $out/5_global_route_clock.rpt
 
+# wires before the routes: the slew repair judges a net by its driver, and a scan_en net of 180 um from one
+# buffer to the skid's far flops left 0.44 ns at their pins on the extracted wires against the limit of 0.32,
+# which sign-off reads with the mode's case analysis off. Wires over 120 um get a buffer (20 in 16 nets)
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25 -max_wire_length 120
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
 # routes; M3 and M5 keep their full capacity, since the stacks from the rails to the M9 straps already take
 # some of their tracks
 set_global_routing_layer_adjustment M2 0.05

@@ -1175,14 +1175,15 @@ in the first clock-tree run, which records hold at FF on all SRAM input pins
 these figures are estimates.
 
 The clock stage aims each tap chain at 60 ps. A chain is a whole number of
-BUFx12 stages every 50 um from the tree net whose arrival comes nearest, so
-the routed taps land between 42 and 72 ps ahead at SS and between 21 and 40 ps
-at FF (bank and hazard partition, routed in the closure run). The plan takes
-that range rather than the 60 ps aim, because the SRAM pins hold it at both
-ends: the worst hold on any SRAM input at FF is 26.8 ps in the bank and 33.2 ps
-in the hazard partition, with none under 10 ps, and no setup path into or out
-of a macro is among the worst that the final stage reports for either
-partition at SS.
+BUFx12 stages every 50 um from the tree net whose arrival comes nearest, with
+its first stage at that net, so that the tree net carries no more than a
+stub. The routed taps of RTL freeze 2 land between 39 and 74 ps ahead at SS
+and between 14 and 39 ps at FF (bank and hazard partition, ``r23_closure``).
+The plan takes that range rather than the 60 ps aim, because the SRAM pins
+hold it at both ends: the worst hold on any SRAM input at FF is 24.2 ps in the
+bank and 45.0 ps in the hazard partition, with none under 10 ps, and no setup
+path into or out of a macro is among the worst that the final stage reports
+for either partition at SS.
 
 ``reg_clk`` clocks only the register port flops in the west column. The
 address, write flag and write data are captured on ``reg_clk`` as ``reg_req``
@@ -1288,8 +1289,12 @@ Top grid
 
 The bumps are 16 um pads on a 43.2 um array, VDD and VSS alternating like a
 chessboard, and each pad feeds the M9 straps of its net that run under it, over
-its whole length. The M9 straps are 2 um wide and alternate every 5.4 um, so a
-pad covers one or two straps of its net. Over each partition, M8 straps 1.35 um
+its whole length. The M9 straps are 2 um wide and alternate every 5.4 um. The
+array stands 2.7 um off the straps, so that each pad lies between two straps
+and covers two straps of each net. Centred on a strap, a VDD pad covered one
+VDD strap and a VSS pad two VSS straps, and at RTL freeze 2, where the VDD
+strap of one bump column gives way to the channel's edge straps, VDD dropped
+1.99% at the top against 1.4% (``r23_closure``). Over each partition, M8 straps 1.35 um
 wide, VSS and VDD alternating every 2.7 um, join the partition's M5 pins by
 stacks of four rows of cuts, which keep the M6 pieces inside the 0.64 um that
 M6 allows across its direction, and meet every M9 strap of their net. Wider M8

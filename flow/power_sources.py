@@ -1,14 +1,17 @@
 """Write the top's supply feed points under its bumps: python3 flow/power_sources.py DEF [TOML]
 
-The bumps stand on a square array, VDD and VSS alternating like a chessboard. Each bump feeds the M9 straps
-of its own net that run under its pad, over the pad's whole length. With a TOML file the [power] table at its
-end is written anew, else the table is printed.
+The bumps stand on a square array, VDD and VSS alternating like a chessboard, each pad centred between two
+M9 straps. Each bump feeds the M9 straps of its own net that run under its pad, over the pad's whole length.
+With a TOML file the [power] table at its end is written anew, else the table is printed.
 """
 import re
 import sys
 
 PITCH = 43.2
 PAD = 16.0
+# the array is set half a strap spacing off the straps, so that a pad covers two straps of each net: centred
+# on a strap, a VDD pad covered one VDD strap and a VSS pad two VSS straps, and VDD dropped 1.99% at the top
+OFFSET = 2.7
 # a source point is a 1.6 um square; ten of them tile the strap under the pad
 ALONG = tuple(-7.2 + 1.6 * step for step in range(10))
 NETS = ("VDD", "VSS")
@@ -39,7 +42,7 @@ def feed_points(die, straps):
     rows = int((die[3] - die[1]) // PITCH)
     for row in range(rows):
         for column in range(columns):
-            x = die[0] + PITCH / 2 + column * PITCH
+            x = die[0] + PITCH / 2 + OFFSET + column * PITCH
             y = die[1] + PITCH / 2 + row * PITCH
             net = NETS[(row + column) % 2]
             for strap_x, low, high, width in straps[net]:
@@ -54,8 +57,8 @@ def feed_points(die, straps):
 def table(points):
     lines = [
         MARK,
-        "# VDD and VSS bumps alternate on a 43.2 um array, twice the M9 strap pitch, so that each 16 um pad covers",
-        "# one strap of either net",
+        "# VDD and VSS bumps alternate on a 43.2 um array, twice the M9 strap pitch, each 16 um pad centred between",
+        "# two straps, so that it covers two straps of either net",
         "[power]",
     ]
     for net in NETS:

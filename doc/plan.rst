@@ -1290,11 +1290,14 @@ Top grid
 The bumps are 16 um pads on a 43.2 um array, VDD and VSS alternating like a
 chessboard, and each pad feeds the M9 straps of its net that run under it, over
 its whole length. The M9 straps are 2 um wide and alternate every 5.4 um. The
-array stands 2.7 um off the straps, so that each pad lies between two straps
-and covers two straps of each net. Centred on a strap, a VDD pad covered one
-VDD strap and a VSS pad two VSS straps, and at RTL freeze 2, where the VDD
-strap of one bump column gives way to the channel's edge straps, VDD dropped
-1.99% at the top against 1.4% (``r23_closure``). Over each partition, M8 straps 1.35 um
+array is centred on the die and stands 2.7 um off the straps, so that each pad
+lies between two straps and covers two straps of each net. The chessboard
+starts with VSS at the south-west corner, which gives the column over the
+hazard partition, the densest load, three VDD bumps of five. On the routed top
+of RTL freeze 2 (``r23_closure``), pads centred on a strap covered one VDD
+strap and two VSS straps, and VDD dropped 1.99% against the top's 1.4%; with
+the array centred and off the straps, the other phase of the chessboard left
+VDD at 1.39% and VSS at 0.84%, and this one 1.22% and 1.11%. Over each partition, M8 straps 1.35 um
 wide, VSS and VDD alternating every 2.7 um, join the partition's M5 pins by
 stacks of four rows of cuts, which keep the M6 pieces inside the 0.64 um that
 M6 allows across its direction, and meet every M9 strap of their net. Wider M8

@@ -1,7 +1,7 @@
 """Write the top's supply feed points under its bumps: python3 flow/power_sources.py DEF [TOML]
 
-The bumps stand on a square array, VDD and VSS alternating like a chessboard, each pad centred between two
-M9 straps. Each bump feeds the M9 straps of its own net that run under its pad, over the pad's whole length.
+The bumps stand on a square array centred on the die, VDD and VSS alternating like a chessboard, each pad
+centred between two M9 straps. Each bump feeds the M9 straps of its own net that run under its pad, over the pad's whole length.
 With a TOML file the [power] table at its end is written anew, else the table is printed.
 """
 import re
@@ -9,9 +9,13 @@ import sys
 
 PITCH = 43.2
 PAD = 16.0
-# the array is set half a strap spacing off the straps, so that a pad covers two straps of each net: centred
-# on a strap, a VDD pad covered one VDD strap and a VSS pad two VSS straps, and VDD dropped 1.99% at the top
-OFFSET = 2.7
+# the array is centred on the die and set half a strap spacing off the straps, so that a pad covers two straps
+# of each net: centred on a strap, a VDD pad covered one VDD strap and a VSS pad two VSS straps, and VDD dropped
+# 1.99% at the top
+STRAP_SPACING = 5.4
+# the chessboard starts with VSS in the south-west corner, which gives the column over the hazard partition,
+# the densest load, three VDD bumps of five; with VDD there, VDD dropped 1.39% and VSS 0.84%
+FIRST_NET = 1
 # a source point is a 1.6 um square; ten of them tile the strap under the pad
 ALONG = tuple(-7.2 + 1.6 * step for step in range(10))
 NETS = ("VDD", "VSS")
@@ -40,11 +44,14 @@ def feed_points(die, straps):
     points = {net: [] for net in NETS}
     columns = int((die[2] - die[0]) // PITCH)
     rows = int((die[3] - die[1]) // PITCH)
+    first_x = (die[2] - die[0] - (columns - 1) * PITCH) / 2
+    first_x = STRAP_SPACING / 2 + STRAP_SPACING * round((first_x - STRAP_SPACING / 2) / STRAP_SPACING)
+    first_y = (die[3] - die[1] - (rows - 1) * PITCH) / 2
     for row in range(rows):
         for column in range(columns):
-            x = die[0] + PITCH / 2 + OFFSET + column * PITCH
-            y = die[1] + PITCH / 2 + row * PITCH
-            net = NETS[(row + column) % 2]
+            x = die[0] + first_x + column * PITCH
+            y = die[1] + first_y + row * PITCH
+            net = NETS[(row + column + FIRST_NET) % 2]
             for strap_x, low, high, width in straps[net]:
                 if abs(strap_x - x) > (PAD + width) / 2:
                     continue
@@ -57,8 +64,8 @@ def feed_points(die, straps):
 def table(points):
     lines = [
         MARK,
-        "# VDD and VSS bumps alternate on a 43.2 um array, twice the M9 strap pitch, each 16 um pad centred between",
-        "# two straps, so that it covers two straps of either net",
+        "# VDD and VSS bumps alternate on a 43.2 um array centred on the die, twice the M9 strap pitch, each 16 um",
+        "# pad centred between two straps, so that it covers two straps of either net",
         "[power]",
     ]
     for net in NETS:

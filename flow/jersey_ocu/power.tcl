@@ -189,7 +189,15 @@ proc reach_gaps {net intervals windows} {
 
 set spine_low [expr {$die_low}]
 set spine_high [expr {$hazard_x - $pin_halo}]
-set windows [lsort -real -index 0 [lmap window $pin_windows {
+# the rails lose their stacks over the runs of pins only, not over the margins that keep cells off them: two
+# runs of a bank's pins 12 um apart made one window of 69 um with a gap of 4 um, whose rails had no stack of
+# either net and dropped 1.6% on VDD
+set pin_runs [lmap window $pin_windows {
+  lassign $window x1 y1 x2 y2
+  if {$x2 - $x1 <= 2 * $window_margin} continue
+  list [expr {$x1 + $window_margin}] $y1 [expr {$x2 - $window_margin}] $y2
+}]
+set windows [lsort -real -index 0 [lmap window $pin_runs {
   list [dbu_to_microns [lindex $window 0]] [dbu_to_microns [lindex $window 2]]
 }]]
 set regions [list [list [list [list $spine_low $spine_high]] $windows]]
@@ -570,14 +578,14 @@ foreach net {VDD VSS} {
       if {[$shape getDY] > [microns 0.2] || [$shape getDX] > [microns 2.0]} continue
       set upper [expr {[$shape isVia] ? $bottom eq "M8" : [[$shape getTechLayer] getName] eq "M8"}]
       set foreign [expr {$bottom eq "M7" && [overlaps $shape $other_m8]}]
-      if {[centered_in $shape $pin_windows] || ($upper && [overlaps $shape $m8_straps]) || $foreign || [on_stackless $shape]} {
+      if {[centered_in $shape $pin_runs] || ($upper && [overlaps $shape $m8_straps]) || $foreign || [on_stackless $shape]} {
         odb::dbSBox_destroy $shape
         incr removed
       }
     }
   }
 }
-puts "removed $removed shapes of rail stacks at the M8 straps and in the pin windows"
+puts "removed $removed shapes of rail stacks at the M8 straps and over the pin runs"
 
 # the platform gives M8 and M9 no resistance, which the grid analysis needs; values of the extraction rules
 set_layer_rc -layer M8 -resistance 8.4e-3

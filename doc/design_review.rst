@@ -863,9 +863,9 @@ Their figures repeat those of run record r22 exactly. Placement is from
      - Power and static IR drop of the Release 2 bank run.
      - plan changed: synthesis infers two gates a set, their enables one gate
        from two one-hot halves of the set number (528 clock gates in the
-       synthesized bank, run record r22). Open: power and static IR drop of
-       the Release 2 bank have not been run, since the bank has been taken
-       only to global route
+       synthesized bank, run record r22). The whole sign-off run of the
+       routed bank (run record r23) reads 29.6 mW and a static drop of 0.59%
+       against the partition's 0.6%
    * - W17
      - The renumbering compares the ranks of ten ways pairwise (45 four-bit
        compares) and counts up to nine valid entries below each, from the

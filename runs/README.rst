@@ -310,3 +310,12 @@ router's violations.
      - bank 152
      - n/a
      - one bank 3.287 to 3.305 with pairs and 3.008 to 3.015 plain; cells 13,634, 12,727, 12,869; die 457.92 x 228.96 um; adopted
+   * - ``r23_closure``
+     - all three levels, RTL freeze 2
+     - routing, whole sign-off runs
+     - +0.8, +9.3, +64.2
+     - 0
+     - +3.5, +9.7, +10.8
+     - 25, 3, 0
+     - 0
+     - PASS, PASS, PASS; static drop of the top 1.22% on VDD after the bump array and the spine's stacks; partitions' DRC seeds 24 to 26 pass

@@ -318,4 +318,4 @@ router's violations.
      - +3.5, +9.7, +10.8
      - 25, 3, 0
      - 0
-     - PASS, PASS, PASS; static drop of the top 1.22% on VDD after the bump array and the spine's stacks; partitions' DRC seeds 24 to 26 pass
+     - PASS, PASS, PASS; static drop of the top 1.22% on VDD after the bump array and the spine's stacks; DRC seeds 24 to 26 pass on every level

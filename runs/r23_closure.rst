@@ -230,8 +230,9 @@ own extraction. DRC ran at the default draw in each whole run and at seeds
     ocu_hazard      seed 25       PASS  drc  3 of 3 items passed, 1096 s
     ocu_hazard      seed 26       PASS  drc  3 of 3 items passed, 1103 s
     jersey_ocu      default draw  PASS  drc  3 of 3 items passed   (whole run)
-    jersey_ocu      seeds 24, 25  not finished when this record was written
-    jersey_ocu      seed 26       stopped, to free the cores for the top's whole run
+    jersey_ocu      seed 24       PASS  drc  3 of 3 items passed, 6214 s
+    jersey_ocu      seed 25       PASS  drc  3 of 3 items passed, 6240 s
+    jersey_ocu      seed 26       PASS  drc  3 of 3 items passed, 1543 s
     (each run draws 36 of the bank's 138 windows, 42 of the hazard
     partition's 209 and 212 of the top's 1,058)
 
@@ -339,6 +340,11 @@ Not done here
 -------------
 
 The zero-fill revision on this base, the hand-off views and release 2.0.
-DRC of the top at seeds 24 to 26: the runs of 24 and 25 had not finished
-when this record was written, and that of 26 was stopped to free the cores
-for the top's whole run, so none of them counts as a pass here.
+The first run of the top's seed 26 was stopped to free the cores for the
+top's whole run; the run above is a second one, alone on the machine.
+
+CI: ``.ci/run`` on a clean clone of commit bebbb4f with an empty home folder
+passed in 20 min 54 s (status 0; 179 Python tests, 17 cases-testbench runs,
+the record pipeline's unit runs, the placed bank equivalent and its chains
+shifting, coverage and mutants at the top). The later commit changes only
+this record and the README.

@@ -9,6 +9,9 @@ are sign-off's on the extracted layout with the built tree, setup at SS and
 hold at FF. Overflow is that of the first global route, and DRC counts the
 router's violations.
 
+The figures of each release, with the run and commit they come from, are in
+``runs/releases.rst``.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 13 10 9 9 9 9 9 16

@@ -10,11 +10,12 @@ plan). These notes give what the chip needs to place it.
 Hand-off views
 --------------
 
-``make handoff`` collects the views of one revision from the routed layouts
-into ``build/handoff/REVISION``, one folder a level, and writes
+``make handoff VIEW_STAGE=final`` collects the views of one revision from the
+routed layouts into ``build/handoff/REVISION``, one folder a level, and writes
 ``manifest.sha256`` beside them with the SHA-256 of every file, so that
 ``sha256sum -c manifest.sha256`` checks a copy. ``REVISION`` is ``base``, the
-default, or ``zero_fill``. Each level's folder holds the same files.
+default, or ``zero_fill``. ``make signoff`` collects both revisions. Each
+level's folder holds the same files.
 
 .. list-table::
    :header-rows: 1
@@ -39,9 +40,12 @@ default, or ``zero_fill``. Each level's folder holds the same files.
      - constraints of the functional and the scan shift mode
 
 The zero-fill revision also carries ``eco/`` with the RTL patch and the layout
-ECO script that make it from the base database. It changes the bank, and with
-it the top, whose layout contains the bank's and whose views are timed against
-the bank's views. The hazard partition is the base one in both revisions.
+ECO script that make it from the base database. In this repository the script
+is ``flow/ocu_index_bank/eco.tcl``, run with ``flow/eco_cones.py``, the
+files under ``eco/`` and the make rules of ``mk/eco_layout.mk``. The
+revision changes the bank, and with it the top, whose layout contains the
+bank's and whose views are timed against the bank's views. The hazard
+partition is the base one in both revisions.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +103,8 @@ its own layout does not change, while its GDS holds the revised bank and its
 timing views are written again against the revised bank's views. The hand-off
 carries the ECO script ``eco.tcl`` and the RTL patch; the script also runs
 ``flow/eco_cones.py`` of this repository. The partitions sign off in both
-revisions; the top is open on the one-bank rate alone (Jersey-OCU, Status). The hand-off SDC files have been read back as above but
+revisions; the top is open on the one-bank rate alone (``runs/releases.rst``,
+Release 1.2). The hand-off SDC files have been read back as above but
 not run through sign-off.
 
 Assembly of the top

@@ -43,6 +43,15 @@ Closing the new base took these changes (``r23_closure``):
 * long top wires buffered before routing
 * the bump array set between the M9 straps
 
+The README's picture is the routed top of this run, drawn by
+``flow/picture.py`` without filler and tap cells and with the partitions as
+their abstracts. It shows the four banks in two rows around the spine, the
+hazard partition on the east side, the register port in the west column, the
+top's own cells in the spine and the strips, and the M8 and M9 supply straps
+as outlines. ``doc/images`` also holds each routed partition, the placed
+levels and the top's M8 and M9 supply grid of release 1.2
+(``flow/grid_picture.py``, from ``r21_clean_run``).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
@@ -652,8 +661,8 @@ Release 1.1
 Release 1.1 is described in the README of commit 404b99c. Its figures come
 from the freeze run (``r18_freeze_run``, base and zero-fill revision, commit
 6908ecd) and its repeat at commit 898f3ed, which gave the same layouts and
-verdicts and ended with status 0. The commits after 6908ecd change no input of
-a base layout. The index bank and the hazard partition are signed off in both
+verdicts and ended with status 0 after 1 h 29 min of ``make signoff``. The
+commits after 6908ecd change no input of a base layout. The index bank and the hazard partition are signed off in both
 revisions. The top, in both revisions, passes every check but the one-bank
 rate. Release 1.1 replaces release 1.0, whose top failed DRC and was open on
 its static drop.

@@ -266,6 +266,9 @@ read_constraints constraints/$level.func.sdc
 set_propagated_clock [all_clocks]
 set_wire_values
 estimate_parasitics -global_routing
+# the port budgets count from the register nearest the mean clock arrival, which only the wires place
+read_constraints constraints/$level.func.sdc
+estimate_parasitics -global_routing
 report_slacks $corners $out/eco_summary.rpt "patched"
 
 # cells behind the endpoints that the patch made late, back to registers, macros and ports
@@ -378,9 +381,7 @@ proc slew_violators {} {
 }
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco_routed.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/eco_routed.spef
-}
+read_extracted $corners $out/eco_routed.spef
 unset_case_analysis [get_ports scan_en]
 set violators [slew_violators]
 set swapped 0
@@ -395,6 +396,21 @@ foreach {line pin} $violators {
 puts "slew: [expr {[llength $violators] / 2}] pins over on the extracted wires, $swapped drivers swapped to LVT"
 set_case_analysis 0 [get_ports scan_en]
 
+# setup and hold on the extracted wires, repaired on the routed layout where they miss, with the hold margin
+# of the base bank's last stage and the repair options that keep the patch within its limits
+set setup_slack [worst_slack -max]
+set under [hold_endpoints_under 0]
+puts [format "on the extracted wires: setup WNS %.2f ps, %d hold endpoints under 0" $setup_slack $under]
+if {$setup_slack < 0 || $under} {
+  set_wire_values
+  repair_on_routes [list repair_timing -setup -hold -hold_margin 4 {*}$repair_options] M5 $out/eco_repair_drc.rpt
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/eco_routed.spef
+  read_extracted $corners $out/eco_routed.spef
+  puts [format "after the repair on the routes: setup WNS %.2f ps, %d hold endpoints under 0" [worst_slack -max] \
+    [hold_endpoints_under 0]]
+}
+
 # fill, as the flow does
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
@@ -406,9 +422,7 @@ write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_AS
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
-foreach corner $corners {
-  read_spef -corner $corner $out/final.spef
-}
+read_extracted $corners $out/final.spef
 report_slacks $corners $out/eco_summary.rpt "extracted"
 report_clock_figures $corners $out/eco_clock.rpt "extracted"
 report_checks -path_delay max -scene slow -group_path_count 5 -format full_clock_expanded > $out/eco_setup.rpt

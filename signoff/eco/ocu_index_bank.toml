@@ -63,8 +63,8 @@ reason = "scan flops are swapped in and the chains stitched by location after sy
 [frozen]
 start = "build/ocu_index_bank/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_*", "rebuffer*", "remap*", "load_slew*"]
-reason = "the patch removes dead gates, and its placement and repair move gates and buffers of the synthesis and the repairs, within the goal on moved cells"
+except = ["_*", "rebuffer*", "remap*"]
+reason = "the placement and repair of the patch move and resize gates of the synthesis and buffers of the earlier repairs, within the goal on moved cells"
 
 [files]
 synth = "build/eco/ocu_index_bank/synth.v"

@@ -990,7 +990,7 @@
   function automatic string stated_text(int clause);
     string text;
     text = "";
-    for (int verdict = 0; verdict < 3; verdict++)
+    for (int verdict = 0; verdict < 4; verdict++)
       if (stated_verdicts[clause][verdict]) begin
         if (text.len() > 0)
           text = {text, " or "};
@@ -1002,7 +1002,8 @@
     return text;
   endfunction
 
-  // one clause of an expected line: first|release K VERDICT [or VERDICT] [after completion J]
+  // one clause of an expected line: first|release K VERDICT [or VERDICT] [after completion J], where VERDICT is
+  // issue, hold, zero-fill or forward from piece J [with offset N]
   function automatic void read_clause(string path, int start, int stop, int commands);
     int position;
     int verdicts;
@@ -1027,6 +1028,9 @@
         position++;
       end else if (position < stop && words[position] == "hold") begin
         verdicts[V_HOLD] = 1'b1;
+        position++;
+      end else if (position < stop && words[position] == "zero-fill") begin
+        verdicts[V_ZERO] = 1'b1;
         position++;
       end else if (position + 3 < stop && words[position] == "forward" && words[position + 1] == "from" &&
                    words[position + 2] == "piece") begin
@@ -1158,6 +1162,7 @@
     int waited;
     string line;
     string expected;
+    string revision_expected;
     string where;
 
     file = $fopen(path, "r");
@@ -1173,6 +1178,7 @@
     commands = 0;
     line_number = 0;
     expected = "";
+    revision_expected = "";
     line = "";
     while ($fgets(line, file) > 0) begin
       string keyword;
@@ -1192,6 +1198,11 @@
           expected = {expected, ","};
           for (int i = 2; i < words.size(); i++)
             expected = {expected, " ", words[i]};
+        end else if (words.size() > 2 && words[0] == "#" && words[1] == "expected" && words[2] == {revision, ":"})
+        begin
+          revision_expected = {revision_expected, ","};
+          for (int i = 3; i < words.size(); i++)
+            revision_expected = {revision_expected, " ", words[i]};
         end
         continue;
       end
@@ -1222,6 +1233,10 @@
     $fclose(file);
     if (commands == 0)
       fail($sformatf("case file %s holds no command", path));
+
+    // lines of the revision replace the common ones
+    if (revision_expected.len() > 0)
+      expected = revision_expected;
     read_expectations(path, expected, commands);
     if (stated_piece.size() == 0)
       fail($sformatf("case file %s states no expected decisions", path));

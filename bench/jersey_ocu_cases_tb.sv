@@ -72,6 +72,8 @@ module jersey_ocu_cases_tb;
   // run state
   string case_name = "";
   string wrong_case = "";
+  string revision = "base";
+  bit zero_fill = 1'b0;
   bit trace_on = 1'b0;
   longint cycle = 0;
   longint watchdog = 400000;
@@ -206,13 +208,14 @@ module jersey_ocu_cases_tb;
       return;
     end
     for (int part = 0; part < parts; part++)
-      if (youngest[part] < 0 || pieces[youngest[part]].op != OP_WRITE ||
+      if (youngest[part] < 0 ||
+          !(pieces[youngest[part]].op == OP_WRITE || (zero_fill && pieces[youngest[part]].op == OP_TRIM)) ||
           !range_covers(pieces[youngest[part]].lba, pieces[youngest[part]].count, part_lba[part], part_count[part]) ||
           youngest[part] != youngest[0]) begin
         allow(V_HOLD, -1);
         return;
       end
-    allow(V_FORWARD, youngest[0]);
+    allow((pieces[youngest[0]].op == OP_WRITE) ? V_FORWARD : V_ZERO, youngest[0]);
   endfunction
 
   // an older piece counts until its completion is transferred, is free to count
@@ -365,7 +368,7 @@ module jersey_ocu_cases_tb;
       fail($sformatf("decision %024h has bits above the retire flag", word));
     if (word[1:0] != V_FORWARD && word[60:32] != 0)
       fail($sformatf("decision %024h has a pointer or offset without a forward", word));
-    if (word[1:0] == V_ZERO)
+    if (word[1:0] == V_ZERO && !zero_fill)
       fail($sformatf("decision %024h has the zero-fill verdict in the base revision", word));
     if (word[61])
       on_retire(word);
@@ -736,6 +739,10 @@ module jersey_ocu_cases_tb;
     if (!$value$plusargs("case=%s", names))
       names = "same_set+remove_distance+age_order+folded_replay";
     void'($value$plusargs("wrong_expectation=%s", wrong_case));
+    void'($value$plusargs("revision=%s", revision));
+    if (!(revision inside {"base", "zero_fill"}))
+      fail($sformatf("unknown revision %s", revision));
+    zero_fill = revision == "zero_fill";
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
     trace_on = $test$plusargs("trace");

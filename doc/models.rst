@@ -506,7 +506,12 @@ unit's prefetch and command queues, and the cases testbench plays them (one
 run of ``make sim-cases`` a file, named by the file). It reads each file at
 run time with the same rules for commands, completions and waits, except that
 a piece left held fails the run. Its ``expected:`` comment lines are checked
-after the case drains. They hold clauses separated by commas:
+after the case drains. ``make sim-cases`` plays every file a second time on
+the zero-fill revision, with the testbench built from the patched copy and run
+with ``+revision=zero_fill``, and checks that trace with zero-fill allowed.
+Lines ``expected base:`` and ``expected zero_fill:`` give the decisions of one
+revision and replace the common lines in its run. The lines hold clauses
+separated by commas:
 
 .. list-table::
    :header-rows: 1
@@ -520,10 +525,11 @@ after the case drains. They hold clauses separated by commas:
    * - ``... after completion J``
      - the release leaves after the completion of piece J transferred
 
-A verdict is ``issue``, ``hold`` or ``forward from piece J with offset O``,
-and alternatives are joined by ``or``. Every piece needs a first clause, and
-every held piece a release clause. ``+wrong_expectation=CASE`` changes the
-last first clause with a single verdict (issue to hold, others to issue).
+A verdict is ``issue``, ``hold``, ``zero-fill`` or ``forward from piece J with
+offset O``, and alternatives are joined by ``or``. Every piece needs a first
+clause, and every held piece a release clause. ``+wrong_expectation=CASE``
+changes the last first clause with a single verdict (issue to hold, others to
+issue).
 
 The commands of ``bypass_insert_two_ahead``, ``insert_write_gap`` and
 ``same_set_consecutive`` transfer at edges 0, 1 and 2, not at the edges 0, 1

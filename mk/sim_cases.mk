@@ -11,7 +11,16 @@ CASES_RUNS ?= case=same_set case=remove_distance case=age_order case=folded_repl
               case=every_set
 
 # every case file of the pipeline model is a run of its own, named by the file
-CASES_RUNS += $(patsubst %,case=%,$(basename $(notdir $(wildcard tests/cases/release2/*.txt))))
+CASES_FILES := $(basename $(notdir $(wildcard tests/cases/release2/*.txt)))
+CASES_RUNS += $(patsubst %,case=%,$(CASES_FILES))
+
+# the case files again on the zero-fill revision, where a file's "expected zero_fill:" lines replace its common
+# ones; the same rule builds that testbench from the patched copy
+ECO_CASES_DIR := $(ECO_SIM_DIR)/cases
+ECO_CASES_BIN := $(ECO_CASES_DIR)/obj/jersey_ocu_cases_tb
+ECO_CASES_RUNS := $(patsubst %,case=%$(comma)revision=zero_fill,$(CASES_FILES))
+ECO_CASES_BUILD = $(MAKE) --no-print-directory $(ECO_CASES_BIN) SIM_DIR=$(ECO_SIM_DIR) \
+                  SIM_RTL="$(call eco_design_files,eco/designs/jersey_ocu.json)"
 
 CASES_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
                -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
@@ -25,18 +34,24 @@ $(CASES_BIN): $(SIM_RTL) tb/jersey_ocu_tb_pkg.sv $(CASES_TB) $(CASES_TB_INC) $(S
 	$(VERILATE) $(CASES_FLAGS) $(SIM_MODELS) $(SIM_CELLS) $(SIM_RTL) tb/jersey_ocu_tb_pkg.sv $(CASES_TB) \
 	  > $(CASES_DIR)/build.log 2>&1 || { tail -n 30 $(CASES_DIR)/build.log; exit 1; }
 
-sim-cases-build: $(CASES_BIN)
+sim-cases-build: $(CASES_BIN) $(ECO_BUILD)/rtl.applied
+	@$(ECO_CASES_BUILD)
 
-# a run passes when its last line is BENCH PASS and the reference model accepts every decision of its trace
+# a run passes when its last line is BENCH PASS and the reference model accepts every decision of its trace; a
+# run with revision=zero_fill uses the patched copy, and its trace may hold zero-fill verdicts
+cases_eco = $(findstring revision=zero_fill,$(1))
+
 define cases_run
-	name=$$(echo $(1) | sed 's/,.*//; s/^case=//'); log=$(CASES_DIR)/$$name.log; \
+	name=$$(echo $(1) | sed 's/,.*//; s/^case=//'); log=$(if $(cases_eco),$(ECO_CASES_DIR),$(CASES_DIR))/$$name.log; \
 	start=$$(date +%s.%N); \
-	$(CASES_BIN) +$$(echo $(1) | sed 's/,/ +/g') +trace $(2) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	$(if $(cases_eco),$(ECO_CASES_BIN),$(CASES_BIN)) +$$(echo $(1) | sed 's/,/ +/g') +trace $(2) \
+	  +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	verdict=$$(grep -v '^- \|^FIGURE \|^EVENT ' $$log | grep -v '^\s*$$' | tail -n 1); \
 	if [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error\|BENCH FAIL' $$log; then \
 	  printf 'FAIL %-24s %6.1f s  %s\n' $(1) $$seconds "$$(grep -m1 'BENCH FAIL' $$log)"; fail=1; \
-	elif ! result=$$(grep '^EVENT ' $$log | python3 model/check_trace.py --drained /dev/stdin 2>&1); then \
+	elif ! result=$$(grep '^EVENT ' $$log | python3 model/check_trace.py $(if $(cases_eco),--eco) --drained \
+	                 /dev/stdin 2>&1); then \
 	  printf 'FAIL %-24s %6.1f s  trace: %s\n' $(1) $$seconds "$${result#*: }"; fail=1; \
 	else \
 	  printf 'PASS %-24s %6.1f s  trace: %s  %s\n' $(1) $$seconds "$${result#*: }" \
@@ -44,14 +59,17 @@ define cases_run
 	fi
 endef
 
-sim-cases: $(CASES_BIN)
+sim-cases: $(CASES_BIN) $(ECO_BUILD)/rtl.applied
+	@$(ECO_CASES_BUILD)
 	@fail=0; \
-	$(foreach run,$(CASES_RUNS),$(call cases_run,$(run));) \
+	$(foreach run,$(CASES_RUNS) $(ECO_CASES_RUNS),$(call cases_run,$(run));) \
 	$(PYTEST) -q -m bench_cases tests/test_bench_cases.py || fail=1; \
 	exit $$fail
 
-# make sim-case CASE=age_order [PLUSARGS=+wrong_expectation=age_order]
-sim-case: $(CASES_BIN)
+# make sim-case CASE=age_order [PLUSARGS=+wrong_expectation=age_order]; CASE=NAME,revision=zero_fill plays a case
+# file on the patched copy
+sim-case: $(CASES_BIN) $(if $(findstring revision=zero_fill,$(CASE)),$(ECO_BUILD)/rtl.applied)
+	@$(if $(findstring revision=zero_fill,$(CASE)),$(ECO_CASES_BUILD))
 	@fail=0; \
 	$(call cases_run,case=$(CASE),$(PLUSARGS)); \
 	exit $$fail

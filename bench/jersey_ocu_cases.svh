@@ -577,6 +577,60 @@
     $display("latency: %s, with completions in batches", bound_summary(first, last));
   endtask
 
+  // commands to five sets of one bank at edges -10, -7, -6, -1 and 0, the one at -7 refused once by the row write
+  // of the one at -10 and the one at -6 waiting behind it; those at -6 and 0 miss the condition at the ports
+  task automatic case_latency_after_waits();
+    int edges [5] = '{-10, -7, -6, -1, 0};
+    int decided [5] = '{2, 6, 7, 11, 12};
+    int condition [5] = '{BOUND_MET, BOUND_MET, BOUND_EARLIER, BOUND_MET, BOUND_BANK};
+    int id [5];
+    string latencies;
+    longint base;
+
+    if (wrong("latency_after_waits"))
+      condition[4] = BOUND_MET;
+    finish_all("latency_after_waits");
+    wait_cycles(40);
+    base = cycle + 14;
+    for (int i = 0; i < 5; i++)
+      id[i] = push((i % 2 == 1) ? OP_READ : OP_WRITE, block(set_granule(104, 2, 40 + 10 * i, 0), 4 * i), 8, -1,
+                   base + edges[i]);
+
+    // transfer and decision edges
+    latencies = "";
+    for (int i = 0; i < 5; i++) begin
+      wait_first(id[i]);
+      if (pieces[id[i]].accept_cycle != base + edges[i])
+        fail($sformatf("latency_after_waits: command %0d transferred at edge %0d, not %0d", i,
+                       pieces[id[i]].accept_cycle - base, edges[i]));
+      if (pieces[id[i]].first_cycle != base + decided[i])
+        fail($sformatf("latency_after_waits: command at edge %0d decided at edge %0d, not %0d", edges[i],
+                       pieces[id[i]].first_cycle - base, decided[i]));
+      latencies = {latencies, $sformatf(" %0d", decided[i] - edges[i])};
+    end
+    $display("FIGURE waits_latency_edges%s", latencies);
+    finish_all("latency_after_waits");
+
+    // the condition at the ports, and the bound where it holds
+    judge_bound();
+    for (int i = 0; i < 5; i++) begin
+      int latency;
+      latency = int'(pieces[id[i]].first_cycle - pieces[id[i]].accept_cycle);
+      if (bound_state[id[i]] != condition[i])
+        fail($sformatf("latency_after_waits: command at edge %0d %s, expected %s", edges[i],
+                       (bound_state[id[i]] == BOUND_MET) ? "meets the condition at the ports" :
+                       {"misses the condition (", bound_missed_name[bound_state[id[i]]], ")"},
+                       (condition[i] == BOUND_MET) ? "to meet it" :
+                       {"to miss it (", bound_missed_name[condition[i]], ")"}));
+      if (bound_state[id[i]] == BOUND_MET && latency > LATENCY_BOUND)
+        fail($sformatf("latency_after_waits: command at edge %0d meets the condition and decided after %0d edges",
+                       edges[i], latency));
+      $display("latency_after_waits: command at edge %0d decided %0d edges after it, %s", edges[i], latency,
+               (bound_state[id[i]] == BOUND_MET) ? "meets the condition at the ports" :
+               {"misses the condition at the ports (", bound_missed_name[bound_state[id[i]]], ")"});
+    end
+  endtask
+
   // one-granule pieces in one bank, each completed as soon as its decision arrives
   task automatic case_one_bank();
     int total;

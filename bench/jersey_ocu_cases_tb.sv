@@ -721,6 +721,7 @@ module jersey_ocu_cases_tb;
       "age_order": case_age_order();
       "folded_replay": case_folded_replay();
       "latency": case_latency();
+      "latency_after_waits": case_latency_after_waits();
       "one_bank": case_one_bank();
       "reset_clears_index": case_reset_clears_index();
       "reset_every_bank": case_reset_every_bank();

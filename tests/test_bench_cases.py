@@ -33,6 +33,10 @@ def test_case_passes(bench):
     ("every_set", "every_set read: first decision forward from piece 1337, expected issue, for piece 1349 read"),
     ("previous_merged_row", "tests/cases/release2/previous_merged_row.txt: first decision forward from piece 0, "
                             "expected issue, for piece 2"),
+    ("other_set_remove_between", "tests/cases/release2/other_set_remove_between.txt: first decision hold, "
+                                 "expected issue, for piece 11"),
+    ("other_set_replay_between", "tests/cases/release2/other_set_replay_between.txt: first decision forward from "
+                                 "piece 14, expected issue, for piece 15"),
     ("latency_after_waits", "latency_after_waits: command at edge 0 misses the condition (decision of a command to "
                             "its banks), expected to meet it"),
 ])

@@ -5,6 +5,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parents[1]
 BENCH = ROOT / "build" / "sim" / "cases" / "obj" / "jersey_ocu_cases_tb"
+ECO_BENCH = ROOT / "build" / "eco" / "sim" / "cases" / "obj" / "jersey_ocu_cases_tb"
 
 pytestmark = pytest.mark.bench_cases
 
@@ -13,6 +14,12 @@ pytestmark = pytest.mark.bench_cases
 def bench():
     assert BENCH.exists(), f"build the cases testbench first (make sim-cases-build): {BENCH}"
     return BENCH
+
+
+@pytest.fixture
+def eco_bench():
+    assert ECO_BENCH.exists(), f"build the cases testbench first (make sim-cases-build): {ECO_BENCH}"
+    return ECO_BENCH
 
 
 def run_case(bench, name, *plusargs):
@@ -39,11 +46,25 @@ def test_case_passes(bench):
                                  "piece 14, expected issue, for piece 15"),
     ("latency_after_waits", "latency_after_waits: command at edge 0 misses the condition (decision of a command to "
                             "its banks), expected to meet it"),
+    ("zero_fill_removed_write_between_trims", "tests/cases/release2/zero_fill_removed_write_between_trims.txt: "
+                                              "first decision hold, expected issue, for piece 5"),
 ])
 def test_wrong_expectation_fails(bench, name, message):
     result = run_case(bench, name, f"+wrong_expectation={name}")
     assert "BENCH PASS" not in result.stdout
     assert f"BENCH FAIL case={name}" in result.stdout and message in result.stdout, result.stdout[-2000:]
+
+
+def test_zero_fill_revision_fills_under_the_younger_trim(eco_bench):
+    name = "zero_fill_removed_write_between_trims"
+    result = run_case(eco_bench, name, "+revision=zero_fill")
+    assert "BENCH PASS" in result.stdout, result.stdout[-2000:]
+    assert f"{name}: piece 5 read lba 644 count 4, first zero-fill\n" in result.stdout
+
+    result = run_case(eco_bench, name, "+revision=zero_fill", f"+wrong_expectation={name}")
+    assert "BENCH PASS" not in result.stdout
+    assert (f"BENCH FAIL case={name}" in result.stdout and
+            "first decision zero-fill, expected issue, for piece 5" in result.stdout), result.stdout[-2000:]
 
 
 def test_wrong_expectation_fails_make(bench):

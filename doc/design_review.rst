@@ -646,14 +646,18 @@ Their figures repeat those of run record r22 exactly. Placement is from
      - The select of W1 in t + 3. The sentence on the compare taking "the
        valid bits of a transaction from t - 2" must name the cycle and the
        register of that select.
-     - Pipeline model as for W1. Bench case with a remove or replay of
-       another set between two transactions of one set two cycles apart.
+     - Pipeline model as for W1. Cases ``other_set_remove_between`` and
+       ``other_set_replay_between``.
      - plan changed. Passed: pipeline model with two sets in bank 0
        (``pipeline_sets``, 1,591,476 states) and the one-register variant
        caught (``pipeline_previous``), cases ``same_set`` and
-       ``previous_merged_row``. Open: a bench case with a remove or replay of
-       another set between, because ``previous_merged_row`` puts a read
-       there
+       ``previous_merged_row``, and ``make sim-cases`` at 631eb22 with
+       ``other_set_remove_between`` (removes in sets 5 and 9, then an
+       insert to set 5, in consecutive cycles) and
+       ``other_set_replay_between`` (insert to set 5, replay in set 9,
+       remove in set 5) on both revisions. A copy of the RTL whose compare
+       in t + 4 takes the bits of t - 2 from the merged-row register, as
+       described above, fails both in their first round
    * - W3
      - Many removes between two inserts. A set filled to ten ways holds ranks
        9 to 0. Removes of the entries at ranks 1 to 8 leave ranks 9 and 0,
@@ -761,12 +765,12 @@ Their figures repeat those of run record r22 exactly. Placement is from
        the deciding entry and the site of the patch are unchanged.
      - none
      - None.
-     - Forward run on the zero-fill revision with a removed entry between
-       two covering trims.
-     - open: every testbench run of the zero-fill revision passes on the new
-       RTL (run record r22), and ``zero_fill_two_trims`` decides reads under
-       two covering trims, but no run puts a removed write between the
-       trims
+     - Case ``zero_fill_removed_write_between_trims`` on both revisions.
+     - passed: ``make sim-cases`` at 631eb22, which plays the case files on
+       the patched copy as well. With T0, the removed write and T1 at ranks
+       4, 3 and 2, the read gets zero-fill on the zero-fill revision while T1
+       is held, and on the base it is held and released with issue after
+       T1's completion. The bank result names T1 as blocker in both
    * - W11
      - Netlist freeze and ECO still describe the frozen bank of the first
        design (9,084 to 9,177 cells, 2,356 registers, no flop added).
@@ -808,10 +812,15 @@ Their figures repeat those of run record r22 exactly. Placement is from
      - Correct the Bank timing sentence to "only when another command to
        one of its banks was accepted in those five edges", and "leaves 14
        edges after its command" to "within 14 edges".
-     - Latency bench case, edges -10, -7, -6, -1 and 0.
+     - Case ``latency_after_waits``.
      - plan changed: the derivation counts a command that waited as a waiting
-       transaction, and the sentence says within 14 edges. Open: no bench
-       case sends commands at edges -10, -7, -6, -1 and 0
+       transaction, and the sentence says within 14 edges. Passed:
+       ``make sim-cases`` at 631eb22. The start cycles above assumed the
+       dropped rule against one start every three cycles and the old
+       pipeline table. The commands decide 12, 13, 13, 12 and 12 edges after
+       them, as the present table and start rule give. Those at -10, -7 and
+       -1 meet the condition at the ports and keep to 14 edges, and those at
+       -6 and 0 miss it (earlier commands, and commands to its banks)
    * - W14
      - A completion of a piece in set 5 of bank 1, transferred a few edges
        before a command to the same set, issues its remove in the command's

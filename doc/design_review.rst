@@ -753,9 +753,14 @@ Their figures repeat those of run record r22 exactly. Placement is from
        the new chain lengths.
      - Scan shift simulation through every chain, then a core reset and a
        command after ready.
-     - plan and integration notes changed. The scan shift check passes on
-       every placed level (``make trial`` at 189c10c, longest chain 3,397
-       flops). Open: no run follows a shift with a core reset and a command
+     - plan and integration notes changed. Passed: the scan shift check at
+       the top (``make scan-check LEVEL=jersey_ocu SCAN_STAGE=final``, 27 s)
+       on the routed netlists of commit 01c9017. After a load, both resets
+       and ready, all 10,240 valid flops and 13,176 reset flops in all read
+       their reset value, and a write of block 0 then issues and a read of it
+       forwards. Without ``rst_n`` the check names every bank's valid flops,
+       and with the valid flops set again after the reset the read gets no
+       decision (``tests/test_scan_check.py``)
    * - W10
      - The zero-fill type decode. A read covered by trims T0 (rank 4) and T1
        (rank 2) of set 5, with a removed write still in the row at rank 3,

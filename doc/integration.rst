@@ -378,7 +378,12 @@ The placed netlists of run ``r22_removes_without_write_back`` have chains of
 chain 10. Each bank's chains hold its 2,560 valid flops, which decide what the
 index holds, so the core must be reset after a shift before it is used again.
 Chains of odd length invert, since the scan flop has only an inverting output.
-The project's scan shift check flushes a pattern through every chain.
+The project's scan shift check flushes a pattern through every chain. It then
+loads every flop with the opposite of its reset value, applies both resets and
+waits for ready. On the unload every flop with a reset must read its reset
+value, except those that initialization sets and data registers beside a valid
+flag. At the top, a write and a read of block 0 must then be issued and
+forwarded after a second reset.
 
 * Shift runs at 100 MHz on ``clk`` and ``reg_clk``, with ``scan_en`` held high
   for the whole of the ``shift`` mode.

@@ -19,25 +19,38 @@ level's folder holds the same files.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 24 40 36
 
    * - File
      - Contents
+     - Use at the chip
    * - ``LEVEL.gds``
      - the routed layout with fill. The top's contains both partitions'
        layouts.
+     - merged into the chip's GDS in place of the abstract, then the chip's
+       DRC and LVS are run on the merged layout
    * - ``LEVEL.lef``
      - the abstract, with the supply pins
+     - placement and routing of the chip. The top's supply pins are its M9
+       straps, which the chip's bumps must feed (Power).
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing views at SS, TT and FF, each written from the routed layout and
        its extraction in a session of its own corner. Input arcs count no
        driving cell, so the chip's own driver is counted once.
+     - the chip's timing at each corner, with the chip's own drivers and
+       loads on the ports
    * - ``LEVEL.v``
      - the routed netlist without tap and fill cells
+     - the chip's netlist and LVS source, gate-level simulation, and flat
+       timing together with the SPEF
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - parasitics of the routed layout, one file a corner
+     - flat timing of the chip with the netlist (``read_spef -path`` for the
+       level's instance), where the Liberty views are not used
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of the functional and the scan shift mode
+     - the budgets that the level was closed to. The chip's constraints must
+       give each port at least the budget named here (Port timing).
 
 The zero-fill revision also carries ``eco/`` with the RTL patch and the layout
 ECO script that make it from the base database. In this repository the script
@@ -267,7 +280,8 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9
 straps across the die, 2.0 um wide, ``VDD`` and ``VSS`` alternating every
 5.4 um, which the chip feeds from its bump array. The top's sign-off run
 assumes 16 um ``VDD`` and ``VSS`` bumps alternating like a chessboard on a
-43.2 um array, each feeding the M9 straps of its net under its whole pad.
+43.2 um array centred on the die, each pad centred between two M9 straps and
+feeding the M9 straps of its net under its whole pad.
 Partitions present their supply pins on M5 straps. A partition's abstract
 shows a strap as a pin only where the top's M8 straps of the same net cross
 it (1.35 um wide, each net every 5.4 um), and the top joins every such pin to

@@ -25,32 +25,32 @@ jersey_ocu,setup_slack_ns,0.064229
 jersey_ocu,synth_cells,12829
 jersey_ocu,timed_endpoints,15472
 jersey_ocu,wire_length_um,219466
-jersey_ocu-zero_fill,bench_cycles,56743
-jersey_ocu-zero_fill,bench_cycles_per_command,3.47
-jersey_ocu-zero_fill,bench_cycles_per_completion,3.471
+jersey_ocu-zero_fill,bench_cycles,46999
+jersey_ocu-zero_fill,bench_cycles_per_command,2.863
+jersey_ocu-zero_fill,bench_cycles_per_completion,2.863
 jersey_ocu-zero_fill,bench_decision_latency_cycles,12
-jersey_ocu-zero_fill,bench_latency_after_removes_cycles,23
-jersey_ocu-zero_fill,bench_one_bank_cycles_per_command,4.024
-jersey_ocu-zero_fill,bench_one_bank_cycles_per_completion,4.024
-jersey_ocu-zero_fill,bench_one_bank_plain_cycles_per_command,3.999
-jersey_ocu-zero_fill,bench_one_bank_plain_cycles_per_completion,4
-jersey_ocu-zero_fill,bench_read_write_cycles_per_command,3.899
-jersey_ocu-zero_fill,bench_read_write_cycles_per_completion,3.903
-jersey_ocu-zero_fill,bench_window_end_ns,55883.8
-jersey_ocu-zero_fill,bench_window_start_ns,14245
-jersey_ocu-zero_fill,cell_area_um2,2700.71
-jersey_ocu-zero_fill,core_area_um2,94247.5
-jersey_ocu-zero_fill,die_area_um2,94247.5
+jersey_ocu-zero_fill,bench_latency_after_removes_cycles,12
+jersey_ocu-zero_fill,bench_one_bank_cycles_per_command,3.288
+jersey_ocu-zero_fill,bench_one_bank_cycles_per_completion,3.288
+jersey_ocu-zero_fill,bench_one_bank_plain_cycles_per_command,3.014
+jersey_ocu-zero_fill,bench_one_bank_plain_cycles_per_completion,3.015
+jersey_ocu-zero_fill,bench_read_write_cycles_per_command,3.739
+jersey_ocu-zero_fill,bench_read_write_cycles_per_completion,3.738
+jersey_ocu-zero_fill,bench_window_end_ns,46298.8
+jersey_ocu-zero_fill,bench_window_start_ns,11938.8
+jersey_ocu-zero_fill,cell_area_um2,2890.63
+jersey_ocu-zero_fill,core_area_um2,104845
+jersey_ocu-zero_fill,die_area_um2,104845
 jersey_ocu-zero_fill,excepted_endpoints,1072
 jersey_ocu-zero_fill,exceptions,8
-jersey_ocu-zero_fill,hold_slack_ns,0.007873
+jersey_ocu-zero_fill,hold_slack_ns,0.010803
 jersey_ocu-zero_fill,max_delays_ns,1.25
 jersey_ocu-zero_fill,period_ns,1.25
-jersey_ocu-zero_fill,power_mw,155.147
-jersey_ocu-zero_fill,setup_slack_ns,0.040008
-jersey_ocu-zero_fill,synth_cells,12662
-jersey_ocu-zero_fill,timed_endpoints,15372
-jersey_ocu-zero_fill,wire_length_um,189064
+jersey_ocu-zero_fill,power_mw,160.868
+jersey_ocu-zero_fill,setup_slack_ns,0.064229
+jersey_ocu-zero_fill,synth_cells,12829
+jersey_ocu-zero_fill,timed_endpoints,15472
+jersey_ocu-zero_fill,wire_length_um,219466
 ocu_hazard,bench_cycles,47199
 ocu_hazard,bench_cycles_per_command,2.877
 ocu_hazard,bench_cycles_per_completion,2.878
@@ -103,29 +103,29 @@ ocu_index_bank,setup_slack_ns,0.000754
 ocu_index_bank,synth_cells,13629
 ocu_index_bank,timed_endpoints,22200
 ocu_index_bank,wire_length_um,221773
-ocu_index_bank-zero_fill,bench_cycles,56743
-ocu_index_bank-zero_fill,bench_cycles_per_command,3.47
-ocu_index_bank-zero_fill,bench_cycles_per_completion,3.471
+ocu_index_bank-zero_fill,bench_cycles,46999
+ocu_index_bank-zero_fill,bench_cycles_per_command,2.863
+ocu_index_bank-zero_fill,bench_cycles_per_completion,2.863
 ocu_index_bank-zero_fill,bench_decision_latency_cycles,12
-ocu_index_bank-zero_fill,bench_latency_after_removes_cycles,23
-ocu_index_bank-zero_fill,bench_one_bank_cycles_per_command,4.024
-ocu_index_bank-zero_fill,bench_one_bank_cycles_per_completion,4.024
-ocu_index_bank-zero_fill,bench_one_bank_plain_cycles_per_command,3.999
-ocu_index_bank-zero_fill,bench_one_bank_plain_cycles_per_completion,4
-ocu_index_bank-zero_fill,bench_read_write_cycles_per_command,3.899
-ocu_index_bank-zero_fill,bench_read_write_cycles_per_completion,3.903
-ocu_index_bank-zero_fill,bench_window_end_ns,55883.8
-ocu_index_bank-zero_fill,bench_window_start_ns,14245
-ocu_index_bank-zero_fill,cell_area_um2,1838.13
-ocu_index_bank-zero_fill,core_area_um2,16473.3
-ocu_index_bank-zero_fill,die_area_um2,16473.3
+ocu_index_bank-zero_fill,bench_latency_after_removes_cycles,12
+ocu_index_bank-zero_fill,bench_one_bank_cycles_per_command,3.288
+ocu_index_bank-zero_fill,bench_one_bank_cycles_per_completion,3.288
+ocu_index_bank-zero_fill,bench_one_bank_plain_cycles_per_command,3.014
+ocu_index_bank-zero_fill,bench_one_bank_plain_cycles_per_completion,3.015
+ocu_index_bank-zero_fill,bench_read_write_cycles_per_command,3.739
+ocu_index_bank-zero_fill,bench_read_write_cycles_per_completion,3.738
+ocu_index_bank-zero_fill,bench_window_end_ns,46298.8
+ocu_index_bank-zero_fill,bench_window_start_ns,11938.8
+ocu_index_bank-zero_fill,cell_area_um2,3295.52
+ocu_index_bank-zero_fill,core_area_um2,18917.1
+ocu_index_bank-zero_fill,die_area_um2,18917.1
 ocu_index_bank-zero_fill,excepted_endpoints,8
 ocu_index_bank-zero_fill,exceptions,4
-ocu_index_bank-zero_fill,hold_slack_ns,0.005115
+ocu_index_bank-zero_fill,hold_slack_ns,0.003364
 ocu_index_bank-zero_fill,max_delays_ns,1.25
 ocu_index_bank-zero_fill,period_ns,1.25
-ocu_index_bank-zero_fill,power_mw,28.4269
-ocu_index_bank-zero_fill,setup_slack_ns,0.033149
-ocu_index_bank-zero_fill,synth_cells,9172
-ocu_index_bank-zero_fill,timed_endpoints,10900
-ocu_index_bank-zero_fill,wire_length_um,183339
+ocu_index_bank-zero_fill,power_mw,29.6906
+ocu_index_bank-zero_fill,setup_slack_ns,0.003158
+ocu_index_bank-zero_fill,synth_cells,13627
+ocu_index_bank-zero_fill,timed_endpoints,22200
+ocu_index_bank-zero_fill,wire_length_um,223901

@@ -18,7 +18,7 @@ scan-check: $$(GATE_MODELS)
 	  $(foreach netlist,$(SCAN_PARTITIONS),--partition $(netlist)) --models $(GATE_MODELS) \
 	  --records $(SCAN_RECORDS) --record-name $(SCAN_RECORD_NAME) --work $(SCAN_WORK) \
 	  $(if $(SCAN_CORE_RESET),--core-reset $(SCAN_CORE_RESET)) $(SCAN_OPTIONS) \
-	  --simulator '$(call FOUR_STATE,scan_shift_tb,$(SCAN_WORK)/files.f)'
+	  --simulator '$(call FOUR_STATE,scan_reset_tb,$(SCAN_WORK)/files.f)'
 
 scan-check-all:
 	fail=0; for level in $(LEVELS); do $(MAKE) --no-print-directory scan-check LEVEL=$$level || fail=1; done; exit $$fail

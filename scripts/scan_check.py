@@ -12,7 +12,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from netlist import drivers, model_directions, read_modules  # noqa: E402
 
 ROOT = Path(__file__).resolve().parents[1]
-TESTBENCH = ROOT / "tb" / "scan_shift_tb.sv"
+TESTBENCH = ROOT / "tb" / "scan_reset_tb.sv"
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
@@ -356,7 +356,7 @@ def main():
                         help="folder with MODULE/RECORD_NAME, the scan insertion run's log of each module")
     parser.add_argument("--record-name", default="3_place.log")
     parser.add_argument("--work", required=True, type=Path)
-    parser.add_argument("--simulator", required=True, help="command that runs WORK/files.f with scan_shift_tb on top")
+    parser.add_argument("--simulator", required=True, help="command that runs WORK/files.f with scan_reset_tb on top")
     parser.add_argument("--core-reset", help="core reset input, active low; when given, a load, that reset and an "
                         "unload follow the flush, and the unload must show every reset flop at its reset value")
     parser.add_argument("--skip-core-reset", action="store_true", help="hold the core reset high after the load")

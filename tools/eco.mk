@@ -27,7 +27,7 @@ build/eco/ocu_index_bank/equivalence.pass: build/eco/ocu_index_bank/equivalence.
 	  tools/eqcheck/job.yaml > $(work)/job.yaml
 	@printf "reset: {rst_n: 0}\nreset_cycles: 4\n" >> $(work)/job.yaml
 	cd $(work) && $(EQUIVALENCE) --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 5 eqcheck.out; exit $$status
-	touch $@
+	tail -n 5 $(work)/eqcheck.out > $@
 
 .PHONY: eco-equivalence
 eco-equivalence: build/eco/ocu_index_bank/equivalence.pass

@@ -29,7 +29,7 @@ $(call eco_sum,$(ECO_BANK),gds,$(ECO_BANK)/eco.sum flow/gds.py)
 $(call eco_sum,$(ECO_BANK),views,$(ECO_BANK)/eco.sum $(ECO_BANK)/gds.sum flow/views.tcl flow/open_pins.py \
   flow/partition_pins.tcl)
 $(call eco_sum,$(ECO_BANK),equivalence,$(ECO_BANK)/eco.sum $(ECO_BUILD)/rtl.sum $(BASE_BANK)/synth.sum \
-  tools/eqcheck/job.yaml flow/functional_netlist.tcl)
+  tools/eqcheck/job.yaml tools/eco.mk flow/functional_netlist.tcl)
 $(call eco_sum,$(ECO_TOP),gds,$(ECO_BANK)/gds.sum $(ECO_BANK)/views.sum $(BASE_TOP)/final.def \
   build/ocu_hazard/final.gds build/ocu_hazard/views/ocu_hazard.lef flow/gds.py)
 endif

@@ -17,6 +17,16 @@ handoff_layout = $(or $(HANDOFF_LAYOUT_$(1)),$(call layout_$(REVISION),$(1)))
 # the RTL patch of the zero-fill revision and the layout ECO script that applies it to the base database
 HANDOFF_ECO_FILES ?= eco/zero_fill.patch flow/ocu_index_bank/eco.tcl
 
+# the ECO's run record, each file with its name in the hand-off: the layout stage's report (slacks after each
+# step, cells added, moved, resized and removed, nets rerouted), the last lines of the equivalence proof of the
+# routed revised bank against its RTL, and the sign-off reports of the revised bank and top. make signoff runs
+# the hand-off of this revision after all three; a record that is missing or empty fails it
+HANDOFF_ECO_RECORDS ?= build/eco/ocu_index_bank/eco_summary.rpt:eco_summary.rpt \
+  build/eco/ocu_index_bank/equivalence.pass:equivalence.txt \
+  build/signoff/ocu_index_bank-zero_fill/report.json:signoff_ocu_index_bank-zero_fill.json \
+  build/signoff/jersey_ocu-zero_fill/report.json:signoff_jersey_ocu-zero_fill.json
+handoff_eco_records = $(foreach record,$(HANDOFF_ECO_RECORDS),$(firstword $(subst :, ,$(record))))
+
 handoff_views = $(call handoff_layout,$(1))/views/$(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_layout,$(1))/views/$(1)_$(corner).lib)
 handoff_inputs = $(addprefix $(call handoff_layout,$(1))/,final.odb final.gds final.v) $(call handoff_views,$(1)) \
@@ -36,7 +46,8 @@ ifeq ($(filter $(REVISION),$(HANDOFF_REVISIONS)),)
 $(error REVISION is one of $(HANDOFF_REVISIONS), not '$(REVISION)')
 endif
 $(foreach level,$(LEVELS),$(call write_sum,handoff/work/$(REVISION),$(level),$(call handoff_files,$(level))))
-$(if $(filter zero_fill,$(REVISION)),$(call write_sum,handoff/work/$(REVISION),eco,$(HANDOFF_ECO_FILES) mk/handoff.mk))
+$(if $(filter zero_fill,$(REVISION)),$(call write_sum,handoff/work/$(REVISION),eco,$(HANDOFF_ECO_FILES) \
+  $(handoff_eco_records) mk/handoff.mk))
 endif
 
 define handoff_session
@@ -88,11 +99,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_level,$(level))))
 
 $(HANDOFF_WORK)/eco.sha256: $(HANDOFF_WORK)/eco.sum
-	@missing=; for file in $(HANDOFF_ECO_FILES); do [ -f $$file ] || missing="$$missing $$file"; done; \
-	  [ -z "$$missing" ] || { echo "handoff $(REVISION) eco: missing$$missing"; exit 1; }
+	@missing=; for file in $(HANDOFF_ECO_FILES) $(handoff_eco_records); do [ -s $$file ] || missing="$$missing $$file"; done; \
+	  [ -z "$$missing" ] || { echo "handoff $(REVISION) eco: missing or empty$$missing"; exit 1; }
 	rm -f $(HANDOFF)/manifest.sha256
 	rm -rf $(HANDOFF)/eco && mkdir -p $(HANDOFF)/eco
 	cp $(HANDOFF_ECO_FILES) $(HANDOFF)/eco/
+	$(foreach record,$(HANDOFF_ECO_RECORDS),cp $(subst :, $(HANDOFF)/eco/,$(record)) &&) true
 	cd $(HANDOFF) && sha256sum eco/* > $(CURDIR)/$@.part
 	mv $@.part $@
 

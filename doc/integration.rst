@@ -53,7 +53,23 @@ level's folder holds the same files.
        give each port at least the budget named here (Port timing).
 
 The zero-fill revision also carries ``eco/`` with the RTL patch and the layout
-ECO script that make it from the base database. In this repository the script
+ECO script that make it from the base database, and the ECO's run record:
+
+* ``eco_summary.rpt``, the layout stage's report: slacks at SS and FF after
+  the patch, the revert, the repair and the extraction, the base bank's final
+  slacks, the cells added, moved, resized and removed against the base, and
+  the nets routed again;
+* ``equivalence.txt``, the last lines of the equivalence proof of the routed
+  zero-fill bank against its patched RTL;
+* ``signoff_ocu_index_bank-zero_fill.json`` and
+  ``signoff_jersey_ocu-zero_fill.json``, the reports of the whole sign-off
+  runs of the zero-fill bank and top, with their verdicts, figures and items.
+
+``make signoff`` collects this revision after its sign-off runs and proof,
+and a record that is missing or empty fails the hand-off. The integrator keeps
+the record with the views as the evidence that the revision was proved and
+signed off, and applies the patch and script only to rebuild it from the base.
+In this repository the script
 is ``flow/ocu_index_bank/eco.tcl``, run with ``flow/eco_cones.py``, the
 files under ``eco/`` and the make rules of ``mk/eco_layout.mk``. The
 revision changes the bank, and with it the top, whose layout contains the
@@ -78,7 +94,7 @@ partition is the base one in both revisions.
      - the top's layout with the ECO bank
    * - ``eco/``
      -
-     - RTL patch and layout ECO script
+     - RTL patch, layout ECO script and the ECO's run record
 
 The ASAP7 platform's extraction rules hold a single process corner, so a
 level's three SPEF files come from one extraction and are identical (the

@@ -786,9 +786,12 @@ Their figures repeat those of run record r22 exactly. Placement is from
        that the patch and its layout stage run again on it, with the figures
        of that run.
      - ECO equivalence and ECO sign-off on the new base.
-     - plan changed: release 1.2 keeps the first base, and the ECO is redone
-       on the new one at closure. Open: ECO equivalence and sign-off on the
-       new base have not been run
+     - passed: release 1.2 keeps the first base, and the plan (Netlist
+       freeze, ECO) gives the new base and the figures of the ECO on it. In
+       ``make signoff`` on clean checkouts of 5b87b89 and 4c9110e the routed
+       zero-fill bank of RTL freeze 2 was proved equivalent to its patched
+       RTL, and the zero-fill bank and top passed sign-off with
+       ``--release`` (``r24_release_2``)
    * - W12
      - The latency burst. Commands to one bank at edges 0, 3 and 4 start in
        cycles 1, 4 and 7 and decide at edges 13, 16 and 19, as stated. With

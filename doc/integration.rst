@@ -121,20 +121,18 @@ constraints changes. It fails, and the target with it, when
   project's constraints in any path group, for setup or hold, at any corner,
 * or its inputs change while it is being collected.
 
-Both revisions were collected in the repeat of the freeze run at commit
-898f3ed (run record ``r18_freeze_run``) and passed every check above. There
-the base levels' SPEF files equal the flow's own final extraction byte for
-byte; the zero-fill bank's hold the same 12,731 nets as its stage's
-extraction, with its added nets in another order of the name map, and were
-not compared further. In the zero-fill
-revision the top's database, netlist and parasitics are the base top's, since
-its own layout does not change, while its GDS holds the revised bank and its
-timing views are written again against the revised bank's views. The hand-off
-carries the ECO script ``eco.tcl`` and the RTL patch; the script also runs
-``flow/eco_cones.py`` of this repository. The partitions sign off in both
-revisions; the top is open on the one-bank rate alone (``runs/releases.rst``,
-Release 1.2). The hand-off SDC files have been read back as above but
-not run through sign-off.
+Both revisions of release 2.0 were collected by ``make signoff`` on clean
+checkouts of commits 5b87b89 and 4c9110e (run record ``r24_release_2``) and
+passed every check above. In the zero-fill revision the top's database,
+netlist and parasitics are the base top's, since its own layout does not
+change, while its GDS holds the revised bank and its timing views are written
+again against the revised bank's views. The hand-off carries the ECO script
+``eco.tcl``, the RTL patch and the ECO's run record; the script also runs
+``flow/eco_cones.py`` of this repository. Every level of both revisions
+passes sign-off with ``--release`` (``runs/releases.rst``, Release 2.0). The
+hand-off SDC files have been read back as above but not run through
+sign-off. The views of release 1.2 were collected in the same way at commit
+898f3ed (``r18_freeze_run``).
 
 Assembly of the top
 -------------------
@@ -314,24 +312,24 @@ the bumps, so the chip's own drop up to the bumps is outside them.
 
    * - Level
      - Share of the limit
-     - Measured in ``r21_clean_run``
+     - Measured in the release 2.0 run (``r24_release_2``)
    * - ``jersey_ocu``, via stacks included
      - 1.4%
-     - 1.16% on ``VDD``, 1.07% on ``VSS``
+     - 1.22% on ``VDD``, 1.11% on ``VSS``
    * - ``ocu_index_bank``
      - 0.6%
-     - 0.24%
+     - 0.55% on ``VDD``, 0.59% on ``VSS`` (zero-fill 0.55% and 0.59%)
    * - ``ocu_hazard``
      - 0.6%
-     - 0.56%
+     - 0.45% on ``VDD``, 0.35% on ``VSS``
 
 The drop analysis takes 3.0 mW for each of the 20 256x128 SRAMs, 2.0 mW for
 each of the four 256x64 and 1.5 mW for each of the four 256x32, 74 mW in all.
-Sign-off gives 155.0 mW for the die, of which 28.4 mW in each bank and
-36.0 mW in the hazard partition (``r21_clean_run``). The top's worst points
-are its own cells in the spine, a clock buffer on ``VDD`` and a cell beside
-the hazard partition on ``VSS``, not the partitions' pins; the top meets its
-share with 0.24 points to spare.
+Sign-off gives 160.7 mW for the die, of which 29.6 mW in each bank and
+36.3 mW in the hazard partition, and 160.9 mW and 29.7 mW in the zero-fill
+revision (``r24_release_2``). The top's worst points are its own cells, a
+hold buffer on ``VDD`` and a clock buffer at the east edge on ``VSS``, not the
+partitions' pins; the top meets its share with 0.18 points to spare.
 
 Resets
 ------

@@ -1627,18 +1627,24 @@ hazard partition are byte for byte those of the earlier freeze run
 (``r18_freeze_run``, at commit 6908ecd). Its top was laid out again after the
 west column's supply, the post-route hold repair, the partitions' abstracts
 and the top's port nets changed (``r19_top_repair_and_west_column``). That
-freeze is the base of release 1.2, which rebuilds from its own commit. RTL
-freeze 2 starts a new base, whose netlist freeze and zero-fill ECO come with
-its closure.
+freeze is the base of release 1.2, which rebuilds from its own commit.
+
+RTL freeze 2 starts a new base. Its netlists and layouts, from ``make
+signoff`` on a clean checkout of commit 5b87b89 with an empty build folder,
+are frozen and are the base of the zero-fill ECO of release 2.0 (run record
+``r24_release_2``). Every level signed off there with ``--release``, and the
+release run on commit 4c9110e, whose later commits change no input of a
+layout, rebuilt them from the same sources.
 
 ECO
 ---
 
 The ECO revision gives a read that one outstanding trim fully covers the
 zero-fill verdict instead of a hold (Jersey-OCU interface, Zero-fill
-revision). The figures below are those of release 1.2, on the first design's
-bank. The patch applies unchanged to the RTL of freeze 2, whose bench runs
-pass in the zero-fill revision, and its layout is redone on the new base. It
+revision). The synthesis figures of this paragraph are those of release 1.2,
+on the first design's bank. The patch applies unchanged to the RTL of freeze
+2, whose bench runs pass in the zero-fill revision, and its layout is redone
+on the new base, with the figures given at the end of this section. It
 changes only ``ocu_bank_type_decode`` in the bank, where a
 covering trim entry gives zero-fill for a read. The cover check that the
 forward already uses serves the trim as well, so each way gains a few gates
@@ -1665,14 +1671,21 @@ The layout of the change is a stage of its own on the routed base bank
 logic behind many endpoints, so the patch is found by function:
 ``flow/eco_cones.py`` compares the routed base netlist with the patched
 synthesis, proposes equal nets by simulation and proves each pair with a
-solver, and copies only the logic that differs, 66 gates and 23 inverters
-into the one changed register input, ``u_pipeline.res_code[0]``. The stage
-reads the base database, places the new cells with every base cell held,
-repairs the slew and the setup that the change breaks, puts back every base
-cell that the repair resized or moved off the paths that the patch made late,
-reroutes the nets that it touched, fills, extracts and writes the database,
-the GDS and the views. No flop is added, so no clock leaf or scan chain
-changes. The top keeps its own layout and takes the revised bank by its
+solver, and copies only the logic that differs into the one changed register
+input, ``u_pipeline.res_code[0]``: 66 gates and 23 inverters on the first
+design's bank, 72 gates and 21 inverters on the bank of RTL freeze 2. The
+stage reads the base database, places the new cells with every base cell
+held, repairs the slew and the setup that the change breaks, puts back every
+base cell that the repair resized or moved off the paths that the patch made
+late, reroutes the nets that it touched, reads the constraints again on the
+global routes and on the extracted wires, as the base stages do, repairs on
+the routes where extracted timing still misses, fills, extracts and writes
+the database, the GDS and the views. On the bank of RTL freeze 2 it added 101
+cells, moved 12 and resized 91, against the goals of 150 added and 400 moved,
+routed 436 nets again with no router violation and ended at +0.31 ps of setup
+at SS and +6.22 ps of hold at FF on its own extraction, so the repair on the
+routes did not run (``r24_release_2``). No flop is added, so no clock leaf or
+scan chain changes. The top keeps its own layout and takes the revised bank by its
 abstract and GDS (``make eco-top``). Equivalence of the routed revised bank
 to its patched RTL is proved by the sign-off command and by the project's
 equivalence job (``make eco-equivalence``).

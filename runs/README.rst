@@ -322,3 +322,12 @@ The figures of each release, with the run and commit they come from, are in
      - 25, 3, 0
      - 0
      - PASS, PASS, PASS; static drop of the top 1.22% on VDD after the bump array and the spine's stacks; DRC seeds 24 to 26 pass on every level
+   * - ``r24_release_2``
+     - all three levels and the zero-fill bank and top, clean checkout
+     - whole sign-off runs with ``--release``
+     - +0.8, +9.3, +64.2; zero-fill bank +3.2
+     - 0
+     - +3.5, +9.7, +10.8; zero-fill bank +3.4
+     - 25, 3, 0
+     - 0
+     - release 2.0: every level of both revisions PASS; ECO 101 cells added and 12 moved, equivalent to its RTL

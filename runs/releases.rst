@@ -1,11 +1,10 @@
 Releases
 ========
 
-Jersey-OCU has been released three times on the first design's index bank, as
-releases 1.0, 1.1 and 1.2. RTL freeze 2, the index bank of the second
-release, is routed and signed off on the main line and is the base of release
-2.0, which adds the zero-fill revision on it. A release is named by its
-commit, not by a tag.
+Jersey-OCU was released three times on the first design's index bank, as
+releases 1.0, 1.1 and 1.2, and then as release 2.0 on RTL freeze 2, the index
+bank of the second release, with the zero-fill revision laid out on it. A
+release is named by its commit, not by a tag.
 
 Every section names the run and the commit that its figures come from. In the
 tables of whole sign-off runs, slacks are sign-off's on its own extraction,
@@ -13,6 +12,195 @@ WNS and TNS in ps, with setup and hold at SS and FF. Overflow is the tracks
 left over the global router's adjusted capacity after repair. Insertion and
 skew are sign-off's for the level's own registers. These tables are written by
 ``scripts/signoff_table.py`` from the runs' reports.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 4c9110e. Its figures come from ``make signoff
+SIGNOFF_FLAGS="--release -j 12"`` on a clean checkout of that commit with an
+empty build folder (run record ``r24_release_2``), which rebuilt every level
+of both revisions from its sources, signed each off with ``--release``, ran
+the project's own checks of both revisions and collected both hand-offs. The
+base levels are RTL freeze 2 as closed in ``r23_closure`` (below), with the
+same figures. The zero-fill revision is the ECO of the routed bank of that
+base.
+
+Whole sign-off runs of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One row a level and mode, written by ``scripts/signoff_table.py`` from the
+reports of the release run. Overflow is that of the base level's global
+route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup SS WNS / TNS ps
+     - Hold SS WNS / TNS ps
+     - Setup FF WNS / TNS ps
+     - Hold FF WNS / TNS ps
+     - Router DRC
+     - Overflow
+     - Cells
+     - Utilization %
+     - Insertion / skew ps
+     - IR drop %
+     - Power mW
+     - Verdict
+   * - ocu_index_bank
+     - func
+     - +0.8 / 0.0
+     - +35.4 / 0.0
+     - +106.2 / 0.0
+     - +3.5 / 0.0
+     - 0
+     - 25
+     - 18,398
+     - 54.9
+     - 270 / 42
+     - 0.59
+     - 29.6
+     - PASS
+   * - ocu_index_bank
+     - shift
+     - +0.8 / 0.0
+     - +35.4 / 0.0
+     - +106.2 / 0.0
+     - +3.5 / 0.0
+     - 0
+     - 25
+     - 18,398
+     - 54.9
+     - 270 / 42
+     - 0.59
+     - 29.6
+     - PASS
+   * - ocu_hazard
+     - func
+     - +9.3 / 0.0
+     - +28.0 / 0.0
+     - +101.9 / 0.0
+     - +9.7 / 0.0
+     - 0
+     - 3
+     - 15,726
+     - 56.6
+     - 216 / 15
+     - 0.45
+     - 36.3
+     - PASS
+   * - ocu_hazard
+     - shift
+     - +9.3 / 0.0
+     - +28.0 / 0.0
+     - +101.9 / 0.0
+     - +9.7 / 0.0
+     - 0
+     - 3
+     - 15,726
+     - 56.6
+     - 216 / 15
+     - 0.45
+     - 36.3
+     - PASS
+   * - jersey_ocu
+     - func
+     - +64.2 / 0.0
+     - +27.9 / 0.0
+     - +316.6 / 0.0
+     - +10.8 / 0.0
+     - 0
+     - 0
+     - 20,765
+     - 86.7
+     - 465 / 28
+     - 1.22
+     - 160.7
+     - PASS
+   * - jersey_ocu
+     - shift
+     - +419.6 / 0.0
+     - +27.9 / 0.0
+     - +841.7 / 0.0
+     - +10.8 / 0.0
+     - 0
+     - 0
+     - 20,765
+     - 86.7
+     - 465 / 28
+     - 1.22
+     - 160.7
+     - PASS
+
+The zero-fill levels, from the same run's reports, in both modes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ocu_index_bank-zero_fill
+     - jersey_ocu-zero_fill
+   * - verdict (``--release``)
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF PASS, 30 checks passed
+   * - cells added, moved (goals 150, 400)
+     - 101, 12
+     - the top's own layout is the base one
+   * - frozen base layout
+     - pass: ports, pins, outline, clock tree, placement
+     - not applicable
+   * - equivalence to the patched RTL
+     - pass (sign-off ``equiv``; ``make eco-equivalence``: EQUIVALENT)
+     - pass (sign-off ``equiv``)
+   * - setup SS, hold FF
+     - +3.16 ps, +3.36 ps
+     - +64.23 ps, +10.80 ps
+   * - static drop, VDD and VSS
+     - 0.55%, 0.59%
+     - 1.22%, 1.11%
+   * - power
+     - 29.69 mW
+     - 160.87 mW
+   * - cycles a command: workload, one bank, plain one bank, read then write
+     - 2.863, 3.288, 3.014, 3.739
+     - 2.863, 3.288, 3.014, 3.739
+   * - mutants caught, all and control
+     - 90%, 70%
+     - 90%, 80%
+
+Own checks of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make signoff-own`` and ``make signoff-own-eco`` in the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - Base
+     - Zero-fill
+   * - flat timing, func: setup SS, hold FF
+     - +40.98 ps, +8.34 ps
+     - +26.82 ps, +8.34 ps
+   * - flat timing, shift: setup SS, hold FF
+     - +405.50 ps, +8.34 ps
+     - +405.50 ps, +8.34 ps
+   * - insertion and skew of all flops, SS and FF
+     - 498.7 and 51.6 ps, 302.3 and 40.5 ps
+     - 499.2 and 52.1 ps, 302.4 and 40.6 ps
+   * - SLVT share, flat
+     - 0% of 110,083 cells
+     - 0% of 110,487 cells
+   * - scan chains flushed
+     - 16 of 16: bank 2, hazard partition 2, top 12
+     - 14 of 14: bank 2, top 12 (the hazard partition is the base one)
+   * - reset in four states, RTL and routed netlists
+     - pass
+     - pass
 
 RTL freeze 2
 ------------
@@ -334,7 +522,8 @@ Open on RTL freeze 2
 * The stage sums are rewritten whenever make reads its files, from the
   settings of that call, so a call with other settings (``VIEW_STAGE``) makes
   the next one redo the views. A clean checkout is not affected.
-* The zero-fill revision on this base, its hand-off views and release 2.0.
+* The zero-fill revision on this base, its hand-off views and release 2.0,
+  since done (Release 2.0, above).
 
 Release 1.2
 -----------

@@ -32,6 +32,7 @@ module jersey_ocu
 
   logic core_reset_n;
   logic reg_reset_n;
+  logic core_out_of_reset;
 
   // command head
   logic        command_valid;
@@ -185,6 +186,13 @@ module jersey_ocu
     .clk           (reg_clk),
     .async_reset_n (reg_rst_n),
     .reset_n       (reg_reset_n)
+  );
+
+  // the register port sees the core reset at once and its release two reg_clk edges late
+  ocu_reset_sync u_port_core_reset_sync (
+    .clk           (reg_clk),
+    .async_reset_n (rst_n),
+    .reset_n       (core_out_of_reset)
   );
 
   // the core reports ready once every partition has swept its memories
@@ -589,20 +597,21 @@ module jersey_ocu
 
   // register port
   ocu_register_port u_register_port (
-    .reg_clk     (reg_clk),
-    .reg_reset_n (reg_reset_n),
-    .reg_req     (reg_req),
-    .reg_we      (reg_we),
-    .reg_word    (reg_addr[7:2]),
-    .reg_wdata   (reg_wdata[3:0]),
-    .reg_ack     (reg_ack),
-    .reg_rdata   (reg_rdata),
-    .request     (request),
-    .held_write  (held_write),
-    .held_word   (held_word),
-    .held_wdata  (held_wdata),
-    .core_ack    (core_ack),
-    .core_rdata  (core_rdata)
+    .reg_clk           (reg_clk),
+    .reg_reset_n       (reg_reset_n),
+    .core_out_of_reset (core_out_of_reset),
+    .reg_req           (reg_req),
+    .reg_we            (reg_we),
+    .reg_word          (reg_addr[7:2]),
+    .reg_wdata         (reg_wdata[3:0]),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .request           (request),
+    .held_write        (held_write),
+    .held_word         (held_word),
+    .held_wdata        (held_wdata),
+    .core_ack          (core_ack),
+    .core_rdata        (core_rdata)
   );
 
   assign idle = (occupancy == '0) & ~command_busy & ~scheduler_busy & ~spine_busy & ~hres_valid

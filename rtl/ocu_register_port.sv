@@ -1,6 +1,7 @@
 module ocu_register_port (
   input  logic        reg_clk,
   input  logic        reg_reset_n,
+  input  logic        core_out_of_reset,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [5:0]  reg_word,
@@ -15,18 +16,23 @@ module ocu_register_port (
   input  logic [31:0] core_rdata
 );
 
+  logic ack_sampled;
   logic ack_seen;
   logic ack_q;
   logic start;
 
+  // an acknowledge sampled while the core is in reset, or still inside the synchronizer when the core reset
+  // asserts, is dropped, so that the access waits and is performed again against reset values
   ocu_sync #(
     .WIDTH (1)
   ) u_ack_sync (
     .clk      (reg_clk),
-    .reset_n  (reg_reset_n),
+    .reset_n  (reg_reset_n & core_out_of_reset),
     .async_in (core_ack),
-    .sync_out (ack_seen)
+    .sync_out (ack_sampled)
   );
+
+  assign ack_seen = ack_sampled & core_out_of_reset;
 
   // a new access waits until the core has dropped the acknowledge of the previous one
   assign start = reg_reset_n & reg_req & ~request & ~ack_q & ~ack_seen;

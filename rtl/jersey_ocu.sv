@@ -614,7 +614,7 @@ module jersey_ocu
     .core_rdata        (core_rdata)
   );
 
-  assign idle = (occupancy == '0) & ~command_busy & ~scheduler_busy & ~spine_busy & ~hres_valid
+  assign idle = init_done & (occupancy == '0) & ~command_busy & ~scheduler_busy & ~spine_busy & ~hres_valid
               & ~decision_busy & ~completion_busy & ~hazard_busy;
 
   ocu_registers u_registers (

@@ -163,6 +163,7 @@ module jersey_ocu
 
   // decisions, completions, registers
   logic        retire;
+  logic        first_sent;
   logic        decision_busy;
   logic        completion_busy;
   logic        init_done;
@@ -259,6 +260,7 @@ module jersey_ocu
     .slot_pop               (slot_pop),
     .hres_credit            (hres_credit),
     .completion_ready       (cpl_ready),
+    .first_sent             (first_sent),
     .res_valid              (res_valid),
     .res_set                (res_set),
     .res_nearly_full        (res_nearly_full),
@@ -578,6 +580,7 @@ module jersey_ocu
     .dec_ready   (dec_ready),
     .dec_data    (dec_data),
     .retire      (retire),
+    .first_sent  (first_sent),
     .busy        (decision_busy)
   );
 

@@ -40,6 +40,8 @@ module ocu_completion_check
   localparam logic [2:0] STATE_HELD = 3'd1;
   localparam logic [2:0] STATE_DECIDED = 3'd2;
   localparam logic [2:0] STATE_COMPLETING = 3'd3;
+  localparam logic [2:0] STATE_RELEASING = 3'd4;
+  localparam logic [2:0] STATE_RETIRING = 3'd5;
 
   logic       hcpl_valid_q;
   logic [9:0] hcpl_slot_q;
@@ -138,8 +140,8 @@ module ocu_completion_check
       hcpl_credit <= grant;
       rmv_valid <= accept;
       err_free <= stage_valid & (state == STATE_FREE);
-      err_held <= stage_valid & (state == STATE_HELD);
-      err_duplicate <= stage_valid & (state == STATE_COMPLETING);
+      err_held <= stage_valid & ((state == STATE_HELD) | (state == STATE_RELEASING));
+      err_duplicate <= stage_valid & ((state == STATE_COMPLETING) | (state == STATE_RETIRING));
       valid_completion <= accept;
     end
   end
@@ -170,6 +172,6 @@ module ocu_completion_check
   a_walk_reservation: assert property (@(negedge clk) disable iff (!rst_n)
     !(reserved > 4'(WALK_DEPTH)) && !(walk_release && reserved == '0));
   a_state_legal: assert property (@(negedge clk) disable iff (!rst_n)
-    !(stage_valid && state > STATE_COMPLETING));
+    !(stage_valid && state > STATE_RETIRING));
 
 endmodule

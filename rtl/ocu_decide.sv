@@ -21,6 +21,7 @@ module ocu_decide
   output logic        head_pop,
 
   input  logic        decision_available,
+  input  logic        release_room,
   output logic        request,
   output logic        request_continue,
   output logic        request_decision,
@@ -65,6 +66,7 @@ module ocu_decide
   localparam logic [2:0] STATE_FREE = 3'd0;
   localparam logic [2:0] STATE_HELD = 3'd1;
   localparam logic [2:0] STATE_DECIDED = 3'd2;
+  localparam logic [2:0] STATE_RELEASING = 3'd4;
   localparam logic [1:0] PHASE_WHOLE = 2'd0;
   localparam logic [1:0] PHASE_FIRST = 2'd1;
   localparam logic [1:0] PHASE_SECOND = 2'd2;
@@ -79,7 +81,13 @@ module ocu_decide
   logic       head_hold;
   logic       head_forward;
   logic       head_split;
+  logic       head_first;
+  logic       head_release;
+  logic       head_release_issue;
+  logic       head_defer;
+  logic       head_blocked;
   logic       head_decision;
+  logic       pop_release;
   logic       continue_pending;
   logic       load;
   logic       load_clk;
@@ -97,6 +105,10 @@ module ocu_decide
   logic [9:0]  stage_blocker;
   logic [4:0]  stage_offset;
   logic        stage_fold_taken;
+  logic        stage_defer;
+  logic        stage_pop;
+  logic [9:0]  release_top;
+  logic        release_top_valid;
   logic [23:0] pointer_hold;
 
   logic        stage_insert;
@@ -127,7 +139,20 @@ module ocu_decide
   assign head_own = head_remove ? head_fold_slot : head_slot;
   assign head_hold = head_code == CODE_HOLD;
   assign head_forward = head_code == CODE_FORWARD;
-  assign head_decision = head_insert | head_reject | (head_wake & ~head_hold);
+  assign head_first = head_insert | head_reject;
+  assign head_release = head_wake & ~head_hold;
+  assign head_release_issue = head_release & ~head_forward;
+
+  // a release with verdict issue never waits for a decision place, so that removals go on while dec_ready is low:
+  // while the free places are kept for first decisions, its piece is marked releasing and pushed on a stack that is
+  // linked through the link words
+  assign head_defer = head_release_issue & ~release_room;
+  assign head_blocked = (head_first & ~decision_available) | (head_release & ~head_release_issue & ~release_room);
+  assign head_decision = head_first | (head_release & ~head_defer);
+
+  // the stack is popped ahead of new results once places are free again, but not right after a push or a pop,
+  // whose new top is known only at stage b
+  assign pop_release = release_top_valid & release_room & ~(stage_valid & stage_defer) & ~stage_pop;
 
   // two record writes, or two record reads, on one macro take two passes
   assign head_split = (head_blocker[1:0] == head_own[1:0])
@@ -145,35 +170,46 @@ module ocu_decide
       write_link = 1'b0;
       blocker_slot = stage_blocker;
       own_slot = stage_own;
+    end else if (pop_release) begin
+      read_blocker = 1'b0;
+      read_own = 1'b1;
+      read_link = 1'b1;
+      write_blocker = 1'b0;
+      write_own = 1'b1;
+      write_link = 1'b0;
+      blocker_slot = release_top;
+      own_slot = release_top;
     end else begin
       read_blocker = (head_insert | head_wake) & (head_hold | head_forward);
       read_own = head_wake & ~head_hold & ~head_split;
       read_link = head_remove & head_fold_taken & ~head_split;
       write_blocker = (head_insert | head_wake) & head_hold;
       write_own = (head_insert | (head_wake & ~head_hold)) & ~head_split;
-      write_link = head_insert | (head_wake & head_hold);
+      write_link = head_insert | (head_wake & head_hold) | head_defer;
       blocker_slot = head_blocker;
       own_slot = head_own;
     end
   end
 
-  assign request = continue_pending | (head_valid & (~head_decision | decision_available));
+  assign request = continue_pending | pop_release | (head_valid & ~head_blocked);
   assign request_continue = continue_pending;
-  assign request_decision = ~continue_pending & head_decision;
-  assign request_emit = continue_pending ? stage_wake : head_decision;
-  assign head_pop = grant & ~continue_pending;
+  assign request_decision = ~continue_pending & (pop_release | head_decision);
+  assign request_emit = continue_pending ? stage_wake : (pop_release | head_decision);
+  assign head_pop = grant & ~continue_pending & ~pop_release;
   assign load = grant & ~continue_pending;
 
   // stage b register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
+      stage_pop <= 1'b0;
       stage_phase <= PHASE_WHOLE;
     end else begin
       stage_valid <= grant;
+      stage_pop <= grant & ~continue_pending & pop_release;
       if (continue_pending) begin
         stage_phase <= PHASE_SECOND;
-      end else if (head_split) begin
+      end else if (head_split && !pop_release) begin
         stage_phase <= PHASE_FIRST;
       end else begin
         stage_phase <= PHASE_WHOLE;
@@ -191,30 +227,31 @@ module ocu_decide
   always_ff @(posedge load_clk) begin
     stage_kind <= head_kind;
     stage_slot <= head_slot;
-    stage_own <= head_own;
+    stage_own <= pop_release ? release_top : head_own;
     stage_tag <= head_tag;
     stage_opcode <= head_opcode;
     stage_pointer <= head_pointer;
     stage_location <= head_location;
-    stage_code <= head_code;
+    stage_code <= pop_release ? CODE_CLEAR : head_code;
     stage_blocker <= head_blocker;
     stage_offset <= head_offset;
     stage_fold_taken <= head_fold_taken;
+    stage_defer <= ~pop_release & head_defer;
   end
 
   // stage b: act on the records
-  assign stage_insert = stage_kind == KIND_INSERT;
-  assign stage_remove = stage_kind == KIND_REMOVE;
-  assign stage_reject = stage_kind == KIND_REJECT;
-  assign stage_wake = (stage_kind == KIND_REPLAY) | (stage_remove & stage_fold_taken);
+  assign stage_insert = ~stage_pop & (stage_kind == KIND_INSERT);
+  assign stage_remove = ~stage_pop & (stage_kind == KIND_REMOVE);
+  assign stage_reject = ~stage_pop & (stage_kind == KIND_REJECT);
+  assign stage_wake = ~stage_pop & ((stage_kind == KIND_REPLAY) | (stage_remove & stage_fold_taken));
   assign stage_hold = stage_code == CODE_HOLD;
   assign stage_forward = stage_code == CODE_FORWARD;
   assign first_half = stage_phase != PHASE_SECOND;
   assign finishing = stage_phase != PHASE_FIRST;
 
   // a folded waiter's tag and opcode come from its own link word
-  assign waiter_tag = stage_remove ? own_link[26:11] : stage_tag;
-  assign waiter_opcode = stage_remove ? own_link[28:27] : stage_opcode;
+  assign waiter_tag = (stage_remove | stage_pop) ? own_link[26:11] : stage_tag;
+  assign waiter_opcode = (stage_remove | stage_pop) ? own_link[28:27] : stage_opcode;
   assign source_pointer = (stage_phase == PHASE_SECOND) ? pointer_hold : blocker_record[23:0];
 
   always_ff @(posedge clk) begin
@@ -242,14 +279,30 @@ module ocu_decide
   assign write_blocker_enable = stage_valid & first_half & (stage_insert | stage_wake) & stage_hold;
   assign write_blocker_record = pushed_blocker;
 
-  assign write_link_enable = stage_valid & first_half & (stage_insert | (stage_wake & stage_hold));
-  assign write_link_word = (stage_insert & ~stage_hold) ? {stage_opcode, stage_tag, 11'b0} : pushed_link;
+  assign write_link_enable = stage_valid & first_half & (stage_insert | (stage_wake & stage_hold) | stage_defer);
+  always_comb begin
+    if (stage_insert && !stage_hold) begin
+      write_link_word = {stage_opcode, stage_tag, 11'b0};
+    end else if (stage_defer) begin
+      write_link_word = {waiter_opcode, waiter_tag, release_top, release_top_valid};
+    end else begin
+      write_link_word = pushed_link;
+    end
+  end
 
   assign write_own_enable = stage_valid
                           & ((stage_insert & (stage_phase != PHASE_FIRST))
-                           | (stage_wake & ~stage_hold & finishing));
-  assign write_own_record = stage_insert ? {11'b0, stage_hold ? STATE_HELD : STATE_DECIDED, stage_location, stage_pointer}
-                                         : released_record;
+                           | (stage_wake & ~stage_hold & finishing)
+                           | stage_pop);
+  always_comb begin
+    if (stage_insert) begin
+      write_own_record = {11'b0, stage_hold ? STATE_HELD : STATE_DECIDED, stage_location, stage_pointer};
+    end else if (stage_defer) begin
+      write_own_record = {released_record[56:46], STATE_RELEASING, released_record[42:0]};
+    end else begin
+      write_own_record = released_record;
+    end
+  end
 
   // decisions
   assign first_decision = {1'b0,
@@ -266,7 +319,8 @@ module ocu_decide
   assign decision_valid = stage_valid
                         & ((stage_insert & first_half)
                          | stage_reject
-                         | (stage_wake & ~stage_hold & finishing));
+                         | (stage_wake & ~stage_hold & finishing & ~stage_defer)
+                         | stage_pop);
 
   always_comb begin
     if (stage_insert) begin
@@ -289,13 +343,36 @@ module ocu_decide
   assign walk_next_valid = stage_fold_taken & own_link[0];
   assign walk_next_slot = own_link[10:1];
 
-  assign busy = stage_valid;
+  // release stack
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_top_valid <= 1'b0;
+    end else if (stage_valid && stage_defer) begin
+      release_top_valid <= 1'b1;
+    end else if (stage_pop) begin
+      release_top_valid <= own_link[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid && stage_defer) begin
+      release_top <= stage_own;
+    end else if (stage_pop) begin
+      release_top <= own_link[10:1];
+    end
+  end
+
+  assign busy = stage_valid | release_top_valid;
 
   // checks sample on the falling edge, since a partition's reset synchronizer
   // whose input starts low is reset only at the first rising edge, where a check
   // would see the random start state
   a_release_from_held: assert property (@(negedge clk) disable iff (!rst_n)
     !(write_own_enable && stage_wake && own_record[45:43] != STATE_HELD));
+  a_pop_releasing: assert property (@(negedge clk) disable iff (!rst_n)
+    !(stage_pop && own_record[45:43] != STATE_RELEASING));
+  a_defer_whole: assert property (@(negedge clk) disable iff (!rst_n)
+    !(stage_valid && stage_defer && stage_phase != PHASE_WHOLE));
   a_push_onto_outstanding: assert property (@(negedge clk) disable iff (!rst_n)
     !(write_blocker_enable && blocker_record[45:43] == STATE_FREE));
   a_forward_from_outstanding: assert property (@(negedge clk) disable iff (!rst_n)

@@ -10,6 +10,7 @@ module ocu_decision_output
   input  logic        dec_ready,
   output logic [95:0] dec_data,
   output logic        retire,
+  output logic        first_sent,
   output logic        busy
 );
 
@@ -17,7 +18,7 @@ module ocu_decision_output
   logic [61:0] east_data;
   logic        queue_valid;
   logic [61:0] queue_head;
-  logic [2:0]  queue_count;
+  logic [$clog2(DECISION_QUEUE_DEPTH + 1)-1:0] queue_count;
   logic        take;
   logic        bypass;
 
@@ -47,7 +48,9 @@ module ocu_decision_output
       east_valid <= 1'b0;
       east_data <= '0;
       hdec_credit <= 1'b0;
+      first_sent <= 1'b0;
     end else begin
+      first_sent <= dec_valid & dec_ready & ~east_data[2] & ~east_data[61];
       if (take) begin
         east_valid <= queue_valid | hdec_valid;
         east_data <= queue_valid ? queue_head : hdec_data[61:0];

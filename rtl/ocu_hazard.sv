@@ -147,8 +147,10 @@ module ocu_hazard
   logic [56:0] write_background_record;
 
   logic        hdec_credit_q;
-  logic [2:0]  decision_credits;
+  logic [DECISION_CREDIT_BITS-1:0] decision_credits;
   logic        decision_available;
+  logic [DECISION_CREDIT_BITS-1:0] decision_credits_next;
+  logic        release_room;
   logic        decision_spend;
   logic        decision_load;
   logic        decision_clk;
@@ -218,6 +220,7 @@ module ocu_hazard
     .head_fold_slot       (head_fold_slot),
     .head_pop             (head_pop),
     .decision_available   (decision_available),
+    .release_room         (release_room),
     .request              (result_request),
     .request_continue     (result_continue),
     .request_decision     (result_decision),
@@ -296,7 +299,7 @@ module ocu_hazard
     .rpl_location       (rpl_location),
     .rpl_tag            (rpl_tag),
     .rpl_opcode         (rpl_opcode),
-    .decision_available (decision_available),
+    .release_room       (release_room),
     .request            (walk_request),
     .request_decision   (walk_decision),
     .request_emit       (walk_emit),
@@ -377,17 +380,23 @@ module ocu_hazard
     .free_slot       (free_slot)
   );
 
-  // decision credits, spent when a result or a walk head is granted
+  // decision credits. The scheduler keeps at most FIRST_WINDOW commands under way to their first decisions, and
+  // release and retire decisions take a place only while more than FIRST_WINDOW are free, so a first decision
+  // always finds one and no result waits for dec_ready
   assign decision_available = decision_credits != '0;
   assign decision_spend = (result_grant & result_decision) | (walk_grant & walk_decision);
+  assign decision_credits_next = decision_credits - DECISION_CREDIT_BITS'(decision_spend)
+                               + DECISION_CREDIT_BITS'(hdec_credit_q);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hdec_credit_q <= 1'b0;
-      decision_credits <= 3'(DECISION_QUEUE_DEPTH);
+      decision_credits <= DECISION_CREDIT_BITS'(DECISION_QUEUE_DEPTH);
+      release_room <= DECISION_QUEUE_DEPTH > FIRST_WINDOW;
     end else begin
       hdec_credit_q <= hdec_credit;
-      decision_credits <= decision_credits - 3'(decision_spend) + 3'(hdec_credit_q);
+      decision_credits <= decision_credits_next;
+      release_room <= decision_credits_next > DECISION_CREDIT_BITS'(FIRST_WINDOW);
     end
   end
 
@@ -434,7 +443,11 @@ module ocu_hazard
   // whose input starts low is reset only at the first rising edge, where a check
   // would see the random start state
   a_decision_credit_bound: assert property (@(negedge clk) disable iff (!reset_n)
-    !(decision_credits > 3'(DECISION_QUEUE_DEPTH)));
+    !(decision_credits > DECISION_CREDIT_BITS'(DECISION_QUEUE_DEPTH)));
+  a_room_matches: assert property (@(negedge clk) disable iff (!reset_n)
+    !(release_room != (decision_credits > DECISION_CREDIT_BITS'(FIRST_WINDOW))));
+  a_first_finds_place: assert property (@(negedge clk) disable iff (!reset_n)
+    !(head_valid && head_kind != KIND_REMOVE && head_kind != KIND_REPLAY && !decision_available));
   a_one_decision: assert property (@(negedge clk) disable iff (!reset_n)
     !(decide_decision_valid && retire_decision_valid));
   a_one_background_write: assert property (@(negedge clk) disable iff (!reset_n)

@@ -4,7 +4,9 @@ package ocu_pkg;
   localparam int WAYS = 10;
   localparam int RESULT_QUEUE_DEPTH = 16;
   localparam int CPL_QUEUE_DEPTH = 4;
-  localparam int DECISION_QUEUE_DEPTH = 6;
+  localparam int DECISION_QUEUE_DEPTH = 20;
+  localparam int DECISION_CREDIT_BITS = $clog2(DECISION_QUEUE_DEPTH + 1);
+  localparam int FIRST_WINDOW = 12;
 
   // field widths
   localparam int SLOT_WIDTH = 10;

@@ -17,7 +17,7 @@ module ocu_retire (
   output logic [15:0] rpl_tag,
   output logic [1:0]  rpl_opcode,
 
-  input  logic        decision_available,
+  input  logic        release_room,
   output logic        request,
   output logic        request_decision,
   output logic        request_emit,
@@ -50,6 +50,7 @@ module ocu_retire (
   localparam logic [1:0] STEP_END = 2'd2;
   localparam logic [2:0] STATE_HELD = 3'd1;
   localparam logic [2:0] STATE_COMPLETING = 3'd3;
+  localparam logic [2:0] STATE_RETIRING = 3'd5;
 
   logic        rpl_credit_q;
   logic [31:0] entry [WALK_DEPTH];
@@ -78,6 +79,13 @@ module ocu_retire (
   logic        replay_clk;
   logic [15:0] item_tag;
   logic [1:0]  item_opcode;
+  logic        holds_place;
+  logic        draining;
+  logic        drain_start;
+  logic        walk_done;
+  logic        drain_done;
+  logic [9:0]  retire_top;
+  logic        retire_top_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,7 +132,11 @@ module ocu_retire (
     end
   end
 
-  // the head step takes the retire decision's credit and ends the walk at once when no waiter is left
+  // a walk never waits for a decision place: the head step takes one only while places are free beyond those kept
+  // for first decisions, a walk without one ends by pushing its piece on the retire stack, and the stack is popped
+  // ahead of the next walk once places are free again
+  assign drain_start = retire_top_valid & release_room & (step == STEP_HEAD);
+
   always_comb begin
     request = 1'b0;
     request_decision = 1'b0;
@@ -133,12 +145,20 @@ module ocu_retire (
     read_link = 1'b0;
     write_own = 1'b0;
     slot = item_slot;
-    if (!in_flight && count != '0) begin
+    if (!in_flight && drain_start) begin
+      request = 1'b1;
+      request_decision = 1'b1;
+      request_emit = 1'b1;
+      read_own = 1'b1;
+      read_link = 1'b1;
+      write_own = 1'b1;
+      slot = retire_top;
+    end else if (!in_flight && count != '0) begin
       case (step)
         STEP_HEAD: begin
-          request = decision_available;
-          request_decision = 1'b1;
-          request_emit = 1'b1;
+          request = 1'b1;
+          request_decision = release_room;
+          request_emit = release_room;
           read_own = 1'b1;
           read_link = 1'b1;
           write_own = 1'b1;
@@ -151,7 +171,7 @@ module ocu_retire (
         end
         default: begin
           request = 1'b1;
-          request_emit = 1'b1;
+          request_emit = holds_place;
           write_own = 1'b1;
         end
       endcase
@@ -160,7 +180,9 @@ module ocu_retire (
 
   // the folded waiter was replayed with the remove, so its saved next is taken instead
   assign step_done = in_flight;
-  assign ending = step_done & ((step == STEP_END) | ((step == STEP_HEAD) & ~next_valid));
+  assign walk_done = in_flight & ~draining;
+  assign drain_done = in_flight & draining;
+  assign ending = walk_done & ((step == STEP_END) | ((step == STEP_HEAD) & ~next_valid));
   assign next_valid_raw = (step == STEP_HEAD) ? own_head[0] : own_link[0];
   assign next_slot_raw = (step == STEP_HEAD) ? own_head[10:1] : own_link[10:1];
   assign skip = item_fold_taken & next_valid_raw & (next_slot_raw == item_fold_slot);
@@ -179,22 +201,55 @@ module ocu_retire (
       end
       if (ending) begin
         step <= STEP_HEAD;
-      end else if (step_done) begin
+      end else if (walk_done) begin
         step <= next_valid ? STEP_WAITER : STEP_END;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_done) begin
+    if (!rst_n) begin
+      draining <= 1'b0;
+    end else if (grant) begin
+      draining <= drain_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant && !drain_start && step == STEP_HEAD) begin
+      holds_place <= release_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_done) begin
       current <= next_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (step_done && step == STEP_HEAD) begin
+    if (walk_done && step == STEP_HEAD) begin
       item_tag <= own_link[26:11];
       item_opcode <= own_link[28:27];
+    end
+  end
+
+  // retire stack, linked through the head field of each piece's record
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_top_valid <= 1'b0;
+    end else if (ending && !holds_place) begin
+      retire_top_valid <= 1'b1;
+    end else if (drain_done) begin
+      retire_top_valid <= own_head[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ending && !holds_place) begin
+      retire_top <= item_slot;
+    end else if (drain_done) begin
+      retire_top <= own_head[10:1];
     end
   end
 
@@ -202,7 +257,7 @@ module ocu_retire (
     if (!rst_n) begin
       credits <= 3'(REPLAY_CREDITS);
     end else begin
-      credits <= credits - 3'(grant & (step == STEP_WAITER)) + 3'(rpl_credit_q);
+      credits <= credits - 3'(grant & ~drain_start & (step == STEP_WAITER)) + 3'(rpl_credit_q);
     end
   end
 
@@ -211,13 +266,13 @@ module ocu_retire (
     if (!rst_n) begin
       rpl_valid <= 1'b0;
     end else begin
-      rpl_valid <= step_done & (step == STEP_WAITER);
+      rpl_valid <= walk_done & (step == STEP_WAITER);
     end
   end
 
   ocu_clock_gate u_replay_gate (
     .clk       (clk),
-    .enable    (step_done & (step == STEP_WAITER)),
+    .enable    (walk_done & (step == STEP_WAITER)),
     .scan_en   (scan_en),
     .gated_clk (replay_clk)
   );
@@ -229,22 +284,24 @@ module ocu_retire (
     rpl_opcode <= own_link[28:27];
   end
 
-  // end of the walk: free the slot, then retire
-  assign write_own_enable = ending;
-  assign write_own_record = '0;
-  assign decision_valid = ending;
+  // end of the walk: free the slot, then retire, or push the piece on the retire stack
+  assign write_own_enable = ending | drain_done;
+  assign write_own_record = (ending && !holds_place) ? {retire_top, retire_top_valid, STATE_RETIRING, 43'b0} : '0;
+  assign decision_valid = (ending & holds_place) | drain_done;
   always_comb begin
-    if (step == STEP_HEAD) begin
+    if (drain_done) begin
+      decision = {1'b1, 29'b0, own_link[28:27], own_link[26:11], retire_top, 4'b0};
+    end else if (step == STEP_HEAD) begin
       decision = {1'b1, 29'b0, own_link[28:27], own_link[26:11], item_slot, 4'b0};
     end else begin
       decision = {1'b1, 29'b0, item_opcode, item_tag, item_slot, 4'b0};
     end
   end
-  assign free_valid = ending;
-  assign free_slot = item_slot;
+  assign free_valid = (ending & holds_place) | drain_done;
+  assign free_slot = drain_done ? retire_top : item_slot;
   assign walk_release = ending;
 
-  assign busy = count != '0;
+  assign busy = (count != '0) | retire_top_valid;
 
   // checks sample on the falling edge, since a partition's reset synchronizer
   // whose input starts low is reset only at the first rising edge, where a check
@@ -254,8 +311,10 @@ module ocu_retire (
   a_credit_bound: assert property (@(negedge clk) disable iff (!rst_n)
     !(credits > 3'(REPLAY_CREDITS)));
   a_head_completing: assert property (@(negedge clk) disable iff (!rst_n)
-    !(step_done && step == STEP_HEAD && own_state != STATE_COMPLETING));
+    !(walk_done && step == STEP_HEAD && own_state != STATE_COMPLETING));
   a_waiter_held: assert property (@(negedge clk) disable iff (!rst_n)
-    !(step_done && step == STEP_WAITER && own_state != STATE_HELD));
+    !(walk_done && step == STEP_WAITER && own_state != STATE_HELD));
+  a_drain_retiring: assert property (@(negedge clk) disable iff (!rst_n)
+    !(drain_done && own_state != STATE_RETIRING));
 
 endmodule

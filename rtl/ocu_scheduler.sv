@@ -30,6 +30,7 @@ module ocu_scheduler
 
   input  logic            hres_credit,
   input  logic            completion_ready,
+  input  logic            first_sent,
 
   input  logic [3:0]      res_valid,
   input  logic [3:0][7:0] res_set,
@@ -63,6 +64,7 @@ module ocu_scheduler
   logic [2:0]             replay_count;
   logic                   slot_valid;
   logic [CREDIT_BITS-1:0] credits;
+  logic [$clog2(FIRST_WINDOW + 1)-1:0] first_window;
   logic                   credit_available;
   logic [3:0]             last_started;
   logic [3:0][7:0]        last_set;
@@ -190,7 +192,9 @@ module ocu_scheduler
   assign replay_ready = replay_head_valid & credit_available & ((mask_replay & ~(replay_free & source_replay)) == 4'b0000);
   // a command waits while the completion queue is full, so that completions and their removes drain before new
   // pieces enter; otherwise held pieces pile up and starve the completion checks of record cycles
-  assign command_ready = command_valid & credit_available & completion_ready
+  // it also waits while FIRST_WINDOW commands are under way to their first decisions, whose places the hazard
+  // partition keeps free
+  assign command_ready = command_valid & credit_available & completion_ready & (first_window != '0)
                        & (command_reserved
                           | (slot_valid
                              & ((mask_command & ~(command_free & source_command)) == 4'b0000)
@@ -221,6 +225,7 @@ module ocu_scheduler
       last_started <= '0;
       inserted <= '0;
       credits <= CREDIT_BITS'(RESULT_QUEUE_DEPTH);
+      first_window <= $bits(first_window)'(FIRST_WINDOW);
       rmv_credit <= 1'b0;
       rpl_credit <= 1'b0;
       slot_pop <= 1'b0;
@@ -230,6 +235,7 @@ module ocu_scheduler
         inserted[k] <= {inserted[k][1:0], issue_command & mask_command[k]};
       end
       credits <= credits - CREDIT_BITS'(issue_any) + CREDIT_BITS'(hres_credit);
+      first_window <= first_window - $bits(first_window)'(issue_command) + $bits(first_window)'(first_sent);
       rmv_credit <= issue_remove;
       rpl_credit <= issue_replay;
       slot_pop <= slot_pop_now;
@@ -252,6 +258,8 @@ module ocu_scheduler
       bank_issue[k] |-> !inserted[k][2] && !(last_started[k] && last_set[k] == issue_set[k]));
   end
 
+  first_window_range: assert property (@(posedge clk) disable iff (!reset_n)
+    first_window <= $bits(first_window)'(FIRST_WINDOW));
   one_issue_per_cycle: assert property (@(posedge clk) disable iff (!reset_n)
     $onehot0({issue_remove, issue_replay, issue_command}));
 

@@ -353,7 +353,7 @@ alone, at any time and in any order with the other.
      - 2 ``clk`` cycles of synchronizer. The register port works from then on.
    * - initialization sweep
      - each bank clears its 256 sets and the hazard partition its 256 record
-       rows, in about 260 ``clk`` cycles
+       rows, in 264 ``clk`` cycles from the release of ``rst_n``
    * - ready
      - STATUS.ready reads 1, and ``cmd_ready`` and ``cpl_ready`` may rise
 

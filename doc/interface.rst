@@ -263,7 +263,7 @@ A decision is one of four kinds.
      - slot 0, tag from the command, opcode 3
    * - release
      - once for each piece whose first decision was hold, when it is released
-     - issue, forward
+     - issue
      - 1
      - 0
      - 0
@@ -305,9 +305,7 @@ block by block. A piece accepted later never blocks an older one.
 A held piece is evaluated again whenever a piece it waits on is removed, by the
 same rules and against the pieces outstanding at that time. It stays held,
 without a new decision, while any older conflicting piece remains outstanding.
-When none remains, it receives its release decision with verdict issue or
-forward, never zero-fill (see Zero-fill revision). A released read can be
-forwarded from a write that is still outstanding.
+When none remains, it receives its release decision with verdict issue.
 
 A forwarded or zero-filled read keeps its slot until its own completion. It
 blocks nothing extra, because reads never wait for reads, but it still holds
@@ -500,9 +498,12 @@ Order and timing
 * Under sustained load the unit takes one command and one completion every four
   cycles. Over a workload run, cycles per accepted command and cycles per
   accepted completion are each at most 4.0. This also holds when all traffic
-  falls in one bank and when every second piece is held.
+  falls in one bank, spread over its sets, and when every second piece is
+  held. Traffic confined to one set is slower, because a set takes a lookup,
+  removal or replay only every second cycle and holds at most ``WAYS - 3``
+  pieces before commands to it wait.
 * ``cpl_ready`` goes low while the completion queues inside the unit are full,
-  and ``cmd_ready`` while a command waits at the head of the command stream.
+  and ``cmd_ready`` while two commands wait in the command stream.
   Commands wait while ``cpl_ready`` is low, so that completions drain first.
 * The user must complete each piece that has a final verdict without waiting
   for the decisions of later commands. The command stream can otherwise stall
@@ -528,15 +529,16 @@ reset, and a piece is outstanding until its retire decision has transferred.
        edge 10.
    * - completions
      - Every completion transferred before edge 12 has had its retire
-       decision transferred by edge 9.
+       decision transferred by edge 9. A completion that is not valid has no
+       retire decision, and must instead have been transferred by edge -11.
    * - held pieces
      - Every earlier piece whose first decision was hold has had its release
        decision transferred by edge 9.
    * - ``cpl_ready``
      - ``cpl_ready`` is high at edges 1 to 3.
    * - sets
-     - At most ``WAYS - 4`` earlier pieces outstanding at edge 0 have a
-       granule in the set of either granule of the command.
+     - In each set of the command's granules, at most ``WAYS - 4`` earlier
+       pieces outstanding at edge 0 have a granule.
    * - slots
      - At most 1,019 earlier pieces are outstanding at edge 0.
 
@@ -550,12 +552,15 @@ An access is a four-phase handshake on ``reg_clk``:
 2. The unit performs the access in the core and raises ``reg_ack``. For a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The host drops ``reg_req``.
-4. The unit drops ``reg_ack``. The host raises ``reg_req`` again only after
+4. The unit drops ``reg_ack`` at the first rising edge of ``reg_clk`` at
+   which ``reg_req`` is low. The host raises ``reg_req`` again only after
    ``reg_ack`` is low.
 
 While ``clk`` runs and the core is out of reset, ``reg_ack`` rises less than 10
 ``reg_clk`` cycles after ``reg_req``. No tighter bound is given, because the
-request and the acknowledge each cross two synchronizer stages.
+request and the acknowledge each cross two synchronizer stages. Outside
+reset, ``clk`` may stop at any time, and ``reg_clk`` between accesses. An
+access waits while ``clk`` is stopped.
 
 Registers are 32 bits wide and addressed by byte offset. Other addresses read
 as 0 and ignore writes, and so do read-only fields. Counters are 32 bits and
@@ -600,7 +605,9 @@ wrap. CONFIG reads 0x0400_000A at 10 ways.
      - idle
      - RO
      - 0
-     - Ready, with no piece outstanding and nothing in flight.
+     - Ready, with no piece outstanding and no command, completion or
+       decision inside the unit, including a decision waiting at the decision
+       port.
    * - 0x08
      - ERRORS
      - [0]
@@ -649,7 +656,7 @@ wrap. CONFIG reads 0x0400_000A at 10 ways.
      - count
      - RO
      - 0
-     - Decisions with verdict forward, first and release.
+     - First decisions with verdict forward.
    * - 0x18
      - HOLDS
      - [31:0]
@@ -717,14 +724,17 @@ outcome is fixed at the two ends and free between them.
 
    * - Situation
      - E counts as outstanding for D
-   * - E's completion is transferred after D
+   * - E's completion is transferred after D, or on the edge that transfers
+       D
      - yes
    * - E's retire decision is transferred before D
      - no
    * - E's completion is transferred before D, and D before E's retire decision
      - free, D is computed either with E or without it
 
-The meeting cases below follow from this rule.
+A removal takes effect at one instant, so once a decision has left computed
+without E, no later decision counts E. The meeting cases below follow from
+this rule.
 
 .. list-table::
    :header-rows: 1
@@ -844,9 +854,10 @@ any time and in any order with the other.
        keeps running, and an access in flight waits with ``reg_ack`` low.
      - After two ``clk`` cycles the register logic works, and a waiting access
        is performed against reset values. The index and slot records are then
-       cleared, in about 260 cycles. ``cmd_ready`` and ``cpl_ready`` stay low
-       until STATUS.ready is 1. A completion for a slot from before the reset
-       finds the slot free and sets ERRORS[1].
+       cleared, in 264 ``clk`` cycles from the release of ``rst_n``.
+       ``cmd_ready`` and ``cpl_ready`` stay low until STATUS.ready is 1. A
+       completion for a slot from before the reset finds the slot free and
+       sets ERRORS[1].
    * - ``reg_rst_n`` alone
      - ``reg_ack`` is low from the moment ``reg_rst_n`` falls. Core state and
        registers are unchanged. An access in flight is abandoned, and a write

@@ -152,32 +152,32 @@ partition's.
      - Orientation
    * - ``u_bank0``
      - ``ocu_index_bank``
-     - 12.096, 110.160
+     - 13.392, 116.640
      - R0
    * - ``u_bank1``
      - ``ocu_index_bank``
-     - 191.376, 110.160
+     - 205.632, 116.640
      - R0
    * - ``u_bank2``
      - ``ocu_index_bank``
-     - 12.096, 0
+     - 13.392, 0
      - MX
    * - ``u_bank3``
      - ``ocu_index_bank``
-     - 191.376, 0
+     - 205.632, 0
      - MX
    * - ``u_hazard``
      - ``ocu_hazard``
-     - 370.656, 0
+     - 397.872, 0
      - R0
 
-The top's abstract is 434.16 x 217.08 um, the bank's 167.616 x 98.28 um and
-the hazard partition's 58.32 x 208.44 um. The top's SPEF holds the top's own
+The top's abstract is 457.92 x 228.96 um, the bank's 180.576 x 104.76 um and
+the hazard partition's 54.864 x 221.40 um. The top's SPEF holds the top's own
 nets only. For flat timing, each partition's SPEF is read onto its instances
 (``read_spef -path u_bank0`` and so on, the bank's file four times), as
-``make flat-timing`` does. On the layouts of ``r21_clean_run`` flat timing
-gives +8.32 ps of setup at SS and +9.80 ps of hold at FF in the functional
-mode.
+``make flat-timing`` does. On the layouts of release 2.0 (``r24_release_2``)
+flat timing gives +40.98 ps of setup at SS and +8.34 ps of hold at FF in the
+functional mode, and +26.82 ps and +8.34 ps in the zero-fill revision.
 
 Clocks
 ------
@@ -198,42 +198,44 @@ neighbouring trees to the block's mean insertion delay.
      - SS
      - FF
      - Source
-   * - mean insertion, ``clk`` pin to all 16,534 flops
-     - 439.4 ps
-     - 260.7 ps
+   * - mean insertion, ``clk`` pin to all 26,842 flops
+     - 475.9 ps
+     - 281.0 ps
      - ``make clock-check``
    * - least and greatest insertion
-     - 410.7 to 455.1 ps
-     - 241.8 to 272.7 ps
+     - 447.1 to 498.7 ps
+     - 261.8 to 302.3 ps
      - ``make clock-check``
    * - skew between all flops
-     - 44.4 ps
-     - 31.0 ps
+     - 51.6 ps
+     - 40.5 ps
      - ``make clock-check``
    * - mean arrival at the top's own flops
-     - 428 ps
-     - 255 ps
+     - 465 ps
+     - @@top_flop_arrival_ff@@ ps
      - sign-off
    * - insertion inside the bank and the hazard partition
-     - 245 ps, 211 ps
+     - 270 ps, 216 ps
      -
      - sign-off
    * - SRAM clock advance over their flops
-     - 41.3 to 72.4 ps
-     - 20.8 to 39.5 ps
+     - 38.7 to 73.7 ps
+     - @@sram_clock_advance_ff@@ ps
      - ``make clock-check``
 
-All figures are from the layouts of ``r21_clean_run``, the sign-off ones
-from its whole runs and the others from ``make signoff-own`` on the same
-layouts. The top's sign-off run gives 319 ps at TT for the mean arrival at its
-own flops. The SRAM clock pins are tapped ahead of the flops that drive them,
-because the macros need 50 ps of hold on their inputs. They are left out of
-the skew figure and are not seen from outside.
+All figures are from the layouts of release 2.0, the sign-off ones from the
+whole runs of its release run (``r24_release_2``) and the others from ``make
+signoff-own`` on the same base levels in ``r23_closure``, whose greatest
+insertion and skew the release run repeats. The top's sign-off run gives
+@@top_flop_arrival_tt@@ ps at TT for the mean arrival at its own flops. The
+SRAM clock pins are tapped ahead of the flops that drive them, because the
+macros need 50 ps of hold on their inputs. They are left out of the skew
+figure and are not seen from outside.
 
 ``reg_clk`` (100 MHz) is asynchronous to ``clk`` and needs no balance with it.
 It reaches only the register port flops near the west edge, with a mean
-arrival of 124 ps at SS and 74 ps at FF (``r21_clean_run``). In scan shift both
-clocks run at 100 MHz.
+arrival of @@reg_clk_arrival_ss@@ ps at SS and @@reg_clk_arrival_ff@@ ps at
+FF on the layout of release 2.0. In scan shift both clocks run at 100 MHz.
 
 Port timing
 -----------
@@ -280,9 +282,9 @@ budget counts from the clock pin of one register at that mean arrival.
      -
      -
 
-The top's whole sign-off run in ``r21_clean_run`` meets these budgets in
-both modes at SS and FF, with a worst setup slack of +40.0 ps and a worst hold
-slack of +7.9 ps over all paths.
+The top's whole sign-off run in ``r24_release_2`` meets these budgets in
+both modes at SS and FF, with a worst setup slack of +64.2 ps and a worst hold
+slack of +10.8 ps over all paths, in both revisions.
 
 ``cmd_ready``, ``cpl_ready`` and ``dec_valid`` also fall combinationally when
 ``rst_n`` falls. That path is asynchronous and is not timed against ``clk``.

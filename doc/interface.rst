@@ -508,6 +508,8 @@ Order and timing
 * The user must complete each piece that has a final verdict without waiting
   for the decisions of later commands. The command stream can otherwise stall
   on a nearly-full set (see Special cases).
+* The user may hold ``dec_ready`` low while it waits for ``cpl_ready``. The
+  unit takes every valid completion while ``dec_ready`` is low.
 
 A command meets the latency condition when every clause below holds. Edges
 are counted from the edge that transferred the command (edge 0). Earlier

@@ -588,7 +588,7 @@ two-level search.
      - the piece spans two granules
    * - [45:43]
      - state
-     - 0 free, 1 held, 2 decided, 3 completing
+     - 0 free, 1 held, 2 decided, 3 completing, 4 releasing, 5 retiring
    * - [46]
      - head_valid
      - the piece has waiters
@@ -649,7 +649,8 @@ need one macro stalls one of them, alternating so that neither waits for long.
    * - replay
      - A hold pushes the piece onto its new blocker, and the record stays
        held with no decision. Otherwise the state becomes decided and the
-       release decision is sent.
+       release decision is sent, or the release is deferred (see Decision
+       places).
    * - reject
      - Sends the reject decision.
    * - remove
@@ -704,8 +705,9 @@ the list, replaying each waiter except a folded one, for which it continues at
 the saved next pointer. Each replay request reads the waiter's link word and
 record, and waits for a replay credit. At the end it reads S's link word for
 the tag and opcode, writes S's record free, returns S to the free map and sends
-the retire decision. The list of S is complete by then, because all lookups
-that saw S were processed before S's remove result.
+the retire decision, or defers it (see Decision places). The list of S is
+complete by then, because all lookups that saw S were processed before S's
+remove result.
 
 The walk needs replay credits, which return only when the top issues replays,
 which needs result credits, which return only as results are processed. In the
@@ -728,6 +730,43 @@ which S's buffer can no longer be named by a new forward, and the user frees
 the buffer once the reads already forwarded from it have completed (design
 review, S2). The slot is freed in the same step, so the retire decision leaves
 ahead of any first decision that reuses the slot.
+
+Decision places
+~~~~~~~~~~~~~~~
+
+The decision queue at the top holds 20 decisions, and the hazard partition
+counts its free places as decision credits. A back end may hold ``dec_ready``
+low until its pieces are completed, so no result and no walk may wait for a
+place, or the completion checks would run out of walk places and
+``cpl_ready`` would stay low.
+
+The scheduler keeps at most 13 commands under way to their first decisions,
+counted from the issue to the bank until the scheduler sees the decision
+transfer. A release with verdict issue and a retire take a place only while
+more than 13 are free. The places that the first decisions under way can need
+are then always free, and a first decision never waits at the head of the
+result queue. A command is counted for 12 cycles, so the window of 13 never
+delays a command every cycle. The seven places above the window keep releases
+and retires from being deferred while ``dec_ready`` is high, which would cost
+record cycles for the pops.
+
+A release or retire that finds no place is deferred. A released piece becomes
+releasing and is pushed on the release stack, linked through the next field of
+its link word, which the walk no longer needs. A walk that ends without a
+place marks its piece retiring and pushes it on the retire stack, linked
+through the head field of its record, and the slot stays allocated. Once more
+than 13 places are free, result processing pops the release stack ahead of the
+next result, and the walk pops the retire stack ahead of the next walk item.
+A pop reads the link word for the tag and opcode, sends the decision, and
+makes the record decided, or free with the slot returned to the free map.
+A completion for a releasing piece is dropped as held, and one for a retiring
+piece as a duplicate. Stack order is last in, first out, which the interface
+allows, because release and retire decisions of different pieces are not
+ordered.
+
+A release with verdict forward would need the pointer of its source and is
+never deferred. It waits for a place instead, and the decision rules never
+produce one (Jersey-OCU interface, Decision rules).
 
 Partitions and ports
 --------------------
@@ -1192,6 +1231,11 @@ acknowledge cross through two-stage synchronizers. The core samples the
 captured fields only after the synchronized request and the port samples the
 read data only after the synchronized acknowledge, so those paths carry held
 data under a written maximum delay, shorter than the two synchronizer stages.
+The port also keeps a ``reg_clk`` copy of the core reset, asserted with
+``rst_n`` and released two ``reg_clk`` edges after it. While the copy is
+asserted, the acknowledge synchronizer is held in reset and its output is
+ignored, so an access in flight across a core reset, or raised before ``clk``
+first runs, waits and is performed again after the release.
 
 Both resets assert asynchronously and deassert through ``ocu_reset_sync``.
 All other flops reset synchronously, because the ASAP7 scan flop has no

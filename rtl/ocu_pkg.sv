@@ -6,7 +6,7 @@ package ocu_pkg;
   localparam int CPL_QUEUE_DEPTH = 4;
   localparam int DECISION_QUEUE_DEPTH = 20;
   localparam int DECISION_CREDIT_BITS = $clog2(DECISION_QUEUE_DEPTH + 1);
-  localparam int FIRST_WINDOW = 12;
+  localparam int FIRST_WINDOW = 13;
 
   // field widths
   localparam int SLOT_WIDTH = 10;

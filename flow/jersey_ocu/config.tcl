@@ -25,5 +25,5 @@ set clock_layers M4-M7
 # scan: chain 10 on the core clock's flops, chain 11 on the register port's, reset synchronizers left out, and
 # no chain ends on the first stage of a synchronizer
 set scan_domains {clk {10} reg_clk {11}}
-set scan_excluded {u_core_reset_sync.* u_reg_reset_sync.*}
+set scan_excluded {u_core_reset_sync.* u_reg_reset_sync.* u_port_core_reset_sync.*}
 set scan_not_last {*_sync.stage*}

@@ -52,7 +52,7 @@ lib = { slow = "build/ocu_hazard/views/ocu_hazard_slow.lib", typical = "build/oc
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and reach only their two-flop reset synchronizers"
+reason = "both resets assert asynchronously and reach only two-flop reset synchronizers, rst_n one in each clock domain"
 
 [[crossing]]
 scheme = "other"

@@ -1316,3 +1316,215 @@
                pieces[id].held ? {", release ", verdict_text(pieces[id].release_verdict,
                                                             pieces[id].release_source - first)} : "");
   endtask
+  // STATUS.ready, polled until initialization after a core reset has ended
+  task automatic wait_status_ready(string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(R_STATUS, status);
+      if (status[0])
+        break;
+      if (cycle - start > 2000)
+        fail($sformatf("%s: STATUS.ready still 0 %0d cycles after the core reset", what, cycle - start));
+    end
+  endtask
+
+  // reg_clk cycles from the release of rst_n to the acknowledge of an access that waited through the reset
+  localparam int RESET_ACK_LIMIT = 60;
+
+  // rst_n falls at clk edge offset + 1 after the raise of reg_req and stays low for `low_cycles`. crossed is 0
+  // when reg_ack had already risen at the fall, so that the access ended before the reset.
+  task automatic access_across_reset(bit write, logic [7:0] address, int offset, int low_cycles, string what,
+                                     output bit crossed, output logic [31:0] value);
+    reg_what = what;
+    reg_raise(write, address, 32'h0);
+    wait_cycles(offset);
+    core_reset_pulse(low_cycles);
+    if (reset_begin_cycle - reg_raise_cycle != offset + 1)
+      fail($sformatf("%s: rst_n fell at clk edge %0d after reg_req rose", what, reset_begin_cycle - reg_raise_cycle));
+    crossed = !reg_ack_at_reset;
+    value = 32'h0;
+    if (crossed) begin
+      reg_wait_ack(RESET_ACK_LIMIT, what);
+      value = reg_value;
+      trace_access(write, address, value);
+    end
+    reg_what = "register access";
+    reg_drop();
+  endtask
+
+  // clk cycles from the raise of reg_req to the rise of reg_ack in an access without a reset
+  function automatic int access_span();
+    return int'(reg_ack_cycle - reg_raise_cycle);
+  endfunction
+
+  // CONTROL = 0 written across a core reset at every clk offset of the access
+  task automatic case_reg_write_across_reset();
+    int lengths [4] = '{60, 11, 5, 4};
+    logic [31:0] value;
+    int span;
+    int swept;
+
+    watchdog = cycle + 1000000;
+    reg_write(R_CONTROL, 32'h0);
+    span = access_span();
+    reg_read(R_CONTROL, value);
+    if (value != 32'h0)
+      fail($sformatf("reg_write_across_reset: CONTROL reads %08h after a write of 0 without a reset", value));
+    reg_write(R_CONTROL, 32'h1);
+    $display("reg_write_across_reset: a write of CONTROL spans %0d clk cycles from reg_req to reg_ack", span);
+
+    swept = 0;
+    foreach (lengths[l])
+      for (int offset = 0; offset <= span + 2; offset++) begin
+        bit crossed;
+        string what;
+        longint release_cycle;
+        int waited;
+
+        what = $sformatf("reg_write_across_reset: CONTROL = 0, rst_n low %0d cycles from clk edge %0d after reg_req rose",
+                         lengths[l], offset + 1);
+        if (!s_cmd_ready)
+          fail($sformatf("%s: unit not ready before the access", what));
+        access_across_reset(1'b1, R_CONTROL, offset, lengths[l], what, crossed, value);
+        release_cycle = reset_end_cycle;
+        if (!crossed) begin
+          wait_status_ready(what);
+          reg_write(R_CONTROL, 32'h1);
+          while (!s_cmd_ready)
+            @(tick);
+          break;
+        end
+        swept++;
+
+        // performed against reset values, so accept stays 0
+        wait_status_ready(what);
+        reg_read(R_CONTROL, value);
+        if (value != 32'h0)
+          fail($sformatf("%s: CONTROL reads %08h after initialization, expected 00000000", what, value));
+        wait_cycles(50);
+        if (s_cmd_ready || cmd_ready_rise >= release_cycle)
+          fail($sformatf("%s: cmd_ready rose at cycle %0d, %0d cycles after the release, with CONTROL.accept 0",
+                         what, cmd_ready_rise, cmd_ready_rise - release_cycle));
+
+        reg_write(R_CONTROL, 32'h1);
+        waited = 0;
+        while (!s_cmd_ready) begin
+          @(tick);
+          if (++waited > 200)
+            fail($sformatf("%s: cmd_ready stays low after CONTROL.accept is written 1", what));
+        end
+      end
+    $display("reg_write_across_reset: %0d resets across the access, lengths 60, 11, 5 and 4 cycles", swept);
+  endtask
+
+  // COMMANDS read across a core reset at every clk offset of the access, after five commands
+  task automatic five_commands(int round);
+    for (int i = 0; i < 5; i++)
+      void'(push((i % 2 == 0) ? OP_WRITE : OP_READ, block(set_granule(160, i % 4, (round + 7 * i) % 256, i), 4 * i),
+                 4, 0));
+    finish_all("five commands");
+  endtask
+
+  task automatic case_reg_read_across_reset();
+    int lengths [4] = '{60, 11, 5, 4};
+    logic [31:0] value;
+    int span;
+    int swept;
+    int round;
+
+    watchdog = cycle + 1000000;
+    round = 0;
+    five_commands(round++);
+    reg_read(R_COMMANDS, value);
+    span = access_span();
+    if (value != 32'd5)
+      fail($sformatf("reg_read_across_reset: COMMANDS reads %0d after five commands without a reset", value));
+    $display("reg_read_across_reset: a read of COMMANDS spans %0d clk cycles from reg_req to reg_ack", span);
+
+    swept = 0;
+    foreach (lengths[l])
+      for (int offset = 0; offset <= span + 2; offset++) begin
+        bit crossed;
+        string what;
+        int waited;
+
+        what = $sformatf("reg_read_across_reset: COMMANDS, rst_n low %0d cycles from clk edge %0d after reg_req rose",
+                         lengths[l], offset + 1);
+        five_commands(round++);
+        access_across_reset(1'b0, R_COMMANDS, offset, lengths[l], what, crossed, value);
+        if (crossed) begin
+          swept++;
+          if (value != 32'd0)
+            fail($sformatf("%s: read returned %0d, expected 0", what, value));
+        end
+        waited = 0;
+        while (!s_cmd_ready) begin
+          @(tick);
+          if (++waited > 2000)
+            fail($sformatf("%s: cmd_ready never rose after the reset", what));
+        end
+        if (!crossed)
+          break;
+      end
+    $display("reg_read_across_reset: %0d resets across the access, lengths 60, 11, 5 and 4 cycles", swept);
+  endtask
+
+  // Both resets low from time 0 with clk stopped. The access is raised two reg_clk cycles after reg_rst_n rises,
+  // clk starts 30 reg_clk cycles later at a phase the seed picks, and rst_n rises 6 clk cycles after that.
+  task automatic case_power_up(bit write);
+    string what;
+    logic [31:0] value;
+    real phase_ns;
+    longint release_cycle;
+
+    what = write ? "power_up_control_write: CONTROL = 0 raised before clk runs" :
+                   "power_up_status_read: STATUS read raised before clk runs";
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    if (trace_on) begin
+      $display("EVENT 0 reset core begin");
+      $display("EVENT 0 reset reg begin");
+    end
+    repeat (5) @(posedge reg_clk);
+    #2.1;
+    reg_rst_n = 1'b1;
+    if (trace_on)
+      $display("EVENT 0 reset reg end");
+    repeat (1) @(posedge reg_clk);
+    reg_what = what;
+    reg_raise(write, write ? R_CONTROL : R_STATUS, 32'h0);
+
+    phase_ns = real'(random_range(0, 99)) * 0.1;
+    repeat (30) @(posedge reg_clk);
+    #(phase_ns);
+    clk_held = 1'b0;
+    repeat (6) @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    if (trace_on)
+      $display("EVENT %0d reset core end", cycle);
+    $display("%s: clk started %0.1f ns after a reg_clk edge, rst_n released at %0.3f ns", what, phase_ns,
+             $realtime);
+
+    reg_wait_ack(RESET_ACK_LIMIT, what);
+    value = reg_value;
+    reg_what = "register access";
+    reg_drop();
+    if (!write && value != 32'h0)
+      fail($sformatf("%s: read returned %08h, expected the reset value 00000000", what, value));
+    wait_status_ready(what);
+    if (write) begin
+      reg_read(R_CONTROL, value);
+      if (value != 32'h0)
+        fail($sformatf("%s: CONTROL reads %08h after initialization, expected 00000000", what, value));
+      wait_cycles(50);
+      if (s_cmd_ready || cmd_ready_rise >= release_cycle)
+        fail($sformatf("%s: cmd_ready rose at cycle %0d with CONTROL.accept 0", what, cmd_ready_rise));
+      reg_write(R_CONTROL, 32'h1);
+    end
+    while (!s_cmd_ready)
+      @(tick);
+  endtask

@@ -57,10 +57,14 @@ module jersey_ocu_cases_tb;
     .scan_out(scan_out)
   );
 
-  // clocks
+  // clocks; in a power-up case clk stays low until the case drops clk_held
+  bit clk_held = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.25;
+    clk_held = $test$plusargs("case=power_up");
+    wait (!clk_held);
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
@@ -422,6 +426,9 @@ module jersey_ocu_cases_tb;
   // core reset in traffic
   bit reset_request = 1'b0;
   bit in_core_reset = 1'b0;
+  longint reset_begin_cycle = -1;
+  longint reset_end_cycle = -1;
+  logic reg_ack_at_reset = 1'b0;
 
   // every accepted piece is dropped with its slot. A presented completion is withdrawn while ready is low,
   // because a new piece could take its slot before the unit checks it.
@@ -441,6 +448,8 @@ module jersey_ocu_cases_tb;
     if (reset_request && !in_core_reset) begin
       rst_n = 1'b0;
       in_core_reset = 1'b1;
+      reset_begin_cycle = cycle;
+      reg_ack_at_reset = reg_ack;
       epoch++;
       if (trace_on)
         $display("EVENT %0d reset core begin", cycle);
@@ -448,6 +457,7 @@ module jersey_ocu_cases_tb;
     end else if (!reset_request && in_core_reset) begin
       rst_n = 1'b1;
       in_core_reset = 1'b0;
+      reset_end_cycle = cycle;
       if (trace_on)
         $display("EVENT %0d reset core end", cycle);
     end
@@ -471,11 +481,15 @@ module jersey_ocu_cases_tb;
     end
   endtask
 
+  longint cmd_ready_rise = -1;
+
   task automatic sample();
     logic previous_valid;
     logic [95:0] previous_data;
     previous_valid = s_dec_valid;
     previous_data = s_dec_data;
+    if (cmd_ready && !s_cmd_ready)
+      cmd_ready_rise = cycle;
     s_cmd_ready = cmd_ready;
     s_cpl_ready = cpl_ready;
     s_dec_valid = dec_valid;
@@ -684,6 +698,95 @@ module jersey_ocu_cases_tb;
     end
   endtask
 
+  // rst_n low for exactly `low_cycles` clk cycles, from the drive point of one cycle to that of another
+  task automatic core_reset_pulse(int low_cycles);
+    reset_request = 1'b1;
+    while (!in_core_reset)
+      @(tick);
+    wait_cycles(low_cycles - 1);
+    reset_request = 1'b0;
+    while (in_core_reset)
+      @(tick);
+    if (reset_end_cycle - reset_begin_cycle != low_cycles)
+      fail($sformatf("core reset held for %0d cycles, not %0d", reset_end_cycle - reset_begin_cycle, low_cycles));
+  endtask
+
+  // register port, driven 1 ns after a reg_clk edge
+  localparam int REG_ACK_LIMIT = 40;
+  string reg_what = "register access";
+  longint reg_raise_cycle = -1;
+  longint reg_ack_cycle = -1;
+  logic [31:0] reg_value = '0;
+
+  task automatic reg_raise(bit write, logic [7:0] address, logic [31:0] data);
+    @(posedge reg_clk);
+    #1.0;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    reg_raise_cycle = cycle;
+  endtask
+
+  task automatic reg_wait_ack(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!reg_ack) begin
+      @(posedge reg_clk);
+      #1.0;
+      if (++waited > limit)
+        fail($sformatf("%s: no reg_ack within %0d reg_clk cycles", what, limit));
+    end
+    reg_value = reg_rdata;
+    reg_ack_cycle = cycle;
+  endtask
+
+  task automatic reg_drop();
+    int waited;
+    @(posedge reg_clk);
+    #1.0;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack) begin
+      @(posedge reg_clk);
+      #1.0;
+      if (++waited > REG_ACK_LIMIT)
+        fail("reg_ack stays high after reg_req dropped");
+    end
+  endtask
+
+  function automatic string access_kind(bit write);
+    return write ? "write" : "read";
+  endfunction
+
+  function automatic void trace_access(bit write, logic [7:0] address, logic [31:0] value);
+    if (trace_on)
+      $display("EVENT %0d reg %s %02h %08h from %0d", cycle, access_kind(write), address, value, reg_raise_cycle);
+  endfunction
+
+  task automatic reg_access(bit write, logic [7:0] address, logic [31:0] data, output logic [31:0] value);
+    reg_raise(write, address, data);
+    reg_wait_ack(REG_ACK_LIMIT, $sformatf("register %s of %02h", access_kind(write), address));
+    value = reg_value;
+    trace_access(write, address, write ? data : value);
+    reg_drop();
+  endtask
+
+  task automatic reg_read(logic [7:0] address, output logic [31:0] value);
+    reg_access(1'b0, address, 32'h0, value);
+  endtask
+
+  task automatic reg_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  // an access in flight waits through a core reset with reg_ack low
+  always @(posedge reg_ack)
+    if (reg_req && !rst_n)
+      fail($sformatf("%s: reg_ack rose at %0.3f ns while rst_n was low, access raised at cycle %0d", reg_what,
+                     $realtime, reg_raise_cycle));
+
   `include "jersey_ocu_cases.svh"
 
   // power-up
@@ -727,6 +830,10 @@ module jersey_ocu_cases_tb;
       "reset_every_bank": case_reset_every_bank();
       "two_granule_removes_clear": case_two_granule_removes_clear();
       "every_set": case_every_set();
+      "reg_write_across_reset": case_reg_write_across_reset();
+      "reg_read_across_reset": case_reg_read_across_reset();
+      "power_up_status_read": case_power_up(1'b0);
+      "power_up_control_write": case_power_up(1'b1);
       default: play_file(name, {"tests/cases/release2/", name, ".txt"});
     endcase
     finish_all(name);
@@ -747,7 +854,8 @@ module jersey_ocu_cases_tb;
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (64'(seed) * 64'h2545_f491_4f6c_dd1d);
     trace_on = $test$plusargs("trace");
-    power_up();
+    if (!$test$plusargs("case=power_up"))
+      power_up();
     first = 0;
     for (int i = 0; i <= names.len(); i++)
       if (i == names.len() || names[i] == "+") begin

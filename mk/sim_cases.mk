@@ -8,7 +8,9 @@ CASES_TB_INC := bench/jersey_ocu_cases.svh
 
 CASES_RUNS ?= case=same_set case=remove_distance case=age_order case=folded_replay case=latency,seed=1 \
               case=one_bank,seed=2 case=reset_clears_index case=reset_every_bank,seed=3 case=two_granule_removes_clear \
-              case=every_set case=latency_after_waits
+              case=every_set case=latency_after_waits case=reg_write_across_reset case=reg_read_across_reset \
+              $(foreach seed,1 2 3 4,case=power_up_status_read$(comma)seed=$(seed)$(comma)random_start) \
+              $(foreach seed,1 2 3 4 5 6 7 8,case=power_up_control_write$(comma)seed=$(seed)$(comma)random_start)
 
 # every case file of the pipeline model is a run of its own, named by the file
 CASES_FILES := $(basename $(notdir $(wildcard tests/cases/release2/*.txt)))
@@ -37,15 +39,21 @@ $(CASES_BIN): $(SIM_RTL) tb/jersey_ocu_tb_pkg.sv $(CASES_TB) $(CASES_TB_INC) $(S
 sim-cases-build: $(CASES_BIN) $(ECO_BUILD)/rtl.applied
 	@$(ECO_CASES_BUILD)
 
+# a run with random_start begins from random flop values drawn from its seed
+cases_words = $(subst $(comma), ,$(1))
+cases_start = $(if $(filter random_start,$(cases_words)),+verilator+rand+reset+2 \
+                +verilator+seed+$(or $(patsubst seed=%,%,$(filter seed=%,$(cases_words))),1))
+
 # a run passes when its last line is BENCH PASS and the reference model accepts every decision of its trace; a
 # run with revision=zero_fill uses the patched copy, and its trace may hold zero-fill verdicts
 cases_eco = $(findstring revision=zero_fill,$(1))
 
 define cases_run
-	name=$$(echo $(1) | sed 's/,.*//; s/^case=//'); log=$(if $(cases_eco),$(ECO_CASES_DIR),$(CASES_DIR))/$$name.log; \
+	name=$$(echo $(1) | sed 's/^case=//; s/,seed=\([0-9]*\)/_seed\1/; s/,.*//'); \
+	log=$(if $(cases_eco),$(ECO_CASES_DIR),$(CASES_DIR))/$$name.log; \
 	start=$$(date +%s.%N); \
-	$(if $(cases_eco),$(ECO_CASES_BIN),$(CASES_BIN)) +$$(echo $(1) | sed 's/,/ +/g') +trace $(2) \
-	  +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
+	$(if $(cases_eco),$(ECO_CASES_BIN),$(CASES_BIN)) +$$(echo $(1) | sed 's/,/ +/g') $(call cases_start,$(1)) +trace \
+	  $(2) +period_ns=$(SIM_PERIOD_NS) > $$log 2>&1; \
 	seconds=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
 	verdict=$$(grep -v '^- \|^FIGURE \|^EVENT ' $$log | grep -v '^\s*$$' | tail -n 1); \
 	if [ "$$verdict" != "BENCH PASS" ] || grep -q '%Error\|BENCH FAIL' $$log; then \

@@ -1528,3 +1528,46 @@
     while (!s_cmd_ready)
       @(tick);
   endtask
+
+  // STATUS read in the first 200 clk cycles after core resets of 4 to 11 cycles; ready 0 makes idle 0 too
+  task automatic case_status_during_init();
+    int starts [3] = '{0, 5, 13};
+    logic [31:0] value;
+    int reads;
+    int during;
+
+    reads = 0;
+    during = 0;
+    reg_read(R_STATUS, value);
+    if (value != 32'h3)
+      fail($sformatf("status_during_init: STATUS reads %08h when idle after power-up, expected 00000003", value));
+    for (int low_cycles = 4; low_cycles <= 11; low_cycles++)
+      foreach (starts[s]) begin
+        longint release_cycle;
+        int waited;
+
+        core_reset_pulse(low_cycles);
+        release_cycle = reset_end_cycle;
+        wait_cycles(starts[s]);
+        while (cycle - release_cycle < 200) begin
+          reg_read(R_STATUS, value);
+          reads++;
+          if (value != (value[0] ? 32'h3 : 32'h0))
+            fail($sformatf("status_during_init: STATUS reads %08h, raised %0d clk cycles after a %0d-cycle core reset, expected 00000000 during initialization or 00000003 once idle",
+                           value, reg_raise_cycle - release_cycle, low_cycles));
+          if (!value[0])
+            during++;
+        end
+        waited = 0;
+        while (!s_cmd_ready) begin
+          @(tick);
+          if (++waited > 2000)
+            fail($sformatf("status_during_init: cmd_ready never rose after a %0d-cycle core reset", low_cycles));
+        end
+        reg_read(R_STATUS, value);
+        if (value != 32'h3)
+          fail($sformatf("status_during_init: STATUS reads %08h when idle after a %0d-cycle core reset, expected 00000003",
+                         value, low_cycles));
+      end
+    $display("status_during_init: %0d reads after 24 core resets, %0d of them with ready 0", reads, during);
+  endtask

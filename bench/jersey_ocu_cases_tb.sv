@@ -834,6 +834,7 @@ module jersey_ocu_cases_tb;
       "reg_read_across_reset": case_reg_read_across_reset();
       "power_up_status_read": case_power_up(1'b0);
       "power_up_control_write": case_power_up(1'b1);
+      "status_during_init": case_status_during_init();
       default: play_file(name, {"tests/cases/release2/", name, ".txt"});
     endcase
     finish_all(name);

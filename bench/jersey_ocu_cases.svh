@@ -262,10 +262,12 @@
   localparam int BOUND_HELD = 5;
   localparam int BOUND_CPL_READY = 6;
   localparam int BOUND_SETS = 7;
+  localparam int BOUND_DEC_READY = 8;
   localparam longint NEVER = 64'd1 << 40;
 
-  string bound_missed_name [8] = '{"", "", "earlier decision", "decision of a command to its banks",
-                                   "completion in the unit", "held piece", "cpl_ready low", "set or slots full"};
+  string bound_missed_name [9] = '{"", "", "earlier decision", "decision of a command to its banks",
+                                   "completion in the unit", "held piece", "cpl_ready low", "set or slots full",
+                                   "dec_ready low"};
   int bound_state [PIECES];
 
   function automatic int granules_of(int id, output logic [42:0] granule [2]);
@@ -364,6 +366,13 @@
         bound_state[id] = BOUND_CPL_READY;
       else if (outstanding > SLOTS - 5 || in_set[0] > WAYS - 4 || in_set[1] > WAYS - 4)
         bound_state[id] = BOUND_SETS;
+      else
+        // the bound is given with dec_ready held high
+        for (longint later = at; later <= at + LATENCY_BOUND; later++)
+          if (dec_ready_low.exists(later)) begin
+            bound_state[id] = BOUND_DEC_READY;
+            break;
+          end
     end
   endfunction
 
@@ -391,7 +400,7 @@
     int met;
     int largest;
     int over;
-    int missed [8];
+    int missed [9];
     string text;
     bound = wrong("latency_bound") ? LATENCY_BOUND - 1 : LATENCY_BOUND;
     judge_bound();
@@ -420,7 +429,7 @@
       end
     end
     text = "";
-    for (int state = BOUND_EARLIER; state <= BOUND_SETS; state++)
+    for (int state = BOUND_EARLIER; state <= BOUND_DEC_READY; state++)
       text = {text, (state == BOUND_EARLIER) ? " " : ", ", $sformatf("%0d %s", missed[state],
                                                                       bound_missed_name[state])};
     $display("latency bound: %0d of %0d decided commands meet the condition at the ports; the others miss it by:%s",
@@ -1316,6 +1325,7 @@
                pieces[id].held ? {", release ", verdict_text(pieces[id].release_verdict,
                                                             pieces[id].release_source - first)} : "");
   endtask
+
   // STATUS.ready, polled until initialization after a core reset has ended
   task automatic wait_status_ready(string what);
     logic [31:0] status;
@@ -1570,4 +1580,144 @@
                          value, low_cycles));
       end
     $display("status_during_init: %0d reads after 24 core resets, %0d of them with ready 0", reads, during);
+  endtask
+
+  // decisions that the back end waits on before taking: first decisions other than hold and reject, and releases
+  function automatic bit final_decision(logic [95:0] word);
+    return !word[61] && !word[3] && (word[2] || word[1:0] != V_HOLD);
+  endfunction
+
+  // the completions offered so far are taken, each within `limit` cycles of its offer
+  task automatic expect_completions_taken(int ids [$], int limit, string what);
+    foreach (ids[i])
+      while (pieces[ids[i]].complete_cycle < 0) begin
+        @(tick);
+        if (cpl_valid && current_completion >= 0 && cycle - pieces[current_completion].offer_cycle > limit)
+          fail($sformatf("%s: completion of %s offered at cycle %0d not taken within %0d cycles while dec_ready is low; %0d of %0d taken",
+                         what, piece_text(current_completion), pieces[current_completion].offer_cycle, limit, i,
+                         ids.size()));
+      end
+  endtask
+
+  // Pieces in `count` sets are issued, `held` of them with a piece held behind, then dec_ready goes low and a
+  // read to another set waits at the port. Their completions are offered back to back 40 cycles later.
+  task automatic stall_round(int region, int count, int held, string what);
+    int issued [$];
+    int behind [$];
+    int waiting;
+    int waited;
+
+    finish_all(what);
+    for (int i = 0; i < count; i++) begin
+      int id;
+      logic [1:0] op;
+      op = (held > 0 && i % (count / held) == 0 && behind.size() < held) ? OP_WRITE : OP_READ;
+      id = push(op, block(set_granule(region, i % 4, 3 + 5 * i, 0), 0), op == OP_WRITE ? 8 : 2, -1);
+      issued.push_back(id);
+      expect_first(id, V_ISSUE, -1, {what, " piece before the stall"});
+      if (op == OP_WRITE) begin
+        id = push((behind.size() % 2 == 0) ? OP_WRITE : OP_TRIM, block(set_granule(region, i % 4, 3 + 5 * i, 0), 2), 4,
+                  -1);
+        behind.push_back(id);
+        expect_first(id, V_HOLD, -1, {what, " piece behind a write"});
+      end
+    end
+
+    // first decision of the last read left waiting at the port
+    @(tick);
+    dec_ready = 1'b0;
+    waiting = push(OP_READ, block(set_granule(region, 1, 250, 0), 0), 2, -1);
+    waited = 0;
+    while (pieces[waiting].accept_cycle < 0 || !s_dec_valid) begin
+      @(tick);
+      if (++waited > 200)
+        break;
+    end
+    wait_cycles(40);
+    foreach (issued[i])
+      complete(issued[i]);
+    expect_completions_taken(issued, 200, what);
+    $display("%s: %0d completions taken with dec_ready low, the last at cycle %0d, %0d held pieces behind them",
+             what, count, pieces[issued[count - 1]].complete_cycle, held);
+
+    @(tick);
+    dec_ready = 1'b1;
+    expect_first(waiting, V_ISSUE, -1, {what, " read after the stall"});
+    foreach (behind[i])
+      expect_release(behind[i], V_ISSUE, -1, -1, {what, " piece behind a completed write"});
+    finish_all(what);
+  endtask
+
+  task automatic case_decision_stall_completions();
+    stall_round(161, 24, 0, "decision_stall_completions");
+  endtask
+
+  task automatic case_decision_stall_releases();
+    stall_round(162, 32, 8, "decision_stall_releases round of 32");
+    stall_round(163, 40, 10, "decision_stall_releases round of 40");
+    stall_round(164, 40, 20, "decision_stall_releases round of 40 with 20 held");
+  endtask
+
+  // A back end that works on one piece at a time for 50 to 400 cycles and holds the next final decision at the
+  // port until then. Other decisions are taken at once.
+  task automatic case_decision_stall_back_end();
+    int rounds;
+    int commands;
+    logic [42:0] pool [16];
+
+    rounds = 6;
+    commands = 200;
+    watchdog = cycle + 2000000;
+    for (int round = 0; round < rounds; round++) begin
+      int first;
+      int oldest;
+      int issued;
+      int holds;
+      longint start;
+      longint last_transfer;
+
+      finish_all("decision_stall_back_end");
+      foreach (pool[g])
+        pool[g] = set_granule(170 + round, g % 4, 16 * g + round, 0);
+      first = pushed;
+      oldest = first;
+      issued = 0;
+      start = cycle;
+      last_transfer = cycle;
+      forever begin
+        bit busy;
+        @(tick);
+
+        if (issued < commands && command_queue.size() < 2) begin
+          int offset;
+          logic [1:0] op;
+          offset = random_range(0, 31);
+          op = (random_range(0, 99) < 45) ? OP_READ : (random_range(0, 99) < 65) ? OP_WRITE : OP_TRIM;
+          void'(push(op, block(pool[random_range(0, 15)], offset), random_range(1, 32), random_range(49, 399)));
+          issued++;
+        end
+
+        while (oldest < pushed && gone(oldest))
+          oldest++;
+        busy = 1'b0;
+        for (int id = oldest; id < pushed; id++)
+          if (pieces[id].state == ST_FINAL)
+            busy = 1'b1;
+        dec_ready = !(s_dec_valid && final_decision(s_dec_data) && busy);
+
+        if (cmd_taken || cpl_taken || dec_taken)
+          last_transfer = cycle;
+        if (issued == commands && oldest == pushed)
+          break;
+        if (cycle - last_transfer >= 5000)
+          fail($sformatf("decision_stall_back_end round %0d: no transfer for 5000 cycles after %0d of %0d commands, %0d pieces outstanding, cpl_ready %b, dec_valid %b",
+                         round, accepted - first, commands, pushed - oldest, s_cpl_ready, s_dec_valid));
+      end
+      dec_ready = 1'b1;
+      holds = 0;
+      for (int id = first; id < pushed; id++)
+        holds += int'(pieces[id].held);
+      $display("decision_stall_back_end round %0d: %0d commands, %0d held, retired in %0d cycles", round, commands,
+               holds, cycle - start);
+    end
   endtask

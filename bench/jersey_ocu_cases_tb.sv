@@ -118,6 +118,7 @@ module jersey_ocu_cases_tb;
     int auto_delay;
     longint earliest;
     longint accept_cycle;
+    longint offer_cycle;
     longint first_cycle;
     longint release_cycle;
     longint complete_cycle;
@@ -144,6 +145,7 @@ module jersey_ocu_cases_tb;
   int completed_piece [$];
   int epoch = 0;
   bit cpl_ready_low [longint];
+  bit dec_ready_low [longint];
 
   // sampled just before each edge
   logic s_cmd_ready = 1'b0;
@@ -416,6 +418,8 @@ module jersey_ocu_cases_tb;
       on_completion(current_completion);
     if (cmd_taken)
       on_command(current_command);
+    if (!dec_ready)
+      dec_ready_low[cycle] = 1'b1;
     if (cycle % 256 == 0)
       while (oldest_live < accepted && gone(oldest_live))
         oldest_live++;
@@ -478,6 +482,7 @@ module jersey_ocu_cases_tb;
       current_completion = completion_queue.pop_front();
       cpl_slot = 10'(pieces[current_completion].slot);
       cpl_valid = 1'b1;
+      pieces[current_completion].offer_cycle = cycle + 1;
     end
   endtask
 
@@ -546,6 +551,7 @@ module jersey_ocu_cases_tb;
     pieces[id].auto_delay = auto_delay;
     pieces[id].earliest = earliest;
     pieces[id].accept_cycle = -1;
+    pieces[id].offer_cycle = -1;
     pieces[id].first_cycle = -1;
     pieces[id].release_cycle = -1;
     pieces[id].complete_cycle = -1;
@@ -835,6 +841,9 @@ module jersey_ocu_cases_tb;
       "power_up_status_read": case_power_up(1'b0);
       "power_up_control_write": case_power_up(1'b1);
       "status_during_init": case_status_during_init();
+      "decision_stall_completions": case_decision_stall_completions();
+      "decision_stall_releases": case_decision_stall_releases();
+      "decision_stall_back_end": case_decision_stall_back_end();
       default: play_file(name, {"tests/cases/release2/", name, ".txt"});
     endcase
     finish_all(name);

@@ -844,6 +844,8 @@ module jersey_ocu_cases_tb;
       "decision_stall_completions": case_decision_stall_completions();
       "decision_stall_releases": case_decision_stall_releases();
       "decision_stall_back_end": case_decision_stall_back_end();
+      "held_pairs_rate": case_held_pairs_rate();
+      "held_reads_rate": case_held_reads_rate();
       default: play_file(name, {"tests/cases/release2/", name, ".txt"});
     endcase
     finish_all(name);

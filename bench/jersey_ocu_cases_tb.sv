@@ -123,6 +123,7 @@ module jersey_ocu_cases_tb;
     longint release_cycle;
     longint complete_cycle;
     longint retire_cycle;
+    longint removed_cycle;
     logic [1:0] first_verdict;
     logic [1:0] release_verdict;
     int first_source;
@@ -181,9 +182,16 @@ module jersey_ocu_cases_tb;
     return pieces[id].state inside {ST_RETIRED, ST_LOST};
   endfunction
 
-  // the verdicts the decision rules allow for piece id decided now
+  // the verdicts the decision rules allow for piece id decided now, and for each verdict the completing pieces
+  // that some lookup giving it can have counted
   int allowed_verdict [$];
   int allowed_source [$];
+  bit countable [longint];
+  int decide_maybe [$];
+
+  function automatic longint outcome_key(int verdict, int source, int other);
+    return (longint'(verdict) << 48) | (longint'(source + 1) << 24) | longint'(other);
+  endfunction
 
   function automatic void allow(int verdict, int source);
     foreach (allowed_verdict[i])
@@ -193,48 +201,153 @@ module jersey_ocu_cases_tb;
     allowed_source.push_back(source);
   endfunction
 
-  function automatic void read_verdict(int id, int chosen [$]);
-    logic [47:0] part_lba [2];
-    int part_count [2];
+  // a read is split at its first granule boundary; a one-granule read has an empty part 1
+  function automatic logic [47:0] part_lba(int id, int part);
+    return pieces[id].lba + ((part == 0) ? 48'd0 : 48'(first_part(pieces[id].lba, pieces[id].count)));
+  endfunction
+
+  function automatic int part_count(int id, int part);
+    int head;
+    head = first_part(pieces[id].lba, pieces[id].count);
+    return (part == 0) ? head : pieces[id].count - head;
+  endfunction
+
+  function automatic bit meets_part(int id, int part, int other);
+    return ranges_overlap(part_lba(id, part), part_count(id, part), pieces[other].lba, pieces[other].count);
+  endfunction
+
+  // verdict for read id from the youngest counted piece of each part, -1 where none is counted
+  function automatic void read_verdict(int id, int youngest [2], output int verdict, output int source);
     int parts;
-    int youngest [2];
-    part_count[0] = first_part(pieces[id].lba, pieces[id].count);
-    part_lba[0] = pieces[id].lba;
-    part_count[1] = pieces[id].count - part_count[0];
-    part_lba[1] = pieces[id].lba + 48'(part_count[0]);
-    parts = (part_count[1] > 0) ? 2 : 1;
-    youngest[0] = -1;
-    youngest[1] = -1;
-    for (int part = 0; part < parts; part++)
-      foreach (chosen[c])
-        if (ranges_overlap(part_lba[part], part_count[part], pieces[chosen[c]].lba, pieces[chosen[c]].count))
-          youngest[part] = chosen[c];
-    if (youngest[0] < 0 && youngest[1] < 0) begin
-      allow(V_ISSUE, -1);
+    parts = (part_count(id, 1) > 0) ? 2 : 1;
+    verdict = V_ISSUE;
+    source = -1;
+    if (youngest[0] < 0 && youngest[1] < 0)
       return;
-    end
+    verdict = V_HOLD;
     for (int part = 0; part < parts; part++)
       if (youngest[part] < 0 ||
           !(pieces[youngest[part]].op == OP_WRITE || (zero_fill && pieces[youngest[part]].op == OP_TRIM)) ||
-          !range_covers(pieces[youngest[part]].lba, pieces[youngest[part]].count, part_lba[part], part_count[part]) ||
-          youngest[part] != youngest[0]) begin
-        allow(V_HOLD, -1);
+          !range_covers(pieces[youngest[part]].lba, pieces[youngest[part]].count, part_lba(id, part),
+                        part_count(id, part)) ||
+          youngest[part] != youngest[0])
         return;
-      end
-    allow((pieces[youngest[0]].op == OP_WRITE) ? V_FORWARD : V_ZERO, youngest[0]);
+    verdict = (pieces[youngest[0]].op == OP_WRITE) ? V_FORWARD : V_ZERO;
+    source = youngest[0];
   endfunction
 
-  // an older piece counts until its completion is transferred, is free to count
-  // until its retire, and no longer counts after that
+  // every subset of the maybe pieces, kept to cross-check the youngest pairs on small sets
+  function automatic void allow_subsets(int id, int certain [$], int maybe [$]);
+    for (int mask = 0; mask < (1 << maybe.size()); mask++) begin
+      int youngest [2];
+      int verdict;
+      int source;
+      youngest = '{-1, -1};
+      for (int part = 0; part < 2; part++) begin
+        foreach (certain[c])
+          if (certain[c] > youngest[part] && meets_part(id, part, certain[c]))
+            youngest[part] = certain[c];
+        foreach (maybe[m])
+          if (mask[m] && maybe[m] > youngest[part] && meets_part(id, part, maybe[m]))
+            youngest[part] = maybe[m];
+      end
+      read_verdict(id, youngest, verdict, source);
+      allow(verdict, source);
+      foreach (maybe[m])
+        if (mask[m])
+          countable[outcome_key(verdict, source, maybe[m])] = 1'b1;
+    end
+  endfunction
+
+  // The verdict depends only on the youngest counted piece of each part. That piece is the youngest certain
+  // one or a maybe piece younger than it, and a pair of choices is kept when one subset of the maybe pieces
+  // gives it: a chosen maybe piece counts in the other part too, and every younger maybe piece meeting a part
+  // stays out.
+  function automatic void allow_youngest_pairs(int id, int certain [$], int maybe [$]);
+    int certain_youngest [2];
+    int choices_0 [$];
+    int choices_1 [$];
+    certain_youngest = '{-1, -1};
+    for (int part = 0; part < 2; part++)
+      foreach (certain[c])
+        if (certain[c] > certain_youngest[part] && meets_part(id, part, certain[c]))
+          certain_youngest[part] = certain[c];
+    choices_0.push_back(certain_youngest[0]);
+    choices_1.push_back(certain_youngest[1]);
+    foreach (maybe[m]) begin
+      if (maybe[m] > certain_youngest[0] && meets_part(id, 0, maybe[m]))
+        choices_0.push_back(maybe[m]);
+      if (maybe[m] > certain_youngest[1] && meets_part(id, 1, maybe[m]))
+        choices_1.push_back(maybe[m]);
+    end
+
+    foreach (choices_0[a])
+      foreach (choices_1[b]) begin
+        int youngest [2];
+        bit feasible;
+        int verdict;
+        int source;
+        youngest = '{choices_0[a], choices_1[b]};
+        feasible = 1'b1;
+        for (int part = 0; part < 2; part++)
+          if (youngest[1 - part] > youngest[part] && meets_part(id, part, youngest[1 - part]))
+            feasible = 1'b0;
+        if (!feasible)
+          continue;
+        read_verdict(id, youngest, verdict, source);
+        allow(verdict, source);
+        foreach (maybe[m]) begin
+          bit left_out;
+          left_out = 1'b0;
+          for (int part = 0; part < 2; part++)
+            if (maybe[m] > youngest[part] && meets_part(id, part, maybe[m]))
+              left_out = 1'b1;
+          if (!left_out)
+            countable[outcome_key(verdict, source, maybe[m])] = 1'b1;
+        end
+      end
+  endfunction
+
+  function automatic void cross_check(int id, int certain [$], int maybe [$]);
+    int verdicts [$];
+    int sources [$];
+    bit keys [longint];
+    bit same;
+    verdicts = allowed_verdict;
+    sources = allowed_source;
+    keys = countable;
+    allowed_verdict.delete();
+    allowed_source.delete();
+    countable.delete();
+    allow_subsets(id, certain, maybe);
+    same = verdicts.size() == allowed_verdict.size() && keys.size() == countable.size();
+    foreach (verdicts[i]) begin
+      bit found;
+      found = 1'b0;
+      foreach (allowed_verdict[j])
+        if (allowed_verdict[j] == verdicts[i] && allowed_source[j] == sources[i])
+          found = 1'b1;
+      same &= found;
+    end
+    foreach (keys[key])
+      same &= countable.exists(key);
+    if (!same)
+      fail($sformatf("youngest pairs give %0d verdicts and %0d countable pieces, subsets %0d and %0d, for %s",
+                     verdicts.size(), keys.size(), allowed_verdict.size(), countable.size(), piece_text(id)));
+  endfunction
+
+  // An older piece counts until its completion is transferred, is free to count until its retire, and no longer
+  // counts after that. A piece that a matched decision cannot have counted is removed for every later decision.
   function automatic void decide(int id);
     int certain [$];
     int maybe [$];
     allowed_verdict.delete();
     allowed_source.delete();
+    countable.delete();
     for (int other = oldest_live; other < id; other++) begin
       if (pieces[other].state == ST_RETIRED && pieces[other].retire_cycle >= 0)
         continue;
-      if (pieces[other].state == ST_LOST)
+      if (pieces[other].state == ST_LOST || pieces[other].removed_cycle >= 0)
         continue;
       if (pieces[id].op == OP_READ && pieces[other].op == OP_READ)
         continue;
@@ -245,31 +358,28 @@ module jersey_ocu_cases_tb;
       else
         maybe.push_back(other);
     end
-    if (maybe.size() > 10)
-      fail($sformatf("%0d completing pieces overlap %s, too many to enumerate", maybe.size(), piece_text(id)));
+    decide_maybe = maybe;
+
+    // writes and trims
     if (pieces[id].op != OP_READ) begin
-      if (certain.size() > 0)
-        allow(V_HOLD, -1);
-      else begin
+      if (certain.size() == 0)
         allow(V_ISSUE, -1);
-        if (maybe.size() > 0)
-          allow(V_HOLD, -1);
-      end
+      if (certain.size() > 0 || maybe.size() > 0)
+        allow(V_HOLD, -1);
+      foreach (maybe[m])
+        countable[outcome_key(V_HOLD, -1, maybe[m])] = 1'b1;
       return;
     end
-    for (int mask = 0; mask < (1 << maybe.size()); mask++) begin
-      int chosen [$];
-      chosen = certain;
-      foreach (maybe[m])
-        if (mask[m])
-          chosen.push_back(maybe[m]);
-      chosen.sort();
-      read_verdict(id, chosen);
-    end
+
+    // reads
+    allow_youngest_pairs(id, certain, maybe);
+    if (maybe.size() <= 8)
+      cross_check(id, certain, maybe);
   endfunction
 
   function automatic int match_decision(int id, logic [95:0] word, string kind);
     logic [1:0] verdict;
+    int matched [$];
     string names;
     verdict = word[1:0];
     decide(id);
@@ -278,16 +388,31 @@ module jersey_ocu_cases_tb;
       source = allowed_source[i];
       if (allowed_verdict[i] != int'(verdict))
         continue;
-      if (verdict != V_FORWARD)
-        return -1;
-      if (pieces[source].pointer == word[55:32] && pieces[id].lba - pieces[source].lba == 48'(word[60:56]))
-        return source;
+      if (verdict == V_FORWARD &&
+          !(pieces[source].pointer == word[55:32] && pieces[id].lba - pieces[source].lba == 48'(word[60:56])))
+        continue;
+      matched.push_back(i);
     end
-    names = "";
-    foreach (allowed_verdict[i])
-      names = {names, " ", verdict_text(2'(allowed_verdict[i]), allowed_source[i])};
-    fail($sformatf("%s decision %024h for %s is not legal; allowed:%s", kind, word, piece_text(id), names));
-    return -2;
+    if (matched.size() == 0) begin
+      names = "";
+      foreach (allowed_verdict[i])
+        names = {names, " ", verdict_text(2'(allowed_verdict[i]), allowed_source[i])};
+      fail($sformatf("%s decision %024h for %s is not legal; allowed:%s", kind, word, piece_text(id), names));
+      return -2;
+    end
+
+    // removals
+    foreach (decide_maybe[m]) begin
+      bit counted;
+      counted = 1'b0;
+      foreach (matched[k])
+        if (countable.exists(outcome_key(allowed_verdict[matched[k]], allowed_source[matched[k]], decide_maybe[m])))
+          counted = 1'b1;
+      if (!counted)
+        pieces[decide_maybe[m]].removed_cycle = cycle;
+    end
+
+    return (verdict == V_FORWARD) ? allowed_source[matched[0]] : -1;
   endfunction
 
   // completions
@@ -556,6 +681,7 @@ module jersey_ocu_cases_tb;
     pieces[id].release_cycle = -1;
     pieces[id].complete_cycle = -1;
     pieces[id].retire_cycle = -1;
+    pieces[id].removed_cycle = -1;
     pieces[id].first_verdict = V_ISSUE;
     pieces[id].release_verdict = V_ISSUE;
     pieces[id].first_source = -1;

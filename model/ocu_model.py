@@ -1,6 +1,7 @@
 """Reference model of the decisions at the ports of jersey_ocu."""
 
 from dataclasses import dataclass, field
+from itertools import product
 
 LBA_BITS = 48
 LBA_MASK = (1 << LBA_BITS) - 1
@@ -125,24 +126,32 @@ def decide(piece, older, eco=False):
 
     writers = [(key, command) for key, command in older
                if command.opcode in (WRITE, TRIM) and overlaps(command, piece)]
-    if not writers:
-        return Outcome(ISSUE)
-
-    chosen = []
+    youngest = []
     for granule in piece.granules():
         mine = piece.blocks_in(granule)
-        youngest = None
+        entry = None
         for key, command in writers:
             if command.blocks_in(granule) & mine:
-                youngest = (key, command)
-        if youngest is None or not mine <= youngest[1].blocks_in(granule):
-            return Outcome(HOLD)
-        chosen.append(youngest)
+                entry = (key, command)
+        youngest.append(entry)
+    return read_outcome(piece, youngest, eco)
 
-    keys = {key for key, _ in chosen}
+
+def read_outcome(piece, youngest, eco=False):
+    """Verdict for a read from the youngest writer that meets it in each of its granules.
+
+    youngest holds a (key, Command) pair or None for each granule of piece.
+    """
+    if all(entry is None for entry in youngest):
+        return Outcome(ISSUE)
+    for granule, entry in zip(piece.granules(), youngest):
+        if entry is None or not piece.blocks_in(granule) <= entry[1].blocks_in(granule):
+            return Outcome(HOLD)
+
+    keys = {key for key, _ in youngest}
     if len(keys) != 1:
         return Outcome(HOLD)
-    key, source = chosen[0]
+    key, source = youngest[0]
     if source.opcode == WRITE:
         return Outcome(FORWARD, key, source.pointer, (piece.lba - source.lba) & LBA_MASK)
     if eco:
@@ -193,18 +202,51 @@ class Ledger:
                 upper.append(other)
         return lower, upper
 
-    def legal_outcomes(self, piece, latest, earliest, eco=False, limit=12):
-        """Every outcome that some lookup set between the bounds gives."""
+    def legal_outcomes(self, piece, latest, earliest, eco=False):
+        """Every outcome that some lookup set between the bounds gives.
+
+        A write or trim needs no search. A read depends only on the youngest
+        counted writer of each granule, which is the youngest certain one or a
+        younger free one. A choice for both granules is kept when one subset of
+        the free pieces gives it: a chosen free piece counts in the other
+        granule too, and every younger free piece meeting a granule stays out.
+        """
         lower, maybe = self.bounds(piece, latest, earliest)
         command = piece.command
-        maybe = [other for other in maybe if overlaps(other.command, command)]
-        if len(maybe) > limit:
-            maybe = maybe[-limit:]
+        lower = [other for other in lower if conflicts(other.command, command)]
+        maybe = [other for other in maybe if conflicts(other.command, command)]
         outcomes = {}
-        for mask in range(1 << len(maybe)):
-            chosen = lower + [maybe[i] for i in range(len(maybe)) if mask >> i & 1]
-            chosen.sort(key=lambda other: other.index)
-            outcome = decide(command, [(other, other.command) for other in chosen], eco)
+        if command.opcode in (WRITE, TRIM):
+            if not lower:
+                outcomes[Outcome(ISSUE).key()] = Outcome(ISSUE)
+            if lower or maybe:
+                outcomes[Outcome(HOLD).key()] = Outcome(HOLD)
+            return outcomes
+
+        granules = command.granules()
+        mine = [command.blocks_in(granule) for granule in granules]
+
+        def meets(other, part):
+            return other is not None and bool(other.command.blocks_in(granules[part]) & mine[part])
+
+        def index(other):
+            return -1 if other is None else other.index
+
+        choices = []
+        for part in range(len(granules)):
+            floor = None
+            for other in lower:
+                if meets(other, part):
+                    floor = other
+            choices.append([floor] + [other for other in maybe
+                                      if other.index > index(floor) and meets(other, part)])
+
+        for youngest in product(*choices):
+            if any(meets(other, part) and other.index > index(youngest[part])
+                   for other in youngest for part in range(len(granules))):
+                continue
+            entries = [None if other is None else (other, other.command) for other in youngest]
+            outcome = read_outcome(command, entries, eco)
             outcomes.setdefault(outcome.key(), outcome)
         return outcomes
 

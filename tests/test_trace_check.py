@@ -1,4 +1,5 @@
 import os
+import random
 import re
 import sys
 from pathlib import Path
@@ -9,7 +10,7 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 from check_trace import TraceError, check
-from ocu_model import FORWARD, HOLD, ISSUE, WRITE, Command, Decision
+from ocu_model import FORWARD, HOLD, ISSUE, READ, TRIM, WRITE, Command, Decision, Ledger, decide
 
 TRACES = Path(os.environ.get("TRACE_DIR", ROOT / "build" / "sim" / "traces"))
 REAL = ["forward+zero_fill", "holds"]
@@ -63,6 +64,73 @@ def test_drained_trace_needs_every_piece_completed():
     check(lines)
     with pytest.raises(TraceError, match="never completed"):
         check(lines, drained=True)
+
+
+
+# many completed pieces that have not yet retired
+
+def every_subset(ledger, piece, cycle, eco):
+    lower, maybe = ledger.bounds(piece, cycle, cycle)
+    outcomes = {}
+    for mask in range(1 << len(maybe)):
+        chosen = lower + [other for bit, other in enumerate(maybe) if mask >> bit & 1]
+        chosen.sort(key=lambda other: other.index)
+        outcome = decide(piece.command, [(other, other.command) for other in chosen], eco)
+        outcomes[outcome.key()] = outcome.source
+    return outcomes
+
+
+@pytest.mark.parametrize("seed", range(40))
+def test_youngest_writer_search_matches_every_subset(seed):
+    rng = random.Random(seed)
+    eco = seed % 2 == 1
+    ledger = Ledger()
+    for index in range(rng.randint(2, 10)):
+        opcode = rng.choice([READ, WRITE, WRITE, TRIM])
+        piece = ledger.accept(Command(opcode, rng.randint(8, 72), rng.randint(1, 32), 0x100 + index), 1)
+        state = rng.choice(["outstanding", "completed", "completed", "retired"])
+        if state != "outstanding":
+            piece.completed = 5
+        if state == "retired":
+            piece.retired = 6
+    base = len(ledger.pieces)
+    for trial in range(30):
+        ledger.pieces = ledger.pieces[:base]
+        young = ledger.accept(Command(rng.choice([READ, READ, WRITE, TRIM]), rng.randint(8, 72),
+                                      rng.randint(1, 32)), 9)
+        expected = every_subset(ledger, young, 10, eco)
+        found = ledger.legal_outcomes(young, 10, 10, eco)
+        assert set(found) == set(expected), young.command
+        for key, outcome in found.items():
+            if key[0] == FORWARD:
+                assert outcome.source is expected[key]
+
+
+def completed_writes_then_read(source):
+    """Fourteen writes completed without a retire, the oldest covering the read."""
+    writes = [Command(WRITE, 0, 32, 0x40, 0x10)] + [Command(WRITE, k % 8, 1, 0x41 + k, 0x11 + k)
+                                                    for k in range(13)]
+    lines = []
+    cycle = 10
+    for slot, command in enumerate(writes):
+        lines += [event(cycle, "cmd", command),
+                  event(cycle + 1, "dec", Decision(ISSUE, slot=slot, tag=command.tag, opcode=WRITE)),
+                  event(cycle + 2, "cpl", slot)]
+        cycle += 3
+    read = Command(READ, 0, 8, 0, 0x30)
+    lines += [event(cycle, "cmd", read),
+              event(cycle + 1, "dec", Decision(FORWARD, slot=20, tag=0x30, opcode=READ,
+                                               pointer=writes[source].pointer, offset=0))]
+    return lines
+
+
+def test_forward_from_the_oldest_of_many_completed_writes():
+    check(completed_writes_then_read(0))
+
+
+def test_forward_from_a_write_that_covers_too_little():
+    with pytest.raises(TraceError, match="names no legal source"):
+        check(completed_writes_then_read(5))
 
 
 # doctored copies of traces from the testbench

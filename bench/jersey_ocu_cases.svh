@@ -262,10 +262,12 @@
   localparam int BOUND_HELD = 5;
   localparam int BOUND_CPL_READY = 6;
   localparam int BOUND_SETS = 7;
+  localparam int BOUND_DEC_READY = 8;
   localparam longint NEVER = 64'd1 << 40;
 
-  string bound_missed_name [8] = '{"", "", "earlier decision", "decision of a command to its banks",
-                                   "completion in the unit", "held piece", "cpl_ready low", "set or slots full"};
+  string bound_missed_name [9] = '{"", "", "earlier decision", "decision of a command to its banks",
+                                   "completion in the unit", "held piece", "cpl_ready low", "set or slots full",
+                                   "dec_ready low"};
   int bound_state [PIECES];
 
   function automatic int granules_of(int id, output logic [42:0] granule [2]);
@@ -364,6 +366,13 @@
         bound_state[id] = BOUND_CPL_READY;
       else if (outstanding > SLOTS - 5 || in_set[0] > WAYS - 4 || in_set[1] > WAYS - 4)
         bound_state[id] = BOUND_SETS;
+      else
+        // the bound is given with dec_ready held high
+        for (longint later = at; later <= at + LATENCY_BOUND; later++)
+          if (dec_ready_low.exists(later)) begin
+            bound_state[id] = BOUND_DEC_READY;
+            break;
+          end
     end
   endfunction
 
@@ -391,7 +400,7 @@
     int met;
     int largest;
     int over;
-    int missed [8];
+    int missed [9];
     string text;
     bound = wrong("latency_bound") ? LATENCY_BOUND - 1 : LATENCY_BOUND;
     judge_bound();
@@ -420,7 +429,7 @@
       end
     end
     text = "";
-    for (int state = BOUND_EARLIER; state <= BOUND_SETS; state++)
+    for (int state = BOUND_EARLIER; state <= BOUND_DEC_READY; state++)
       text = {text, (state == BOUND_EARLIER) ? " " : ", ", $sformatf("%0d %s", missed[state],
                                                                       bound_missed_name[state])};
     $display("latency bound: %0d of %0d decided commands meet the condition at the ports; the others miss it by:%s",
@@ -1315,4 +1324,478 @@
                pieces[id].lba, pieces[id].count, verdict_text(pieces[id].first_verdict, pieces[id].first_source - first),
                pieces[id].held ? {", release ", verdict_text(pieces[id].release_verdict,
                                                             pieces[id].release_source - first)} : "");
+  endtask
+
+  // STATUS.ready, polled until initialization after a core reset has ended
+  task automatic wait_status_ready(string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(R_STATUS, status);
+      if (status[0])
+        break;
+      if (cycle - start > 2000)
+        fail($sformatf("%s: STATUS.ready still 0 %0d cycles after the core reset", what, cycle - start));
+    end
+  endtask
+
+  // reg_clk cycles from the release of rst_n to the acknowledge of an access that waited through the reset
+  localparam int RESET_ACK_LIMIT = 60;
+
+  // rst_n falls at clk edge offset + 1 after the raise of reg_req and stays low for `low_cycles`. crossed is 0
+  // when reg_ack had already risen at the fall, so that the access ended before the reset.
+  task automatic access_across_reset(bit write, logic [7:0] address, int offset, int low_cycles, string what,
+                                     output bit crossed, output logic [31:0] value);
+    reg_what = what;
+    reg_raise(write, address, 32'h0);
+    wait_cycles(offset);
+    core_reset_pulse(low_cycles);
+    if (reset_begin_cycle - reg_raise_cycle != offset + 1)
+      fail($sformatf("%s: rst_n fell at clk edge %0d after reg_req rose", what, reset_begin_cycle - reg_raise_cycle));
+    crossed = !reg_ack_at_reset;
+    value = 32'h0;
+    if (crossed) begin
+      reg_wait_ack(RESET_ACK_LIMIT, what);
+      value = reg_value;
+      trace_access(write, address, value);
+    end
+    reg_what = "register access";
+    reg_drop();
+  endtask
+
+  // clk cycles from the raise of reg_req to the rise of reg_ack in an access without a reset
+  function automatic int access_span();
+    return int'(reg_ack_cycle - reg_raise_cycle);
+  endfunction
+
+  // CONTROL = 0 written across a core reset at every clk offset of the access
+  task automatic case_reg_write_across_reset();
+    int lengths [4] = '{60, 11, 5, 4};
+    logic [31:0] value;
+    int span;
+    int swept;
+
+    watchdog = cycle + 1000000;
+    reg_write(R_CONTROL, 32'h0);
+    span = access_span();
+    reg_read(R_CONTROL, value);
+    if (value != 32'h0)
+      fail($sformatf("reg_write_across_reset: CONTROL reads %08h after a write of 0 without a reset", value));
+    reg_write(R_CONTROL, 32'h1);
+    $display("reg_write_across_reset: a write of CONTROL spans %0d clk cycles from reg_req to reg_ack", span);
+
+    swept = 0;
+    foreach (lengths[l])
+      for (int offset = 0; offset <= span + 2; offset++) begin
+        bit crossed;
+        string what;
+        longint release_cycle;
+        int waited;
+
+        what = $sformatf("reg_write_across_reset: CONTROL = 0, rst_n low %0d cycles from clk edge %0d after reg_req rose",
+                         lengths[l], offset + 1);
+        if (!s_cmd_ready)
+          fail($sformatf("%s: unit not ready before the access", what));
+        access_across_reset(1'b1, R_CONTROL, offset, lengths[l], what, crossed, value);
+        release_cycle = reset_end_cycle;
+        if (!crossed) begin
+          wait_status_ready(what);
+          reg_write(R_CONTROL, 32'h1);
+          while (!s_cmd_ready)
+            @(tick);
+          break;
+        end
+        swept++;
+
+        // performed against reset values, so accept stays 0
+        wait_status_ready(what);
+        reg_read(R_CONTROL, value);
+        if (value != 32'h0)
+          fail($sformatf("%s: CONTROL reads %08h after initialization, expected 00000000", what, value));
+        wait_cycles(50);
+        if (s_cmd_ready || cmd_ready_rise >= release_cycle)
+          fail($sformatf("%s: cmd_ready rose at cycle %0d, %0d cycles after the release, with CONTROL.accept 0",
+                         what, cmd_ready_rise, cmd_ready_rise - release_cycle));
+
+        reg_write(R_CONTROL, 32'h1);
+        waited = 0;
+        while (!s_cmd_ready) begin
+          @(tick);
+          if (++waited > 200)
+            fail($sformatf("%s: cmd_ready stays low after CONTROL.accept is written 1", what));
+        end
+      end
+    $display("reg_write_across_reset: %0d resets across the access, lengths 60, 11, 5 and 4 cycles", swept);
+  endtask
+
+  // COMMANDS read across a core reset at every clk offset of the access, after five commands
+  task automatic five_commands(int round);
+    for (int i = 0; i < 5; i++)
+      void'(push((i % 2 == 0) ? OP_WRITE : OP_READ, block(set_granule(160, i % 4, (round + 7 * i) % 256, i), 4 * i),
+                 4, 0));
+    finish_all("five commands");
+  endtask
+
+  task automatic case_reg_read_across_reset();
+    int lengths [4] = '{60, 11, 5, 4};
+    logic [31:0] value;
+    int span;
+    int swept;
+    int round;
+
+    watchdog = cycle + 1000000;
+    round = 0;
+    five_commands(round++);
+    reg_read(R_COMMANDS, value);
+    span = access_span();
+    if (value != 32'd5)
+      fail($sformatf("reg_read_across_reset: COMMANDS reads %0d after five commands without a reset", value));
+    $display("reg_read_across_reset: a read of COMMANDS spans %0d clk cycles from reg_req to reg_ack", span);
+
+    swept = 0;
+    foreach (lengths[l])
+      for (int offset = 0; offset <= span + 2; offset++) begin
+        bit crossed;
+        string what;
+        int waited;
+
+        what = $sformatf("reg_read_across_reset: COMMANDS, rst_n low %0d cycles from clk edge %0d after reg_req rose",
+                         lengths[l], offset + 1);
+        five_commands(round++);
+        access_across_reset(1'b0, R_COMMANDS, offset, lengths[l], what, crossed, value);
+        if (crossed) begin
+          swept++;
+          if (value != 32'd0)
+            fail($sformatf("%s: read returned %0d, expected 0", what, value));
+        end
+        waited = 0;
+        while (!s_cmd_ready) begin
+          @(tick);
+          if (++waited > 2000)
+            fail($sformatf("%s: cmd_ready never rose after the reset", what));
+        end
+        if (!crossed)
+          break;
+      end
+    $display("reg_read_across_reset: %0d resets across the access, lengths 60, 11, 5 and 4 cycles", swept);
+  endtask
+
+  // Both resets low from time 0 with clk stopped. The access is raised two reg_clk cycles after reg_rst_n rises,
+  // clk starts 30 reg_clk cycles later at a phase the seed picks, and rst_n rises 6 clk cycles after that.
+  task automatic case_power_up(bit write);
+    string what;
+    logic [31:0] value;
+    real phase_ns;
+    longint release_cycle;
+
+    what = write ? "power_up_control_write: CONTROL = 0 raised before clk runs" :
+                   "power_up_status_read: STATUS read raised before clk runs";
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    if (trace_on) begin
+      $display("EVENT 0 reset core begin");
+      $display("EVENT 0 reset reg begin");
+    end
+    repeat (5) @(posedge reg_clk);
+    #2.1;
+    reg_rst_n = 1'b1;
+    if (trace_on)
+      $display("EVENT 0 reset reg end");
+    repeat (1) @(posedge reg_clk);
+    reg_what = what;
+    reg_raise(write, write ? R_CONTROL : R_STATUS, 32'h0);
+
+    phase_ns = real'(random_range(0, 99)) * 0.1;
+    repeat (30) @(posedge reg_clk);
+    #(phase_ns);
+    clk_held = 1'b0;
+    repeat (6) @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    if (trace_on)
+      $display("EVENT %0d reset core end", cycle);
+    $display("%s: clk started %0.1f ns after a reg_clk edge, rst_n released at %0.3f ns", what, phase_ns,
+             $realtime);
+
+    reg_wait_ack(RESET_ACK_LIMIT, what);
+    value = reg_value;
+    reg_what = "register access";
+    reg_drop();
+    if (!write && value != 32'h0)
+      fail($sformatf("%s: read returned %08h, expected the reset value 00000000", what, value));
+    wait_status_ready(what);
+    if (write) begin
+      reg_read(R_CONTROL, value);
+      if (value != 32'h0)
+        fail($sformatf("%s: CONTROL reads %08h after initialization, expected 00000000", what, value));
+      wait_cycles(50);
+      if (s_cmd_ready || cmd_ready_rise >= release_cycle)
+        fail($sformatf("%s: cmd_ready rose at cycle %0d with CONTROL.accept 0", what, cmd_ready_rise));
+      reg_write(R_CONTROL, 32'h1);
+    end
+    while (!s_cmd_ready)
+      @(tick);
+  endtask
+
+  // STATUS read in the first 200 clk cycles after core resets of 4 to 11 cycles; ready 0 makes idle 0 too
+  task automatic case_status_during_init();
+    int starts [3] = '{0, 5, 13};
+    logic [31:0] value;
+    int reads;
+    int during;
+
+    reads = 0;
+    during = 0;
+    reg_read(R_STATUS, value);
+    if (value != 32'h3)
+      fail($sformatf("status_during_init: STATUS reads %08h when idle after power-up, expected 00000003", value));
+    for (int low_cycles = 4; low_cycles <= 11; low_cycles++)
+      foreach (starts[s]) begin
+        longint release_cycle;
+        int waited;
+
+        core_reset_pulse(low_cycles);
+        release_cycle = reset_end_cycle;
+        wait_cycles(starts[s]);
+        while (cycle - release_cycle < 200) begin
+          reg_read(R_STATUS, value);
+          reads++;
+          if (value != (value[0] ? 32'h3 : 32'h0))
+            fail($sformatf("status_during_init: STATUS reads %08h, raised %0d clk cycles after a %0d-cycle core reset, expected 00000000 during initialization or 00000003 once idle",
+                           value, reg_raise_cycle - release_cycle, low_cycles));
+          if (!value[0])
+            during++;
+        end
+        waited = 0;
+        while (!s_cmd_ready) begin
+          @(tick);
+          if (++waited > 2000)
+            fail($sformatf("status_during_init: cmd_ready never rose after a %0d-cycle core reset", low_cycles));
+        end
+        reg_read(R_STATUS, value);
+        if (value != 32'h3)
+          fail($sformatf("status_during_init: STATUS reads %08h when idle after a %0d-cycle core reset, expected 00000003",
+                         value, low_cycles));
+      end
+    $display("status_during_init: %0d reads after 24 core resets, %0d of them with ready 0", reads, during);
+  endtask
+
+  // decisions that the back end waits on before taking: first decisions other than hold and reject, and releases
+  function automatic bit final_decision(logic [95:0] word);
+    return !word[61] && !word[3] && (word[2] || word[1:0] != V_HOLD);
+  endfunction
+
+  // the completions offered so far are taken, each within `limit` cycles of its offer
+  task automatic expect_completions_taken(int ids [$], int limit, string what);
+    foreach (ids[i])
+      while (pieces[ids[i]].complete_cycle < 0) begin
+        @(tick);
+        if (cpl_valid && current_completion >= 0 && cycle - pieces[current_completion].offer_cycle > limit)
+          fail($sformatf("%s: completion of %s offered at cycle %0d not taken within %0d cycles while dec_ready is low; %0d of %0d taken",
+                         what, piece_text(current_completion), pieces[current_completion].offer_cycle, limit, i,
+                         ids.size()));
+      end
+  endtask
+
+  // Pieces in `count` sets are issued, `held` of them with a piece held behind, then dec_ready goes low and a
+  // read to another set waits at the port. Their completions are offered back to back 40 cycles later.
+  task automatic stall_round(int region, int count, int held, string what);
+    int issued [$];
+    int behind [$];
+    int waiting;
+    int waited;
+
+    finish_all(what);
+    for (int i = 0; i < count; i++) begin
+      int id;
+      logic [1:0] op;
+      op = (held > 0 && i % (count / held) == 0 && behind.size() < held) ? OP_WRITE : OP_READ;
+      id = push(op, block(set_granule(region, i % 4, 3 + 5 * i, 0), 0), op == OP_WRITE ? 8 : 2, -1);
+      issued.push_back(id);
+      expect_first(id, V_ISSUE, -1, {what, " piece before the stall"});
+      if (op == OP_WRITE) begin
+        id = push((behind.size() % 2 == 0) ? OP_WRITE : OP_TRIM, block(set_granule(region, i % 4, 3 + 5 * i, 0), 2), 4,
+                  -1);
+        behind.push_back(id);
+        expect_first(id, V_HOLD, -1, {what, " piece behind a write"});
+      end
+    end
+
+    // first decision of the last read left waiting at the port
+    @(tick);
+    dec_ready = 1'b0;
+    waiting = push(OP_READ, block(set_granule(region, 1, 250, 0), 0), 2, -1);
+    waited = 0;
+    while (pieces[waiting].accept_cycle < 0 || !s_dec_valid) begin
+      @(tick);
+      if (++waited > 200)
+        break;
+    end
+    wait_cycles(40);
+    foreach (issued[i])
+      complete(issued[i]);
+    expect_completions_taken(issued, 200, what);
+    $display("%s: %0d completions taken with dec_ready low, the last at cycle %0d, %0d held pieces behind them",
+             what, count, pieces[issued[count - 1]].complete_cycle, held);
+
+    @(tick);
+    dec_ready = 1'b1;
+    expect_first(waiting, V_ISSUE, -1, {what, " read after the stall"});
+    foreach (behind[i])
+      expect_release(behind[i], V_ISSUE, -1, -1, {what, " piece behind a completed write"});
+    finish_all(what);
+  endtask
+
+  task automatic case_decision_stall_completions();
+    stall_round(161, 24, 0, "decision_stall_completions");
+  endtask
+
+  task automatic case_decision_stall_releases();
+    stall_round(162, 32, 8, "decision_stall_releases round of 32");
+    stall_round(163, 40, 10, "decision_stall_releases round of 40");
+    stall_round(164, 40, 20, "decision_stall_releases round of 40 with 20 held");
+  endtask
+
+  // A back end that works on one piece at a time for 50 to 400 cycles and holds the next final decision at the
+  // port until then. Other decisions are taken at once.
+  task automatic case_decision_stall_back_end();
+    int rounds;
+    int commands;
+    logic [42:0] pool [16];
+
+    rounds = 6;
+    commands = 200;
+    watchdog = cycle + 2000000;
+    for (int round = 0; round < rounds; round++) begin
+      int first;
+      int oldest;
+      int issued;
+      int holds;
+      longint start;
+      longint last_transfer;
+
+      finish_all("decision_stall_back_end");
+      foreach (pool[g])
+        pool[g] = set_granule(170 + round, g % 4, 16 * g + round, 0);
+      first = pushed;
+      oldest = first;
+      issued = 0;
+      start = cycle;
+      last_transfer = cycle;
+      forever begin
+        bit busy;
+        @(tick);
+
+        if (issued < commands && command_queue.size() < 2) begin
+          int offset;
+          logic [1:0] op;
+          offset = random_range(0, 31);
+          op = (random_range(0, 99) < 45) ? OP_READ : (random_range(0, 99) < 65) ? OP_WRITE : OP_TRIM;
+          void'(push(op, block(pool[random_range(0, 15)], offset), random_range(1, 32), random_range(49, 399)));
+          issued++;
+        end
+
+        while (oldest < pushed && gone(oldest))
+          oldest++;
+        busy = 1'b0;
+        for (int id = oldest; id < pushed; id++)
+          if (pieces[id].state == ST_FINAL)
+            busy = 1'b1;
+        dec_ready = !(s_dec_valid && final_decision(s_dec_data) && busy);
+
+        if (cmd_taken || cpl_taken || dec_taken)
+          last_transfer = cycle;
+        if (issued == commands && oldest == pushed)
+          break;
+        if (cycle - last_transfer >= 5000)
+          fail($sformatf("decision_stall_back_end round %0d: no transfer for 5000 cycles after %0d of %0d commands, %0d pieces outstanding, cpl_ready %b, dec_valid %b",
+                         round, accepted - first, commands, pushed - oldest, s_cpl_ready, s_dec_valid));
+      end
+      dec_ready = 1'b1;
+      holds = 0;
+      for (int id = first; id < pushed; id++)
+        holds += int'(pieces[id].held);
+      $display("decision_stall_back_end round %0d: %0d commands, %0d held, retired in %0d cycles", round, commands,
+               holds, cycle - start);
+    end
+  endtask
+
+  // Pairs of pieces over the same two granules, the second held on the first, one command offered every cycle
+  // and each piece completed on the first edge after its final verdict. With `reads`, the first of a pair is a
+  // write over part of the blocks and the second a read of all of them.
+  task automatic held_pair_rate(string name, string figure, bit reads);
+    int total;
+    int first;
+    int last;
+    int holds;
+    longint first_completion;
+    longint last_completion;
+    logic [42:0] recent [$];
+    real per_command;
+    real per_completion;
+
+    total = 6000;
+    watchdog = cycle + 200000;
+    finish_all(name);
+    first = pushed;
+    for (int pair = 0; pair < total / 2; pair++) begin
+      logic [42:0] granule;
+      logic [47:0] lba;
+      bit clash;
+      do begin
+        granule = {25'd180, 18'(random64())};
+        clash = 1'b0;
+        foreach (recent[r])
+          if (granule + 43'd1 >= recent[r] && granule <= recent[r] + 43'd1)
+            clash = 1'b1;
+      end while (clash);
+      recent.push_back(granule);
+      if (recent.size() > 32)
+        void'(recent.pop_front());
+      lba = block(granule, random_range(1, 31));
+      if (reads) begin
+        int length;
+        int start;
+        length = random_range(1, 31);
+        start = random_range(0, 32 - length);
+        void'(push(OP_WRITE, lba + 48'(start), length, 0));
+        void'(push(OP_READ, lba, 32, 0));
+      end else begin
+        void'(push((random_range(0, 1) == 0) ? OP_WRITE : OP_TRIM, lba, 32, 0));
+        void'(push(OP_WRITE, lba, 32, 0));
+      end
+    end
+    last = pushed - 1;
+    for (int id = first; id <= last; id++)
+      wait_retired(id, 20000);
+
+    holds = 0;
+    first_completion = pieces[first].complete_cycle;
+    last_completion = pieces[first].complete_cycle;
+    for (int id = first; id <= last; id++) begin
+      holds += int'(pieces[id].held);
+      if (pieces[id].complete_cycle < first_completion)
+        first_completion = pieces[id].complete_cycle;
+      if (pieces[id].complete_cycle > last_completion)
+        last_completion = pieces[id].complete_cycle;
+    end
+    per_command = real'(pieces[last].accept_cycle - pieces[first].accept_cycle) / real'(total - 1);
+    per_completion = real'(last_completion - first_completion) / real'(total - 1);
+    $display("%s: %0d commands, %0d of them held, accepted from cycle %0d to %0d, completed from %0d to %0d", name,
+             total, holds, pieces[first].accept_cycle, pieces[last].accept_cycle, first_completion, last_completion);
+    $display("FIGURE %s_cycles_per_command %0.3f", figure, per_command);
+    $display("FIGURE %s_cycles_per_completion %0.3f", figure, per_completion);
+    if (per_command > 4.0 || per_completion > 4.0)
+      fail($sformatf("%s: %0.3f cycles a command and %0.3f a completion, the interface allows 4.0", name,
+                     per_command, per_completion));
+  endtask
+
+  task automatic case_held_pairs_rate();
+    held_pair_rate("held_pairs_rate", "held_pairs", 1'b0);
+  endtask
+
+  task automatic case_held_reads_rate();
+    held_pair_rate("held_reads_rate", "held_reads", 1'b1);
   endtask

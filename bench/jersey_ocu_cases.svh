@@ -1316,3 +1316,81 @@
                pieces[id].held ? {", release ", verdict_text(pieces[id].release_verdict,
                                                             pieces[id].release_source - first)} : "");
   endtask
+
+  // Pairs of pieces over the same two granules, the second held on the first, one command offered every cycle
+  // and each piece completed on the first edge after its final verdict. With `reads`, the first of a pair is a
+  // write over part of the blocks and the second a read of all of them.
+  task automatic held_pair_rate(string name, string figure, bit reads);
+    int total;
+    int first;
+    int last;
+    int holds;
+    longint first_completion;
+    longint last_completion;
+    logic [42:0] recent [$];
+    real per_command;
+    real per_completion;
+
+    total = 6000;
+    watchdog = cycle + 200000;
+    finish_all(name);
+    first = pushed;
+    for (int pair = 0; pair < total / 2; pair++) begin
+      logic [42:0] granule;
+      logic [47:0] lba;
+      bit clash;
+      do begin
+        granule = {25'd180, 18'(random64())};
+        clash = 1'b0;
+        foreach (recent[r])
+          if (granule + 43'd1 >= recent[r] && granule <= recent[r] + 43'd1)
+            clash = 1'b1;
+      end while (clash);
+      recent.push_back(granule);
+      if (recent.size() > 32)
+        void'(recent.pop_front());
+      lba = block(granule, random_range(1, 31));
+      if (reads) begin
+        int length;
+        int start;
+        length = random_range(1, 31);
+        start = random_range(0, 32 - length);
+        void'(push(OP_WRITE, lba + 48'(start), length, 0));
+        void'(push(OP_READ, lba, 32, 0));
+      end else begin
+        void'(push((random_range(0, 1) == 0) ? OP_WRITE : OP_TRIM, lba, 32, 0));
+        void'(push(OP_WRITE, lba, 32, 0));
+      end
+    end
+    last = pushed - 1;
+    for (int id = first; id <= last; id++)
+      wait_retired(id, 20000);
+
+    holds = 0;
+    first_completion = pieces[first].complete_cycle;
+    last_completion = pieces[first].complete_cycle;
+    for (int id = first; id <= last; id++) begin
+      holds += int'(pieces[id].held);
+      if (pieces[id].complete_cycle < first_completion)
+        first_completion = pieces[id].complete_cycle;
+      if (pieces[id].complete_cycle > last_completion)
+        last_completion = pieces[id].complete_cycle;
+    end
+    per_command = real'(pieces[last].accept_cycle - pieces[first].accept_cycle) / real'(total - 1);
+    per_completion = real'(last_completion - first_completion) / real'(total - 1);
+    $display("%s: %0d commands, %0d of them held, accepted from cycle %0d to %0d, completed from %0d to %0d", name,
+             total, holds, pieces[first].accept_cycle, pieces[last].accept_cycle, first_completion, last_completion);
+    $display("FIGURE %s_cycles_per_command %0.3f", figure, per_command);
+    $display("FIGURE %s_cycles_per_completion %0.3f", figure, per_completion);
+    if (per_command > 4.0 || per_completion > 4.0)
+      fail($sformatf("%s: %0.3f cycles a command and %0.3f a completion, the interface allows 4.0", name,
+                     per_command, per_completion));
+  endtask
+
+  task automatic case_held_pairs_rate();
+    held_pair_rate("held_pairs_rate", "held_pairs", 1'b0);
+  endtask
+
+  task automatic case_held_reads_rate();
+    held_pair_rate("held_reads_rate", "held_reads", 1'b1);
+  endtask

@@ -727,6 +727,8 @@ module jersey_ocu_cases_tb;
       "reset_every_bank": case_reset_every_bank();
       "two_granule_removes_clear": case_two_granule_removes_clear();
       "every_set": case_every_set();
+      "held_pairs_rate": case_held_pairs_rate();
+      "held_reads_rate": case_held_reads_rate();
       default: play_file(name, {"tests/cases/release2/", name, ".txt"});
     endcase
     finish_all(name);

@@ -8,7 +8,7 @@ CASES_TB_INC := bench/jersey_ocu_cases.svh
 
 CASES_RUNS ?= case=same_set case=remove_distance case=age_order case=folded_replay case=latency,seed=1 \
               case=one_bank,seed=2 case=reset_clears_index case=reset_every_bank,seed=3 case=two_granule_removes_clear \
-              case=every_set case=latency_after_waits
+              case=every_set case=latency_after_waits case=held_pairs_rate,seed=4 case=held_reads_rate,seed=5
 
 # every case file of the pipeline model is a run of its own, named by the file
 CASES_FILES := $(basename $(notdir $(wildcard tests/cases/release2/*.txt)))

@@ -678,7 +678,9 @@ in state decided becomes completing, and a remove request goes to the top with
 the location and the head waiter as fold slot. Any other state drops the
 completion with the pulse ``err_free``, ``err_held`` or ``err_duplicate``. A
 check needs a remove credit and a free walk place, which it reserves. The slot
-stays allocated until the walk ends (design review, R1).
+stays allocated until the walk ends (design review, R1). The walk frees the
+record at its first step, so a second completion checked during the walk sets
+``err_free``.
 
 Folded replay
 ~~~~~~~~~~~~~
@@ -698,14 +700,22 @@ which rewrites F's link word, and the rest of S's list would otherwise be lost
 Walk queue
 ~~~~~~~~~~
 
-The walk engine runs beside result processing and never holds it up. For the
-item at the head of the walk queue, it reads the head of S's record. It follows
-the list, replaying each waiter except a folded one, for which it continues at
-the saved next pointer. Each replay request reads the waiter's link word and
-record, and waits for a replay credit. At the end it reads S's link word for
-the tag and opcode, writes S's record free, returns S to the free map and sends
-the retire decision. The list of S is complete by then, because all lookups
-that saw S were processed before S's remove result.
+The walk engine runs beside result processing and never holds it up. Its first
+step for the item at the head of the walk queue reads S's record and link
+word, keeps the head, tag and opcode, and writes the record free, since no
+lookup can name S after its remove result. The walk then follows the list,
+replaying each waiter except a folded one, for which it continues at the saved
+next pointer. Each replay request reads the waiter's link word and record, and
+waits for a replay credit. The step that finds no further waiter returns S to
+the free map and sends the retire decision, so every step holds the decision
+output. The list of S is complete by then, because all lookups that saw S were
+processed before S's remove result.
+
+A step takes two cycles, one for its grant and one for its read data. A pair
+whose second piece is held on a two-granule first costs three steps, the first
+piece's head and waiter steps and the second piece's head, which is six cycles
+for two commands. A separate end step made it eight, exactly the 4.0 target,
+and lost cycles to conflicts put the pair workload at 4.66 cycles a command.
 
 The walk needs replay credits, which return only when the top issues replays,
 which needs result credits, which return only as results are processed. In the

@@ -45,9 +45,8 @@ module ocu_retire (
 
   localparam int WALK_DEPTH = 8;
   localparam int REPLAY_CREDITS = 4;
-  localparam logic [1:0] STEP_HEAD = 2'd0;
-  localparam logic [1:0] STEP_WAITER = 2'd1;
-  localparam logic [1:0] STEP_END = 2'd2;
+  localparam logic STEP_HEAD = 1'b0;
+  localparam logic STEP_WAITER = 1'b1;
   localparam logic [2:0] STATE_HELD = 3'd1;
   localparam logic [2:0] STATE_COMPLETING = 3'd3;
 
@@ -64,7 +63,7 @@ module ocu_retire (
   logic        item_next_valid;
   logic [9:0]  item_next_slot;
 
-  logic [1:0]  step;
+  logic        step;
   logic        in_flight;
   logic [9:0]  current;
   logic [2:0]  credits;
@@ -124,7 +123,8 @@ module ocu_retire (
     end
   end
 
-  // the head step takes the retire decision's credit and ends the walk at once when no waiter is left
+  // the head step takes the retire decision's credit and frees the record, since no lookup can name the
+  // slot after its remove result. A waiter step holds the decision port in case it turns out to be the last.
   always_comb begin
     request = 1'b0;
     request_decision = 1'b0;
@@ -134,33 +134,26 @@ module ocu_retire (
     write_own = 1'b0;
     slot = item_slot;
     if (!in_flight && count != '0) begin
-      case (step)
-        STEP_HEAD: begin
-          request = decision_available;
-          request_decision = 1'b1;
-          request_emit = 1'b1;
-          read_own = 1'b1;
-          read_link = 1'b1;
-          write_own = 1'b1;
-        end
-        STEP_WAITER: begin
-          request = credits != '0;
-          read_own = 1'b1;
-          read_link = 1'b1;
-          slot = current;
-        end
-        default: begin
-          request = 1'b1;
-          request_emit = 1'b1;
-          write_own = 1'b1;
-        end
-      endcase
+      if (step == STEP_HEAD) begin
+        request = decision_available;
+        request_decision = 1'b1;
+        request_emit = 1'b1;
+        read_own = 1'b1;
+        read_link = 1'b1;
+        write_own = 1'b1;
+      end else begin
+        request = credits != '0;
+        request_emit = 1'b1;
+        read_own = 1'b1;
+        read_link = 1'b1;
+        slot = current;
+      end
     end
   end
 
   // the folded waiter was replayed with the remove, so its saved next is taken instead
   assign step_done = in_flight;
-  assign ending = step_done & ((step == STEP_END) | ((step == STEP_HEAD) & ~next_valid));
+  assign ending = step_done & ~next_valid;
   assign next_valid_raw = (step == STEP_HEAD) ? own_head[0] : own_link[0];
   assign next_slot_raw = (step == STEP_HEAD) ? own_head[10:1] : own_link[10:1];
   assign skip = item_fold_taken & next_valid_raw & (next_slot_raw == item_fold_slot);
@@ -177,10 +170,8 @@ module ocu_retire (
       end else if (step_done) begin
         in_flight <= 1'b0;
       end
-      if (ending) begin
-        step <= STEP_HEAD;
-      end else if (step_done) begin
-        step <= next_valid ? STEP_WAITER : STEP_END;
+      if (step_done) begin
+        step <= next_valid ? STEP_WAITER : STEP_HEAD;
       end
     end
   end
@@ -229,8 +220,8 @@ module ocu_retire (
     rpl_opcode <= own_link[28:27];
   end
 
-  // end of the walk: free the slot, then retire
-  assign write_own_enable = ending;
+  // record freed at the head, slot returned and retired at the end
+  assign write_own_enable = step_done & (step == STEP_HEAD);
   assign write_own_record = '0;
   assign decision_valid = ending;
   always_comb begin

@@ -634,6 +634,9 @@ accesses need one macro. All accesses to the records and links go through
 one record pipeline, which forwards from its later stages to a read of the same
 slot and makes each read-modify-write atomic. A cycle in which two accesses
 need one macro stalls one of them, alternating so that neither waits for long.
+A walk step is the exception. It goes ahead of a result that needs its macro or
+the decision output unless the walk was granted in the cycle before, because
+the walk's steps bound the completion rate (see Walk queue).
 
 .. list-table::
    :header-rows: 1
@@ -700,16 +703,16 @@ which rewrites F's link word, and the rest of S's list would otherwise be lost
 Walk queue
 ~~~~~~~~~~
 
-The walk engine runs beside result processing and never holds it up. Its first
-step for the item at the head of the walk queue reads S's record and link
-word, keeps the head, tag and opcode, and writes the record free, since no
-lookup can name S after its remove result. The walk then follows the list,
-replaying each waiter except a folded one, for which it continues at the saved
-next pointer. Each replay request reads the waiter's link word and record, and
-waits for a replay credit. The step that finds no further waiter returns S to
-the free map and sends the retire decision, so every step holds the decision
-output. The list of S is complete by then, because all lookups that saw S were
-processed before S's remove result.
+The walk engine runs beside result processing and delays a result by at most a
+cycle. Its first step for the item at the head of the walk queue reads S's
+record and link word, keeps the head, tag and opcode, and writes the record
+free, since no lookup can name S after its remove result. The walk then
+follows the list, replaying each waiter except a folded one, for which it
+continues at the saved next pointer. Each replay request reads the waiter's
+link word and record, and waits for a replay credit. The step that finds no
+further waiter returns S to the free map and sends the retire decision, so
+every step holds the decision output. The list of S is complete by then,
+because all lookups that saw S were processed before S's remove result.
 
 A step takes two cycles, one for its grant and one for its read data. A pair
 whose second piece is held on a two-granule first costs three steps, the first

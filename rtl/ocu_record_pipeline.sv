@@ -71,6 +71,7 @@ module ocu_record_pipeline (
   logic check_ready;
   logic walk_ready;
   logic result_first;
+  logic walk_first;
   logic check_candidate;
   logic walk_candidate;
   logic background_turn;
@@ -82,6 +83,7 @@ module ocu_record_pipeline (
   logic [9:0] stage_blocker_slot;
   logic [9:0] stage_own_slot;
   logic       stage_background_valid;
+  logic       stage_walk_valid;
   logic       stage_write_background;
   logic [9:0] stage_background_slot;
   logic [9:0] background_slot;
@@ -170,26 +172,23 @@ module ocu_record_pipeline (
                     & ~((walk_read_own & record_drain_demand[walk_slot[1:0]])
                       | (walk_read_link & link_drain_demand[walk_slot[1:0]]));
 
-  // a background group that lost to a conflicting result goes first next time; the walk
-  // asks at most every other cycle, so it goes ahead of the completion check
+  // a check that lost to a conflicting result goes first next time. The walk goes ahead of a conflicting
+  // result, since its steps bound the completion rate, but never in two cycles running.
   assign result_first = result_continue | ~background_turn;
+  assign walk_first = ~result_continue & ~stage_walk_valid;
 
   always_comb begin
     check_candidate = check_ready;
     walk_candidate = walk_ready;
     if (result_first && result_ready) begin
       check_candidate = check_ready & check_fits;
-      walk_candidate = walk_ready & walk_fits;
+      walk_candidate = walk_ready & (walk_fits | walk_first);
     end
     walk_grant = walk_candidate;
     check_grant = check_candidate & ~walk_candidate;
-    if (result_first) begin
-      result_grant = result_ready;
-    end else begin
-      result_grant = result_ready
-                   & ~(check_grant & ~check_fits)
-                   & ~(walk_grant & ~walk_fits);
-    end
+    result_grant = result_ready
+                 & ~(check_grant & ~check_fits)
+                 & ~(walk_grant & ~walk_fits);
   end
 
   always_ff @(posedge clk) begin
@@ -214,6 +213,7 @@ module ocu_record_pipeline (
       stage_write_own <= 1'b0;
       stage_write_link <= 1'b0;
       stage_background_valid <= 1'b0;
+      stage_walk_valid <= 1'b0;
       stage_write_background <= 1'b0;
     end else begin
       stage_result_valid <= result_grant;
@@ -221,6 +221,7 @@ module ocu_record_pipeline (
       stage_write_own <= result_grant & result_write_own;
       stage_write_link <= result_grant & result_write_link;
       stage_background_valid <= check_grant | walk_grant;
+      stage_walk_valid <= walk_grant;
       stage_write_background <= check_grant | (walk_grant & walk_write_own);
     end
   end

@@ -634,6 +634,9 @@ accesses need one macro. All accesses to the records and links go through
 one record pipeline, which forwards from its later stages to a read of the same
 slot and makes each read-modify-write atomic. A cycle in which two accesses
 need one macro stalls one of them, alternating so that neither waits for long.
+A walk step is the exception. It goes ahead of a result that needs its macro or
+the decision output unless the walk was granted in the cycle before, because
+the walk's steps bound the completion rate (see Walk queue).
 
 .. list-table::
    :header-rows: 1
@@ -679,7 +682,9 @@ in state decided becomes completing, and a remove request goes to the top with
 the location and the head waiter as fold slot. Any other state drops the
 completion with the pulse ``err_free``, ``err_held`` or ``err_duplicate``. A
 check needs a remove credit and a free walk place, which it reserves. The slot
-stays allocated until the walk ends (design review, R1).
+stays allocated until the walk ends (design review, R1). The walk frees the
+record at its first step, so a second completion checked during the walk sets
+``err_free``.
 
 Folded replay
 ~~~~~~~~~~~~~
@@ -699,15 +704,23 @@ which rewrites F's link word, and the rest of S's list would otherwise be lost
 Walk queue
 ~~~~~~~~~~
 
-The walk engine runs beside result processing and never holds it up. For the
-item at the head of the walk queue, it reads the head of S's record. It follows
-the list, replaying each waiter except a folded one, for which it continues at
-the saved next pointer. Each replay request reads the waiter's link word and
-record, and waits for a replay credit. At the end it reads S's link word for
-the tag and opcode, writes S's record free, returns S to the free map and sends
-the retire decision, or defers it (see Decision places). The list of S is
+The walk engine runs beside result processing and delays a result by at most a
+cycle. Its first step for the item at the head of the walk queue reads S's
+record and link word, keeps the head, tag and opcode, and writes the record
+free, since no lookup can name S after its remove result, or retiring when the
+walk holds no decision place (see Decision places). The walk then follows the
+list, replaying each waiter except a folded one, for which it continues at the
+saved next pointer. Each replay request reads the waiter's link word and
+record, and waits for a replay credit. The step that finds no further waiter
+returns S to the free map and sends the retire decision, so every step of a
+walk that holds a place also holds the decision output. The list of S is
 complete by then, because all lookups that saw S were processed before S's
 remove result.
+
+A step takes two cycles, one for its grant and one for its read data. A pair
+whose second piece is held on a two-granule first costs three steps, the first
+piece's head and waiter steps and the second piece's head, which is six cycles
+for two commands.
 
 The walk needs replay credits, which return only when the top issues replays,
 which needs result credits, which return only as results are processed. In the
@@ -752,9 +765,10 @@ record cycles for the pops.
 
 A release or retire that finds no place is deferred. A released piece becomes
 releasing and is pushed on the release stack, linked through the next field of
-its link word, which the walk no longer needs. A walk that ends without a
-place marks its piece retiring and pushes it on the retire stack, linked
-through the head field of its record, and the slot stays allocated. Once more
+its link word, which the walk no longer needs. A walk whose head step
+finds no place writes its piece's record retiring and pushes the piece on the
+retire stack, linked through the head field of the record, and the slot stays
+allocated. Once more
 than 13 places are free, result processing pops the release stack ahead of the
 next result, and the walk pops the retire stack ahead of the next walk item.
 A pop reads the link word for the tag and opcode, sends the decision, and

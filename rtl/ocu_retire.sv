@@ -45,9 +45,8 @@ module ocu_retire (
 
   localparam int WALK_DEPTH = 8;
   localparam int REPLAY_CREDITS = 4;
-  localparam logic [1:0] STEP_HEAD = 2'd0;
-  localparam logic [1:0] STEP_WAITER = 2'd1;
-  localparam logic [1:0] STEP_END = 2'd2;
+  localparam logic STEP_HEAD = 1'b0;
+  localparam logic STEP_WAITER = 1'b1;
   localparam logic [2:0] STATE_HELD = 3'd1;
   localparam logic [2:0] STATE_COMPLETING = 3'd3;
   localparam logic [2:0] STATE_RETIRING = 3'd5;
@@ -65,7 +64,7 @@ module ocu_retire (
   logic        item_next_valid;
   logic [9:0]  item_next_slot;
 
-  logic [1:0]  step;
+  logic        step;
   logic        in_flight;
   logic [9:0]  current;
   logic [2:0]  credits;
@@ -84,6 +83,7 @@ module ocu_retire (
   logic        drain_start;
   logic        walk_done;
   logic        drain_done;
+  logic        head_done;
   logic [9:0]  retire_top;
   logic        retire_top_valid;
 
@@ -132,9 +132,10 @@ module ocu_retire (
     end
   end
 
-  // a walk never waits for a decision place: the head step takes one only while places are free beyond those kept
-  // for first decisions, a walk without one ends by pushing its piece on the retire stack, and the stack is popped
-  // ahead of the next walk once places are free again
+  // the head step frees the record, since no lookup can name the slot after its remove result, and a waiter step
+  // holds the decision port in case it is the last. The head step takes a decision place only while more than the
+  // first-decision window is free; without one it makes the record retiring and pushes the piece on the retire
+  // stack, which is popped ahead of the next walk once places are free again
   assign drain_start = retire_top_valid & release_room & (step == STEP_HEAD);
 
   always_comb begin
@@ -154,27 +155,20 @@ module ocu_retire (
       write_own = 1'b1;
       slot = retire_top;
     end else if (!in_flight && count != '0) begin
-      case (step)
-        STEP_HEAD: begin
-          request = 1'b1;
-          request_decision = release_room;
-          request_emit = release_room;
-          read_own = 1'b1;
-          read_link = 1'b1;
-          write_own = 1'b1;
-        end
-        STEP_WAITER: begin
-          request = credits != '0;
-          read_own = 1'b1;
-          read_link = 1'b1;
-          slot = current;
-        end
-        default: begin
-          request = 1'b1;
-          request_emit = holds_place;
-          write_own = 1'b1;
-        end
-      endcase
+      if (step == STEP_HEAD) begin
+        request = 1'b1;
+        request_decision = release_room;
+        request_emit = release_room;
+        read_own = 1'b1;
+        read_link = 1'b1;
+        write_own = 1'b1;
+      end else begin
+        request = credits != '0;
+        request_emit = holds_place;
+        read_own = 1'b1;
+        read_link = 1'b1;
+        slot = current;
+      end
     end
   end
 
@@ -182,7 +176,8 @@ module ocu_retire (
   assign step_done = in_flight;
   assign walk_done = in_flight & ~draining;
   assign drain_done = in_flight & draining;
-  assign ending = walk_done & ((step == STEP_END) | ((step == STEP_HEAD) & ~next_valid));
+  assign head_done = walk_done & (step == STEP_HEAD);
+  assign ending = walk_done & ~next_valid;
   assign next_valid_raw = (step == STEP_HEAD) ? own_head[0] : own_link[0];
   assign next_slot_raw = (step == STEP_HEAD) ? own_head[10:1] : own_link[10:1];
   assign skip = item_fold_taken & next_valid_raw & (next_slot_raw == item_fold_slot);
@@ -199,10 +194,8 @@ module ocu_retire (
       end else if (step_done) begin
         in_flight <= 1'b0;
       end
-      if (ending) begin
-        step <= STEP_HEAD;
-      end else if (walk_done) begin
-        step <= next_valid ? STEP_WAITER : STEP_END;
+      if (walk_done) begin
+        step <= next_valid ? STEP_WAITER : STEP_HEAD;
       end
     end
   end
@@ -238,7 +231,7 @@ module ocu_retire (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retire_top_valid <= 1'b0;
-    end else if (ending && !holds_place) begin
+    end else if (head_done && !holds_place) begin
       retire_top_valid <= 1'b1;
     end else if (drain_done) begin
       retire_top_valid <= own_head[0];
@@ -246,7 +239,7 @@ module ocu_retire (
   end
 
   always_ff @(posedge clk) begin
-    if (ending && !holds_place) begin
+    if (head_done && !holds_place) begin
       retire_top <= item_slot;
     end else if (drain_done) begin
       retire_top <= own_head[10:1];
@@ -284,9 +277,9 @@ module ocu_retire (
     rpl_opcode <= own_link[28:27];
   end
 
-  // end of the walk: free the slot, then retire, or push the piece on the retire stack
-  assign write_own_enable = ending | drain_done;
-  assign write_own_record = (ending && !holds_place) ? {retire_top, retire_top_valid, STATE_RETIRING, 43'b0} : '0;
+  // record freed or made retiring at the head, slot returned and retired at the end
+  assign write_own_enable = head_done | drain_done;
+  assign write_own_record = (head_done && !holds_place) ? {retire_top, retire_top_valid, STATE_RETIRING, 43'b0} : '0;
   assign decision_valid = (ending & holds_place) | drain_done;
   always_comb begin
     if (drain_done) begin

@@ -1722,6 +1722,192 @@
     end
   endtask
 
+  // Groups of four pieces in one granule each: a write (a trim in odd groups) of blocks 0 to 7, a write of 4 to
+  // 11 held behind it, and reads of 0 to 3 and 6 to 9. The first read is forwarded from the write or held on the
+  // trim, and the second is forwarded from the held write.
+  function automatic int push_groups(int region, int first_set, int groups, int delay_low, int delay_high,
+                                     longint earliest);
+    int first;
+    first = pushed;
+    for (int g = 0; g < groups; g++) begin
+      logic [42:0] granule;
+      granule = set_granule(region, g % 4, first_set + 11 * g, 0);
+      void'(push((g % 2 == 0) ? OP_WRITE : OP_TRIM, block(granule, 0), 8, random_range(delay_low, delay_high),
+                 earliest));
+      void'(push(OP_WRITE, block(granule, 4), 8, random_range(delay_low, delay_high), earliest));
+      void'(push(OP_READ, block(granule, 0), 4, random_range(delay_low, delay_high), earliest));
+      void'(push(OP_READ, block(granule, 6), 4, random_range(delay_low, delay_high), earliest));
+    end
+    return first;
+  endfunction
+
+  function automatic void check_completion_wait(int limit, string what);
+    if (cpl_valid && current_completion >= 0 && cycle - pieces[current_completion].offer_cycle > limit)
+      fail($sformatf("%s: completion of %s offered at cycle %0d not taken within %0d cycles while dec_ready is low",
+                     what, piece_text(current_completion), pieces[current_completion].offer_cycle, limit));
+  endfunction
+
+  // every piece retired and STATUS idle with no slot held
+  task automatic expect_idle(string what);
+    logic [31:0] value;
+    finish_all(what);
+    reg_read(R_STATUS, value);
+    if (value != 32'h3)
+      fail($sformatf("%s: STATUS reads %08h after every piece retired, expected 00000003", what, value));
+    reg_read(R_OCCUPANCY, value);
+    if (value != 32'h0)
+      fail($sformatf("%s: OCCUPANCY reads %08h after every piece retired, expected 00000000", what, value));
+  endtask
+
+  // Reads in 24 sets (two to a set when there are 48) are issued with dec_ready high. With dec_ready low, their
+  // completions are offered `spacing` cycles apart and 40 further commands `lag` cycles after the first
+  // completion, each as soon as cmd_ready allows.
+  task automatic stall_commands_round(int region, int reads, int spacing, int lag, string what);
+    int issued [$];
+    int first;
+    int during;
+    longint stall_start;
+
+    finish_all(what);
+    for (int i = 0; i < reads; i++)
+      issued.push_back(push(OP_READ, block(set_granule(region, i % 4, 3 + 5 * (i % 24), i / 24), 0), 2, -1));
+    foreach (issued[i])
+      expect_first(issued[i], V_ISSUE, -1, {what, " read before the stall"});
+
+    @(tick);
+    dec_ready = 1'b0;
+    stall_start = cycle;
+    foreach (issued[i])
+      complete(issued[i], stall_start + 1 + spacing * i);
+    first = push_groups(region, 130, 10, -1, -1, stall_start + 1 + lag);
+    expect_completions_taken(issued, 200, what);
+
+    // the stream keeps pressing after the last completion
+    wait_cycles(60);
+    during = 0;
+    for (int id = first; id < pushed; id++)
+      during += int'(pieces[id].accept_cycle >= 0);
+    $display("%s: %0d completions taken with dec_ready low, the last %0d cycles in, %0d of 40 commands accepted",
+             what, reads, pieces[issued[reads - 1]].complete_cycle - stall_start, during);
+
+    @(tick);
+    dec_ready = 1'b1;
+    for (int g = 0; g < 10; g++) begin
+      int id;
+      id = first + 4 * g;
+      expect_first(id, V_ISSUE, -1, {what, " write or trim of a group"});
+      expect_first(id + 1, V_HOLD, -1, {what, " write over a write or trim"});
+      expect_first(id + 2, (g % 2 == 0) ? V_FORWARD : V_HOLD, id, {what, " read inside a write or trim"});
+      expect_first(id + 3, V_FORWARD, id + 1, {what, " read inside a held write"});
+    end
+    finish_all(what);
+    for (int g = 0; g < 10; g++) begin
+      int id;
+      id = first + 4 * g;
+      expect_release(id + 1, V_ISSUE, -1, id, {what, " write over a write or trim"});
+      if (g % 2 == 1)
+        expect_release(id + 2, V_ISSUE, -1, id, {what, " read inside a trim"});
+    end
+    expect_idle(what);
+  endtask
+
+  // The last round sends enough completions first for the release and retire places to fill before the stream
+  // arrives, and keeps them coming once the first decisions have taken the rest.
+  task automatic case_decision_stall_commands();
+    stall_commands_round(190, 24, 5, 0, "decision_stall_commands together");
+    stall_commands_round(191, 24, 5, 40, "decision_stall_commands 40 cycles later");
+    stall_commands_round(192, 48, 5, 60, "decision_stall_commands 48 reads, 60 cycles later");
+  endtask
+
+  // dec_ready high for one cycle (pattern 1) or for 1 to 3 (pattern 2), then low for 24 or for 4 to 40
+  task automatic take_in_pattern(int pattern, int bursts, string what);
+    for (int burst = 0; burst < bursts; burst++) begin
+      dec_ready = 1'b1;
+      wait_cycles((pattern == 1) ? 1 : random_range(1, 3));
+      dec_ready = 1'b0;
+      repeat ((pattern == 1) ? 24 : random_range(4, 40)) begin
+        @(tick);
+        check_completion_wait(200, what);
+      end
+    end
+  endtask
+
+  // Writes in 16 sets are issued, eight of them with a write or trim held behind. With dec_ready low, the writes
+  // complete at once and 24 commands follow `lag` cycles later, so that releases and retires take their places
+  // before the first decisions fill the rest. The decisions are then taken at once (pattern 0) or in bursts, and
+  // once the first stream has drained, a second one of 24 refills the unit. Pieces complete 0 to 12 cycles after
+  // their final verdict.
+  task automatic drain_round(int region, int pattern, int lag, string what);
+    int issued [$];
+    int behind [$];
+    int first;
+    int stalled;
+    int run;
+    longint stall_start;
+    longint drain_start;
+
+    finish_all(what);
+    for (int i = 0; i < 16; i++) begin
+      logic [42:0] granule;
+      granule = set_granule(region, i % 4, 3 + 7 * i, 0);
+      issued.push_back(push(OP_WRITE, block(granule, 0), 8, -1));
+      if (i % 2 == 0)
+        behind.push_back(push((i % 4 == 0) ? OP_WRITE : OP_TRIM, block(granule, 4), 8, random_range(0, 12)));
+    end
+    foreach (issued[i])
+      expect_first(issued[i], V_ISSUE, -1, {what, " write before the stall"});
+    foreach (behind[i])
+      expect_first(behind[i], V_HOLD, -1, {what, " piece behind a write"});
+
+    @(tick);
+    dec_ready = 1'b0;
+    stall_start = cycle;
+    foreach (issued[i])
+      complete(issued[i]);
+    first = push_groups(region, 120, 6, 0, 12, stall_start + 1 + lag);
+    expect_completions_taken(issued, 200, what);
+    while (cycle - stall_start < 300) begin
+      @(tick);
+      check_completion_wait(200, what);
+    end
+    stalled = 0;
+    for (int id = first; id < pushed; id++)
+      stalled += int'(pieces[id].accept_cycle >= 0);
+
+    if (pattern == 0)
+      void'(push_groups(region, 186, 6, 0, 12, 0));
+    else begin
+      take_in_pattern(pattern, 40, what);
+      void'(push_groups(region, 186, 6, 0, 12, 0));
+      wait_cycles(100);
+      take_in_pattern(pattern, 30, what);
+    end
+
+    // then all of them, back to back
+    @(tick);
+    dec_ready = 1'b1;
+    drain_start = cycle;
+    run = 0;
+    do begin
+      @(tick);
+      run += int'(dec_taken);
+    end while (dec_taken);
+    $display("%s: %0d of 24 commands accepted in the stall, %0d decisions back to back %0d cycles in", what,
+             stalled, run, drain_start - stall_start);
+
+    finish_all(what);
+    foreach (behind[i])
+      expect_release(behind[i], V_ISSUE, -1, issued[2 * i], {what, " piece behind a completed write"});
+    expect_idle(what);
+  endtask
+
+  task automatic case_decision_queue_drain();
+    drain_round(193, 0, 60, "decision_queue_drain at once");
+    drain_round(194, 1, 60, "decision_queue_drain single cycles");
+    drain_round(195, 2, 60, "decision_queue_drain bursts");
+    drain_round(196, 1, 0, "decision_queue_drain single cycles, commands first");
+  endtask
+
   // Pairs of pieces over the same two granules, the second held on the first, one command offered every cycle
   // and each piece completed on the first edge after its final verdict. With `reads`, the first of a pair is a
   // write over part of the blocks and the second a read of all of them.

@@ -970,6 +970,8 @@ module jersey_ocu_cases_tb;
       "decision_stall_completions": case_decision_stall_completions();
       "decision_stall_releases": case_decision_stall_releases();
       "decision_stall_back_end": case_decision_stall_back_end();
+      "decision_stall_commands": case_decision_stall_commands();
+      "decision_queue_drain": case_decision_queue_drain();
       "held_pairs_rate": case_held_pairs_rate();
       "held_reads_rate": case_held_reads_rate();
       default: play_file(name, {"tests/cases/release2/", name, ".txt"});

@@ -32,7 +32,7 @@ SET_AFTER_RESET = (
     (re.compile(r"u_free_map\.(free_map\[[0-3]\]\$|fill\[|slot_push_valid\$|group_valid_q\$)|u_slot_queue\.count\["),
      "prefetch of the four lowest slots after initialization"),
     (re.compile(r"u_pipeline\.take_(previous|captured)\[|u_decision_output\.east_data\[|u_result_merge\.hres_\w+\["
-                r"|\.pending_data\["), "data beside a valid flag, loaded from flops without a reset"),
+                r"|\.pending_data\[|(^|/)hdec_data\["), "data beside a valid flag, loaded from flops without a reset"),
 )
 BANK = "ocu_index_bank"
 SETS = 256

@@ -49,6 +49,14 @@ messages_retire_EXPECT := forward from a released buffer
 messages_check_MODEL := messages
 messages_check_SET := $(messages_small_SET) CHECK_COMPLETION=false
 messages_check_EXPECT := only held pieces wait
+# releases and retires that wait for a place stop the walk while dec_ready is
+# low, and then the completion checks
+messages_defer_MODEL := messages
+messages_defer_SET := $(messages_small_SET) DEFER_DECISIONS=false
+messages_defer_EXPECT := deadlock|completions are taken while dec_ready is low
+messages_window_MODEL := messages
+messages_window_SET := $(messages_small_SET) WINDOW_KEPT=false
+messages_window_EXPECT := first decisions under way find a place
 pipeline_start_MODEL := pipeline
 pipeline_start_SET := INSERT_WRITE_GAP=false
 pipeline_start_EXPECT := macro read and write in one cycle
@@ -96,7 +104,7 @@ messages_eco_merge_SET := $(messages_eco_SET) MERGE_ZERO_FILL=false
 messages_eco_merge_EXPECT := issued ahead of an older conflicting piece|zero-fill over live data|zero-fill from the wrong trim
 
 MODEL_VARIANTS := messages_fold messages_next messages_walk messages_head messages_retire \
-  messages_check pipeline_start pipeline_same_set pipeline_bypass pipeline_valid_merged \
+  messages_check messages_defer messages_window pipeline_start pipeline_same_set pipeline_bypass pipeline_valid_merged \
   pipeline_valid_write pipeline_previous pipeline_renumber pipeline_forwarding pipeline_stall pipeline_fold pipeline_margin pipeline_next \
   messages_eco_bank messages_eco_merge
 

@@ -3,8 +3,9 @@
 -- the user's buffer.  A bank transaction is atomic at issue (the pipeline
 -- model checks that the bypasses make it so) and results are processed in
 -- issue order.  Blocks 0..3 form two granules of two blocks, one per bank,
--- with one set each.  The reserved opcode, the register port and resets are
--- left out.
+-- with one set each.  The back end may hold dec_ready low for as long as a
+-- completion of its own waits.  The reserved opcode, the register port and
+-- resets are left out.
 
 const
   PIECES: 4;
@@ -14,7 +15,8 @@ const
   RESULT_DEPTH: 2;
   REMOVE_DEPTH: 1;
   REPLAY_DEPTH: 1;
-  DECISION_DEPTH: 1;
+  DECISION_DEPTH: 2;
+  FIRST_WINDOW: 1;
   COMPLETION_DEPTH: 1;
   WALK_DEPTH: 1;
   BAD_COMPLETIONS: 0;
@@ -31,6 +33,8 @@ const
   HEAD_AT_WALK: true;
   RETIRE_DECISION: true;
   CHECK_COMPLETION: true;
+  DEFER_DECISIONS: true;
+  WINDOW_KEPT: true;
   BANK_ZERO_FILL: true;
   MERGE_ZERO_FILL: true;
 
@@ -44,7 +48,7 @@ type
   opcode_t: enum { READ, WRITE, TRIM };
   code_t: enum { ISSUE, FORWARD, HOLD, ZERO_FILL };
   kind_t: enum { INSERT, REMOVE, REPLAY };
-  state_t: enum { FREE, HELD, DECIDED, COMPLETING };
+  state_t: enum { FREE, HELD, DECIDED, COMPLETING, RELEASING, RETIRING };
   decision_kind_t: enum { FIRST, RELEASE, RETIRE };
 
   entry_t: record
@@ -149,12 +153,19 @@ var
   replay_count: 0..REPLAY_DEPTH;
   decisions: array [0..DECISION_DEPTH-1] of decision_t;
   decision_count: 0..DECISION_DEPTH;
+  window: 0..FIRST_WINDOW;
+  dec_ready: boolean;
+  release_top_valid: boolean;
+  release_top: slot_t;
+  retire_top_valid: boolean;
+  retire_top: slot_t;
   completions: array [0..COMPLETION_DEPTH-1] of completion_t;
   completion_count: 0..COMPLETION_DEPTH;
   walk_queue: array [0..WALK_DEPTH-1] of walk_item_t;
   walk_count: 0..WALK_DEPTH;
   walk_reserved: 0..WALK_DEPTH;
   walk_active: boolean;
+  walk_place: boolean;
   walk_cur_valid: boolean;
   walk_cur: slot_t;
   waits_on_valid: array [slot_t] of boolean;
@@ -484,11 +495,60 @@ begin
   undefine decisions[decision_count];
 end;
 
+-- decision places: the walk's head step holds one for the retire until
+-- the walk ends
+
+function free_places(): -1..DECISION_DEPTH;
+begin
+  return DECISION_DEPTH - decision_count - (walk_place ? 1 : 0);
+end;
+
+function room(): boolean;
+begin
+  if WINDOW_KEPT then
+    return free_places() > FIRST_WINDOW;
+  endif;
+  return free_places() >= FIRST_WINDOW;
+end;
+
+function inserts_queued(): 0..RESULT_DEPTH;
+var
+  n: 0..RESULT_DEPTH;
+begin
+  n := 0;
+  for i: 0..RESULT_DEPTH-1 do
+    if i < result_count & results[i].kind = INSERT then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- a release with verdict forward needs its source's pointer, so only a
+-- release with verdict issue is deferred
+function release_goes(outcome: result_t): boolean;
+begin
+  return outcome.code = HOLD | room() | (DEFER_DECISIONS & outcome.code != FORWARD);
+end;
+
+function result_goes(t: transaction_t): boolean;
+begin
+  switch t.kind
+  case INSERT:
+    return free_places() > 0;
+  case REPLAY:
+    return release_goes(t.outcome);
+  case REMOVE:
+    return !(t.fold_valid & t.fold_accept) | release_goes(t.outcome);
+  endswitch;
+end;
+
 -- hazard actions
 
 procedure push_waiter(x: slot_t; b: slot_t);
 begin
   assert records[b].state = DECIDED | records[b].state = HELD | records[b].state = COMPLETING
+         | records[b].state = RELEASING
     "push onto a free record";
   assert !waits_on_valid[x] "piece pushed onto a second list";
   waits_on_valid[x] := true;
@@ -548,6 +608,18 @@ begin
     if kind = FIRST then
       decide(x, outcome, kind);
     endif;
+  elsif kind = RELEASE & outcome.code != FORWARD & !room() then
+    assert DEFER_DECISIONS "release without a place";
+    assert outcome.code = ISSUE "zero-fill in a release";
+    records[x].state := RELEASING;
+    links[x].next_valid := release_top_valid;
+    if release_top_valid then
+      links[x].next := release_top;
+    else
+      undefine links[x].next;
+    endif;
+    release_top_valid := true;
+    release_top := x;
   else
     records[x].state := DECIDED;
     decide(x, outcome, kind);
@@ -584,6 +656,43 @@ begin
     endif;
   endfor;
   return false;
+end;
+
+-- the slot is returned in the step that sends the retire decision
+procedure retire(s: slot_t);
+var
+  d: decision_t;
+  p: count_t;
+begin
+  p := owner(s);
+  assert p < PIECES "walk for a slot nobody owns";
+  assert links[s].tag = p "link tag is not the owner";
+  assert !waits_on_valid[s] "freed slot waits on a list";
+  for x: slot_t do
+    assert !(waits_on_valid[x] & waits_on[x] = s) "slot freed with a waiter on its list";
+  endfor;
+  for i: 0..WALK_DEPTH-1 do
+    if i < walk_count & (i > 0 | !walk_active) then
+      assert walk_queue[i].slot != s "slot freed with a second walk pending";
+    endif;
+  endfor;
+  assert !remove_pending(s) "slot freed with a remove in flight";
+  assert !replay_pending(s) "slot freed with a replay in flight";
+
+  d.kind := RETIRE;
+  d.code := ISSUE;
+  d.slot := s;
+  d.tag := links[s].tag;
+  d.pointer := 0;
+  d.offset := 0;
+  push_decision(d);
+
+  undefine records[s];
+  records[s].state := FREE;
+  records[s].head_valid := false;
+  undefine links[s];
+  allocated[s] := false;
+  piece[p].slot_freed := true;
 end;
 
 -- user side
@@ -628,7 +737,7 @@ end;
 
 ruleset choice: menu_t do
   rule "command"
-    next_piece < PIECES & result_count < RESULT_DEPTH
+    next_piece < PIECES & result_count < RESULT_DEPTH & window > 0
     & remove_count = 0 & replay_count = 0
     & exists s: slot_t do !allocated[s] endexists
   ==>
@@ -653,6 +762,7 @@ ruleset choice: menu_t do
     assert records[s].state = FREE "allocated a record in use";
     assert owner(s) = PIECES "slot has two owners";
     allocated[s] := true;
+    window := window - 1;
     piece[p].accepted := true;
     piece[p].opcode := op;
     piece[p].low := low;
@@ -691,7 +801,7 @@ ruleset choice: menu_t do
 endruleset;
 
 rule "take decision"
-  decision_count > 0
+  dec_ready & decision_count > 0
 ==>
 var
   d: decision_t;
@@ -704,7 +814,12 @@ begin
   switch d.kind
   case FIRST:
     assert p = next_first "first decision out of order";
+    for q: piece_t do
+      assert !(q < p & piece[q].slot = d.slot & !piece[q].retire_seen)
+        "first decision ahead of the retire of its slot";
+    endfor;
     next_first := next_first + 1;
+    window := window + 1;
     if d.code = HOLD then
       piece[p].held_seen := true;
     else
@@ -715,9 +830,12 @@ begin
     piece[p].final_seen := true;
   case RETIRE:
     assert piece[p].done & !piece[p].retire_seen "retire without a completion";
+    assert piece[p].final_seen "retire ahead of the final decision";
+    assert piece[p].slot_freed "retire ahead of the slot's return";
     piece[p].retire_seen := true;
   endswitch;
   if d.kind != RETIRE & d.code = FORWARD then
+    assert !piece[d.pointer].retire_seen "forward after the write retired";
     assert !buffer_released(d.pointer) "forward from a released buffer";
     assert forward_legal(p, d.pointer) "forward delivered from the wrong write";
     assert d.offset = piece[p].low - piece[d.pointer].low "wrong forward offset";
@@ -740,11 +858,30 @@ ruleset p: piece_t do
 
 endruleset;
 
+-- the back end lowers dec_ready while decisions wait and raises it only
+-- once its own completions have been taken
+rule "lower dec_ready"
+  dec_ready & decision_count > 0
+==>
+begin
+  dec_ready := false;
+end;
+
+rule "raise dec_ready"
+  !dec_ready & completion_count = 0
+==>
+begin
+  dec_ready := true;
+end;
+
+-- a second completion during the walk finds the record free
 ruleset s: slot_t do
   rule "bad completion"
     bad_left > 0 & completion_count < COMPLETION_DEPTH
     & (records[s].state = HELD | records[s].state = COMPLETING
-       | (records[s].state = FREE & !allocated[s]))
+       | records[s].state = RELEASING | records[s].state = RETIRING
+       | (records[s].state = FREE
+          & (!allocated[s] | (walk_active & walk_queue[0].slot = s))))
   ==>
   begin
     bad_left := bad_left - 1;
@@ -855,7 +992,7 @@ end;
 -- hazard: results in order
 
 rule "process result"
-  result_count > 0 & decision_count < DECISION_DEPTH
+  result_count > 0 & result_goes(results[0])
   & (WALK_RESERVED | results[0].kind != REMOVE | walk_count < WALK_DEPTH)
 ==>
 var
@@ -952,109 +1089,12 @@ end;
 
 -- hazard: walk
 
-rule "walk start"
-  walk_count > 0 & !walk_active
-==>
-var
-  s: slot_t;
+procedure walk_end();
 begin
-  s := walk_queue[0].slot;
-  walk_active := true;
-  if HEAD_AT_WALK then
-    walk_cur_valid := records[s].head_valid;
-    if records[s].head_valid then
-      walk_cur := records[s].head;
-    endif;
-  else
-    walk_cur_valid := walk_queue[0].head_valid;
-    if walk_queue[0].head_valid then
-      walk_cur := walk_queue[0].head;
-    endif;
+  if walk_place then
+    walk_place := false;
+    retire(walk_queue[0].slot);
   endif;
-end;
-
-rule "walk skip fold"
-  walk_active & walk_cur_valid & walk_queue[0].fold_taken & walk_cur = walk_queue[0].fold_slot
-==>
-begin
-  if SAVED_NEXT then
-    walk_cur_valid := walk_queue[0].saved_next_valid;
-    if walk_cur_valid then
-      walk_cur := walk_queue[0].saved_next;
-    else
-      undefine walk_cur;
-    endif;
-  else
-    walk_cur_valid := links[walk_cur].next_valid;
-    if walk_cur_valid then
-      walk_cur := links[walk_cur].next;
-    else
-      undefine walk_cur;
-    endif;
-  endif;
-end;
-
-rule "walk replay"
-  walk_active & walk_cur_valid
-  & !(walk_queue[0].fold_taken & walk_cur = walk_queue[0].fold_slot)
-  & replay_count < REPLAY_DEPTH
-==>
-var
-  x: slot_t;
-begin
-  x := walk_cur;
-  assert records[x].state = HELD "walk met a piece that is not held";
-  assert waits_on_valid[x] & waits_on[x] = walk_queue[0].slot "walk replays a piece of another list";
-  waits_on_valid[x] := false;
-  undefine waits_on[x];
-  replay_queue[replay_count] := x;
-  replay_count := replay_count + 1;
-  walk_cur_valid := links[x].next_valid;
-  if walk_cur_valid then
-    walk_cur := links[x].next;
-  else
-    undefine walk_cur;
-  endif;
-end;
-
-rule "walk end"
-  walk_active & !walk_cur_valid & decision_count < DECISION_DEPTH
-==>
-var
-  s: slot_t;
-  d: decision_t;
-  p: count_t;
-begin
-  s := walk_queue[0].slot;
-  p := owner(s);
-  assert p < PIECES "walk for a slot nobody owns";
-  assert !waits_on_valid[s] "freed slot waits on a list";
-  for x: slot_t do
-    assert !(waits_on_valid[x] & waits_on[x] = s) "slot freed with a waiter on its list";
-  endfor;
-  for i: 0..WALK_DEPTH-1 do
-    if i > 0 & i < walk_count then
-      assert walk_queue[i].slot != s "slot freed with a second walk pending";
-    endif;
-  endfor;
-  assert !remove_pending(s) "slot freed with a remove in flight";
-  assert !replay_pending(s) "slot freed with a replay in flight";
-
-  d.kind := RETIRE;
-  d.code := ISSUE;
-  d.slot := s;
-  d.tag := links[s].tag;
-  d.pointer := 0;
-  d.offset := 0;
-  push_decision(d);
-
-  undefine records[s];
-  records[s].state := FREE;
-  records[s].head_valid := false;
-  undefine links[s];
-  allocated[s] := false;
-  piece[p].slot_freed := true;
-
   for i: 0..WALK_DEPTH-1 do
     if i + 1 < walk_count then
       walk_queue[i] := walk_queue[i + 1];
@@ -1068,6 +1108,135 @@ begin
   walk_active := false;
   undefine walk_cur;
   walk_cur_valid := false;
+end;
+
+-- the folded waiter was acted on with the remove, so the walk goes on at the
+-- next pointer saved before the fold; a step that leaves no waiter ends the
+-- walk
+procedure walk_follow(var next_valid: boolean; var next: slot_t);
+var
+  x: slot_t;
+begin
+  walk_cur_valid := next_valid;
+  if next_valid then
+    walk_cur := next;
+    if walk_queue[0].fold_taken & next = walk_queue[0].fold_slot then
+      x := next;
+      if SAVED_NEXT then
+        walk_cur_valid := walk_queue[0].saved_next_valid;
+        if walk_cur_valid then
+          walk_cur := walk_queue[0].saved_next;
+        endif;
+      else
+        walk_cur_valid := links[x].next_valid;
+        if walk_cur_valid then
+          walk_cur := links[x].next;
+        endif;
+      endif;
+    endif;
+  endif;
+  if !walk_cur_valid then
+    undefine walk_cur;
+    walk_end();
+  endif;
+end;
+
+-- the head step frees the record, since no lookup can name the slot after
+-- its remove result; without a place it makes the record retiring and
+-- pushes the piece on the retire stack, which keeps the slot
+rule "walk head"
+  walk_count > 0 & !walk_active & (DEFER_DECISIONS | room())
+==>
+var
+  s: slot_t;
+  head_valid: boolean;
+  head: slot_t;
+begin
+  s := walk_queue[0].slot;
+  assert records[s].state = COMPLETING "walk head for a record not completing";
+  walk_active := true;
+  walk_place := room();
+  if HEAD_AT_WALK then
+    head_valid := records[s].head_valid;
+    if head_valid then
+      head := records[s].head;
+    endif;
+  else
+    head_valid := walk_queue[0].head_valid;
+    if head_valid then
+      head := walk_queue[0].head;
+    endif;
+  endif;
+  undefine records[s];
+  if walk_place then
+    records[s].state := FREE;
+    records[s].head_valid := false;
+  else
+    records[s].state := RETIRING;
+    records[s].head_valid := retire_top_valid;
+    if retire_top_valid then
+      records[s].head := retire_top;
+    endif;
+    retire_top_valid := true;
+    retire_top := s;
+  endif;
+  walk_follow(head_valid, head);
+end;
+
+rule "walk replay"
+  walk_active & walk_cur_valid & replay_count < REPLAY_DEPTH
+==>
+var
+  x: slot_t;
+begin
+  x := walk_cur;
+  assert records[x].state = HELD "walk met a piece that is not held";
+  assert waits_on_valid[x] & waits_on[x] = walk_queue[0].slot "walk replays a piece of another list";
+  waits_on_valid[x] := false;
+  undefine waits_on[x];
+  replay_queue[replay_count] := x;
+  replay_count := replay_count + 1;
+  walk_follow(links[x].next_valid, links[x].next);
+end;
+
+-- deferred decisions leave once more places are free than the window keeps
+rule "pop release"
+  release_top_valid & room()
+==>
+var
+  x: slot_t;
+  outcome: result_t;
+begin
+  x := release_top;
+  assert records[x].state = RELEASING "popped a piece that is not releasing";
+  release_top_valid := links[x].next_valid;
+  if release_top_valid then
+    release_top := links[x].next;
+  else
+    undefine release_top;
+  endif;
+  links[x].next_valid := false;
+  undefine links[x].next;
+  records[x].state := DECIDED;
+  outcome.code := ISSUE;
+  decide(x, outcome, RELEASE);
+end;
+
+rule "pop retire"
+  retire_top_valid & !walk_active & room()
+==>
+var
+  s: slot_t;
+begin
+  s := retire_top;
+  assert records[s].state = RETIRING "popped a piece that is not retiring";
+  retire_top_valid := records[s].head_valid;
+  if retire_top_valid then
+    retire_top := records[s].head;
+  else
+    undefine retire_top;
+  endif;
+  retire(s);
 end;
 
 startstate
@@ -1093,12 +1262,19 @@ begin
   replay_count := 0;
   undefine decisions;
   decision_count := 0;
+  window := FIRST_WINDOW;
+  dec_ready := true;
+  release_top_valid := false;
+  undefine release_top;
+  retire_top_valid := false;
+  undefine retire_top;
   undefine completions;
   completion_count := 0;
   undefine walk_queue;
   walk_count := 0;
   walk_reserved := 0;
   walk_active := false;
+  walk_place := false;
   walk_cur_valid := false;
   undefine walk_cur;
   undefine piece;
@@ -1134,6 +1310,34 @@ invariant "one owner per slot"
       (p < q & q < next_piece & !piece[p].slot_freed & !piece[q].slot_freed)
         -> piece[p].slot != piece[q].slot
     endforall
+  endforall;
+
+invariant "first decisions under way find a place"
+  inserts_queued() <= free_places();
+
+invariant "releasing and retiring pieces are on their stacks"
+  forall x: slot_t do
+    (records[x].state = RELEASING -> release_top_valid)
+    & (records[x].state = RETIRING -> retire_top_valid)
+  endforall;
+
+cover "release deferred"
+  release_top_valid;
+
+cover "retire deferred behind a waiter"
+  retire_top_valid & walk_active & walk_cur_valid;
+
+cover "completion checked while dec_ready is low behind a deferred retire"
+  !dec_ready & retire_top_valid & remove_count > 0;
+
+-- from every state the back end can reach a state where its completions
+-- have been taken, and dec_ready stays low on the way there if it was low
+liveness "completions are taken while dec_ready is low"
+  completion_count = 0;
+
+liveness "every piece retires"
+  forall p: piece_t do
+    p < next_piece -> piece[p].retire_seen
   endforall;
 
 -- with the deadlock check set to states that have no rule left, this rule

@@ -5,7 +5,9 @@
 -- four in the design.  With as many macros as slots the two record words of
 -- one op never share a macro, so the extra cycle the design takes then is not
 -- modelled.  The reserved opcode, invalid completions, decision back-pressure
--- and the west and north input registers are left out.
+-- and the west and north input registers are left out.  Decision places are
+-- few beside the first-decision window, so releases and retires are often
+-- deferred although dec_ready stays high.
 
 const
   PIECES: 3;
@@ -19,7 +21,8 @@ const
   RESULT_DEPTH: 3;
   REMOVE_DEPTH: 1;
   REPLAY_DEPTH: 1;
-  DECISION_DEPTH: 2;
+  DECISION_DEPTH: 4;
+  FIRST_WINDOW: 3;
   COMPLETION_DEPTH: 1;
   COMMAND_DEPTH: 2;
   PREFETCH_DEPTH: 2;
@@ -58,9 +61,9 @@ type
   opcode_t: enum { READ, WRITE, TRIM };
   code_t: enum { ISSUE, FORWARD, HOLD };
   kind_t: enum { INSERT, REMOVE, REPLAY };
-  state_t: enum { FREE, HELD, DECIDED, COMPLETING };
+  state_t: enum { FREE, HELD, DECIDED, COMPLETING, RELEASING, RETIRING };
   decision_kind_t: enum { FIRST, RELEASE, RETIRE };
-  op_kind_t: enum { OP_RESULT, OP_CHECK, OP_HEAD, OP_STEP, OP_END };
+  op_kind_t: enum { OP_RESULT, OP_CHECK, OP_HEAD, OP_STEP, OP_POP_RELEASE, OP_POP_RETIRE };
 
   entry_t: record
     slot: slot_t;
@@ -131,6 +134,7 @@ type
     kind: op_kind_t;
     result: hres_t;
     slot: slot_t;
+    place: boolean;
     read_record: array [0..1] of write_t;
     read_link: write_t;
     record_data: array [0..1] of record_t;
@@ -223,6 +227,13 @@ var
   remove_credits: 0..REMOVE_DEPTH;
   replay_credits: 0..REPLAY_DEPTH;
   decision_credits: 0..DECISION_DEPTH;
+  window: 0..FIRST_WINDOW;
+  release_top_valid: boolean;
+  release_top: slot_t;
+  retire_top_valid: boolean;
+  retire_top: slot_t;
+  walk_place: boolean;
+  walk_tag: piece_t;
   walk_queue: array [0..WALK_DEPTH-1] of walk_item_t;
   walk_count: 0..WALK_DEPTH;
   walk_reserved: 0..WALK_DEPTH;
@@ -713,7 +724,7 @@ end;
 
 -- stage 2 of the record pipeline: act on a result for piece x
 procedure act(x: slot_t; code: code_t; blocker: slot_t; offset: block_t;
-              kind: decision_kind_t; var d: decision_t; var d_valid: boolean);
+              kind: decision_kind_t; place: boolean; var d: decision_t; var d_valid: boolean);
 var
   own: record_t;
   head: record_t;
@@ -730,7 +741,7 @@ begin
   endif;
   if code = HOLD then
     forwarded_record(blocker, head);
-    assert head.state != FREE "push onto a free record";
+    assert head.state != FREE & head.state != RETIRING "push onto a free record";
     assert !waits_on_valid[x] "piece pushed onto a second list";
     waits_on_valid[x] := true;
     waits_on[x] := blocker;
@@ -752,6 +763,21 @@ begin
       form_decision(x, code, blocker, offset, kind, d);
       d_valid := true;
     endif;
+  elsif !place then
+    -- deferred release, pushed on the stack through the link word
+    assert code = ISSUE "release with a forward deferred";
+    own.state := RELEASING;
+    write_record(x, own);
+    link.tag := owner(x);
+    link.next_valid := release_top_valid;
+    if release_top_valid then
+      link.next := release_top;
+    else
+      undefine link.next;
+    endif;
+    write_link(x, link);
+    release_top_valid := true;
+    release_top := x;
   else
     own.state := DECIDED;
     write_record(x, own);
@@ -808,13 +834,10 @@ begin
         endif;
       endif;
     endswitch;
-  case OP_CHECK, OP_HEAD:
+  case OP_CHECK:
     read_record_word(o, o.slot);
-  case OP_STEP:
+  case OP_HEAD, OP_STEP, OP_POP_RELEASE, OP_POP_RETIRE:
     read_record_word(o, o.slot);
-    o.read_link.valid := true;
-    o.read_link.slot := o.slot;
-  case OP_END:
     o.read_link.valid := true;
     o.read_link.slot := o.slot;
   endswitch;
@@ -851,10 +874,12 @@ begin
   case OP_RESULT:
     switch o.result.kind
     case INSERT: return 1;
-    case REPLAY: return (o.result.code = HOLD ? 0 : 1);
-    case REMOVE: return ((o.result.fold_accept & o.result.code != HOLD) ? 1 : 0);
+    case REPLAY: return ((o.result.code != HOLD & o.place) ? 1 : 0);
+    case REMOVE: return ((o.result.fold_accept & o.result.code != HOLD & o.place) ? 1 : 0);
     endswitch;
-  case OP_END:
+  case OP_HEAD:
+    return (o.place ? 1 : 0);
+  case OP_POP_RELEASE, OP_POP_RETIRE:
     return 1;
   else
     return 0;
@@ -942,6 +967,125 @@ begin
   return true;
 end;
 
+-- walk: the folded waiter was acted on with the remove, so the walk goes on
+-- at the next pointer saved before the fold
+procedure walk_follow();
+var
+  x: slot_t;
+begin
+  if walk_cur_valid then
+    if walk_queue[0].fold_taken & walk_cur = walk_queue[0].fold_slot then
+      x := walk_cur;
+      if SAVED_NEXT then
+        walk_cur_valid := walk_queue[0].saved_next_valid;
+        if walk_cur_valid then
+          walk_cur := walk_queue[0].saved_next;
+        endif;
+      else
+        walk_cur_valid := arch_link[x].next_valid;
+        if walk_cur_valid then
+          walk_cur := arch_link[x].next;
+        endif;
+      endif;
+      if !walk_cur_valid then
+        undefine walk_cur;
+      endif;
+    endif;
+  endif;
+end;
+
+function walk_op(k: op_kind_t): boolean;
+begin
+  return k = OP_HEAD | k = OP_STEP | k = OP_POP_RETIRE;
+end;
+
+function releases(h: hres_t): boolean;
+begin
+  return (h.kind = REPLAY | (h.kind = REMOVE & h.fold_valid & h.fold_accept)) & h.code != HOLD;
+end;
+
+function release_moved(o: op_t): boolean;
+begin
+  if !o.valid then
+    return false;
+  endif;
+  if o.kind = OP_POP_RELEASE then
+    return true;
+  endif;
+  return o.kind = OP_RESULT & !o.place;
+end;
+
+-- the walk engine pops the retire stack between walks, and its head step
+-- takes a decision place only while more are free than the window keeps
+procedure pick_walk(var o: op_t; var enter: boolean; room: boolean);
+begin
+  if !walk_waiting & !walk_busy & retire_top_valid & room then
+    undefine o;
+    o.valid := true;
+    o.kind := OP_POP_RETIRE;
+    o.slot := retire_top;
+    o.place := true;
+    enter := true;
+  elsif !walk_waiting & !walk_busy & walk_count > 0 then
+    undefine o;
+    o.valid := true;
+    o.kind := OP_HEAD;
+    o.slot := walk_queue[0].slot;
+    o.place := room;
+    enter := true;
+  elsif !walk_waiting & walk_busy & walk_cur_valid & replay_credits > 0 then
+    undefine o;
+    o.valid := true;
+    o.kind := OP_STEP;
+    o.slot := walk_cur;
+    o.place := true;
+    enter := true;
+  endif;
+end;
+
+-- the slot is returned in the cycle that sends the retire decision
+procedure retire_slot(s: slot_t; tag: piece_t; var d: decision_t; var d_valid: boolean);
+var
+  p: count_t;
+begin
+  p := owner(s);
+  assert p < PIECES "walk for a slot nobody owns";
+  assert !waits_on_valid[s] "freed slot waits on a list";
+  for x: slot_t do
+    assert !(waits_on_valid[x] & waits_on[x] = s) "slot freed with a waiter on its list";
+  endfor;
+  assert !remove_pending(s) "slot freed with a remove in flight";
+  assert !replay_pending(s) "slot freed with a replay in flight";
+  d.kind := RETIRE;
+  d.code := ISSUE;
+  d.slot := s;
+  d.tag := tag;
+  d.pointer := 0;
+  d.offset := 0;
+  d_valid := true;
+  piece[p].holds_slot := false;
+end;
+
+procedure walk_end(tag: piece_t; var d: decision_t; var d_valid: boolean);
+begin
+  if walk_place then
+    retire_slot(walk_queue[0].slot, tag, d, d_valid);
+  endif;
+  walk_place := false;
+  undefine walk_tag;
+  for i: 0..WALK_DEPTH-1 do
+    if i + 1 < walk_count then
+      walk_queue[i] := walk_queue[i + 1];
+    endif;
+  endfor;
+  walk_count := walk_count - 1;
+  undefine walk_queue[walk_count];
+  walk_reserved := walk_reserved - 1;
+  walk_busy := false;
+  undefine walk_cur;
+  walk_cur_valid := false;
+end;
+
 -- one clock cycle
 
 procedure cycle(offer: menu_t; complete: 0..PIECES);
@@ -984,6 +1128,10 @@ var
   free_slot: 0..SLOTS;
   result_credit_back: boolean;
   progress: boolean;
+  room: boolean;
+  walk_first: boolean;
+  old_release_top_valid: boolean;
+  old_release_top: slot_t;
 begin
   progress := false;
   hazard_decision_valid := false;
@@ -1012,7 +1160,12 @@ begin
     switch d.kind
     case FIRST:
       assert p = next_first "first decision out of order";
+      for q: piece_t do
+        assert !(q < p & piece[q].slot = d.slot & !piece[q].retire_seen)
+          "first decision ahead of the retire of its slot";
+      endfor;
       next_first := next_first + 1;
+      window := window + 1;
       if d.code = HOLD then
         piece[p].held_seen := true;
       else
@@ -1023,6 +1176,8 @@ begin
       piece[p].final_seen := true;
     case RETIRE:
       assert piece[p].done & !piece[p].retire_seen "retire without a completion";
+      assert piece[p].final_seen "retire ahead of the final decision";
+      assert !piece[p].holds_slot "retire ahead of the slot's return";
       piece[p].retire_seen := true;
     endswitch;
     if d.kind != RETIRE & d.code = FORWARD then
@@ -1191,6 +1346,12 @@ begin
 
   -- record pipeline, stage 3: writes land at the end of this cycle
   old3 := stage[3];
+  old_release_top_valid := release_top_valid;
+  if release_top_valid then
+    old_release_top := release_top;
+  else
+    undefine old_release_top;
+  endif;
   old_records := records;
   old_links := links;
   if stage[3].valid then
@@ -1216,9 +1377,9 @@ begin
       h := o.result;
       switch h.kind
       case INSERT:
-        act(h.slot, h.code, h.blocker, h.offset, FIRST, d, d_valid);
+        act(h.slot, h.code, h.blocker, h.offset, FIRST, true, d, d_valid);
       case REPLAY:
-        act(h.slot, h.code, h.blocker, h.offset, RELEASE, d, d_valid);
+        act(h.slot, h.code, h.blocker, h.offset, RELEASE, o.place, d, d_valid);
       case REMOVE:
         assert arch_record[h.slot].state = COMPLETING "remove result for a record not completing";
         undefine item;
@@ -1238,7 +1399,7 @@ begin
             "folded waiter does not wait on the completing piece";
           waits_on_valid[h.fold_slot] := false;
           undefine waits_on[h.fold_slot];
-          act(h.fold_slot, h.code, h.blocker, h.offset, RELEASE, d, d_valid);
+          act(h.fold_slot, h.code, h.blocker, h.offset, RELEASE, o.place, d, d_valid);
         endif;
         assert walk_count < WALK_DEPTH "walk queue overflow";
         walk_queue[walk_count] := item;
@@ -1260,11 +1421,33 @@ begin
       check_busy := false;
     case OP_HEAD:
       forwarded_record(o.slot, value);
+      forwarded_link(o.slot, link);
+      assert value.state = COMPLETING "walk head for a record not completing";
+      walk_place := o.place;
+      walk_tag := link.tag;
       walk_cur_valid := value.head_valid;
       if value.head_valid then
         walk_cur := value.head;
       else
         undefine walk_cur;
+      endif;
+      undefine value;
+      if o.place then
+        value.state := FREE;
+        value.head_valid := false;
+      else
+        value.state := RETIRING;
+        value.head_valid := retire_top_valid;
+        if retire_top_valid then
+          value.head := retire_top;
+        endif;
+        retire_top_valid := true;
+        retire_top := o.slot;
+      endif;
+      write_record(o.slot, value);
+      walk_follow();
+      if !walk_cur_valid then
+        walk_end(link.tag, d, d_valid);
       endif;
       walk_waiting := false;
     case OP_STEP:
@@ -1283,66 +1466,44 @@ begin
       else
         undefine walk_cur;
       endif;
+      walk_follow();
+      if !walk_cur_valid then
+        walk_end(walk_tag, d, d_valid);
+      endif;
       walk_waiting := false;
-    case OP_END:
+    case OP_POP_RELEASE:
+      forwarded_record(o.slot, value);
       forwarded_link(o.slot, link);
-      s := o.slot;
-      p := owner(s);
-      assert p < PIECES "walk for a slot nobody owns";
-      assert !waits_on_valid[s] "freed slot waits on a list";
-      for x: slot_t do
-        assert !(waits_on_valid[x] & waits_on[x] = s) "slot freed with a waiter on its list";
-      endfor;
-      assert !remove_pending(s) "slot freed with a remove in flight";
-      assert !replay_pending(s) "slot freed with a replay in flight";
+      assert value.state = RELEASING "popped a piece that is not releasing";
+      release_top_valid := link.next_valid;
+      if link.next_valid then
+        release_top := link.next;
+      else
+        undefine release_top;
+      endif;
+      value.state := DECIDED;
+      write_record(o.slot, value);
+      form_decision(o.slot, ISSUE, o.slot, 0, RELEASE, d);
+      d_valid := true;
+    case OP_POP_RETIRE:
+      forwarded_record(o.slot, value);
+      forwarded_link(o.slot, link);
+      assert value.state = RETIRING "popped a piece that is not retiring";
+      retire_top_valid := value.head_valid;
+      if value.head_valid then
+        retire_top := value.head;
+      else
+        undefine retire_top;
+      endif;
       undefine value;
       value.state := FREE;
       value.head_valid := false;
-      write_record(s, value);
-      d.kind := RETIRE;
-      d.code := ISSUE;
-      d.slot := s;
-      d.tag := link.tag;
-      d.pointer := 0;
-      d.offset := 0;
-      d_valid := true;
-      piece[p].holds_slot := false;
-      for i: 0..WALK_DEPTH-1 do
-        if i + 1 < walk_count then
-          walk_queue[i] := walk_queue[i + 1];
-        endif;
-      endfor;
-      walk_count := walk_count - 1;
-      undefine walk_queue[walk_count];
-      walk_reserved := walk_reserved - 1;
-      walk_busy := false;
+      write_record(o.slot, value);
+      retire_slot(o.slot, link.tag, d, d_valid);
       walk_waiting := false;
-      undefine walk_cur;
-      walk_cur_valid := false;
     endswitch;
     if d_valid then
       send_decision(hazard_decision, hazard_decision_valid, d);
-    endif;
-  endif;
-
-  -- walk skips the folded waiter with the next pointer saved before the fold
-  if walk_busy & !walk_waiting & walk_cur_valid then
-    if walk_queue[0].fold_taken & walk_cur = walk_queue[0].fold_slot then
-      if SAVED_NEXT then
-        walk_cur_valid := walk_queue[0].saved_next_valid;
-        if walk_cur_valid then
-          walk_cur := walk_queue[0].saved_next;
-        else
-          undefine walk_cur;
-        endif;
-      else
-        walk_cur_valid := arch_link[walk_cur].next_valid;
-        if walk_cur_valid then
-          walk_cur := arch_link[walk_cur].next;
-        else
-          undefine walk_cur;
-        endif;
-      endif;
     endif;
   endif;
 
@@ -1361,16 +1522,37 @@ begin
   undefine stage[2];
   stage[2].valid := false;
 
-  -- stage 1: results first, then a completion, then the walk; the words are
-  -- read at the end of this cycle, which a write on the same macro blocks
+  -- stage 1: the walk goes ahead unless it went in the cycle before, then a
+  -- release pop, a result, a completion and the walk; the words are read at
+  -- the end of this cycle, which a write on the same macro blocks
   enter := false;
   undefine entering;
-  if result_count > 0 then
+  room := decision_credits > FIRST_WINDOW;
+  walk_first := !(stage[3].valid & walk_op(stage[3].kind));
+  if walk_first then
+    pick_walk(entering, enter, room);
+  endif;
+
+  -- the stack top is a register loaded at stage 2, so a pop waits a cycle
+  -- after a push or a pop
+  if !enter & old_release_top_valid & room & !release_moved(stage[3]) then
+    undefine entering;
+    entering.valid := true;
+    entering.kind := OP_POP_RELEASE;
+    entering.slot := old_release_top;
+    entering.place := true;
+    enter := true;
+  endif;
+  if !enter & result_count > 0 then
+    undefine entering;
     entering.valid := true;
     entering.kind := OP_RESULT;
     entering.result := results[0];
     entering.slot := results[0].slot;
-    enter := decision_credits >= decisions_needed(entering);
+    entering.place := !releases(results[0]) | room;
+    assert results[0].kind != INSERT | decision_credits > 0 "first decision waits for a place";
+    enter := decision_credits >= decisions_needed(entering)
+             & (entering.place | !releases(results[0]) | results[0].code != FORWARD);
   endif;
   if !enter & completion_count > 0 & !check_busy & remove_credits > 0
      & walk_reserved < WALK_DEPTH then
@@ -1380,24 +1562,8 @@ begin
     entering.slot := completions[0];
     enter := true;
   endif;
-  if !enter & walk_count > 0 & !walk_waiting then
-    undefine entering;
-    entering.valid := true;
-    if !walk_busy then
-      entering.kind := OP_HEAD;
-      entering.slot := walk_queue[0].slot;
-      enter := true;
-    elsif walk_cur_valid then
-      if replay_credits > 0 then
-        entering.kind := OP_STEP;
-        entering.slot := walk_cur;
-        enter := true;
-      endif;
-    elsif decision_credits > 0 then
-      entering.kind := OP_END;
-      entering.slot := walk_queue[0].slot;
-      enter := true;
-    endif;
+  if !enter & !walk_first then
+    pick_walk(entering, enter, room);
   endif;
   if enter then
     plan_reads(entering);
@@ -1446,8 +1612,9 @@ begin
     case OP_STEP:
       walk_waiting := true;
       replay_credits := replay_credits - 1;
-    case OP_END:
+    case OP_POP_RETIRE:
       walk_waiting := true;
+    case OP_POP_RELEASE:
     endswitch;
   endif;
 
@@ -1537,7 +1704,7 @@ begin
   endif;
 
   -- a command also waits while the completion queue is full (cpl_ready low)
-  if !picked & command_count > 0 & prefetch_count > 0 & result_credits > 0
+  if !picked & command_count > 0 & prefetch_count > 0 & result_credits > 0 & window > 0
      & (completion_ready | !COMPLETION_WAIT) then
     p := next_piece - command_count;
     for g: granule_t do
@@ -1546,6 +1713,7 @@ begin
     if banks_free(mask, reserved)
        & forall g: granule_t do !(mask[g] & old_nearly_full[g]) endforall then
       picked := true;
+      window := window - 1;
       issue.kind := INSERT;
       issue.slot := prefetch[0];
       issue.piece := p;
@@ -1750,6 +1918,13 @@ begin
   remove_credits := REMOVE_DEPTH;
   replay_credits := REPLAY_DEPTH;
   decision_credits := DECISION_DEPTH;
+  window := FIRST_WINDOW;
+  release_top_valid := false;
+  undefine release_top;
+  retire_top_valid := false;
+  undefine retire_top;
+  walk_place := false;
+  undefine walk_tag;
   undefine walk_queue;
   walk_count := 0;
   walk_reserved := 0;
@@ -1827,3 +2002,9 @@ cover "flop read takes the bits of the write register"
   exists g: granule_t do
     pipe[2].valid & pipe[2].mask[g] & pipe[6].valid & pipe[6].kind != REPLAY & pipe[6].mask[g]
   endexists;
+
+cover "release deferred"
+  release_top_valid;
+
+cover "retire deferred"
+  retire_top_valid;

@@ -5,9 +5,11 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 8
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off
 
-# each run is a model and its constant overrides
+# each run is a model and its constant overrides; the liveness proofs of the
+# large runs would take over an hour and a half, so only the small runs
+# prove liveness
 messages_MODEL :=
-messages_SET :=
+messages_SET := PROVE_LIVENESS=false
 messages_small_MODEL := messages
 messages_small_SET := PIECES=3 SLOTS=2 BAD_COMPLETIONS=1 DECISION_DEPTH=2
 pipeline_MODEL :=
@@ -21,10 +23,11 @@ pipeline_sets_MODEL := pipeline
 pipeline_sets_SET := MENU_FIRST=4 MENU_LAST=9 WAYS=8
 
 # the ECO revision's zero-fill, with the trims of its own menu
+eco_revision_SET := ECO_REVISION=true MENU_LAST=9
 messages_eco_MODEL := messages
-messages_eco_SET := ECO_REVISION=true MENU_LAST=9
+messages_eco_SET := $(eco_revision_SET) PROVE_LIVENESS=false
 messages_eco_small_MODEL := messages
-messages_eco_small_SET := $(messages_small_SET) $(messages_eco_SET)
+messages_eco_small_SET := $(messages_small_SET) $(eco_revision_SET)
 
 MODEL_RUNS := messages messages_small pipeline pipeline_fill pipeline_list pipeline_sets messages_eco \
   messages_eco_small

@@ -21,6 +21,7 @@ const
   WALK_DEPTH: 1;
   BAD_COMPLETIONS: 0;
   MENU_LAST: 8;
+  PROVE_LIVENESS: true;
 
   -- the ECO revision zero-fills a read that one trim covers, and its menu trades
   -- the write of block 0 for a trim of granule 0 and adds one of granule 1
@@ -1333,10 +1334,10 @@ cover "completion checked while dec_ready is low behind a deferred retire"
 -- from every state the back end can reach a state where its completions
 -- have been taken, and dec_ready stays low on the way there if it was low
 liveness "completions are taken while dec_ready is low"
-  completion_count = 0;
+  !PROVE_LIVENESS | completion_count = 0;
 
 liveness "every piece retires"
-  forall p: piece_t do
+  !PROVE_LIVENESS | forall p: piece_t do
     p < next_piece -> piece[p].retire_seen
   endforall;
 

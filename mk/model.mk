@@ -39,7 +39,8 @@ messages_fold_SET := FOLD_ONE_GRANULE_ONLY=false
 messages_fold_EXPECT := issued ahead of an older conflicting piece|forward from the wrong write
 messages_next_MODEL := messages
 messages_next_SET := SAVED_NEXT=false
-messages_next_EXPECT := walk replays a piece of another list|slot freed with a waiter on its list
+# the folded waiter's link word may already hold a release stack link
+messages_next_EXPECT := walk replays a piece of another list|slot freed with a waiter on its list|walk met a piece that is not held
 messages_walk_MODEL := messages
 messages_walk_SET := WALK_RESERVED=false RESULT_DEPTH=1
 messages_walk_EXPECT := deadlock

@@ -15,7 +15,10 @@ messages_small_SET := PIECES=3 SLOTS=2 BAD_COMPLETIONS=1 DECISION_DEPTH=2
 pipeline_MODEL :=
 pipeline_SET :=
 pipeline_fill_MODEL := pipeline
-pipeline_fill_SET := PIECES=4 MENU_FIRST=4 MENU_LAST=6 RESULT_DEPTH=4
+# a window below PIECES would hold back the inserts that fill a set; the
+# write to a second set of bank 0 can keep the last place busy while a
+# release is processed, which a menu within one flagged set never does
+pipeline_fill_SET := PIECES=4 MENU_FIRST=4 MENU_LAST=8 RESULT_DEPTH=4 FIRST_WINDOW=4 DECISION_DEPTH=5
 pipeline_list_MODEL := pipeline
 pipeline_list_SET := PIECES=4 MENU_FIRST=4 WAYS=8
 # two sets in bank 0, so starts to the other set can follow a start

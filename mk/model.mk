@@ -5,15 +5,20 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 8
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off
 
-# each run is a model and its constant overrides
+# each run is a model and its constant overrides; the liveness proofs of the
+# large runs would take over an hour and a half, so only the small runs
+# prove liveness
 messages_MODEL :=
-messages_SET :=
+messages_SET := PROVE_LIVENESS=false
 messages_small_MODEL := messages
 messages_small_SET := PIECES=3 SLOTS=2 BAD_COMPLETIONS=1 DECISION_DEPTH=2
 pipeline_MODEL :=
 pipeline_SET :=
 pipeline_fill_MODEL := pipeline
-pipeline_fill_SET := PIECES=4 MENU_FIRST=4 MENU_LAST=6 RESULT_DEPTH=4
+# a window below PIECES would hold back the inserts that fill a set; the
+# write to a second set of bank 0 can keep the last place busy while a
+# release is processed, which a menu within one flagged set never does
+pipeline_fill_SET := PIECES=4 MENU_FIRST=4 MENU_LAST=8 RESULT_DEPTH=4 FIRST_WINDOW=4 DECISION_DEPTH=5
 pipeline_list_MODEL := pipeline
 pipeline_list_SET := PIECES=4 MENU_FIRST=4 WAYS=8
 # two sets in bank 0, so starts to the other set can follow a start
@@ -21,10 +26,11 @@ pipeline_sets_MODEL := pipeline
 pipeline_sets_SET := MENU_FIRST=4 MENU_LAST=9 WAYS=8
 
 # the ECO revision's zero-fill, with the trims of its own menu
+eco_revision_SET := ECO_REVISION=true MENU_LAST=9
 messages_eco_MODEL := messages
-messages_eco_SET := ECO_REVISION=true MENU_LAST=9
+messages_eco_SET := $(eco_revision_SET) PROVE_LIVENESS=false
 messages_eco_small_MODEL := messages
-messages_eco_small_SET := $(messages_small_SET) $(messages_eco_SET)
+messages_eco_small_SET := $(messages_small_SET) $(eco_revision_SET)
 
 MODEL_RUNS := messages messages_small pipeline pipeline_fill pipeline_list pipeline_sets messages_eco \
   messages_eco_small
@@ -36,7 +42,8 @@ messages_fold_SET := FOLD_ONE_GRANULE_ONLY=false
 messages_fold_EXPECT := issued ahead of an older conflicting piece|forward from the wrong write
 messages_next_MODEL := messages
 messages_next_SET := SAVED_NEXT=false
-messages_next_EXPECT := walk replays a piece of another list|slot freed with a waiter on its list
+# the folded waiter's link word may already hold a release stack link
+messages_next_EXPECT := walk replays a piece of another list|slot freed with a waiter on its list|walk met a piece that is not held
 messages_walk_MODEL := messages
 messages_walk_SET := WALK_RESERVED=false RESULT_DEPTH=1
 messages_walk_EXPECT := deadlock
@@ -49,6 +56,14 @@ messages_retire_EXPECT := forward from a released buffer
 messages_check_MODEL := messages
 messages_check_SET := $(messages_small_SET) CHECK_COMPLETION=false
 messages_check_EXPECT := only held pieces wait
+# releases and retires that wait for a place stop the walk while dec_ready is
+# low, and then the completion checks
+messages_defer_MODEL := messages
+messages_defer_SET := $(messages_small_SET) DEFER_DECISIONS=false
+messages_defer_EXPECT := deadlock|completions are taken while dec_ready is low
+messages_window_MODEL := messages
+messages_window_SET := $(messages_small_SET) WINDOW_KEPT=false
+messages_window_EXPECT := first decisions under way find a place
 pipeline_start_MODEL := pipeline
 pipeline_start_SET := INSERT_WRITE_GAP=false
 pipeline_start_EXPECT := macro read and write in one cycle
@@ -96,7 +111,7 @@ messages_eco_merge_SET := $(messages_eco_SET) MERGE_ZERO_FILL=false
 messages_eco_merge_EXPECT := issued ahead of an older conflicting piece|zero-fill over live data|zero-fill from the wrong trim
 
 MODEL_VARIANTS := messages_fold messages_next messages_walk messages_head messages_retire \
-  messages_check pipeline_start pipeline_same_set pipeline_bypass pipeline_valid_merged \
+  messages_check messages_defer messages_window pipeline_start pipeline_same_set pipeline_bypass pipeline_valid_merged \
   pipeline_valid_write pipeline_previous pipeline_renumber pipeline_forwarding pipeline_stall pipeline_fold pipeline_margin pipeline_next \
   messages_eco_bank messages_eco_merge
 

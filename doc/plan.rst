@@ -765,7 +765,9 @@ record cycles for the pops.
 
 A release or retire that finds no place is deferred. A released piece becomes
 releasing and is pushed on the release stack, linked through the next field of
-its link word, which the walk no longer needs. A walk whose head step
+its link word, which the walk no longer needs. A folded waiter is released
+before the walk reaches it, and the walk continues at the next pointer saved
+before the fold was acted on (see Folded replay), never at that link word. A walk whose head step
 finds no place writes its piece's record retiring and pushes the piece on the
 retire stack, linked through the head field of the record, and the slot stays
 allocated. Once more

@@ -14,13 +14,37 @@ Message model
 
 ``model/murphi/messages.m`` holds pieces, bank transactions and their
 results, completions, the completion check, remove transactions with the
-folded replay, replays, the walk, decisions, retires and the user, who takes
-decisions, completes pieces and gives a write buffer back once the retire of
-the write has been seen and every read forwarded from it has completed. A
-bank transaction is atomic when it issues and results are processed in issue
+folded replay, replays, the walk, decisions with their places and stacks,
+retires, the back end's ``dec_ready`` and the user, who takes decisions,
+completes pieces and gives a write buffer back once the retire of the write
+has been seen and every read forwarded from it has completed. A bank
+transaction is atomic when it issues and results are processed in issue
 order, which the pipeline model justifies. The scheduler serves removes, then
 replays, then commands, and every queue between the partitions is bounded by
 its credits. A message that a state does not expect fails an assertion.
+
+The walk of a completed piece begins with its head step, which reads the
+piece's record and writes it free, because no lookup can name the slot after
+the remove result. Each further step replays one waiter, and a folded waiter
+is skipped through the next pointer saved before the fold was acted on. The
+step that finds no further waiter returns the slot and sends the retire
+decision.
+
+The decision queue has ``DECISION_DEPTH`` places, and the scheduler keeps at
+most ``FIRST_WINDOW`` commands under way to their first decisions, counted
+from the command until its first decision is taken. Every run of the message
+model has 2 places and a window of 1. A release with verdict issue and a
+retire take a place only while more places are free than the window keeps. A
+walk whose head step finds such a place keeps it for the retire until the walk
+ends. A release that finds none makes its piece releasing and pushes it on the
+release stack, linked through the piece's link word. A head step that finds
+none writes the record retiring instead of free and pushes the piece on the
+retire stack, linked through the head field of the record, and the slot stays
+allocated. The stacks are popped once enough places are free, the retire
+stack only between walks. A release with verdict forward is never deferred
+and waits for a place. The back end lowers ``dec_ready`` whenever decisions
+wait and raises it again only once every completion it has sent has been
+taken.
 
 Blocks 0 to 3 form two granules of two blocks, one per bank, with one set
 each. Each command is drawn from nine that make every collision of interest:
@@ -40,18 +64,30 @@ The model checks:
 * ownership: a slot has one owner, a held piece is on exactly one waiter
   list or has a replay in flight, the walk replays only its own waiters, and
   no slot is freed while a piece waits on it, while it waits itself, or
-  while a remove or replay for it is in flight;
+  while a remove or replay for it is in flight.
 * data: a forward names the youngest older write over every block of the
   read, with the right offset, and its buffer has not been given back when
-  the forward is delivered; a zero-fill is given only where every block's
-  youngest older write or trim is one trim, the one the bank named;
-* order: first decisions leave in command order, no piece is issued while
-  an older conflicting piece is not completed, a hold has a conflict, and a
-  release goes only to a held piece; in the zero-fill revision a release never
-  has verdict zero-fill, and a read under one covering trim is never held;
+  the forward is delivered. A zero-fill is given only where every block's
+  youngest older write or trim is one trim, the one the bank named.
+* order: first decisions leave in command order, and none leaves ahead of
+  the retire of the previous piece in its slot. No piece is issued while an
+  older conflicting piece is not completed, a hold has a conflict, and a
+  release goes only to a held piece. A retire follows the piece's completion,
+  its final decision and the return of its slot, and no forward leaves after
+  the retire of its write. In the zero-fill revision a release never has
+  verdict zero-fill, and a read under one covering trim is never held.
+* decision places: the first decisions under way always find a place
+  ("first decisions under way find a place"), and no piece is releasing or
+  retiring while its stack is empty ("releasing and retiring pieces are on
+  their stacks").
 * deadlock: every state that has no rule left is the drained state, in
-  which every piece has retired (the model has no cycles, so this is the
-  same as reaching the drained state from every state).
+  which every piece has retired.
+* liveness, where ``PROVE_LIVENESS`` is true: from every state, a state can
+  be reached in which every completion sent has been taken. Because
+  ``dec_ready`` rises only in such a state, the unit takes the completions
+  while ``dec_ready`` is low ("completions are taken while dec_ready is
+  low"). From every state, a state can also be reached in which every piece
+  has retired ("every piece retires").
 
 Pipeline model
 --------------
@@ -95,6 +131,17 @@ queue and its reservation, the free map, and the remove, replay and decision
 queues with their credits. Decisions are taken in the cycle they reach the top
 queue.
 
+The decision places, the first-decision window and the release and retire
+stacks work as in the message model, with 4 places and a window of 3 unless a
+run sets others. The places are few beside the window, so releases and
+retires are often deferred although ``dec_ready`` stays high. The head step
+of the walk also reads the piece's link word for the tag of the retire. In
+each cycle the record pipeline takes a walk step first unless the walk went
+in the cycle before, and otherwise a release pop, a result, a completion
+check or a walk step, in that order. The walk pops the retire stack ahead of
+its next head step. The top of the release stack is a register loaded in the
+decide stage, so a release pop waits a cycle after a push or a pop.
+
 Blocks 0 to 5 form three granules of two blocks. Granules 0 and 2 are two
 sets of bank 0 and granule 1 is the one set of bank 1, so transactions to two
 sets of one bank can start in consecutive cycles. A piece
@@ -103,17 +150,19 @@ bank 3 and the next granule does in the unit. Commands 0 to 7 of the menu
 use granules 0 and 1 only. Commands 8 (a write of block 4) and 9 (a write of
 blocks 3 and 4) reach the second set of bank 0.
 
-The model checks the properties of the message model and, in addition, that
-a macro is never read and written in one cycle, that every compare uses the
-newest row and the newest valid bits of its set, that every record and link
-word used by the record pipeline is the newest, and that an insert never
-meets a full set. The ranks of the valid entries of a set must differ and
-stay below ``WAYS``, and their order must be the order in which the entries
-were inserted. Only the ways whose valid bit is set are compared with the
-reference row, because a remove leaves its entry in the macros. For
-deadlock, the user may at any state stop sending commands and answer
-everything at once; the pipelines must then drain with no gap longer than 60
-cycles between decisions.
+The model checks the ownership, data and order properties of the message
+model, with a forward checked against the retire of its write because the
+user's buffer is not modelled. In addition it checks that a first decision at
+the head of the result queue finds a place, that a macro is never read and
+written in one cycle, that every compare uses the newest row and the newest
+valid bits of its set, that every record and link word used by the record
+pipeline is the newest, and that an insert never meets a full set. The ranks
+of the valid entries of a set must differ and stay below ``WAYS``, and their
+order must be the order in which the entries were inserted. Only the ways
+whose valid bit is set are compared with the reference row, because a remove
+leaves its entry in the macros. For deadlock, the user may at any state stop
+sending commands and answer everything at once. The pipelines must then drain
+with no gap longer than 60 cycles between decisions.
 
 Slots share four record and four link macros by ``slot mod 4`` as in the
 design, but with four slots the two record words of one result never share
@@ -122,13 +171,13 @@ modelled. The reserved opcode, invalid completions, a low ``dec_ready`` and
 the west and north input registers are left out of this model. The completion
 queue has one place, against four in the unit, so the wait on ``cpl_ready``
 holds every command back while a completion waits for its check. The message
-model covers the first three. The start rule is the scheduler's, and the
-bank's own assertion of it is not modelled, because the weakened variants
-must show what the bank does after a wrong start. The model keeps one row
-and one set of valid flops for each granule, not 256 sets a bank, and no set
-address can alias another. The merged-row and write registers are cleared in
-the model once no transaction can read them again, to keep the state space
-small.
+model covers invalid completions and a low ``dec_ready``. The start rule is
+the scheduler's, and the bank's own assertion of it is not modelled, because
+the weakened variants must show what the bank does after a wrong start. The
+model keeps one row and one set of valid flops for each granule, not 256 sets
+a bank, and no set address can alias another. The merged-row and write
+registers are cleared in the model once no transaction can read them again,
+to keep the state space small.
 
 The pipeline model has no zero-fill revision. The revision changes the code
 that a compare returns, not the bank's timing or bypasses, and the hazard
@@ -159,111 +208,123 @@ two or three cycles ahead of another transaction to its set can happen.
      - slots
      - ways
      - queues (result, remove, replay, decision, completion, walk)
+     - first-decision window
      - states
-     - rules fired
      - time
+     - memory
    * - message model (``messages``)
      - 4
      - 4
      - one entry per piece
-     - 2, 1, 1, 1, 1, 1
-     - 20,283,871
-     - 35,641,189
-     - 75 s
+     - 2, 1, 1, 2, 1, 1
+     - 1
+     - 100,545,657
+     - 532 s
+     - 9.8 GB
    * - message model with reuse and invalid completions (``messages_small``)
      - 3
      - 2
      - one entry per piece
      - 2, 1, 1, 2, 1, 1
-     - 909,410
-     - 1,909,006
-     - 4 s
+     - 1
+     - 1,563,055
+     - 14 s
+     - 117 MB
    * - message model, zero-fill revision (``messages_eco``)
      - 4
      - 4
      - one entry per piece
-     - 2, 1, 1, 1, 1, 1
-     - 29,087,737
-     - 50,880,925
-     - 237 s
+     - 2, 1, 1, 2, 1, 1
+     - 1
+     - 147,352,381
+     - 748 s
+     - 14.8 GB
    * - message model, zero-fill revision with reuse and invalid completions (``messages_eco_small``)
      - 3
      - 2
      - one entry per piece
      - 2, 1, 1, 2, 1, 1
-     - 1,265,475
-     - 2,660,452
-     - 8 s
+     - 1
+     - 2,209,730
+     - 24 s
+     - 175 MB
    * - pipeline model (``pipeline``)
      - 3
      - 4
      - 4
-     - 3, 1, 1, 2, 1, 1
-     - 2,105,444
-     - 2,733,954
-     - 30 s
-   * - pipeline model, one set filled (``pipeline_fill``)
-     - 4, reads and writes of granule 0
-     - 4
-     - 4
-     - 4, 1, 1, 2, 1, 1
-     - 1,147,527
-     - 1,531,129
+     - 3, 1, 1, 4, 1, 1
+     - 3
+     - 1,902,638
      - 19 s
+     - 647 MB
+   * - pipeline model, one set filled (``pipeline_fill``)
+     - 4, commands 4 to 8
+     - 4
+     - 4
+     - 4, 1, 1, 5, 1, 1
+     - 4
+     - 10,537,078
+     - 127 s
+     - 3.7 GB
    * - pipeline model, waiter lists (``pipeline_list``)
      - 4, reads and writes of granule 0
      - 4
      - 8
-     - 3, 1, 1, 2, 1, 1
-     - 9,871,319
-     - 13,485,224
-     - 380 s
+     - 3, 1, 1, 4, 1, 1
+     - 3
+     - 8,800,215
+     - 183 s
+     - 4.7 GB
    * - pipeline model, two sets in bank 0 (``pipeline_sets``)
      - 3, commands 4 to 9
      - 4
      - 8
-     - 3, 1, 1, 2, 1, 1
-     - 1,591,476
-     - 2,099,471
-     - 66 s
+     - 3, 1, 1, 4, 1, 1
+     - 3
+     - 1,413,375
+     - 27 s
+     - 731 MB
 
-Every run reports no error found. The figures are from one ``make model``
-at commit dda5e34, run as ``taskset -c 9-12 make -k model MODEL_THREADS=4
-CPUS=9-12`` on a machine shared with other jobs (``-k`` so that a failing
-run would not stop the rest). The make file passes ``MODEL_THREADS`` to the
-verifiers but pins nothing and ignores ``CPUS``, so the whole make ran under
-``taskset`` on cores 9 to 12. The models describe RTL freeze 2. Commit dda5e34
-changes only how the command input computes its full bit, which the models
-leave out.
+Every run passes, and a cover that is never reached would fail its run. The
+figures come from the models of commit 6f140f3, with the runs made one at a
+time on 4 threads. Times are wall times, and memory is the peak memory of
+the verifier. ``messages`` and ``messages_eco`` set ``PROVE_LIVENESS``
+false, because their liveness proofs would take over an hour and a half. They
+check the other properties and deadlock, and ``messages_small`` and
+``messages_eco_small`` prove the liveness properties. These two message runs
+with four pieces exceed the sign-off target of five minutes a run.
 
-Times are wall times of the verifier alone on 4 threads. Every run gives the
-same state count as the earlier runs on 8 threads, because the search is
-exhaustive and the models have not changed, so only the times and the counts
-of rules fired are new. The whole make took 28 min 21 s, variants included.
-Generating and compiling a pipeline verifier takes about 35 s, and a message
-verifier about 10 s. The run with waiter lists took 380 s and 5.1 GB on 4
-threads, over the limit of five minutes, which it met on 8 threads (156 s). The
-zero-fill message model took 237 s. Every other pipeline run needs less than
-1 GB. The run with one set filled has a result queue of 4, because
-three credits cannot fill a set of four ways within the window of the margin.
-Cover properties check that the folded waiter held again and a forward from a
-held write are reached in every run of the pipeline model, and that a
-zero-fill from a held trim is reached in both zero-fill runs. The cover of the
-filled set is void where pieces are fewer than ways, so only the run with one
-set filled reaches it. Every pipeline
-run reaches a flop read that takes the bits of an insert or a remove from the
-write register. In the runs with 8 ways, a remove two cycles ahead of a
-compare of its set is reached, and so is a remove three cycles ahead of a
-flop read of its set, which takes the bits from the merged-row register. In the run with two sets in bank 0, an insert starts in the cycle
-after an insert to the other set, and a compare takes its row from the
-previous register.
+The run with one set filled has a result queue of 4, because three credits
+cannot fill a set of four ways within the window of the margin. Its
+first-decision window of 4 matches its pieces, because a smaller window holds
+the last insert of a burst back until the first result has flagged the set.
+Its decision queue of 5 keeps one place above the window, so a release takes
+a place only while every place is free. Command 8, a write of block 4 in the
+other set of bank 0, can have a first decision waiting while a release is
+processed, which defers the release.
+
+Cover properties check that the folded waiter held again, a forward from a
+held write, a deferred release, a deferred retire and a flop read that takes
+the bits of an insert or a remove from the write register are reached in
+every run of the pipeline model. In every run of the message model they
+check that a release is deferred, that a retire is deferred while a walk still
+has a waiter to replay, and that a completion is checked while ``dec_ready``
+is low and a retire is deferred. Both zero-fill runs reach a zero-fill from a
+held trim. The cover of the filled set is void where pieces are fewer than
+ways, so only the run with one set filled reaches it. In the runs with 8
+ways, a remove two cycles ahead of a compare of its set is reached, and so is
+a remove three cycles ahead of a flop read of its set, which takes the bits
+from the merged-row register. In the runs that reach the second set of bank 0
+(``pipeline_fill`` and ``pipeline_sets``), an insert starts in the cycle after
+an insert to the other set, and a compare takes its row from the previous
+register.
 
 Weakened variants
 -----------------
 
 Each design choice is a constant of the models, and ``make model`` also runs
-every weakened variant and requires the error it names. Each counterexample
-is kept as a testbench input in ``tests/cases``, and those of the pipeline's
+every weakened variant and requires the error it names. The counterexamples
+are kept as testbench inputs in ``tests/cases``, and those of the pipeline's
 start rule and bypasses in ``tests/cases/release2``. The variants of the
 previous register, the flop read without the merged-row register and the gap
 at one set run on the model with two sets in bank 0 and 8 ways. The previous register needs the
@@ -271,7 +332,10 @@ other set of bank 0, and with 4 ways a set takes an insert only while empty,
 so no remove can come three cycles before another transaction to its set.
 The renumbering variant needs an entry that outlives four inserts to its set,
 so it runs with five pieces and with a margin of 0, which one result credit
-makes safe.
+makes safe. The two variants of the decision places run on the message model
+with three pieces, and their counterexamples have no testbench input. A
+variant takes the constants of its base run, except that the variants on
+``messages`` leave ``PROVE_LIVENESS`` true.
 
 .. list-table::
    :header-rows: 1
@@ -283,7 +347,8 @@ makes safe.
      - issued ahead of an older conflicting piece
      - ``fold_two_granule_waiter``, ``fold_two_granule_waiter_timed``
    * - walk follows the link of the refolded waiter (no saved next)
-     - walk replays a piece of another list, slot freed with a waiter on its list
+     - walk replays a piece of another list, slot freed with a waiter on its
+       list, or walk met a piece that is not held
      - ``refold_keeps_list``, ``refold_keeps_list_timed``
    * - walk queue place taken when the remove result arrives
      - deadlock with one result credit, one replay credit and one walk place
@@ -297,6 +362,14 @@ makes safe.
    * - completion taken without checking the record
      - a held piece completes while it waits
      - ``invalid_completions``
+   * - releases and retires wait for a decision place instead of being
+       deferred
+     - deadlock with ``dec_ready`` held low
+     - none
+   * - releases and retires take a place while no more places are free than
+       the first-decision window keeps
+     - first decisions under way find a place
+     - none
    * - start rule without the gap of three cycles after an insert
      - macro read and write in one cycle
      - ``insert_write_gap``
@@ -334,138 +407,135 @@ makes safe.
      - issued ahead of an older conflicting piece
      - ``zero_fill_beside_clear_granule``
 
-In the same ``make model`` at dda5e34 every variant was caught with an error
-that it names, on 4 threads. Times are the verifier's own, in whole seconds.
-The threads race, so the states explored before the first error, and which
-of the named errors comes first, can differ from run to run.
+Without the saved next pointer, the walk skips a folded waiter through the
+waiter's link word. Once the fold's release is deferred, that word holds the
+release stack link, so the walk can land on a releasing piece of another
+list, and the check of the piece's state fires ahead of the check of its
+list.
 
-.. list-table:: Variants of ``make model`` at dda5e34
+With the models of commit 6f140f3, every variant was caught with an error
+that it names, with the runs made one at a time on 4 threads. Times are in
+whole seconds. The threads race, so the states explored before the first
+error, and which of the named errors comes first, can differ from run to run.
+A second run of ``messages_next`` reported slot freed with a waiter on its
+list, after 109,515 states and 2 s.
+
+.. list-table:: Variants of ``make model`` with the models of commit 6f140f3
    :header-rows: 1
 
    * - variant
      - base run
      - states to the error
-     - rules fired
      - time, s
      - error seen
    * - ``messages_fold``
      - ``messages``
-     - 127,900
-     - 219,375
-     - 2
+     - 6,231
+     - under 1
      - issued ahead of an older conflicting piece
    * - ``messages_next``
      - ``messages``
-     - 698,375
-     - 1,317,423
-     - 6
-     - slot freed with a waiter on its list
+     - 66,164
+     - 1
+     - walk met a piece that is not held
    * - ``messages_walk``
      - ``messages``, one result credit
-     - 108,615
-     - 193,759
-     - 1
+     - 3,835,125
+     - 19
      - deadlock
    * - ``messages_head``
      - ``messages``
-     - 61,430
-     - 109,812
-     - 1
+     - 7,906
+     - under 1
      - slot freed with a waiter on its list
    * - ``messages_retire``
      - ``messages``
-     - 2,556
-     - 3,803
+     - 346
      - under 1
      - forward from a released buffer
    * - ``messages_check``
      - ``messages_small``
-     - 170
-     - 263
+     - 692
      - under 1
      - only held pieces wait
+   * - ``messages_defer``
+     - ``messages_small``
+     - 475
+     - under 1
+     - deadlock
+   * - ``messages_window``
+     - ``messages_small``
+     - 864
+     - under 1
+     - first decisions under way find a place
    * - ``pipeline_start``
      - ``pipeline``
-     - 1,546
-     - 1,767
-     - 1
+     - 1,758
+     - under 1
      - macro read and write in one cycle
    * - ``pipeline_same_set``
      - ``pipeline_sets``
-     - 521
-     - 582
+     - 365
      - under 1
      - compare used stale valid bits
    * - ``pipeline_bypass``
      - ``pipeline``
-     - 1,295
-     - 1,594
+     - 1,367
      - under 1
      - compare used a stale row
    * - ``pipeline_valid_merged``
      - ``pipeline_sets``
-     - 123,869
-     - 159,438
-     - 5
+     - 15,280
+     - 1
      - compare used stale valid bits
    * - ``pipeline_valid_write``
      - ``pipeline``
-     - 20,803
-     - 23,408
-     - 1
+     - 2,938
+     - under 1
      - compare used stale valid bits
    * - ``pipeline_previous``
      - ``pipeline_sets``
-     - 6,801
-     - 7,707
-     - 1
+     - 1,301
+     - under 1
      - compare used a stale row
    * - ``pipeline_renumber``
      - ``pipeline``, five pieces, margin 0
-     - 451,920
-     - 631,411
-     - 15
+     - 44,621
+     - 1
      - rank overflow
    * - ``pipeline_forwarding``
      - ``pipeline``
-     - 761
-     - 914
+     - 1,001
      - under 1
      - record pipeline read a stale record
    * - ``pipeline_stall``
      - ``pipeline``
-     - 40,234
-     - 45,190
-     - 1
+     - 33,373
+     - under 1
      - record pipeline read a stale record
    * - ``pipeline_fold``
      - ``pipeline``
-     - 222,425
-     - 288,990
-     - 5
+     - 169,415
+     - 3
      - issued ahead of an older conflicting piece
    * - ``pipeline_margin``
      - ``pipeline_fill``, 3 ways, margin 2
-     - 1,240
-     - 1,476
-     - under 1
+     - 155,371
+     - 2
      - insert met a full set
    * - ``pipeline_next``
      - ``pipeline_list``
-     - 3,092,847
-     - 4,271,427
-     - 146
-     - walk replays a piece of another list
+     - 1,907,601
+     - 47
+     - slot freed with a waiter on its list
    * - ``messages_eco_bank``
      - ``messages_eco``
-     - 807
-     - 1,254
+     - 689
      - under 1
      - read held under one trim
    * - ``messages_eco_merge``
      - ``messages_eco``
-     - 2,890
-     - 4,182
+     - 646
      - under 1
      - issued ahead of an older conflicting piece
 
@@ -573,6 +643,10 @@ Decisions recorded in the specification
 * The result queue must hold at least the transactions that can be in flight
   from the scheduler to the hazard partition, or the credits, not the
   margin, bound the inserts into one set.
+* Release and retire decisions of different pieces are not ordered, so the
+  deferred ones can leave last in, first out. A retire still follows the
+  final decision of its piece and the return of its slot, and it leaves
+  ahead of the first decision of the next piece in that slot.
 
 Reference model and trace checker
 ---------------------------------
@@ -614,7 +688,8 @@ A completion sent for a held piece is counted as valid when its release
 follows, because the trace does not show the error bits. The pipeline model
 does not cover two record words of one result on one macro, a low
 ``dec_ready``, or slot reuse (it has as many slots as pieces). The message
-model covers reuse with three pieces and two slots only.
+model covers reuse with three pieces and two slots only, and its liveness
+properties are proved with those sizes only.
 
 ``start_spacing_one_set`` and
 ``bypass_oldest_update`` were written for the first design's start rule and

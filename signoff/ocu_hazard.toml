@@ -1,6 +1,22 @@
 include = "signoff/ocu_hazard.limits.toml"
 design = "designs/ocu_hazard.json"
 
+# the directed cases of the cases testbench that reach what the workload bench does not
+[[extra_bench]]
+top = "jersey_ocu_cases_tb"
+files = ["rtl/ocu_bank_compare.sv", "rtl/ocu_bank_merge.sv", "rtl/ocu_bank_pipeline.sv",
+         "rtl/ocu_bank_set_memory.sv", "rtl/ocu_bank_type_decode.sv", "rtl/ocu_bank_valid_array.sv",
+         "rtl/ocu_command_input.sv", "rtl/ocu_completion_input.sv", "rtl/ocu_decision_output.sv",
+         "rtl/ocu_index_bank.sv", "rtl/ocu_queue.sv", "rtl/ocu_register_port.sv", "rtl/ocu_registers.sv",
+         "rtl/ocu_result_merge.sv", "rtl/ocu_scheduler.sv", "rtl/ocu_spine.sv", "rtl/ocu_splitter.sv",
+         "rtl/ocu_sram_256x128.sv", "rtl/ocu_sync.sv", "rtl/jersey_ocu.sv", "tb/jersey_ocu_tb_pkg.sv",
+         "bench/jersey_ocu_cases_tb.sv"]
+inc = ["tb", "bench"]
+plusargs = ["+case=decision_stall_completions", "+case=decision_stall_releases", "+case=folded_replay",
+            "+case=held_pairs_rate +seed=4", "+case=held_reads_rate +seed=5", "+case=latency +seed=1",
+            "+case=same_set", "+case=two_granule_removes_clear", "+case=every_set", "+case=reset_clears_index",
+            "+case=decision_stall_commands", "+case=decision_queue_drain"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ocu_hazard.func.sdc"]

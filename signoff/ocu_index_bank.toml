@@ -1,6 +1,22 @@
 include = "signoff/ocu_index_bank.limits.toml"
 design = "designs/ocu_index_bank.json"
 
+# the directed cases of the cases testbench that reach what the workload bench does not
+[[extra_bench]]
+top = "jersey_ocu_cases_tb"
+files = ["rtl/ocu_command_input.sv", "rtl/ocu_completion_check.sv", "rtl/ocu_completion_input.sv",
+         "rtl/ocu_decide.sv", "rtl/ocu_decision_output.sv", "rtl/ocu_free_map.sv", "rtl/ocu_hazard.sv",
+         "rtl/ocu_queue.sv", "rtl/ocu_record_pipeline.sv", "rtl/ocu_register_port.sv", "rtl/ocu_registers.sv",
+         "rtl/ocu_result_merge.sv", "rtl/ocu_result_queue.sv", "rtl/ocu_retire.sv", "rtl/ocu_scheduler.sv",
+         "rtl/ocu_slot_table.sv", "rtl/ocu_spine.sv", "rtl/ocu_splitter.sv", "rtl/ocu_sram_256x32.sv",
+         "rtl/ocu_sram_256x64.sv", "rtl/ocu_sync.sv", "rtl/ocu_waiter_links.sv", "rtl/ocu_wake.sv",
+         "rtl/jersey_ocu.sv", "tb/jersey_ocu_tb_pkg.sv", "bench/jersey_ocu_cases_tb.sv"]
+inc = ["tb", "bench"]
+plusargs = ["+case=reset_clears_index", "+case=reset_every_bank +seed=3", "+case=every_set", "+case=folded_replay",
+            "+case=two_granule_removes_clear", "+case=same_set", "+case=remove_distance", "+case=age_order",
+            "+case=latency +seed=1", "+case=one_bank +seed=2", "+case=held_pairs_rate +seed=4",
+            "+case=decision_stall_releases"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ocu_index_bank.func.sdc"]

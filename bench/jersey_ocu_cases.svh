@@ -771,7 +771,8 @@
     int first_check;
     int checks;
 
-    // one outstanding piece at block 0 of a granule in each of six sets of every bank
+    // one outstanding piece at block 0 of a granule in each of six sets of every bank, and a piece over it that
+    // waits on it, except that the read inside a trim is zero-filled on the zero-fill revision
     for (int bank = 0; bank < 4; bank++)
       for (int i = 0; i < 6; i++) begin
         logic [42:0] granule;
@@ -786,7 +787,8 @@
     for (int bank = 0; bank < 4; bank++)
       for (int i = 0; i < 6; i++) begin
         expect_first(anchor[bank][i], V_ISSUE, -1, "reset_every_bank anchor");
-        expect_first(over[bank][i], V_HOLD, -1, "reset_every_bank piece over the anchor");
+        expect_first(over[bank][i], (pieces[anchor[bank][i]].op == OP_TRIM) ? trim_covered_verdict() : V_HOLD, -1,
+                     "reset_every_bank piece over the anchor");
       end
 
     // traffic around the anchors, answered promptly
@@ -1723,8 +1725,8 @@
   endtask
 
   // Groups of four pieces in one granule each: a write (a trim in odd groups) of blocks 0 to 7, a write of 4 to
-  // 11 held behind it, and reads of 0 to 3 and 6 to 9. The first read is forwarded from the write or held on the
-  // trim, and the second is forwarded from the held write.
+  // 11 held behind it, and reads of 0 to 3 and 6 to 9. The first read is forwarded from the write, or held on the
+  // trim (zero-filled on the zero-fill revision), and the second is forwarded from the held write.
   function automatic int push_groups(int region, int first_set, int groups, int delay_low, int delay_high,
                                      longint earliest);
     int first;
@@ -1797,7 +1799,8 @@
       id = first + 4 * g;
       expect_first(id, V_ISSUE, -1, {what, " write or trim of a group"});
       expect_first(id + 1, V_HOLD, -1, {what, " write over a write or trim"});
-      expect_first(id + 2, (g % 2 == 0) ? V_FORWARD : V_HOLD, id, {what, " read inside a write or trim"});
+      expect_first(id + 2, (g % 2 == 0) ? V_FORWARD : trim_covered_verdict(), id,
+                   {what, " read inside a write or trim"});
       expect_first(id + 3, V_FORWARD, id + 1, {what, " read inside a held write"});
     end
     finish_all(what);
@@ -1805,7 +1808,7 @@
       int id;
       id = first + 4 * g;
       expect_release(id + 1, V_ISSUE, -1, id, {what, " write over a write or trim"});
-      if (g % 2 == 1)
+      if (g % 2 == 1 && !zero_fill)
         expect_release(id + 2, V_ISSUE, -1, id, {what, " read inside a trim"});
     end
     expect_idle(what);

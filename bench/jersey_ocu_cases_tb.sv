@@ -765,6 +765,11 @@ module jersey_ocu_cases_tb;
     end
   endtask
 
+  // a read that one outstanding trim fully covers is held on the base revision and zero-filled on the other
+  function automatic logic [1:0] trim_covered_verdict();
+    return zero_fill ? V_ZERO : V_HOLD;
+  endfunction
+
   // expectations
   task automatic expect_first(int id, logic [1:0] verdict, int source, string what);
     wait_first(id);

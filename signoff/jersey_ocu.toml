@@ -1,16 +1,16 @@
 include = "signoff/jersey_ocu.limits.toml"
 design = "designs/jersey_ocu.json"
 
-# the directed cases that reach what the workload bench does not: long decision stalls, resets at every
-# point of a register access, bursts at the latency bound and sets at their fill limit
+# the directed cases that reach what the workload bench does not: long decision stalls under a command stream,
+# resets at every point of a register access, bursts at the latency bound and sets at their fill limit
 [[extra_bench]]
 top = "jersey_ocu_cases_tb"
 files = ["tb/jersey_ocu_tb_pkg.sv", "bench/jersey_ocu_cases_tb.sv"]
 inc = ["tb", "bench"]
 plusargs = ["+case=decision_stall_completions", "+case=decision_stall_releases", "+case=latency +seed=1",
             "+case=reg_write_across_reset", "+case=status_during_init", "+case=reset_clears_index",
-            "+case=reset_every_bank +seed=3", "+case=every_set", "+case=same_set", "+case=folded_replay",
-            "+case=two_granule_removes_clear", "+case=held_pairs_rate +seed=4"]
+            "+case=reset_every_bank +seed=3", "+case=every_set", "+case=decision_stall_commands",
+            "+case=folded_replay", "+case=decision_queue_drain", "+case=held_pairs_rate +seed=4"]
 
 [[mode]]
 name = "func"

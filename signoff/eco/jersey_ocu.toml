@@ -5,6 +5,19 @@ design = "eco/designs/jersey_ocu.json"
 [vars]
 revision = "zero_fill"
 
+# the directed cases of the cases testbench on this revision, as at the base revision
+[[extra_bench]]
+top = "jersey_ocu_cases_tb"
+files = ["tb/jersey_ocu_tb_pkg.sv", "bench/jersey_ocu_cases_tb.sv"]
+inc = ["tb", "bench"]
+plusargs = ["+case=decision_stall_completions +revision=zero_fill",
+            "+case=decision_stall_releases +revision=zero_fill", "+case=latency +seed=1 +revision=zero_fill",
+            "+case=reg_write_across_reset +revision=zero_fill", "+case=status_during_init +revision=zero_fill",
+            "+case=reset_clears_index +revision=zero_fill", "+case=reset_every_bank +seed=3 +revision=zero_fill",
+            "+case=every_set +revision=zero_fill", "+case=decision_stall_commands +revision=zero_fill",
+            "+case=folded_replay +revision=zero_fill", "+case=decision_queue_drain +revision=zero_fill",
+            "+case=held_pairs_rate +seed=4 +revision=zero_fill"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jersey_ocu.func.sdc"]

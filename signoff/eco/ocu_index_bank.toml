@@ -5,6 +5,27 @@ design = "eco/designs/ocu_index_bank.json"
 [vars]
 revision = "zero_fill"
 
+# the directed cases of the cases testbench on this revision, as at the base revision
+[[extra_bench]]
+top = "jersey_ocu_cases_tb"
+files = ["build/eco/rtl/ocu_command_input.sv", "build/eco/rtl/ocu_completion_check.sv",
+         "build/eco/rtl/ocu_completion_input.sv", "build/eco/rtl/ocu_decide.sv",
+         "build/eco/rtl/ocu_decision_output.sv", "build/eco/rtl/ocu_free_map.sv", "build/eco/rtl/ocu_hazard.sv",
+         "build/eco/rtl/ocu_queue.sv", "build/eco/rtl/ocu_record_pipeline.sv", "build/eco/rtl/ocu_register_port.sv",
+         "build/eco/rtl/ocu_registers.sv", "build/eco/rtl/ocu_result_merge.sv", "build/eco/rtl/ocu_result_queue.sv",
+         "build/eco/rtl/ocu_retire.sv", "build/eco/rtl/ocu_scheduler.sv", "build/eco/rtl/ocu_slot_table.sv",
+         "build/eco/rtl/ocu_spine.sv", "build/eco/rtl/ocu_splitter.sv", "build/eco/rtl/ocu_sram_256x32.sv",
+         "build/eco/rtl/ocu_sram_256x64.sv", "build/eco/rtl/ocu_sync.sv", "build/eco/rtl/ocu_waiter_links.sv",
+         "build/eco/rtl/ocu_wake.sv", "build/eco/rtl/jersey_ocu.sv", "tb/jersey_ocu_tb_pkg.sv",
+         "bench/jersey_ocu_cases_tb.sv"]
+inc = ["tb", "bench"]
+plusargs = ["+case=reset_clears_index +revision=zero_fill", "+case=reset_every_bank +seed=3 +revision=zero_fill",
+            "+case=every_set +revision=zero_fill", "+case=folded_replay +revision=zero_fill",
+            "+case=two_granule_removes_clear +revision=zero_fill", "+case=same_set +revision=zero_fill",
+            "+case=remove_distance +revision=zero_fill", "+case=age_order +revision=zero_fill",
+            "+case=latency +seed=1 +revision=zero_fill", "+case=one_bank +seed=2 +revision=zero_fill",
+            "+case=held_pairs_rate +seed=4 +revision=zero_fill", "+case=decision_stall_releases +revision=zero_fill"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ocu_index_bank.func.sdc"]

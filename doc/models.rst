@@ -214,13 +214,13 @@ two or three cycles ahead of another transaction to its set can happen.
      - memory
    * - message model (``messages``)
      - 4
-     - 4
+     - 3
      - one entry per piece
      - 2, 1, 1, 2, 1, 1
      - 1
-     - 100,545,657
-     - 532 s
-     - 9.8 GB
+     - 59,616,198
+     - 144 s
+     - 5.3 GB
    * - message model with reuse and invalid completions (``messages_small``)
      - 3
      - 2
@@ -232,13 +232,13 @@ two or three cycles ahead of another transaction to its set can happen.
      - 117 MB
    * - message model, zero-fill revision (``messages_eco``)
      - 4
-     - 4
+     - 3
      - one entry per piece
      - 2, 1, 1, 2, 1, 1
      - 1
-     - 147,352,381
-     - 748 s
-     - 14.8 GB
+     - 90,525,497
+     - 244 s
+     - 7.5 GB
    * - message model, zero-fill revision with reuse and invalid completions (``messages_eco_small``)
      - 3
      - 2
@@ -287,12 +287,18 @@ two or three cycles ahead of another transaction to its set can happen.
 
 Every run passes, and a cover that is never reached would fail its run. The
 figures come from the models of commit 6f140f3, with the runs made one at a
-time on 4 threads. Times are wall times, and memory is the peak memory of
-the verifier. ``messages`` and ``messages_eco`` set ``PROVE_LIVENESS``
-false, because their liveness proofs would take over an hour and a half. They
-check the other properties and deadlock, and ``messages_small`` and
-``messages_eco_small`` prove the liveness properties. These two message runs
-with four pieces exceed the sign-off target of five minutes a run.
+time. ``messages`` and ``messages_eco`` ran on 7 threads held to seven cores,
+and the other runs on 4 threads. Times are wall times, and memory is the peak
+memory of the verifier. ``messages`` and ``messages_eco`` set
+``PROVE_LIVENESS`` false. They check the other properties and deadlock, and
+``messages_small`` and ``messages_eco_small`` prove the liveness properties.
+
+``messages`` and ``messages_eco`` give their four pieces three slots, so that
+each run ends within the sign-off target of five minutes. A command waits for
+a free slot, so at most three pieces are in flight at once. A lookup then
+meets at most two older pieces, and a waiter list has at most two waiters.
+These runs leave out the collisions that need four pieces in flight, such as
+a two-granule read behind a write in each granule and a trim over both.
 
 The run with one set filled has a result queue of 4, because three credits
 cannot fill a set of four ways within the window of the margin. Its
@@ -335,7 +341,8 @@ so it runs with five pieces and with a margin of 0, which one result credit
 makes safe. The two variants of the decision places run on the message model
 with three pieces, and their counterexamples have no testbench input. A
 variant takes the constants of its base run, except that the variants on
-``messages`` leave ``PROVE_LIVENESS`` true.
+``messages`` leave ``PROVE_LIVENESS`` true. The variant of the walk place
+keeps four slots, because its deadlock needs four pieces in flight.
 
 .. list-table::
    :header-rows: 1
@@ -414,11 +421,11 @@ list, and the check of the piece's state fires ahead of the check of its
 list.
 
 With the models of commit 6f140f3, every variant was caught with an error
-that it names, with the runs made one at a time on 4 threads. Times are in
-whole seconds. The threads race, so the states explored before the first
-error, and which of the named errors comes first, can differ from run to run.
-A second run of ``messages_next`` reported slot freed with a waiter on its
-list, after 109,515 states and 2 s.
+that it names, with the runs made one at a time. The variants on ``messages``
+and ``messages_eco`` ran on 7 threads held to seven cores, and the others on
+4 threads. Times are in whole seconds. The threads race, so the states
+explored before the first error, and which of the named errors comes first,
+can differ from run to run.
 
 .. list-table:: Variants of ``make model`` with the models of commit 6f140f3
    :header-rows: 1
@@ -430,27 +437,27 @@ list, after 109,515 states and 2 s.
      - error seen
    * - ``messages_fold``
      - ``messages``
-     - 6,231
+     - 34,145
      - under 1
      - issued ahead of an older conflicting piece
    * - ``messages_next``
      - ``messages``
-     - 66,164
+     - 238,591
      - 1
      - walk met a piece that is not held
    * - ``messages_walk``
-     - ``messages``, one result credit
-     - 3,835,125
-     - 19
+     - ``messages``, four slots, one result credit
+     - 70,733
+     - under 1
      - deadlock
    * - ``messages_head``
      - ``messages``
-     - 7,906
+     - 12,562
      - under 1
      - slot freed with a waiter on its list
    * - ``messages_retire``
      - ``messages``
-     - 346
+     - 809
      - under 1
      - forward from a released buffer
    * - ``messages_check``
@@ -530,12 +537,12 @@ list, after 109,515 states and 2 s.
      - slot freed with a waiter on its list
    * - ``messages_eco_bank``
      - ``messages_eco``
-     - 689
+     - 283
      - under 1
      - read held under one trim
    * - ``messages_eco_merge``
      - ``messages_eco``
-     - 646
+     - 239
      - under 1
      - issued ahead of an older conflicting piece
 
@@ -688,8 +695,11 @@ A completion sent for a held piece is counted as valid when its release
 follows, because the trace does not show the error bits. The pipeline model
 does not cover two record words of one result on one macro, a low
 ``dec_ready``, or slot reuse (it has as many slots as pieces). The message
-model covers reuse with three pieces and two slots only, and its liveness
-properties are proved with those sizes only.
+model covers reuse with three pieces in two slots and with four pieces in
+three slots. Its liveness properties are proved with three pieces and two
+slots only. In the message model only the variant of the walk place has four
+pieces in flight, while the pipeline model has them in ``pipeline_fill`` and
+``pipeline_list``.
 
 ``start_spacing_one_set`` and
 ``bypass_oldest_update`` were written for the first design's start rule and

@@ -5,11 +5,12 @@ MODEL_BUILD := build/model
 MODEL_THREADS := 8
 RUMUR_FLAGS := --threads $(MODEL_THREADS) --deadlock-detection stuck --colour off
 
-# each run is a model and its constant overrides; the liveness proofs of the
-# large runs would take over an hour and a half, so only the small runs
+# each run is a model and its constant overrides, and only the small runs
 # prove liveness
+# four pieces share three slots, so that a run ends within five minutes
+messages_four_SET := SLOTS=3
 messages_MODEL :=
-messages_SET := PROVE_LIVENESS=false
+messages_SET := $(messages_four_SET) PROVE_LIVENESS=false
 messages_small_MODEL := messages
 messages_small_SET := PIECES=3 SLOTS=2 BAD_COMPLETIONS=1 DECISION_DEPTH=2
 pipeline_MODEL :=
@@ -28,7 +29,7 @@ pipeline_sets_SET := MENU_FIRST=4 MENU_LAST=9 WAYS=8
 # the ECO revision's zero-fill, with the trims of its own menu
 eco_revision_SET := ECO_REVISION=true MENU_LAST=9
 messages_eco_MODEL := messages
-messages_eco_SET := $(eco_revision_SET) PROVE_LIVENESS=false
+messages_eco_SET := $(messages_four_SET) $(eco_revision_SET) PROVE_LIVENESS=false
 messages_eco_small_MODEL := messages
 messages_eco_small_SET := $(messages_small_SET) $(eco_revision_SET)
 
@@ -38,20 +39,21 @@ MODEL_RUNS := messages messages_small pipeline pipeline_fill pipeline_list pipel
 # weakened variants, each with the errors it may report; the threads of a
 # run race, so the first error found can differ between runs
 messages_fold_MODEL := messages
-messages_fold_SET := FOLD_ONE_GRANULE_ONLY=false
+messages_fold_SET := $(messages_four_SET) FOLD_ONE_GRANULE_ONLY=false
 messages_fold_EXPECT := issued ahead of an older conflicting piece|forward from the wrong write
 messages_next_MODEL := messages
-messages_next_SET := SAVED_NEXT=false
+messages_next_SET := $(messages_four_SET) SAVED_NEXT=false
 # the folded waiter's link word may already hold a release stack link
 messages_next_EXPECT := walk replays a piece of another list|slot freed with a waiter on its list|walk met a piece that is not held
 messages_walk_MODEL := messages
+# the deadlock needs four pieces in flight, so this variant keeps four slots
 messages_walk_SET := WALK_RESERVED=false RESULT_DEPTH=1
 messages_walk_EXPECT := deadlock
 messages_head_MODEL := messages
-messages_head_SET := HEAD_AT_WALK=false
+messages_head_SET := $(messages_four_SET) HEAD_AT_WALK=false
 messages_head_EXPECT := slot freed with a waiter on its list
 messages_retire_MODEL := messages
-messages_retire_SET := RETIRE_DECISION=false
+messages_retire_SET := $(messages_four_SET) RETIRE_DECISION=false
 messages_retire_EXPECT := forward from a released buffer
 messages_check_MODEL := messages
 messages_check_SET := $(messages_small_SET) CHECK_COMPLETION=false

@@ -17,6 +17,13 @@ plusargs = ["+case=reset_clears_index", "+case=reset_every_bank +seed=3", "+case
             "+case=latency +seed=1", "+case=one_bank +seed=2", "+case=held_pairs_rate +seed=4",
             "+case=decision_stall_releases"]
 
+# the bank's own unit testbench, which checks every output at the bank's ports against a reference copy of its
+# sets, including those that the top reads only in its assertions
+[[extra_bench]]
+top = "ocu_index_bank_tb"
+files = ["bench/ocu_index_bank_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ocu_index_bank.func.sdc"]

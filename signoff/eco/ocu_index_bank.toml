@@ -26,6 +26,13 @@ plusargs = ["+case=reset_clears_index +revision=zero_fill", "+case=reset_every_b
             "+case=latency +seed=1 +revision=zero_fill", "+case=one_bank +seed=2 +revision=zero_fill",
             "+case=held_pairs_rate +seed=4 +revision=zero_fill", "+case=decision_stall_releases +revision=zero_fill"]
 
+# the bank's own unit testbench, which checks every output at the bank's ports against a reference copy of its
+# sets, including those that the top reads only in its assertions
+[[extra_bench]]
+top = "ocu_index_bank_tb"
+files = ["bench/ocu_index_bank_tb.sv"]
+plusargs = ["+seed=1 +zero_fill", "+seed=2 +zero_fill", "+seed=3 +zero_fill"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ocu_index_bank.func.sdc"]

@@ -1232,13 +1232,14 @@ these figures are estimates.
 The clock stage aims each tap chain at 60 ps. A chain is a whole number of
 BUFx12 stages every 50 um from the tree net whose arrival comes nearest, with
 its first stage at that net, so that the tree net carries no more than a
-stub. The routed taps of RTL freeze 2 land between 39 and 74 ps ahead at SS
-and between 14 and 39 ps at FF (bank and hazard partition, ``r23_closure``).
+stub. The routed taps land between 8.8 and 87.6 ps ahead at SS and between
+-0.5 and 45.3 ps at FF (``r25_decision_stalls``). The low end is the hazard
+partition's slot table macro 3, whose tap at FF arrives level with its flops.
 The plan takes that range rather than the 60 ps aim, because the SRAM pins
 hold it at both ends: the worst hold on any SRAM input at FF is 24.2 ps in the
-bank and 45.0 ps in the hazard partition, with none under 10 ps, and no setup
-path into or out of a macro is among the worst that the final stage reports
-for either partition at SS.
+bank and 26.5 ps in the hazard partition (that macro's ``ce_in``), with none
+under 10 ps, and no setup path into or out of a macro is among the worst that
+the final stage reports for either partition at SS.
 
 ``reg_clk`` clocks only the register port flops in the west column. The
 address, write flag and write data are captured on ``reg_clk`` as ``reg_req``

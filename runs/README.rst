@@ -331,3 +331,12 @@ The figures of each release, with the run and commit they come from, are in
      - 25, 3, 0
      - 0
      - release 2.0: every level of both revisions PASS; ECO 101 cells added and 12 moved, equivalent to its RTL
+   * - ``r25_decision_stalls``
+     - all three levels and the zero-fill bank and top
+     - whole sign-off runs with ``--record``
+     - +0.8, +9.8, +65.8; zero-fill bank +3.2
+     - 0
+     - +3.5, +7.2, +11.4; zero-fill bank +3.4
+     - 25, 0, 0
+     - 0
+     - register port across a core reset, completions with dec_ready low, STATUS during initialization, held pairs at 3.67 cycles; every level of both revisions PASS without --release

@@ -509,12 +509,12 @@ Open on RTL freeze 2
   locked limits plan 40,000 cells a partition and 24,000 at the top, twice the
   requirements' estimates.
 * At the top, three of 30 mutants survive in the draw of all modules and four
-  of 20 in the control draw. The design plan (Verification, Mutant survivors
-  of RTL freeze 2) gives each one's outcome. Four are killed by the cases
-  testbench or the record pipeline's unit testbench and two are proved
-  equivalent. Bank 3's reset synchronizer never reset (all draw, number 27)
-  is argued equivalent but neither killed nor proved. Sign-off's mutant check
-  was not run again with these tests, and the proofs (``make
+  of 20 in the control draw. The design plan of commit 4c9110e (Verification,
+  Mutant survivors of RTL freeze 2) gives each one's outcome. Four are killed
+  by the cases testbench or the record pipeline's unit testbench and two are
+  proved equivalent. Bank 3's reset synchronizer never reset (all draw, number
+  27) is argued equivalent but neither killed nor proved. Sign-off's mutant
+  check was not run again with these tests, and the proofs (``make
   formal-survivors``) are not part of CI.
 * The top leaves out ``repair_design`` after global routing. On routes it
   buffered 2,591 nets into or over the partitions against coupling, which no

@@ -121,18 +121,19 @@ constraints changes. It fails, and the target with it, when
   project's constraints in any path group, for setup or hold, at any corner,
 * or its inputs change while it is being collected.
 
-Both revisions of release 2.0 were collected by ``make signoff`` on clean
-checkouts of commits 5b87b89 and 4c9110e (run record ``r24_release_2``) and
-passed every check above. In the zero-fill revision the top's database,
-netlist and parasitics are the base top's, since its own layout does not
-change, while its GDS holds the revised bank and its timing views are written
-again against the revised bank's views. The hand-off carries the ECO script
-``eco.tcl``, the RTL patch and the ECO's run record; the script also runs
-``flow/eco_cones.py`` of this repository. Every level of both revisions
-passes sign-off with ``--release`` (``runs/releases.rst``, Release 2.0). The
-hand-off SDC files have been read back as above but not run through
-sign-off. The views of release 1.2 were collected in the same way at commit
-898f3ed (``r18_freeze_run``).
+Both revisions of the layouts of ``r25_decision_stalls`` were collected by
+``make signoff`` on the tree of commit ece4ea7 and passed every check above, as
+both revisions of release 2.0 did at commit 4c9110e (``r24_release_2``). In the
+zero-fill revision the top's database, netlist and parasitics are the base
+top's, since its own layout does not change, while its GDS holds the revised
+bank and its timing views are written again against the revised bank's views.
+The hand-off carries the ECO script ``eco.tcl``, the RTL patch and the ECO's
+run record; the script also runs ``flow/eco_cones.py`` of this repository.
+Every level of both revisions passes sign-off without ``--release``; at a
+release the mutant check would count the design's own bench alone, by which
+every level misses (README, Closed and open). The hand-off SDC files have been
+read back as above but not run through sign-off. The views of release 1.2 were
+collected in the same way at commit 898f3ed (``r18_freeze_run``).
 
 Assembly of the top
 -------------------
@@ -174,10 +175,10 @@ partition's.
 The top's abstract is 457.92 x 228.96 um, the bank's 180.576 x 104.76 um and
 the hazard partition's 54.864 x 221.40 um. The top's SPEF holds the top's own
 nets only. For flat timing, each partition's SPEF is read onto its instances
-(``read_spef -path u_bank0`` and so on, the bank's file four times), as
-``make flat-timing`` does. On the layouts of release 2.0 (``r24_release_2``)
-flat timing gives +40.98 ps of setup at SS and +8.34 ps of hold at FF in the
-functional mode, and +26.82 ps and +8.34 ps in the zero-fill revision.
+(``read_spef -path u_bank0`` and so on, the bank's file four times), as ``make
+flat-timing`` does. On the layouts of ``r25_decision_stalls`` flat timing gives
++43.39 ps of setup at SS and +8.34 ps of hold at FF in the functional mode, and
++26.82 ps and +8.01 ps in the zero-fill revision.
 
 Clocks
 ------
@@ -198,44 +199,42 @@ neighbouring trees to the block's mean insertion delay.
      - SS
      - FF
      - Source
-   * - mean insertion, ``clk`` pin to all 26,842 flops
-     - 475.9 ps
-     - 281.0 ps
+   * - mean insertion, ``clk`` pin to all 27,746 flops
+     - 474.5 ps
+     - 280.6 ps
      - ``make clock-check``
    * - least and greatest insertion
-     - 447.1 to 498.7 ps
-     - 261.8 to 302.3 ps
+     - 441.9 to 497.7 ps
+     - 260.0 to 301.7 ps
      - ``make clock-check``
    * - skew between all flops
-     - 51.6 ps
-     - 40.5 ps
+     - 55.8 ps
+     - 41.7 ps
      - ``make clock-check``
    * - mean arrival at the top's own flops
-     - 465 ps
-     - @@top_flop_arrival_ff@@ ps
-     - sign-off
+     - 456.6 ps
+     - 271.5 ps
+     - ``make clock-check``
    * - insertion inside the bank and the hazard partition
-     - 270 ps, 216 ps
-     -
-     - sign-off
+     - 271.2 ps, 203.6 ps
+     - 157.6 ps, 119.7 ps
+     - ``make clock-check``
    * - SRAM clock advance over their flops
-     - 38.7 to 73.7 ps
-     - @@sram_clock_advance_ff@@ ps
+     - 8.8 to 87.6 ps
+     - -0.5 to 45.3 ps
      - ``make clock-check``
 
-All figures are from the layouts of release 2.0, the sign-off ones from the
-whole runs of its release run (``r24_release_2``) and the others from ``make
-signoff-own`` on the same base levels in ``r23_closure``, whose greatest
-insertion and skew the release run repeats. The top's sign-off run gives
-@@top_flop_arrival_tt@@ ps at TT for the mean arrival at its own flops. The
-SRAM clock pins are tapped ahead of the flops that drive them, because the
-macros need 50 ps of hold on their inputs. They are left out of the skew
-figure and are not seen from outside.
+All figures are from ``make signoff-own`` on the layouts of
+``r25_decision_stalls``. The top's sign-off run gives a mean arrival of
+461.7, 343.9 and 276.0 ps at its port registers at SS, TT and FF. The SRAM
+clock pins are tapped ahead of the flops that drive them, because the macros
+need 50 ps of hold on their inputs. One macro of the hazard partition is
+tapped level with its flops at FF, where its inputs keep 26.5 ps of hold. The
+taps are left out of the skew figure and are not seen from outside.
 
 ``reg_clk`` (100 MHz) is asynchronous to ``clk`` and needs no balance with it.
 It reaches only the register port flops near the west edge, with a mean
-arrival of @@reg_clk_arrival_ss@@ ps at SS and @@reg_clk_arrival_ff@@ ps at
-FF on the layout of release 2.0. In scan shift both clocks run at 100 MHz.
+arrival of 152.7 ps at SS and 91.3 ps at FF. In scan shift both clocks run at 100 MHz.
 
 Port timing
 -----------
@@ -282,9 +281,9 @@ budget counts from the clock pin of one register at that mean arrival.
      -
      -
 
-The top's whole sign-off run in ``r24_release_2`` meets these budgets in
-both modes at SS and FF, with a worst setup slack of +64.2 ps and a worst hold
-slack of +10.8 ps over all paths, in both revisions.
+The top's whole sign-off run in ``r25_decision_stalls`` meets these budgets
+in both modes at SS and FF, with a worst setup slack of +65.8 ps and a worst
+hold slack of +11.4 ps over all paths, in both revisions.
 
 ``cmd_ready``, ``cpl_ready`` and ``dec_valid`` also fall combinationally when
 ``rst_n`` falls. That path is asynchronous and is not timed against ``clk``.
@@ -314,24 +313,24 @@ the bumps, so the chip's own drop up to the bumps is outside them.
 
    * - Level
      - Share of the limit
-     - Measured in the release 2.0 run (``r24_release_2``)
+     - Measured in ``r25_decision_stalls``
    * - ``jersey_ocu``, via stacks included
      - 1.4%
-     - 1.22% on ``VDD``, 1.11% on ``VSS``
+     - 1.18% on ``VDD``, 1.13% on ``VSS``
    * - ``ocu_index_bank``
      - 0.6%
-     - 0.55% on ``VDD``, 0.59% on ``VSS`` (zero-fill 0.55% and 0.59%)
+     - 0.55% on ``VDD``, 0.60% on ``VSS`` (zero-fill 0.55% and 0.59%)
    * - ``ocu_hazard``
      - 0.6%
-     - 0.45% on ``VDD``, 0.35% on ``VSS``
+     - 0.53% on ``VDD``, 0.38% on ``VSS``
 
 The drop analysis takes 3.0 mW for each of the 20 256x128 SRAMs, 2.0 mW for
 each of the four 256x64 and 1.5 mW for each of the four 256x32, 74 mW in all.
-Sign-off gives 160.7 mW for the die, of which 29.6 mW in each bank and
-36.3 mW in the hazard partition, and 160.9 mW and 29.7 mW in the zero-fill
-revision (``r24_release_2``). The top's worst points are its own cells, a
-hold buffer on ``VDD`` and a clock buffer at the east edge on ``VSS``, not the
-partitions' pins; the top meets its share with 0.18 points to spare.
+Sign-off gives 161.9 mW for the die, of which 29.7 mW in each bank and
+36.6 mW in the hazard partition, and 161.7 mW and 29.7 mW in the zero-fill
+revision (``r25_decision_stalls``). The top's worst points are its own clock
+buffers, near the north edge on ``VDD`` and at the east edge on ``VSS``, not
+the partitions' pins; the top meets its share with 0.22 points to spare.
 
 Resets
 ------
@@ -402,9 +401,9 @@ stitched by location within each partition after synthesis.
      - top
      - ``reg_clk``
 
-The placed netlists of run ``r22_removes_without_write_back`` have chains of
-2,463 and 2,462 flops in each bank, 1,867 and 1,866 in the hazard partition,
-3,397 on ``core_clk`` and 47 on ``reg_clk`` at the top. The longest is top
+The placed netlists of run ``r25_decision_stalls`` have chains of 2,463 and
+2,462 flops in each bank, 1,881 and 1,881 in the hazard partition, 4,272 on
+``core_clk`` and 47 on ``reg_clk`` at the top. The longest is top
 chain 10. Each bank's chains hold its 2,560 valid flops, which decide what the
 index holds, so the core must be reset after a shift before it is used again.
 Chains of odd length invert, since the scan flop has only an inverting output.

@@ -1584,86 +1584,101 @@ the one-bank throughput, read-then-write, latency, forwarding, holds, full set,
 errors, reset and register runs. Mutants run from the first landing whose
 testbench passes, and coverage from RTL freeze on.
 
-Mutant survivors of RTL freeze 2
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Mutant survivors
+~~~~~~~~~~~~~~~~
 
-Sign-off's mutant run at the top of RTL freeze 2 left three survivors in the
-draw of all modules and four in the control draw. Each is either killed by a
-test written from this plan or shown to change nothing at the ports, as
-below. A killing test was seen to fail on a copy of the RTL with the mutant
-made by hand in the build folder and to pass on the RTL at commit 50ffd52.
-Sign-off's mutant check was not run again with these tests.
+Sign-off's mutant check runs the top-level bench and, as extra benches, twelve
+directed cases of the cases testbench at every level of both revisions and the
+bank's unit testbench at the bank. A release run counts the top-level bench
+alone. The runs of ``r25_decision_stalls`` leave these survivors, none of
+which any bench that the check runs kills. A killing test below was seen to
+fail on a copy of the RTL with the mutant made by hand, with the design's own
+assertions off, and to pass on the RTL.
 
 The unit testbench of the record pipeline (``make sim-units``, seeds 1 to 3)
 drives result, check and walk groups at the pipeline's ports. It checks every
 read against a reference copy of the records and links, that groups granted
 in one cycle need different macros and at most one decision (Result
 processing), and that under a steady conflict on one macro neither side is
-refused more than twice in a row. The formal checks (``make
+refused more than twice in a row. The bank's unit testbench checks every bank
+output against a reference copy of its sets. The formal checks (``make
 formal-survivors``) compare the module with a mutated copy under the inputs
 that its neighbours give it, and each was also run on a changed copy that it
 must reject.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 28 30 30
+   :widths: 14 30 56
 
-   * - Mutant
+   * - Draw, mutant
      - Change
      - Outcome
-     - Evidence
-   * - control 99
-     - bit 3 of bank 1's sweep counter read inverted
-     - Equivalent. The sweep still writes every row once, each aligned group
-       of 16 in another order, and ends in the same cycle. The counter is not
-       read after the sweep.
-     - Bounded check of 264 cycles from a reset in any state and an unbounded
-       proof after the sweep, both pass. With bit 0 inverted instead, the
-       check fails at cycle 130.
-   * - control 100
-     - ``check_fits`` stuck at 1 in the record pipeline
-     - Killed. A completion check is granted with a result on the same record
-       macro and reads the result's row.
-     - Unit testbench fails on seeds 1 to 3 ("granted on one record macro");
-       without that check, the read check fails.
-   * - control 101
-     - ``background_turn`` never set in the record pipeline
-     - Killed. A background group that loses to a result does not go first
-       next time and waits as long as results conflict.
-     - Unit testbench fails on seeds 1 to 3 ("check ... refused 3 cycles in
-       a row").
-   * - all 7
+   * - top, all 7
      - bank 1's compare of a remove's first bank takes 0 for the constant 1
      - Equivalent. Bank 1 then takes the other set field only when the first
        granule is in bank 0 or 1, where a location word names one set in both
-       fields (the second granule's set differs only after bank 3).
-     - Spine with the location rule proved by induction, and the rule proved
-       for every command word of the splitter. Without the rule the check
-       fails.
-   * - all 27
+       fields. Proved by ``make formal-survivors`` for the spine with the
+       location rule, and the rule for every command word of the splitter.
+   * - top, all 27
      - bank 3's reset synchronizer output not reset
-     - Not killed, argued equivalent but not proved. Bank 3 enters reset one
-       edge after ``rst_n`` falls and leaves it on the same edge as the other
-       levels. With ``rst_n`` low for at least 4 cycles, every reset flop of
-       the bank is still reset, and the one extra edge only touches state that
-       the sweep or the reset later overwrites, while the rest of the core is
-       in reset.
-     - Every run of the cases testbench passes on the copy, with logs
-       identical to those of the RTL. The earlier claim that
-       ``reset_every_bank`` kills it was not reproduced.
-   * - all 31
+     - Argued equivalent, not proved. Bank 3 enters reset one edge after
+       ``rst_n`` falls and leaves it on the same edge as the other levels. With
+       ``rst_n`` low for at least 4 cycles, every reset flop of the bank is
+       still reset.
+   * - top, all 31
      - bank 0's valid array reset stuck at 0
-     - Killed by ``reset_clears_index`` and ``reset_every_bank``.
-     - Both fail with an illegal first decision, also with the design's own
-       assertions off.
-   * - control 106
-     - bank 1's valid array, write enable of set 80 stuck at 1
-     - Killed by ``every_set``.
-     - Fails with an illegal first decision. The ``latency`` case fails on it
-       only through the design's assertion ``entry_found``.
-
-The unit testbench does not drive ``result_continue``, which result processing
-raises for the second pass of a split result.
+     - Not killed at the top. Valid bits of bank 0 outlive a core reset. The
+       bank's unit testbench kills the same fault at the bank (``res_used``
+       after a reset in mid-traffic). A case that fills a set before a core
+       reset and refills it after would show it at the ports, and is not
+       written.
+   * - top, control 98
+     - bank 1's sweep counter bit 3 read inverted
+     - Equivalent. The sweep still writes every row once and ends in the same
+       cycle. Proved by ``make formal-survivors`` (bounded from any reset
+       state, unbounded after the sweep).
+   * - top, control 100
+     - the record pipeline's background turn never set
+     - Killed by the record pipeline's unit testbench ("result refused 3 cycles
+       in a row"), which the check does not run.
+   * - hazard, all 8
+     - the partition's reset synchronizer's first stage not reset
+     - Argued equivalent, not proved, as top 27.
+   * - hazard, all 16
+     - the background turn always cleared
+     - Killed by the record pipeline's unit testbench.
+   * - hazard, all 17
+     - the link macros not enabled during the sweep
+     - Not killed. The link words are not cleared after reset. Every link word
+       is written when its piece is inserted, before any read, so no output is
+       expected to change; not proved.
+   * - hazard, all 19
+     - the stage's blocker write flag stuck at 1
+     - Killed by the record pipeline's unit testbench.
+   * - hazard, control 96
+     - a release with verdict forward never split into two passes
+     - Not killed. The decision rules never give a release the verdict
+       forward (Jersey-OCU interface, Decision rules).
+   * - hazard, control 100
+     - the completion check ignores its remove credits
+     - Not killed. It needs more than four removes waiting at the top, which
+       no bench reaches; not analysed further.
+   * - bank, all 3
+     - the macro enable stuck at 1
+     - Not killed. It costs power only.
+   * - bank, control 94
+     - no macro write during the sweep
+     - Not killed. The valid flops, which the reset clears, decide which ways
+       count, so the rows are never read uncleared.
+   * - bank, control 98
+     - ``found`` stuck at 1
+     - Not killed. Under legal traffic every remove and replay finds its
+       entry, so ``res_found`` is 1 anyway.
+   * - bank, control 106
+     - the overflow flag's kind test inverted
+     - Killed by the bank unit testbench's full-set run, which inserts into a
+       full set and stays out of sign-off. Under legal traffic the flag
+       never rises.
 
 RTL freeze
 ----------

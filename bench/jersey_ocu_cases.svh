@@ -1988,3 +1988,87 @@
   task automatic case_held_reads_rate();
     held_pair_rate("held_reads_rate", "held_reads", 1'b1);
   endtask
+
+  // One decision that holds no slot waits at the decision port with dec_ready low while the rest of the unit is
+  // empty: a retire decision, sent after its slot was freed, or the reject decision of a reserved opcode. STATUS
+  // must read ready without idle on every read until the decision transfers, and ready with idle after it.
+  task automatic expect_busy_while_waiting(int id, bit reject, int settle, string what);
+    logic [31:0] value;
+    int waited;
+    string kind;
+    longint arrived;
+
+    kind = reject ? "reject" : "retire";
+    waited = 0;
+    while (!(s_dec_valid && (reject ? s_dec_data[3] : s_dec_data[61]))) begin
+      @(tick);
+      if (++waited > 400)
+        fail($sformatf("%s: no %s decision at the port within 400 cycles for %s", what, kind, piece_text(id)));
+    end
+    arrived = cycle;
+    wait_cycles(settle);
+    for (int i = 0; i < 3; i++) begin
+      reg_read(R_STATUS, value);
+      if (value != (wrong("idle_with_decision_waiting") ? 32'h3 : 32'h1))
+        fail($sformatf("%s: STATUS read %0d reads %08h while the %s decision of %s waits at the port with dec_ready low, expected 00000001 (ready, not idle)",
+                       what, i, value, kind, piece_text(id)));
+    end
+    reg_read(R_OCCUPANCY, value);
+    if (reject && value != 32'h0)
+      fail($sformatf("%s: OCCUPANCY reads %08h while only a reject waits at the port, expected 00000000", what, value));
+    $display("%s: %s decision waited %0d cycles at the port, STATUS 00000001 on 3 reads, OCCUPANCY %0d", what, kind,
+             cycle - arrived, value);
+    if (!s_dec_valid || gone(id))
+      fail($sformatf("%s: the %s decision of %s left the port while dec_ready was low", what, kind, piece_text(id)));
+    @(tick);
+    dec_ready = 1'b1;
+    waited = 0;
+    while (!gone(id)) begin
+      @(tick);
+      if (++waited > 10)
+        fail($sformatf("%s: the waiting %s decision of %s not taken within 10 cycles of dec_ready", what, kind,
+                       piece_text(id)));
+    end
+    expect_idle(what);
+    if (reject) begin
+      reg_read(R_ERRORS, value);
+      if (value != 32'(E_RESERVED))
+        fail($sformatf("%s: ERRORS reads %08h after a reserved opcode, expected %08h", what, value, 32'(E_RESERVED)));
+      reg_write(R_ERRORS, 32'(E_RESERVED));
+      reg_read(R_ERRORS, value);
+      if (value != 32'h0)
+        fail($sformatf("%s: ERRORS reads %08h after it was cleared", what, value));
+    end
+  endtask
+
+  // the retire decisions of a write and of a read, then reject decisions, each read at once and after the unit
+  // has settled
+  task automatic case_idle_with_decision_waiting();
+    int settles [3] = '{0, 20, 100};
+    foreach (settles[s]) begin
+      int id;
+      string what;
+
+      what = $sformatf("idle_with_decision_waiting: write retire after %0d cycles", settles[s]);
+      id = push(OP_WRITE, block(set_granule(171, s, 7 + s, 0), 0), 8, -1);
+      expect_first(id, V_ISSUE, -1, what);
+      @(tick);
+      dec_ready = 1'b0;
+      complete(id);
+      expect_busy_while_waiting(id, 1'b0, settles[s], what);
+
+      what = $sformatf("idle_with_decision_waiting: read retire after %0d cycles", settles[s]);
+      id = push(OP_READ, block(set_granule(171, s, 40 + s, 0), 3), 5, -1);
+      expect_first(id, V_ISSUE, -1, what);
+      @(tick);
+      dec_ready = 1'b0;
+      complete(id);
+      expect_busy_while_waiting(id, 1'b0, settles[s], what);
+
+      what = $sformatf("idle_with_decision_waiting: reject after %0d cycles", settles[s]);
+      @(tick);
+      dec_ready = 1'b0;
+      id = push(OP_RESERVED, block(set_granule(171, s, 80 + s, 0), 0), 4, -1);
+      expect_busy_while_waiting(id, 1'b1, settles[s], what);
+    end
+  endtask

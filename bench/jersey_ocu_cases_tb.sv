@@ -179,7 +179,7 @@ module jersey_ocu_cases_tb;
   endfunction
 
   function automatic bit gone(int id);
-    return pieces[id].state inside {ST_RETIRED, ST_LOST};
+    return pieces[id].state inside {ST_RETIRED, ST_REJECTED, ST_LOST};
   endfunction
 
   // the verdicts the decision rules allow for piece id decided now, and for each verdict the completing pieces
@@ -435,6 +435,15 @@ module jersey_ocu_cases_tb;
     id = first_pending.pop_front();
     if (word[29:14] != pieces[id].tag || word[31:30] != pieces[id].op)
       fail($sformatf("first decision %024h out of command order, expected %s", word, piece_text(id)));
+    // a command with the reserved opcode takes no slot and leaves with its reject decision
+    if (pieces[id].op == OP_RESERVED) begin
+      if (!word[3] || word[2] || word[1:0] != V_ISSUE || word[13:4] != 0 || word[60:32] != 0)
+        fail($sformatf("first decision %024h is not a clean reject of %s", word, piece_text(id)));
+      pieces[id].first_cycle = cycle;
+      pieces[id].retire_cycle = cycle;
+      pieces[id].state = ST_REJECTED;
+      return;
+    end
     if (word[3] || word[2])
       fail($sformatf("first decision %024h has reject or release set", word));
     if (slot_owner[word[13:4]] >= 0)
@@ -979,6 +988,7 @@ module jersey_ocu_cases_tb;
       "decision_queue_drain": case_decision_queue_drain();
       "held_pairs_rate": case_held_pairs_rate();
       "held_reads_rate": case_held_reads_rate();
+      "idle_with_decision_waiting": case_idle_with_decision_waiting();
       default: play_file(name, {"tests/cases/release2/", name, ".txt"});
     endcase
     finish_all(name);

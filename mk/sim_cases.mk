@@ -11,7 +11,7 @@ CASES_RUNS ?= case=same_set case=remove_distance case=age_order case=folded_repl
               case=every_set case=latency_after_waits case=reg_write_across_reset case=reg_read_across_reset \
               case=status_during_init case=decision_stall_completions case=decision_stall_releases \
               case=decision_stall_back_end,seed=6 case=held_pairs_rate,seed=4 case=held_reads_rate,seed=5 \
-              case=decision_stall_commands case=decision_queue_drain \
+              case=decision_stall_commands case=decision_queue_drain case=idle_with_decision_waiting \
               $(foreach seed,1 2 3 4,case=power_up_status_read$(comma)seed=$(seed)$(comma)random_start) \
               $(foreach seed,1 2 3 4 5 6 7 8,case=power_up_control_write$(comma)seed=$(seed)$(comma)random_start)
 

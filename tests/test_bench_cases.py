@@ -48,6 +48,8 @@ def test_case_passes(bench):
                             "its banks), expected to meet it"),
     ("zero_fill_removed_write_between_trims", "tests/cases/release2/zero_fill_removed_write_between_trims.txt: "
                                               "first decision hold, expected issue, for piece 5"),
+    ("idle_with_decision_waiting", "idle_with_decision_waiting: write retire after 0 cycles: STATUS read 0 reads "
+                                   "00000001 while the retire decision of piece 0"),
 ])
 def test_wrong_expectation_fails(bench, name, message):
     result = run_case(bench, name, f"+wrong_expectation={name}")

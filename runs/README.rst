@@ -340,3 +340,12 @@ The figures of each release, with the run and commit they come from, are in
      - 25, 0, 0
      - 0
      - register port across a core reset, completions with dec_ready low, STATUS during initialization, held pairs at 3.67 cycles; every level of both revisions PASS without --release
+   * - ``r26_idle_decision_waiting``
+     - top, RTL
+     - cases testbench
+     - none
+     - none
+     - none
+     - none
+     - none
+     - STATUS read while a retire or reject decision waits alone at the decision port; no layout run, the figures of ``r25_decision_stalls`` stand
